@@ -1,0 +1,734 @@
+Masonry-SNB specification
+=========================
+
+Masonry-SNB is the whole SATA front end of the SSD controller. It terminates
+native command queuing on one SATA port and shows the drive's NVMe command
+processor a host-memory image: a submission ring, PRP lists, staging pages and
+a completion ring, all behind one AXI4 slave port. Each queued command becomes
+one or more NVMe commands on its own tag. Data moves between the link and the
+drive through 4 KB staging pages, one SRAM macro each, so the drive never waits
+for the host and the host never waits for the drive's latency.
+
+The block is implemented flat on ASAP7 at 900 MHz as one sign-off level,
+``masonry_snb``. What you can see at its ports and registers is specified in
+the Masonry-SNB interface, and this document refers to it by section. The
+integration rules for the chip top are in the Masonry-SNB integration notes.
+
+Data flow
+---------
+
+A command FIS arrives on the link, crosses the receive FIFO and is decoded in
+the core. Its fields go into the tag's context and the block answers with a
+Register D2H FIS. The tag then waits in arrival order for a staging page. When
+it has one, the PRP builder writes its list, the SQE builder writes its SQE
+into the next ring slot, and the doorbell unit rings the SQ tail.
+
+Data then moves one 4 KB chunk at a time through the tag's pages.
+
+* Write command. When a page is reserved, the scheduler sends a DMA Setup (or
+  a DMA Activate). The host's Data FIS is widened to 128-bit words and written
+  into the page. Once the chunk is complete, the drive's AXI reads of it are
+  answered, and when the drive has read every byte the page is free again.
+* Read command. The drive's AXI writes fill a page. Once the chunk is
+  complete, the scheduler sends a DMA Setup if the feature bits call for one,
+  and a Data FIS from the page. When the Data FIS has left the transmit FIFO,
+  the page is free.
+
+The drive writes a CQE into the completion ring. The completion aggregator
+takes it, frees SQ slots up to the CQE's SQ head and sets the tag's bit in the
+pending bitmap, at once for a write and for a read only after its last Data
+FIS has got R_OK. The bitmap goes out as one Set Device Bits FIS when the
+transmitter is free, and the aggregator rings the CQ head doorbell.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``clk_core``
+     - 1.111 ns
+     - Every unit except those below
+   * - ``clk_link``
+     - 6.667 ns
+     - Write side of the receive FIFO, read side of the transmit FIFO and of
+       the transmit status FIFO, link handshakes
+   * - ``clk_apb``
+     - 10 ns
+     - APB register file and ``apb_irq``
+
+The link delivers one DWORD per link cycle at the SATA Gen3 DWORD rate of
+150 MHz, which is 600 MB/s. The crossbar moves one 128-bit word, four DWORDs,
+per core cycle on each side. The core clock is six times the DWORD rate, so
+the link needs one crossbar word every 24 core cycles, and the FIS side of the
+crossbar is idle for 23 of every 24 cycles of a Data FIS. That margin lets the
+FIS units share one crossbar port and lets a Data FIS start from a page with a
+four-cycle read latency without gaps. The link clock comes from the PHY with
+spread spectrum. It spreads down only, so 6.667 ns is its shortest period.
+
+Asynchronous crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+The three clocks are asynchronous, and only these structures cross between
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Crossing
+     - Between
+     - Structure
+   * - Receive data FIFO
+     - link to core
+     - 32 entries of 35 bits (data, sof, eof, err), Gray pointers, two-flop
+       synchronizers, flop storage
+   * - Transmit data FIFO
+     - core to link
+     - As the receive FIFO
+   * - Transmit status FIFO
+     - link to core
+     - One entry for each ``link_tx_done``, holding ``link_tx_err``
+   * - Configuration
+     - APB to core
+     - Toggle handshake, data held stable by the APB side
+   * - Events and status
+     - core to APB
+     - Toggle handshakes for events, two-flop synchronizers for status levels
+   * - Reset synchronizers
+     - each domain
+     - Two flops, asynchronous assertion
+
+Every crossing path, pointers, toggles and data alike, is bounded by
+``set_max_delay -ignore_clock_latency 1.111`` with its hold check removed, and
+no clock groups are declared. One core period is the right bound for every
+path. The core reads FIFO data or configuration data in the cycle after the
+pointer or toggle has passed its two synchronizer flops, about 2.2 ns after it
+changed. Bounding the data by 1.111 ns keeps it ahead of the pointer that
+releases it. The source period would allow up to 6.667 ns on link data and
+10 ns on configuration data, which would break that.
+
+The FIFOs hold 32 entries. A pointer takes up to three cycles of the reading
+clock to cross, and its answer up to three cycles of the writing clock to come
+back, so a round trip is under one link cycle plus five link cycles at most.
+Thirty-two entries cover that round trip several times over and give the core
+about 200 ns of link time to start a Data FIS before the transmit FIFO runs
+dry.
+
+Resets
+------
+
+Each domain has its own active-low reset port, asserted asynchronously and
+released through a two-flop synchronizer (``snb_reset_sync``, whose flops are
+the only asynchronous-reset flops in the design). Every other flop resets
+synchronously from the synchronized reset, because ASAP7's scan flops have no
+asynchronous reset. Three rules keep the domains consistent.
+
+* Every handshake output is gated by its domain's synchronized reset, so it
+  falls in the cycle in which the reset is asserted, and no port takes a
+  transfer while the logic behind it is in reset.
+* Each half of a core-link FIFO is reset by its own domain's reset or by the
+  other domain's reset. The other domain's reset reaches it through a
+  synchronizer on both edges, so even its assertion is synchronous to the
+  half that it resets. Both halves of a FIFO therefore always reset together,
+  and no running logic sees a pointer change asynchronously.
+* Toggle handshakes are reset-safe. A side leaving reset takes its request or
+  acknowledge state from the other side's synchronized state, so a reset
+  never starts a transfer. After its own reset the core asks for the
+  configuration again.
+
+What a reset of one domain alone does at the ports, the minimum length of each
+reset and the first access allowed after it are given in the Masonry-SNB
+interface, section Resets.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - As in `Clocks`_
+   * - ``shift``
+     - 1
+     - 1
+     - All three at 10 ns (100 MHz) from the tester
+
+The design has full scan. Eight chains never cross a clock domain: six on
+``clk_core``, one on ``clk_link`` and one on ``clk_apb``. The core chains are
+balanced with one another, and no chain ends on the first stage of a
+synchronizer. Clock gates are ICG cells whose test enable is tied to
+``scan_en``. Scan mode bypasses the reset synchronizers, so the tester owns
+reset, and ``scan_mode`` falls only while all three resets are asserted.
+
+The scan ports stand in the RTL with their outputs tied low and are listed as
+inserted. Scan flops are swapped in after the floorplan and stitched by
+location after global placement.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``snb_link_fifo`` (three)
+     - link, core
+     - Receive data, transmit data and transmit status FIFOs
+   * - ``snb_fis_rx``
+     - core
+     - FIS decode, command check, 32-to-128 widening, page writes
+   * - ``snb_fis_tx``
+     - core
+     - Register D2H, DMA Setup, DMA Activate, Data and SDB FIS build, mailbox
+       FIS sequences, retries, transmit arbitration, 128-to-32 narrowing
+   * - ``snb_tag_ctx``
+     - core
+     - Tag contexts (LBA, count, direction, SQ slot, progress) in two
+       32x46 macros, and per-tag state flops
+   * - ``snb_sched``
+     - core
+     - Page allocation in FIFO order, chunk scheduling, page states, chunk
+       ownership
+   * - ``snb_sqe_builder``
+     - core
+     - SQ ring writer
+   * - ``snb_prp_builder``
+     - core
+     - PRP list writer
+   * - ``snb_xbar`` and ``snb_stage_bank`` (one per page)
+     - core
+     - Bank crossbar with one port on the FIS side and one on the AXI side,
+       and one bank controller per page
+   * - ``snb_axi_slave``
+     - core
+     - AXI4 slave, window decode, ownership requests, SQ, PRP and CQ ring
+       access
+   * - ``snb_cpl_agg``
+     - core
+     - CQ ring reader, tag match, pending bitmap, SDB requests and resends
+   * - ``snb_doorbell``
+     - core
+     - SQ tail and CQ head doorbells on one link
+   * - ``snb_apb_regs``
+     - apb
+     - Registers, interrupts, mailboxes and the lent-page window
+   * - Wrappers
+     -
+     - ``snb_sram_*`` for each macro type, ``snb_clock_gate``, ``snb_sync``,
+       ``snb_reset_sync``
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 8 27 10 20
+
+   * - Group
+     - Macro
+     - Count
+     - Organisation
+     - Ports
+     - Size each (um)
+   * - Staging pages
+     - ``fakeram_256x128``
+     - 16
+     - 256 x 128, one 4 KB page each
+     - 1RW
+     - 16.72 x 84.0
+   * - SQ ring
+     - ``fakeram7_64x256``
+     - 2
+     - 64 x 512 side by side, one SQE a word
+     - 1RW
+     - 33.25 x 46.8
+   * - PRP lists
+     - ``fakeram_256x64``
+     - 2
+     - 256 x 128 side by side, two entries a word
+     - 1RW
+     - 16.72 x 42.0
+   * - CQ ring
+     - ``fakeregfile_64x64``
+     - 2
+     - 64 x 128 side by side, one CQE a word
+     - 1R1W
+     - 8.36 x 28.0
+   * - Tag contexts
+     - ``fakeram_32x46``
+     - 2
+     - 32 x 92 side by side
+     - 1RW
+     - 6.08 x 11.2
+
+The staging page count is the package parameter ``NUM_PAGES``. Sixteen are
+planned and 12 to 16 are accepted, and the count is fixed after the first
+synthesis to bring the cell count nearest 48,000. At 16 pages the macros
+cover 16 x 1,404.5 + 2 x 1,556.1 + 2 x 702.2 + 2 x 234.1 + 2 x 68.1 =
+27,593 um2.
+
+The Liberty views of these macros are typical only (0.7 V, 25 C), and sign-off
+derates them by 10%. Every figure in this document that rests on them is
+marked as an estimate. ``fakeram7_64x256`` ships no simulation model and
+``fakeregfile_64x64`` ships one with wrong ports, so the project writes its own
+models of all five types. Every macro output is captured in a flop beside the
+macro (see `Timing budgets`_), so a 1RW wrapper returns read data two cycles
+after the request.
+
+NCQ operation
+-------------
+
+Tags
+~~~~
+
+Each of the 32 tags has a context: starting LBA, sector count, direction, FUA,
+priority, its current part and chunk progress, and its SQ slot. The wide
+fields live in the context macros, and the state that the scheduler and the
+aggregator test every cycle lives in flops beside them. A tag is active from
+its command's acceptance until its bit leaves in an SDB, and only one SQE of a
+tag is at the drive at a time, because the SQE's command identifier is the
+tag.
+
+A command longer than 128 sectors is split into parts of at most 128 sectors.
+Every part uses the same tag, window and PRP list, and the next part is
+submitted when the previous one has completed. The context counts the parts.
+The split and the SQE fields are specified in the Masonry-SNB interface,
+sections Data window and parts and Submission ring.
+
+Transmit order
+~~~~~~~~~~~~~~
+
+The transmitter arbitrates whole frames. Only one data phase is open on the
+link at a time, and while it is open the transmitter sends only that phase's
+Data and DMA Activate FISes. Outside a data phase it sends the Register D2H
+that answers a command ahead of other FISes, because the host sends nothing
+more until it arrives. The interface
+gives the orders that the block guarantees and those that are free, in section
+Concurrent requests.
+
+Chunk ownership
+~~~~~~~~~~~~~~~
+
+Within a page the FIS side and the AXI side never own one chunk at a time, so
+the crossbar needs no data arbitration. Each bank controller still arbitrates,
+with the FIS side first, and asserts the exclusion in simulation. A chunk
+passes between the sides exactly once each way in its life in a page.
+
+The AXI slave asks the scheduler for ownership at each data-window address
+handshake, with the tag, the chunk, the direction and the burst's bytes. The
+scheduler counts each chunk's requested bytes at that moment, not when the
+data moves, because AXI4 lets the drive issue the address of chunk k + 1 while
+chunk k's beats still flow. An address for the lowest chunk not yet fully
+requested waits only for the link side, which needs no AXI transfer, so the
+wait always ends. Any other chunk gets SLVERR at once, because waiting there
+would block the in-order channel behind an address that only the drive itself
+could release. The interface gives the rule in full, in section Chunk
+ownership.
+
+A burst's bytes count as moved when its last W beat is written to the page, or
+its last R beat is accepted. A page returns to the free pool when its chunk's
+moved bytes reach the chunk size (write command) or when its Data FIS has left
+the transmit FIFO (read command).
+
+Page allocation
+~~~~~~~~~~~~~~~
+
+Pages are given out in FIFO order of the waiting tags, with the mailbox
+waiting in the same queue when software asks for a page. A tag holds one page
+for its current chunk, and takes a second page for chunk k + 1 while more pages
+are free than the oldest waiting tag needs. The drive then fills or drains the
+next chunk while the link moves the current one, which removes the page
+turnaround from the link (see `Throughput`_). The condition on the oldest
+waiting tag keeps a second page from starving a tag that has none.
+
+Feature bits
+~~~~~~~~~~~~
+
+The host turns DMA Setup auto-activate and non-zero buffer offsets on with SET
+FEATURES, and both are off after the host's power-on. Software copies them
+into ``CTRL.AUTO_ACT`` and ``CTRL.BUF_OFFSET``. With offsets on, the block
+sends one DMA Setup per chunk and the link can change tags between chunks,
+which is the normal fast case. The other settings raise four hazards, and the
+rules that settle them are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Hazard
+     - Rule
+   * - Offsets off, a command over 64 KB: a second DMA Setup at offset 65,536
+       would be illegal.
+     - One DMA Setup per queued command, with offset 0 and the whole
+       command's byte count. The data phase stays open across all the NVMe
+       parts of the command.
+   * - Auto-activate on, offsets off, a 64 KB write: the host waits after the
+       first 8 KB Data FIS, because auto-activate covers only the first Data
+       FIS after a DMA Setup.
+     - Auto-activate replaces only the DMA Activate for the first Data FIS
+       after each DMA Setup. A DMA Activate precedes every later host Data
+       FIS of the phase.
+   * - Offsets off, a stalled AXI address against the open data phase: two
+       8 KB reads A and B hold one page each, the link is held by A's phase,
+       and the drive's address for B's second chunk waits for B's first page,
+       which only the link can free, while A's second chunk is queued behind
+       it on the address channel.
+     - A command that fits in the staging pages reserves every page of its
+       current part at once, in FIFO order. A read's data phase opens only
+       when that part is fully staged, and a write's SQE is submitted only
+       when the part's pages are reserved. At most one command larger than
+       the staging pages is at the drive at a time. It may open its data
+       phase while its pages cycle, because no other tag then holds the link
+       and waits for the drive.
+   * - Auto-activate off: write tags holding one page each wait forever for
+       the 8 KB of room that a DMA Activate needs.
+     - The pages for a write's next Data FIS (two, or one for a final 4 KB or
+       less) are reserved in one step, in FIFO order, before the tag holds
+       any of them.
+
+With these rules a data phase never waits for a page that only the link could
+free, and the drive's address channel never waits for a chunk that only the
+drive could supply.
+
+Completion path
+---------------
+
+The drive writes a CQE into the completion ring. The AXI slave presents the
+entries in ring order from the head slot, through a write-to-read bypass when
+the ring is empty. The aggregator matches the command identifier to a tag,
+frees SQ slots up to the CQE's SQ head and sets the tag's bit in the pending
+bitmap. It keeps each tag's direction and data-done state in flops next to the
+bitmap, so no macro is read on this path, and the bitmap's read-modify-write
+stays a local single-cycle loop.
+
+The bitmap goes out as one SDB when the transmitter is free. The bits sent
+move to an in-flight set, which R_OK clears and R_ERR merges back into the
+bitmap. Only the aggregator resends SDB bits. The transmitter never retries an
+SDB itself, because two units resending one rejected SDB could report a tag
+twice, the second time for the host's next command on a reused tag.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+With the link idle, at most 8 core cycles pass from the cycle that accepts the
+CQE's W beat to the cycle that writes the SDB's last DWORD into the transmit
+FIFO. The stages are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ``snb_axi_slave``
+     - Accepts the W beat into its input register
+   * - 1
+     - ``snb_axi_slave``
+     - Decodes the CQ window and writes the ring, with the bypass to the
+       aggregator
+   * - 2
+     - ``snb_axi_slave``
+     - Presents the CQE to the aggregator from a flop (``cqe_valid``)
+   * - 3
+     - ``snb_cpl_agg``
+     - Registers the CQE in the west region and matches the tag
+   * - 4
+     - ``snb_cpl_agg``
+     - Sets the bitmap bit
+   * - 5
+     - ``snb_fis_tx``
+     - Grants the SDB request and loads its first DWORD
+   * - 6, 7
+     - ``snb_fis_tx``
+     - Writes the SDB's two DWORDs into the transmit FIFO
+
+Cycle 2 to 3 is the east-to-west crossing of about 250 um, which costs about
+120 ps buffered and fits a cycle with room to spare. A read's bit waits in
+cycle 4 until its last Data FIS has got R_OK, so the budget applies to a write,
+or to a read whose data is already acknowledged.
+
+Errors and drain
+----------------
+
+Errors are detected in three places: the receive path (``link_rx_err``, a
+refused command), the transmit status (R_ERR after the retries, or on a Data
+FIS) and the completion path (a CQE with non-zero status). Each raises one
+error event in the core, which records the first error for ERR_INFO, sends the
+error SDB, aborts every outstanding tag and enters the error state. The causes
+and outcomes are specified in the Masonry-SNB interface, section Errors.
+
+An aborted tag with a command at the drive cannot simply be forgotten, because
+the drive still runs that command under the tag's command identifier, and a
+reused tag would then have two. Such a tag drains. The AXI slave answers its
+data accesses with SLVERR, so the drive ends it without moving data, and the
+aggregator takes its CQE without an SDB and frees its pages. A draining tag
+refuses a new command. A link reset aborts in the same way, and software sends
+the signature FIS only after STATUS.DRAIN has fallen.
+
+The failing tag's own pages are freed as soon as it has no command at the
+drive. Without that, each error would leave a half-filled page allocated, and
+after 12 to 16 errors no tag could get one.
+
+Throughput
+----------
+
+The throughput goal is at least 585 MB/s, measured by the workload run as
+``FIGURE link_mbps``: Data FIS payload bytes in both directions divided by
+the time from the first Data FIS's first DWORD to the last one's last. The run
+keeps 32 tags outstanding and mixes reads and writes of 8 to 128 sectors with
+both features on. Its link model is half duplex, carries one frame at a time
+and moves one DWORD of it in every link cycle, with no HOLD, no ALIGN and no
+framing primitives, and its host answers at once. Its drive meets the bounds
+in the Masonry-SNB interface, section Drive model for the throughput goal. So
+every idle link cycle is the block's or the protocol's.
+
+The line rate is 150 MHz x 4 bytes = 600 MB/s. The smallest commands carry the
+most overhead. An 8-sector command moves 1,024 payload DWORDs and needs 18
+DWORDs of other FISes (command 5, Register D2H 5, DMA Setup 7, Data FIS header
+1), plus its share of a 2-DWORD SDB, which several tags usually share. That is
+18 / 1,042 = 1.7% of the link, and the block could at best reach
+600 x 1,024 / 1,042 = 590 MB/s. Larger commands carry less, since their extra
+chunks need only a DMA Setup and a header each. The goal of 585 MB/s leaves
+about 8 link cycles per 8-sector command for the block's own gaps.
+
+A page turnaround after every chunk fails the goal. With one page per tag, the
+drive's address for chunk k + 1 waits until chunk k's page is free, and since
+that address holds the whole in-order channel, no other tag's chunk fills
+meanwhile. The link then idles while 4 KB crosses the AXI port, 256 beats or
+about 43 link cycles, less the 10 DWORDs of a new command and its Register D2H
+that can overlap the wait. With about 33 idle cycles per chunk the link reaches
+600 x 1,024 / (1,042 + 33) = 572 MB/s. The second page removes this wait (see
+`Page allocation`_).
+
+The number of pages needed is small. The drive starts filling a page within
+about 3 x 256 core cycles plus 256 beats, about 1.1 us, while the link takes
+about 7 us (1,042 link cycles) to move one chunk. Two pages for the chunk on
+the link and the next one, plus a page in the drive's hands for each direction,
+keep the link busy, so the line rate holds anywhere from 12 to 16 pages. The
+crossbar's rate is no limit either, with 14.4 GB/s on each side against the
+link's 600 MB/s.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle with its long edges north and south. Its area is
+the cell area plus the macro area, over the starting utilization of 52%. With
+about 6,500 um2 of cells (48,000 cells at about 0.135 um2 each, an estimate
+until the first synthesis) and 27,593 um2 of macros at 16 pages, the core is
+(6,500 + 27,593) / 0.52 = 65,560 um2. A 3:2 rectangle of that area is
+sqrt(1.5 x 65,560) = 314 um wide and 210 um high. At 12 pages the macros cover
+21,975 um2 and the core is about 287 x 191 um.
+
+Staging array
+~~~~~~~~~~~~~
+
+The staging macros sit in the middle in four column pairs. In each pair a
+mirrored macro (MY, pins east) and a plain one (R0, pins west) face a shared
+channel of about 12 um, and every channel serves four banks, two in the north
+row and two in the south row. The channel holds each bank's controller and
+registers, about 270 flops a bank (0.29 um2 each) with their logic and hold
+buffers, which at the starting density need about 7 um. Two 2 um halos make
+about 12 um. A pair is therefore 2 x 16.72 + 12 = 45.4 um wide and the four
+pairs, with 4 um between them, 194 um.
+
+The north row and the south row of 84 um macros sit flush with the core's
+north and south edges. Between them runs the trunk, an east-west channel that
+holds the pipeline registers between the bank channels and the two hubs. Its
+height is what the outline leaves: 210 - 2 x 84 = 42 um at 16 pages, and
+191 - 168 = 23 um at 12.
+
+The crossbar's east-west buses are about 540 wires. They use M4 and M6 in the
+trunk, and M6 over the macro rows, whose obstruction covers only M1 to M4. M4
+has a 48 nm pitch and M6 64 nm, so a 42 um trunk offers 875 M4 and 656 M6
+tracks, and a 23 um trunk 479 and 359. The M6 tracks over the two macro rows,
+about 2,600, take what the trunk cannot. The trunk is judged at global route
+before the page count is fixed.
+
+Regions and pins
+~~~~~~~~~~~~~~~~
+
+The width left beside the array, 314 - 194 = 120 um, is split into a west and
+an east region of about 60 um each.
+
+* West region: link FIFOs, FIS receive and transmit, tag contexts, scheduler,
+  pending bitmap and the FIS-side hub at the trunk's west end. The link pins
+  sit on the west edge level with the trunk.
+* East region: AXI slave and the AXI-side hub at the trunk's east end. The SQ
+  ring pair is stacked (2 x 46.8 = 93.6 um high) flush in the south-east
+  corner, and the PRP pair (2 x 42 = 84 um) and the CQ pair beside it are
+  stacked in the north-east corner, pins facing the AXI logic. The SQ pair
+  side by side would be 66.5 um wide and would not fit the region.
+* North edge: APB pins over the north-east region with the register file
+  below them, and the test pins, ``clk_core`` and ``rst_core_n`` over the
+  north-west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Edge
+     - Pins
+     - Contents
+   * - West
+     - 77
+     - Link receive and transmit, ``clk_link``, ``rst_link_n``
+   * - East
+     - 419
+     - AXI (410) and doorbell (9)
+   * - North
+     - 105
+     - APB and ``apb_irq`` (83), ``clk_apb``, ``rst_apb_n``, test (18),
+       ``clk_core``, ``rst_core_n``
+   * - South
+     - 0
+     -
+
+The east pins sit between the two macro stacks, which leave 210 - 93.6 - 84 =
+32.4 um of edge level with the trunk. Pins on every other track need 96 nm on
+M4 and 128 nm on M6, so the edge takes 10.4 + 7.8 = 18.2 pins per um on the two
+layers together, and the 419 pins need 23 um. On M4 alone they would need
+40 um. The pin order files for each edge are written with the floorplan.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros are placed R0 or MY only, because their pins are on M4 along one long
+edge, and on the placement grid, with a 2 um halo. The halo leaves room for
+about five hold buffers on each input pin. Macro clock pins are connected to
+the register tree after clock tree synthesis, not to a tree of their own.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The chip top runs
+the buffer manager's buses over the block on M7 and reserves one M7 track in
+three across the whole block. The floorplan script blocks those tracks and the
+abstract leaves them free. M7 runs north-south, so the crossbar's north-south
+drops from the macro rows to the trunk use M3 and M5 first, and its east-west
+buses never need M7.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps that also run over the macros,
+where M5 reaches their M4 supply stripes, and M8 and M9 straps, which are the
+block's supply pins. Vias between M6 and M8 use the free M7 tracks.
+
+Static IR drop is at most 3% on VDD and on VSS, which is 21 mV at the typical
+supply of 0.7 V. The macros are assumed at 2.5 mW per staging macro and
+1.5 mW per other macro, 16 x 2.5 + 8 x 1.5 = 52 mW, or 74 mA at 0.7 V. Most of
+it is drawn in the staging array. The budget is split evenly: 7 mV in the M8
+and M9 mesh, 7 mV in the M5 and M6 straps and the vias down from M8, and 7 mV
+in the rails and the macros' own stripes. Every macro is crossed by at least
+one VDD and one VSS strap on M5, and every staging macro by two of each, so
+that each feeds its stripes from more than one point. The drop at the chip top
+adds to the block's, which is why the block keeps to its own 3%.
+
+Timing budgets
+--------------
+
+Setup is signed at SS, 0.63 V, 100 C with 5% OCV on cells and nets and 10% on
+the macros. Hold is signed at SS and at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 22 26
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Port delay
+   * - ``clk_core``
+     - 1.111 ns
+     - 35 ps
+     - 10 ps
+     - AXI 450 ps, doorbell 500 ps
+   * - ``clk_link``
+     - 6.667 ns
+     - 200 ps
+     -
+     - 2.7 ns
+   * - ``clk_apb``
+     - 10 ns
+     - 300 ps
+     -
+     - 5 ns
+
+The port budgets leave 1,111 - 450 - 35 = 626 ps inside the block for an AXI
+input or output, and 576 ps for the doorbell, so every such port goes straight
+to or from a flop. A feed-through from an AXI input to an output would have
+1,111 - 2 x 450 - 35 = 176 ps, so no input reaches an output through logic.
+The link ports have 6.667 - 2.7 - 0.2 = 3.77 ns and the APB ports
+10 - 5 - 0.3 = 4.7 ns, which is ample.
+
+An SRAM read is 218 ps in the typical model and 240 ps derated (estimates). A
+read in the same cycle as further logic and a wire to the trunk would leave too
+little of the 1,076 ps that remain after uncertainty, so every macro output is
+captured in a flop beside the macro. A crossbar read is pipelined as follows:
+request registered at the bank, macro read, bank output register, one
+register stage in the trunk, hub register. Data returns four cycles after the
+request (``XBAR_RD_LAT``). A wire across the 314 um die costs about 150 ps
+buffered, so no path crosses the die unregistered.
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in,
+must be within 5% of the period (about 55 ps) before the RTL is frozen. Long
+paths are fixed in the RTL while that is cheap.
+
+Area and threshold voltages
+---------------------------
+
+Cells are counted at the first synthesis, and the sign-off ceiling is twice
+48,000. The starting utilization, cells and macros over the core, is 52%.
+
+SLVT cells may be at most 35% of instances, and LVT is unrestricted. LVT is
+the primary threshold voltage for flops and the clock tree. Because the kit
+update bans every SLVT flop, LVT flops keep the ECO from touching the
+registers.
+
+Kit-update ECO
+--------------
+
+After the frozen block signs off, a project script makes an updated copy of
+the installed kit at build time. It removes every xp33 AOI and OAI cell in all
+threshold voltages and every SLVT flop, and raises the wire capacitance of M1
+to M7 by 12%, in the layer RC for the flow and in the extraction rules for
+sign-off. The ECO is a scripted stage on the frozen routed database. It swaps
+banned cells for legal cells of the same function, repairs timing at the new
+capacitance, reroutes only the nets it touched, and signs off with the same
+limits, a frozen table and the updated kit.
+
+A path whose wires make up a fraction w of its delay slows by about 0.12 w.
+A trunk path carries about 150 ps of buffered wire in its 1,111 ps, so it slows
+by about 18 ps. The frozen design therefore keeps at least 20 ps of setup
+slack on its long-wire paths, where that slack is cheap.
+
+Verification
+------------
+
+The self-checking testbench is written from the Masonry-SNB interface by an
+author other than the RTL's, with a host model, a drive model that completes
+out of order and a scoreboard. Its runs cover the workload with the throughput
+figure and the activity for power, each reset alone in mid-traffic and at its
+minimum length, errors and the mailbox path. The design review's table, with
+the run or model that covers each finding, is in the Masonry-SNB design review.
