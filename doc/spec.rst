@@ -547,9 +547,10 @@ mirrored macro (MY, pins east) and a plain one (R0, pins west) face a shared
 channel of about 12 um, and every channel serves four banks, two in the north
 row and two in the south row. The channel holds each bank's controller and
 registers, about 270 flops a bank (0.29 um2 each) with their logic and hold
-buffers, which at the starting density need about 7 um. Two 2 um halos make
-about 12 um. A pair is therefore 2 x 16.72 + 12 = 45.4 um wide and the four
-pairs, with 4 um between them, 194 um.
+buffers, which at the starting density need about 7 um. The two macro halos
+of 2.16 um (eight rows) bring the channel to about 12 um. A pair is therefore
+2 x 16.72 + 12 = 45.4 um wide, and the four pairs, whose backs are two halos
+(4.32 um) apart, span 4 x 45.44 + 3 x 4.32 = 194.7 um.
 
 The north row and the south row of 84 um macros sit flush with the core's
 north and south edges. Between them runs the trunk, an east-west channel that
@@ -567,20 +568,22 @@ before the page count is fixed.
 Regions and pins
 ~~~~~~~~~~~~~~~~
 
-The width left beside the array, 314 - 194 = 120 um, is split into a west and
+The width left beside the array, 314 - 195 = 119 um, is split into a west and
 an east region of about 60 um each.
 
 * West region: link FIFOs, FIS receive and transmit, tag contexts, scheduler,
-  pending bitmap and the FIS-side hub at the trunk's west end. The link pins
-  sit on the west edge level with the trunk.
+  pending bitmap and the FIS-side hub at the trunk's west end. The two context
+  macros are stacked in the north-west corner, mirrored so that their pins
+  face east. The link pins sit on the west edge level with the trunk, on M4.
 * East region: AXI slave and the AXI-side hub at the trunk's east end. The SQ
   ring pair is stacked (2 x 46.8 = 93.6 um high) flush in the south-east
-  corner, and the PRP pair (2 x 42 = 84 um) and the CQ pair beside it are
-  stacked in the north-east corner, pins facing the AXI logic. The SQ pair
+  corner. The PRP pair (2 x 42 = 84 um) is stacked flush in the north-east
+  corner, with the CQ pair stacked one 12 um channel west of it. All of them
+  are plain (R0), so their pins face west toward the AXI logic. The SQ pair
   side by side would be 66.5 um wide and would not fit the region.
-* North edge: APB pins over the north-east region with the register file
-  below them, and the test pins, ``clk_core`` and ``rst_core_n`` over the
-  north-west.
+* North edge: APB pins over the east region with the register file below
+  them, and the test pins, ``clk_core`` and ``rst_core_n`` over the west
+  region, on M5.
 
 .. list-table::
    :header-rows: 1
@@ -604,17 +607,19 @@ an east region of about 60 um each.
      -
 
 The east pins sit between the two macro stacks, which leave 210 - 93.6 - 84 =
-32.4 um of edge level with the trunk. Pins on every other track need 96 nm on
-M4 and 128 nm on M6, so the edge takes 10.4 + 7.8 = 18.2 pins per um on the two
-layers together, and the 419 pins need 23 um. On M4 alone they would need
-40 um. The pin order files for each edge are written with the floorplan.
+32.4 um of edge level with the trunk, or 28.1 um inside the halos. Pins on
+every other track need 96 nm on M4 and 128 nm on M6, so the edge takes
+10.4 + 7.8 = 18.2 pins per um on the two layers together, and the 419 pins need
+23 um. On M4 alone they would need 40 um. The pins alternate between M4 and M6
+in the order of the pin order files, which the floorplan reads for each edge.
+The die extends 1.08 um (four rows) beyond the core on every side.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 Macros are placed R0 or MY only, because their pins are on M4 along one long
-edge, and on the placement grid, with a 2 um halo. The halo leaves room for
-about five hold buffers on each input pin. Macro clock pins are connected to
+edge, and on the placement grid, with a 2.16 um halo. The halo and the
+channels leave room for about five hold buffers on each input pin. Macro clock pins are connected to
 the register tree after clock tree synthesis, not to a tree of their own.
 
 Routing layers
@@ -717,6 +722,10 @@ sign-off. The ECO is a scripted stage on the frozen routed database. It swaps
 banned cells for legal cells of the same function, repairs timing at the new
 capacitance, reroutes only the nets it touched, and signs off with the same
 limits, a frozen table and the updated kit.
+
+Synthesis and layout of the frozen design already bar every xp cell and every
+SLVT flop, so the ECO should find no banned instance, and its main work is the
+timing repair. It must still show that no banned instance is left.
 
 A path whose wires make up a fraction w of its delay slows by about 0.12 w.
 A trunk path carries about 150 ps of buffered wire in its 1,111 ps, so it slows

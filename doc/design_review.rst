@@ -1,0 +1,222 @@
+Masonry-SNB design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. One worked through
+ordinary operation, one through limits, errors and mode changes, and one
+through the budgets. They worked concrete cases step by step, recomputed the
+budgets and reported only faults that they could show with a failing case.
+The plan was then fixed, and the fixes are part of the Masonry-SNB
+specification and the Masonry-SNB interface. The settled feature-bit, reset
+and SDB rules were reviewed again in the same way, which gave R19 to R24.
+
+The last column names the testbench run, assertion, Murphi model or flow run
+that covers each finding. "Planned" marks one that has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - The drive issues the address for chunk 1 while chunk 0's W beats still
+       flow, which AXI4 allows. SLVERR for any access before chunk k was
+       finished failed every two-chunk read.
+     - Bytes count as requested at the address handshake. The lowest chunk
+       not fully requested waits for the link side only, and any other chunk
+       gets SLVERR.
+     - planned: drive model with addresses ahead of data in test=workload;
+       Murphi message model
+   * - R2
+     - serious
+     - IDENTIFY and READ LOG EXT are PIO data-in. A mailbox that could send
+       only a Register D2H could neither bring the device up nor recover from
+       an NCQ error.
+     - Software composes any FIS sequence, with data through a staging page
+       lent to the mailbox and an APB window.
+     - planned: test=mailbox (IDENTIFY, SET FEATURES, NCQ error log, PIO
+       data-out)
+   * - R3
+     - serious
+     - Auto-activate and non-zero buffer offsets are off after the host's
+       power-on. Using them anyway left the host waiting for a DMA Activate,
+       or overwrote chunk 0 with chunk 1.
+     - Two feature bits set by software. DMA Activate when auto-activate is
+       off, and one DMA Setup per command when offsets are off.
+     - planned: test=features (each bit off)
+   * - R4
+     - serious
+     - A 256-sector read got an error SDB, although hosts send up to 65,536
+       sectors.
+     - Split into NVMe commands of at most 128 sectors on the same tag, done
+       after the last part.
+     - planned: test=split (129, 256 and 65,536 sectors)
+   * - R5
+     - serious
+     - With one page per tag the held address for chunk k + 1 blocked every
+       AXI write for a whole Data FIS, and the link idled for each page
+       turnaround, about 572 MB/s. The figure, timed inside each Data FIS,
+       still read 600.
+     - A second page per tag while pages are free. The figure counts payload
+       over the whole busy window, against a goal of 585 MB/s.
+     - planned: test=workload (``FIGURE link_mbps``)
+   * - R6
+     - serious
+     - With ``rst_core_n`` asserted, synchronously reset ready flops still
+       completed a handshake, the FIFOs' link halves went on taking and could
+       send stale entries, and the drive kept its SQ head.
+     - Handshake outputs gated by the asynchronously cleared synchronized
+       reset. FIFO halves reset by either domain's reset. The core reset also
+       resets the drive's AXI interface and queues.
+     - planned: test=resets (each reset alone in mid-traffic and in each
+       cycle of a crossing, first access after release); four-state reset
+       simulation
+   * - R7
+     - serious
+     - An APB reset alone flipped the configuration toggle and loaded bases
+       of 0 into the core, depending on the parity of earlier commits. Core
+       and link resets raised false events.
+     - Reset-safe toggles that take their state from the other side. The core
+       asks for the configuration after its reset.
+     - planned: test=resets (APB reset after odd and even numbers of
+       commits, mid-traffic)
+   * - R8
+     - serious
+     - After COMRESET or an error SDB the host reused tag 5 while the drive
+       still ran the old CID 5, so a stale CQE completed the new command.
+     - Aborted tags drain and refuse new commands until drained. STATUS.DRAIN
+       tells software when to send the signature FIS.
+     - planned: test=errors (COMRESET and an error CQE mid-traffic, tags
+       reused at once); Murphi message model
+   * - R9
+     - serious
+     - ``link_rx_err`` was ignored, so a corrupted write chunk reached the
+       media. R_ERR on an SDB never reached the core, so its tags hung until
+       the host timed out.
+     - Receive errors end the tag with an interface CRC error. A transmit
+       status FIFO. SDB bits in flight until R_OK and merged back on R_ERR.
+       Other non-data FISes retried.
+     - planned: test=errors (CRC error on a Data and a command FIS, R_ERR on
+       an SDB, a DMA Setup and a Data FIS)
+   * - R10
+     - serious
+     - An error left the failing tag's half-filled page allocated. After 12
+       to 16 errors no tag could get a page.
+     - The failing tag's pages are freed once it has no command at the
+       drive. The others drain.
+     - planned: test=errors (repeated error CQEs, FREE_PAGES read back)
+   * - R11
+     - serious
+     - At 12 pages the 52% outline is 287 x 191 um, which leaves a 23 um
+       trunk, not the 40 um drawn, for about 540 crossbar wires.
+     - Trunk height derived per page count. East-west buses also on M6 over
+       the macro rows. The trunk is judged at global route before the page
+       count is fixed.
+     - planned: global-route run at the chosen page count, congestion map
+       kept with its run record
+   * - R12
+     - minor
+     - Two write DMA Setups queued back to back opened two data phases, and
+       the next Data FIS had no tag.
+     - One data phase on the link at a time.
+     - planned: Murphi message model; testbench assertion on the link
+   * - R13
+     - minor
+     - FUA was dropped from the SQE, and FLUSH CACHE had no way to the
+       drive.
+     - FUA and priority kept in the context and FUA put into the SQE. A
+       Flush with command identifier 32 on software's request.
+     - planned: test=mailbox (FUA checked in the SQE, flush through APB)
+   * - R14
+     - minor
+     - A 597 MB/s goal could not be met by any correct link layer, which
+       sends ALIGN pairs every 256 DWORDs.
+     - The workload's link model is stated, and the figure and goal are
+       redefined as in R5.
+     - planned: test=workload
+   * - R15
+     - minor
+     - Crossing bounds of the source period allowed 6.667 ns on FIFO data and
+       10 ns on configuration data, which the core reads about 2.2 ns after
+       the pointer or toggle.
+     - Every crossing path bounded by 1.111 ns.
+     - Crossing constraints in the functional SDC; planned: sign-off timing
+   * - R16
+     - minor
+     - A 40 ns reset left the APB domain one cycle after its synchronizer.
+       Leaving scan mode reset nothing and left shifted valid bits on the
+       ports.
+     - Minimum lengths of three synchronizer and four handshake cycles of the
+       slowest clock reached (70 ns with APB, 47 ns for core and link).
+       Resets asserted across the exit from scan mode.
+     - planned: test=resets (each reset at its minimum length); scan shift
+       simulation ending with the reset sequence
+   * - R17
+     - minor
+     - The SQ pair did not fit side by side in the 60 um east region, and 419
+       east pins on M4 alone need 40 um of edge.
+     - SQ pair stacked in the south-east corner, east pins on M4 and M6
+       between the stacks.
+     - planned: floorplan check script in CI (pin sides, macro orientation)
+   * - R18
+     - minor
+     - ``fakeram_256x128`` has no byte enable, so a partial strobe would
+       corrupt a page or break the rate of one word a cycle.
+     - Data-window writes need every strobe. A partial one gets SLVERR and
+       its beat is not written.
+     - planned: test=errors (partial strobe, page unchanged)
+   * - R19
+     - serious
+     - With buffer offsets off, a command over 64 KB sent a second DMA Setup
+       at offset 65,536, which the host must reject.
+     - One DMA Setup per queued command, offset 0, whole byte count. The data
+       phase stays open across all its parts.
+     - planned: test=features (offsets off, 256 sectors)
+   * - R20
+     - serious
+     - With auto-activate on and offsets off, a 64 KB write hung after the
+       first 8 KB Data FIS, because auto-activate covers only the first Data
+       FIS after a DMA Setup.
+     - Auto-activate replaces only that first DMA Activate. A DMA Activate
+       precedes every later host Data FIS of the phase.
+     - planned: test=features (auto-activate on, offsets off, 128 sectors)
+   * - R21
+     - serious
+     - With offsets off, two 8 KB reads A and B held one page each. The link
+       was held by A's data phase, and the drive's address for B's second
+       chunk waited for B's first page, which only the link could free, with
+       A's second chunk queued behind it.
+     - A command that fits reserves all pages of its part at once. A read's
+       phase opens, and a write's SQE is submitted, only then. At most one
+       larger command at the drive at a time.
+     - planned: test=features (offsets off, 32 tags of 8 to 128 sectors);
+       Murphi message model
+   * - R22
+     - serious
+     - Without auto-activate, write tags each holding one page waited forever
+       for the 8 KB of room that a DMA Activate needs.
+     - The pages for the next Data FIS are reserved in one step, in FIFO
+       order, before the tag holds any.
+     - planned: test=features (auto-activate off, more write tags than
+       pages)
+   * - R23
+     - serious
+     - A link reset reached running core logic asynchronously through the
+       FIFO's core half, whose pointers could change at any time.
+     - The other domain's reset reaches each FIFO half through a
+       synchronizer on both edges.
+     - planned: test=resets (link reset in each cycle of a transfer);
+       clock-domain crossing check at sign-off
+   * - R24
+     - serious
+     - The transmitter and the aggregator both resent a rejected SDB. The
+       second copy could complete the host's next command on a reused tag.
+     - Only the aggregator resends SDB bits. After three SDBs in a row get
+       R_ERR, the bits are reported as an error.
+     - planned: Murphi message and bitmap models; test=errors (R_ERR on SDBs
+       in a row)
