@@ -635,19 +635,23 @@ buses never need M7.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps that also run over the macros,
-where M5 reaches their M4 supply stripes, and M8 and M9 straps, which are the
-block's supply pins. Vias between M6 and M8 use the free M7 tracks.
+The grid has M1 and M2 rails on every cell row boundary, M5 and M6 straps at a
+5.4 um pitch that also run over the macros, where M5 reaches their M4 supply
+stripes, and M8 and M9 straps at a 10.8 um pitch, which are the block's supply
+pins. The vias between M6 and M8 land on M7 stripes that sit only on free M7
+tracks, one pair every 168 tracks (10.75 um).
 
 Static IR drop is at most 3% on VDD and on VSS, which is 21 mV at the typical
 supply of 0.7 V. The macros are assumed at 2.5 mW per staging macro and
 1.5 mW per other macro, 16 x 2.5 + 8 x 1.5 = 52 mW, or 74 mA at 0.7 V. Most of
 it is drawn in the staging array. The budget is split evenly: 7 mV in the M8
 and M9 mesh, 7 mV in the M5 and M6 straps and the vias down from M8, and 7 mV
-in the rails and the macros' own stripes. Every macro is crossed by at least
-one VDD and one VSS strap on M5, and every staging macro by two of each, so
-that each feeds its stripes from more than one point. The drop at the chip top
-adds to the block's, which is why the block keeps to its own 3%.
+in the rails and the macros' own stripes. The 5.4 um M5 pitch is chosen so
+that the narrowest macro (6.08 um) is crossed by at least one VDD and one VSS
+strap, and each staging macro by three of each, which feed its stripes from
+several points. The drop at the chip top adds to the block's, which is why the
+block keeps to its own 3%. The drop figures come from the sign-off run and rest
+on the assumed macro power, so they are estimates.
 
 Timing budgets
 --------------

@@ -1,0 +1,211 @@
+Masonry-SNB integration notes
+=============================
+
+Masonry-SNB sits between the SATA PHY and link layer on the west and the
+drive's NVMe command processor (the backend) on the east, with APB and test
+access from the north. It is delivered as one hard block, ``masonry_snb``, in
+two versions: the frozen block and its ECO for the kit update. Both have the
+same pins, outline and views. Port meanings, formats and registers are in the
+Masonry-SNB interface, and the design and its budgets in the Masonry-SNB
+specification.
+
+Connections
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Interface
+     - Edge
+     - Connect to
+   * - Link receive and transmit, ``clk_link``, ``rst_link_n``
+     - west
+     - The link layer. ``clk_link`` is the PHY's recovered 150 MHz clock,
+       and ``rst_link_n`` is asserted for each COMRESET.
+   * - AXI4 slave, doorbell
+     - east
+     - The backend's AXI4 master and its doorbell receiver, both on
+       ``clk_core``
+   * - APB, ``apb_irq``, ``clk_apb``, ``rst_apb_n``
+     - north
+     - The controller's APB bridge and interrupt controller, at 100 MHz
+   * - ``clk_core``, ``rst_core_n``
+     - north
+     - The 900 MHz core clock, and the reset that is shared with the
+       backend's AXI interface and NVMe queues
+   * - Test
+     - north
+     - The scan controller
+
+The AXI port has no lock, cache, protection, QoS, region or user signals.
+Leave the master's outputs of those kinds unconnected and tie its inputs of
+those kinds inactive. ``apb_irq`` is a level, synchronous to ``clk_apb``.
+
+AXI rules for the backend
+-------------------------
+
+The block's AXI channel is in order and it holds an address that it cannot
+serve yet, so the backend must keep to these rules to avoid a deadlock or an
+error response.
+
+* Bursts are INCR, with 16-byte beats on 16-byte boundaries, and never cross
+  4 KB.
+* Responses come in address order on each channel, whatever the IDs. The
+  backend must accept them in that order.
+* Addresses may run ahead of data. The backend can issue the address of the
+  next chunk while the current chunk's data still moves.
+* Within one command, chunk k + 1 must never be requested before every byte of
+  chunk k has been requested, and no chunk beyond k + 1 may be requested.
+  Such an address gets SLVERR at once.
+* Every byte of a command's data is moved exactly once.
+* Every write into the data window has all strobes set. A partial strobe gets
+  SLVERR and the beat is lost.
+* CQEs are written in slot order, one full-strobe beat each.
+* A read that must see a write's data is issued after that write's response.
+
+An address in the lowest chunk not yet fully requested can be held with ready
+low until the link side has done its part. That wait ends without any AXI
+transfer, but it holds the whole address channel, so a backend that needs
+other traffic to flow during it must not route that traffic through this port.
+The full rule is in the Masonry-SNB interface, section Chunk ownership, and the
+bounds that the throughput goal assumes of the backend are in its section
+Drive model for the throughput goal.
+
+Resets
+------
+
+The three resets are active low, asserted asynchronously and released
+synchronously inside the block, so their release needs no timing at the chip
+top. ``rst_core_n`` must also reset the backend's AXI interface and NVMe
+queues, because AXI has one reset for master and slave, and the block's rings
+start from slot 0 after it.
+
+Each reset must stay low for its minimum length, which the Masonry-SNB
+interface gives in section Resets: 70 ns for any reset that includes the APB
+domain and 47 ns for the core and link resets. The lengths hold for any order
+of assertion and release.
+
+At power-up, assert all three resets and release them in any order. Software
+then writes the bases and CTRL with ENABLE set, writes COMMIT and waits until
+STATUS.CORE_READY is set. After each link reset it sends the signature FIS
+through the mailbox once STATUS.DRAIN is clear. After a core reset alone the
+block fetches its configuration again without software action.
+
+Leave scan mode only with all three resets asserted. Lower ``scan_mode`` while
+they are low, and hold them low for their minimum lengths after it falls. Scan
+mode bypasses the reset synchronizers, so the tester owns reset while it is
+high. In functional mode tie ``scan_mode`` and ``scan_en`` low.
+
+Clocks and timing
+-----------------
+
+The three clocks are asynchronous to one another, and the block needs no phase
+relation between them. ``clk_link`` may be spread down, never up. The block's
+constraints bound every crossing path by one core period and remove its hold
+check, and declare no clock groups. Keep those exceptions when the block is
+timed at the chip top.
+
+Every output is driven from a flop and no input reaches an output through
+logic. The block was timed with these external delays, which the chip top must
+meet on the far side of each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Clock
+     - Input and output delay outside the block
+   * - ``s_axi_*``
+     - ``clk_core``
+     - 450 ps
+   * - ``db_*``
+     - ``clk_core``
+     - 500 ps
+   * - ``link_*``
+     - ``clk_link``
+     - 2.7 ns
+   * - ``apb_*``
+     - ``clk_apb``
+     - 5 ns
+
+Inputs were timed with a BUFx2 LVT cell as driver and outputs with a 4 fF
+load.
+
+Pins and routing
+----------------
+
+The outline is a 3:2 rectangle with its long edges north and south, sized as
+the Masonry-SNB specification derives in section Floorplan. The pins sit on
+three edges, and the south edge has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Edge
+     - Layers
+     - Pins
+   * - West
+     - M4
+     - Link receive and transmit, ``clk_link``, ``rst_link_n``, level with
+       the trunk
+   * - East
+     - M4 and M6, alternating
+     - AXI and doorbell, between the two macro stacks and level with the
+       trunk
+   * - North
+     - M5
+     - Test, ``clk_core`` and ``rst_core_n`` over the west region, APB,
+       ``apb_irq``, ``clk_apb`` and ``rst_apb_n`` over the east region
+
+The order of the pins along each edge is in the pin order files in
+``flow/pins/`` (``west.txt``, ``east.txt`` and ``north.txt``), which the
+floorplan reads. Each file lists the pins of one edge from its south or west
+end. Order the chip top's wiring to match, so that no bus crosses itself.
+
+Signals route on M1 to M7 inside the block. The chip top may run its buses
+over the block on M7 only on the tracks reserved for it: every third track of
+the block's M7 track grid, starting with its first track. The block's router
+is kept off those tracks, and the abstract leaves them free. The other M7
+tracks, M8 and M9 belong to the block.
+
+Power
+-----
+
+VDD and VSS enter on the block's M8 and M9 straps, at a 10.8 um pitch, which
+are its supply pins. Connect the chip top's grid to them over the whole
+block. The block keeps its static IR drop within 3% of the supply with the
+macro power stated in the Masonry-SNB specification, section Power grid. The
+chip top's own drop adds to the block's.
+
+Hand-off views
+--------------
+
+Each version of the block, frozen and ECO, is handed off with these views,
+which ``make`` builds from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - Routed layout with the macros merged
+   * - LEF
+     - Abstract with pins, obstructions and the free M7 tracks
+   * - Liberty
+     - Timing models of the block at the slow and fast corners
+   * - Netlist
+     - Routed Verilog netlist with scan inserted
+   * - SPEF
+     - Parasitics extracted from the routed layout
+   * - SDC
+     - The block's constraints for the functional and shift modes
+   * - Pin order
+     - The three pin order files
+
+Until a version has signed off, its README entry says so, and its views come
+from the best routed database.
