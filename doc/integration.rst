@@ -82,9 +82,8 @@ queues, because AXI has one reset for master and slave, and the block's rings
 start from slot 0 after it.
 
 Each reset must stay low for its minimum length, which the Masonry-SNB
-interface gives in section Resets: 70 ns for any reset that includes the APB
-domain and 47 ns for the core and link resets. The lengths hold for any order
-of assertion and release.
+interface gives in section Resets. The lengths hold for any order of assertion
+and release.
 
 At power-up, assert all three resets and release them in any order. Software
 then writes the bases and CTRL with ENABLE set, writes COMMIT and waits until
@@ -107,30 +106,9 @@ check, and declare no clock groups. Keep those exceptions when the block is
 timed at the chip top.
 
 Every output is driven from a flop and no input reaches an output through
-logic. The block was timed with these external delays, which the chip top must
-meet on the far side of each pin.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Ports
-     - Clock
-     - Input and output delay outside the block
-   * - ``s_axi_*``
-     - ``clk_core``
-     - 450 ps
-   * - ``db_*``
-     - ``clk_core``
-     - 500 ps
-   * - ``link_*``
-     - ``clk_link``
-     - 2.7 ns
-   * - ``apb_*``
-     - ``clk_apb``
-     - 5 ns
-
-Inputs were timed with a BUFx2 LVT cell as driver and outputs with a 4 fF
+logic. The block was timed with the input and output delays given in the
+Masonry-SNB specification, section Timing budgets, and the chip top must meet
+them on the far side of each pin. Inputs were timed with a BUFx2 LVT cell as driver and outputs with a 4 fF
 load.
 
 Pins and routing

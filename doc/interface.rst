@@ -12,7 +12,8 @@ specification.
 Clocks and resets
 -----------------
 
-The three clocks are asynchronous to one another. Every port belongs to one of
+The three clocks are asynchronous to one another. Their periods are given in
+the Masonry-SNB specification, section Clocks. Every port belongs to one of
 them, as the tables below give.
 
 .. list-table::
@@ -24,14 +25,14 @@ them, as the tables below give.
      - Meaning
    * - ``clk_core``
      - in
-     - Core clock, 1.111 ns (900 MHz). AXI and doorbell ports are timed to it.
+     - Core clock, 900 MHz. AXI and doorbell ports are timed to it.
    * - ``clk_link``
      - in
-     - Link clock from the PHY, 6.667 ns (150 MHz), with down-spread only.
-       Link ports are timed to it.
+     - Link clock from the PHY, 150 MHz with down-spread only. Link ports
+       are timed to it.
    * - ``clk_apb``
      - in
-     - APB clock, 10 ns (100 MHz). APB ports and ``apb_irq`` are timed to it.
+     - APB clock, 100 MHz. APB ports and ``apb_irq`` are timed to it.
    * - ``rst_core_n``
      - in
      - Core reset, active low, asynchronous assertion. It also resets the

@@ -661,25 +661,21 @@ the macros. Hold is signed at SS and at FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 22 22 26
+   :widths: 16 22 22 40
 
    * - Clock
-     - Period
      - Setup uncertainty
      - Hold uncertainty
-     - Port delay
+     - Input and output delay outside the block
    * - ``clk_core``
-     - 1.111 ns
      - 35 ps
      - 10 ps
      - AXI 450 ps, doorbell 500 ps
    * - ``clk_link``
-     - 6.667 ns
      - 200 ps
      -
      - 2.7 ns
    * - ``clk_apb``
-     - 10 ns
      - 300 ps
      -
      - 5 ns
