@@ -11,7 +11,9 @@ specification and the Masonry-SNB interface. The settled feature-bit, reset
 and SDB rules were reviewed again in the same way, which gave R19 to R24.
 
 The last column names the testbench run, assertion, Murphi model or flow run
-that covers each finding. "Planned" marks one that has not run yet.
+that covers each finding. "Planned" marks one that has not run yet. The Murphi
+runs are those of ``make model`` listed in the Masonry-SNB specification,
+section Model checking, together with the cases that the models found.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +32,8 @@ that covers each finding. "Planned" marks one that has not run yet.
      - Bytes count as requested at the address handshake. The lowest chunk
        not fully requested waits for the link side only, and any other chunk
        gets SLVERR.
-     - planned: drive model with addresses ahead of data in test=workload;
-       Murphi message model
+     - Murphi message model, ownership invariant (passed); planned: drive
+       model with addresses ahead of data in test=workload
    * - R2
      - serious
      - IDENTIFY and READ LOG EXT are PIO data-in. A mailbox that could send
@@ -91,8 +93,9 @@ that covers each finding. "Planned" marks one that has not run yet.
        still ran the old CID 5, so a stale CQE completed the new command.
      - Aborted tags drain and refuse new commands until drained. STATUS.DRAIN
        tells software when to send the signature FIS.
-     - planned: test=errors (COMRESET and an error CQE mid-traffic, tags
-       reused at once); Murphi message model
+     - Murphi message model, COMRESET during a drain (passed); planned:
+       test=errors (COMRESET and an error CQE mid-traffic, tags reused at
+       once)
    * - R9
      - serious
      - ``link_rx_err`` was ignored, so a corrupted write chunk reached the
@@ -124,7 +127,8 @@ that covers each finding. "Planned" marks one that has not run yet.
      - Two write DMA Setups queued back to back opened two data phases, and
        the next Data FIS had no tag.
      - One data phase on the link at a time.
-     - planned: Murphi message model; testbench assertion on the link
+     - Murphi message model, second data phase is an error (passed);
+       planned: testbench assertion on the link
    * - R13
      - minor
      - FUA was dropped from the SQE, and FLUSH CACHE had no way to the
@@ -194,8 +198,8 @@ that covers each finding. "Planned" marks one that has not run yet.
      - A command that fits reserves all pages of its part at once. A read's
        phase opens, and a write's SQE is submitted, only then. At most one
        larger command at the drive at a time.
-     - planned: test=features (offsets off, 32 tags of 8 to 128 sectors);
-       Murphi message model
+     - planned: test=features (offsets off, 32 tags of 8 to 128 sectors).
+       The Murphi models leave the feature bits out.
    * - R22
      - serious
      - Without auto-activate, write tags each holding one page waited forever
@@ -218,5 +222,5 @@ that covers each finding. "Planned" marks one that has not run yet.
        second copy could complete the host's next command on a reused tag.
      - Only the aggregator resends SDB bits. After three SDBs in a row get
        R_ERR, the bits are reported as an error.
-     - planned: Murphi message and bitmap models; test=errors (R_ERR on SDBs
-       in a row)
+     - Murphi message and bitmap models (passed); planned: test=errors
+       (R_ERR on SDBs in a row)

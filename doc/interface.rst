@@ -132,8 +132,9 @@ delivers whole frames. The block does not check the framing on receive.
 The block can drop ``link_tx_valid`` between the DWORDs of a frame, and the
 link layer then sends HOLD. ``link_tx_done`` must pulse exactly once for each
 transmitted frame, in the order in which the frames were sent, at any time
-after the frame's last DWORD. The block can offer the next frame before the
-status of the previous one has come.
+after the frame's last DWORD. After an SDB or a queued Data FIS the block can
+offer the next frame before that frame's status has come (see `Transmit
+order`_).
 
 A received frame that ends with ``link_rx_err`` set is dropped. If it is a
 Data FIS of a queued write, the chunks it was written into are not released to
@@ -150,13 +151,16 @@ The block acts on two received FIS types and drops every other one.
 
    * - Received FIS
      - Action
-   * - Register H2D (0x27), C = 1, command 0x60 or 0x61, block enabled and
-       not in the error state
-     - Queued command. Decoded as in `Queued commands`_.
-   * - Register H2D (0x27), C = 1, any other case
-     - Placed in the receive mailbox (see `Mailbox`_).
-   * - Register H2D (0x27), C = 0
-     - Dropped (device control is not supported).
+   * - Register H2D (0x27), C = 1, command 0x60 or 0x61, block enabled
+     - Queued command. Decoded as in `Queued commands`_, or refused as in
+       `Errors`_.
+   * - Register H2D (0x27), C = 1, any other command, or any command while
+       the block is not enabled
+     - Placed in the receive mailbox (see `Mailbox`_) if the frame is five
+       DWORDs long and the mailbox is empty. Dropped otherwise.
+   * - Register H2D (0x27), C = 0, or any Register H2D that ends with
+       ``link_rx_err``
+     - Dropped. Device control is not supported.
    * - Data (0x46)
      - Payload for the open write data phase, or for the lent page when no
        queued data phase is open and ``MBX_PAGE_CTRL.RX_DATA`` is set. Dropped
@@ -165,7 +169,7 @@ The block acts on two received FIS types and drops every other one.
      - Dropped.
 
 "Enabled" means that the core holds a configuration with ``CTRL.ENABLE`` set
-(see `APB registers`_). A command that goes to a full mailbox is dropped.
+(see `APB registers`_).
 
 The Register H2D fields that the block reads are these (DWORD and bit, DWORD 0
 first, little-endian):
@@ -509,8 +513,11 @@ Completion ring
 
 The drive writes each CQE with one full-strobe beat into the next CQ slot,
 starting at slot 0 after a core reset with phase 1, as NVMe defines. The block
-takes the CQE in its head slot once it has been written, matches it to a tag
-by its command identifier, and then rings the CQ head doorbell. The drive must
+takes CQEs in slot order from its head slot, each once it has been written
+with a full-strobe beat, matches it to a tag by its command identifier, and
+then rings the CQ head doorbell. A slot written ahead of the head waits for
+the slots before it. A CQ beat with any strobe clear stores only its strobed
+bytes, answers OKAY and is not taken as a completion. The drive must
 not write a slot beyond 63 slots past the last CQ head value rung. Because at
 most 33 commands are at the drive, this never limits it. A read of the CQ
 window returns what was written.
@@ -654,17 +661,19 @@ PSLVERR.
      - 1
      - Interrupt, level, active high
 
-Accesses complete without wait states, except that ``MBX_PAGE_DATA`` waits
-while the core makes the access, and a write to ``CTRL`` or to a base register
-waits while ``COMMIT`` reads busy. An address not in the register table gets
-PSLVERR, and so does an access to ``MBX_PAGE_DATA`` while no page is lent. A
-write to a read-only register is ignored without error, and a write-only
-register reads as zero.
+Every access has one wait state. A write has more while an earlier operation
+(a commit, a mailbox, flush, page or error-clear request) is still on its way
+to the core, which is a few core and APB cycles, and an access to
+``MBX_PAGE_DATA`` has more while the core reads or writes the page. Because
+writes wait in this way, the core never takes a configuration that is half old
+and half new. An address not in the register table gets PSLVERR. A write to a
+read-only register is ignored without error, and a write-only register reads
+as zero.
 
 Register table
 ~~~~~~~~~~~~~~
 
-Reset values are zero except for ``ID``.
+Reset values are zero except for ``ID`` and ``MBX_TX_CTRL.LEN``.
 
 .. list-table::
    :header-rows: 1
@@ -687,8 +696,7 @@ Reset values are zero except for ``ID``.
      - COMMIT
      - W, RO
      - Write 1 to bit 0 to send CTRL and the four bases to the core. Bit 0
-       reads 1 (BUSY) until the core holds them. A write while busy is
-       ignored.
+       reads 1 (BUSY) until the core holds them.
    * - 0x010, 0x014
      - SQ_BASE_LO, SQ_BASE_HI
      - RW
@@ -733,7 +741,8 @@ Reset values are zero except for ``ID``.
      - FLUSH
      - W
      - Write 1 to bit 0 to submit an NVMe Flush with command identifier 32.
-       Ignored while FLUSH_BUSY is set.
+       Write it only while FLUSH_BUSY is clear. The block does not check
+       this.
    * - 0x04C
      - FLUSH_STATUS
      - RO
@@ -753,17 +762,18 @@ Reset values are zero except for ``ID``.
    * - 0x09C
      - MBX_TX_CTRL
      - RW
-     - [2:0] LEN in DWORDs (1 to 7). [8] DATA: send a Data FIS from the lent
-       page instead. [27:16] its payload length in DWORDs (1 to 1,024).
-       [31] GO: write 1 to send, reads 1 while busy. A write while busy is
-       ignored.
+     - [2:0] LEN in DWORDs (1 to 7, reset value 1). [8] DATA: send a Data FIS
+       from the lent page instead. [27:16] its payload length in DWORDs (1 to
+       1,024). [31] GO: write 1 to send, reads 1 while busy. GO is ignored
+       while busy.
    * - 0x0A0
      - MBX_PAGE_CTRL
      - RW
-     - [0] LEND: the core lends a staging page while it is set.
-       [1] RX_DATA: the next host Data FIS outside a queued data phase is
-       written into the lent page. It clears when such a FIS ends without
-       error.
+     - [0] LEND: writing 1 asks the core for a staging page, writing 0
+       returns it. [1] RX_DATA: written as 1 together with LEND = 1, the next
+       host Data FIS outside a queued data phase goes into the lent page.
+       It reads the core's state and clears when that FIS ends, with or
+       without ``link_rx_err``, or at a link reset.
    * - 0x0A4
      - MBX_PAGE_ADDR
      - RW
@@ -772,7 +782,8 @@ Reset values are zero except for ``ID``.
    * - 0x0A8
      - MBX_PAGE_DATA
      - RW
-     - The lent page's DWORD at MBX_PAGE_ADDR
+     - The lent page's DWORD at MBX_PAGE_ADDR. With no page lent it reads 0
+       and a write is dropped, without error.
 
 STATUS, apart from MBX_RX_FULL, follows the core through synchronizers and is
 a few APB cycles behind it. FREE_PAGES counts the staging pages that no tag
@@ -788,9 +799,10 @@ every later access and command uses it. The block does not check that the
 queue is idle, so you commit only while no queued command is outstanding. A
 SATA host sends SET FEATURES, which changes the feature bits, only then.
 
-After a core reset the core asks for the configuration again. The APB side
-sends the current register values as if COMMIT had been written, and COMMIT
-reads busy meanwhile.
+After a core reset the core asks for the configuration again. If COMMIT has
+been written since the last APB reset, the APB side sends the current register
+values as if COMMIT had been written again, and COMMIT reads busy meanwhile.
+Otherwise CORE_READY stays clear until you write COMMIT.
 
 Interrupts
 ~~~~~~~~~~
@@ -809,7 +821,8 @@ event in the same cycle as the clear sets the bit again.
    * - ERROR
      - The block enters the error state
    * - MBX_RX
-     - A command is placed in the receive mailbox
+     - A command is placed in the receive mailbox, or a host Data FIS has
+       been written into the lent page (RX_DATA cleared)
    * - MBX_TX_DONE
      - A mailbox FIS got R_OK, or failed for good
    * - FLUSH_DONE
@@ -845,10 +858,15 @@ tags are reported in the next Set Device Bits FIS, which the block sends when
 the transmitter is free. One SDB carries every tag done since the previous
 one.
 
+Transmit order
+~~~~~~~~~~~~~~
+
 Only one data phase is open on the link at a time. A data phase lasts from a
 DMA Setup until its transfer count has moved. While it is open, the block sends
-only that phase's Data FIS and DMA Activate FISes. A Register D2H or SDB that
-is ready meanwhile waits until the phase ends.
+only that phase's Data and DMA Activate FISes and the Register D2H that
+answers a new command. An SDB or mailbox FIS waits until the phase ends.
+After a Register D2H, DMA Setup, DMA Activate or mailbox FIS, the block sends
+nothing more until the status of that frame has come back.
 
 Feature bits
 ~~~~~~~~~~~~
@@ -893,22 +911,24 @@ without waiting for a whole part, and keeps it while its pages are reused.
 Completion reporting
 ~~~~~~~~~~~~~~~~~~~~
 
-The bits of an SDB stay in flight until its status comes back. R_OK retires
-them. R_ERR puts them back into the pending set, and they go out with the next
+Only one SDB is in flight at a time. Its bits stay in flight until its status
+comes back, and the next SDB waits for that. R_OK retires them. R_ERR puts them back into the pending set, and they go out with the next
 SDB, together with any tag done meanwhile. After three SDBs in a row get R_ERR,
 the block enters the error state with cause 4. SDBs are sent again only in this
 way, and a tag's bit is set once for each command.
 
-A tag can take a new command once its bit has left in an SDB. The host reuses a
-tag only after it has received that SDB, which then gets R_OK.
+A tag can take a new command once its completion is recorded for an SDB.
+The host reuses a tag only after it has received that SDB, which then gets
+R_OK.
 
 Retries
 ~~~~~~~
 
-A Register D2H, DMA Setup, DMA Activate or mailbox FIS that gets R_ERR is sent
-again, up to three times. If the last try gets R_ERR too, the block enters the
-error state with cause 4. A Data FIS that gets R_ERR is not sent again, and its
-tag ends with cause 3.
+A Register D2H, DMA Setup, DMA Activate or mailbox FIS, a mailbox Data FIS
+included, that gets R_ERR is sent again, up to three times. If the last try
+gets R_ERR too, the block enters the error state with cause 4, and a mailbox
+FIS then sets MBX_TX_DONE. A queued Data FIS that gets R_ERR is not sent
+again, and its tag ends with cause 3.
 
 Errors
 ------
@@ -934,7 +954,7 @@ ERR_INFO reports them.
      - The Data FIS's tag
    * - 4
      - R_ERR on three SDBs in a row, or on the last try of another FIS
-     - The lowest tag in the lost SDB, the FIS's tag, or 0
+     - The tag of a DMA Setup or DMA Activate, else 0
    * - 5
      - A queued command for a tag that is active or draining
      - The command's tag
@@ -943,10 +963,11 @@ ERR_INFO reports them.
      - The command's tag
 
 A command refused with cause 5 or 6 is answered with the refused Register D2H
-and gets no context. For the other causes the block sends an error SDB whose
-SActive carries every tag already done and not yet reported. In every case
-ERR_INFO records the first error, ERROR is set in STATUS and IRQ_STATUS, and
-every tag still outstanding, the failing one included, is aborted.
+and gets no context. In every case the block then sends an error SDB whose
+SActive carries every tag already done and not yet reported, ERR_INFO records
+the error, ERROR is set in STATUS and IRQ_STATUS, and every tag still
+outstanding, the failing one included, is aborted. If errors of several causes
+come in one cycle, ERR_INFO takes the first in the order 1, 2, 3 and 4, 5 and 6.
 
 An aborted tag that has no command at the drive ends at once. One with a
 command at the drive drains until that command's CQE has been taken: its data
@@ -956,10 +977,13 @@ command at the drive any more. An abort closes the open data phase. A host
 Data FIS that was already activated is still taken, and its data is
 discarded.
 
-In the error state every received command goes to the mailbox, so the host can
-read the NCQ error log. A later error is not recorded. Writing ERR_CLEAR ends
-the error state at once. You should wait for DRAIN to fall first, because a
-command for a tag that is still draining is refused with cause 5.
+In the error state a queued command is refused with the refused Register D2H
+and nothing is recorded, while non-queued commands still go to the mailbox, so
+the host can read the NCQ error log. A later error is not recorded either.
+Writing ERR_CLEAR ends the error state at once, and so does a link reset.
+ERR_INFO keeps its value until the next error. You should wait for DRAIN to
+fall before ERR_CLEAR, because a command for a tag that is still draining is
+refused with cause 5.
 
 Mailbox
 -------
@@ -970,10 +994,10 @@ host's next command finds it empty. You answer with FISes that you write into
 MBX_TX_FIS and send with MBX_TX_CTRL. A mailbox FIS waits until no data phase
 is open, and its order against SDBs and other queued FISes is free.
 
-For data, you set MBX_PAGE_CTRL.LEND and wait for PAGE_LENT. The page is taken
-from the free pages in turn with the waiting tags. You then reach it through
-MBX_PAGE_ADDR and MBX_PAGE_DATA, and clear LEND when you are done, which
-returns the page. A Data FIS with MBX_TX_CTRL.DATA set carries payload DWORDs
+For data, you write 1 to MBX_PAGE_CTRL.LEND and wait for PAGE_LENT. The page
+is taken from the free pages ahead of the waiting tags. You then reach it
+through MBX_PAGE_ADDR and MBX_PAGE_DATA, and write 0 to LEND when you are
+done, which returns the page. A Data FIS with MBX_TX_CTRL.DATA set carries payload DWORDs
 0 onward of the page, after a header DWORD that the block writes. While GO or
 RX_DATA reads 1, the order of your page accesses against the link's is free.
 
@@ -1002,10 +1026,10 @@ DSC, and 0x58 adds DRQ.
        and the checksum in byte 511. Write ERR_CLEAR after the log has been
        sent and DRAIN has fallen.
    * - PIO data-out (for example WRITE LOG EXT), up to 4 KB
-     - Release the mailbox. Lend a page and set RX_DATA. Send a PIO Setup
-       with D = 0, status 0x58 and the transfer count. Wait until RX_DATA
-       reads 0, read the data, and send a Register D2H with I = 1 and status
-       0x50.
+     - Release the mailbox. Write MBX_PAGE_CTRL with LEND and RX_DATA set and
+       wait for PAGE_LENT. Send a PIO Setup with D = 0, status 0x58 and the
+       transfer count. Wait for MBX_RX (RX_DATA reads 0), read the data, and
+       send a Register D2H with I = 1 and status 0x50.
    * - FLUSH CACHE (0xE7, 0xEA)
      - Release the mailbox. Write FLUSH and wait for FLUSH_DONE. Send a
        Register D2H with I = 1 and status 0x50, or 0x51 with error 0x04 if
@@ -1044,17 +1068,17 @@ follows.
    * - A completion and an SDB being built or in flight
      - The tag goes into this SDB or the next, never both and never neither
        (see `Completion reporting`_).
-   * - A new command for a tag whose bit is in an SDB without status
+   * - A new command for a tag whose bit waits for an SDB or its status
      - Accepted. The host can only have reused the tag after receiving that
        SDB, which then gets R_OK. Should it get R_ERR instead, the bit is sent
        again and reports the new command early.
    * - Two commands on one tag
      - The second is refused with cause 5 if the first is still active or
-       draining. A tag is active from its command's acceptance until its bit
-       leaves in an SDB.
+       draining. A tag is active from its command's acceptance until its
+       completion is recorded for an SDB.
    * - APB commit and traffic
-     - Applied at once (see `Configuration`_). Writes to CTRL and the bases
-       wait while COMMIT reads busy, so the core never takes a mixed set.
+     - Applied at once (see `Configuration`_). Register writes wait while a
+       commit is on its way, so the core never takes a mixed set.
    * - APB reset and a commit in flight
      - The core takes the whole configuration or none of it.
    * - Mailbox FIS and queued FISes
@@ -1064,7 +1088,8 @@ follows.
    * - A host Data FIS with both a queued data phase open and RX_DATA set
      - It belongs to the queued data phase.
    * - Lending a page and tags waiting for pages
-     - The mailbox waits for a page in turn with the tags.
+     - The mailbox gets the next free page ahead of the waiting tags, but
+       after an address that waits for a read command's page.
    * - Flush and queued commands
      - Free. The flush takes an SQ slot like any command and reports only
        through APB.
@@ -1106,15 +1131,16 @@ A reset of one domain alone does the following.
    * - ``rst_link_n``
      - A COMRESET. The FIFOs are cleared and every tag is aborted, with no SDB
        and no report of tags already done. Tags at the drive drain as in
-       `Errors`_, and DRAIN_DONE follows. LINK_RESET is raised. A mailbox FIS
-       not yet sent is dropped, GO clears without MBX_TX_DONE, and RX_DATA
-       clears. The error state, a lent page and the receive mailbox are kept.
+       `Errors`_, and DRAIN_DONE follows. LINK_RESET is raised and the error
+       state ends. A mailbox FIS not yet sent is dropped, GO clears without
+       MBX_TX_DONE, and RX_DATA clears. A lent page and the receive mailbox
+       are kept.
    * - ``rst_apb_n``
-     - Every register returns to its reset value and ``apb_irq`` falls. LEND
-       reads 0, so the core returns a lent page. The core keeps its
-       configuration and goes on. A command that would go to the mailbox
-       while the APB domain is in reset is dropped, and events in that time
-       are lost.
+     - Every register returns to its reset value and ``apb_irq`` falls. The
+       core keeps its configuration and a lent page, and goes on. STATUS shows
+       the page as lent while LEND reads 0, and writing 0 to LEND returns it.
+       Events in that time are lost, so after an APB reset you write 1 to
+       MBX_RX_CTRL to empty the mailbox.
 
 Minimum length
 ~~~~~~~~~~~~~~

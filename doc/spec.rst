@@ -66,8 +66,9 @@ The link delivers one DWORD per link cycle at the SATA Gen3 DWORD rate of
 per core cycle on each side. The core clock is six times the DWORD rate, so
 the link needs one crossbar word every 24 core cycles, and the FIS side of the
 crossbar is idle for 23 of every 24 cycles of a Data FIS. That margin lets the
-FIS units share one crossbar port and lets a Data FIS start from a page with a
-four-cycle read latency without gaps. The link clock comes from the PHY with
+FIS units share one crossbar port and lets a Data FIS start from a page
+without gaps, although a crossbar read takes seven cycles (see `Timing
+budgets`_). The link clock comes from the PHY with
 spread spectrum. It spreads down only, so 6.667 ns is its shortest period.
 
 Asynchronous crossings
@@ -313,13 +314,19 @@ sections Data window and parts and Submission ring.
 Transmit order
 ~~~~~~~~~~~~~~
 
-The transmitter arbitrates whole frames. Only one data phase is open on the
-link at a time, and while it is open the transmitter sends only that phase's
-Data and DMA Activate FISes. Outside a data phase it sends the Register D2H
-that answers a command ahead of other FISes, because the host sends nothing
-more until it arrives. The interface
-gives the orders that the block guarantees and those that are free, in section
-Concurrent requests.
+The transmitter arbitrates whole frames in this order: the SDB, the Register
+D2H that answers a command, the scheduler's DMA Setup, DMA Activate and Data
+FISes, and last the mailbox FIS. Only one SDB is in flight at a time. While a
+data phase is open, the SDB and the mailbox FIS wait, so only that phase's
+FISes and a Register D2H can go. The Register D2H is never held back, because
+the host sends nothing more until it arrives.
+
+A non-data frame (Register D2H, DMA Setup, DMA Activate, mailbox FIS) keeps the
+transmitter until its status has come back, because an R_ERR must resend it
+before anything else. An SDB's status goes to the aggregator and a Data FIS's
+status to the scheduler, so the transmitter does not wait for them. The
+interface gives the orders that the block guarantees and those that are free,
+in section Concurrent requests.
 
 Chunk ownership
 ~~~~~~~~~~~~~~~
@@ -404,6 +411,10 @@ rules that settle them are these.
 With these rules a data phase never waits for a page that only the link could
 free, and the drive's address channel never waits for a chunk that only the
 drive could supply.
+
+The larger command of the third rule holds at most two pages at a time. It
+takes them outside the FIFO, and while it runs two pages are kept back from
+the other tags for it, so it always finds room for its next chunk.
 
 Completion path
 ---------------
@@ -691,9 +702,9 @@ An SRAM read is 218 ps in the typical model and 240 ps derated (estimates). A
 read in the same cycle as further logic and a wire to the trunk would leave too
 little of the 1,076 ps that remain after uncertainty, so every macro output is
 captured in a flop beside the macro. A crossbar read is pipelined as follows:
-request registered at the bank, macro read, bank output register, one
-register stage in the trunk, hub register. Data returns four cycles after the
-request (``XBAR_RD_LAT``). A wire across the 314 um die costs about 150 ps
+hub register, trunk register, request registered at the bank, macro read into
+the bank output register, trunk register, hub register. Data returns seven
+cycles after the request (``XBAR_RD_LAT``). A wire across the 314 um die costs about 150 ps
 buffered, so no path crosses the die unregistered.
 
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in,
@@ -731,6 +742,117 @@ A path whose wires make up a fraction w of its delay slows by about 0.12 w.
 A trunk path carries about 150 ps of buffered wire in its 1,111 ps, so it slows
 by about 18 ps. The frozen design therefore keeps at least 20 ps of setup
 slack on its long-wire paths, where that slack is cheap.
+
+Model checking
+--------------
+
+The NCQ ordering rules and the chunk ownership between the link and the drive
+were checked in Murphi before their RTL was written, with ``make model``. Two
+models run at the smallest size at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Model
+     - Size
+     - Contents
+   * - Message model
+     - Two tags, one page, one chunk, and a variant with two pages and two
+       chunks
+     - Host, block, drive and link as messages. A drive that issues addresses
+       ahead of data, the second page, R_ERR on any frame, COMRESET during a
+       drain. A message that a state does not expect is an error.
+   * - Bitmap model
+     - Two tags, cycle by cycle
+     - The aggregator's pipeline from the CQE register to the SDB's status,
+       with its per-tag flops, the bitmap and the in-flight set, and only the
+       stalls and bypasses of `Completion path`_
+
+They check ownership (the link and the drive never own one chunk at once),
+data (the host and the drive read only data written for the same command),
+order (no SDB bit before the tag's last Data FIS is acknowledged, no tag
+reported twice, one data phase at a time) and deadlock. Each model also has
+broken variants, built from a one-line change, which must report their
+violation, so a check that cannot fail would show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 24 22 22
+
+   * - Run of ``make model``
+     - States
+     - Time
+     - Result
+   * - Message model
+     - 169,006
+     - 2 s
+     - no error
+   * - Message model, two pages and two chunks
+     - 1,316,843
+     - 31 s
+     - no error
+   * - Bitmap model
+     - 7,857
+     - 3 s
+     - no error
+   * - Four broken variants
+     -
+     -
+     - each violation reported
+
+While they still followed the plan literally, the models found the cases
+below. The design now follows the decision in each, and each trace is a
+testbench test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - Id
+     - Failing case
+     - Decision
+   * - M1
+     - A read's DMA Setup gets R_ERR while its Data FIS is already queued
+       behind it, so the host sees a Data FIS outside a data phase.
+     - A read's Data FIS enters the transmit FIFO only after the R_OK of its
+       DMA Setup has reached the core. The DMA Setup is resent first.
+   * - M2
+     - A drive address held for the link side when COMRESET starts a drain
+       waits for host data that never comes, so the drain never ends.
+     - A held address whose tag starts to drain gets SLVERR.
+   * - M3
+     - A pending SDB bit survives COMRESET and is sent to a host that no
+       longer holds the tag.
+     - COMRESET clears the bitmap, the in-flight set and the SDB resend
+       count. A tag whose CQE was already taken is released, not drained.
+   * - M4
+     - The host reuses a tag as soon as it has the SDB, and the new command
+       crosses the receive FIFO before the R_OK crosses back, so it is
+       refused with cause 5.
+     - A tag's context is released no later than the moment its bit is
+       written into an SDB. On R_ERR the bit is merged back, which is safe
+       because the host has not received it.
+   * - M5
+     - After M4, the old in-flight bit and the new pending bit of one tag
+       exist together.
+     - The bitmap set neither tests nor clears the in-flight set, and an SDB
+       is granted only while the in-flight set is empty.
+   * - B1
+     - A read's CQE and the R_OK of its last Data FIS arrive in the same
+       cycle, both are held, and the tag is never reported.
+     - The bitmap stage takes a data-done event of the same cycle as a
+       bypass.
+
+The models also fixed that only one SDB is in flight at a time, that the
+third R_ERR in a row on SDBs reports the bits as an error while other non-data
+FISes get three resends, and that a completion already in the CQE register
+when COMRESET arrives is dropped.
+
+The models leave out the feature bits (they send one DMA Setup per chunk and
+no DMA Activate), the split into NVMe parts, error CQEs and the error state,
+the mailbox apart from the signature FIS, and the APB domain. The testbench
+covers those, as the Masonry-SNB design review lists.
 
 Verification
 ------------
