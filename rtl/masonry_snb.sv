@@ -680,6 +680,7 @@ module masonry_snb (
     .cfg_buf_offset  (cfg_buf_offset),
     .abort           (abort),
     .link_reset      (link_reset),
+    .tag_drain       (tag_drain),
     .ps_valid        (ps_valid),
     .ps_tag          (ps_tag),
     .ps_write        (ps_write),

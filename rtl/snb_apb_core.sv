@@ -376,9 +376,10 @@ module snb_apb_core
     events_new[EV_DRAIN_DONE] = drain_done;
     events_new[EV_LINK_RESET] = link_reset && !link_reset_d && (settle == 3'd7);
     events_new[EV_PAGE_LENT] = lent && !lent_d;
+    events_new[EV_MBX_FULL] = mbx_rx_valid;
   end
 
-  assign status_now = {mbx_rx_armed, free_pages, mbx_rx_full, lent, error_state, draining, core_ready};
+  assign status_now = {mbx_rx_armed, free_pages, lent, error_state, draining, core_ready};
   assign err_info_now = {err_status, err_cause, err_tag};
 
   always_ff @(posedge clk) begin

@@ -76,6 +76,7 @@ module snb_apb_regs
   logic                config_wanted;
   logic                tx_busy;
   logic                flush_busy;
+  logic                rx_full;
   logic [11:0]         tx_dwords_field;
   logic                b_take;
   logic                channel_free;
@@ -105,7 +106,7 @@ module snb_apb_regs
       12'h024: read_value = {24'd0, a_prp_base[39:32]};
       12'h028: read_value = {a_data_base[31:21], 21'd0};
       12'h02C: read_value = {24'd0, a_data_base[39:32]};
-      12'h030: read_value = {19'd0, status[9:5], 1'b0, flush_busy, tx_busy, status[4:0]};
+      12'h030: read_value = {19'd0, status[8:4], 1'b0, flush_busy, tx_busy, rx_full, status[3:0]};
       12'h034: read_value = {25'd0, irq_status};
       12'h038: read_value = {25'd0, irq_enable};
       12'h040: read_value = {1'b0, err_info[23:9], 4'd0, err_info[8:5], 3'd0, err_info[4:0]};
@@ -117,7 +118,7 @@ module snb_apb_regs
       12'h058: read_value = rx_fis[2];
       12'h05C: read_value = rx_fis[3];
       12'h060: read_value = rx_fis[4];
-      12'h064: read_value = {31'd0, status[4]};
+      12'h064: read_value = {31'd0, rx_full};
       12'h080: read_value = a_tx_fis[31:0];
       12'h084: read_value = a_tx_fis[63:32];
       12'h088: read_value = a_tx_fis[95:64];
@@ -126,7 +127,7 @@ module snb_apb_regs
       12'h094: read_value = a_tx_fis[191:160];
       12'h098: read_value = a_tx_fis[223:192];
       12'h09C: read_value = {tx_busy, 3'd0, tx_dwords_field, 7'd0, a_tx_data, 5'd0, a_tx_len};
-      12'h0A0: read_value = {30'd0, status[10], a_page_ctrl[0]};
+      12'h0A0: read_value = {30'd0, status[9], a_page_ctrl[0]};
       12'h0A4: read_value = {22'd0, a_page_addr};
       12'h0A8: read_value = '0;
       default: known = 1'b0;
@@ -176,6 +177,7 @@ module snb_apb_regs
       committed <= 1'b0;
       tx_busy <= 1'b0;
       flush_busy <= 1'b0;
+      rx_full <= 1'b0;
     end else begin
       if (a_req && a_ack_sync) begin
         a_req <= 1'b0;
@@ -191,11 +193,15 @@ module snb_apb_regs
         commit_busy <= 1'b1;
       end
 
-      if (b_take && b_events[EV_MBX_TX_DONE]) begin
+      // a link reset drops the mailbox FIS, a core reset also the flush
+      if (b_take && (b_events[EV_MBX_TX_DONE] || b_events[EV_LINK_RESET] || b_events[EV_CFG_WANTED])) begin
         tx_busy <= 1'b0;
       end
-      if (b_take && b_events[EV_FLUSH_DONE]) begin
+      if (b_take && (b_events[EV_FLUSH_DONE] || b_events[EV_CFG_WANTED])) begin
         flush_busy <= 1'b0;
+      end
+      if (b_take && b_events[EV_MBX_FULL]) begin
+        rx_full <= 1'b1;
       end
 
       case (p_state)
@@ -275,6 +281,7 @@ module snb_apb_regs
             if (pwdata[0]) begin
               a_req <= 1'b1;
               a_op <= OP_MBX_RELEASE;
+              rx_full <= 1'b0;
             end
           end
           12'h080: a_tx_fis[31:0] <= pwdata;

@@ -90,9 +90,10 @@ package snb_pkg;
   parameter int EV_LINK_RESET = 5;
   parameter int EV_PAGE_LENT = 6;
   parameter int EV_CFG_WANTED = 7;
-  parameter int NUM_EVENTS = 8;
+  parameter int EV_MBX_FULL = 8;
+  parameter int NUM_EVENTS = 9;
 
   // core to APB status word
-  parameter int STATUS_W = 11;
+  parameter int STATUS_W = 10;
 
 endpackage

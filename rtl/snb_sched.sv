@@ -8,6 +8,7 @@ module snb_sched
   input  logic                    cfg_buf_offset,
   input  logic                    abort,
   input  logic                    link_reset,
+  input  logic [NUM_TAGS-1:0]     tag_drain,
 
   // part start
   input  logic                    ps_valid,
@@ -931,7 +932,8 @@ module snb_sched
     assign link_sent[p] = chunk_out && (ph_page == PAGE_W'(p));
     assign moved_after = {1'b0, pg_moved[p]} + {1'b0, xm_bytes};
     assign drive_done[p] = xm_valid && xm_hit[p] && (moved_after == {1'b0, pg_sect[p], 9'd0});
-    assign release_hit[p] = (pg_state[p] == PG_HOLD) && (pg_bursts[p] == 9'd0) && !tx_page_busy && !rx_page_busy;
+    assign release_hit[p] = (pg_state[p] == PG_HOLD) && (pg_bursts[p] == 9'd0) && !tag_drain[pg_tag[p]]
+                            && !tx_page_busy && !rx_page_busy;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
