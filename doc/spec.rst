@@ -746,63 +746,18 @@ slack on its long-wire paths, where that slack is cheap.
 Model checking
 --------------
 
-The NCQ ordering rules and the chunk ownership between the link and the drive
-were checked in Murphi before their RTL was written, with ``make model``. Two
-models run at the smallest size at which requests collide.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 30 48
-
-   * - Model
-     - Size
-     - Contents
-   * - Message model
-     - Two tags, one page, one chunk, and a variant with two pages and two
-       chunks
-     - Host, block, drive and link as messages. A drive that issues addresses
-       ahead of data, the second page, R_ERR on any frame, COMRESET during a
-       drain. A message that a state does not expect is an error.
-   * - Bitmap model
-     - Two tags, cycle by cycle
-     - The aggregator's pipeline from the CQE register to the SDB's status,
-       with its per-tag flops, the bitmap and the in-flight set, and only the
-       stalls and bypasses of `Completion path`_
-
-They check ownership (the link and the drive never own one chunk at once),
-data (the host and the drive read only data written for the same command),
-order (no SDB bit before the tag's last Data FIS is acknowledged, no tag
-reported twice, one data phase at a time) and deadlock. Each model also has
-broken variants, built from a one-line change, which must report their
-violation, so a check that cannot fail would show.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 24 22 22
-
-   * - Run of ``make model``
-     - States
-     - Time
-     - Result
-   * - Message model
-     - 169,006
-     - 2 s
-     - no error
-   * - Message model, two pages and two chunks
-     - 1,316,843
-     - 31 s
-     - no error
-   * - Bitmap model
-     - 7,857
-     - 3 s
-     - no error
-   * - Four broken variants
-     -
-     -
-     - each violation reported
+The NCQ ordering rules, the chunk ownership between the link and the drive and
+the aggregator's pending bitmap were checked in two Murphi models, at two tags
+with one page and one chunk each way, and with two pages and two chunks. The
+message model covers host, block, drive and link, and the bitmap model the
+aggregator cycle by cycle. Their contents, the properties they check, their
+runs with ``make model`` and what they leave out are in the Masonry-SNB
+protocol model checking document. Its sections Results and What the models
+leave out are the record, and the testbench covers what the models leave out,
+as the Masonry-SNB design review lists.
 
 While they still followed the plan literally, the models found the cases
-below. The design now follows the decision in each, and each trace is a
+below. The design follows the decision in each, and each trace becomes a
 testbench test.
 
 .. list-table::
@@ -825,7 +780,8 @@ testbench test.
      - A pending SDB bit survives COMRESET and is sent to a host that no
        longer holds the tag.
      - COMRESET clears the bitmap, the in-flight set and the SDB resend
-       count. A tag whose CQE was already taken is released, not drained.
+       count, and drops a completion in the aggregator's pipeline. A tag
+       whose CQE was already taken is released, not drained.
    * - M4
      - The host reuses a tag as soon as it has the SDB, and the new command
        crosses the receive FIFO before the R_OK crosses back, so it is
@@ -844,15 +800,9 @@ testbench test.
      - The bitmap stage takes a data-done event of the same cycle as a
        bypass.
 
-The models also fixed that only one SDB is in flight at a time, that the
-third R_ERR in a row on SDBs reports the bits as an error while other non-data
-FISes get three resends, and that a completion already in the CQE register
-when COMRESET arrives is dropped.
-
-The models leave out the feature bits (they send one DMA Setup per chunk and
-no DMA Activate), the split into NVMe parts, error CQEs and the error state,
-the mailbox apart from the signature FIS, and the APB domain. The testbench
-covers those, as the Masonry-SNB design review lists.
+The models also fixed that only one SDB is in flight at a time, and that the
+third R_ERR in a row on SDBs reports the bits as an error while other
+non-data FISes get three resends.
 
 Verification
 ------------
