@@ -12,8 +12,9 @@ and SDB rules were reviewed again in the same way, which gave R19 to R24.
 
 The last column names the testbench run, assertion, Murphi model or flow run
 that covers each finding. "Planned" marks one that has not run yet. The Murphi
-runs are those of ``make model`` listed in the Masonry-SNB specification,
-section Model checking, together with the cases that the models found.
+runs are those of ``make model`` listed in Protocol model checking, section
+Results. The cases that the models found are in the Masonry-SNB
+specification, section Model checking.
 
 .. list-table::
    :header-rows: 1

@@ -751,9 +751,9 @@ the aggregator's pending bitmap were checked in two Murphi models, at two tags
 with one page and one chunk each way, and with two pages and two chunks. The
 message model covers host, block, drive and link, and the bitmap model the
 aggregator cycle by cycle. Their contents, the properties they check, their
-runs with ``make model`` and what they leave out are in the Masonry-SNB
-protocol model checking document. Its sections Results and What the models
-leave out are the record, and the testbench covers what the models leave out,
+runs with ``make model`` and what they leave out are in the document
+Protocol model checking. Its sections Results and What the models leave out
+are the record, and the testbench covers what the models leave out,
 as the Masonry-SNB design review lists.
 
 While they still followed the plan literally, the models found the cases
