@@ -769,8 +769,8 @@ Reset values are zero except for ``ID`` and ``MBX_TX_CTRL.LEN``.
    * - 0x0A0
      - MBX_PAGE_CTRL
      - RW
-     - [0] LEND: writing 1 asks the core for a staging page, writing 0
-       returns it. [1] RX_DATA: written as 1 together with LEND = 1, the next
+     - [0] LEND: writing 1 asks the core for a staging page, writing 0 or an
+       APB reset returns it. [1] RX_DATA: written as 1 together with LEND = 1, the next
        host Data FIS outside a queued data phase goes into the lent page.
        It reads the core's state and clears when that FIS ends, with or
        without ``link_rx_err``, or at a link reset.
@@ -954,7 +954,8 @@ ERR_INFO reports them.
      - The Data FIS's tag
    * - 4
      - R_ERR on three SDBs in a row, or on the last try of another FIS
-     - The tag of a DMA Setup or DMA Activate, else 0
+     - The lowest tag in the lost SDB, the tag of a DMA Setup or DMA
+       Activate, else 0
    * - 5
      - A queued command for a tag that is active or draining
      - The command's tag
@@ -1136,11 +1137,10 @@ A reset of one domain alone does the following.
        MBX_TX_DONE, and RX_DATA clears. A lent page and the receive mailbox
        are kept.
    * - ``rst_apb_n``
-     - Every register returns to its reset value and ``apb_irq`` falls. The
-       core keeps its configuration and a lent page, and goes on. STATUS shows
-       the page as lent while LEND reads 0, and writing 0 to LEND returns it.
-       Events in that time are lost, so after an APB reset you write 1 to
-       MBX_RX_CTRL to empty the mailbox.
+     - Every register returns to its reset value and ``apb_irq`` falls. LEND
+       reads 0, and the core returns a lent page. The core keeps its
+       configuration and goes on. Events in that time are lost, so after an
+       APB reset you write 1 to MBX_RX_CTRL to empty the mailbox.
 
 Minimum length
 ~~~~~~~~~~~~~~
