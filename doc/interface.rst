@@ -863,8 +863,8 @@ Transmit order
 
 Only one data phase is open on the link at a time. A data phase lasts from a
 DMA Setup until its transfer count has moved. While it is open, the block sends
-only that phase's Data and DMA Activate FISes and the Register D2H that
-answers a new command. An SDB or mailbox FIS waits until the phase ends.
+only that phase's Data and DMA Activate FISes. A Register D2H, SDB or mailbox
+FIS that is ready meanwhile waits until the phase ends.
 After a Register D2H, DMA Setup, DMA Activate or mailbox FIS, the block sends
 nothing more until the status of that frame has come back.
 

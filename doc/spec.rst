@@ -317,9 +317,9 @@ Transmit order
 The transmitter arbitrates whole frames in this order: the SDB, the Register
 D2H that answers a command, the scheduler's DMA Setup, DMA Activate and Data
 FISes, and last the mailbox FIS. Only one SDB is in flight at a time. While a
-data phase is open, the SDB and the mailbox FIS wait, so only that phase's
-FISes and a Register D2H can go. The Register D2H is never held back, because
-the host sends nothing more until it arrives.
+data phase is open, everything but that phase's FISes waits. A host sends no
+command inside a data phase, but a command can cross a DMA Setup on the link,
+and its Register D2H then waits for the end of the phase.
 
 A non-data frame (Register D2H, DMA Setup, DMA Activate, mailbox FIS) keeps the
 transmitter until its status has come back, because an R_ERR must resend it
