@@ -33,8 +33,8 @@ specification, section Model checking.
      - Bytes count as requested at the address handshake. The lowest chunk
        not fully requested waits for the link side only, and any other chunk
        gets SLVERR.
-     - Murphi message model, ownership invariant (passed); planned: drive
-       model with addresses ahead of data in test=workload
+     - Murphi message model, ownership invariant (passed); planned:
+       test=workload, test=random
    * - R2
      - serious
      - IDENTIFY and READ LOG EXT are PIO data-in. A mailbox that could send
@@ -42,7 +42,7 @@ specification, section Model checking.
        an NCQ error.
      - Software composes any FIS sequence, with data through a staging page
        lent to the mailbox and an APB window.
-     - planned: test=mailbox (IDENTIFY, SET FEATURES, NCQ error log, PIO
+     - planned: test=mailbox (IDENTIFY, SET FEATURES, READ LOG EXT, PIO
        data-out)
    * - R3
      - serious
@@ -51,14 +51,15 @@ specification, section Model checking.
        or overwrote chunk 0 with chunk 1.
      - Two feature bits set by software. DMA Activate when auto-activate is
        off, and one DMA Setup per command when offsets are off.
-     - planned: test=features (each bit off)
+     - planned: test=features (each bit off, both off)
    * - R4
      - serious
      - A 256-sector read got an error SDB, although hosts send up to 65,536
        sectors.
      - Split into NVMe commands of at most 128 sectors on the same tag, done
        after the last part.
-     - planned: test=split (129, 256 and 65,536 sectors)
+     - planned: test=long (129 and 256 sectors), test=huge (65,536
+       sectors)
    * - R5
      - serious
      - With one page per tag the held address for chunk k + 1 blocked every
@@ -76,8 +77,8 @@ specification, section Model checking.
      - Handshake outputs gated by the asynchronously cleared synchronized
        reset. FIFO halves reset by either domain's reset. The core reset also
        resets the drive's AXI interface and queues.
-     - planned: test=resets (each reset alone in mid-traffic and in each
-       cycle of a crossing, first access after release); four-state reset
+     - planned: test=reset_core, test=reset_sweep (each reset in each cycle
+       of a crossing, first access after release); four-state reset
        simulation
    * - R7
      - serious
@@ -86,8 +87,8 @@ specification, section Model checking.
        and link resets raised false events.
      - Reset-safe toggles that take their state from the other side. The core
        asks for the configuration after its reset.
-     - planned: test=resets (APB reset after odd and even numbers of
-       commits, mid-traffic)
+     - planned: test=reset_apb, test=reset_sweep (APB reset in each cycle of
+       a commit)
    * - R8
      - serious
      - After COMRESET or an error SDB the host reused tag 5 while the drive
@@ -95,8 +96,7 @@ specification, section Model checking.
      - Aborted tags drain and refuse new commands until drained. STATUS.DRAIN
        tells software when to send the signature FIS.
      - Murphi message model, COMRESET during a drain (passed); planned:
-       test=errors (COMRESET and an error CQE mid-traffic, tags reused at
-       once)
+       test=reset_link, test=errors_drive (tags reused at once)
    * - R9
      - serious
      - ``link_rx_err`` was ignored, so a corrupted write chunk reached the
@@ -105,15 +105,15 @@ specification, section Model checking.
      - Receive errors end the tag with an interface CRC error. A transmit
        status FIFO. SDB bits in flight until R_OK and merged back on R_ERR.
        Other non-data FISes retried.
-     - planned: test=errors (CRC error on a Data and a command FIS, R_ERR on
-       an SDB, a DMA Setup and a Data FIS)
+     - planned: test=errors_link (CRC error on a Data and a command FIS,
+       R_ERR on a Register D2H, DMA Setup, DMA Activate, SDB and Data FIS)
    * - R10
      - serious
      - An error left the failing tag's half-filled page allocated. After 12
        to 16 errors no tag could get a page.
      - The failing tag's pages are freed once it has no command at the
        drive. The others drain.
-     - planned: test=errors (repeated error CQEs, FREE_PAGES read back)
+     - planned: test=errors_drive (error CQEs, FREE_PAGES read back)
    * - R11
      - serious
      - At 12 pages the 52% outline is 287 x 191 um, which leaves a 23 um
@@ -129,14 +129,15 @@ specification, section Model checking.
        the next Data FIS had no tag.
      - One data phase on the link at a time.
      - Murphi message model, second data phase is an error (passed);
-       planned: testbench assertion on the link
+       planned: the testbench host's data-phase check in every run
    * - R13
      - minor
      - FUA was dropped from the SQE, and FLUSH CACHE had no way to the
        drive.
      - FUA and priority kept in the context and FUA put into the SQE. A
        Flush with command identifier 32 on software's request.
-     - planned: test=mailbox (FUA checked in the SQE, flush through APB)
+     - planned: the reference model's SQE check in every run (FUA),
+       test=mailbox (flush through APB)
    * - R14
      - minor
      - A 597 MB/s goal could not be met by any correct link layer, which
@@ -159,8 +160,9 @@ specification, section Model checking.
      - Minimum lengths of three synchronizer and four handshake cycles of the
        slowest clock reached (70 ns with APB, 47 ns for core and link).
        Resets asserted across the exit from scan mode.
-     - planned: test=resets (each reset at its minimum length); scan shift
-       simulation ending with the reset sequence
+     - planned: test=reset_sweep (each reset alone and together at its
+       minimum length); scan shift simulation ending with the reset
+       sequence
    * - R17
      - minor
      - The SQ pair did not fit side by side in the 60 um east region, and 419
@@ -174,14 +176,14 @@ specification, section Model checking.
        corrupt a page or break the rate of one word a cycle.
      - Data-window writes need every strobe. A partial one gets SLVERR and
        its beat is not written.
-     - planned: test=errors (partial strobe, page unchanged)
+     - planned: test=errors_drive (partial strobe, page unchanged)
    * - R19
      - serious
      - With buffer offsets off, a command over 64 KB sent a second DMA Setup
        at offset 65,536, which the host must reject.
      - One DMA Setup per queued command, offset 0, whole byte count. The data
        phase stays open across all its parts.
-     - planned: test=features (offsets off, 256 sectors)
+     - planned: test=features (256-sector read with offsets off), test=long
    * - R20
      - serious
      - With auto-activate on and offsets off, a 64 KB write hung after the
@@ -189,7 +191,8 @@ specification, section Model checking.
        FIS after a DMA Setup.
      - Auto-activate replaces only that first DMA Activate. A DMA Activate
        precedes every later host Data FIS of the phase.
-     - planned: test=features (auto-activate on, offsets off, 128 sectors)
+     - planned: test=features (64 KB write with auto-activate on and offsets
+       off)
    * - R21
      - serious
      - With offsets off, two 8 KB reads A and B held one page each. The link
@@ -199,29 +202,28 @@ specification, section Model checking.
      - A command that fits reserves all pages of its part at once. A read's
        phase opens, and a write's SQE is submitted, only then. At most one
        larger command at the drive at a time.
-     - planned: test=features (offsets off, 32 tags of 8 to 128 sectors).
-       The Murphi models leave the feature bits out.
+     - planned: test=features (two 8 KB reads and two 8 KB writes together
+       with offsets off). The Murphi models leave the feature bits out.
    * - R22
      - serious
      - Without auto-activate, write tags each holding one page waited forever
        for the 8 KB of room that a DMA Activate needs.
      - The pages for the next Data FIS are reserved in one step, in FIFO
        order, before the tag holds any.
-     - planned: test=features (auto-activate off, more write tags than
-       pages)
+     - planned: test=features (32 writes of 8 KB with both bits off)
    * - R23
      - serious
      - A link reset reached running core logic asynchronously through the
        FIFO's core half, whose pointers could change at any time.
      - The other domain's reset reaches each FIFO half through a
        synchronizer on both edges.
-     - planned: test=resets (link reset in each cycle of a transfer);
-       clock-domain crossing check at sign-off
+     - planned: test=reset_sweep (link reset in each link cycle of a command
+       crossing into the core); clock-domain crossing check at sign-off
    * - R24
      - serious
      - The transmitter and the aggregator both resent a rejected SDB. The
        second copy could complete the host's next command on a reused tag.
      - Only the aggregator resends SDB bits. After three SDBs in a row get
        R_ERR, the bits are reported as an error.
-     - Murphi message and bitmap models (passed); planned: test=errors
-       (R_ERR on SDBs in a row)
+     - Murphi message and bitmap models (passed); planned: test=errors_link
+       (three SDBs in a row with R_ERR)
