@@ -865,8 +865,10 @@ Only one data phase is open on the link at a time. A data phase lasts from a
 DMA Setup until its transfer count has moved. While it is open, the block sends
 only that phase's Data and DMA Activate FISes. A Register D2H, SDB or mailbox
 FIS that is ready meanwhile waits until the phase ends.
+
 After a Register D2H, DMA Setup, DMA Activate or mailbox FIS, the block sends
-nothing more until the status of that frame has come back.
+nothing more until the status of that frame has come back. A read's Data FIS
+therefore follows the R_OK of its DMA Setup.
 
 Feature bits
 ~~~~~~~~~~~~
@@ -904,16 +906,17 @@ With BUF_OFFSET = 0, a command whose bytes fit in the staging pages
 (``NUM_PAGES`` x 4 KB) reserves every page of its current part at once. A
 read's data phase opens only when the part is fully staged, and a write's SQE
 is submitted only when the part's pages are reserved. At most one larger
-command is at the drive at a time, and a second one waits for its first part's
-pages until the first has completed. The larger command opens its data phase
+command is at the drive at a time. A second one waits at the head of the page
+queue until the first has completed, and the commands behind it wait too. The larger command opens its data phase
 without waiting for a whole part, and keeps it while its pages are reused.
 
 Completion reporting
 ~~~~~~~~~~~~~~~~~~~~
 
 Only one SDB is in flight at a time. Its bits stay in flight until its status
-comes back, and the next SDB waits for that. R_OK retires them. R_ERR puts them back into the pending set, and they go out with the next
-SDB, together with any tag done meanwhile. After three SDBs in a row get R_ERR,
+comes back, and the next SDB waits for that. R_OK retires them. R_ERR puts
+them back into the pending set, and they go out with the next SDB, together
+with any tag done meanwhile. After three SDBs in a row get R_ERR,
 the block enters the error state with cause 4. SDBs are sent again only in this
 way, and a tag's bit is set once for each command.
 
@@ -967,8 +970,8 @@ A command refused with cause 5 or 6 is answered with the refused Register D2H
 and gets no context. In every case the block then sends an error SDB whose
 SActive carries every tag already done and not yet reported, ERR_INFO records
 the error, ERROR is set in STATUS and IRQ_STATUS, and every tag still
-outstanding, the failing one included, is aborted. If errors of several causes
-come in one cycle, ERR_INFO takes the first in the order 1, 2, 3 and 4, 5 and 6.
+outstanding, the failing one included, is aborted. If errors come in the same
+cycle, ERR_INFO records the one with the lowest cause number.
 
 An aborted tag that has no command at the drive ends at once. One with a
 command at the drive drains until that command's CQE has been taken: its data
@@ -998,9 +1001,11 @@ is open, and its order against SDBs and other queued FISes is free.
 For data, you write 1 to MBX_PAGE_CTRL.LEND and wait for PAGE_LENT. The page
 is taken from the free pages ahead of the waiting tags. You then reach it
 through MBX_PAGE_ADDR and MBX_PAGE_DATA, and write 0 to LEND when you are
-done, which returns the page. A Data FIS with MBX_TX_CTRL.DATA set carries payload DWORDs
-0 onward of the page, after a header DWORD that the block writes. While GO or
-RX_DATA reads 1, the order of your page accesses against the link's is free.
+done, which returns the page. A Data FIS with MBX_TX_CTRL.DATA set carries
+payload DWORDs 0 onward of the page, after a header DWORD that the block
+writes. A host Data FIS received with RX_DATA set is written from DWORD 0 on,
+and MBX_RX is raised when it ends. While GO or RX_DATA reads 1, the order of
+your page accesses against the link's is free.
 
 The sequences below use the standard SATA FIS layouts. Status 0x50 is DRDY and
 DSC, and 0x58 adds DRQ.
@@ -1127,8 +1132,10 @@ A reset of one domain alone does the following.
        being transmitted is cut off without its last DWORD. The drive's AXI
        master and NVMe queues are reset with the block. STATUS shows the
        core's reset state (CORE_READY 0, FREE_PAGES all pages) until the core
-       has the configuration again. APB registers and IRQ_STATUS keep their
-       values and no interrupt is raised.
+       has the configuration again. A lent page is taken back, a mailbox FIS
+       not yet sent is dropped, and GO and FLUSH_BUSY clear without an
+       interrupt. APB registers and IRQ_STATUS keep their values and no
+       interrupt is raised.
    * - ``rst_link_n``
      - A COMRESET. The FIFOs are cleared and every tag is aborted, with no SDB
        and no report of tags already done. Tags at the drive drain as in
