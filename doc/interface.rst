@@ -5,15 +5,15 @@ Masonry-SNB presents one NCQ device to a SATA host through a 32-bit link-layer
 interface, and a host-memory image to the drive's NVMe command processor
 through an AXI4 slave port. A tail doorbell link tells the drive about new
 commands and consumed completions. Software configures the block and answers
-every non-queued command through APB. This document gives everything that you
-can see at these ports and registers. The internal design is in the Masonry-SNB
+each non-queued command through APB. This document gives all that you can
+see at these ports and registers. The internal design is in the Masonry-SNB
 specification.
 
 Clocks and resets
 -----------------
 
 The three clocks are asynchronous to one another. Their periods are given in
-the Masonry-SNB specification, section Clocks. Every port belongs to one of
+the Masonry-SNB specification, section Clocks. Each port belongs to one of
 them, as the tables below give.
 
 .. list-table::
@@ -54,7 +54,7 @@ Link interface
 Ports
 ~~~~~
 
-Every link port is timed to ``clk_link``. A DWORD moves on a rising edge at
+The link ports are timed to ``clk_link``. A DWORD moves on a rising edge at
 which both valid and ready are high.
 
 .. list-table::
@@ -143,7 +143,7 @@ the drive and the tag ends with cause 2 (see `Errors`_).
 Received FISes
 ~~~~~~~~~~~~~~
 
-The block acts on two received FIS types and drops every other one.
+The block acts on two received FIS types and drops all others.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ first, little-endian):
      - Starting sector
    * - FUA
      - DW1[31]
-     - Forced unit access, copied into every NVMe command of the tag
+     - Forced unit access, copied into each NVMe command of the tag
    * - Tag
      - DW3[7:3]
      - NCQ tag 0 to 31
@@ -209,7 +209,7 @@ first, little-endian):
 Transmitted FISes
 ~~~~~~~~~~~~~~~~~
 
-Every bit not named here is zero.
+Bits not named here are zero.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ Every bit not named here is zero.
    * - Set Device Bits (0xA1), good
      - 2
      - DW0 = 0x0040_40A1 (I = 1, status bits 6:4 = 4, 2:0 = 0, error 0).
-       DW1 = SActive, one bit for every tag reported done.
+       DW1 = SActive, one bit for each tag reported done.
    * - Set Device Bits (0xA1), error
      - 2
      - DW0 = 0x0441_40A1 (status ERR set, error 0x04 ABRT). DW1 = SActive.
@@ -253,7 +253,7 @@ AXI4 slave
 Ports
 ~~~~~
 
-Every AXI port is timed to ``clk_core``. The port has no lock, cache,
+The AXI ports are timed to ``clk_core``. The port has no lock, cache,
 protection, QoS, region or user signals.
 
 .. list-table::
@@ -295,7 +295,7 @@ protection, QoS, region or user signals.
    * - ``s_axi_wstrb``
      - in
      - 16
-     - Byte strobes. Every strobe must be set (see `Responses`_).
+     - Byte strobes. All must be set (see `Responses`_).
    * - ``s_axi_wlast``
      - in
      - 1
@@ -336,7 +336,7 @@ protection, QoS, region or user signals.
    * - ``s_axi_rresp``
      - out
      - 2
-     - 0 OKAY or 2 SLVERR, the same on every beat of a burst
+     - 0 OKAY or 2 SLVERR, the same on all beats of a burst
    * - ``s_axi_rlast``
      - out
      - 1
@@ -349,16 +349,16 @@ protection, QoS, region or user signals.
 Transfers
 ~~~~~~~~~
 
-Bursts are INCR with 16-byte beats, start on a 16-byte boundary and never
-cross a 4 KB boundary, so a burst has at most 256 beats and lies inside one
-window and one chunk. The block does not check burst type, size or alignment,
-and a burst that breaks these rules has no specified outcome.
+Bursts are INCR with 16-byte beats, start on a 16-byte boundary and do not
+cross a 4 KB boundary. A burst therefore has at most 256 beats and lies inside
+one window and one chunk. The block does not check burst type, size or
+alignment, and a burst that breaks these rules has no specified outcome.
 
 Each channel is answered in order. Write responses come in the order in which
 the write addresses were accepted, and read bursts return whole, without
 interleaving, in the order in which the read addresses were accepted. IDs are
 returned but do not change the order. A write burst's data is taken only after
-its address has been accepted, so the drive can present W beats early and they
+its address has been accepted. The drive can present W beats early, and they
 wait. The block answers a write burst once all its beats have been taken and
 written.
 
@@ -370,7 +370,7 @@ Host-memory image
 ~~~~~~~~~~~~~~~~~
 
 The drive sees four windows. Their bases are set in the APB registers and are
-aligned to the window size, so a window is decoded by comparing the upper
+aligned to the window size, and a window is decoded by comparing the upper
 address bits with its base.
 
 .. list-table::
@@ -411,7 +411,7 @@ holds one with ``CTRL.ENABLE`` clear.
 Submission ring
 ~~~~~~~~~~~~~~~
 
-The block writes one SQE for every NVMe command into the next SQ slot,
+The block writes one SQE for each NVMe command into the next SQ slot,
 starting at slot 0 after a core reset and wrapping after slot 63. It then rings
 the SQ tail doorbell (see `Doorbell link`_). A read burst whose address is
 accepted after the doorbell transfer returns the new SQE. A slot that has not
@@ -444,8 +444,8 @@ been written since the core reset reads as unspecified data with OKAY.
    * - All other bits
      - 0 (the flush has only DW0 and DW1 set)
 
-At most 32 tags and one flush are at the drive at a time, so at most 33 SQ
-slots are in use and the ring never fills.
+At most 32 tags and one flush are at the drive at a time. At most 33 SQ slots
+are then in use, and the ring cannot fill.
 
 PRP lists
 ~~~~~~~~~
@@ -469,7 +469,7 @@ A part is at the drive from the doorbell that submits it until its CQE is
 taken. Chunk k of the current part is at data base + 64 KB t + 4 KB k and
 holds bytes 4 KB k onward of that part. The last chunk holds the part's remainder,
 which is a multiple of 512 bytes. The drive writes the chunks of a read command
-and reads the chunks of a write command, and must move every byte of the part
+and reads the chunks of a write command, and must move each byte of the part
 exactly once.
 
 Chunk ownership
@@ -490,13 +490,13 @@ requested. An address in the data window is then treated as follows.
      - Accepted once the link side has done its part for chunk k: for a write
        command, the host's data for the chunk is all in a page; for a read
        command, a page is given to the chunk. Until then the address waits
-       with ready low. The wait needs no AXI transfer, so it always ends.
+       with ready low. The wait needs no AXI transfer and always ends.
    * - In any other chunk (below k, or above k)
      - SLVERR at once
    * - In chunk k, but with bytes beyond the part's length
      - SLVERR at once
 
-It follows that an address for chunk k + 1 can be issued as soon as every byte
+It follows that an address for chunk k + 1 can be issued as soon as all bytes
 of chunk k has been requested, while chunk k's data is still moving. It waits
 only for the link side. An address for chunk k + 1 before chunk k is fully
 requested, or for any chunk beyond k + 1, gets SLVERR, because waiting there
@@ -504,9 +504,9 @@ would deadlock the in-order channel. A waiting address holds its whole
 channel, including ring accesses behind it. The backend's side of this rule is
 in the integration notes, section AXI rules for the backend.
 
-A write command's page is released when the drive has read every byte of its
+A write command's page is released when the drive has read all bytes of its
 chunk (last R beat accepted). A read command's chunk is sent on the link once
-every byte of it has been written.
+all its bytes have been written.
 
 Completion ring
 ~~~~~~~~~~~~~~~
@@ -519,7 +519,7 @@ then rings the CQ head doorbell. A slot written ahead of the head waits for
 the slots before it. A CQ beat with any strobe clear stores only its strobed
 bytes, answers OKAY and is not taken as a completion. The drive must
 not write a slot beyond 63 slots past the last CQ head value rung. Because at
-most 33 commands are at the drive, this never limits it. A read of the CQ
+most 33 commands are at the drive, this does not limit it. A read of the CQ
 window returns what was written.
 
 .. list-table::
@@ -553,7 +553,7 @@ data.
    * - Case
      - Note
    * - Address in no window
-     - Also every address while the core holds no configuration or has
+     - Also any address while the core holds no configuration or has
        ENABLE clear
    * - Write to the SQ or PRP window
      -
@@ -665,7 +665,7 @@ Every access has one wait state. A write has more while an earlier operation
 (a commit, a mailbox, flush, page or error-clear request) is still on its way
 to the core, which is a few core and APB cycles, and an access to
 ``MBX_PAGE_DATA`` has more while the core reads or writes the page. Because
-writes wait in this way, the core never takes a configuration that is half old
+writes wait in this way, the core cannot take a configuration that is half old
 and half new. An address not in the register table gets PSLVERR. A write to a
 read-only register is ignored without error, and a write-only register reads
 as zero.
@@ -795,8 +795,8 @@ Configuration
 You configure the block by writing the four bases and CTRL, then writing 1 to
 COMMIT and waiting until COMMIT reads 0. The core then holds the whole set,
 and CORE_READY reads 1. The core applies a configuration in one cycle, and
-every later access and command uses it. The block does not check that the
-queue is idle, so you commit only while no queued command is outstanding. A
+later accesses and commands use it. The block does not check that the queue
+is idle, and you should commit only while no queued command is outstanding. A
 SATA host sends SET FEATURES, which changes the feature bits, only then.
 
 After a core reset the core asks for the configuration again. If COMMIT has
@@ -855,7 +855,7 @@ Setup as the feature bits below require.
 When the drive's CQE for the tag's last part is taken, a write command is done
 at once and a read command is done when its last Data FIS has got R_OK. Done
 tags are reported in the next Set Device Bits FIS, which the block sends when
-the transmitter is free. One SDB carries every tag done since the previous
+the transmitter is free. One SDB carries all tags done since the previous
 one.
 
 Transmit order
@@ -889,21 +889,21 @@ FEATURES, and software copies them into ``CTRL.AUTO_ACT`` and
        between chunks.
    * - BUF_OFFSET = 0
      - One DMA Setup for the whole command, with offset 0 and the command's
-       byte count. The data phase stays with the tag across every part of the
+       byte count. The data phase stays with the tag across all parts of the
        command.
    * - AUTO_ACT = 1
      - A write's DMA Setup has A set. The first host Data FIS after each DMA
        Setup needs no DMA Activate, and a DMA Activate precedes every later
        one in the same data phase.
    * - AUTO_ACT = 0
-     - A DMA Activate precedes every host Data FIS.
+     - A DMA Activate precedes each host Data FIS.
 
 A host Data FIS carries at most 8 KB. The block sends a DMA Activate, or a DMA
 Setup with A set, only once pages are reserved for the next 8 KB or the rest of
 the data phase, whichever is less.
 
 With BUF_OFFSET = 0, a command whose bytes fit in the staging pages
-(``NUM_PAGES`` x 4 KB) reserves every page of its current part at once. A
+(``NUM_PAGES`` x 4 KB) reserves all pages of its current part at once. A
 read's data phase opens only when the part is fully staged, and a write's SQE
 is submitted only when the part's pages are reserved. At most one larger
 command is at the drive at a time. A second one waits at the head of the page
@@ -967,9 +967,9 @@ ERR_INFO reports them.
      - The command's tag
 
 A command refused with cause 5 or 6 is answered with the refused Register D2H
-and gets no context. In every case the block then sends an error SDB whose
-SActive carries every tag already done and not yet reported, ERR_INFO records
-the error, ERROR is set in STATUS and IRQ_STATUS, and every tag still
+and gets no context. In all cases the block then sends an error SDB whose
+SActive carries the tags already done and not yet reported, ERR_INFO records
+the error, ERROR is set in STATUS and IRQ_STATUS, and each tag still
 outstanding, the failing one included, is aborted. If errors come in the same
 cycle, ERR_INFO records the one with the lowest cause number.
 
@@ -1084,7 +1084,7 @@ follows.
        completion is recorded for an SDB.
    * - APB commit and traffic
      - Applied at once (see `Configuration`_). Register writes wait while a
-       commit is on its way, so the core never takes a mixed set.
+       commit is on its way, and the core cannot take a mixed set.
    * - APB reset and a commit in flight
      - The core takes the whole configuration or none of it.
    * - Mailbox FIS and queued FISes
@@ -1125,9 +1125,9 @@ A reset of one domain alone does the following.
    * - Reset
      - Effect at the ports
    * - ``rst_core_n``
-     - A controller reset. Every tag, page, ring position and FIFO is
+     - A controller reset. All tags, pages, ring positions and FIFOs are
        cleared, and no FIS is sent for the lost tags. The link halves of the
-       FIFOs are reset through a synchronizer, so for up to three link cycles
+       FIFOs are reset through a synchronizer. For up to three link cycles
        ``link_rx_ready`` can still take DWORDs, which are lost, and a frame
        being transmitted is cut off without its last DWORD. The drive's AXI
        master and NVMe queues are reset with the block. STATUS shows the
@@ -1137,24 +1137,24 @@ A reset of one domain alone does the following.
        interrupt. APB registers and IRQ_STATUS keep their values and no
        interrupt is raised.
    * - ``rst_link_n``
-     - A COMRESET. The FIFOs are cleared and every tag is aborted, with no SDB
+     - A COMRESET. The FIFOs are cleared and all tags are aborted, with no SDB
        and no report of tags already done. Tags at the drive drain as in
        `Errors`_, and DRAIN_DONE follows. LINK_RESET is raised and the error
        state ends. A mailbox FIS not yet sent is dropped, GO clears without
        MBX_TX_DONE, and RX_DATA clears. A lent page and the receive mailbox
        are kept.
    * - ``rst_apb_n``
-     - Every register returns to its reset value and ``apb_irq`` falls. LEND
+     - All registers return to their reset values and ``apb_irq`` falls. LEND
        reads 0, and the core returns a lent page. The core keeps its
-       configuration and goes on. Events in that time are lost, so after an
-       APB reset you write 1 to MBX_RX_CTRL to empty the mailbox.
+       configuration and goes on. Events in that time are lost. After an APB
+       reset you therefore write 1 to MBX_RX_CTRL to empty the mailbox.
 
 Minimum length
 ~~~~~~~~~~~~~~
 
 A reset must last three cycles of the slowest clock that it reaches, so that
 the two-flop synchronizers there see it, plus four cycles of that clock, so
-that every handshake it clears (a toggle's round trip or a FIFO pointer's
+that each handshake it clears (a toggle's round trip or a FIFO pointer's
 synchronizer) has settled. The core and link resets each reach both the core
 and link domains, because each resets both halves of the core-link FIFOs.
 
@@ -1178,8 +1178,8 @@ and link domains, because each resets both halves of the core-link FIFOs.
      - ``clk_apb``
      - 7 x 10 ns = 70 ns
 
-The link clock is spread down only, so its period is never shorter than
-6.667 ns and the bound holds.
+The link clock is spread down only. Its period is not shorter than 6.667 ns,
+and the bound holds.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1197,7 +1197,7 @@ transfer is then taken as usual.
      - First transfer and its outcome
    * - ``rst_core_n``
      - AXI addresses are taken after the synchronizer. Until CORE_READY is
-       set, every burst gets SLVERR. The first
+       set, each burst gets SLVERR. The first
        doorbell follows the first command. After the link halves release,
        ``link_rx_ready`` rises.
    * - ``rst_link_n``
@@ -1238,7 +1238,7 @@ Scan ports
      - 8
      - Chain outputs, numbered as the inputs. Unspecified in functional mode.
 
-After ``scan_mode`` falls, every reset stays asserted for its minimum length.
+After ``scan_mode`` falls, each reset stays asserted for its minimum length.
 
 Drive model for the throughput goal
 -----------------------------------
@@ -1251,8 +1251,8 @@ drive that meets these bounds, and the workload's drive model keeps to them.
 * It issues the data addresses of a command from chunk 0 upward, issuing the
   next chunk's address as soon as the previous chunk is fully requested, with
   at most 256 core cycles between its SQE read and its first data address.
-* It offers or takes a data beat in every cycle of a burst.
+* It offers or takes a data beat in each cycle of a burst.
 * It writes the CQE within 256 core cycles of the last data beat of the
   command (its write response or last read beat).
-* It takes every doorbell within 16 core cycles.
+* It takes each doorbell within 16 core cycles.
 * It works on up to 33 commands at once and completes them in any order.

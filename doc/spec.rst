@@ -6,8 +6,8 @@ native command queuing on one SATA port and shows the drive's NVMe command
 processor a host-memory image: a submission ring, PRP lists, staging pages and
 a completion ring, all behind one AXI4 slave port. Each queued command becomes
 one or more NVMe commands on its own tag. Data moves between the link and the
-drive through 4 KB staging pages, one SRAM macro each, so the drive never waits
-for the host and the host never waits for the drive's latency.
+drive through 4 KB staging pages, one SRAM macro each. The pages decouple the
+two sides, and neither waits for the other's latency.
 
 The block is implemented flat on ASAP7 at 900 MHz as one sign-off level,
 ``masonry_snb``. What you can see at its ports and registers is specified in
@@ -69,7 +69,8 @@ crossbar is idle for 23 of every 24 cycles of a Data FIS. That margin lets the
 FIS units share one crossbar port and lets a Data FIS start from a page
 without gaps, although a crossbar read takes seven cycles (see `Timing
 budgets`_). The link clock comes from the PHY with
-spread spectrum. It spreads down only, so 6.667 ns is its shortest period.
+spread spectrum. It spreads down only, which makes 6.667 ns its shortest
+period.
 
 Asynchronous crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -106,8 +107,8 @@ them:
 
 Every crossing path, pointers, toggles and data alike, is bounded by
 ``set_max_delay -ignore_clock_latency 1.111`` with its hold check removed, and
-no clock groups are declared. One core period is the right bound for every
-path. The core reads FIFO data or configuration data in the cycle after the
+no clock groups are declared. One core period is the right bound for all of
+them. The core reads FIFO data or configuration data in the cycle after the
 pointer or toggle has passed its two synchronizer flops, about 2.2 ns after it
 changed. Bounding the data by 1.111 ns keeps it ahead of the pointer that
 releases it. The source period would allow up to 6.667 ns on link data and
@@ -115,7 +116,7 @@ releases it. The source period would allow up to 6.667 ns on link data and
 
 The FIFOs hold 32 entries. A pointer takes up to three cycles of the reading
 clock to cross, and its answer up to three cycles of the writing clock to come
-back, so a round trip is under one link cycle plus five link cycles at most.
+back. A round trip is therefore at most about six link cycles.
 Thirty-two entries cover that round trip several times over and give the core
 about 200 ns of link time to start a Data FIS before the transmit FIFO runs
 dry.
@@ -125,21 +126,21 @@ Resets
 
 Each domain has its own active-low reset port, asserted asynchronously and
 released through a two-flop synchronizer (``snb_reset_sync``, whose flops are
-the only asynchronous-reset flops in the design). Every other flop resets
+the only asynchronous-reset flops in the design). All other flops reset
 synchronously from the synchronized reset, because ASAP7's scan flops have no
 asynchronous reset. Three rules keep the domains consistent.
 
-* Every handshake output is gated by its domain's synchronized reset, so it
+* Each handshake output is gated by the synchronized reset of its domain. It
   falls in the cycle in which the reset is asserted, and no port takes a
   transfer while the logic behind it is in reset.
 * Each half of a core-link FIFO is reset by its own domain's reset or by the
   other domain's reset. The other domain's reset reaches it through a
-  synchronizer on both edges, so even its assertion is synchronous to the
-  half that it resets. Both halves of a FIFO therefore always reset together,
+  synchronizer on both edges, which makes even its assertion synchronous to
+  the half that it resets. Both halves of a FIFO therefore always reset together,
   and no running logic sees a pointer change asynchronously.
 * Toggle handshakes are reset-safe. A side leaving reset takes its request or
-  acknowledge state from the other side's synchronized state, so a reset
-  never starts a transfer. After its own reset the core asks for the
+  acknowledge state from the synchronized state of the other side, and a
+  reset therefore cannot start a transfer. After its own reset the core asks for the
   configuration again.
 
 What a reset of one domain alone does at the ports, the minimum length of each
@@ -170,8 +171,8 @@ The design has full scan. Eight chains never cross a clock domain: six on
 ``clk_core``, one on ``clk_link`` and one on ``clk_apb``. The core chains are
 balanced with one another, and no chain ends on the first stage of a
 synchronizer. Clock gates are ICG cells whose test enable is tied to
-``scan_en``. Scan mode bypasses the reset synchronizers, so the tester owns
-reset, and ``scan_mode`` falls only while all three resets are asserted.
+``scan_en``. Scan mode bypasses the reset synchronizers and the tester drives
+reset directly, and ``scan_mode`` falls only while all three resets are asserted.
 
 The scan ports stand in the RTL with their outputs tied low and are listed as
 inserted. Scan flops are swapped in after the floorplan and stitched by
@@ -284,12 +285,12 @@ cover 16 x 1,404.5 + 2 x 1,556.1 + 2 x 702.2 + 2 x 234.1 + 2 x 68.1 =
 27,593 um2.
 
 The Liberty views of these macros are typical only (0.7 V, 25 C), and sign-off
-derates them by 10%. Every figure in this document that rests on them is
-marked as an estimate. ``fakeram7_64x256`` ships no simulation model and
-``fakeregfile_64x64`` ships one with wrong ports, so the project writes its own
-models of all five types. Every macro output is captured in a flop beside the
-macro (see `Timing budgets`_), so a 1RW wrapper returns read data two cycles
-after the request.
+derates them by 10%. The figures in this document that rest on them are
+marked as estimates. ``fakeram7_64x256`` ships no simulation model and
+``fakeregfile_64x64`` ships one with wrong ports. The project therefore writes
+its own models of all five types. Each macro output is captured in a flop
+beside the macro (see `Timing budgets`_), and a 1RW wrapper returns read data
+two cycles after the request.
 
 NCQ operation
 -------------
@@ -306,7 +307,7 @@ tag is at the drive at a time, because the SQE's command identifier is the
 tag.
 
 A command longer than 128 sectors is split into parts of at most 128 sectors.
-Every part uses the same tag, window and PRP list, and the next part is
+All parts use the same tag, window and PRP list, and the next part is
 submitted when the previous one has completed. The context counts the parts.
 The split and the SQE fields are specified in the Masonry-SNB interface,
 sections Data window and parts and Submission ring.
@@ -324,7 +325,7 @@ and its Register D2H then waits for the end of the phase.
 A non-data frame (Register D2H, DMA Setup, DMA Activate, mailbox FIS) keeps the
 transmitter until its status has come back, because an R_ERR must resend it
 before anything else. An SDB's status goes to the aggregator and a Data FIS's
-status to the scheduler, so the transmitter does not wait for them. The
+status to the scheduler, and the transmitter does not wait for them. The
 interface gives the orders that the block guarantees and those that are free,
 in section Concurrent requests.
 
@@ -341,7 +342,7 @@ handshake, with the tag, the chunk, the direction and the burst's bytes. The
 scheduler counts each chunk's requested bytes at that moment, not when the
 data moves, because AXI4 lets the drive issue the address of chunk k + 1 while
 chunk k's beats still flow. An address for the lowest chunk not yet fully
-requested waits only for the link side, which needs no AXI transfer, so the
+requested waits only for the link side. That needs no AXI transfer, and the
 wait always ends. Any other chunk gets SLVERR at once, because waiting there
 would block the in-order channel behind an address that only the drive itself
 could release. The interface gives the rule in full, in section Chunk
@@ -414,7 +415,7 @@ drive could supply.
 
 The larger command of the third rule holds at most two pages at a time. It
 takes them outside the FIFO, and while it runs two pages are kept back from
-the other tags for it, so it always finds room for its next chunk.
+the other tags for it. It therefore always finds room for its next chunk.
 
 Completion path
 ---------------
@@ -424,8 +425,8 @@ entries in ring order from the head slot, through a write-to-read bypass when
 the ring is empty. The aggregator matches the command identifier to a tag,
 frees SQ slots up to the CQE's SQ head and sets the tag's bit in the pending
 bitmap. It keeps each tag's direction and data-done state in flops next to the
-bitmap, so no macro is read on this path, and the bitmap's read-modify-write
-stays a local single-cycle loop.
+bitmap. No macro is read on this path, and the read-modify-write of the
+bitmap stays a local single-cycle loop.
 
 The bitmap goes out as one SDB when the transmitter is free. The bits sent
 move to an in-flight set, which R_OK clears and R_ERR merges back into the
@@ -472,7 +473,7 @@ FIFO. The stages are these.
 
 Cycle 2 to 3 is the east-to-west crossing of about 250 um, which costs about
 120 ps buffered and fits a cycle with room to spare. A read's bit waits in
-cycle 4 until its last Data FIS has got R_OK, so the budget applies to a write,
+cycle 4 until its last Data FIS has got R_OK. The budget applies to a write,
 or to a read whose data is already acknowledged.
 
 Errors and drain
@@ -482,13 +483,13 @@ Errors are detected in three places: the receive path (``link_rx_err``, a
 refused command), the transmit status (R_ERR after the retries, or on a Data
 FIS) and the completion path (a CQE with non-zero status). Each raises one
 error event in the core, which records the first error for ERR_INFO, sends the
-error SDB, aborts every outstanding tag and enters the error state. The causes
+error SDB, aborts all outstanding tags and enters the error state. The causes
 and outcomes are specified in the Masonry-SNB interface, section Errors.
 
 An aborted tag with a command at the drive cannot simply be forgotten, because
 the drive still runs that command under the tag's command identifier, and a
 reused tag would then have two. Such a tag drains. The AXI slave answers its
-data accesses with SLVERR, so the drive ends it without moving data, and the
+data accesses with SLVERR, the drive ends it without moving data, and the
 aggregator takes its CQE without an SDB and frees its pages. A draining tag
 refuses a new command. A link reset aborts in the same way, and software sends
 the signature FIS only after STATUS.DRAIN has fallen.
@@ -505,10 +506,10 @@ The throughput goal is at least 585 MB/s, measured by the workload run as
 the time from the first Data FIS's first DWORD to the last one's last. The run
 keeps 32 tags outstanding and mixes reads and writes of 8 to 128 sectors with
 both features on. Its link model is half duplex, carries one frame at a time
-and moves one DWORD of it in every link cycle, with no HOLD, no ALIGN and no
+and moves one DWORD of it in each link cycle, with no HOLD, no ALIGN and no
 framing primitives, and its host answers at once. Its drive meets the bounds
-in the Masonry-SNB interface, section Drive model for the throughput goal. So
-every idle link cycle is the block's or the protocol's.
+in the Masonry-SNB interface, section Drive model for the throughput goal.
+An idle link cycle is then due to the block or to the protocol.
 
 The line rate is 150 MHz x 4 bytes = 600 MB/s. The smallest commands carry the
 most overhead. An 8-sector command moves 1,024 payload DWORDs and needs 18
@@ -532,7 +533,8 @@ The number of pages needed is small. The drive starts filling a page within
 about 3 x 256 core cycles plus 256 beats, about 1.1 us, while the link takes
 about 7 us (1,042 link cycles) to move one chunk. Two pages for the chunk on
 the link and the next one, plus a page in the drive's hands for each direction,
-keep the link busy, so the line rate holds anywhere from 12 to 16 pages. The
+keep the link busy. The line rate therefore holds anywhere from 12 to 16
+pages. The
 crossbar's rate is no limit either, with 14.4 GB/s on each side against the
 link's 600 MB/s.
 
@@ -555,7 +557,7 @@ Staging array
 
 The staging macros sit in the middle in four column pairs. In each pair a
 mirrored macro (MY, pins east) and a plain one (R0, pins west) face a shared
-channel of about 12 um, and every channel serves four banks, two in the north
+channel of about 12 um, and each channel serves four banks, two in the north
 row and two in the south row. The channel holds each bank's controller and
 registers, about 270 flops a bank (0.29 um2 each) with their logic and hold
 buffers, which at the starting density need about 7 um. The two macro halos
@@ -571,7 +573,7 @@ height is what the outline leaves: 210 - 2 x 84 = 42 um at 16 pages, and
 
 The crossbar's east-west buses are about 540 wires. They use M4 and M6 in the
 trunk, and M6 over the macro rows, whose obstruction covers only M1 to M4. M4
-has a 48 nm pitch and M6 64 nm, so a 42 um trunk offers 875 M4 and 656 M6
+has a 48 nm pitch and M6 64 nm. A 42 um trunk thus offers 875 M4 and 656 M6
 tracks, and a 23 um trunk 479 and 359. The M6 tracks over the two macro rows,
 about 2,600, take what the trunk cannot. The trunk is judged at global route
 before the page count is fixed.
@@ -590,7 +592,7 @@ an east region of about 60 um each.
   ring pair is stacked (2 x 46.8 = 93.6 um high) flush in the south-east
   corner. The PRP pair (2 x 42 = 84 um) is stacked flush in the north-east
   corner, with the CQ pair stacked one 12 um channel west of it. All of them
-  are plain (R0), so their pins face west toward the AXI logic. The SQ pair
+  are plain (R0), with their pins facing west toward the AXI logic. The SQ pair
   side by side would be 66.5 um wide and would not fit the region.
 * North edge: APB pins over the east region with the register file below
   them, and the test pins, ``clk_core`` and ``rst_core_n`` over the west
@@ -619,7 +621,7 @@ an east region of about 60 um each.
 
 The east pins sit between the two macro stacks, which leave 210 - 93.6 - 84 =
 32.4 um of edge level with the trunk, or 28.1 um inside the halos. Pins on
-every other track need 96 nm on M4 and 128 nm on M6, so the edge takes
+every other track need 96 nm on M4 and 128 nm on M6. The edge takes
 10.4 + 7.8 = 18.2 pins per um on the two layers together, and the 419 pins need
 23 um. On M4 alone they would need 40 um. The pins alternate between M4 and M6
 in the order of the pin order files, which the floorplan reads for each edge.
@@ -639,7 +641,7 @@ Routing layers
 Signals route on M1 to M7, and M8 and M9 carry power only. The chip top runs
 the buffer manager's buses over the block on M7 and reserves one M7 track in
 three across the whole block. The floorplan script blocks those tracks and the
-abstract leaves them free. M7 runs north-south, so the crossbar's north-south
+abstract leaves them free. M7 runs north-south, and the crossbar's north-south
 drops from the macro rows to the trunk use M3 and M5 first, and its east-west
 buses never need M7.
 
@@ -662,7 +664,7 @@ that the narrowest macro (6.08 um) is crossed by at least one VDD and one VSS
 strap, and each staging macro by three of each, which feed its stripes from
 several points. The drop at the chip top adds to the block's, which is why the
 block keeps to its own 3%. The drop figures come from the sign-off run and rest
-on the assumed macro power, so they are estimates.
+on the assumed macro power. They are estimates.
 
 Timing budgets
 --------------
@@ -692,20 +694,20 @@ the macros. Hold is signed at SS and at FF.
      - 5 ns
 
 The port budgets leave 1,111 - 450 - 35 = 626 ps inside the block for an AXI
-input or output, and 576 ps for the doorbell, so every such port goes straight
-to or from a flop. A feed-through from an AXI input to an output would have
-1,111 - 2 x 450 - 35 = 176 ps, so no input reaches an output through logic.
+input or output, and 576 ps for the doorbell. These ports therefore go
+straight to or from a flop. A feed-through from an AXI input to an output would have
+1,111 - 2 x 450 - 35 = 176 ps, and no input reaches an output through logic.
 The link ports have 6.667 - 2.7 - 0.2 = 3.77 ns and the APB ports
 10 - 5 - 0.3 = 4.7 ns, which is ample.
 
 An SRAM read is 218 ps in the typical model and 240 ps derated (estimates). A
 read in the same cycle as further logic and a wire to the trunk would leave too
-little of the 1,076 ps that remain after uncertainty, so every macro output is
-captured in a flop beside the macro. A crossbar read is pipelined as follows:
+little of the 1,076 ps that remain after uncertainty. Each macro output is
+therefore captured in a flop beside the macro. A crossbar read is pipelined as follows:
 hub register, trunk register, request registered at the bank, macro read into
 the bank output register, trunk register, hub register. Data returns seven
 cycles after the request (``XBAR_RD_LAT``). A wire across the 314 um die costs about 150 ps
-buffered, so no path crosses the die unregistered.
+buffered, and no path crosses the die unregistered.
 
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in,
 must be within 5% of the period (about 55 ps) before the RTL is frozen. Long
@@ -719,27 +721,27 @@ Cells are counted at the first synthesis, and the sign-off ceiling is twice
 
 SLVT cells may be at most 35% of instances, and LVT is unrestricted. LVT is
 the primary threshold voltage for flops and the clock tree. Because the kit
-update bans every SLVT flop, LVT flops keep the ECO from touching the
+update bans all SLVT flops, LVT flops keep the ECO from touching the
 registers.
 
 Kit-update ECO
 --------------
 
 After the frozen block signs off, a project script makes an updated copy of
-the installed kit at build time. It removes every xp33 AOI and OAI cell in all
-threshold voltages and every SLVT flop, and raises the wire capacitance of M1
+the installed kit at build time. It removes all xp33 AOI and OAI cells in all
+threshold voltages and all SLVT flops, and raises the wire capacitance of M1
 to M7 by 12%, in the layer RC for the flow and in the extraction rules for
 sign-off. The ECO is a scripted stage on the frozen routed database. It swaps
 banned cells for legal cells of the same function, repairs timing at the new
 capacitance, reroutes only the nets it touched, and signs off with the same
 limits, a frozen table and the updated kit.
 
-Synthesis and layout of the frozen design already bar every xp cell and every
-SLVT flop, so the ECO should find no banned instance, and its main work is the
+Synthesis and layout of the frozen design already bar all xp cells and SLVT
+flops. The ECO should then find no banned instance, and its main work is the
 timing repair. It must still show that no banned instance is left.
 
 A path whose wires make up a fraction w of its delay slows by about 0.12 w.
-A trunk path carries about 150 ps of buffered wire in its 1,111 ps, so it slows
+A trunk path carries about 150 ps of buffered wire in its 1,111 ps and slows
 by about 18 ps. The frozen design therefore keeps at least 20 ps of setup
 slack on its long-wire paths, where that slack is cheap.
 
