@@ -108,8 +108,8 @@ timed at the chip top.
 Every output is driven from a flop and no input reaches an output through
 logic. The block was timed with the input and output delays given in the
 Masonry-SNB specification, section Timing budgets, and the chip top must meet
-them on the far side of each pin. Inputs were timed with a BUFx2 LVT cell as driver and outputs with a 4 fF
-load.
+them on the far side of each pin. Inputs were timed with a BUFx2 LVT cell as
+driver and outputs with a 4 fF load.
 
 Pins and routing
 ----------------

@@ -466,8 +466,8 @@ submitted when the previous one has completed without error, and the tag is
 reported done after its last part.
 
 A part is at the drive from the doorbell that submits it until its CQE is
-taken. Chunk k of the current part is at data base + 64 KB t + 4 KB k and
-holds bytes 4 KB k onward of that part. The last chunk holds the part's remainder,
+taken. Chunk k of the current part is at data base + 64 KB t + 4 KB k and holds
+bytes 4 KB k onward of that part. The last chunk holds the part's remainder,
 which is a multiple of 512 bytes. The drive writes the chunks of a read command
 and reads the chunks of a write command, and must move each byte of the part
 exactly once.
@@ -770,9 +770,9 @@ Reset values are zero except for ``ID`` and ``MBX_TX_CTRL.LEN``.
      - MBX_PAGE_CTRL
      - RW
      - [0] LEND: writing 1 asks the core for a staging page, writing 0 or an
-       APB reset returns it. [1] RX_DATA: written as 1 together with LEND = 1, the next
-       host Data FIS outside a queued data phase goes into the lent page.
-       It reads the core's state and clears when that FIS ends, with or
+       APB reset returns it. [1] RX_DATA: written as 1 together with LEND = 1,
+       the next host Data FIS outside a queued data phase goes into the lent
+       page. It reads the core's state and clears when that FIS ends, with or
        without ``link_rx_err``, or at a link reset.
    * - 0x0A4
      - MBX_PAGE_ADDR
@@ -903,12 +903,13 @@ Setup with A set, only once pages are reserved for the next 8 KB or the rest of
 the data phase, whichever is less.
 
 With BUF_OFFSET = 0, a command whose bytes fit in the staging pages
-(``NUM_PAGES`` x 4 KB) reserves all pages of its current part at once. A
-read's data phase opens only when the part is fully staged, and a write's SQE
-is submitted only when the part's pages are reserved. At most one larger
-command is at the drive at a time. A second one waits at the head of the page
-queue until the first has completed, and the commands behind it wait too. The larger command opens its data phase
-without waiting for a whole part, and keeps it while its pages are reused.
+(``NUM_PAGES`` x 4 KB) reserves all pages of its current part at once. A read's
+data phase opens only when the part is fully staged, and a write's SQE is
+submitted only when the part's pages are reserved. At most one larger command
+is at the drive at a time. A second one waits at the head of the page queue
+until the first has completed, and the commands behind it wait too. The larger
+command opens its data phase without waiting for a whole part, and keeps it
+while its pages are reused.
 
 Completion reporting
 ~~~~~~~~~~~~~~~~~~~~

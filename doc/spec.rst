@@ -135,12 +135,12 @@ asynchronous reset. Three rules keep the domains consistent.
   transfer while the logic behind it is in reset.
 * Each half of a core-link FIFO is reset by its own domain's reset or by the
   other domain's reset. The other domain's reset reaches it through a
-  synchronizer on both edges, which makes even its assertion synchronous to
-  the half that it resets. Both halves of a FIFO therefore always reset together,
+  synchronizer on both edges, which makes even its assertion synchronous to the
+  half that it resets. Both halves of a FIFO therefore always reset together,
   and no running logic sees a pointer change asynchronously.
 * Toggle handshakes are reset-safe. A side leaving reset takes its request or
-  acknowledge state from the synchronized state of the other side, and a
-  reset therefore cannot start a transfer. After its own reset the core asks for the
+  acknowledge state from the synchronized state of the other side, and a reset
+  therefore cannot start a transfer. After its own reset the core asks for the
   configuration again.
 
 What a reset of one domain alone does at the ports, the minimum length of each
@@ -172,7 +172,8 @@ The design has full scan. Eight chains never cross a clock domain: six on
 balanced with one another, and no chain ends on the first stage of a
 synchronizer. Clock gates are ICG cells whose test enable is tied to
 ``scan_en``. Scan mode bypasses the reset synchronizers and the tester drives
-reset directly, and ``scan_mode`` falls only while all three resets are asserted.
+reset directly, and ``scan_mode`` falls only while all three resets are
+asserted.
 
 The scan ports stand in the RTL with their outputs tied low and are listed as
 inserted. Scan flops are swapped in after the floorplan and stitched by
@@ -631,9 +632,10 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 Macros are placed R0 or MY only, because their pins are on M4 along one long
-edge, and on the placement grid, with a 2.16 um halo. The halo and the
-channels leave room for about five hold buffers on each input pin. Macro clock pins are connected to
-the register tree after clock tree synthesis, not to a tree of their own.
+edge, and on the placement grid, with a 2.16 um halo. The halo and the channels
+leave room for about five hold buffers on each input pin. Macro clock pins are
+connected to the register tree after clock tree synthesis, not to a tree of
+their own.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -694,8 +696,8 @@ the macros. Hold is signed at SS and at FF.
      - 5 ns
 
 The port budgets leave 1,111 - 450 - 35 = 626 ps inside the block for an AXI
-input or output, and 576 ps for the doorbell. These ports therefore go
-straight to or from a flop. A feed-through from an AXI input to an output would have
+input or output, and 576 ps for the doorbell. These ports therefore go straight
+to or from a flop. A feed-through from an AXI input to an output would have
 1,111 - 2 x 450 - 35 = 176 ps, and no input reaches an output through logic.
 The link ports have 6.667 - 2.7 - 0.2 = 3.77 ns and the APB ports
 10 - 5 - 0.3 = 4.7 ns, which is ample.
@@ -703,11 +705,11 @@ The link ports have 6.667 - 2.7 - 0.2 = 3.77 ns and the APB ports
 An SRAM read is 218 ps in the typical model and 240 ps derated (estimates). A
 read in the same cycle as further logic and a wire to the trunk would leave too
 little of the 1,076 ps that remain after uncertainty. Each macro output is
-therefore captured in a flop beside the macro. A crossbar read is pipelined as follows:
-hub register, trunk register, request registered at the bank, macro read into
-the bank output register, trunk register, hub register. Data returns seven
-cycles after the request (``XBAR_RD_LAT``). A wire across the 314 um die costs about 150 ps
-buffered, and no path crosses the die unregistered.
+therefore captured in a flop beside the macro. A crossbar read is pipelined as
+follows: hub register, trunk register, request registered at the bank, macro
+read into the bank output register, trunk register, hub register. Data returns
+seven cycles after the request (``XBAR_RD_LAT``). A wire across the 314 um die
+costs about 150 ps buffered, and no path crosses the die unregistered.
 
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in,
 must be within 5% of the period (about 55 ps) before the RTL is frozen. Long
