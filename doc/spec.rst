@@ -5,7 +5,7 @@ Masonry-SNB is the whole SATA front end of the SSD controller. It terminates
 native command queuing on one SATA port and shows the drive's NVMe command
 processor a host-memory image: a submission ring, PRP lists, staging pages and
 a completion ring, all behind one AXI4 slave port. Each queued command becomes
-one or more NVMe commands on its own tag. Data moves between the link and the
+one or more NVMe commands on the same tag. Data moves between the link and the
 drive through 4 KB staging pages, one SRAM macro each. The pages decouple the
 two sides, and neither waits for the other's latency.
 
@@ -124,7 +124,7 @@ dry.
 Resets
 ------
 
-Each domain has its own active-low reset port, asserted asynchronously and
+Each domain has an active-low reset port, asserted asynchronously and
 released through a two-flop synchronizer (``snb_reset_sync``, whose flops are
 the only asynchronous-reset flops in the design). All other flops reset
 synchronously from the synchronized reset, because ASAP7's scan flops have no
@@ -140,7 +140,7 @@ asynchronous reset. Three rules keep the domains consistent.
   and no running logic sees a pointer change asynchronously.
 * Toggle handshakes are reset-safe. A side leaving reset takes its request or
   acknowledge state from the synchronized state of the other side, and a reset
-  therefore cannot start a transfer. After its own reset the core asks for the
+  therefore cannot start a transfer. After a core reset the core asks for the
   configuration again.
 
 What a reset of one domain alone does at the ports, the minimum length of each
@@ -289,7 +289,7 @@ The Liberty views of these macros are typical only (0.7 V, 25 C), and sign-off
 derates them by 10%. The figures in this document that rest on them are
 marked as estimates. ``fakeram7_64x256`` ships no simulation model and
 ``fakeregfile_64x64`` ships one with wrong ports. The project therefore writes
-its own models of all five types. Each macro output is captured in a flop
+models of all five types. Each macro output is captured in a flop
 beside the macro (see `Timing budgets`_), and a 1RW wrapper returns read data
 two cycles after the request.
 
@@ -495,7 +495,7 @@ aggregator takes its CQE without an SDB and frees its pages. A draining tag
 refuses a new command. A link reset aborts in the same way, and software sends
 the signature FIS only after STATUS.DRAIN has fallen.
 
-The failing tag's own pages are freed as soon as it has no command at the
+The pages of the failing tag are freed as soon as it has no command at the
 drive. Without that, each error would leave a half-filled page allocated, and
 after 12 to 16 errors no tag could get one.
 
@@ -519,7 +519,7 @@ DWORDs of other FISes (command 5, Register D2H 5, DMA Setup 7, Data FIS header
 18 / 1,042 = 1.7% of the link, and the block could at best reach
 600 x 1,024 / 1,042 = 590 MB/s. Larger commands carry less, since their extra
 chunks need only a DMA Setup and a header each. The goal of 585 MB/s leaves
-about 8 link cycles per 8-sector command for the block's own gaps.
+about 8 link cycles per 8-sector command for gaps of the block.
 
 A page turnaround after every chunk fails the goal. With one page per tag, the
 drive's address for chunk k + 1 waits until chunk k's page is free, and since
@@ -634,8 +634,8 @@ Macro placement
 Macros are placed R0 or MY only, because their pins are on M4 along one long
 edge, and on the placement grid, with a 2.16 um halo. The halo and the channels
 leave room for about five hold buffers on each input pin. Macro clock pins are
-connected to the register tree after clock tree synthesis, not to a tree of
-their own.
+connected to the register tree after clock tree synthesis, not to a separate
+tree.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -657,16 +657,16 @@ pins. The vias between M6 and M8 land on M7 stripes that sit only on free M7
 tracks, one pair every 168 tracks (10.75 um).
 
 Static IR drop is at most 3% on VDD and on VSS, which is 21 mV at the typical
-supply of 0.7 V. The macros are assumed at 2.5 mW per staging macro and
-1.5 mW per other macro, 16 x 2.5 + 8 x 1.5 = 52 mW, or 74 mA at 0.7 V. Most of
-it is drawn in the staging array. The budget is split evenly: 7 mV in the M8
-and M9 mesh, 7 mV in the M5 and M6 straps and the vias down from M8, and 7 mV
-in the rails and the macros' own stripes. The 5.4 um M5 pitch is chosen so
+supply of 0.7 V. The macros are assumed at 2.5 mW per staging macro and 1.5 mW
+per other macro, 16 x 2.5 + 8 x 1.5 = 52 mW, or 74 mA at 0.7 V. Most of it is
+drawn in the staging array. The budget is split evenly: 7 mV in the M8 and M9
+mesh, 7 mV in the M5 and M6 straps and the vias down from M8, and 7 mV in the
+rails and the supply stripes of the macros. The 5.4 um M5 pitch is chosen so
 that the narrowest macro (6.08 um) is crossed by at least one VDD and one VSS
 strap, and each staging macro by three of each, which feed its stripes from
 several points. The drop at the chip top adds to the block's, which is why the
-block keeps to its own 3%. The drop figures come from the sign-off run and rest
-on the assumed macro power. They are estimates.
+block keeps to 3%. The drop figures come from the sign-off run and rest on the
+assumed macro power. They are estimates.
 
 Timing budgets
 --------------
