@@ -21,7 +21,7 @@ Connections
      - Connect to
    * - Link receive and transmit, ``clk_link``, ``rst_link_n``
      - west
-     - The link layer. ``clk_link`` is the PHY's recovered 150 MHz clock,
+     - The link layer. ``clk_link`` is the PHY's 150 MHz clock,
        and ``rst_link_n`` is asserted for each COMRESET.
    * - AXI4 slave, doorbell
      - east
