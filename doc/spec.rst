@@ -521,6 +521,16 @@ DWORDs of other FISes (command 5, Register D2H 5, DMA Setup 7, Data FIS header
 chunks need only a DMA Setup and a header each. The goal of 585 MB/s leaves
 about 8 link cycles per 8-sector command for gaps of the block.
 
+The main such gap is the status wait of a read chunk. Its Data FIS follows the
+R_OK of its DMA Setup (see `Model checking`_, case M1). If the link model
+reports the status one link cycle after the frame, the status crosses to the
+core in about half a link cycle, and the Data FIS header then needs about three
+link cycles to cross the transmit FIFO. The link then idles for about five
+link cycles per read chunk, an estimate until the workload has run. An all-read load of
+8-sector commands would then reach 600 x 1,024 / 1,047 = 587 MB/s. The waits
+after a Register D2H or a write's DMA Setup cost nothing, because the host's
+next command or its Data FIS uses the link meanwhile.
+
 A page turnaround after every chunk fails the goal. With one page per tag, the
 drive's address for chunk k + 1 waits until chunk k's page is free, and since
 that address holds the whole in-order channel, no other tag's chunk fills
