@@ -95,7 +95,7 @@ module snb_axi_slave (
 );
 
   localparam int PAGE_W = snb_pkg::PAGE_W;
-  localparam int R_DEPTH = 4;
+  localparam int R_DEPTH = 3;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -120,10 +120,10 @@ module snb_axi_slave (
   } done_t;
 
   // The interface fixes bursts to INCR of 16-byte beats and does not check
-  // them, and beats are counted from the length, so these pins are not read.
+  // them, so these pins are not read.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_pins;
-  assign unused_pins = ^{s_axi_awsize, s_axi_awburst, s_axi_wlast, s_axi_arsize, s_axi_arburst,
+  assign unused_pins = ^{s_axi_awsize, s_axi_awburst, s_axi_arsize, s_axi_arburst,
                          s_axi_awaddr[3:0], s_axi_araddr[3:0], cfg_sq_base[11:0], cfg_cq_base[9:0],
                          cfg_prp_base[11:0], cfg_data_base[20:0]};
   /* verilator lint_on UNUSEDSIGNAL */
@@ -146,9 +146,9 @@ module snb_axi_slave (
   // input buffers
 
   logic        aw_fire;
-  logic        w_fire;
-  logic [9:0]  w_credit;
-  logic [9:0]  w_credit_next;
+  logic        w_last_fire;
+  logic [1:0]  w_bursts;
+  logic [1:0]  w_bursts_next;
 
   logic        aw_valid;
   logic        aw_pop;
@@ -160,6 +160,7 @@ module snb_axi_slave (
   logic         w_pop;
   logic [127:0] w_data;
   logic [15:0]  w_strb;
+  logic         w_full_strobe;
 
   logic        ar_valid;
   logic        ar_pop;
@@ -179,29 +180,31 @@ module snb_axi_slave (
     .out_data  ({aw_id, aw_addr, aw_len})
   );
 
-  // Take a W beat only once its burst's address has been taken.
+  // Take W beats only for addresses already taken. Count bursts by wlast
+  // rather than beats by awlen, to keep an adder off the input pins.
   assign aw_fire = s_axi_awvalid && s_axi_awready;
-  assign w_fire = s_axi_wvalid && s_axi_wready;
-  assign w_credit_next = w_credit + (aw_fire ? {2'b00, s_axi_awlen} + 10'd1 : 10'd0) - 10'(w_fire);
+  assign w_last_fire = s_axi_wvalid && s_axi_wready && s_axi_wlast;
+  assign w_bursts_next = w_bursts + {1'b0, aw_fire} - {1'b0, w_last_fire};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_credit <= '0;
+      w_bursts <= '0;
     end else begin
-      w_credit <= w_credit_next;
+      w_bursts <= w_bursts_next;
     end
   end
 
-  snb_input_buffer #(.WIDTH(144)) u_w_buffer (
+  // Store whether every strobe is set with the beat, off the beat's path.
+  snb_input_buffer #(.WIDTH(145)) u_w_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (s_axi_wvalid),
     .in_ready  (s_axi_wready),
-    .in_data   ({s_axi_wdata, s_axi_wstrb}),
-    .in_allow  (w_credit_next != '0),
+    .in_data   ({s_axi_wdata, s_axi_wstrb, &s_axi_wstrb}),
+    .in_allow  (w_bursts_next != '0),
     .out_valid (w_valid),
     .out_ready (w_pop),
-    .out_data  ({w_data, w_strb})
+    .out_data  ({w_data, w_strb, w_full_strobe})
   );
 
   snb_input_buffer #(.WIDTH(48)) u_ar_buffer (
@@ -273,7 +276,6 @@ module snb_axi_slave (
   logic [PAGE_W-1:0] wb_page;
   logic [12:0]       wb_moved;
 
-  logic        w_full_strobe;
   logic        wb_last;
   logic        wr_done_pending;
   logic [1:0]  b_level;
@@ -287,7 +289,6 @@ module snb_axi_slave (
   logic        cq_wen;
   logic        cq_post;
 
-  assign w_full_strobe = &w_strb;
   assign wb_last = wb_left == 8'd0;
 
   // Hold the last beat while its response or done report has nowhere to go.
@@ -390,7 +391,7 @@ module snb_axi_slave (
   kind_t       inflight_kind;
   logic [2:0]  r_level;
   done_t       rd_done;
-  logic        rd_issue_want;
+  logic        rd_slot_free;
   logic        rd_xbar_want;
   logic        rd_xbar_grant;
   logic        rd_issue;
@@ -399,13 +400,13 @@ module snb_axi_slave (
   assign rb_last = rb_left == 8'd0;
 
   // Mix no sources of different latency in flight, so returns stay in order.
-  assign rd_issue_want = rb_active && (rb_kind != KIND_DATA || rb_own == OWN_GRANTED)
-                         && {1'b0, inflight} + {1'b0, r_level} < 4'(R_DEPTH)
-                         && (inflight == '0 || inflight_kind == rb_kind)
-                         && !(rb_kind == KIND_DATA && rb_last && rd_done != DONE_NONE)
-                         && !(rb_kind == KIND_CQ && stream_read);
-  assign rd_xbar_want = rd_issue_want && rb_kind == KIND_DATA;
-  assign rd_issue = rd_issue_want && (rb_kind != KIND_DATA || rd_xbar_grant);
+  // Keep the crossbar request free of the ring terms, as it gates the W path.
+  assign rd_slot_free = rb_active && inflight + r_level < 3'(R_DEPTH)
+                        && (inflight == '0 || inflight_kind == rb_kind);
+  assign rd_xbar_want = rd_slot_free && rb_kind == KIND_DATA && rb_own == OWN_GRANTED
+                        && !(rb_last && rd_done != DONE_NONE);
+  assign rd_issue = rb_kind == KIND_DATA ? rd_xbar_want && rd_xbar_grant
+                                         : rd_slot_free && !(rb_kind == KIND_CQ && stream_read);
   assign ar_load = ar_valid && (!rb_active || (rd_issue && rb_last));
   assign ar_pop = ar_load;
 
@@ -567,6 +568,10 @@ module snb_axi_slave (
   logic [5:0]   cq_head;
   logic         cqe_free;
   logic         cq_bypass;
+  logic         cq_advance;
+  logic [5:0]   head_next;
+  logic         head_written;
+  logic         head_written_next;
   logic         stream_busy;
   logic         cq_read;
   logic         cq_read_stream;
@@ -580,9 +585,16 @@ module snb_axi_slave (
 
   // Hand a CQE for the head slot straight to the stream while the ring has
   // nothing older, so the completion skips the ring read.
-  assign cq_bypass = cq_post && wb_word[5:0] == cq_head && !cq_written[cq_head] && !stream_busy && cqe_free;
-  assign stream_read = !stream_busy && cq_written[cq_head] && cqe_free;
+  assign cq_bypass = cq_post && wb_word[5:0] == cq_head && !head_written && !stream_busy && cqe_free;
+  assign stream_read = !stream_busy && head_written && cqe_free;
   assign axi_cq_read = rd_issue && rb_kind == KIND_CQ;
+  assign cq_advance = cq_bypass || stream_read;
+
+  // Track whether the head slot holds a CQE in a flop of its own, so the
+  // 64-way lookup stays off the beat path.
+  assign head_next = cq_head + 6'd1;
+  assign head_written_next = cq_advance ? cq_written[head_next] || (cq_post && wb_word[5:0] == head_next)
+                                        : head_written || (cq_post && !cq_bypass && wb_word[5:0] == cq_head);
 
   snb_sram_cq u_cq_ram (
     .clk     (clk),
@@ -617,6 +629,7 @@ module snb_axi_slave (
     if (!rst_n) begin
       cq_written <= '0;
       cq_head <= '0;
+      head_written <= 1'b0;
       stream_busy <= 1'b0;
     end else begin
       if (stream_read) begin
@@ -625,9 +638,10 @@ module snb_axi_slave (
       if (cq_post && !cq_bypass) begin
         cq_written[wb_word[5:0]] <= 1'b1;
       end
-      if (cq_bypass || stream_read) begin
-        cq_head <= cq_head + 6'd1;
+      if (cq_advance) begin
+        cq_head <= head_next;
       end
+      head_written <= head_written_next;
       if (stream_read) begin
         stream_busy <= 1'b1;
       end else if (cq_stream_pipe[1]) begin
@@ -658,7 +672,7 @@ module snb_axi_slave (
 
   // read returns
 
-  logic [6:0]   meta [R_DEPTH];
+  logic [6:0]   meta [4];
   logic [1:0]   meta_wr;
   logic [1:0]   meta_rd;
   logic [3:0]   meta_id;

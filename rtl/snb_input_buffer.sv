@@ -15,9 +15,7 @@ module snb_input_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [WIDTH-1:0] entry [2];
-  logic             wr_sel;
-  logic             rd_sel;
+  logic [WIDTH-1:0] spare;
   logic [1:0]       count;
   logic [1:0]       count_next;
   logic             push;
@@ -26,27 +24,27 @@ module snb_input_buffer #(
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
-
   assign out_valid = count != 2'd0;
-  assign out_data = entry[rd_sel];
 
-  // Write port data straight into an entry, so no logic sits behind the pins.
+  // Keep the oldest word in out_data, so the logic behind the buffer starts
+  // at a flop. The second word waits in the spare entry.
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[wr_sel] <= in_data;
+    if (push && (count == 2'd0 || (count == 2'd1 && pop))) begin
+      out_data <= in_data;
+    end else if (pop && count == 2'd2) begin
+      out_data <= spare;
+    end
+    if (push && count == 2'd1 && !pop) begin
+      spare <= in_data;
     end
   end
 
   // Register ready from the count after this cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_sel <= 1'b0;
-      rd_sel <= 1'b0;
       count <= 2'd0;
       in_ready <= 1'b0;
     end else begin
-      wr_sel <= wr_sel ^ push;
-      rd_sel <= rd_sel ^ pop;
       count <= count_next;
       in_ready <= count_next != 2'd2 && in_allow;
     end

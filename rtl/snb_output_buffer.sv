@@ -27,6 +27,7 @@ module snb_output_buffer #(
   logic             from_body;
   logic             bypass;
   logic             to_body;
+  logic [WIDTH-1:0] body_head;
 
   assign head_free = !out_valid || out_ready;
   assign from_body = head_free && body_count != '0;
@@ -34,13 +35,16 @@ module snb_output_buffer #(
   assign to_body = in_valid && !bypass;
   assign level = CW'(out_valid) + body_count;
 
-  // advance a body pointer
-  function automatic logic [PW-1:0] step(input logic [PW-1:0] ptr);
-    if (32'(ptr) == BODY - 1) begin
-      return '0;
-    end
-    return ptr + 1'b1;
-  endfunction
+  // Keep the body a power of two, so a pointer never runs past its end.
+  if ((BODY & (BODY - 1)) != 0) begin : g_body_check
+    $error("snb_output_buffer: DEPTH - 1 must be a power of two");
+  end
+
+  if (BODY == 1) begin : g_one
+    assign body_head = body[0];
+  end else begin : g_many
+    assign body_head = body[rd_ptr];
+  end
 
   always_ff @(posedge clk) begin
     if (to_body) begin
@@ -51,7 +55,7 @@ module snb_output_buffer #(
   // head register
   always_ff @(posedge clk) begin
     if (from_body) begin
-      out_data <= body[rd_ptr];
+      out_data <= body_head;
     end else if (bypass) begin
       out_data <= in_data;
     end
@@ -68,10 +72,10 @@ module snb_output_buffer #(
         out_valid <= from_body || bypass;
       end
       if (to_body) begin
-        wr_ptr <= step(wr_ptr);
+        wr_ptr <= wr_ptr + 1'b1;
       end
       if (from_body) begin
-        rd_ptr <= step(rd_ptr);
+        rd_ptr <= rd_ptr + 1'b1;
       end
       body_count <= body_count + CW'(to_body) - CW'(from_body);
     end

@@ -35,14 +35,12 @@ module snb_stage_bank
   logic fis_rd_hit;
   logic axi_hit;
 
-  logic         req_q;
-  logic         we_q;
-  logic [7:0]   addr_q;
-  logic [127:0] wdata_q;
+  logic         ram_req;
+  logic         ram_we;
+  logic [7:0]   ram_addr;
+  logic [127:0] ram_wdata;
   logic         fis_read_q;
   logic         axi_read_q;
-  logic         fis_read_d1;
-  logic         axi_read_d1;
   logic         ram_rvalid;
 
   // decode the page
@@ -50,54 +48,36 @@ module snb_stage_bank
   assign fis_rd_hit = fis_rd_valid && fis_rd_page == PAGE;
   assign axi_hit = axi_valid && axi_page == PAGE;
 
-  // Register the request beside the macro, FIS side first. A losing read
-  // still returns on time, so neither side's pipeline loses its count.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      req_q <= 1'b0;
-      fis_read_q <= 1'b0;
-      axi_read_q <= 1'b0;
-    end else begin
-      req_q <= fis_wr_hit || fis_rd_hit || axi_hit;
-      fis_read_q <= fis_rd_hit;
-      axi_read_q <= axi_hit && !axi_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    we_q <= fis_wr_hit || (!fis_rd_hit && axi_write);
-    if (fis_wr_hit) begin
-      addr_q <= fis_wr_addr;
-    end else if (fis_rd_hit) begin
-      addr_q <= fis_rd_addr;
-    end else begin
-      addr_q <= axi_addr;
-    end
-    wdata_q <= fis_wr_hit ? fis_wr_data : axi_wdata;
-  end
+  // Drive the macro straight from the trunk registers, FIS side first. The
+  // macro's own input latch is the bank's request register.
+  assign ram_req = fis_wr_hit || fis_rd_hit || axi_hit;
+  assign ram_we = fis_wr_hit || (!fis_rd_hit && axi_write);
+  assign ram_addr = fis_wr_hit ? fis_wr_addr : (fis_rd_hit ? fis_rd_addr : axi_addr);
+  assign ram_wdata = fis_wr_hit ? fis_wr_data : axi_wdata;
 
   snb_sram_stage u_ram (
     .clk    (clk),
-    .req    (req_q),
-    .we     (we_q),
-    .addr   (addr_q),
-    .wdata  (wdata_q),
+    .req    (ram_req),
+    .we     (ram_we),
+    .addr   (ram_addr),
+    .wdata  (ram_wdata),
     .rdata  (rdata),
     .rvalid (ram_rvalid)
   );
 
-  // follow the macro read with each side's valid
+  // Follow the macro read with each side's valid. A losing read still
+  // returns on time, so neither side's pipeline loses its count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fis_read_d1 <= 1'b0;
-      axi_read_d1 <= 1'b0;
+      fis_read_q <= 1'b0;
+      axi_read_q <= 1'b0;
       fis_rvalid <= 1'b0;
       axi_rvalid <= 1'b0;
     end else begin
-      fis_read_d1 <= fis_read_q;
-      axi_read_d1 <= axi_read_q;
-      fis_rvalid <= fis_read_d1;
-      axi_rvalid <= axi_read_d1;
+      fis_read_q <= fis_rd_hit;
+      axi_read_q <= axi_hit && !axi_write;
+      fis_rvalid <= fis_read_q;
+      axi_rvalid <= axi_read_q;
     end
   end
 
