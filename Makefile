@@ -1,0 +1,98 @@
+# Masonry-SNB build
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 6
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+
+RTL ?= rtl/snb_pkg.sv $(filter-out rtl/snb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC ?= constraints/func.sdc
+FUNC_SDC ?= $(FLOW_SDC)
+FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+  flow/scan_swap.tcl flow/export.tcl $(wildcard flow/pins/*.txt)
+PLACE_FILES := flow/config.mk flow/scan_stitch.tcl flow/export.tcl flow/report_place.tcl
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) \
+  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES)
+RESULTS := $(BUILD)/orfs/results/asap7/masonry_snb/base
+REPORTS := $(BUILD)/orfs/reports/asap7/masonry_snb/base
+LAYOUT = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: all synth floorplan place check-place check-floorplan picture early bench model ci clean FORCE
+all: place
+
+# Write a stage's input hash, touching the stamp only when the content changes
+define stamp
+$(STAMPS)/$(1).hash: FORCE $(3)
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@echo "$(RTL) $(FLOW_SDC) $(FUNC_SDC)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_NETLIST := $(BUILD)/synth/masonry_snb.v
+$(eval $(call stamp,synth,$(RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk))
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMPS)/synth.hash
+	@echo "synthesis: $(words $(RTL)) files"
+	rm -rf $(BUILD)/synth
+	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) $(SYNTHESIZE) $(BUILD)/synth $(FLOW_SDC) $(RTL) > $(BUILD)/synth.log 2>&1 || (tail -40 $(BUILD)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/synth/results.txt
+
+# Floorplan, power grid and scan flops
+FLOORPLAN_DEF := $(BUILD)/floorplan/masonry_snb.def
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(BUILD)/synth/masonry_snb.sdc $(FLOORPLAN_FILES),| $(SYNTH_NETLIST)))
+floorplan: $(FLOORPLAN_DEF)
+$(FLOORPLAN_DEF): $(STAMPS)/floorplan.hash
+	$(ORFS) clean_synth clean_floorplan
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	mkdir -p $(dir $@)
+	ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(LAYOUT) flow/export.tcl
+
+# Placement and scan chains
+PLACED_DEF := $(BUILD)/place/masonry_snb.def
+$(eval $(call stamp,place,$(FLOORPLAN_DEF) $(PLACE_FILES) $(FUNC_SDC),| $(FLOORPLAN_DEF)))
+place: $(PLACED_DEF)
+$(PLACED_DEF): $(STAMPS)/place.hash
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	mkdir -p $(dir $@)
+	ODB=$(RESULTS)/3_place.odb DEF=$@ NETLIST=$(BUILD)/place/masonry_snb.v $(LAYOUT) flow/export.tcl
+	$(ORFS) FUNC_SDC=$(CURDIR)/$(FUNC_SDC) REPORT_DIR=$(CURDIR)/$(BUILD)/place run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl
+
+# Flow checks on the placed design
+check-place: $(PLACED_DEF)
+	@cat $(BUILD)/place/flow_checks.txt
+	@awk '$$2 != 0 { print "flow check failed: " $$1 " " $$2; failed = 1 } END { exit failed }' $(BUILD)/place/flow_checks.txt
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	PIN_ORDER_DIR=flow/pins DEF=$(PLACED_DEF) \
+	  CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) $(LAYOUT) scripts/check_floorplan.tcl
+
+# Picture of the placed design
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(CURDIR)/$(PLACED_DEF) IMAGE=$(CURDIR)/$(BUILD)/place/placed.png \
+	  openroad -no_init -exit flow/picture.tcl
+	convert $(BUILD)/place/placed.png -resize 1000x -colors 32 doc/layout_placed.png
+
+# Early sign-off on the placed design
+early: $(PLACED_DEF)
+	signoff run signoff/masonry_snb.toml --early $(PLACED_DEF)
+
+# Protocol models
+model:
+	$(MAKE) -C model all
+
+# Testbench and RTL checks
+bench:
+	signoff run signoff/masonry_snb.toml --only lock,design,bench
+
+ci: bench place check-place check-floorplan early
+
+clean:
+	rm -rf $(BUILD)

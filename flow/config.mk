@@ -1,0 +1,55 @@
+# Masonry-SNB layout settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+
+# Design
+export DESIGN_NAME = masonry_snb
+export DESIGN_NICKNAME = masonry_snb
+export PLATFORM = asap7
+export NUM_CORES = 6
+
+# Synthesized netlist and its constraints
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/masonry_snb.v
+export SDC_FILE = $(BUILD_DIR)/synth/masonry_snb.sdc
+
+# Libraries: the slow corner for setup, the fast one for hold
+MACROS = fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeregfile_64x64 fakeram_32x46
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells that layout must not add
+# The platform sets this list after the design's settings, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_SL DFF*_ASAP7_75t_R
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 52
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_DIR = $(FLOW_DIR)/pins
+export MACRO_HALO = 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = clk_core:6 clk_link:1 clk_apb:1
