@@ -41,16 +41,21 @@ module snb_output_buffer #(
   end
 
   if (BODY == 1) begin : g_one
+    always_ff @(posedge clk) begin
+      if (to_body) begin
+        body[0] <= in_data;
+      end
+    end
     assign body_head = body[0];
   end else begin : g_many
+    always_ff @(posedge clk) begin
+      if (to_body) begin
+        body[wr_ptr] <= in_data;
+      end
+    end
     assign body_head = body[rd_ptr];
   end
 
-  always_ff @(posedge clk) begin
-    if (to_body) begin
-      body[wr_ptr] <= in_data;
-    end
-  end
 
   // head register
   always_ff @(posedge clk) begin
