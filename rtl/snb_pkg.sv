@@ -23,7 +23,7 @@ package snb_pkg;
   /* verilator lint_on UNUSEDPARAM */
 
   // crossbar read latency, request to data
-  parameter int XBAR_RD_LAT = 7;
+  parameter int XBAR_RD_LAT = 6;
 
   // link FIFO word: data, sof, eof, err
   parameter int LINK_W = 35;

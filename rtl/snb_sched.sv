@@ -288,7 +288,9 @@ module snb_sched
     al_lend = 1'b0;
     al_do_tag = al_tag;
     fifo_pop = 1'b0;
-    if (al_state == AL_MULTI) begin
+    if (recycle_any) begin
+      al_do = 1'b0;
+    end else if (al_state == AL_MULTI) begin
       al_do = any_free;
     end else if (al_state == AL_IDLE && !al_cool && !abort && !link_reset) begin
       if (own_wants && any_free) begin
@@ -910,6 +912,33 @@ module snb_sched
   assign wph_page = lk0_page;
   assign wph_words = {lk0_sect, 5'd0};
 
+  // A freed page stays with its tag for the tag's next chunk, so a tag at the drive never waits for
+  // the pool. Otherwise new tags could take every page while the drive's channel is held by an
+  // address that waits for a page, and neither side would move.
+  logic [P-1:0]      drive_free;
+  logic              drive_recycle;
+  logic [PAGE_W-1:0] drive_page;
+  logic [4:0]        drive_tag;
+  logic [4:0]        drive_chunk;
+  logic              sent_recycle;
+  logic [4:0]        sent_tag;
+  logic [4:0]        sent_chunk;
+  logic              recycle_any;
+
+  for (genvar p = 0; p < P; p++) begin : g_drive_free
+    assign drive_free[p] = drive_done[p] && pg_state[p] == PG_W_DRIVE;
+  end
+
+  assign drive_page = encode(drive_free);
+  assign drive_tag = pg_tag[drive_page];
+  assign drive_chunk = t_al[drive_tag];
+  assign drive_recycle = (|drive_free) && t_run[drive_tag] && (drive_chunk < t_chunks[drive_tag])
+                         && !abort && !link_reset;
+  assign sent_tag = pg_tag[ph_page];
+  assign sent_chunk = t_al[sent_tag] + ((drive_recycle && drive_tag == sent_tag) ? 5'd1 : 5'd0);
+  assign sent_recycle = chunk_out && t_run[sent_tag] && (sent_chunk < t_chunks[sent_tag]) && !abort && !link_reset;
+  assign recycle_any = drive_recycle || sent_recycle;
+
   // page table updates
   logic [P-1:0] alloc_hit;
   logic [P-1:0] lend_hit;
@@ -984,10 +1013,18 @@ module snb_sched
           pg_state[p] <= PG_W_DRIVE;
           pg_changed[p] <= 1'b1;
         end else if (link_sent[p]) begin
-          pg_state[p] <= PG_FREE;
+          pg_state[p] <= sent_recycle ? (t_write[sent_tag] ? PG_W_LINK : PG_R_DRIVE) : PG_FREE;
+          pg_chunk[p] <= sent_chunk[3:0];
+          pg_sect[p] <= chunk_sectors(t_tail[sent_tag], t_chunks[sent_tag], sent_chunk);
+          pg_req[p] <= '0;
+          pg_moved[p] <= '0;
           pg_changed[p] <= 1'b1;
-        end else if (drive_done[p] && pg_state[p] == PG_W_DRIVE) begin
-          pg_state[p] <= PG_FREE;
+        end else if (drive_free[p]) begin
+          pg_state[p] <= drive_recycle ? PG_W_LINK : PG_FREE;
+          pg_chunk[p] <= drive_chunk[3:0];
+          pg_sect[p] <= chunk_sectors(t_tail[drive_tag], t_chunks[drive_tag], drive_chunk);
+          pg_req[p] <= '0;
+          pg_moved[p] <= '0;
           pg_changed[p] <= 1'b1;
         end else if (drive_done[p] && pg_state[p] == PG_R_DRIVE) begin
           pg_state[p] <= PG_R_LINK;
@@ -1002,6 +1039,7 @@ module snb_sched
     logic       start;
     logic       take;
     logic [1:0] freed;
+    logic [1:0] kept;
     logic       filled;
     logic       advance;
     logic       grant;
@@ -1013,6 +1051,8 @@ module snb_sched
     assign grant = own_grant_now && (o_tag == 5'(t));
     assign finished = t_run[t] && t_sub[t] && (t_held[t] == 5'd0) && (t_al[t] == t_chunks[t])
                       && (t_lk[t] == t_chunks[t]);
+
+    assign kept = {1'b0, drive_recycle && drive_tag == 5'(t)} + {1'b0, sent_recycle && sent_tag == 5'(t)};
 
     always_comb begin
       freed = '0;
@@ -1068,10 +1108,8 @@ module snb_sched
         t_filled[t] <= '0;
         t_dr[t] <= '0;
       end else begin
-        if (take) begin
-          t_al[t] <= t_al[t] + 5'd1;
-        end
-        t_held[t] <= t_held[t] + (take ? 5'd1 : 5'd0) - {3'd0, freed};
+        t_al[t] <= t_al[t] + (take ? 5'd1 : 5'd0) + {3'd0, kept};
+        t_held[t] <= t_held[t] + (take ? 5'd1 : 5'd0) + {3'd0, kept} - {3'd0, freed};
         if (filled) begin
           t_filled[t] <= t_filled[t] + 5'd1;
         end
