@@ -17,6 +17,52 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# port drive and load
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# shift mode clocks and ports
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "db_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 2.700]
+output_ns = [0.0, 2.700]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.000]
+output_ns = [0.0, 5.000]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.000]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.000]
+
 # SRAM macros
 [[macro]]
 name = "fakeram_256x128"
