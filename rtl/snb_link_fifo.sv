@@ -26,6 +26,8 @@ module snb_link_fifo #(
   logic [AW:0] wr_gray_next;
   logic [AW:0] rd_gray_at_wr;
   logic        wr_push;
+  logic        wr_live;
+  logic        wr_live_at_rd;
 
   logic [AW:0] rd_bin;
   logic [AW:0] rd_gray;
@@ -46,16 +48,27 @@ module snb_link_fifo #(
     end
   end
 
-  // Compute full from the pointer after this push, so ready is a flop.
+  // Clear the write pointer one cycle after the write side enters reset.
+  // The read side sees wr_live fall a whole write cycle before the pointer
+  // moves back, so it never takes a word from a pointer that went backwards.
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
+      wr_live <= 1'b0;
+    end else begin
+      wr_live <= 1'b1;
+    end
+  end
+
+  // Compute full from the pointer after this push, so ready is a flop.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_live) begin
       wr_bin <= '0;
       wr_gray <= '0;
       wr_ready <= 1'b0;
     end else begin
       wr_bin <= wr_bin_next;
       wr_gray <= wr_gray_next;
-      wr_ready <= wr_gray_next != {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]};
+      wr_ready <= wr_rst_n && wr_gray_next != {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]};
     end
   end
 
@@ -74,7 +87,14 @@ module snb_link_fifo #(
     .q     (wr_gray_at_rd)
   );
 
-  assign rd_empty = rd_gray == wr_gray_at_rd;
+  snb_sync u_wr_live_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_live),
+    .q     (wr_live_at_rd)
+  );
+
+  assign rd_empty = rd_gray == wr_gray_at_rd || !wr_live_at_rd;
   assign rd_fetch = !rd_empty && (!rd_valid || rd_ready);
   assign rd_bin_next = rd_bin + (AW+1)'(rd_fetch);
   assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
