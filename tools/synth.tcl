@@ -54,7 +54,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesize
 puts "synthesizing [llength $sources] files into $out_dir"
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # Report
 report_results > $out_dir/results.txt
