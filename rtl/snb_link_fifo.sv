@@ -48,28 +48,20 @@ module snb_link_fifo #(
     end
   end
 
-  // Clear the write pointer one cycle after the write side enters reset.
-  // The read side sees wr_live fall a whole write cycle before the pointer
-  // moves back, so it never takes a word from a pointer that went backwards.
+  // Clear the write pointer from the second cycle of reset on. The read side
+  // sees wr_live fall a whole write cycle before the pointer moves back, so it
+  // never takes a word from a pointer that went backwards. Compute full from
+  // the pointer after this push, so ready is a flop.
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
-      wr_live <= 1'b0;
-    end else begin
-      wr_live <= 1'b1;
-    end
-  end
-
-  // Compute full from the pointer after this push, so ready is a flop.
-  always_ff @(posedge wr_clk) begin
-    if (!wr_live) begin
+    wr_live <= wr_rst_n;
+    if (!wr_rst_n && !wr_live) begin
       wr_bin <= '0;
       wr_gray <= '0;
-      wr_ready <= 1'b0;
     end else begin
       wr_bin <= wr_bin_next;
       wr_gray <= wr_gray_next;
-      wr_ready <= wr_rst_n && wr_gray_next != {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]};
     end
+    wr_ready <= wr_rst_n && wr_gray_next != {~rd_gray_at_wr[AW:AW-1], rd_gray_at_wr[AW-2:0]};
   end
 
   snb_sync #(.WIDTH(AW+1)) u_rd_ptr_sync (
