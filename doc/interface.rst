@@ -134,7 +134,8 @@ link layer then sends HOLD. ``link_tx_done`` must pulse exactly once for each
 transmitted frame, in the order in which the frames were sent, at any time
 after the frame's last DWORD. After an SDB or a queued Data FIS the block can
 offer the next frame before that frame's status has come (see `Transmit
-order`_).
+order`_). At most eight frames wait for their status, and the block offers no
+further frame until the oldest status has come.
 
 A received frame that ends with ``link_rx_err`` set is dropped. If it is a
 Data FIS of a queued write, the chunks it was written into are not released to
@@ -462,8 +463,9 @@ One NVMe command moves at most 128 sectors, which is one part of 16 chunks of
 4 KB. A queued command of n sectors (n = 65,536 for a count of 0) is split into
 parts of 128 sectors, the last of which holds the rest. The parts go to the
 drive one after another on the same tag, window and PRP list. The next part is
-submitted when the previous one has completed without error, and the tag is
-reported done after its last part.
+submitted when the previous one has completed without error and the link side
+has finished it (all its chunks filled from the host, or all sent), and the tag
+is reported done after its last part.
 
 A part is at the drive from the doorbell that submits it until its CQE is
 taken. Chunk k of the current part is at data base + 64 KB t + 4 KB k and holds
@@ -863,8 +865,11 @@ Transmit order
 
 Only one data phase is open on the link at a time. A data phase lasts from a
 DMA Setup until its transfer count has moved. While it is open, the block sends
-only that phase's Data and DMA Activate FISes. A Register D2H, SDB or mailbox
-FIS that is ready meanwhile waits until the phase ends.
+that phase's Data and DMA Activate FISes, and an SDB or mailbox FIS waits until
+the phase ends. A Register D2H goes out as soon as the transmitter is free,
+inside a data phase too. A host sends no command inside a data phase, but its
+command can cross a DMA Setup on the link, and the host must then accept the
+Register D2H between that DMA Setup and the phase's Data FIS.
 
 After a Register D2H, DMA Setup, DMA Activate or mailbox FIS, the block sends
 nothing more until the status of that frame has come back. A read's Data FIS
@@ -918,8 +923,9 @@ Only one SDB is in flight at a time. Its bits stay in flight until its status
 comes back, and the next SDB waits for that. R_OK retires them. R_ERR puts
 them back into the pending set, and they go out with the next SDB, together
 with any tag done meanwhile. After three SDBs in a row get R_ERR,
-the block enters the error state with cause 4. SDBs are sent again only in this
-way, and a tag's bit is set once for each command.
+the block enters the error state with cause 4, and the bits of that SDB are
+dropped. SDBs are sent again only in this way, and a tag's bit is set once for
+each command.
 
 A tag can take a new command once its completion is recorded for an SDB.
 The host reuses a tag only after it has received that SDB, which then gets
@@ -958,8 +964,7 @@ ERR_INFO reports them.
      - The Data FIS's tag
    * - 4
      - R_ERR on three SDBs in a row, or on the last try of another FIS
-     - The lowest tag in the lost SDB, the tag of a DMA Setup or DMA
-       Activate, else 0
+     - The tag of a DMA Setup or DMA Activate, else 0
    * - 5
      - A queued command for a tag that is active or draining
      - The command's tag
@@ -1147,8 +1152,10 @@ A reset of one domain alone does the following.
    * - ``rst_apb_n``
      - All registers return to their reset values and ``apb_irq`` falls. LEND
        reads 0, and the core returns a lent page. The core keeps its
-       configuration and goes on. Events in that time are lost. After an APB
-       reset you therefore write 1 to MBX_RX_CTRL to empty the mailbox.
+       configuration and goes on. Events in that time are lost, except that
+       an event report already on its way when the reset ends can still set
+       its bits in IRQ_STATUS. After an APB reset you write 1 to MBX_RX_CTRL
+       to empty the mailbox.
 
 Minimum length
 ~~~~~~~~~~~~~~

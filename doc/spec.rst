@@ -31,8 +31,8 @@ Data then moves one 4 KB chunk at a time through the tag's pages.
   answered, and when the drive has read every byte the page is free again.
 * Read command. The drive's AXI writes fill a page. Once the chunk is
   complete, the scheduler sends a DMA Setup if the feature bits call for one,
-  and a Data FIS from the page. When the Data FIS has left the transmit FIFO,
-  the page is free.
+  and a Data FIS from the page. When the last word of the chunk has been read
+  into the transmit FIFO, the page is free.
 
 The drive writes a CQE into the completion ring. The completion aggregator
 takes it, frees SQ slots up to the CQE's SQ head and sets the tag's bit in the
@@ -95,12 +95,14 @@ them:
    * - Transmit status FIFO
      - link to core
      - One entry for each ``link_tx_done``, holding ``link_tx_err``
-   * - Configuration
+   * - Configuration and requests
      - APB to core
-     - Toggle handshake, data held stable by the APB side
+     - Four-phase handshake (request and acknowledge levels), data held in
+       the APB registers, which no write changes while a request is open
    * - Events and status
      - core to APB
-     - Toggle handshakes for events, two-flop synchronizers for status levels
+     - Four-phase handshake carrying the events and a copy of the status,
+       sent on every change
    * - Reset synchronizers
      - each domain
      - Two flops, asynchronous assertion
@@ -109,8 +111,8 @@ Every crossing path, pointers, toggles and data alike, is bounded by
 ``set_max_delay -ignore_clock_latency 1.111`` with its hold check removed, and
 no clock groups are declared. One core period is the right bound for all of
 them. The core reads FIFO data or configuration data in the cycle after the
-pointer or toggle has passed its two synchronizer flops, about 2.2 ns after it
-changed. Bounding the data by 1.111 ns keeps it ahead of the pointer that
+pointer or request has passed its two synchronizer flops, about 2.2 ns after
+it changed. Bounding the data by 1.111 ns keeps it ahead of the pointer that
 releases it. The source period would allow up to 6.667 ns on link data and
 10 ns on configuration data, which would break that.
 
@@ -138,10 +140,10 @@ asynchronous reset. Three rules keep the domains consistent.
   synchronizer on both edges, which makes even its assertion synchronous to the
   half that it resets. Both halves of a FIFO therefore always reset together,
   and no running logic sees a pointer change asynchronously.
-* Toggle handshakes are reset-safe. A side leaving reset takes its request or
-  acknowledge state from the synchronized state of the other side, and a reset
-  therefore cannot start a transfer. After a core reset the core asks for the
-  configuration again.
+* The handshakes between APB and core are four-phase, with request and
+  acknowledge levels that are low when idle. A reset clears its side's level
+  to idle and therefore cannot start a transfer. After a core reset the core
+  asks for the configuration again.
 
 What a reset of one domain alone does at the ports, the minimum length of each
 reset and the first access allowed after it are given in the Masonry-SNB
@@ -351,19 +353,29 @@ ownership.
 
 A burst's bytes count as moved when its last W beat is written to the page, or
 its last R beat is accepted. A page returns to the free pool when its chunk's
-moved bytes reach the chunk size (write command) or when its Data FIS has left
-the transmit FIFO (read command).
+moved bytes reach the chunk size (write command) or when its last word has
+been read into the transmit FIFO (read command). A freed page stays with its
+tag when the tag still needs a page for a later chunk.
 
 Page allocation
 ~~~~~~~~~~~~~~~
 
-Pages are given out in FIFO order of the waiting tags, with the mailbox
-waiting in the same queue when software asks for a page. A tag holds one page
-for its current chunk, and takes a second page for chunk k + 1 while more pages
-are free than the oldest waiting tag needs. The drive then fills or drains the
-next chunk while the link moves the current one, which removes the page
-turnaround from the link (see `Throughput`_). The condition on the oldest
-waiting tag keeps a second page from starving a tag that has none.
+Waiting tags queue in a 32-entry FIFO in arrival order. A new part enters it
+when it starts, and a tag that needs a page for a later chunk enters it again.
+The allocator decides at most every other cycle, in this order: a drive
+address that waits for a read command's page, the mailbox page, the long
+command of `Feature bits`_, the head of the FIFO, and last a second page.
+
+A tag holds one page for its current chunk, and takes a second page for chunk
+k + 1 while more pages are free than the FIFO head needs, plus the long
+command's reserve. The drive then fills or drains the next chunk while the link
+moves the current one, which removes the page turnaround from the link (see
+`Throughput`_). The condition on the FIFO head keeps a second page from
+starving a tag that has none.
+
+Re-entries and second pages are found by a scan that visits one tag per core
+cycle, so either can wait up to 32 core cycles. That is small against the
+about 6,250 core cycles in which the link moves one chunk.
 
 Feature bits
 ~~~~~~~~~~~~
@@ -525,9 +537,9 @@ The main such gap is the status wait of a read chunk. Its Data FIS follows the
 R_OK of its DMA Setup (see `Model checking`_, case M1). If the link model
 reports the status one link cycle after the frame, the status crosses to the
 core in about half a link cycle, and the Data FIS header then needs about three
-link cycles to cross the transmit FIFO. The link then idles for about five
-link cycles per read chunk, an estimate until the workload has run. An all-read load of
-8-sector commands would then reach 600 x 1,024 / 1,047 = 587 MB/s. The waits
+link cycles to cross the transmit FIFO. The link then idles for about five link
+cycles per read chunk, an estimate until the workload has run. An all-read load
+of 8-sector commands would then reach 600 x 1,024 / 1,047 = 587 MB/s. The waits
 after a Register D2H or a write's DMA Setup cost nothing, because the host's
 next command or its Data FIS uses the link meanwhile.
 
