@@ -89,7 +89,8 @@ At power-up, assert all three resets and release them in any order. Software
 then writes the bases and CTRL with ENABLE set, writes COMMIT and waits until
 STATUS.CORE_READY is set. After each link reset it sends the signature FIS
 through the mailbox once STATUS.DRAIN is clear. After a core reset alone the
-block fetches its configuration again without software action.
+block fetches its configuration again without software action, provided that
+COMMIT has been written since the last APB reset.
 
 Leave scan mode only with all three resets asserted. Lower ``scan_mode`` while
 they are low, and hold them low for their minimum lengths after it falls. Scan
