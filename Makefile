@@ -21,7 +21,7 @@ RESULTS := $(BUILD)/orfs/results/asap7/masonry_snb/base
 REPORTS := $(BUILD)/orfs/reports/asap7/masonry_snb/base
 LAYOUT = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place check-place check-floorplan picture early bench model ci clean FORCE
+.PHONY: all synth floorplan place congestion check-place check-floorplan picture early bench model ci clean FORCE
 all: place
 
 # Write a stage's input hash, touching the stamp only when the content changes
@@ -63,6 +63,12 @@ $(PLACED_DEF): $(STAMPS)/place.hash
 	mkdir -p $(dir $@)
 	ODB=$(RESULTS)/3_place.odb DEF=$@ NETLIST=$(BUILD)/place/masonry_snb.v $(LAYOUT) flow/export.tcl
 	$(ORFS) FUNC_SDC=$(CURDIR)/$(FUNC_SDC) REPORT_DIR=$(CURDIR)/$(BUILD)/place run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl
+
+# Global route of the placed design, for the trunk's congestion
+congestion: $(BUILD)/place/congestion.rpt
+$(BUILD)/place/congestion.rpt: $(PLACED_DEF) flow/congestion.tcl
+	$(ORFS) REPORT_DIR=$(CURDIR)/$(BUILD)/place run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl > $(BUILD)/place/congestion.log 2>&1
+	@grep -A12 "GRT-0096" $(BUILD)/place/congestion.log
 
 # Flow checks on the placed design
 check-place: $(PLACED_DEF)

@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
-tee -variable sdc_log read_sdc $::env(FUNC_SDC)
+tee -variable sdc_log [list read_sdc $::env(FUNC_SDC)]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set out $::env(REPORT_DIR)
@@ -20,14 +20,30 @@ puts [exec cat $out/timing_summary.txt]
 report_checks -corner slow -path_delay max -group_path_count 40 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $out/setup_paths.txt
 report_checks -corner slow -path_delay max -group_path_count 1000 -format end > $out/setup_ends.txt
+report_checks -corner slow -path_delay max -group_path_count 400 -endpoint_path_count 1 -format summary > $out/setup_summary.txt
 report_checks -corner fast -path_delay min -group_path_count 40 -digits 1 > $out/hold_paths.txt
 
 # Count what the flow must not pass: constraints that match nothing,
 # unconstrained endpoints, illegal placement and open supplies
 set unmatched [regexp -all {STA-0(349|363|366|471)} $sdc_log]
-tee -variable setup_log check_setup -verbose
+tee -variable setup_log {check_setup -verbose}
+set listed {}
+regexp {unconstrained endpoints\.\n((?:  [^\n]*\n?)*)} $setup_log -> listed
+
+# Count as unconstrained only an endpoint that no check reaches
+# check_setup also lists endpoints that only a set_max_delay from an unclocked input times.
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $setup_log -> unconstrained
+foreach name $listed {
+  set object [sta::find_pin $name]
+  if {$object eq "NULL" || $object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  set slack [get_property $object slack_max]
+  if {$slack eq "INF" || $slack > 1e20} {
+    incr unconstrained
+    puts "unconstrained: $name"
+  }
+}
 set placement_faults [catch {check_placement -verbose -report_file_name $out/check_placement.txt}]
 set open_supplies 0
 foreach net {VDD VSS} {
