@@ -18,6 +18,10 @@ create_clock -name clk_apb -period 10000 [get_ports clk_apb]
 set_clock_uncertainty -setup 300 [get_clocks clk_apb]
 set_clock_uncertainty -hold 10 [get_clocks clk_apb]
 
+# functional mode
+# Hold scan_mode low for the whole mode, so each reset reaches its domain only through its synchronizer.
+set_case_analysis 0 [get_ports scan_mode]
+
 # propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -75,7 +79,7 @@ set_output_delay {*}$apb_clock -max 5000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # resets
-# Each reset is asserted asynchronously and released through a two-flop synchronizer. It reaches its domain's gated ready and valid outputs through the synchronizer's clear, and with scan_mode high the domain's flops too, so bound it by one period of its own clock.
+# Each reset is asserted asynchronously and released through a two-flop synchronizer. It reaches its domain's gated ready and valid outputs through the synchronizer's clear, so bound it by one period of its own clock.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 6667 -from [get_ports rst_link_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_apb_n]
@@ -83,10 +87,10 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_apb_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n rst_apb_n}]
 
 # test controls
-# scan_mode and scan_en stay low in this mode but are not tied off. They change only between tester cycles, so bound them by one shift period.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports {scan_mode scan_en}]
+# scan_en stays low in this mode but is left free, so that the shift paths are timed and repaired here too. It changes only between tester cycles, so bound it by one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
 # A static input has no hold requirement.
-set_false_path -hold -from [get_ports {scan_mode scan_en}]
+set_false_path -hold -from [get_ports scan_en]
 
 # scan chains
 # Scan data moves only in shift mode. Here the tester holds scan_in, so bound it like the test controls.
@@ -118,7 +122,7 @@ set_false_path -hold -from $core_to_link -to [get_clocks clk_link]
 
 # crossings: APB to core
 # The request level a_req enters a two-flop synchronizer, and the operands beside it stay stable until the acknowledge returns. b_ack answers the core's event request.
-set apb_to_core [get_cells {u_apb_regs.a_* u_apb_regs.b_ack*}]
+set apb_to_core [get_cells {u_apb_regs.a_* u_apb_regs.tx_dwords_field* u_apb_regs.b_ack*}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $apb_to_core -to [get_clocks clk_core]
 # A synchronizer input or an operand held stable has no hold requirement.
 set_false_path -hold -from $apb_to_core -to [get_clocks clk_core]

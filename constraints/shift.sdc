@@ -117,7 +117,7 @@ set_false_path -hold -from $core_to_link -to [get_clocks clk_link]
 
 # crossings: APB to core
 # The request level a_req enters a two-flop synchronizer, and the operands beside it stay stable until the acknowledge returns. b_ack answers the core's event request.
-set apb_to_core [get_cells {u_apb_regs.a_* u_apb_regs.b_ack*}]
+set apb_to_core [get_cells {u_apb_regs.a_* u_apb_regs.tx_dwords_field* u_apb_regs.b_ack*}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $apb_to_core -to [get_clocks clk_core]
 # A synchronizer input or an operand held stable has no hold requirement.
 set_false_path -hold -from $apb_to_core -to [get_clocks clk_core]

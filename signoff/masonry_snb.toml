@@ -84,6 +84,39 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "fakeram_32x46"
 model = ["macros/fakeram_32x46.v"]
 
+# crossings: core and link FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.wr_gray*", "u_rx_fifo.rd_gray*", "u_tx_fifo.wr_gray*", "u_tx_fifo.rd_gray*", "u_status_fifo.wr_gray*", "u_status_fifo.rd_gray*"]
+gated_by = ["u_core_up_sync.q*", "u_link_up_sync.q*"]
+reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer; each FIFO half is also cleared while the other domain is in reset, seen through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.storage*", "u_tx_fifo.storage*", "u_status_fifo.storage*"]
+reason = "FIFO words, read only after their write pointer has passed the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage*", "u_link_reset.stage*"]
+reason = "each domain's synchronized reset, taken into the other domain's FIFO half through a two-flop synchronizer"
+
+# crossings: APB and core handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.a_req*", "u_apb_core.a_ack*", "u_apb_core.b_req*", "u_apb_regs.b_ack*"]
+reason = "request and acknowledge levels of the two four-phase handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.a_*", "u_apb_regs.tx_dwords_field*"]
+reason = "operations and configuration, held stable by the APB side from a_req until a_ack returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_core.a_rdata*", "u_apb_core.b_*"]
+reason = "read data and the event and status bundle, held stable by the core until the APB side answers"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -100,9 +133,9 @@ reason = "scan mode bypasses the reset synchronizers and the tester drives every
 # test inputs
 [[crossing]]
 scheme = "static"
-from = ["scan_mode", "scan_en"]
+from = ["scan_en"]
 modes = ["func"]
-reason = "test controls that stay low throughout functional mode"
+reason = "scan enable, low throughout functional mode and changed by the tester only between shift cycles"
 
 # scan
 [[inserted]]
