@@ -1,0 +1,30 @@
+Runs
+====
+
+Every run below was made with ``make place`` (and the global-route check of
+``flow/congestion.tcl`` where an overflow is given) from the commit named,
+with the six-thread setting of the Makefile. Timing is read after detailed
+placement at the slow corner in the functional mode, with 5% OCV and the
+clock uncertainty, on ideal clocks and placement parasitics. Hold is at the
+fast corner before the clock tree, so it shows only that no path is grossly
+short. The area is the core (cells, taps and macros over it in brackets).
+
+==== ======= ============== ========= ========== ========= ======== ===== ===================
+Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (um2)
+==== ======= ============== ========= ========== ========= ======== ===== ===================
+1    81f10e5 placement      -233.9    -17,201    -13.1     --       --    71,155 (55.1%)
+2    81f10e5 global route   -167.9    -9,175     -12.9     190      --    71,155 (55.0%)
+3    81f10e5 global route   -23.6     -171       -13.1     80       --    59,063 (55.2%)
+==== ======= ============== ========= ========== ========= ======== ===== ===================
+
+Runs 1 to 3 take the RTL of commit 81f10e5 with the functional constraints
+as one file (the committed constraints then sourced several files, which the
+flow's copy of the SDC cannot follow). Run 3 sets ``NUM_PAGES`` to 12 in a
+copy of the package under ``build/``; the other runs keep 16.
+
+Records:
+
+* ``01_first_placement.rst``: runs 1 and 2, synthesis effort, the floorplan
+  step's cell choice and the floorplan check.
+* ``02_page_count.rst``: runs 2 and 3, the trunk at global route and the cell
+  count by page count.
