@@ -15,12 +15,15 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 1    81f10e5 placement      -233.9    -17,201    -13.1     --       --    71,155 (55.1%)
 2    81f10e5 global route   -167.9    -9,175     -12.9     190      --    71,155 (55.0%)
 3    81f10e5 global route   -23.6     -171       -13.1     80       --    59,063 (55.2%)
+4    1143842 placement      -322.6    -133,718   -13.2     --       --    71,402 (55.2%)
 ==== ======= ============== ========= ========== ========= ======== ===== ===================
 
 Runs 1 to 3 take the RTL of commit 81f10e5 with the functional constraints
 as one file (the committed constraints then sourced several files, which the
 flow's copy of the SDC cannot follow). Run 3 sets ``NUM_PAGES`` to 12 in a
-copy of the package under ``build/``; the other runs keep 16.
+copy of the package under ``build/``; the other runs keep 16. Run 4 is a
+clean export of commit 1143842 built with ``make place check-place
+check-floorplan``, all three passing, on the committed RTL and constraints.
 
 Records:
 
