@@ -568,12 +568,42 @@ Outline
 ~~~~~~~
 
 The outline is a 3:2 rectangle with its long edges north and south. Its area is
-the cell area plus the macro area, over the starting utilization of 52%. With
-about 6,500 um2 of cells (48,000 cells at about 0.135 um2 each, an estimate
-until the first synthesis) and 27,593 um2 of macros at 16 pages, the core is
-(6,500 + 27,593) / 0.52 = 65,560 um2. A 3:2 rectangle of that area is
-sqrt(1.5 x 65,560) = 314 um wide and 210 um high. At 12 pages the macros cover
-21,975 um2 and the core is about 287 x 191 um.
+the cell area plus the macro area, over the starting utilization of 52%, and
+the floorplan script computes it from the synthesized netlist. The plan's
+estimate of 48,000 cells at about 0.135 um2 each gave about 6,500 um2 of cells,
+and with 27,593 um2 of macros at 16 pages a core of
+(6,500 + 27,593) / 0.52 = 65,560 um2, which is 314 x 210 um.
+
+The first syntheses came out larger. The run record Page count lists 62,386
+cells at 16 pages and 58,228 at 12, all above 48,000, so 12 pages comes
+nearest. Its runs give these outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 16 pages (run 2)
+     - 12 pages (run 3)
+   * - Cell area in the outline (um2)
+     - 9,284
+     - about 8,200
+   * - Macro area (um2)
+     - 27,593
+     - 21,975
+   * - Core (um)
+     - 326.2 x 218.2
+     - 297.2 x 198.7
+   * - Trunk between the halos (um)
+     - 45.6
+     - 26.2
+   * - East pin span between the stacks (um)
+     - 33.1
+     - 13.7
+
+For 16 pages, (9,284 + 27,593) / 0.52 = 70,917 um2 and sqrt(1.5 x 70,917)
+= 326 um, as placed. The page count is not fixed yet, and the sections below
+give each size as a function of it.
 
 Staging array
 ~~~~~~~~~~~~~
@@ -591,21 +621,25 @@ of 2.16 um (eight rows) bring the channel to about 12 um. A pair is therefore
 The north row and the south row of 84 um macros sit flush with the core's
 north and south edges. Between them runs the trunk, an east-west channel that
 holds the pipeline registers between the bank channels and the two hubs. Its
-height is what the outline leaves: 210 - 2 x 84 = 42 um at 16 pages, and
-191 - 168 = 23 um at 12.
+height is what the outline leaves, the core height less 2 x 84 um and the two
+halos: 218.2 - 168 - 4.3 = 45.9 um at 16 pages and 198.7 - 168 - 4.3 = 26.4 um
+at 12, which the placed trunks (45.6 and 26.2 um) confirm within a row.
 
 The crossbar's east-west buses are about 540 wires. They use M4 and M6 in the
 trunk, and M6 over the macro rows, whose obstruction covers only M1 to M4. M4
-has a 48 nm pitch and M6 64 nm. A 42 um trunk thus offers 875 M4 and 656 M6
-tracks, and a 23 um trunk 479 and 359. The M6 tracks over the two macro rows,
-about 2,600, take what the trunk cannot. The trunk is judged at global route
-before the page count is fixed.
+has a 48 nm pitch and M6 64 nm. A 45.6 um trunk thus offers 950 M4 and 712 M6
+tracks, and a 26.2 um trunk 545 and 409. The M6 tracks over the two macro rows,
+about 2,600, take what the trunk cannot. The trunk was judged at global route
+for both counts (run record Page count): 13 overflows in the trunk at 16 pages and
+none at 12.
 
 Regions and pins
 ~~~~~~~~~~~~~~~~
 
-The width left beside the array, 314 - 195 = 119 um, is split into a west and
-an east region of about 60 um each.
+The width left beside the array, 326.2 - 194.7 = 131.5 um at 16 pages, is
+split into a west and an east region of about 65 um each. At 12 pages three
+column pairs span 3 x 45.44 + 2 x 4.32 = 145 um, which leaves about 76 um on
+each side.
 
 * West region: link FIFOs, FIS receive and transmit, tag contexts, scheduler,
   pending bitmap and the FIS-side hub at the trunk's west end. The two context
@@ -642,13 +676,15 @@ an east region of about 60 um each.
      - 0
      -
 
-The east pins sit between the two macro stacks, which leave 210 - 93.6 - 84 =
-32.4 um of edge level with the trunk, or 28.1 um inside the halos. Pins on
-every other track need 96 nm on M4 and 128 nm on M6. The edge takes
+The east pins sit between the two macro stacks, level with the trunk. Pins on
+every other track need 96 nm on M4 and 128 nm on M6, so the edge takes
 10.4 + 7.8 = 18.2 pins per um on the two layers together, and the 419 pins need
-23 um. On M4 alone they would need 40 um. The pins alternate between M4 and M6
-in the order of the pin order files, which the floorplan reads for each edge.
-The die extends 1.08 um (four rows) beyond the core on every side.
+23 um. On M4 alone they would need 40 um. At 16 pages the stacks leave 33.1 um
+(run 2), which is enough. At 12 pages they leave 13.7 um, where the pins fit
+only about one track apart on both layers, so the M6 half of them would move
+over the stacks, where M6 is free. The pins alternate between M4 and M6 in the
+order of the pin order files, which the floorplan reads for each edge. The die
+extends 1.08 um (four rows) beyond the core on every side.
 
 Macro placement
 ~~~~~~~~~~~~~~~
