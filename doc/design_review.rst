@@ -121,8 +121,9 @@ specification, section Model checking.
      - Trunk height derived per page count. East-west buses also on M6 over
        the macro rows. The trunk is judged at global route before the page
        count is fixed.
-     - planned: global-route run at the chosen page count, congestion map
-       kept with its run record
+     - Global-route runs 2 and 3 (run record Page count): 13 overflows in
+       the trunk at 16 pages, none at 12; planned: a routed run at the chosen
+       page count
    * - R12
      - minor
      - Two write DMA Setups queued back to back opened two data phases, and
@@ -169,7 +170,9 @@ specification, section Model checking.
        east pins on M4 alone need 40 um of edge.
      - SQ pair stacked in the south-east corner, east pins on M4 and M6
        between the stacks.
-     - planned: floorplan check script in CI (pin sides, macro orientation)
+     - Floorplan check on runs 2 and 4 (passed: 24 macros R0 or MY, 600
+       ports on their edges, seen to fail on a macro turned MX); planned: the
+       same check in CI
    * - R18
      - minor
      - ``fakeram_256x128`` has no byte enable, so a partial strobe would

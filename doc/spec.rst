@@ -179,7 +179,10 @@ asserted.
 
 The scan ports stand in the RTL with their outputs tied low and are listed as
 inserted. Scan flops are swapped in after the floorplan and stitched by
-location after global placement.
+location after global placement. In run 2 of the run table the chains held
+15,286 scan flops: six chains of 2,226 on ``clk_core``, 1,263 on ``clk_link``
+and 667 on ``clk_apb``. The longest chain sets the shift time, 2,226 x 10 ns =
+22.3 us per load.
 
 Units
 -----
@@ -669,8 +672,8 @@ each side.
      - 419
      - AXI (410) and doorbell (9)
    * - North
-     - 105
-     - APB and ``apb_irq`` (83), ``clk_apb``, ``rst_apb_n``, test (18),
+     - 104
+     - APB and ``apb_irq`` (82), ``clk_apb``, ``rst_apb_n``, test (18),
        ``clk_core``, ``rst_core_n``
    * - South
      - 0
