@@ -633,8 +633,8 @@ trunk, and M6 over the macro rows, whose obstruction covers only M1 to M4. M4
 has a 48 nm pitch and M6 64 nm. A 45.6 um trunk thus offers 950 M4 and 712 M6
 tracks, and a 26.2 um trunk 545 and 409. The M6 tracks over the two macro rows,
 about 2,600, take what the trunk cannot. The trunk was judged at global route
-for both counts (run record Page count): 13 overflows in the trunk at 16 pages and
-none at 12.
+for both counts (run record Page count): 13 overflows in the trunk at 16 pages
+and none at 12.
 
 Regions and pins
 ~~~~~~~~~~~~~~~~
