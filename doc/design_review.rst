@@ -7,8 +7,9 @@ ordinary operation, one through limits, errors and mode changes, and one
 through the budgets. They worked concrete cases step by step, recomputed the
 budgets and reported only faults that they could show with a failing case.
 The plan was then fixed, and the fixes are part of the Masonry-SNB
-specification and the Masonry-SNB interface. The settled feature-bit, reset
-and SDB rules were reviewed again in the same way, which gave R19 to R24.
+specification and the Masonry-SNB interface. A second review of the fixed
+plan, made in the same way, found the six cases R19 to R24, and their fixes
+are settled in the same documents.
 
 The last column names the testbench run, assertion, Murphi model or flow run
 that covers each finding. "Planned" marks one that has not run yet. The Murphi
