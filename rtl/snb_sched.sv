@@ -238,6 +238,13 @@ module snb_sched
   logic       al_lend;
   logic [4:0] al_do_tag;
 
+  // Without buffer offsets a write is submitted only once its data phase opens. Submitted earlier,
+  // the drive's read of its first chunk would hold the read channel while another command owns the
+  // link, and that command may need the same channel to free its pages.
+  logic       late_sub;
+  logic [4:0] late_sub_tag;
+  logic       defer_sub;
+
   // ownership wait, set by the ownership engine below
   logic       own_waiting;
   logic [4:0] own_wait_tag;
@@ -292,27 +299,30 @@ module snb_sched
       al_do = 1'b0;
     end else if (al_state == AL_MULTI) begin
       al_do = any_free;
-    end else if (al_state == AL_IDLE && !al_cool && !abort && !link_reset) begin
+    end else if (al_state == AL_IDLE && !al_cool && !abort && !link_reset && !late_sub) begin
       if (own_wants && any_free) begin
         al_do = 1'b1;
         al_do_tag = own_wait_tag;
       end else if (lend_req && !lent && any_free) begin
         al_lend = 1'b1;
-      end else if (big_wants && free_count >= big_need) begin
+      end else if (big_wants && any_free && free_count >= big_need) begin
         al_do = 1'b1;
         al_do_tag = big_tag;
       end else if (!fifo_empty && head_need == 5'd0) begin
         fifo_pop = 1'b1;
-      end else if (!fifo_empty && !head_blocked && free_count >= head_need + head_reserve) begin
+      end else if (!fifo_empty && !head_blocked && any_free && free_count >= head_need + head_reserve) begin
         al_do = 1'b1;
         al_do_tag = fifo_top;
         fifo_pop = 1'b1;
-      end else if (second_ok) begin
+      end else if (second_ok && any_free) begin
         al_do = 1'b1;
         al_do_tag = scan_hit_tag;
       end
     end
   end
+
+  assign defer_sub = !cfg_buf_offset && t_write[(al_state == AL_MULTI) ? al_tag : al_do_tag]
+                     && !(phase_open && ph_tag == ((al_state == AL_MULTI) ? al_tag : al_do_tag));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -331,11 +341,14 @@ module snb_sched
       big_active <= 1'b0;
     end else begin
       // free_count lags one cycle, so wait a cycle after each decision
-      al_cool <= (al_state == AL_IDLE) && (al_do || al_lend);
+      al_cool <= al_do || al_lend;
 
       case (al_state)
         AL_IDLE: begin
-          if (al_do) begin
+          if (late_sub) begin
+            al_tag <= late_sub_tag;
+            al_state <= t_sub[late_sub_tag] ? AL_IDLE : AL_SUB;
+          end else if (al_do) begin
             al_tag <= al_do_tag;
             if (fifo_pop && head_need > 5'd1) begin
               al_count <= head_need - 5'd1;
@@ -343,7 +356,7 @@ module snb_sched
             end else if (al_do_tag == big_tag && big_active && !fifo_pop && big_need > 5'd1) begin
               al_count <= big_need - 5'd1;
               al_state <= AL_MULTI;
-            end else if (!t_sub[al_do_tag]) begin
+            end else if (!t_sub[al_do_tag] && !defer_sub) begin
               al_state <= AL_SUB;
             end
             if (fifo_pop && t_big[fifo_top]) begin
@@ -357,7 +370,7 @@ module snb_sched
           if (al_do) begin
             al_count <= al_count - 5'd1;
             if (al_count == 5'd1) begin
-              al_state <= t_sub[al_tag] ? AL_IDLE : AL_SUB;
+              al_state <= (t_sub[al_tag] || defer_sub) ? AL_IDLE : AL_SUB;
             end
           end
         end
@@ -673,7 +686,8 @@ module snb_sched
   assign cand_scan_tag = pg_tag[cand_scan];
 
   always_comb begin
-    cand_ok = t_run[cand_scan_tag] && t_sub[cand_scan_tag] && ({1'b0, pg_chunk[cand_scan]} == t_lk[cand_scan_tag]);
+    cand_ok = t_run[cand_scan_tag] && (t_sub[cand_scan_tag] || (!cfg_buf_offset && t_write[cand_scan_tag]))
+              && ({1'b0, pg_chunk[cand_scan]} == t_lk[cand_scan_tag]);
     if (pg_state[cand_scan] == PG_R_LINK) begin
       if (!cfg_buf_offset) begin
         cand_ok = cand_ok && t_first[cand_scan_tag] && (t_lk[cand_scan_tag] == 5'd0)
@@ -681,7 +695,9 @@ module snb_sched
       end
     end else if (pg_state[cand_scan] == PG_W_LINK) begin
       if (!cfg_buf_offset) begin
-        cand_ok = cand_ok && t_first[cand_scan_tag] && (t_lk[cand_scan_tag] == 5'd0);
+        cand_ok = cand_ok && t_first[cand_scan_tag] && (t_lk[cand_scan_tag] == 5'd0)
+                  && ((t_al[cand_scan_tag] == t_chunks[cand_scan_tag])
+                      || (t_big[cand_scan_tag] && t_held[cand_scan_tag] >= 5'd2));
       end
     end else begin
       cand_ok = 1'b0;
@@ -797,18 +813,28 @@ module snb_sched
       lreq_last <= 1'b0;
       pld_valid <= 1'b0;
       pld_tag <= '0;
+      late_sub <= 1'b0;
+      late_sub_tag <= '0;
     end else if (abort || link_reset) begin
       lk_state <= LK_IDLE;
       lreq_valid <= 1'b0;
       pld_valid <= 1'b0;
+      late_sub <= 1'b0;
     end else begin
       pld_valid <= part_end;
       pld_tag <= ph_tag;
+      if (late_sub && al_state == AL_IDLE) begin
+        late_sub <= 1'b0;
+      end
 
       case (lk_state)
         // open a phase with its DMA Setup
         LK_IDLE: begin
           if (cand_valid) begin
+            if (!t_sub[cand_tag]) begin
+              late_sub <= 1'b1;
+              late_sub_tag <= cand_tag;
+            end
             ph_tag <= cand_tag;
             ph_write <= t_write[cand_tag];
             ph_page <= cand_page;
@@ -955,8 +981,8 @@ module snb_sched
   for (genvar p = 0; p < P; p++) begin : g_page
     logic [13:0] moved_after;
 
-    assign alloc_hit[p] = al_do && (first_free == PAGE_W'(p));
-    assign lend_hit[p] = al_lend && (first_free == PAGE_W'(p));
+    assign alloc_hit[p] = al_do && pg_free[p] && (first_free == PAGE_W'(p));
+    assign lend_hit[p] = al_lend && pg_free[p] && (first_free == PAGE_W'(p));
     assign link_filled[p] = chunk_in && lk0_found && lk0_hit[p];
     assign link_sent[p] = chunk_out && (ph_page == PAGE_W'(p));
     assign moved_after = {1'b0, pg_moved[p]} + {1'b0, xm_bytes};
