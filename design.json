@@ -3,11 +3,20 @@
   "files": [
     "rtl/snb_pkg.sv",
     "rtl/masonry_snb.sv",
+    "rtl/snb_apb_core.sv",
+    "rtl/snb_apb_regs.sv",
+    "rtl/snb_axi_slave.sv",
     "rtl/snb_clock_gate.sv",
+    "rtl/snb_cpl_agg.sv",
     "rtl/snb_doorbell.sv",
+    "rtl/snb_fis_rx.sv",
+    "rtl/snb_fis_tx.sv",
+    "rtl/snb_input_buffer.sv",
     "rtl/snb_link_fifo.sv",
+    "rtl/snb_output_buffer.sv",
     "rtl/snb_prp_builder.sv",
     "rtl/snb_reset_sync.sv",
+    "rtl/snb_sched.sv",
     "rtl/snb_sqe_builder.sv",
     "rtl/snb_sram_cq.sv",
     "rtl/snb_sram_ctx.sv",
@@ -16,6 +25,7 @@
     "rtl/snb_sram_stage.sv",
     "rtl/snb_stage_bank.sv",
     "rtl/snb_sync.sv",
+    "rtl/snb_tag_ctx.sv",
     "rtl/snb_xbar.sv"
   ],
   "inc": [],
@@ -57,13 +67,27 @@
     "top": "snb_tb",
     "files": [
       "tb/snb_ref_model.sv",
+      "tb/snb_host.sv",
+      "tb/snb_drive.sv",
+      "tb/snb_apb_master.sv",
       "tb/snb_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=features",
+      "+test=long",
+      "+test=huge",
+      "+test=errors_link",
+      "+test=errors_drive",
+      "+test=mailbox",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_apb",
+      "+test=reset_sweep",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,9 +4,9 @@ include = "signoff/masonry_snb.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/masonry_snb/base/1_synth.v"
-def = "build/flow/results/asap7/masonry_snb/base/6_final.def"
-gds = "build/flow/results/asap7/masonry_snb/base/6_final.gds"
+synth = "build/flow/orfs/results/asap7/masonry_snb/base/1_2_yosys.v"
+def = "build/flow/orfs/results/asap7/masonry_snb/base/6_final.def"
+gds = "build/flow/orfs/results/asap7/masonry_snb/base/6_final.gds"
 
 # modes
 [[mode]]
