@@ -489,16 +489,22 @@ module snb_axi_slave (
   end
 
   // crossbar port, write beats and read issues in alternate turns
-
+  // Grant the port from flops alone, so neither side's beat logic waits on
+  // the other's: each side owns every cycle while the other has no granted
+  // data burst, and every other cycle while both have one.
   logic xbar_turn_read;
+  logic wr_data_phase;
+  logic rd_data_phase;
 
-  assign wr_xbar_grant = !rd_xbar_want || !xbar_turn_read;
-  assign rd_xbar_grant = !wr_xbar_want || xbar_turn_read;
+  assign wr_data_phase = wb_active && wb_kind == KIND_DATA && wb_own == OWN_GRANTED;
+  assign rd_data_phase = rb_active && rb_kind == KIND_DATA && rb_own == OWN_GRANTED;
+  assign wr_xbar_grant = !rd_data_phase || !xbar_turn_read;
+  assign rd_xbar_grant = !wr_data_phase || xbar_turn_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xbar_turn_read <= 1'b0;
-    end else if (wr_xbar_want && rd_xbar_want) begin
+    end else if (wr_data_phase && rd_data_phase) begin
       xbar_turn_read <= !xbar_turn_read;
     end
   end
@@ -660,13 +666,16 @@ module snb_axi_slave (
     end
   end
 
+  // Load the W beat whenever the output is free during a CQ burst, and let
+  // cqe_valid alone say whether it is a CQE. This keeps the bypass decision
+  // off the enables of the 134 output flops.
   always_ff @(posedge clk) begin
-    if (cq_bypass) begin
-      cqe_slot <= cq_head;
-      cqe_data <= w_data;
-    end else if (cq_stream_pipe[1]) begin
+    if (cq_stream_pipe[1]) begin
       cqe_slot <= cq_head - 6'd1;
       cqe_data <= cq_rdata;
+    end else if (cqe_free && wb_active && wb_kind == KIND_CQ) begin
+      cqe_slot <= cq_head;
+      cqe_data <= w_data;
     end
   end
 
