@@ -663,14 +663,14 @@ PSLVERR.
      - 1
      - Interrupt, level, active high
 
-Every access has one wait state. A write has more while an earlier operation
-(a commit, a mailbox, flush, page or error-clear request) is still on its way
-to the core, which is a few core and APB cycles, and an access to
+Every access has one wait state. A write has more while an earlier operation (a
+commit, a mailbox, flush, page or error-clear request) is still on its way to
+the core, which is a few core and APB cycles, and an access to
 ``MBX_PAGE_DATA`` has more while the core reads or writes the page. Because
 writes wait in this way, the core cannot take a configuration that is half old
-and half new. An address not in the register table gets PSLVERR. A write to a
-read-only register is ignored without error, and a write-only register reads
-as zero.
+and half new. An address not in the register table gets PSLVERR, and so does an
+access to ``MBX_PAGE_DATA`` while no page is lent. A write to a read-only
+register is ignored without error, and a write-only register reads as zero.
 
 Register table
 ~~~~~~~~~~~~~~
@@ -784,8 +784,8 @@ Reset values are zero except for ``ID`` and ``MBX_TX_CTRL.LEN``.
    * - 0x0A8
      - MBX_PAGE_DATA
      - RW
-     - The lent page's DWORD at MBX_PAGE_ADDR. With no page lent it reads 0
-       and a write is dropped, without error.
+     - The lent page's DWORD at MBX_PAGE_ADDR. With no page lent an access
+       gets PSLVERR and changes nothing.
 
 STATUS, apart from MBX_RX_FULL, follows the core through synchronizers and is
 a few APB cycles behind it. FREE_PAGES counts the staging pages that no tag
