@@ -12,7 +12,11 @@ plan, made in the same way, found the six cases R19 to R24, and their fixes
 are settled in the same documents.
 
 The last column names the testbench run, assertion, Murphi model or flow run
-that covers each finding. "Planned" marks one that has not run yet. The Murphi
+that covers each finding. "Planned" marks one that has not run yet. The
+testbench results are those of the first sign-off bench check, in which four
+runs passed and eight failed. The failing runs and the throughput miss stand
+on the project's pending list with their first error, and the covering run of
+a failing finding stays failing until the design passes it. The Murphi
 runs are those of ``make model`` listed in Protocol model checking, section
 Results. The cases that the models found are in the Masonry-SNB
 specification, section Model checking.
@@ -34,8 +38,8 @@ specification, section Model checking.
      - Bytes count as requested at the address handshake. The lowest chunk
        not fully requested waits for the link side only, and any other chunk
        gets SLVERR.
-     - Murphi message model, ownership invariant (passed); planned:
-       test=workload, test=random
+     - Murphi message model, ownership invariant (passes); test=workload and
+       test=random (pass)
    * - R2
      - serious
      - IDENTIFY and READ LOG EXT are PIO data-in. A mailbox that could send
@@ -43,8 +47,8 @@ specification, section Model checking.
        an NCQ error.
      - Software composes any FIS sequence, with data through a staging page
        lent to the mailbox and an APB window.
-     - planned: test=mailbox (IDENTIFY, SET FEATURES, READ LOG EXT, PIO
-       data-out)
+     - test=mailbox (IDENTIFY, SET FEATURES, READ LOG EXT, PIO data-out),
+       failing
    * - R3
      - serious
      - Auto-activate and non-zero buffer offsets are off after the host's
@@ -52,15 +56,15 @@ specification, section Model checking.
        or overwrote chunk 0 with chunk 1.
      - Two feature bits set by software. DMA Activate when auto-activate is
        off, and one DMA Setup per command when offsets are off.
-     - planned: test=features (each bit off, both off)
+     - test=features (each bit off, both off), failing
    * - R4
      - serious
      - A 256-sector read got an error SDB, although hosts send up to 65,536
        sectors.
      - Split into NVMe commands of at most 128 sectors on the same tag, done
        after the last part.
-     - planned: test=long (129 and 256 sectors), test=huge (65,536
-       sectors)
+     - test=long (129 and 256 sectors) and test=huge (65,536 sectors),
+       passing
    * - R5
      - serious
      - With one page per tag the held address for chunk k + 1 blocked every
@@ -69,7 +73,8 @@ specification, section Model checking.
        still read 600.
      - A second page per tag while pages are free. The figure counts payload
        over the whole busy window, against a goal of 585 MB/s.
-     - planned: test=workload (``FIGURE link_mbps``)
+     - test=workload (``FIGURE link_mbps``): 581.4 MB/s, below the goal and
+       on the pending list
    * - R6
      - serious
      - With ``rst_core_n`` asserted, synchronously reset ready flops still
@@ -78,9 +83,9 @@ specification, section Model checking.
      - Handshake outputs gated by the asynchronously cleared synchronized
        reset. FIFO halves reset by either domain's reset. The core reset also
        resets the drive's AXI interface and queues.
-     - planned: test=reset_core, test=reset_sweep (each reset in each cycle
-       of a crossing, first access after release); four-state reset
-       simulation
+     - test=reset_core and test=reset_sweep (each reset in each cycle of a
+       crossing, first access after release), failing; planned: four-state
+       reset simulation
    * - R7
      - serious
      - An APB reset alone flipped the configuration toggle and loaded bases
@@ -88,16 +93,16 @@ specification, section Model checking.
        and link resets raised false events.
      - Reset-safe toggles that take their state from the other side. The core
        asks for the configuration after its reset.
-     - planned: test=reset_apb, test=reset_sweep (APB reset in each cycle of
-       a commit)
+     - test=reset_apb and test=reset_sweep (APB reset in each cycle of a
+       commit), failing
    * - R8
      - serious
      - After COMRESET or an error SDB the host reused tag 5 while the drive
        still ran the old CID 5, so a stale CQE completed the new command.
      - Aborted tags drain and refuse new commands until drained. STATUS.DRAIN
        tells software when to send the signature FIS.
-     - Murphi message model, COMRESET during a drain (passed); planned:
-       test=reset_link, test=errors_drive (tags reused at once)
+     - Murphi message model, COMRESET during a drain (passes);
+       test=reset_link and test=errors_drive (tags reused at once), failing
    * - R9
      - serious
      - ``link_rx_err`` was ignored, so a corrupted write chunk reached the
@@ -106,15 +111,15 @@ specification, section Model checking.
      - Receive errors end the tag with an interface CRC error. A transmit
        status FIFO. SDB bits in flight until R_OK and merged back on R_ERR.
        Other non-data FISes retried.
-     - planned: test=errors_link (CRC error on a Data and a command FIS,
-       R_ERR on a Register D2H, DMA Setup, DMA Activate, SDB and Data FIS)
+     - test=errors_link (CRC error on a Data and a command FIS, R_ERR on a
+       Register D2H, DMA Setup, DMA Activate, SDB and Data FIS), failing
    * - R10
      - serious
      - An error left the failing tag's half-filled page allocated. After 12
        to 16 errors no tag could get a page.
      - The failing tag's pages are freed once it has no command at the
        drive. The others drain.
-     - planned: test=errors_drive (error CQEs, FREE_PAGES read back)
+     - test=errors_drive (error CQEs, FREE_PAGES read back), failing
    * - R11
      - serious
      - At 12 pages the 52% outline is 287 x 191 um, which leaves a 23 um
@@ -130,23 +135,23 @@ specification, section Model checking.
      - Two write DMA Setups queued back to back opened two data phases, and
        the next Data FIS had no tag.
      - One data phase on the link at a time.
-     - Murphi message model, second data phase is an error (passed);
-       planned: the testbench host's data-phase check in every run
+     - Murphi message model, second data phase is an error (passes); the
+       testbench host's data-phase check in every run
    * - R13
      - minor
      - FUA was dropped from the SQE, and FLUSH CACHE had no way to the
        drive.
      - FUA and priority kept in the context and FUA put into the SQE. A
        Flush with command identifier 32 on software's request.
-     - planned: the reference model's SQE check in every run (FUA),
-       test=mailbox (flush through APB)
+     - The reference model's SQE check in every run (FUA); test=mailbox
+       (flush through APB), failing
    * - R14
      - minor
      - A 597 MB/s goal could not be met by any correct link layer, which
        sends ALIGN pairs every 256 DWORDs.
      - The workload's link model is stated, and the figure and goal are
        redefined as in R5.
-     - planned: test=workload
+     - test=workload (see R5)
    * - R15
      - minor
      - Crossing bounds of the source period allowed 6.667 ns on FIFO data and
@@ -162,8 +167,8 @@ specification, section Model checking.
      - Minimum lengths of three synchronizer and four handshake cycles of the
        slowest clock reached (70 ns with APB, 47 ns for core and link).
        Resets asserted across the exit from scan mode.
-     - planned: test=reset_sweep (each reset alone and together at its
-       minimum length); scan shift simulation ending with the reset
+     - test=reset_sweep (each reset alone and together at its minimum
+       length), failing; planned: scan shift simulation ending with the reset
        sequence
    * - R17
      - minor
@@ -180,14 +185,15 @@ specification, section Model checking.
        corrupt a page or break the rate of one word a cycle.
      - Data-window writes need every strobe. A partial one gets SLVERR and
        its beat is not written.
-     - planned: test=errors_drive (partial strobe, page unchanged)
+     - test=errors_drive (partial strobe, page unchanged), failing
    * - R19
      - serious
      - With buffer offsets off, a command over 64 KB sent a second DMA Setup
        at offset 65,536, which the host must reject.
      - One DMA Setup per queued command, offset 0, whole byte count. The data
        phase stays open across all its parts.
-     - planned: test=features (256-sector read with offsets off), test=long
+     - test=features (256-sector read with offsets off), failing;
+       test=long, passing
    * - R20
      - serious
      - With auto-activate on and offsets off, a 64 KB write hung after the
@@ -195,8 +201,8 @@ specification, section Model checking.
        FIS after a DMA Setup.
      - Auto-activate replaces only that first DMA Activate. A DMA Activate
        precedes every later host Data FIS of the phase.
-     - planned: test=features (64 KB write with auto-activate on and offsets
-       off)
+     - test=features (64 KB write with auto-activate on and offsets off),
+       failing
    * - R21
      - serious
      - With offsets off, two 8 KB reads A and B held one page each. The link
@@ -206,28 +212,29 @@ specification, section Model checking.
      - A command that fits reserves all pages of its part at once. A read's
        phase opens, and a write's SQE is submitted, only then. At most one
        larger command at the drive at a time.
-     - planned: test=features (two 8 KB reads and two 8 KB writes together
-       with offsets off). The Murphi models leave the feature bits out.
+     - test=features (two 8 KB reads and two 8 KB writes together with
+       offsets off), failing. The Murphi models leave the feature bits out.
    * - R22
      - serious
      - Without auto-activate, write tags each holding one page waited forever
        for the 8 KB of room that a DMA Activate needs.
      - The pages for the next Data FIS are reserved in one step, in FIFO
        order, before the tag holds any.
-     - planned: test=features (32 writes of 8 KB with both bits off)
+     - test=features (32 writes of 8 KB with both bits off), failing
    * - R23
      - serious
      - A link reset reached running core logic asynchronously through the
        FIFO's core half, whose pointers could change at any time.
      - The other domain's reset reaches each FIFO half through a
        synchronizer on both edges.
-     - planned: test=reset_sweep (link reset in each link cycle of a command
-       crossing into the core); clock-domain crossing check at sign-off
+     - test=reset_sweep (link reset in each link cycle of a command crossing
+       into the core), failing; planned: clock-domain crossing check at
+       sign-off
    * - R24
      - serious
      - The transmitter and the aggregator both resent a rejected SDB. The
        second copy could complete the host's next command on a reused tag.
      - Only the aggregator resends SDB bits. After three SDBs in a row get
        R_ERR, the bits are reported as an error.
-     - Murphi message and bitmap models (passed); planned: test=errors_link
-       (three SDBs in a row with R_ERR)
+     - Murphi message and bitmap models (pass); test=errors_link (three SDBs
+       in a row with R_ERR), failing

@@ -555,6 +555,11 @@ that can overlap the wait. With about 33 idle cycles per chunk the link reaches
 600 x 1,024 / (1,042 + 33) = 572 MB/s. The second page removes this wait (see
 `Page allocation`_).
 
+The workload run of the first sign-off bench check gave 581.4 MB/s, short of
+the goal by 3.6 MB/s, or about 6 link cycles per 1,024 payload DWORDs. The
+miss is on the project's pending list until the block's gaps are found and
+removed.
+
 The number of pages needed is small. The drive starts filling a page within
 about 3 x 256 core cycles plus 256 beats, about 1.1 us, while the link takes
 about 7 us (1,042 link cycles) to move one chunk. Two pages for the chunk on
