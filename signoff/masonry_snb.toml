@@ -87,9 +87,9 @@ model = ["macros/fakeram_32x46.v"]
 # crossings: core and link FIFOs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.wr_gray*", "u_rx_fifo.rd_gray*", "u_tx_fifo.wr_gray*", "u_tx_fifo.rd_gray*", "u_status_fifo.wr_gray*", "u_status_fifo.rd_gray*"]
+from = ["u_rx_fifo.wr_gray*", "u_rx_fifo.rd_gray*", "u_rx_fifo.wr_live*", "u_tx_fifo.wr_gray*", "u_tx_fifo.rd_gray*", "u_tx_fifo.wr_live*", "u_status_fifo.wr_gray*", "u_status_fifo.rd_gray*", "u_status_fifo.wr_live*"]
 gated_by = ["u_core_up_sync.q*", "u_link_up_sync.q*"]
-reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer; each FIFO half is also cleared while the other domain is in reset, seen through its own synchronizer"
+reason = "Gray-coded FIFO pointers and the write side's live flag, each bit into a two-flop synchronizer; each FIFO half is also cleared while the other domain is in reset, seen through its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"
