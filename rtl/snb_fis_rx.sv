@@ -81,7 +81,7 @@ module snb_fis_rx
   logic [4:0]  data_tag;
   logic        word_end;
   logic        stall;
-  logic [1:0]  page_settle;
+  logic [2:0]  page_settle;
 
   logic [127:0] assembled;
 
@@ -94,7 +94,7 @@ module snb_fis_rx
   end
 
   // hold the data until the scheduler shows the chunk's page
-  assign stall = (state == DATA_NCQ) && wph_open && word_end && (!wph_valid || page_settle != 2'd0);
+  assign stall = (state == DATA_NCQ) && wph_open && word_end && (!wph_valid || page_settle != 3'd0);
   assign rx_ready = !stall && !link_reset;
   assign take = rx_valid && rx_ready;
   assign rx_page_busy = (state == DATA_NCQ) || (state == DATA_MBX) || wr_valid;
@@ -166,8 +166,8 @@ module snb_fis_rx
       wfis_end <= 1'b0;
       rx_err_valid <= 1'b0;
       wr_valid <= 1'b0;
-      if (page_settle != 2'd0) begin
-        page_settle <= page_settle - 2'd1;
+      if (page_settle != 3'd0) begin
+        page_settle <= page_settle - 3'd1;
       end
 
       // route a finished Register H2D
@@ -240,7 +240,7 @@ module snb_fis_rx
               if (state == DATA_NCQ && {1'b0, word} == wph_words - 9'd1) begin
                 wchunk_done <= 1'b1;
                 word <= '0;
-                page_settle <= 2'd3;
+                page_settle <= 3'd4;
               end
             end
             if (eof) begin

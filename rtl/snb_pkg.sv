@@ -65,6 +65,7 @@ package snb_pkg;
   parameter logic [2:0] PG_R_LINK = 3'd4;
   parameter logic [2:0] PG_LENT = 3'd5;
   parameter logic [2:0] PG_HOLD = 3'd6;
+  parameter logic [2:0] PG_RECYCLE = 3'd7;
 
   // link requests from the scheduler to the transmitter
   parameter logic [1:0] LREQ_SETUP = 2'd0;

@@ -87,9 +87,10 @@ module snb_sched
   logic [4:0]  pg_tag [P];
   logic [3:0]  pg_chunk [P];
   logic [3:0]  pg_sect [P];
-  logic [12:0] pg_req [P];
-  logic [12:0] pg_moved [P];
+  logic [12:0] pg_req_left [P];
+  logic [12:0] pg_move_left [P];
   logic [8:0]  pg_bursts [P];
+  logic [P-1:0] pg_changed;
 
   // per-tag chunk state
   logic [T-1:0] t_run;
@@ -108,44 +109,104 @@ module snb_sched
   logic [4:0]   t_filled [T];
   logic [3:0]   t_dr [T];
 
+  // events shared between the engines below
+  logic              halt;
+  logic              al_do;
+  logic [4:0]        al_do_tag;
+  logic [3:0]        al_do_chunk;
+  logic [3:0]        al_do_sect;
+  logic              al_lend;
+  logic [P-1:0]      own_grant;
+  logic              own_grant_now;
+  logic [4:0]        o_tag;
+  logic [3:0]        o_chunk;
+  logic [12:0]       o_bytes;
+  logic              xm_valid;
+  logic [P-1:0]      xm_hit;
+  logic [4:0]        xm_tag;
+  logic [12:0]       xm_bytes;
+  logic              chunk_in;
+  logic              chunk_out;
+  logic [4:0]        ph_tag;
+  logic [PAGE_W-1:0] ph_page;
+  logic              rc_valid;
+  logic [PAGE_W-1:0] rc_page;
+  logic [4:0]        rc_tag;
+  logic              rc_keep;
+  logic [3:0]        rc_chunk;
+  logic [3:0]        rc_sect;
+
+  assign halt = abort || link_reset;
+
   // sectors of chunk c: eight, or the rest in the part's last chunk
-  function automatic logic [3:0] chunk_sectors(input logic [2:0] sectors_low, input logic [4:0] chunks,
+  function automatic logic [3:0] chunk_sectors(input logic [2:0] tail, input logic [4:0] chunks,
                                                input logic [4:0] c);
-    if (c == chunks - 5'd1 && sectors_low != 3'd0) begin
-      return {1'b0, sectors_low};
+    if (c == chunks - 5'd1 && tail != 3'd0) begin
+      return {1'b0, tail};
     end
     return 4'd8;
   endfunction
 
+  function automatic logic [PAGE_W-1:0] encode(input logic [P-1:0] hit);
+    logic [PAGE_W-1:0] page;
+    page = '0;
+    for (int p = 0; p < P; p++) begin
+      if (hit[p]) begin
+        page = page | PAGE_W'(p);
+      end
+    end
+    return page;
+  endfunction
+
+  function automatic logic [PAGE_W-1:0] first_set(input logic [P-1:0] bits);
+    logic [PAGE_W-1:0] page;
+    page = '0;
+    for (int p = P - 1; p >= 0; p--) begin
+      if (bits[p]) begin
+        page = PAGE_W'(p);
+      end
+    end
+    return page;
+  endfunction
+
+  // count in a tree of adders, not a chain
+  function automatic logic [4:0] popcount(input logic [P-1:0] bits);
+    logic [4:0] level [2*P];
+    for (int i = 0; i < P; i++) begin
+      level[P + i] = {4'd0, bits[i]};
+    end
+    for (int i = P - 1; i >= 1; i--) begin
+      level[i] = level[2*i] + level[2*i + 1];
+    end
+    return level[1];
+  endfunction
+
+  // pages of a command with the given tag and chunk
+  function automatic logic [P-1:0] lookup(input logic [4:0] tag, input logic [3:0] chunk, input logic held,
+                                          input logic [2:0] states [P], input logic [4:0] tags [P],
+                                          input logic [3:0] chunks [P]);
+    logic [P-1:0] hit;
+    for (int p = 0; p < P; p++) begin
+      hit[p] = (states[p] != PG_FREE) && (states[p] != PG_LENT) && (held || states[p] != PG_HOLD)
+               && (tags[p] == tag) && (chunks[p] == chunk);
+    end
+    return hit;
+  endfunction
+
   // free pages
   logic [P-1:0]      pg_free;
+  logic [P-1:0]      pg_recycle;
   logic              any_free;
   logic [PAGE_W-1:0] first_free;
   logic [4:0]        free_count;
 
-  function automatic logic [4:0] popcount(input logic [P-1:0] bits);
-    logic [4:0] count;
-    count = '0;
-    for (int p = 0; p < P; p++) begin
-      count = count + {4'd0, bits[p]};
-    end
-    return count;
-  endfunction
-
   for (genvar p = 0; p < P; p++) begin : g_free
     assign pg_free[p] = pg_state[p] == PG_FREE;
+    assign pg_recycle[p] = pg_state[p] == PG_RECYCLE;
   end
 
   assign any_free = |pg_free;
-
-  always_comb begin
-    first_free = '0;
-    for (int p = P - 1; p >= 0; p--) begin
-      if (pg_free[p]) begin
-        first_free = PAGE_W'(p);
-      end
-    end
-  end
+  assign first_free = first_set(pg_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,7 +238,7 @@ module snb_sched
       for (int i = 0; i < T; i++) begin
         fifo_mem[i] <= '0;
       end
-    end else if (abort || link_reset) begin
+    end else if (halt) begin
       fifo_head <= '0;
       fifo_tail <= '0;
     end else begin
@@ -214,8 +275,8 @@ module snb_sched
   end
 
   // push new parts first, re-entries when the port is free
-  logic ps_continues_big;
-  logic big_active;
+  logic       ps_continues_big;
+  logic       big_active;
   logic [4:0] big_tag;
 
   assign ps_continues_big = big_active && (big_tag == ps_tag);
@@ -223,43 +284,59 @@ module snb_sched
                      || (scan_reenter && !ps_valid && !t_in_fifo[scan_hit_tag] && t_run[scan_hit_tag]);
   assign fifo_push_tag = ps_valid ? ps_tag : scan_hit_tag;
 
-  // allocation
-  typedef enum logic [1:0] {
-    AL_IDLE,
-    AL_MULTI,
-    AL_SUB
-  } al_state_t;
-
-  al_state_t  al_state;
-  logic       al_cool;
-  logic [4:0] al_tag;
-  logic [4:0] al_count;
-  logic       al_do;
-  logic       al_lend;
-  logic [4:0] al_do_tag;
-
-  // Without buffer offsets a write is submitted only once its data phase opens. Submitted earlier,
-  // the drive's read of its first chunk would hold the read channel while another command owns the
-  // link, and that command may need the same channel to free its pages.
-  logic       late_sub;
-  logic [4:0] late_sub_tag;
-  logic       defer_sub;
-
-  // ownership wait, set by the ownership engine below
+  // allocation candidates, registered so that a decision needs only flops
   logic       own_waiting;
   logic [4:0] own_wait_tag;
   logic [3:0] own_wait_chunk;
 
-  // pages the head of the FIFO needs
-  logic [4:0] head_need;
-  logic [4:0] head_left;
-  logic [4:0] head_reserve;
-  logic       head_blocked;
+  logic       c_own;
+  logic [4:0] c_own_tag;
+  logic [3:0] c_own_chunk;
+  logic [3:0] c_own_sect;
+  logic       c_own_sub;
+  logic       c_big;
+  logic       c_big_fits;
+  logic [4:0] c_big_need;
+  logic [3:0] c_big_chunk;
+  logic [3:0] c_big_sect;
+  logic       c_big_sub;
+  logic       c_head;
+  logic       c_head_fits;
+  logic       c_head_zero;
+  logic       c_head_blocked;
+  logic [4:0] c_head_tag;
+  logic [4:0] c_head_need;
+  logic [3:0] c_head_chunk;
+  logic [3:0] c_head_sect;
+  logic       c_head_big;
+  logic       c_head_sub;
+  logic       c_second;
+  logic       c_second_fits;
+  logic [4:0] c_second_tag;
+  logic [3:0] c_second_chunk;
+  logic [3:0] c_second_sect;
+  logic       c_second_sub;
 
-  assign head_left = t_chunks[fifo_top] - t_al[fifo_top];
+  logic [4:0] head_left;
+  logic [4:0] head_need;
+  logic [4:0] big_left;
+  logic [4:0] big_need;
+
+  // the FIFO head and the page counts it needs, one register stage each before the comparison
+  logic       h_valid;
+  logic [4:0] h_tag;
+  logic       h2_valid;
+  logic [4:0] h2_tag;
+  logic [4:0] h2_need;
+  logic [4:0] h2_reserve;
+  logic [4:0] b2_need;
+
+  assign head_left = t_chunks[h_tag] - t_al[h_tag];
+  assign big_left = t_chunks[big_tag] - t_al[big_tag];
+  assign big_need = (t_held[big_tag] == 5'd0 && big_left > 5'd1) ? 5'd2 : 5'd1;
 
   always_comb begin
-    if (!cfg_buf_offset && !t_big[fifo_top]) begin
+    if (!cfg_buf_offset && !t_big[h_tag]) begin
       head_need = head_left;
     end else if (!cfg_buf_offset) begin
       head_need = (head_left > 5'd2) ? 5'd2 : head_left;
@@ -268,119 +345,246 @@ module snb_sched
     end
   end
 
-  // keep two pages for the one long command while it runs without offsets
-  assign head_reserve = (big_active && big_tag != fifo_top) ? 5'd2 : 5'd0;
-  assign head_blocked = t_big[fifo_top] && big_active && (big_tag != fifo_top);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_own <= 1'b0;
+      c_own_tag <= '0;
+      c_own_chunk <= '0;
+      c_own_sect <= '0;
+      c_own_sub <= 1'b0;
+      c_big <= 1'b0;
+      c_big_fits <= 1'b0;
+      c_big_need <= '0;
+      c_big_chunk <= '0;
+      c_big_sect <= '0;
+      c_big_sub <= 1'b0;
+      h_valid <= 1'b0;
+      h_tag <= '0;
+      h2_valid <= 1'b0;
+      h2_tag <= '0;
+      h2_need <= '0;
+      h2_reserve <= '0;
+      b2_need <= '0;
+      c_head <= 1'b0;
+      c_head_fits <= 1'b0;
+      c_head_zero <= 1'b0;
+      c_head_blocked <= 1'b0;
+      c_head_tag <= '0;
+      c_head_need <= '0;
+      c_head_chunk <= '0;
+      c_head_sect <= '0;
+      c_head_big <= 1'b0;
+      c_head_sub <= 1'b0;
+      c_second <= 1'b0;
+      c_second_fits <= 1'b0;
+      c_second_tag <= '0;
+      c_second_chunk <= '0;
+      c_second_sect <= '0;
+      c_second_sub <= 1'b0;
+    end else begin
+      // an address waiting for a read command's page
+      c_own <= own_waiting && t_run[own_wait_tag] && (t_al[own_wait_tag] == {1'b0, own_wait_chunk});
+      c_own_tag <= own_wait_tag;
+      c_own_chunk <= own_wait_chunk;
+      c_own_sect <= chunk_sectors(t_tail[own_wait_tag], t_chunks[own_wait_tag], {1'b0, own_wait_chunk});
+      c_own_sub <= t_sub[own_wait_tag];
 
-  // the long command takes its pages outside the FIFO
-  logic       big_wants;
-  logic [4:0] big_need;
-  logic [4:0] big_left;
+      // the long command without buffer offsets
+      c_big <= big_active && t_run[big_tag] && (t_held[big_tag] < 5'd2) && (big_left != 5'd0);
+      b2_need <= big_need;
+      c_big_need <= big_need;
+      c_big_fits <= free_count >= b2_need;
+      c_big_chunk <= t_al[big_tag][3:0];
+      c_big_sect <= chunk_sectors(t_tail[big_tag], t_chunks[big_tag], t_al[big_tag]);
+      c_big_sub <= t_sub[big_tag];
 
-  assign big_left = t_chunks[big_tag] - t_al[big_tag];
-  assign big_need = (t_held[big_tag] == 5'd0 && big_left > 5'd1) ? 5'd2 : 5'd1;
-  assign big_wants = big_active && t_run[big_tag] && (t_held[big_tag] < 5'd2) && (big_left != 5'd0);
+      // the oldest waiting tag
+      h_valid <= !fifo_empty;
+      h_tag <= fifo_top;
+      h2_valid <= h_valid;
+      h2_tag <= h_tag;
+      h2_need <= head_need;
+      h2_reserve <= (big_active && big_tag != h_tag) ? 5'd2 : 5'd0;
+      c_head <= h_valid && h2_valid && (h2_tag == h_tag);
+      c_head_fits <= free_count >= h2_need + h2_reserve;
+      c_head_zero <= h_valid && head_need == 5'd0;
+      c_head_blocked <= t_big[h_tag] && big_active && (big_tag != h_tag);
+      c_head_tag <= h_tag;
+      c_head_need <= head_need;
+      c_head_chunk <= t_al[h_tag][3:0];
+      c_head_sect <= chunk_sectors(t_tail[h_tag], t_chunks[h_tag], t_al[h_tag]);
+      c_head_big <= t_big[h_tag];
+      c_head_sub <= t_sub[h_tag];
 
-  logic own_wants;
-  logic second_ok;
-  logic [4:0] second_margin;
+      // a second page for a tag with one
+      c_second <= scan_second && t_run[scan_hit_tag] && (t_held[scan_hit_tag] == 5'd1)
+                  && (t_al[scan_hit_tag] < t_chunks[scan_hit_tag]);
+      c_second_fits <= free_count > (h2_valid ? h2_need : 5'd0) + h2_reserve;
+      c_second_tag <= scan_hit_tag;
+      c_second_chunk <= t_al[scan_hit_tag][3:0];
+      c_second_sect <= chunk_sectors(t_tail[scan_hit_tag], t_chunks[scan_hit_tag], t_al[scan_hit_tag]);
+      c_second_sub <= t_sub[scan_hit_tag];
+    end
+  end
 
-  assign own_wants = own_waiting && t_run[own_wait_tag] && (t_al[own_wait_tag] == {1'b0, own_wait_chunk});
-  assign second_margin = (fifo_empty ? 5'd0 : head_need) + head_reserve;
-  assign second_ok = scan_second && t_run[scan_hit_tag] && (t_held[scan_hit_tag] == 5'd1)
-                     && (t_al[scan_hit_tag] < t_chunks[scan_hit_tag]) && (free_count > second_margin);
+  // allocation
+  typedef enum logic [1:0] {
+    AL_IDLE,
+    AL_MULTI,
+    AL_SUB
+  } al_state_t;
+
+  // Without buffer offsets a write is submitted only once its data phase opens. Submitted earlier,
+  // the drive's read of its first chunk would hold the read channel while another command owns the
+  // link, and that command may need the same channel to free its own pages.
+  logic       late_sub;
+  logic [4:0] late_sub_tag;
+
+  al_state_t  al_state;
+  logic [1:0] al_cool;
+  logic [4:0] al_tag;
+  logic [4:0] al_count;
+  logic [4:0] al_chunk;
+  logic [2:0] al_tail;
+  logic [4:0] al_chunks;
+  logic       al_start_big;
+  logic       al_start_multi;
+  logic [4:0] al_start_count;
+  logic       al_start_sub;
+  logic       al_decide;
+  logic       head_fits;
+  logic       phase_is;
+  logic       defer_sub;
+
+  // The candidates pass two register stages and compare against free_count, which lags one cycle
+  // itself, so three cycles pass after any change before the next decision.
+  assign al_decide = (al_state == AL_IDLE) && (al_cool == 2'd0) && !halt && !late_sub && !rc_valid;
+  assign head_fits = c_head && !c_head_zero && !c_head_blocked && any_free && c_head_fits;
 
   always_comb begin
     al_do = 1'b0;
     al_lend = 1'b0;
     al_do_tag = al_tag;
+    al_do_chunk = al_chunk[3:0];
+    al_do_sect = chunk_sectors(al_tail, al_chunks, al_chunk);
+    al_start_big = 1'b0;
+    al_start_multi = 1'b0;
+    al_start_count = '0;
+    al_start_sub = 1'b0;
     fifo_pop = 1'b0;
-    if (recycle_any) begin
-      al_do = 1'b0;
-    end else if (al_state == AL_MULTI) begin
-      al_do = any_free;
-    end else if (al_state == AL_IDLE && !al_cool && !abort && !link_reset && !late_sub) begin
-      if (own_wants && any_free) begin
+    if (al_state == AL_MULTI) begin
+      al_do = any_free && !rc_valid && !halt;
+    end else if (al_decide) begin
+      if (c_own && any_free) begin
         al_do = 1'b1;
-        al_do_tag = own_wait_tag;
+        al_do_tag = c_own_tag;
+        al_do_chunk = c_own_chunk;
+        al_do_sect = c_own_sect;
+        al_start_sub = !c_own_sub;
       end else if (lend_req && !lent && any_free) begin
         al_lend = 1'b1;
-      end else if (big_wants && any_free && free_count >= big_need) begin
+      end else if (c_big && any_free && c_big_fits) begin
         al_do = 1'b1;
         al_do_tag = big_tag;
-      end else if (!fifo_empty && head_need == 5'd0) begin
+        al_do_chunk = c_big_chunk;
+        al_do_sect = c_big_sect;
+        al_start_multi = c_big_need > 5'd1;
+        al_start_count = c_big_need - 5'd1;
+        al_start_sub = !c_big_sub;
+      end else if (c_head && c_head_zero) begin
         fifo_pop = 1'b1;
-      end else if (!fifo_empty && !head_blocked && any_free && free_count >= head_need + head_reserve) begin
+      end else if (head_fits) begin
         al_do = 1'b1;
-        al_do_tag = fifo_top;
+        al_do_tag = c_head_tag;
+        al_do_chunk = c_head_chunk;
+        al_do_sect = c_head_sect;
+        al_start_multi = c_head_need > 5'd1;
+        al_start_count = c_head_need - 5'd1;
+        al_start_sub = !c_head_sub;
+        al_start_big = c_head_big;
         fifo_pop = 1'b1;
-      end else if (second_ok && any_free) begin
+      end else if (c_second && any_free && c_second_fits) begin
         al_do = 1'b1;
-        al_do_tag = scan_hit_tag;
+        al_do_tag = c_second_tag;
+        al_do_chunk = c_second_chunk;
+        al_do_sect = c_second_sect;
+        al_start_sub = !c_second_sub;
       end
     end
   end
 
-  assign defer_sub = !cfg_buf_offset && t_write[(al_state == AL_MULTI) ? al_tag : al_do_tag]
-                     && !(phase_open && ph_tag == ((al_state == AL_MULTI) ? al_tag : al_do_tag));
+  assign phase_is = phase_open && (ph_tag == al_tag);
+  assign defer_sub = !cfg_buf_offset && t_write[al_tag] && !phase_is;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       al_state <= AL_IDLE;
-      al_cool <= 1'b0;
+      al_cool <= '0;
       al_tag <= '0;
       al_count <= '0;
+      al_chunk <= '0;
+      al_tail <= '0;
+      al_chunks <= '0;
       sub_valid <= 1'b0;
       sub_tag <= '0;
       big_active <= 1'b0;
       big_tag <= '0;
-    end else if (abort || link_reset) begin
+    end else if (halt) begin
       al_state <= AL_IDLE;
-      al_cool <= 1'b0;
+      al_cool <= 2'd3;
       sub_valid <= 1'b0;
       big_active <= 1'b0;
     end else begin
-      // free_count lags one cycle, so wait a cycle after each decision
-      al_cool <= al_do || al_lend;
+      if (al_do || al_lend || rc_valid) begin
+        al_cool <= 2'd3;
+      end else if (al_cool != 2'd0) begin
+        al_cool <= al_cool - 2'd1;
+      end
 
       case (al_state)
+        // a multi-page step keeps its own chunk count, so it needs no lookup per page
         AL_IDLE: begin
           if (late_sub) begin
             al_tag <= late_sub_tag;
             al_state <= t_sub[late_sub_tag] ? AL_IDLE : AL_SUB;
           end else if (al_do) begin
             al_tag <= al_do_tag;
-            if (fifo_pop && head_need > 5'd1) begin
-              al_count <= head_need - 5'd1;
+            al_chunk <= {1'b0, al_do_chunk} + 5'd1;
+            al_count <= al_start_count;
+            al_tail <= t_tail[al_do_tag];
+            al_chunks <= t_chunks[al_do_tag];
+            if (al_start_multi) begin
               al_state <= AL_MULTI;
-            end else if (al_do_tag == big_tag && big_active && !fifo_pop && big_need > 5'd1) begin
-              al_count <= big_need - 5'd1;
-              al_state <= AL_MULTI;
-            end else if (!t_sub[al_do_tag] && !defer_sub) begin
+            end else if (al_start_sub) begin
               al_state <= AL_SUB;
             end
-            if (fifo_pop && t_big[fifo_top]) begin
+            if (al_start_big) begin
               big_active <= 1'b1;
-              big_tag <= fifo_top;
+              big_tag <= al_do_tag;
             end
           end
         end
 
         AL_MULTI: begin
           if (al_do) begin
+            al_chunk <= al_chunk + 5'd1;
             al_count <= al_count - 5'd1;
             if (al_count == 5'd1) begin
-              al_state <= (t_sub[al_tag] || defer_sub) ? AL_IDLE : AL_SUB;
+              al_state <= t_sub[al_tag] ? AL_IDLE : AL_SUB;
             end
           end
         end
 
         AL_SUB: begin
-          sub_valid <= 1'b1;
-          sub_tag <= al_tag;
-          if (sub_valid && sub_ready) begin
-            sub_valid <= 1'b0;
+          if (defer_sub && !sub_valid) begin
             al_state <= AL_IDLE;
+          end else begin
+            sub_valid <= 1'b1;
+            sub_tag <= al_tag;
+            if (sub_valid && sub_ready) begin
+              sub_valid <= 1'b0;
+              al_state <= AL_IDLE;
+            end
           end
         end
 
@@ -390,8 +594,7 @@ module snb_sched
       endcase
 
       // the long command ends with its last part
-      if (big_active && !t_run[big_tag] && t_last[big_tag] && !(ps_valid && ps_tag == big_tag)
-          && !(fifo_pop && fifo_top == big_tag)) begin
+      if (big_active && !t_run[big_tag] && t_last[big_tag] && !(ps_valid && ps_tag == big_tag) && !al_start_big) begin
         big_active <= 1'b0;
       end
     end
@@ -410,38 +613,11 @@ module snb_sched
     end
   end
 
-  // page lookup by tag and chunk, among pages that belong to a command
-  function automatic logic [P-1:0] lookup(input logic [4:0] tag, input logic [3:0] chunk,
-                                          input logic [2:0] states [P], input logic [4:0] tags [P],
-                                          input logic [3:0] chunks [P]);
-    logic [P-1:0] hit;
-    for (int p = 0; p < P; p++) begin
-      hit[p] = (states[p] != PG_FREE) && (states[p] != PG_LENT) && (states[p] != PG_HOLD)
-               && (tags[p] == tag) && (chunks[p] == chunk);
-    end
-    return hit;
-  endfunction
-
-  function automatic logic [PAGE_W-1:0] encode(input logic [P-1:0] hit);
-    logic [PAGE_W-1:0] page;
-    page = '0;
-    for (int p = 0; p < P; p++) begin
-      if (hit[p]) begin
-        page = page | PAGE_W'(p);
-      end
-    end
-    return page;
-  endfunction
-
-  // state changes, for lookups that span a cycle
-  logic [P-1:0] pg_changed;
-
   // ownership answers
   typedef enum logic [2:0] {
     OW_IDLE,
     OW_LOOK,
     OW_DECIDE,
-    OW_RESP,
     OW_LOW
   } ow_state_t;
 
@@ -451,13 +627,14 @@ module snb_sched
   logic [3:0]   req_chunk_q;
   logic         req_write_q;
   logic [12:0]  req_bytes_q;
-  logic [4:0]   o_tag;
-  logic [3:0]   o_chunk;
   logic         o_write;
-  logic [12:0]  o_bytes;
   logic [P-1:0] o_cur;
   logic [P-1:0] o_prev;
-  logic [P-1:0] own_grant;
+  logic         o_run;
+  logic         o_tag_write;
+  logic [4:0]   o_chunks;
+  logic [3:0]   o_dr;
+  logic         o_drs;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -475,49 +652,42 @@ module snb_sched
     end
   end
 
-  // decide from the looked-up pages
-  logic              cur_found;
-  logic [2:0]        cur_state;
-  logic [12:0]       cur_req;
-  logic [3:0]        cur_sect;
-  logic              prev_full;
-  logic              cur_owned;
-  logic              req_bad;
-  logic              same_chunk;
-  logic              next_chunk;
-  logic              stale;
-  logic [13:0]       cur_after;
+  // decide from the looked-up pages and the tag's registered state
+  logic        cur_found;
+  logic [2:0]  cur_state;
+  logic [12:0] cur_left;
+  logic        prev_full;
+  logic        cur_owned;
+  logic        fits_left;
+  logic        req_bad;
+  logic        same_chunk;
+  logic        next_chunk;
+  logic        stale;
+  logic        own_err_now;
+  logic        own_wait_now;
 
   always_comb begin
     cur_state = '0;
-    cur_req = '0;
-    cur_sect = '0;
+    cur_left = '0;
     prev_full = 1'b1;
     for (int p = 0; p < P; p++) begin
       if (o_cur[p]) begin
         cur_state = cur_state | pg_state[p];
-        cur_req = cur_req | pg_req[p];
-        cur_sect = cur_sect | pg_sect[p];
+        cur_left = cur_left | pg_req_left[p];
       end
-      if (o_prev[p] && pg_req[p] != {pg_sect[p], 9'd0}) begin
+      if (o_prev[p] && pg_req_left[p] != 13'd0) begin
         prev_full = 1'b0;
       end
     end
   end
 
   assign cur_found = |o_cur;
-  assign cur_owned = cur_found && (t_write[o_tag] ? (cur_state == PG_W_DRIVE) : (cur_state == PG_R_DRIVE));
-  assign cur_after = {1'b0, cur_req} + {1'b0, o_bytes};
-  assign req_bad = !t_run[o_tag] || ({1'b0, o_chunk} >= t_chunks[o_tag]) || (o_write == t_write[o_tag])
-                   || (o_bytes == 13'd0);
-  assign same_chunk = t_drs[o_tag] && (o_chunk == t_dr[o_tag]);
-  assign next_chunk = (!t_drs[o_tag] && o_chunk == 4'd0)
-                      || (t_drs[o_tag] && (o_chunk == t_dr[o_tag] + 4'd1) && prev_full && (t_dr[o_tag] != 4'd15));
+  assign cur_owned = cur_found && (o_tag_write ? (cur_state == PG_W_DRIVE) : (cur_state == PG_R_DRIVE));
+  assign fits_left = o_bytes <= cur_left;
+  assign req_bad = !o_run || ({1'b0, o_chunk} >= o_chunks) || (o_write == o_tag_write) || (o_bytes == 13'd0);
+  assign same_chunk = o_drs && (o_chunk == o_dr);
+  assign next_chunk = (!o_drs && o_chunk == 4'd0) || (o_drs && (o_chunk == o_dr + 4'd1) && prev_full && (o_dr != 4'd15));
   assign stale = |((o_cur | o_prev) & pg_changed);
-
-  logic own_grant_now;
-  logic own_err_now;
-  logic own_wait_now;
 
   always_comb begin
     own_grant_now = 1'b0;
@@ -527,16 +697,13 @@ module snb_sched
       if (req_bad) begin
         own_err_now = 1'b1;
       end else if (same_chunk) begin
-        if (cur_owned && cur_after <= {1'b0, cur_sect, 9'd0}) begin
-          own_grant_now = 1'b1;
-        end else begin
-          own_err_now = 1'b1;
-        end
+        own_grant_now = cur_owned && fits_left;
+        own_err_now = !(cur_owned && fits_left);
       end else if (next_chunk) begin
-        if (cur_found && cur_after > {1'b0, cur_sect, 9'd0}) begin
-          own_err_now = 1'b1;
-        end else if (cur_owned) begin
+        if (cur_found && cur_owned && fits_left) begin
           own_grant_now = 1'b1;
+        end else if (cur_owned) begin
+          own_err_now = 1'b1;
         end else begin
           own_wait_now = 1'b1;
         end
@@ -546,7 +713,27 @@ module snb_sched
     end
   end
 
-  assign own_grant = own_grant_now ? o_cur : '0;
+  // apply a grant to its page one cycle later; the next decision comes three cycles after it
+  logic [4:0]  grant_tag;
+  logic [3:0]  grant_chunk;
+  logic [12:0] grant_bytes;
+  logic        grant_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_grant <= '0;
+      grant_valid <= 1'b0;
+      grant_tag <= '0;
+      grant_chunk <= '0;
+      grant_bytes <= '0;
+    end else begin
+      own_grant <= own_grant_now ? o_cur : '0;
+      grant_valid <= own_grant_now;
+      grant_tag <= o_tag;
+      grant_chunk <= o_chunk;
+      grant_bytes <= o_bytes;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -557,6 +744,11 @@ module snb_sched
       o_bytes <= '0;
       o_cur <= '0;
       o_prev <= '0;
+      o_run <= 1'b0;
+      o_tag_write <= 1'b0;
+      o_chunks <= '0;
+      o_dr <= '0;
+      o_drs <= 1'b0;
       own_resp_valid <= 1'b0;
       own_resp_err <= 1'b0;
       own_resp_retry <= 1'b0;
@@ -566,6 +758,9 @@ module snb_sched
       own_wait_chunk <= '0;
     end else begin
       own_resp_valid <= 1'b0;
+      if (halt) begin
+        own_waiting <= 1'b0;
+      end
 
       case (ow_state)
         OW_IDLE: begin
@@ -579,8 +774,13 @@ module snb_sched
         end
 
         OW_LOOK: begin
-          o_cur <= lookup(o_tag, o_chunk, pg_state, pg_tag, pg_chunk);
-          o_prev <= (o_chunk == 4'd0) ? '0 : lookup(o_tag, o_chunk - 4'd1, pg_state, pg_tag, pg_chunk);
+          o_cur <= lookup(o_tag, o_chunk, 1'b0, pg_state, pg_tag, pg_chunk);
+          o_prev <= (o_chunk == 4'd0) ? '0 : lookup(o_tag, o_chunk - 4'd1, 1'b0, pg_state, pg_tag, pg_chunk);
+          o_run <= t_run[o_tag];
+          o_tag_write <= t_write[o_tag];
+          o_chunks <= t_chunks[o_tag];
+          o_dr <= t_dr[o_tag];
+          o_drs <= t_drs[o_tag];
           ow_state <= OW_DECIDE;
         end
 
@@ -619,13 +819,10 @@ module snb_sched
   end
 
   // drive transfers done
-  logic         xd_valid;
-  logic [4:0]   xd_tag;
-  logic [3:0]   xd_chunk;
-  logic [12:0]  xd_bytes;
-  logic         xm_valid;
-  logic [12:0]  xm_bytes;
-  logic [P-1:0] xm_hit;
+  logic       xd_valid;
+  logic [4:0] xd_tag;
+  logic [3:0] xd_chunk;
+  logic [12:0] xd_bytes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -634,6 +831,7 @@ module snb_sched
       xd_chunk <= '0;
       xd_bytes <= '0;
       xm_valid <= 1'b0;
+      xm_tag <= '0;
       xm_bytes <= '0;
       xm_hit <= '0;
     end else begin
@@ -642,21 +840,11 @@ module snb_sched
       xd_chunk <= xfer_done_chunk;
       xd_bytes <= xfer_done_bytes;
       xm_valid <= xd_valid;
+      xm_tag <= xd_tag;
       xm_bytes <= xd_bytes;
-      xm_hit <= xd_valid ? lookup_any(xd_tag, xd_chunk, pg_state, pg_tag, pg_chunk) : '0;
+      xm_hit <= xd_valid ? lookup(xd_tag, xd_chunk, 1'b1, pg_state, pg_tag, pg_chunk) : '0;
     end
   end
-
-  // aborted pages still count their bursts
-  function automatic logic [P-1:0] lookup_any(input logic [4:0] tag, input logic [3:0] chunk,
-                                              input logic [2:0] states [P], input logic [4:0] tags [P],
-                                              input logic [3:0] chunks [P]);
-    logic [P-1:0] hit;
-    for (int p = 0; p < P; p++) begin
-      hit[p] = (states[p] != PG_FREE) && (states[p] != PG_LENT) && (tags[p] == tag) && (chunks[p] == chunk);
-    end
-    return hit;
-  endfunction
 
   // link phases
   typedef enum logic [2:0] {
@@ -670,51 +858,69 @@ module snb_sched
   } lk_state_t;
 
   lk_state_t   lk_state;
-  logic [4:0]  ph_tag;
   logic        ph_write;
   logic [16:0] ph_left;
-  logic [PAGE_W-1:0] ph_page;
 
-  // candidate from a scan over the pages
-  logic [PAGE_W-1:0] cand_scan;
+  // candidate from a scan over the pages, in two steps
+  logic [PAGE_W-1:0] scan_page;
+  logic              s1_valid;
+  logic [PAGE_W-1:0] s1_page;
+  logic [2:0]        s1_state;
+  logic [4:0]        s1_tag;
+  logic [3:0]        s1_chunk;
+  logic [3:0]        s1_sect;
+  logic              s1_ok;
   logic              cand_valid;
   logic [PAGE_W-1:0] cand_page;
   logic [4:0]        cand_tag;
-  logic              cand_ok;
-  logic [4:0]        cand_scan_tag;
-
-  assign cand_scan_tag = pg_tag[cand_scan];
+  logic [3:0]        cand_chunk;
+  logic [3:0]        cand_sect;
 
   always_comb begin
-    cand_ok = t_run[cand_scan_tag] && (t_sub[cand_scan_tag] || (!cfg_buf_offset && t_write[cand_scan_tag]))
-              && ({1'b0, pg_chunk[cand_scan]} == t_lk[cand_scan_tag]);
-    if (pg_state[cand_scan] == PG_R_LINK) begin
+    s1_ok = s1_valid && t_run[s1_tag] && (t_sub[s1_tag] || (!cfg_buf_offset && t_write[s1_tag]))
+            && ({1'b0, s1_chunk} == t_lk[s1_tag]) && !pg_changed[s1_page];
+    if (s1_state == PG_R_LINK) begin
       if (!cfg_buf_offset) begin
-        cand_ok = cand_ok && t_first[cand_scan_tag] && (t_lk[cand_scan_tag] == 5'd0)
-                  && (t_big[cand_scan_tag] || t_filled[cand_scan_tag] == t_chunks[cand_scan_tag]);
+        s1_ok = s1_ok && t_first[s1_tag] && (t_lk[s1_tag] == 5'd0)
+                && (t_big[s1_tag] || t_filled[s1_tag] == t_chunks[s1_tag]);
       end
-    end else if (pg_state[cand_scan] == PG_W_LINK) begin
+    end else if (s1_state == PG_W_LINK) begin
       if (!cfg_buf_offset) begin
-        cand_ok = cand_ok && t_first[cand_scan_tag] && (t_lk[cand_scan_tag] == 5'd0)
-                  && ((t_al[cand_scan_tag] == t_chunks[cand_scan_tag])
-                      || (t_big[cand_scan_tag] && t_held[cand_scan_tag] >= 5'd2));
+        s1_ok = s1_ok && t_first[s1_tag] && (t_lk[s1_tag] == 5'd0)
+                && ((t_al[s1_tag] == t_chunks[s1_tag]) || (t_big[s1_tag] && t_held[s1_tag] >= 5'd2));
       end
     end else begin
-      cand_ok = 1'b0;
+      s1_ok = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cand_scan <= '0;
+      scan_page <= '0;
+      s1_valid <= 1'b0;
+      s1_page <= '0;
+      s1_state <= '0;
+      s1_tag <= '0;
+      s1_chunk <= '0;
+      s1_sect <= '0;
       cand_valid <= 1'b0;
       cand_page <= '0;
       cand_tag <= '0;
+      cand_chunk <= '0;
+      cand_sect <= '0;
     end else begin
-      cand_scan <= (cand_scan == PAGE_W'(P - 1)) ? '0 : cand_scan + PAGE_W'(1);
-      cand_valid <= cand_ok && (lk_state == LK_IDLE) && !pg_changed[cand_scan];
-      cand_page <= cand_scan;
-      cand_tag <= cand_scan_tag;
+      scan_page <= (scan_page == PAGE_W'(P - 1)) ? '0 : scan_page + PAGE_W'(1);
+      s1_valid <= !pg_changed[scan_page];
+      s1_page <= scan_page;
+      s1_state <= pg_state[scan_page];
+      s1_tag <= pg_tag[scan_page];
+      s1_chunk <= pg_chunk[scan_page];
+      s1_sect <= pg_sect[scan_page];
+      cand_valid <= s1_ok && (lk_state == LK_IDLE);
+      cand_page <= s1_page;
+      cand_tag <= s1_tag;
+      cand_chunk <= s1_chunk;
+      cand_sect <= s1_sect;
     end
   end
 
@@ -723,76 +929,105 @@ module snb_sched
   logic [P-1:0]      lk0_hit;
   logic [P-1:0]      lk1_hit;
   logic [9:0]        lk_key;
+  logic              lk_fresh;
   logic              lk0_found;
   logic [2:0]        lk0_state;
   logic [PAGE_W-1:0] lk0_page;
   logic [3:0]        lk0_sect;
   logic              lk1_found;
   logic [2:0]        lk1_state;
-  logic              lk_fresh;
+  logic              lk_last;
+  logic              lk_next_last;
 
-  assign ph_lk = t_lk[ph_tag];
+  // the phase keeps its own copy of the tag's link chunk, so the lookups start from flops
+  logic [4:0] ph_lk1;
+  logic [4:0] ph_chunks;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ph_lk <= '0;
+      ph_lk1 <= 5'd1;
+      ph_chunks <= '0;
+    end else if (lk_state == LK_IDLE && cand_valid) begin
+      ph_lk <= {1'b0, cand_chunk};
+      ph_lk1 <= {1'b0, cand_chunk} + 5'd1;
+      ph_chunks <= t_chunks[cand_tag];
+    end else if (ps_valid && ps_tag == ph_tag) begin
+      ph_lk <= '0;
+      ph_lk1 <= 5'd1;
+      ph_chunks <= 5'((9'(ps_sectors) + 9'd7) >> 3);
+    end else if (chunk_in || chunk_out) begin
+      ph_lk <= ph_lk1;
+      ph_lk1 <= ph_lk1 + 5'd1;
+    end
+  end
+
+  logic [P-1:0] lk0_next;
+  logic [P-1:0] lk1_next;
+
+  assign lk0_next = lookup(ph_tag, ph_lk[3:0], 1'b0, pg_state, pg_tag, pg_chunk);
+  assign lk1_next = lookup(ph_tag, ph_lk1[3:0], 1'b0, pg_state, pg_tag, pg_chunk);
+
+  // register the looked-up state and size too; a change to either page clears lk_fresh
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lk0_hit <= '0;
       lk1_hit <= '0;
       lk_key <= '0;
+      lk_last <= 1'b0;
+      lk_next_last <= 1'b0;
+      lk0_state <= '0;
+      lk0_sect <= '0;
+      lk1_state <= '0;
     end else begin
-      lk0_hit <= lookup(ph_tag, ph_lk[3:0], pg_state, pg_tag, pg_chunk);
-      lk1_hit <= lookup(ph_tag, ph_lk[3:0] + 4'd1, pg_state, pg_tag, pg_chunk);
+      lk0_hit <= lk0_next;
+      lk1_hit <= lk1_next;
       lk_key <= {ph_tag, ph_lk};
-    end
-  end
-
-  always_comb begin
-    lk0_state = '0;
-    lk0_sect = '0;
-    lk1_state = '0;
-    for (int p = 0; p < P; p++) begin
-      if (lk0_hit[p]) begin
-        lk0_state = lk0_state | pg_state[p];
-        lk0_sect = lk0_sect | pg_sect[p];
-      end
-      if (lk1_hit[p]) begin
-        lk1_state = lk1_state | pg_state[p];
+      lk_last <= ph_lk1 == ph_chunks;
+      lk_next_last <= ph_lk1 >= ph_chunks;
+      lk0_state <= '0;
+      lk0_sect <= '0;
+      lk1_state <= '0;
+      for (int p = 0; p < P; p++) begin
+        if (lk0_next[p]) begin
+          lk0_state <= pg_state[p];
+          lk0_sect <= pg_sect[p];
+        end
+        if (lk1_next[p]) begin
+          lk1_state <= pg_state[p];
+        end
       end
     end
   end
 
   assign lk_fresh = (lk_key == {ph_tag, ph_lk}) && !(|((lk0_hit | lk1_hit) & pg_changed));
   assign lk0_found = lk_fresh && (|lk0_hit);
-  assign lk1_found = lk_fresh && (|lk1_hit) && (ph_lk + 5'd1 < t_chunks[ph_tag]);
+  assign lk1_found = lk_fresh && (|lk1_hit);
   assign lk0_page = encode(lk0_hit);
 
   // room for the host's next Data FIS: two chunks, or the one left in the part
   logic wr_room;
 
   assign wr_room = lk0_found && (lk0_state == PG_W_LINK)
-                   && ((ph_lk + 5'd1 >= t_chunks[ph_tag]) || (lk1_found && lk1_state == PG_W_LINK)
-                       || cfg_buf_offset);
+                   && (lk_next_last || (lk1_found && lk1_state == PG_W_LINK) || cfg_buf_offset);
 
   // DMA Setup fields of the candidate
   logic [16:0] cand_total;
   logic [8:0]  cand_part;
-  logic [3:0]  cand_sect;
 
   assign cand_total = tag_total[cand_tag*17 +: 17];
   assign cand_part = tag_part[cand_tag*9 +: 9];
-  assign cand_sect = pg_sect[cand_page];
 
   // link events this cycle
-  logic chunk_in;
-  logic chunk_out;
-  logic part_end;
+  logic        part_end;
+  logic [16:0] left_after;
+  logic        left_done;
 
   assign chunk_in = (lk_state == LK_WR_WAIT || lk_state == LK_WR_ROOM) && wchunk_done;
   assign chunk_out = (lk_state == LK_RD_WAIT) && data_sent;
-  assign part_end = (chunk_in || chunk_out) && (ph_lk + 5'd1 == t_chunks[ph_tag]);
-
-  logic [16:0] left_after;
-
+  assign part_end = (chunk_in || chunk_out) && (ph_lk1 == ph_chunks);
   assign left_after = chunk_in ? ph_left - {13'd0, lk0_sect} : ph_left;
+  assign left_done = chunk_in && (ph_left == {13'd0, lk0_sect});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -815,7 +1050,7 @@ module snb_sched
       pld_tag <= '0;
       late_sub <= 1'b0;
       late_sub_tag <= '0;
-    end else if (abort || link_reset) begin
+    end else if (halt) begin
       lk_state <= LK_IDLE;
       lreq_valid <= 1'b0;
       pld_valid <= 1'b0;
@@ -830,7 +1065,7 @@ module snb_sched
       case (lk_state)
         // open a phase with its DMA Setup
         LK_IDLE: begin
-          if (cand_valid) begin
+          if (cand_valid && !pg_changed[cand_page]) begin
             if (!t_sub[cand_tag]) begin
               late_sub <= 1'b1;
               late_sub_tag <= cand_tag;
@@ -845,7 +1080,7 @@ module snb_sched
             lreq_write <= t_write[cand_tag];
             lreq_auto <= t_write[cand_tag] && cfg_auto_act;
             if (cfg_buf_offset) begin
-              lreq_offset <= {7'd0, cand_part, pg_chunk[cand_page], 12'd0};
+              lreq_offset <= {7'd0, cand_part, cand_chunk, 12'd0};
               lreq_count <= {19'd0, cand_sect, 9'd0};
             end else begin
               lreq_offset <= '0;
@@ -870,9 +1105,7 @@ module snb_sched
 
         // DMA Activate once the pages for the host's next Data FIS are there
         LK_WR_ROOM: begin
-          if (chunk_in) begin
-            ph_left <= ph_left - {13'd0, lk0_sect};
-          end
+          ph_left <= left_after;
           if (wr_room && !chunk_in && !lreq_valid) begin
             lreq_valid <= 1'b1;
             lreq_kind <= LREQ_ACT;
@@ -890,7 +1123,7 @@ module snb_sched
         // a chunk and the end of the Data FIS can come in one cycle
         LK_WR_WAIT: begin
           ph_left <= left_after;
-          if (left_after == 17'd0) begin
+          if (left_done) begin
             lk_state <= LK_IDLE;
           end else if (wfis_end) begin
             lk_state <= LK_WR_ROOM;
@@ -905,7 +1138,7 @@ module snb_sched
               lreq_kind <= LREQ_DATA;
               lreq_page <= lk0_page;
               lreq_dwords <= {lk0_sect, 7'd0};
-              lreq_last <= t_last[ph_tag] && (ph_lk + 5'd1 == t_chunks[ph_tag]);
+              lreq_last <= t_last[ph_tag] && lk_last;
               ph_page <= lk0_page;
             end
           end else if (lreq_ready) begin
@@ -932,63 +1165,70 @@ module snb_sched
   end
 
   assign phase_open = lk_state != LK_IDLE;
-  assign wph_open = ph_write && (lk_state == LK_WR_WAIT || lk_state == LK_WR_ROOM || lk_state == LK_ACT);
-  assign wph_valid = wph_open && lk0_found && (lk0_state == PG_W_LINK);
-  assign wph_tag = ph_tag;
-  assign wph_page = lk0_page;
-  assign wph_words = {lk0_sect, 5'd0};
 
-  // A freed page stays with its tag for the tag's next chunk, so a tag at the drive never waits for
-  // the pool. Otherwise new tags could take every page while the drive's channel is held by an
-  // address that waits for a page, and neither side would move.
-  logic [P-1:0]      drive_free;
-  logic              drive_recycle;
-  logic [PAGE_W-1:0] drive_page;
-  logic [4:0]        drive_tag;
-  logic [4:0]        drive_chunk;
-  logic              sent_recycle;
-  logic [4:0]        sent_tag;
-  logic [4:0]        sent_chunk;
-  logic              recycle_any;
-
-  for (genvar p = 0; p < P; p++) begin : g_drive_free
-    assign drive_free[p] = drive_done[p] && pg_state[p] == PG_W_DRIVE;
+  // host data pages, registered toward the receiver
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wph_open <= 1'b0;
+      wph_valid <= 1'b0;
+      wph_tag <= '0;
+      wph_page <= '0;
+      wph_words <= '0;
+    end else begin
+      wph_open <= !halt && ph_write && (lk_state == LK_WR_WAIT || lk_state == LK_WR_ROOM || lk_state == LK_ACT
+                                        || (lk_state == LK_SETUP && lreq_ready));
+      wph_valid <= !halt && ph_write && !chunk_in && lk0_found && (lk0_state == PG_W_LINK)
+                   && (lk_state == LK_WR_WAIT || lk_state == LK_WR_ROOM || lk_state == LK_ACT);
+      wph_tag <= ph_tag;
+      wph_page <= lk0_page;
+      wph_words <= {lk0_sect, 5'd0};
+    end
   end
 
-  assign drive_page = encode(drive_free);
-  assign drive_tag = pg_tag[drive_page];
-  assign drive_chunk = t_al[drive_tag];
-  assign drive_recycle = (|drive_free) && t_run[drive_tag] && (drive_chunk < t_chunks[drive_tag])
-                         && !abort && !link_reset;
-  assign sent_tag = pg_tag[ph_page];
-  assign sent_chunk = t_al[sent_tag] + ((drive_recycle && drive_tag == sent_tag) ? 5'd1 : 5'd0);
-  assign sent_recycle = chunk_out && t_run[sent_tag] && (sent_chunk < t_chunks[sent_tag]) && !abort && !link_reset;
-  assign recycle_any = drive_recycle || sent_recycle;
+  // recycle engine: a page its tag gave back goes to the tag's next chunk, or to the pool
+  logic rc_pick;
+
+  assign rc_pick = !rc_valid && (|pg_recycle) && (al_state != AL_MULTI) && !halt;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rc_valid <= 1'b0;
+      rc_page <= '0;
+      rc_tag <= '0;
+    end else begin
+      rc_valid <= rc_pick;
+      if (rc_pick) begin
+        rc_page <= first_set(pg_recycle);
+        rc_tag <= pg_tag[first_set(pg_recycle)];
+      end
+    end
+  end
+
+  // A freed page stays with its tag for the tag's next chunk, so a tag at the drive never waits
+  // for the pool. Otherwise new tags could take every page while the drive's channel is held by an
+  // address that waits for a page, and neither side would move.
+  assign rc_keep = rc_valid && !halt && t_run[rc_tag] && (t_al[rc_tag] < t_chunks[rc_tag]);
+  assign rc_chunk = t_al[rc_tag][3:0];
+  assign rc_sect = chunk_sectors(t_tail[rc_tag], t_chunks[rc_tag], t_al[rc_tag]);
 
   // page table updates
-  logic [P-1:0] alloc_hit;
-  logic [P-1:0] lend_hit;
-  logic [P-1:0] link_filled;
-  logic [P-1:0] link_sent;
-  logic [P-1:0] drive_done;
-  logic [P-1:0] release_hit;
-  logic [3:0]   alloc_sect;
-  logic [4:0]   alloc_chunk;
-
-  assign alloc_chunk = t_al[al_do_tag];
-  assign alloc_sect = chunk_sectors(t_tail[al_do_tag], t_chunks[al_do_tag], alloc_chunk);
-
   for (genvar p = 0; p < P; p++) begin : g_page
-    logic [13:0] moved_after;
+    logic alloc_hit;
+    logic lend_hit;
+    logic filled_in;
+    logic sent_out;
+    logic moved_all;
+    logic release_hit;
+    logic recycle_hit;
 
-    assign alloc_hit[p] = al_do && pg_free[p] && (first_free == PAGE_W'(p));
-    assign lend_hit[p] = al_lend && pg_free[p] && (first_free == PAGE_W'(p));
-    assign link_filled[p] = chunk_in && lk0_found && lk0_hit[p];
-    assign link_sent[p] = chunk_out && (ph_page == PAGE_W'(p));
-    assign moved_after = {1'b0, pg_moved[p]} + {1'b0, xm_bytes};
-    assign drive_done[p] = xm_valid && xm_hit[p] && (moved_after == {1'b0, pg_sect[p], 9'd0});
-    assign release_hit[p] = (pg_state[p] == PG_HOLD) && (pg_bursts[p] == 9'd0) && !tag_drain[pg_tag[p]]
-                            && !tx_page_busy && !rx_page_busy;
+    assign alloc_hit = al_do && pg_free[p] && (first_free == PAGE_W'(p));
+    assign lend_hit = al_lend && pg_free[p] && (first_free == PAGE_W'(p));
+    assign filled_in = chunk_in && lk0_found && lk0_hit[p];
+    assign sent_out = chunk_out && (ph_page == PAGE_W'(p));
+    assign moved_all = xm_valid && xm_hit[p] && (pg_move_left[p] == xm_bytes);
+    assign release_hit = (pg_state[p] == PG_HOLD) && (pg_bursts[p] == 9'd0) && !tag_drain[pg_tag[p]]
+                         && !tx_page_busy && !rx_page_busy;
+    assign recycle_hit = rc_valid && (rc_page == PAGE_W'(p));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -996,63 +1236,62 @@ module snb_sched
         pg_tag[p] <= '0;
         pg_chunk[p] <= '0;
         pg_sect[p] <= '0;
-        pg_req[p] <= '0;
-        pg_moved[p] <= '0;
+        pg_req_left[p] <= '0;
+        pg_move_left[p] <= '0;
         pg_bursts[p] <= '0;
         pg_changed[p] <= 1'b0;
       end else begin
         pg_changed[p] <= 1'b0;
 
-        // count bursts in every state
-        pg_bursts[p] <= pg_bursts[p] + (own_grant[p] ? 9'd1 : 9'd0) - ((xm_valid && xm_hit[p]) ? 9'd1 : 9'd0);
+        // count bytes and bursts in every state
+        if (own_grant[p] && !(xm_valid && xm_hit[p])) begin
+          pg_bursts[p] <= pg_bursts[p] + 9'd1;
+        end else if (!own_grant[p] && xm_valid && xm_hit[p]) begin
+          pg_bursts[p] <= pg_bursts[p] - 9'd1;
+        end
         if (own_grant[p]) begin
-          pg_req[p] <= pg_req[p] + o_bytes;
+          pg_req_left[p] <= pg_req_left[p] - grant_bytes;
         end
         if (xm_valid && xm_hit[p]) begin
-          pg_moved[p] <= moved_after[12:0];
+          pg_move_left[p] <= pg_move_left[p] - xm_bytes;
         end
 
-        if (link_reset || abort) begin
+        if (halt) begin
           if (pg_state[p] != PG_FREE && pg_state[p] != PG_LENT) begin
             pg_state[p] <= PG_HOLD;
             pg_changed[p] <= 1'b1;
           end
-        end else if (alloc_hit[p]) begin
-          pg_state[p] <= t_write[al_do_tag] ? PG_W_LINK : PG_R_DRIVE;
-          pg_tag[p] <= al_do_tag;
-          pg_chunk[p] <= alloc_chunk[3:0];
-          pg_sect[p] <= alloc_sect;
-          pg_req[p] <= '0;
-          pg_moved[p] <= '0;
+        end else if (alloc_hit || (recycle_hit && rc_keep)) begin
+          pg_state[p] <= t_write[alloc_hit ? al_do_tag : rc_tag] ? PG_W_LINK : PG_R_DRIVE;
+          pg_tag[p] <= alloc_hit ? al_do_tag : rc_tag;
+          pg_chunk[p] <= alloc_hit ? al_do_chunk : rc_chunk;
+          pg_sect[p] <= alloc_hit ? al_do_sect : rc_sect;
+          pg_req_left[p] <= {alloc_hit ? al_do_sect : rc_sect, 9'd0};
+          pg_move_left[p] <= {alloc_hit ? al_do_sect : rc_sect, 9'd0};
           pg_bursts[p] <= '0;
           pg_changed[p] <= 1'b1;
-        end else if (lend_hit[p]) begin
+        end else if (recycle_hit) begin
+          pg_state[p] <= PG_FREE;
+          pg_changed[p] <= 1'b1;
+        end else if (lend_hit) begin
           pg_state[p] <= PG_LENT;
           pg_changed[p] <= 1'b1;
         end else if (pg_state[p] == PG_LENT && !lend_req && lent && lent_page == PAGE_W'(p)) begin
           pg_state[p] <= PG_FREE;
           pg_changed[p] <= 1'b1;
-        end else if (release_hit[p]) begin
+        end else if (release_hit) begin
           pg_state[p] <= PG_FREE;
           pg_changed[p] <= 1'b1;
-        end else if (link_filled[p]) begin
+        end else if (filled_in) begin
           pg_state[p] <= PG_W_DRIVE;
           pg_changed[p] <= 1'b1;
-        end else if (link_sent[p]) begin
-          pg_state[p] <= sent_recycle ? (t_write[sent_tag] ? PG_W_LINK : PG_R_DRIVE) : PG_FREE;
-          pg_chunk[p] <= sent_chunk[3:0];
-          pg_sect[p] <= chunk_sectors(t_tail[sent_tag], t_chunks[sent_tag], sent_chunk);
-          pg_req[p] <= '0;
-          pg_moved[p] <= '0;
+        end else if (sent_out) begin
+          pg_state[p] <= PG_RECYCLE;
           pg_changed[p] <= 1'b1;
-        end else if (drive_free[p]) begin
-          pg_state[p] <= drive_recycle ? PG_W_LINK : PG_FREE;
-          pg_chunk[p] <= drive_chunk[3:0];
-          pg_sect[p] <= chunk_sectors(t_tail[drive_tag], t_chunks[drive_tag], drive_chunk);
-          pg_req[p] <= '0;
-          pg_moved[p] <= '0;
+        end else if (moved_all && pg_state[p] == PG_W_DRIVE) begin
+          pg_state[p] <= PG_RECYCLE;
           pg_changed[p] <= 1'b1;
-        end else if (drive_done[p] && pg_state[p] == PG_R_DRIVE) begin
+        end else if (moved_all && pg_state[p] == PG_R_DRIVE) begin
           pg_state[p] <= PG_R_LINK;
           pg_changed[p] <= 1'b1;
         end
@@ -1060,40 +1299,31 @@ module snb_sched
     end
   end
 
+  // a read chunk fully written by the drive
+  logic [P-1:0] drive_filled;
+
+  for (genvar p = 0; p < P; p++) begin : g_filled
+    assign drive_filled[p] = xm_hit[p] && (pg_move_left[p] == xm_bytes) && (pg_state[p] == PG_R_DRIVE);
+  end
+
   // per-tag updates
   for (genvar t = 0; t < T; t++) begin : g_tag
-    logic       start;
-    logic       take;
-    logic [1:0] freed;
-    logic [1:0] kept;
-    logic       filled;
-    logic       advance;
-    logic       grant;
-    logic       finished;
+    logic start;
+    logic take;
+    logic keep;
+    logic give;
+    logic advance;
+    logic grant;
+    logic finished;
 
     assign start = ps_valid && (ps_tag == 5'(t));
     assign take = al_do && (al_do_tag == 5'(t));
+    assign keep = rc_keep && (rc_tag == 5'(t));
+    assign give = rc_valid && !rc_keep && (rc_tag == 5'(t));
     assign advance = (chunk_in || chunk_out) && (ph_tag == 5'(t));
-    assign grant = own_grant_now && (o_tag == 5'(t));
+    assign grant = grant_valid && (grant_tag == 5'(t));
     assign finished = t_run[t] && t_sub[t] && (t_held[t] == 5'd0) && (t_al[t] == t_chunks[t])
                       && (t_lk[t] == t_chunks[t]);
-
-    assign kept = {1'b0, drive_recycle && drive_tag == 5'(t)} + {1'b0, sent_recycle && sent_tag == 5'(t)};
-
-    always_comb begin
-      freed = '0;
-      filled = 1'b0;
-      for (int p = 0; p < P; p++) begin
-        if (pg_tag[p] == 5'(t)) begin
-          if ((drive_done[p] && pg_state[p] == PG_W_DRIVE) || link_sent[p]) begin
-            freed = freed + 2'd1;
-          end
-          if (drive_done[p] && pg_state[p] == PG_R_DRIVE) begin
-            filled = 1'b1;
-          end
-        end
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -1112,7 +1342,7 @@ module snb_sched
         t_lk[t] <= '0;
         t_filled[t] <= '0;
         t_dr[t] <= '0;
-      end else if (abort || link_reset) begin
+      end else if (halt) begin
         t_run[t] <= 1'b0;
         t_sub[t] <= 1'b0;
         t_in_fifo[t] <= 1'b0;
@@ -1134,16 +1364,22 @@ module snb_sched
         t_filled[t] <= '0;
         t_dr[t] <= '0;
       end else begin
-        t_al[t] <= t_al[t] + (take ? 5'd1 : 5'd0) + {3'd0, kept};
-        t_held[t] <= t_held[t] + (take ? 5'd1 : 5'd0) + {3'd0, kept} - {3'd0, freed};
-        if (filled) begin
+        if (take || keep) begin
+          t_al[t] <= t_al[t] + 5'd1;
+        end
+        if (take) begin
+          t_held[t] <= t_held[t] + 5'd1;
+        end else if (give) begin
+          t_held[t] <= t_held[t] - 5'd1;
+        end
+        if (xm_valid && (|drive_filled) && xm_tag == 5'(t)) begin
           t_filled[t] <= t_filled[t] + 5'd1;
         end
         if (advance) begin
           t_lk[t] <= t_lk[t] + 5'd1;
         end
         if (grant) begin
-          t_dr[t] <= o_chunk;
+          t_dr[t] <= grant_chunk;
           t_drs[t] <= 1'b1;
         end
         if (al_state == AL_SUB && sub_valid && sub_ready && sub_tag == 5'(t)) begin
@@ -1151,7 +1387,7 @@ module snb_sched
         end
         if (fifo_push && !ps_valid && fifo_push_tag == 5'(t)) begin
           t_in_fifo[t] <= 1'b1;
-        end else if (fifo_pop && fifo_top == 5'(t)) begin
+        end else if (fifo_pop && c_head_tag == 5'(t)) begin
           t_in_fifo[t] <= 1'b0;
         end
         if (finished) begin
