@@ -304,7 +304,7 @@ module snb_axi_slave (
   assign cq_post = cq_wen && w_full_strobe;
 
   assign b_push = w_beat && wb_last;
-  assign b_resp = (wb_err || wb_kind == KIND_DROP || (wb_kind == KIND_DATA && !w_full_strobe)) ? SLVERR : OKAY;
+  assign b_resp = (wb_err || (wb_kind == KIND_DATA && !w_full_strobe)) ? SLVERR : OKAY;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -488,14 +488,15 @@ module snb_axi_slave (
     end
   end
 
-  // crossbar port, write beats and read issues in alternate turns
-  // Grant the port from flops alone, so neither side's beat logic waits on
-  // the other's: each side owns every cycle while the other has no granted
-  // data burst, and every other cycle while both have one.
+  // crossbar port
+
   logic xbar_turn_read;
   logic wr_data_phase;
   logic rd_data_phase;
 
+  // Grant the port from flops alone, so neither side's beat logic waits on
+  // the other's. Each side owns every cycle while the other has no granted
+  // data burst, and every other cycle while both have one.
   assign wr_data_phase = wb_active && wb_kind == KIND_DATA && wb_own == OWN_GRANTED;
   assign rd_data_phase = rb_active && rb_kind == KIND_DATA && rb_own == OWN_GRANTED;
   assign wr_xbar_grant = !rd_data_phase || !xbar_turn_read;
