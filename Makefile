@@ -21,7 +21,7 @@ RESULTS := $(BUILD)/orfs/results/asap7/masonry_snb/base
 REPORTS := $(BUILD)/orfs/reports/asap7/masonry_snb/base
 LAYOUT = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place congestion check-place check-floorplan picture early bench model ci clean FORCE
+.PHONY: all synth floorplan place congestion check-place check-floorplan equiv picture early bench model ci clean FORCE
 all: place
 
 # Write a stage's input hash, touching the stamp only when the content changes
@@ -80,6 +80,13 @@ check-floorplan: $(PLACED_DEF)
 	PIN_ORDER_DIR=flow/pins DEF=$(PLACED_DEF) \
 	  CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) $(LAYOUT) scripts/check_floorplan.tcl
 
+# Equivalence of the placed netlist and the RTL
+equiv: $(BUILD)/equiv/passed
+$(BUILD)/equiv/passed: $(PLACED_DEF)
+	rm -f $@
+	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) $(EQUIVALENCE) $(BUILD)/equiv/run $(BUILD)/place/masonry_snb.v $(BUILD)/synth/stages $(RTL)
+	touch $@
+
 # Picture of the placed design
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(CURDIR)/$(PLACED_DEF) IMAGE=$(CURDIR)/$(BUILD)/place/placed.png \
@@ -98,7 +105,7 @@ model:
 bench:
 	signoff run signoff/masonry_snb.toml --only lock,design,bench
 
-ci: bench place check-place check-floorplan early
+ci: bench place check-place check-floorplan equiv early
 
 clean:
 	rm -rf $(BUILD)
