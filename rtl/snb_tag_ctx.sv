@@ -124,6 +124,7 @@ module snb_tag_ctx
     SUB_READ,
     SUB_DATA,
     SUB_SUM,
+    SUB_CARRY,
     SUB_JOB
   } sub_state_t;
 
@@ -132,6 +133,7 @@ module snb_tag_ctx
   logic [47:0] sub_base;
   logic [8:0]  sub_part;
   logic [16:0] sub_total;
+  logic        sub_carry;
   logic [16:0] sub_total_m1;
 
   assign sub_total_m1 = sub_total - 17'd1;
@@ -147,6 +149,7 @@ module snb_tag_ctx
       sub_state <= SUB_IDLE;
       sub_t <= '0;
       sub_base <= '0;
+      sub_carry <= 1'b0;
       sub_part <= '0;
       sub_total <= '0;
       job_valid <= 1'b0;
@@ -179,9 +182,14 @@ module snb_tag_ctx
           end
         end
 
-        // add the part offset in its own cycle
+        // add the part offset in two cycles: the low 16 bits, then the carry into the rest
         SUB_SUM: begin
-          job_lba <= sub_base + {32'd0, sub_part, 7'd0};
+          {sub_carry, job_lba[15:0]} <= {1'b0, sub_base[15:0]} + {1'b0, sub_part, 7'd0};
+          sub_state <= SUB_CARRY;
+        end
+
+        SUB_CARRY: begin
+          job_lba[47:16] <= sub_base[47:16] + {31'd0, sub_carry};
           job_tag <= sub_t;
           if (sub_part == 9'(sub_total_m1 >> 7)) begin
             job_sectors <= {1'b0, sub_total_m1[6:0]} + 8'd1;
