@@ -102,29 +102,29 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[7]}]
 set crossing_bound 1111
 
 # crossings: link to core
-# Receive and status FIFOs: Gray write pointers and write-side live flags into two-flop synchronizers, and words that are read only after their pointer has passed the synchronizer. The transmit FIFO's read pointer and the link reset synchronizer's output reach two-flop synchronizers as well.
 set link_to_core [get_cells {u_rx_fifo.wr_gray* u_rx_fifo.wr_live* u_rx_fifo.storage* u_status_fifo.wr_gray* u_status_fifo.wr_live* u_status_fifo.storage* u_tx_fifo.rd_gray* u_link_reset.stage*}]
+# Receive and status FIFOs: Gray write pointers and write-side live flags into two-flop synchronizers, and words that are read only after their pointer has passed the synchronizer. The transmit FIFO's read pointer and the link reset synchronizer's output reach two-flop synchronizers as well.
 set_max_delay -ignore_clock_latency $crossing_bound -from $link_to_core -to [get_clocks clk_core]
 # A synchronizer input or a word held stable has no hold requirement.
 set_false_path -hold -from $link_to_core -to [get_clocks clk_core]
 
 # crossings: core to link
-# Transmit FIFO: Gray write pointer, live flag and words as above. The receive and status FIFOs' read pointers and the core reset synchronizer's output reach two-flop synchronizers.
 set core_to_link [get_cells {u_tx_fifo.wr_gray* u_tx_fifo.wr_live* u_tx_fifo.storage* u_rx_fifo.rd_gray* u_status_fifo.rd_gray* u_core_reset.stage*}]
+# Transmit FIFO: Gray write pointer, live flag and words as above. The receive and status FIFOs' read pointers and the core reset synchronizer's output reach two-flop synchronizers.
 set_max_delay -ignore_clock_latency $crossing_bound -from $core_to_link -to [get_clocks clk_link]
 # A synchronizer input or a word held stable has no hold requirement.
 set_false_path -hold -from $core_to_link -to [get_clocks clk_link]
 
 # crossings: APB to core
-# The request level a_req enters a two-flop synchronizer, and the operands beside it stay stable until the acknowledge returns. b_ack answers the core's event request.
 set apb_to_core [get_cells {u_apb_regs.a_* u_apb_regs.tx_dwords_field* u_apb_regs.b_ack*}]
+# The request level a_req enters a two-flop synchronizer, and the operands beside it stay stable until the acknowledge returns. b_ack answers the core's event request.
 set_max_delay -ignore_clock_latency $crossing_bound -from $apb_to_core -to [get_clocks clk_core]
 # A synchronizer input or an operand held stable has no hold requirement.
 set_false_path -hold -from $apb_to_core -to [get_clocks clk_core]
 
 # crossings: core to APB
-# The acknowledge a_ack and the event request b_req enter two-flop synchronizers, and the read data and event bundle beside them stay stable until the other side answers.
 set core_to_apb [get_cells {u_apb_core.a_ack* u_apb_core.a_rdata* u_apb_core.b_*}]
+# The acknowledge a_ack and the event request b_req enter two-flop synchronizers, and the read data and event bundle beside them stay stable until the other side answers.
 set_max_delay -ignore_clock_latency $crossing_bound -from $core_to_apb -to [get_clocks clk_apb]
 # A synchronizer input or data held stable has no hold requirement.
 set_false_path -hold -from $core_to_apb -to [get_clocks clk_apb]
