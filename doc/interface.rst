@@ -909,9 +909,11 @@ the data phase, whichever is less.
 
 With BUF_OFFSET = 0, a command whose bytes fit in the staging pages
 (``NUM_PAGES`` x 4 KB) reserves all pages of its current part at once. A read's
-data phase opens only when the part is fully staged, and a write's SQE is
-submitted only when the part's pages are reserved. At most one larger command
-is at the drive at a time. A second one waits at the head of the page queue
+data phase opens only when the part is fully staged. A write's data phase
+opens only when the part's pages are reserved, and its SQE is submitted only
+when that phase opens, with its DMA Setup. At most one larger command is at
+the drive at a time, and its phase opens with two pages reserved (or one for
+its last chunk). A second one waits at the head of the page queue
 until the first has completed, and the commands behind it wait too. The larger
 command opens its data phase without waiting for a whole part, and keeps it
 while its pages are reused.

@@ -358,16 +358,21 @@ A burst's bytes count as moved when its last W beat is written to the page, or
 its last R beat is accepted. A page returns to the free pool when its chunk's
 moved bytes reach the chunk size (write command) or when its last word has
 been read into the transmit FIFO (read command). A freed page stays with its
-tag when the tag still needs a page for a later chunk.
+tag when the tag still needs a page for a later chunk of the part. A tag at the
+drive therefore holds a page until its last chunk has one. Without that, new
+tags could take every free page while the drive's address channel waits for a
+page for a tag already at the drive, and the block would deadlock.
 
 Page allocation
 ~~~~~~~~~~~~~~~
 
 Waiting tags queue in a 32-entry FIFO in arrival order. A new part enters it
 when it starts, and a tag that needs a page for a later chunk enters it again.
-The allocator decides at most every other cycle, in this order: a drive
-address that waits for a read command's page, the mailbox page, the long
-command of `Feature bits`_, the head of the FIFO, and last a second page.
+After each allocation the allocator waits three cycles for its registered
+candidates and free-page count, and a reservation of several pages takes one
+page per cycle. It serves, in this order: a drive address that waits for a
+read command's page, the mailbox page, the long command of `Feature bits`_,
+the head of the FIFO, and last a second page.
 
 A tag holds one page for its current chunk, and takes a second page for chunk
 k + 1 while more pages are free than the FIFO head needs, plus the long
@@ -412,13 +417,15 @@ rules that settle them are these.
        and the drive's address for B's second chunk waits for B's first page,
        which only the link can free, while A's second chunk is queued behind
        it on the address channel.
-     - A command that fits in the staging pages reserves every page of its
+     - A command that fits in the staging pages reserves all pages of its
        current part at once, in FIFO order. A read's data phase opens only
-       when that part is fully staged, and a write's SQE is submitted only
-       when the part's pages are reserved. At most one command larger than
-       the staging pages is at the drive at a time. It may open its data
-       phase while its pages cycle, because no other tag then holds the link
-       and waits for the drive.
+       when that part is fully staged. A write's SQE is submitted only when
+       its data phase opens, which needs the part's pages reserved, because
+       a write submitted earlier lets the drive hold its read channel on
+       chunk 0 while another command owns the link. At most one command
+       larger than the staging pages is at the drive at a time. It may open
+       its data phase while its pages cycle, because no other tag then holds
+       the link and waits for the drive.
    * - Auto-activate off: write tags holding one page each wait forever for
        the 8 KB of room that a DMA Activate needs.
      - The pages for a write's next Data FIS (two, or one for a final 4 KB or
