@@ -499,7 +499,7 @@ requested. An address in the data window is then treated as follows.
      - SLVERR at once
 
 It follows that an address for chunk k + 1 can be issued as soon as all bytes
-of chunk k has been requested, while chunk k's data is still moving. It waits
+of chunk k have been requested, while chunk k's data is still moving. It waits
 only for the link side. An address for chunk k + 1 before chunk k is fully
 requested, or for any chunk beyond k + 1, gets SLVERR, because waiting there
 would deadlock the in-order channel. A waiting address holds its whole
@@ -515,14 +515,14 @@ Completion ring
 
 The drive writes each CQE with one full-strobe beat into the next CQ slot,
 starting at slot 0 after a core reset with phase 1, as NVMe defines. The block
-takes CQEs in slot order from its head slot, each once it has been written
-with a full-strobe beat, matches it to a tag by its command identifier, and
-then rings the CQ head doorbell. A slot written ahead of the head waits for
-the slots before it. A CQ beat with any strobe clear stores only its strobed
-bytes, answers OKAY and is not taken as a completion. The drive must
-not write a slot beyond 63 slots past the last CQ head value rung. Because at
-most 33 commands are at the drive, this does not limit it. A read of the CQ
-window returns what was written.
+takes CQEs in slot order from its head slot, each once it has been written with
+a full-strobe beat, matches it to a tag by its command identifier, and then
+rings the CQ head doorbell. A slot written ahead of the head waits for the
+slots before it. A CQ beat with any strobe clear stores only its strobed bytes,
+answers OKAY and is not taken as a completion. The drive must not write a slot
+beyond 63 slots past the last CQ head value rung. Because at most 33 commands
+are at the drive, this does not limit it. A read of the CQ window returns what
+was written.
 
 .. list-table::
    :header-rows: 1
