@@ -21,7 +21,9 @@ A command FIS arrives on the link, crosses the receive FIFO and is decoded in
 the core. Its fields go into the tag's context and the block answers with a
 Register D2H FIS. The tag then waits in arrival order for a staging page. When
 it has one, the PRP builder writes its list, the SQE builder writes its SQE
-into the next ring slot, and the doorbell unit rings the SQ tail.
+into the next ring slot, and the doorbell unit rings the SQ tail. A write
+without buffer offsets is submitted later, when its data phase opens (see
+`Feature bits`_).
 
 Data then moves one 4 KB chunk at a time through the tag's pages.
 
