@@ -49,7 +49,18 @@ clears the aggregator.
 Sizes
 -----
 
-=================.. list-table::
+==========================  ====  =====  ================
+Run                         Tags  Pages  Chunks per part
+==========================  ====  =====  ================
+``ncq_messages``            2     1      1
+``ncq_messages_two_pages``  2     2      2
+``bitmap_rmw``              2     none   none
+==========================  ====  =====  ================
+
+What the models check
+---------------------
+
+.. list-table::
    :header-rows: 1
    :widths: 12 70 12
 
