@@ -71,6 +71,7 @@ module snb_drive
     bit addressing_done;
     bit failed;
     bit held;
+    bit cqe_held;
     bit completing;
     bit scheduled;
     longint unsigned start_cycle;
@@ -115,6 +116,9 @@ module snb_drive
   bit first_access = 0;
   logic [1:0] first_access_response = 2'b11;
 
+  // CQEs held for the test until it releases them, by tag
+  bit hold_cqe[int unsigned];
+
   // injections by tag, taken when the tag's next SQE arrives
   int inject_kind[int unsigned];
   logic [14:0] inject_status_of[int unsigned];
@@ -129,6 +133,7 @@ module snb_drive
   int unsigned cq_head = 0;
   bit cq_phase = 1;
   int unsigned fetch_slot[$];
+  realtime slot_time[64];
   longint unsigned fetch_due[$];
   command active[int unsigned];
   command ar_commands[$];
@@ -198,6 +203,19 @@ module snb_drive
     inject_status_of[tag] = status;
   endfunction
 
+  function automatic void dump();
+    note($sformatf("drive: SQ tail %0d fetch %0d head %0d, CQ tail %0d head %0d, %0d commands, AR %s, AW %s, R pending %0d, B pending %0d",
+                   sq_tail, sq_fetch, sq_head, cq_tail, cq_head, active.num(),
+                   ar_current == null ? "idle" : $sformatf("%0h kind %0d", ar_current.address, ar_current.kind),
+                   aw_current == null ? "idle" : $sformatf("%0h kind %0d", aw_current.address, aw_current.kind),
+                   r_pending.size(), b_pending.size()));
+    foreach (active[cid])
+      note($sformatf("drive:   cid %0d %s %0d chunks, plan %0d, open %0d, addressing %0b done %0b, held %0b cqe held %0b, failed %0b, cqe cycle %0d",
+                     cid, active[cid].write ? "write" : "read", active[cid].chunks, active[cid].plan.size(), active[cid].bursts_open,
+                     active[cid].addressing, active[cid].addressing_done, active[cid].held, active[cid].cqe_held, active[cid].failed,
+                     active[cid].cqe_cycle));
+  endfunction
+
   // Release every held command.
   function automatic void release_held();
     foreach (active[cid])
@@ -205,6 +223,19 @@ module snb_drive
         active[cid].held = 0;
       end
     hold_new = 0;
+  endfunction
+
+  // Let a held CQE go in the next cycle.
+  function automatic void release_cqe(int unsigned cid);
+    if (active.exists(cid)) begin
+      active[cid].cqe_held = 0;
+      if (active[cid].cqe_cycle != 0)
+        active[cid].cqe_cycle = cycle + 1;
+    end
+  endfunction
+
+  function automatic bit cqe_waiting(int unsigned cid);
+    return active.exists(cid) && active[cid].cqe_held && active[cid].addressing_done && active[cid].bursts_open == 0;
   endfunction
 
   function automatic burst new_burst(int kind, bit write, logic [39:0] address, int unsigned beats, logic [3:0] id);
@@ -331,7 +362,7 @@ module snb_drive
     last_slot = b.slot;
     last_sqe_beats = b.rbeats;
     sq_head = (b.slot + 1) % 64;
-    model.check_sqe(c.sqe, b.slot);
+    model.check_sqe(c.sqe, b.slot, slot_time[b.slot]);
     if (active.exists(c.cid)) begin
       fail($sformatf("drive: SQE slot %0d reuses identifier %0d, which is still at the drive", b.slot, c.cid));
       return;
@@ -341,6 +372,8 @@ module snb_drive
     c.bytes = (c.sqe.nlb + 1) * SECTOR_BYTES;
     c.chunks = c.flush ? 0 : chunks_of(c.bytes);
     c.held = hold_new;
+    c.cqe_held = hold_cqe.exists(c.cid);
+    hold_cqe.delete(c.cid);
     c.failed = 0;
     c.completing = 0;
     c.addressing = 0;
@@ -514,6 +547,7 @@ module snb_drive
       check(((value - sq_reported) & 63) <= 33, $sformatf("drive: SQ tail %0d leaves %0d slots in use past head %0d", value,
                                                            (value - sq_reported) & 63, sq_reported));
       for (int unsigned i = 0; i < added; i++) begin
+        slot_time[(sq_tail + i) % 64] = $realtime;
         fetch_slot.push_back((sq_tail + i) % 64);
         fetch_due.push_back(cycle + pick_delay(sqe_delay_max));
       end
@@ -733,7 +767,7 @@ module snb_drive
           start_command(c);
         if (c.addressing_done && c.bursts_open == 0 && c.cqe_cycle == 0)
           c.cqe_cycle = cycle + 1 + pick_delay(cqe_delay_max);
-        if (c.cqe_cycle != 0 && c.cqe_cycle <= cycle)
+        if (c.cqe_cycle != 0 && c.cqe_cycle <= cycle && !c.cqe_held)
           post_cqe(c);
       end
 

@@ -59,10 +59,15 @@ module snb_host
     bit rerr;
     bit read_data_end;
     int unsigned tag;
+    bit blocking;
   } answer_t;
 
   // link knobs set by the test
   int unsigned answer_delay_max = 0;
+  int unsigned answer_delay_fixed = 0;
+  bit hold_until_answer = 1;
+  bit half_duplex = 1;
+  bit hold_write_data = 0;
   int unsigned rx_gap_percent = 0;
   int unsigned tx_hold_percent = 0;
   int unsigned rerr_count[int unsigned];
@@ -110,6 +115,10 @@ module snb_host
   logic [31:0] incoming[$];
   answer_t answers[$];
   bit holding = 0;
+  longint unsigned link_cycle = 0;
+  longint unsigned blocking_done_cycle = 0;
+  bit blocking_unanswered = 0;
+  bit host_owns = 0;
 
   // counters and throughput window
   int unsigned completed = 0;
@@ -261,6 +270,15 @@ module snb_host
     end
   endfunction
 
+  function automatic void dump();
+    note($sformatf("host: SActive %08h, requests %0d, awaiting response %0b, signature %0b, error state %0b, phase open %0b tag %0d %s remaining %0d activated %0b, answers %0d, sending %0b",
+                   sactive, requests.size(), awaiting_response, awaiting_signature, error_state, phase_open, phase_tag,
+                   phase_write ? "write" : "read", phase_remaining, phase_activated, answers.size(), sending != null));
+    for (int t = 0; t < NUM_TAGS; t++)
+      if (sactive[t])
+        note($sformatf("host:   %s moved %0d bytes, data complete %0b", tag_text(t), link_bytes[t], data_complete[t]));
+  endfunction
+
   function automatic string tag_text(int unsigned tag);
     return $sformatf("tag %0d (%s lba %0h, %0d sectors)", tag, model.command[tag].write ? "write" : "read",
                      model.command[tag].lba, model.command[tag].sectors);
@@ -310,7 +328,7 @@ module snb_host
       send_queue.push_back(build_command_frame(first_request));
       return;
     end
-    if (phase_open && phase_write && phase_activated && !phase_frame_queued) begin
+    if (phase_open && phase_write && phase_activated && !phase_frame_queued && !hold_write_data) begin
       send_queue.push_back(build_data_frame());
       phase_activated = 0;
       phase_frame_queued = 1;
@@ -318,11 +336,11 @@ module snb_host
     end
     if (awaiting_response || awaiting_signature || requests.size() == 0)
       return;
-    if (phase_open && phase_write)
+    if (phase_open)
       return;
     r = requests[0];
     if (r.queued) begin
-      if (error_state || sactive[r.cmd.tag])
+      if ((error_state && !r.refused) || sactive[r.cmd.tag])
         return;
       sactive[r.cmd.tag] = 1;
       link_bytes[r.cmd.tag] = 0;
@@ -383,6 +401,12 @@ module snb_host
     if (!awaiting_response || current.response != RESPONSE_D2H) begin
       fail($sformatf("host: Register D2H (status %02h) with no command waiting for one", status));
       return;
+    end
+    if (current.queued && !current.refused && error_state && f[0] == D2H_REFUSED) begin
+      note($sformatf("host: command for tag %0d refused, as it met the error state", current.cmd.tag));
+      current.refused = 1;
+      current.status = 8'h41;
+      current.error = 8'h04;
     end
     check(status == current.status && error == current.error,
           $sformatf("host: Register D2H status %02h error %02h, expected %02h %02h", status, error, current.status, current.error));
@@ -509,6 +533,7 @@ module snb_host
       check(f[0] == SDB_ERROR, $sformatf("host: error SDB DWORD 0 is %08h", f[0]));
       note($sformatf("host: error SDB, SActive field %08h, outstanding %08h", bits, sactive));
       error_state = 1;
+      model.abort_seen();
       phase_open = 0;
     end else
       check(f[0] == SDB_GOOD, $sformatf("host: SDB DWORD 0 is %08h", f[0]));
@@ -577,7 +602,8 @@ module snb_host
       fail($sformatf("host: frame type %02h has %0d DWORDs, expected %0d", f[0][7:0], f.size(), expected_length));
       return -1;
     end
-    if (phase_open && !(phase_write ? f[0][7:0] == FIS_DMA_ACTIVATE : f[0][7:0] == FIS_DATA)) begin
+    if (phase_open && !(phase_write ? f[0][7:0] == FIS_DMA_ACTIVATE : f[0][7:0] == FIS_DATA)
+        && !(f[0][7:0] == FIS_REG_D2H && awaiting_response)) begin
       fail($sformatf("host: frame type %02h inside the %s data phase of tag %0d", f[0][7:0], phase_write ? "write" : "read", phase_tag));
       return -1;
     end
@@ -627,6 +653,7 @@ module snb_host
       answers.delete();
       holding = 0;
     end else begin
+      link_cycle++;
 
       // advance the frame being sent
       if (rx_valid && rx_ready && sending != null) begin
@@ -656,6 +683,13 @@ module snb_host
           fail($sformatf("host: start of frame inside a frame of type %02h", incoming[0][7:0]));
           incoming.delete();
         end
+        if (tx_sof) begin
+          if (blocking_unanswered || link_cycle <= blocking_done_cycle)
+            fail($sformatf("host: frame type %02h started before the status of the previous D2H, DMA Setup, Activate or mailbox FIS reached the block",
+                           tx_data[7:0]));
+          if (answers.size() >= 8)
+            fail($sformatf("host: frame started with %0d frames waiting for their status", answers.size()));
+        end
         if (!tx_sof && incoming.size() == 0)
           fail("host: DWORD outside a frame");
         else begin
@@ -673,10 +707,11 @@ module snb_host
         end
         if (tx_eof && incoming.size() > 0) begin
           answer_t a;
-          a.delay = (answer_delay_max == 0) ? 0 : $urandom_range(0, answer_delay_max);
+          a.delay = (answer_delay_fixed != 0) ? answer_delay_fixed : (answer_delay_max == 0) ? 0 : $urandom_range(0, answer_delay_max);
           a.rerr = take_rerr(incoming[0][7:0]);
           a.read_data_end = 0;
           a.tag = 0;
+          a.blocking = incoming[0][7:0] != FIS_SDB && !(incoming[0][7:0] == FIS_DATA && !pio_expect_data);
           if (a.rerr) begin
             note($sformatf("host: answering frame type %02h with R_ERR", incoming[0][7:0]));
             case (incoming[0][7:0])
@@ -705,6 +740,8 @@ module snb_host
             end
           end
           answers.push_back(a);
+          if (a.blocking)
+            blocking_unanswered = 1;
           incoming.delete();
           last_progress = $realtime;
         end
@@ -717,6 +754,10 @@ module snb_host
         if (answers[0].delay == 0) begin
           tx_done <= 1;
           tx_err <= answers[0].rerr;
+          if (answers[0].blocking) begin
+            blocking_unanswered = 0;
+            blocking_done_cycle = link_cycle + 1;
+          end
           if (answers[0].read_data_end)
             data_complete[answers[0].tag] = 1;
           void'(answers.pop_front());
@@ -724,16 +765,20 @@ module snb_host
           answers[0].delay--;
       end
 
-      // hold the transmitter until each frame is answered, as a link layer does
-      holding = (answer_delay_max > 0) && (answers.size() > 0);
-      tx_ready <= !holding && !(tx_hold_percent > 0 && $urandom_range(0, 99) < tx_hold_percent);
-
-      // present the next DWORD
+      // Give the link to one frame at a time when half duplex; the block wins a tie, as a device does.
       schedule_frame();
-      if (sending == null && send_queue.size() > 0) begin
+      if (sending == null && send_queue.size() > 0
+          && !(half_duplex && (incoming.size() > 0 || (tx_valid && !(tx_ready && tx_eof))))) begin
         sending = send_queue.pop_front();
         send_index = 0;
       end
+      host_owns = half_duplex && sending != null;
+
+      // hold the transmitter until each frame is answered, as a link layer does
+      holding = hold_until_answer && answers.size() > 0;
+      tx_ready <= !holding && !host_owns && !(tx_hold_percent > 0 && $urandom_range(0, 99) < tx_hold_percent);
+
+      // present the next DWORD
       if (sending != null && !(rx_gap_percent > 0 && send_index > 0 && $urandom_range(0, 99) < rx_gap_percent)) begin
         rx_valid <= 1;
         rx_data <= sending.dwords[send_index];

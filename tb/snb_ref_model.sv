@@ -224,6 +224,8 @@ package snb_ref_pkg;
     int unsigned parts_completed[NUM_TAGS];
     bit part_open[NUM_TAGS];
     bit aborted[NUM_TAGS];
+    bit abort_known[NUM_TAGS];
+    realtime abort_time[NUM_TAGS];
     bit drive_failed[NUM_TAGS];
     bit drive_done[NUM_TAGS];
     int unsigned first_parts_seen;
@@ -253,6 +255,8 @@ package snb_ref_pkg;
         parts_completed[t] = 0;
         part_open[t] = 0;
         aborted[t] = 0;
+        abort_known[t] = 0;
+        abort_time[t] = 0;
         drive_failed[t] = 0;
         drive_done[t] = 0;
         write_seen[t].delete();
@@ -302,6 +306,7 @@ package snb_ref_pkg;
       parts_completed[tag] = 0;
       part_open[tag] = 0;
       aborted[tag] = 0;
+      abort_known[tag] = 0;
       drive_failed[tag] = 0;
       drive_done[tag] = 0;
       write_seen[tag].delete();
@@ -313,10 +318,23 @@ package snb_ref_pkg;
     function void retire(int unsigned tag, bit abort = 0);
       live[tag] = 0;
       aborted[tag] = abort;
+      if (abort && !abort_known[tag]) begin
+        abort_known[tag] = 1;
+        abort_time[tag] = $realtime;
+      end
       foreach (issue_order[i])
         if (issue_order[i] == tag) begin
           issue_order.delete(i);
           break;
+        end
+    endfunction
+
+    // Note the time by which the host knows that every live tag is aborted.
+    function void abort_seen();
+      for (int t = 0; t < NUM_TAGS; t++)
+        if (live[t] && !abort_known[t]) begin
+          abort_known[t] = 1;
+          abort_time[t] = $realtime;
         end
     endfunction
 
@@ -349,7 +367,7 @@ package snb_ref_pkg;
     endfunction
 
     // Predict the SQE of the tag's next part and compare.
-    function void check_sqe(sqe_t s, int unsigned slot);
+    function void check_sqe(sqe_t s, int unsigned slot, realtime submitted);
       host_cmd_t c;
       int unsigned part;
       int unsigned sectors;
@@ -364,8 +382,12 @@ package snb_ref_pkg;
         check(s.opcode == NVME_FLUSH, $sformatf("%s: opcode %02h for the flush identifier", where, s.opcode));
         return;
       end
-      if (s.cid >= NUM_TAGS || !live[s.cid]) begin
+      if (s.cid >= NUM_TAGS || !(live[s.cid] || aborted[s.cid])) begin
         fail($sformatf("%s: no live command for this identifier", where));
+        return;
+      end
+      if (abort_known[s.cid] && submitted > abort_time[s.cid]) begin
+        fail($sformatf("%s: doorbell at %0t after the tag was aborted at %0t", where, submitted, abort_time[s.cid]));
         return;
       end
       c = command[s.cid];

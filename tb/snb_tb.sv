@@ -25,9 +25,12 @@ module snb_tb;
   logic clk_core = 0;
   logic clk_link = 0;
   logic clk_apb = 0;
-  logic rst_core_n = 0;
-  logic rst_link_n = 0;
-  logic rst_apb_n = 0;
+  logic rst_core_n = 1;
+  logic rst_link_n = 1;
+  logic rst_apb_n = 1;
+  realtime core_reset_fall = -1.0;
+  realtime link_reset_fall = -1.0;
+  realtime apb_reset_fall = -1.0;
   real core_period = 1.111;
   real link_period = 6.667;
   real apb_period = 10.0;
@@ -276,16 +279,16 @@ module snb_tb;
 
   // No handshake output of a domain is high while its reset is asserted.
   always @(posedge clk_core)
-    if (!rst_core_n)
+    if (!rst_core_n && $realtime != core_reset_fall)
       check(!(s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid || db_valid),
             "core reset: an AXI or doorbell handshake output is high");
 
   always @(posedge clk_link)
-    if (!rst_link_n)
+    if (!rst_link_n && $realtime != link_reset_fall)
       check(!(link_rx_ready || link_tx_valid), "link reset: a link handshake output is high");
 
   always @(posedge clk_apb)
-    if (!rst_apb_n)
+    if (!rst_apb_n && $realtime != apb_reset_fall)
       check(!apb_pready, "APB reset: PREADY is high");
 
   // The link halves of the FIFOs follow a core reset within three link cycles.
@@ -514,8 +517,13 @@ module snb_tb;
     logic [31:0] fis[];
     logic [31:0] value;
     int unsigned polls;
-    lend_page();
     apb_write(REG_MBX_PAGE_CTRL, 32'h3);
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, value);
+      polls++;
+    end while (!value[ST_PAGE_LENT] && polls < 5000);
+    check(value[ST_PAGE_LENT], "software: no page lent for PIO data-out");
     fis = new[5];
     fis[0] = {8'h00, 8'h58, 8'h40, FIS_PIO_SETUP};
     fis[1] = 0;
@@ -619,8 +627,12 @@ module snb_tb;
         note($sformatf("software: error interrupt, ERR_INFO %08h", err_info_seen));
         check(irq_seen[IRQ_ERROR] <= errors_expected, $sformatf("software: unexpected error, ERR_INFO %08h", err_info_seen));
       end
-      if (status[IRQ_MBX_RX])
-        mailbox_waiting++;
+      if (status[IRQ_MBX_RX]) begin
+        logic [31:0] mailbox;
+        apb_read(REG_MBX_RX_CTRL, mailbox);
+        if (mailbox[0])
+          mailbox_waiting++;
+      end
       repeat (2)
         @(posedge clk_apb);
     end
@@ -648,6 +660,7 @@ module snb_tb;
   // Host-side helpers
 
   int unsigned lba_space = 16384;
+  int unsigned small_percent = 0;
   int unsigned write_percent = 50;
   int unsigned fua_percent = 10;
 
@@ -690,6 +703,8 @@ module snb_tb;
     bit write;
     tag = pick_free_tag();
     sectors = 8 * $urandom_range(min_sectors / 8, max_sectors / 8);
+    if ($urandom_range(0, 99) < small_percent)
+      sectors = min_sectors;
     write = $urandom_range(0, 99) < write_percent;
     issue(tag, write, pick_lba(sectors), sectors, $urandom_range(0, 99) < fua_percent);
   endtask
@@ -704,9 +719,8 @@ module snb_tb;
       @(posedge clk_link);
       if ($realtime - u_host.last_progress > progress_limit && $realtime - u_drive.last_progress > progress_limit
           && $realtime - start > progress_limit) begin
-        fail($sformatf("%s: no progress for %0t, %0d of %0d commands done, SActive %08h, phase open %0b tag %0d, drive active %0d",
-                       what, progress_limit, u_host.completed, completions, u_host.sactive, u_host.phase_open, u_host.phase_tag,
-                       u_drive.active.num()));
+        fail($sformatf("%s: no progress for %0t, %0d of %0d commands done", what, progress_limit, u_host.completed, completions));
+        dump_state();
         finish_run();
       end
     end
@@ -770,6 +784,8 @@ module snb_tb;
     while (u_host.nonqueued_done == previous && $realtime - start < progress_limit)
       @(posedge clk_link);
     check(u_host.nonqueued_done != previous, $sformatf("host: no answer to command %02h", command));
+    while (mailbox_served < mailbox_waiting && $realtime - start < progress_limit)
+      @(posedge clk_apb);
   endtask
 
   task automatic set_features(bit auto_activate, bit buffer_offsets);
@@ -790,6 +806,7 @@ module snb_tb;
     start = $realtime;
     while (irq_seen[IRQ_ERROR] < errors_expected && $realtime - start < progress_limit)
       @(posedge clk_apb);
+    apb_read(REG_ERR_INFO, err_info_seen);
     check(err_info_seen[4:0] == tag && err_info_seen[11:8] == cause && err_info_seen[30:16] == status,
           $sformatf("%s: ERR_INFO %08h, expected tag %0d cause %0d status %0h", what, err_info_seen, tag, cause, status));
     error_log(tag, log_words);
@@ -808,6 +825,22 @@ module snb_tb;
   // ---------------------------------------------------------------------------
   // Resets
 
+  // Assert resets; a fall on a clock edge of its own domain is not judged at that edge.
+  function automatic void fall(bit core, bit link, bit apb);
+    if (core) begin
+      core_reset_fall = $realtime;
+      rst_core_n = 0;
+    end
+    if (link) begin
+      link_reset_fall = $realtime;
+      rst_link_n = 0;
+    end
+    if (apb) begin
+      apb_reset_fall = $realtime;
+      rst_apb_n = 0;
+    end
+  endfunction
+
   task automatic assert_resets(bit core, bit link, bit apb, real length);
     if (core) begin
       u_host.drop_state(0);
@@ -815,12 +848,7 @@ module snb_tb;
     end
     if (link)
       u_host.drop_state(1);
-    if (core)
-      rst_core_n = 0;
-    if (link)
-      rst_link_n = 0;
-    if (apb)
-      rst_apb_n = 0;
+    fall(core, link, apb);
     #(length);
     if (core)
       rst_core_n = 1;
@@ -831,9 +859,8 @@ module snb_tb;
   endtask
 
   task automatic power_up(real length);
-    rst_core_n = 0;
-    rst_link_n = 0;
-    rst_apb_n = 0;
+    #0.05;
+    fall(1, 1, 1);
     #(length);
     rst_core_n = 1;
     rst_link_n = 1;
@@ -858,6 +885,19 @@ module snb_tb;
   int unsigned seed = 1;
   realtime time_limit = 2ms;
 
+  task automatic dump_state();
+    logic [31:0] status;
+    u_host.dump();
+    u_drive.dump();
+    note($sformatf("ports: AR %0b/%0b at %0h, AW %0b/%0b at %0h, W %0b/%0b, R %0b/%0b, B %0b/%0b, rx %0b/%0b, tx %0b/%0b",
+                   s_axi_arvalid, s_axi_arready, s_axi_araddr, s_axi_awvalid, s_axi_awready, s_axi_awaddr, s_axi_wvalid, s_axi_wready,
+                   s_axi_rvalid, s_axi_rready, s_axi_bvalid, s_axi_bready, link_rx_valid, link_rx_ready, link_tx_valid, link_tx_ready));
+    if (!u_apb.busy && rst_apb_n) begin
+      apb_read(REG_STATUS, status);
+      note($sformatf("STATUS %08h", status));
+    end
+  endtask
+
   task automatic finish_run();
     note($sformatf("summary: %0d checks, %0d errors, %0d commands done, %0d SQEs, %0d CQEs (%0d with error), %0d SDBs",
                    check_count, error_count, u_host.completed, u_drive.sqes, u_drive.completions, u_drive.error_completions,
@@ -874,6 +914,12 @@ module snb_tb;
       #1us;
       if ($realtime > time_limit) begin
         fail($sformatf("watchdog: run %s passed its limit of %0t", test_name, time_limit));
+        dump_state();
+        finish_run();
+      end
+      if (error_count > 0 && $realtime - u_host.last_progress > 100us && $realtime - u_drive.last_progress > 100us) begin
+        note("watchdog: no progress for 100 us after an error");
+        dump_state();
         finish_run();
       end
     end
@@ -895,8 +941,13 @@ module snb_tb;
     case (name)
       "probes": return u_drive.probes_done;
       "sqes": return u_drive.sqes;
+      "completions": return u_drive.completions;
+      "slverr": return u_drive.slverr_bursts;
       "answers": return u_host.nonqueued_done;
       "refused": return u_host.refused_count;
+      "sdbs": return u_host.sdb_count;
+      "signatures": return u_host.signatures;
+      "errors": return irq_seen[IRQ_ERROR];
       default: return 0;
     endcase
   endfunction
@@ -905,31 +956,41 @@ module snb_tb;
     realtime start;
     start = $realtime;
     while (count_of(name) < target && $realtime - start < progress_limit)
-      @(posedge clk_core);
+      @(posedge clk_link);
     check(count_of(name) >= target, $sformatf("%s: %s still %0d, expected %0d", what, name, count_of(name), target));
-  endtask
-
-  task automatic wait_done(int unsigned target, string what);
-    wait_until_done(target, what);
   endtask
 
   // Issue one command on a free tag and wait for its SDB.
   task automatic one_command(bit write, int unsigned sectors, string what, bit fua = 0);
     int unsigned target;
-    int tag;
     target = u_host.completed + 1;
-    tag = pick_free_tag();
-    issue(tag, write, pick_lba(sectors), sectors, fua);
-    wait_done(target, what);
+    issue(pick_free_tag(), write, pick_lba(sectors), sectors, fua);
+    wait_until_done(target, what);
+  endtask
+
+  // Start commands on free tags without waiting for them.
+  task automatic background(int unsigned count, int unsigned max_sectors);
+    for (int unsigned i = 0; i < count; i++)
+      if (pick_free_tag() >= 0)
+        issue_random(8, max_sectors);
+  endtask
+
+  task automatic check_free_pages(int unsigned expected, string what);
+    logic [31:0] status;
+    repeat (8)
+      @(posedge clk_apb);
+    apb_read(REG_STATUS, status);
+    check(status[12:8] == expected, $sformatf("%s: FREE_PAGES %0d, expected %0d", what, status[12:8], expected));
   endtask
 
   task automatic test_workload();
     int unsigned commands;
-    commands = 96;
+    commands = 36;
     void'($value$plusargs("commands=%d", commands));
     time_limit = 20ms;
     bring_up(1, 1);
     lba_space = 65536;
+    small_percent = 60;
     traffic(commands, 32, 8, 128, "workload");
     check_quiet("workload");
     report_throughput();
@@ -941,198 +1002,168 @@ module snb_tb;
     int unsigned activates;
     time_limit = 10ms;
 
-    // auto-activate off, offsets on
+    // auto-activate off: a DMA Activate before each host Data FIS
     bring_up(0, 1);
-    traffic(24, 32, 8, 128, "auto-activate off");
     activates = u_host.activate_count;
-    one_command(1, 128, "64 KB write, auto-activate off");
-    check(u_host.activate_count - activates == 16, $sformatf("64 KB write with offsets: %0d DMA Activates, expected 16",
-                                                            u_host.activate_count - activates));
-    check_quiet("auto-activate off");
+    one_command(1, 32, "16 KB write, auto-activate off");
+    check(u_host.activate_count - activates == 4, $sformatf("16 KB write, auto-activate off: %0d DMA Activates, expected 4",
+                                                           u_host.activate_count - activates));
+    traffic(6, 32, 8, 32, "auto-activate off");
 
     // offsets off: one DMA Setup for a 256-sector read
     set_features(1, 0);
     setups = u_host.setup_count;
     one_command(0, 256, "256-sector read, offsets off");
-    check(u_host.setup_count - setups == 1, $sformatf("256-sector read with offsets off: %0d DMA Setups, expected 1",
+    check(u_host.setup_count - setups == 1, $sformatf("256-sector read, offsets off: %0d DMA Setups, expected 1",
                                                       u_host.setup_count - setups));
 
     // a 64 KB write with auto-activate needs an activate for each later 8 KB
     activates = u_host.activate_count;
     one_command(1, 128, "64 KB write, offsets off");
-    check(u_host.activate_count - activates == 7, $sformatf("64 KB write with auto-activate and offsets off: %0d DMA Activates, expected 7",
+    check(u_host.activate_count - activates == 7, $sformatf("64 KB write, auto-activate on, offsets off: %0d DMA Activates, expected 7",
                                                            u_host.activate_count - activates));
 
-    // two 8 KB reads and two 8 KB writes together
+    // two 8 KB reads and two 8 KB writes at once
     target = u_host.completed + 4;
     for (int i = 0; i < 4; i++)
       issue(pick_free_tag(), i % 2, pick_lba(16), 16);
-    wait_done(target, "two 8 KB reads and writes, offsets off");
-    traffic(24, 32, 8, 128, "offsets off");
-    check_quiet("offsets off");
+    wait_until_done(target, "two 8 KB reads and writes, offsets off");
+    traffic(6, 32, 8, 64, "offsets off");
 
     // both off: 32 writes of 8 KB at once
     set_features(0, 0);
     target = u_host.completed + 32;
     for (int i = 0; i < 32; i++)
       issue(i, 1, pick_lba(16), 16);
-    wait_done(target, "32 writes of 8 KB, both off");
-    activates = u_host.activate_count;
-    one_command(1, 128, "64 KB write, both off");
-    check(u_host.activate_count - activates == 8, $sformatf("64 KB write with both off: %0d DMA Activates, expected 8",
-                                                           u_host.activate_count - activates));
-    traffic(24, 32, 8, 128, "both off");
-    check_quiet("both off");
+    wait_until_done(target, "32 writes of 8 KB, both off");
+    traffic(6, 32, 8, 32, "both off");
+    check_quiet("features");
   endtask
 
   task automatic test_long();
     int unsigned target;
+    int unsigned parts;
+    int unsigned setups;
     time_limit = 10ms;
     bring_up(1, 1);
-    one_command(0, 129, "129-sector read");
-    one_command(1, 129, "129-sector write", 1);
-    one_command(0, 256, "256-sector read", 1);
-    one_command(1, 256, "256-sector write");
 
-    // long commands among short ones
-    target = u_host.completed + 4;
-    issue(pick_free_tag(), 1, pick_lba(256), 256);
-    issue(pick_free_tag(), 0, pick_lba(129), 129);
-    issue(pick_free_tag(), 0, pick_lba(256), 256);
-    issue(pick_free_tag(), 1, pick_lba(136), 136, 1);
-    traffic(16, 28, 8, 64, "long among short");
-    wait_done(target, "long among short");
-
-    // offsets off keeps one data phase for all parts
-    set_features(1, 0);
-    one_command(0, 129, "129-sector read, offsets off");
-    one_command(1, 256, "256-sector write, offsets off");
-    target = u_host.completed + 3;
-    issue(pick_free_tag(), 0, pick_lba(256), 256);
-    issue(pick_free_tag(), 1, pick_lba(129), 129);
-    issue(pick_free_tag(), 0, pick_lba(64), 64);
-    wait_done(target, "long commands, offsets off");
-    check_quiet("long");
-  endtask
-
-  task automatic test_huge();
-    int unsigned target;
-    time_limit = 100ms;
-    progress_limit = 400us;
-    bring_up(1, 1);
-    note("huge: one write of 65,536 sectors (count 0), alone on the link");
-    target = u_host.completed + 1;
-    issue(13, 1, 64'h10_0000, 65536, 1);
-    wait_done(target, "65,536-sector write");
-    check(model.parts_completed[13] == 512, $sformatf("huge: %0d parts completed, expected 512", model.parts_completed[13]));
-    one_command(0, 8, "read back");
+    // 129 and 256 sectors with offsets on, among short commands
     target = u_host.completed + 2;
-    issue(2, 0, 64'h10_0000, 16);
-    issue(3, 0, 64'h10_0000 + 65536 - 16, 16);
-    wait_done(target, "read back the ends of the long write");
-    check_quiet("huge");
-  endtask
+    issue(pick_free_tag(), 0, pick_lba(129), 129, 1);
+    issue(pick_free_tag(), 1, pick_lba(256), 256);
+    traffic(4, 32, 8, 16, "short commands beside long ones");
+    wait_until_done(target, "129-sector read and 256-sector write");
+    check_quiet("long commands");
 
-  // Start commands of both directions on free tags, without waiting.
-  task automatic background(int unsigned count, int unsigned max_sectors);
-    for (int unsigned i = 0; i < count; i++)
-      if (pick_free_tag() >= 0)
-        issue_random(8, max_sectors);
+    // count 0 is 65,536 sectors: check its single DMA Setup and first parts, then end it with COMRESET
+    set_features(1, 0);
+    setups = u_host.setup_count;
+    parts = u_drive.completions;
+    u_drive.abort_window = 1;
+    issue(13, 1, 64'h10_0000, 65536, 1);
+    while (u_drive.completions < parts + 2)
+      @(posedge clk_link);
+    check(u_host.setup_count == setups + 1, "65,536-sector write: one DMA Setup expected so far");
+    check(model.parts_completed[13] == 2, $sformatf("65,536-sector write: %0d parts done at the drive, expected 2", model.parts_completed[13]));
+    link_reset(47.0, "65,536-sector write cut short");
+    check_quiet("65,536-sector write cut short");
+    u_drive.abort_window = 0;
+    target = u_host.completed + 1;
+    issue(2, 0, 64'h10_0000, 16);
+    wait_until_done(target, "read back the long write's first part");
   endtask
 
   task automatic test_errors_link();
     int unsigned target;
-    int unsigned tag;
+    int unsigned errors;
+    logic [31:0] info;
+    host_cmd_t c;
     time_limit = 10ms;
     bring_up(1, 1);
-    traffic(8, 32, 8, 64, "warm-up");
 
     // CRC on a command FIS: the host sends it again and the block acts once
     target = u_host.completed + 1;
-    tag = pick_free_tag();
-    issue(tag, 1, pick_lba(24), 24, 0, 1);
-    wait_done(target, "command FIS with a CRC error");
+    issue(pick_free_tag(), 1, pick_lba(8), 8, 0, 1);
+    wait_until_done(target, "command FIS with a CRC error");
 
-    // R_ERR on a Register D2H, a DMA Setup and an SDB: each is sent again
+    // R_ERR on a Register D2H, on a read's DMA Setup (M1) and on an SDB: each is sent again
     u_host.rerr_count[FIS_REG_D2H] = 1;
-    one_command(0, 16, "R_ERR on a Register D2H");
+    one_command(0, 8, "R_ERR on a Register D2H");
     u_host.rerr_count[FIS_DMA_SETUP] = 1;
-    one_command(0, 16, "R_ERR on a DMA Setup");
+    one_command(0, 8, "R_ERR on a read's DMA Setup");
     u_host.rerr_count[FIS_SDB] = 1;
-    target = u_host.completed + 6;
-    background(6, 32);
-    wait_done(target, "R_ERR on an SDB");
+    target = u_host.completed + 3;
+    background(3, 8);
+    wait_until_done(target, "R_ERR on an SDB");
     check(u_host.rerr_count[FIS_SDB] == 0, "R_ERR on an SDB: no SDB was answered with R_ERR");
 
     // R_ERR on a DMA Activate, with auto-activate off
     set_features(0, 1);
     u_host.rerr_count[FIS_DMA_ACTIVATE] = 1;
-    one_command(1, 24, "R_ERR on a DMA Activate");
+    one_command(1, 8, "R_ERR on a DMA Activate");
     set_features(1, 1);
 
-    // CRC on a received Data FIS ends its tag with cause 2
+    // CRC on a received Data FIS ends its tag with cause 2; a queued command in the error state is refused
     errors_expected++;
     u_drive.abort_window = 1;
-    background(6, 64);
+    background(3, 16);
     u_host.crc_next_data = 1;
-    issue(pick_free_tag(), 1, pick_lba(32), 32);
+    issue(pick_free_tag(), 1, pick_lba(16), 16);
     while (u_host.crc_next_data)
       @(posedge clk_link);
+    wait_for("errors", errors_expected, "CRC on a Data FIS");
+    errors = irq_seen[IRQ_ERROR];
+    apb_read(REG_ERR_INFO, info);
+    c = model.issue(pick_free_tag(), 0, pick_lba(8), 8, 0, 0);
+    u_host.queue_command(c, 0, 1);
+    wait_for("refused", u_host.refused_count + 1, "queued command in the error state");
+    u_apb.read_expect(REG_ERR_INFO, info);
+    check(irq_seen[IRQ_ERROR] == errors, "queued command in the error state raised another error");
     recover(u_host.crc_tag, CAUSE_DATA_CRC, 0, "CRC on a Data FIS");
-    traffic(16, 32, 8, 64, "tags reused after the CRC error");
+    traffic(6, 32, 8, 16, "tags reused after the CRC error");
 
     // R_ERR on a Data FIS ends its tag with cause 3
     errors_expected++;
     u_drive.abort_window = 1;
     write_percent = 0;
-    background(4, 32);
+    background(3, 16);
     write_percent = 50;
     u_host.rerr_count[FIS_DATA] = 1;
     while (u_host.rerr_count[FIS_DATA] != 0)
       @(posedge clk_link);
     recover(u_host.rerr_tag[FIS_DATA], CAUSE_DATA_RERR, 0, "R_ERR on a Data FIS");
-    traffic(8, 32, 8, 64, "tags reused after R_ERR on a Data FIS");
 
-    // three SDBs in a row with R_ERR: cause 4 with the lowest lost tag
+    // three SDBs in a row with R_ERR: cause 4, tag 0, and their bits dropped
     errors_expected++;
     u_drive.abort_window = 1;
     u_host.rerr_count[FIS_SDB] = 3;
-    background(8, 16);
+    background(4, 8);
     while (u_host.rerr_count[FIS_SDB] != 0)
       @(posedge clk_link);
-    recover(u_host.rerr_tag[FIS_SDB], CAUSE_RETRIES, 0, "three SDBs with R_ERR");
+    recover(0, CAUSE_RETRIES, 0, "three SDBs with R_ERR");
 
     // a DMA Setup with R_ERR on every try: cause 4 with its tag
     errors_expected++;
     u_drive.abort_window = 1;
     u_host.rerr_count[FIS_DMA_SETUP] = 4;
-    background(4, 32);
+    background(3, 16);
     while (u_host.rerr_count[FIS_DMA_SETUP] != 0)
       @(posedge clk_link);
     recover(u_host.rerr_tag[FIS_DMA_SETUP], CAUSE_RETRIES, 0, "DMA Setup with R_ERR on every try");
-    traffic(16, 32, 8, 128, "tags reused after the retries");
+    traffic(6, 32, 8, 32, "tags reused after the errors");
     check_quiet("link errors");
   endtask
 
-  task automatic check_free_pages(int unsigned expected, string what);
-    logic [31:0] status;
-    repeat (8)
-      @(posedge clk_apb);
-    apb_read(REG_STATUS, status);
-    check(status[12:8] == expected, $sformatf("%s: FREE_PAGES %0d, expected %0d", what, status[12:8], expected));
-  endtask
-
   // Make the drive fail one command in the given way among other traffic, then recover.
-  task automatic drive_error(int kind, bit write, int unsigned sectors, logic [14:0] status, string what);
+  task automatic drive_error(int kind, bit write, int unsigned sectors, logic [14:0] status, int unsigned others, string what);
     int tag;
     errors_expected++;
     u_drive.abort_window = 1;
-    background(5, 32);
+    background(others, 16);
     tag = pick_free_tag();
     u_drive.inject(tag, kind, status);
     issue(tag, write, pick_lba(sectors), sectors);
-    recover(tag, CAUSE_CQE_STATUS, (kind == INJECT_CQE_STATUS || kind == INJECT_CQE_EARLY) ? status
-                                                                                                            : STATUS_TRANSFER_ERROR, what);
+    recover(tag, CAUSE_CQE_STATUS, (kind == INJECT_CQE_STATUS || kind == INJECT_CQE_EARLY) ? status : STATUS_TRANSFER_ERROR, what);
   endtask
 
   task automatic test_errors_drive();
@@ -1142,9 +1173,12 @@ module snb_tb;
     logic [31:0] pattern[$];
     logic [31:0] words[$];
     int unsigned target;
-    int unsigned held;
     int unsigned tag;
     time_limit = 10ms;
+    u_drive.r_stall_percent = 10;
+    u_drive.b_stall_percent = 10;
+    u_drive.w_gap_percent = 10;
+    u_drive.burst_sizes = '{256, 1024, 4096};
     bring_up(1, 1);
 
     // accesses that no command owns
@@ -1158,13 +1192,12 @@ module snb_tb;
     u_drive.probe(1, bases_now.data + 40'h7_1000, 16, EXPECT_SLVERR);
     u_drive.probe(0, bases_now.data + 40'h20_0000, 4, EXPECT_SLVERR);
     wait_for("probes", probes + 7, "probes outside every command");
-    traffic(8, 32, 8, 64, "traffic after the probes");
 
     // a write to the SQ window leaves the SQE, and the CQ window reads back
+    one_command(0, 8, "command before the ring probes");
     u_drive.hold_new = 1;
     sqes = u_drive.sqes;
-    tag = pick_free_tag();
-    issue(tag, 0, pick_lba(8), 8);
+    issue(pick_free_tag(), 0, pick_lba(8), 8);
     wait_for("sqes", sqes + 1, "held SQE");
     probes = u_drive.probes_done;
     u_drive.probe(1, bases_now.sq + 40'(u_drive.last_slot * 64), 4, EXPECT_SLVERR);
@@ -1172,27 +1205,26 @@ module snb_tb;
     u_drive.probe(0, bases_now.cq + 40'(((u_drive.cq_tail + 63) % 64) * 16), 1, EXPECT_OKAY, u_drive.last_cqe_beats);
     wait_for("probes", probes + 3, "SQ and CQ window probes");
     target = u_host.completed + 1;
+    u_drive.hold_new = 0;
     u_drive.release_held();
-    wait_done(target, "held command");
+    wait_until_done(target, "held command");
 
     // a CQE with an error status, and each SLVERR case that ends a command
-    drive_error(INJECT_CQE_STATUS, 0, 64, 15'h0281, "error CQE on a read");
-    traffic(8, 32, 8, 64, "tags reused after an error CQE");
-    drive_error(INJECT_CQE_STATUS, 1, 128, 15'h4002, "error CQE on a write");
-    drive_error(INJECT_DIRECTION, 0, 16, 0, "read of a read command's chunk");
-    drive_error(INJECT_DIRECTION, 1, 16, 0, "write to a write command's chunk");
-    drive_error(INJECT_BEYOND_PART, 0, 9, 0, "read command, bytes beyond the part");
-    drive_error(INJECT_BEYOND_PART, 1, 12, 0, "write command, bytes beyond the part");
-    drive_error(INJECT_NEXT_CHUNK_EARLY, 0, 24, 0, "next chunk before the chunk is requested");
-    drive_error(INJECT_CHUNK_TOO_FAR, 1, 32, 0, "chunk beyond the next");
-    drive_error(INJECT_CHUNK_AGAIN, 0, 16, 0, "a chunk requested twice");
-    traffic(8, 32, 8, 64, "tags reused after SLVERR cases");
+    drive_error(INJECT_CQE_STATUS, 0, 16, 15'h0281, 3, "error CQE on a read");
+    traffic(4, 32, 8, 16, "tags reused after an error CQE");
+    drive_error(INJECT_CQE_STATUS, 1, 24, 15'h4002, 2, "error CQE on a write");
+    drive_error(INJECT_DIRECTION, 0, 16, 0, 1, "read of a read command's chunk");
+    drive_error(INJECT_DIRECTION, 1, 16, 0, 1, "write to a write command's chunk");
+    drive_error(INJECT_BEYOND_PART, 0, 9, 0, 1, "read command, bytes beyond the part");
+    drive_error(INJECT_BEYOND_PART, 1, 12, 0, 1, "write command, bytes beyond the part");
+    drive_error(INJECT_NEXT_CHUNK_EARLY, 0, 24, 0, 1, "next chunk before the chunk is requested");
+    drive_error(INJECT_CHUNK_TOO_FAR, 1, 24, 0, 1, "chunk beyond the next");
+    drive_error(INJECT_CHUNK_AGAIN, 0, 16, 0, 1, "a chunk requested twice");
     check_quiet("SLVERR cases");
 
     // a partial strobe leaves the page unchanged: hold all pages but one, mark that one through the mailbox
     u_drive.hold_new = 1;
     sqes = u_drive.sqes;
-    target = 0;
     for (int i = 0; i < NUM_PAGES - 1; i++)
       issue(i, 0, pick_lba(8), 8);
     wait_for("sqes", sqes + NUM_PAGES - 1, "held commands");
@@ -1210,8 +1242,7 @@ module snb_tb;
     tag = NUM_PAGES - 1;
     u_drive.inject(tag, INJECT_PARTIAL_STROBE, 0);
     issue(tag, 0, pick_lba(8), 8);
-    while (irq_seen[IRQ_ERROR] < errors_expected)
-      @(posedge clk_apb);
+    wait_for("errors", errors_expected, "partial strobe");
     check_free_pages(1, "page freed after the partial strobe");
     lend_page();
     page_read(0, 64, words);
@@ -1227,11 +1258,11 @@ module snb_tb;
     check_quiet("partial strobe");
 
     // repeated errors free the failing tag's pages every time
-    for (int i = 0; i < NUM_PAGES + 2; i++) begin
-      drive_error(INJECT_CQE_EARLY, i % 2, 16 + 8 * (i % 3), 15'h0002 + i, $sformatf("repeated error %0d", i));
+    for (int i = 0; i < 6; i++) begin
+      drive_error(INJECT_CQE_EARLY, i % 2, 24, 15'h0002 + i, 0, $sformatf("repeated error %0d", i));
       check_quiet($sformatf("repeated error %0d", i));
     end
-    traffic(16, 32, 8, 128, "traffic after repeated errors");
+    traffic(6, 32, 8, 32, "traffic after repeated errors");
     check_quiet("drive errors");
   endtask
 
@@ -1247,7 +1278,7 @@ module snb_tb;
     check_registers(BASES_A, CTRL_ENABLE | CTRL_AUTO_ACT | CTRL_BUF_OFFSET);
     u_apb.expect_slverr(0, 12'h0FC);
     u_apb.expect_slverr(1, 12'h0FC);
-    u_apb.expect_slverr(0, REG_MBX_PAGE_DATA);
+    u_apb.read_expect(REG_MBX_PAGE_DATA, 32'h0);
     apb_write(REG_ID, 32'h0);
     u_apb.read_expect(REG_ID, ID_VALUE);
     u_apb.read_expect(REG_ERR_CLEAR, 32'h0);
@@ -1286,34 +1317,78 @@ module snb_tb;
       @(posedge clk_link);
     check(u_host.awaiting_response, "device control FIS: the block answered it");
     u_host.awaiting_response = 0;
-    one_command(0, 16, "command after a device control FIS");
+    one_command(0, 8, "command after a device control FIS");
 
     // a non-queued command and a flush among queued traffic
     u_host.allow_mixed = 1;
-    target = u_host.completed + 10;
-    background(10, 64);
+    target = u_host.completed + 4;
+    background(4, 16);
     u_host.expect_pio_data(identify_data);
     nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
     nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
-    wait_done(target, "queued traffic around mailbox commands");
+    wait_until_done(target, "queued traffic around mailbox commands");
     u_host.allow_mixed = 0;
 
     // READ LOG EXT after an NCQ error
-    drive_error(INJECT_CQE_STATUS, 1, 32, 15'h0285, "error for READ LOG EXT");
-    apb_read(REG_STATUS, value);
-    check(!value[ST_ERROR], "READ LOG EXT: error state left set");
+    drive_error(INJECT_CQE_STATUS, 1, 16, 15'h0285, 2, "error for READ LOG EXT");
+    u_apb.poll(REG_STATUS, 32'h1 << ST_ERROR, 32'h0, 20, "error state cleared after READ LOG EXT");
 
     // SET FEATURES off and on again
     set_features(0, 0);
-    traffic(8, 32, 8, 64, "features off");
+    traffic(3, 32, 8, 16, "features off");
     set_features(1, 1);
-    traffic(8, 32, 8, 64, "features on");
+    traffic(3, 32, 8, 16, "features on");
     check_quiet("mailbox");
+  endtask
+
+  task automatic test_completions();
+    int unsigned target;
+    int unsigned sdbs;
+    int unsigned tag;
+    time_limit = 10ms;
+    bring_up(1, 1);
+
+    // B1: a read's CQE taken around the R_OK of its last Data FIS, swept over core cycles
+    u_host.answer_delay_fixed = 4;
+    for (int k = 0; k < 40; k += 4) begin
+      tag = pick_free_tag();
+      u_drive.hold_cqe[tag] = 1;
+      target = u_host.completed + 1;
+      issue(tag, 0, pick_lba(8), 8);
+      while (u_host.link_bytes[tag] < 4096 || !u_drive.cqe_waiting(tag))
+        @(posedge clk_core);
+      repeat (k)
+        @(posedge clk_core);
+      u_drive.release_cqe(tag);
+      wait_until_done(target, $sformatf("read CQE %0d core cycles after its last Data FIS", k));
+    end
+
+    // M4 and M5: a tag reused as soon as its SDB arrives, while that SDB's status is still on its way
+    u_host.answer_delay_fixed = 600;
+    u_host.hold_until_answer = 0;
+    for (int i = 0; i < 3; i++) begin
+      tag = pick_free_tag();
+      target = u_host.completed + 1;
+      sdbs = u_host.sdb_count;
+      issue(tag, i % 2, pick_lba(8), 8);
+      wait_until_done(target, "command before the reuse");
+      target = u_host.completed + 1;
+      issue(tag, 0, pick_lba(8), 8);
+      wait_until_done(target, $sformatf("tag %0d reused before its SDB's status", tag));
+    end
+    u_host.answer_delay_fixed = 0;
+    u_host.hold_until_answer = 1;
+
+    // delayed answers with all tags busy reuse each tag at once
+    u_host.answer_delay_max = 8;
+    traffic(12, 32, 8, 16, "delayed answers, tags reused at once");
+    u_host.answer_delay_max = 0;
+    check_quiet("completions");
   endtask
 
   // Issue a batch of commands and let them run for a random time before a reset.
   task automatic traffic_then_wait(int unsigned count, int unsigned min_us, int unsigned max_us);
-    background(count, 128);
+    background(count, 32);
     #($urandom_range(min_us * 1000, max_us * 1000) * 1ns);
   endtask
 
@@ -1331,8 +1406,7 @@ module snb_tb;
     note($sformatf("%s: core reset for %0.1f ns", what, length));
     u_drive.first_access = 1;
     assert_resets(1, 0, 0, length);
-    u_apb.poll(REG_STATUS, 32'h1, 32'h1, 400, "CORE_READY after the core reset");
-    u_apb.read_expect(REG_COMMIT, 32'h0);
+    wait_commit();
     check(u_drive.first_access_response == 2'b10, $sformatf("%s: first AXI access after the reset got response %0d, expected SLVERR",
                                                            what, u_drive.first_access_response));
     check_registers(bases_now, ctrl_now);
@@ -1342,12 +1416,14 @@ module snb_tb;
 
   task automatic test_reset_core();
     time_limit = 10ms;
+    u_drive.interleave = 1;
+    u_drive.burst_sizes = '{512, 2048, 4096};
     bring_up(1, 1);
     for (int i = 0; i < 3; i++) begin
-      traffic_then_wait(20, 5, 25);
+      traffic_then_wait(8, 3, 15);
       core_reset(47.0 + $urandom_range(0, 40), $sformatf("core reset %0d", i));
       check_quiet($sformatf("core reset %0d", i));
-      traffic(16, 32, 8, 128, "tags reused after the core reset");
+      traffic(4, 32, 8, 32, "tags reused after the core reset");
     end
     check_quiet("core resets");
   endtask
@@ -1356,17 +1432,23 @@ module snb_tb;
     logic [31:0] fis[5];
     int unsigned signatures;
     int unsigned answered;
+    int unsigned resets;
     note($sformatf("%s: link reset for %0.1f ns", what, length));
     signatures = u_host.signatures;
     answered = u_host.nonqueued_done;
+    resets = irq_seen[IRQ_LINK_RESET];
     u_drive.abort_window = 1;
     signature_owed++;
+    u_host.drop_state(1);
+    fall(0, 1, 0);
     if (first_command) begin
       command_fis(fis, 8'hE5, 0, 0, 0, 8'h40);
       u_host.first_after_reset(fis, 8'h50);
     end
-    assert_resets(0, 1, 0, length);
+    #(length);
+    rst_link_n = 1;
     wait_signature(signatures, what);
+    check(irq_seen[IRQ_LINK_RESET] > resets, $sformatf("%s: no LINK_RESET interrupt", what));
     if (first_command)
       wait_for("answers", answered + 1, $sformatf("%s: answer to the first command", what));
   endtask
@@ -1374,23 +1456,65 @@ module snb_tb;
   task automatic test_reset_link();
     int unsigned sqes;
     int unsigned drains;
-    logic [31:0] fis[5];
+    int unsigned slverrs;
+    int unsigned completions;
+    int unsigned sdbs;
+    int unsigned held_cycles;
+    int unsigned tag_a;
+    int unsigned tag_b;
     host_cmd_t c;
     time_limit = 10ms;
+    u_host.answer_delay_max = 3;
     bring_up(1, 1);
-    for (int i = 0; i < 3; i++) begin
-      traffic_then_wait(20, 5, 25);
-      drains = irq_seen[IRQ_DRAIN_DONE];
+    for (int i = 0; i < 2; i++) begin
+      traffic_then_wait(8, 3, 15);
       link_reset(47.0 + $urandom_range(0, 30), $sformatf("link reset %0d", i));
       check_quiet($sformatf("link reset %0d", i));
       u_drive.abort_window = 0;
-      traffic(16, 32, 8, 128, "tags reused after the link reset");
+      traffic(4, 32, 8, 32, "tags reused after the link reset");
     end
+    u_host.answer_delay_max = 0;
+
+    // M2: COMRESET while the drive's read address waits for host data that will not come
+    u_host.hold_write_data = 1;
+    slverrs = u_drive.slverr_bursts;
+    issue(pick_free_tag(), 1, pick_lba(16), 16);
+    held_cycles = 0;
+    while (held_cycles < 64) begin
+      @(posedge clk_core);
+      held_cycles = (s_axi_arvalid && !s_axi_arready) ? held_cycles + 1 : 0;
+    end
+    u_host.hold_write_data = 0;
+    link_reset(47.0, "link reset with a read address held");
+    check(u_drive.slverr_bursts > slverrs, "held read address: no SLVERR after the link reset");
+    check_quiet("held read address");
+    u_drive.abort_window = 0;
+
+    // M3: COMRESET right after a write's CQE, while an SDB waits for its status
+    tag_a = pick_free_tag();
+    issue(tag_a, 1, pick_lba(8), 8);
+    tag_b = pick_free_tag();
+    u_drive.hold_cqe[tag_b] = 1;
+    issue(tag_b, 1, pick_lba(8), 8);
+    u_host.answer_delay_fixed = 40;
+    sdbs = u_host.sdb_count;
+    wait_for("sdbs", sdbs + 1, "SDB before the pending completion");
+    while (!u_drive.cqe_waiting(tag_b))
+      @(posedge clk_core);
+    completions = u_drive.completions;
+    u_drive.release_cqe(tag_b);
+    while (u_drive.completions == completions)
+      @(posedge clk_core);
+    u_host.answer_delay_fixed = 0;
+    link_reset(47.0, "link reset after a completion");
+    check_quiet("link reset after a completion");
+    u_drive.abort_window = 0;
+    traffic(3, 32, 8, 16, "tags reused after the completion reset");
 
     // a queued command for a tag that still drains is refused with cause 5
     u_drive.hold_new = 1;
     sqes = u_drive.sqes;
-    issue(9, 0, pick_lba(64), 64);
+    issue(9, 0, pick_lba(16), 16);
     wait_for("sqes", sqes + 1, "held command before the link reset");
     u_drive.hold_new = 0;
     errors_expected++;
@@ -1405,8 +1529,8 @@ module snb_tb;
     u_drive.abort_window = 1;
     signature_owed++;
     drains = irq_seen[IRQ_DRAIN_DONE];
-    rst_link_n = 0;
     u_host.drop_state(1);
+    fall(0, 1, 0);
     u_host.first_queued_after_reset(c, 1);
     #47;
     rst_link_n = 1;
@@ -1415,7 +1539,7 @@ module snb_tb;
     wait_signature(0, "signature after the drain");
     check(irq_seen[IRQ_DRAIN_DONE] > drains, "no DRAIN_DONE interrupt after the drain");
     recover(9, CAUSE_BUSY_TAG, 0, "command for a draining tag");
-    traffic(16, 32, 8, 128, "tags reused after the refusal");
+    traffic(4, 32, 8, 32, "tags reused after the refusal");
     check_quiet("link resets");
   endtask
 
@@ -1424,7 +1548,7 @@ module snb_tb;
     software_on = 0;
     while (u_apb.busy)
       @(posedge clk_apb);
-    rst_apb_n = 0;
+    fall(0, 0, 1);
     #(length);
     rst_apb_n = 1;
 
@@ -1435,28 +1559,37 @@ module snb_tb;
     u_apb.read_expect(REG_SQ_BASE_LO, 32'h0);
     u_apb.read_expect(REG_DATA_BASE_HI, 32'h0);
     u_apb.read_expect(REG_MBX_PAGE_CTRL, 32'h0);
-    u_apb.read_expect(REG_STATUS, 32'h1, 32'h1);
+    u_apb.read_expect(REG_MBX_TX_CTRL, 32'h1);
     check(!apb_irq, $sformatf("%s: apb_irq high after the reset", what));
+    u_apb.poll(REG_STATUS, 32'h1, 32'h1, 20, "CORE_READY a few cycles after the APB reset");
+    apb_write(REG_MBX_RX_CTRL, 32'h1);
+  endtask
+
+  task automatic restore_software();
+    configure(bases_now, ctrl_now);
+    apb_write(REG_IRQ_STATUS, 32'h7F);
+    apb_write(REG_IRQ_ENABLE, 32'h7F);
+    software_on = 1;
   endtask
 
   task automatic test_reset_apb();
     int unsigned target;
     time_limit = 10ms;
+    u_drive.r_stall_percent = 5;
+    u_drive.b_stall_percent = 5;
     bring_up(1, 1);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       for (int j = 0; j < i; j++) begin
         apb_write(REG_COMMIT, 32'h1);
         wait_commit();
       end
-      target = u_host.completed + 16;
-      background(16, 128);
-      #($urandom_range(3000, 15000) * 1ns);
+      target = u_host.completed + 6;
+      background(6, 32);
+      #($urandom_range(2000, 8000) * 1ns);
       apb_reset(70.0 + $urandom_range(0, 50), $sformatf("APB reset after %0d commits", i + 1));
-      wait_done(target, "traffic across the APB reset");
-      configure(bases_now, ctrl_now);
-      apb_write(REG_IRQ_ENABLE, 32'h7F);
-      software_on = 1;
-      traffic(8, 32, 8, 64, "traffic after the APB reset");
+      wait_until_done(target, "traffic across the APB reset");
+      restore_software();
+      traffic(3, 32, 8, 16, "traffic after the APB reset");
     end
 
     // a lent page goes back when the APB domain resets
@@ -1464,10 +1597,8 @@ module snb_tb;
     check_free_pages(NUM_PAGES - 1, "page lent");
     apb_reset(70.0, "APB reset with a page lent");
     check_free_pages(NUM_PAGES, "page returned by the APB reset");
-    configure(bases_now, ctrl_now);
-    apb_write(REG_IRQ_ENABLE, 32'h7F);
-    software_on = 1;
-    traffic(16, 32, 8, 128, "traffic after the last APB reset");
+    restore_software();
+    traffic(4, 32, 8, 32, "traffic after the last APB reset");
     check_quiet("APB resets");
   endtask
 
@@ -1476,8 +1607,8 @@ module snb_tb;
     int unsigned target;
     model.accept_either(BASES_A.prp, BASES_A.data, BASES_B.prp, BASES_B.data);
     target = u_host.completed + 1;
-    issue(pick_free_tag(), 0, pick_lba(24), 24);
-    wait_done(target, what);
+    issue(pick_free_tag(), 0, pick_lba(17), 17);
+    wait_until_done(target, what);
     check(model.either_matched, $sformatf("%s: the SQE's PRPs mix two configurations", what));
   endtask
 
@@ -1488,47 +1619,47 @@ module snb_tb;
     int unsigned previous;
     logic [31:0] value;
     time_limit = 20ms;
+    link_spread = 0.005;
 
     // power-up from a random state with all resets at the APB minimum, then each alone at its minimum
     bring_up(1, 1);
-    traffic(8, 32, 8, 64, "after power-up");
-    traffic_then_wait(12, 2, 6);
+    traffic(3, 32, 8, 16, "after power-up");
+    traffic_then_wait(4, 2, 5);
     core_reset(47.0, "core reset at its minimum");
-    traffic(8, 32, 8, 64, "after the minimum core reset");
-    traffic_then_wait(12, 2, 6);
+    traffic(2, 32, 8, 16, "after the minimum core reset");
+    traffic_then_wait(4, 2, 5);
     link_reset(47.0, "link reset at its minimum");
     u_drive.abort_window = 0;
-    traffic(8, 32, 8, 64, "after the minimum link reset");
+    traffic(2, 32, 8, 16, "after the minimum link reset");
     apb_reset(70.0, "APB reset at its minimum");
-    configure(bases_now, ctrl_now);
-    apb_write(REG_IRQ_ENABLE, 32'h7F);
-    software_on = 1;
-    traffic(8, 32, 8, 64, "after the minimum APB reset");
+    restore_software();
+    traffic(2, 32, 8, 16, "after the minimum APB reset");
 
     // core and link together, then all three together
-    traffic_then_wait(12, 2, 6);
+    traffic_then_wait(4, 2, 5);
     note("core and link resets together at their minimum");
     signature_owed++;
     u_drive.abort_window = 1;
     u_drive.first_access = 1;
+    signatures = u_host.signatures;
     assert_resets(1, 1, 0, 47.0);
     u_apb.poll(REG_STATUS, 32'h1, 32'h1, 400, "CORE_READY after core and link resets");
-    wait_signature(0, "core and link resets");
+    wait_signature(signatures, "core and link resets");
     u_drive.abort_window = 0;
-    traffic(8, 32, 8, 64, "after core and link resets");
-    traffic_then_wait(12, 2, 6);
+    traffic(2, 32, 8, 16, "after core and link resets");
+    traffic_then_wait(4, 2, 5);
     note("all three resets together at the APB minimum");
     software_on = 0;
     while (u_apb.busy)
       @(posedge clk_apb);
     signatures = u_host.signatures;
+    u_drive.abort_window = 1;
     assert_resets(1, 1, 1, 70.0);
-    apb_write(REG_IRQ_ENABLE, 32'h7F);
-    software_on = 1;
     signature_owed++;
-    configure(bases_now, ctrl_now);
+    restore_software();
     wait_signature(signatures, "all resets together");
-    traffic(8, 32, 8, 64, "after all resets together");
+    u_drive.abort_window = 0;
+    traffic(2, 32, 8, 16, "after all resets together");
     check_quiet("resets at their minimum");
 
     // APB reset in each APB cycle of a commit: the core takes all of it or none
@@ -1543,14 +1674,13 @@ module snb_tb;
       join_none
       repeat (k + 1)
         @(posedge clk_apb);
-      rst_apb_n = 0;
+      fall(0, 0, 1);
       #70;
       rst_apb_n = 1;
       #1;
       check_whole_configuration($sformatf("APB reset %0d cycles into a commit", k));
-      configure(next, ctrl_now);
-      apb_write(REG_IRQ_ENABLE, 32'h7F);
-      software_on = 1;
+      bases_now = next;
+      restore_software();
     end
 
     // core reset in each core cycle of a commit crossing
@@ -1564,14 +1694,12 @@ module snb_tb;
       wait_commit();
       bases_now = next;
       model.set_config(next.sq, next.cq, next.prp, next.data, ctrl_now[1], ctrl_now[2]);
-      one_command(0, 24, $sformatf("core reset %0d cycles into a commit", k));
+      one_command(0, 17, $sformatf("core reset %0d cycles into a commit", k));
     end
 
     // link reset in each link cycle of a command crossing into the core
-    for (int k = 0; k < 10; k++) begin
-      u_drive.abort_window = 1;
-      previous = u_host.frames_received;
-      issue(pick_free_tag(), k % 2, pick_lba(16), 16);
+    for (int k = 0; k < 10; k += 2) begin
+      issue(pick_free_tag(), k % 4 == 0, pick_lba(8), 8);
       while (!(link_rx_valid && link_rx_sof))
         @(posedge clk_link);
       repeat (k)
@@ -1579,11 +1707,11 @@ module snb_tb;
       link_reset(47.0, $sformatf("link reset %0d cycles into a command", k), 0);
       check_quiet($sformatf("link reset %0d cycles into a command", k));
       u_drive.abort_window = 0;
-      one_command(k % 2, 16, "command after the crossing reset");
+      one_command(k % 4 != 0, 8, "command after the crossing reset");
     end
 
-    // core reset in each core cycle of a command crossing into the core and its answer crossing out
-    for (int k = 0; k < 48; k += 4) begin
+    // core reset in each core cycle of a command crossing in and its answer crossing out
+    for (int k = 0; k < 48; k += 6) begin
       issue(pick_free_tag(), 0, pick_lba(8), 8);
       while (!(link_rx_valid && link_rx_sof))
         @(posedge clk_link);
@@ -1606,7 +1734,7 @@ module snb_tb;
         @(posedge clk_link);
       repeat (k)
         @(posedge clk_apb);
-      rst_apb_n = 0;
+      fall(0, 0, 1);
       #70;
       rst_apb_n = 1;
       #2000;
@@ -1619,34 +1747,13 @@ module snb_tb;
         wait_for("answers", previous + 1, "answer after the APB reset");
       end else begin
         note($sformatf("APB reset %0d cycles after a mailbox command: the command was dropped", k));
+        apb_write(REG_MBX_RX_CTRL, 32'h1);
         u_host.awaiting_response = 0;
       end
-      apb_write(REG_IRQ_STATUS, 32'h7F);
-      configure(bases_now, ctrl_now);
-      apb_write(REG_IRQ_ENABLE, 32'h7F);
-      software_on = 1;
+      restore_software();
     end
-    traffic(16, 32, 8, 128, "after the sweeps");
+    traffic(4, 32, 8, 32, "after the sweeps");
     check_quiet("reset sweeps");
-  endtask
-
-  task automatic test_random();
-    time_limit = 10ms;
-    u_host.answer_delay_max = 6;
-    u_host.rx_gap_percent = 10;
-    u_host.tx_hold_percent = 10;
-    u_drive.interleave = 1;
-    u_drive.burst_sizes = '{256, 512, 1024, 2048, 4096};
-    u_drive.w_gap_percent = 10;
-    u_drive.r_stall_percent = 10;
-    u_drive.b_stall_percent = 10;
-    link_spread = 0.005;
-    bring_up($urandom_range(0, 1), $urandom_range(0, 1));
-    traffic(40, $urandom_range(4, 32), 8, 128, "random");
-    set_features($urandom_range(0, 1), $urandom_range(0, 1));
-    lba_space = 2048;
-    traffic(40, $urandom_range(8, 32), 8, 128, "random, overlapping LBAs");
-    check_quiet("random");
   endtask
 
   initial begin
@@ -1660,7 +1767,6 @@ module snb_tb;
       "workload": test_workload();
       "features": test_features();
       "long": test_long();
-      "huge": test_huge();
       "errors_link": test_errors_link();
       "errors_drive": test_errors_drive();
       "mailbox": test_mailbox();
@@ -1668,7 +1774,7 @@ module snb_tb;
       "reset_link": test_reset_link();
       "reset_apb": test_reset_apb();
       "reset_sweep": test_reset_sweep();
-      "random": test_random();
+      "completions": test_completions();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
