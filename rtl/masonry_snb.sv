@@ -228,6 +228,7 @@ module masonry_snb (
   logic [31:0]           a_page_wdata;
   logic                  a_ack;
   logic [31:0]           a_rdata;
+  logic                  a_err;
   logic                  b_req;
   logic [NUM_EVENTS-1:0] b_events;
   logic [STATUS_W-1:0]   b_status;
@@ -265,6 +266,8 @@ module masonry_snb (
     .a_page_wdata   (a_page_wdata),
     .a_ack          (a_ack),
     .a_rdata        (a_rdata),
+    .a_err          (a_err),
+    .core_alive     (core_rst_n),
     .b_req          (b_req),
     .b_events       (b_events),
     .b_status       (b_status),
@@ -363,6 +366,8 @@ module masonry_snb (
     .a_page_wdata     (a_page_wdata),
     .a_ack            (a_ack),
     .a_rdata          (a_rdata),
+    .a_err            (a_err),
+    .apb_alive        (apb_rst_n),
     .b_req            (b_req),
     .b_events         (b_events),
     .b_status         (b_status),

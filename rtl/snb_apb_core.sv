@@ -23,8 +23,10 @@ module snb_apb_core
   input  logic [31:0]           a_page_wdata,
   output logic                  a_ack,
   output logic [31:0]           a_rdata,
+  output logic                  a_err,
 
-  // status and events to the APB side, held while b_req is high
+  // status and events to the APB side; a transfer is a change of b_req, its data held until b_ack follows
+  input  logic                  apb_alive,
   output logic                  b_req,
   output logic [NUM_EVENTS-1:0] b_events,
   output logic [STATUS_W-1:0]   b_status,
@@ -102,12 +104,21 @@ module snb_apb_core
   // synchronize the handshakes
   logic a_req_sync;
   logic b_ack_sync;
+  logic apb_up;
+  logic [2:0] settle;
 
   snb_sync u_a_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (a_req),
     .q     (a_req_sync)
+  );
+
+  snb_sync u_apb_up_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_alive),
+    .q     (apb_up)
   );
 
   snb_sync u_b_ack_sync (
@@ -146,6 +157,7 @@ module snb_apb_core
       a_state <= A_IDLE;
       a_ack <= 1'b0;
       a_rdata <= '0;
+      a_err <= 1'b0;
       cfg_valid <= 1'b0;
       core_ready <= 1'b0;
       err_clear <= 1'b0;
@@ -178,6 +190,12 @@ module snb_apb_core
       end
 
       if (mbx_rx_data_done || link_reset) begin
+        mbx_rx_armed <= 1'b0;
+      end
+
+      // an APB reset returns the lent page
+      if (!apb_up && settle == 3'd7) begin
+        lend_req <= 1'b0;
         mbx_rx_armed <= 1'b0;
       end
 
@@ -215,6 +233,7 @@ module snb_apb_core
                 page_index <= a_page_addr[9:2];
                 page_lane <= a_page_addr[1:0];
                 page_write <= a_op == OP_PAGE_WRITE;
+                a_err <= !lent;
                 if (lent) begin
                   mbx_rd_valid <= 1'b1;
                   a_state <= A_READ;
@@ -348,7 +367,6 @@ module snb_apb_core
   logic [STATUS_W-1:0]   status_now;
   logic [23:0]           err_info_now;
   logic                  bundle_changed;
-  logic [2:0]            settle;
   logic                  link_reset_d;
   logic                  lent_d;
 
@@ -391,7 +409,15 @@ module snb_apb_core
     end
   end
 
-  // the first transfer after a reset asks for the configuration
+  // The first transfer after a core reset asks for the configuration. While the APB side is in reset,
+  // both toggles are at their reset value 0 and pending events are dropped; when it comes back, the
+  // whole status is sent again.
+  logic b_busy;
+  logic refresh;
+  logic apb_up_d;
+
+  assign b_busy = b_req != b_ack_sync;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_req <= 1'b0;
@@ -401,20 +427,25 @@ module snb_apb_core
       b_flush_status <= '0;
       b_mbx_fis <= '0;
       events_pending <= NUM_EVENTS'(1) << EV_CFG_WANTED;
+      refresh <= 1'b1;
+      apb_up_d <= 1'b0;
     end else begin
-      if (!b_req && !b_ack_sync && ((|events_pending) || bundle_changed)) begin
-        b_req <= 1'b1;
+      apb_up_d <= apb_up;
+      if (!apb_up && settle == 3'd7) begin
+        b_req <= 1'b0;
+        events_pending <= '0;
+        refresh <= 1'b1;
+      end else if (!b_busy && apb_up_d && ((|events_pending) || bundle_changed || refresh)) begin
+        b_req <= !b_req;
         b_events <= events_pending;
         b_status <= status_now;
         b_err_info <= err_info_now;
         b_flush_status <= flush_status;
         b_mbx_fis <= mbx_rx_fis;
         events_pending <= events_new;
+        refresh <= 1'b0;
       end else begin
         events_pending <= events_pending | events_new;
-        if (b_req && b_ack_sync) begin
-          b_req <= 1'b0;
-        end
       end
     end
   end

@@ -33,8 +33,10 @@ module snb_apb_regs
   output logic [31:0]           a_page_wdata,
   input  logic                  a_ack,
   input  logic [31:0]           a_rdata,
+  input  logic                  a_err,
 
   // status and events from the core
+  input  logic                  core_alive,
   input  logic                  b_req,
   input  logic [NUM_EVENTS-1:0] b_events,
   input  logic [STATUS_W-1:0]   b_status,
@@ -49,12 +51,20 @@ module snb_apb_regs
   // synchronize the handshakes
   logic a_ack_sync;
   logic b_req_sync;
+  logic core_up;
 
   snb_sync u_a_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (a_ack),
     .q     (a_ack_sync)
+  );
+
+  snb_sync u_core_up_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_alive),
+    .q     (core_up)
   );
 
   snb_sync u_b_req_sync (
@@ -81,7 +91,8 @@ module snb_apb_regs
   logic                b_take;
   logic                channel_free;
 
-  assign b_take = b_req_sync && !b_ack;
+  // while the core is in reset both toggles sit at 0, so its reset never looks like a transfer
+  assign b_take = core_up && (b_req_sync != b_ack);
   assign channel_free = !a_req && !a_ack_sync;
 
   // decode the address
@@ -224,10 +235,12 @@ module snb_apb_regs
         // the core makes a page access
         P_CORE: begin
           if (a_req && a_ack_sync) begin
-            prdata <= a_rdata;
+            prdata <= a_err ? 32'd0 : a_rdata;
             pready <= 1'b1;
-            pslverr <= 1'b0;
-            a_page_addr <= a_page_addr + 10'd1;
+            pslverr <= a_err;
+            if (!a_err) begin
+              a_page_addr <= a_page_addr + 10'd1;
+            end
             p_state <= P_DONE;
           end
         end
@@ -327,16 +340,16 @@ module snb_apb_regs
       irq_status <= '0;
       config_wanted <= 1'b0;
     end else begin
-      if (b_take) begin
-        b_ack <= 1'b1;
+      if (!core_up) begin
+        b_ack <= 1'b0;
+      end else if (b_take) begin
+        b_ack <= b_req_sync;
         status <= b_status;
         err_info <= b_err_info;
         flush_status <= b_flush_status;
         for (int i = 0; i < 5; i++) begin
           rx_fis[i] <= b_mbx_fis[i*32 +: 32];
         end
-      end else if (!b_req_sync) begin
-        b_ack <= 1'b0;
       end
 
       if (b_take && b_events[EV_CFG_WANTED]) begin

@@ -105,7 +105,7 @@ module snb_fis_tx
   logic [7:0] queue_push_entry;
   logic [7:0] queue_top;
 
-  assign queue_full = (queue_tail - queue_head) >= 4'd7;
+  assign queue_full = ((queue_tail - queue_head) + {3'd0, queue_push}) >= 4'd8;
   assign queue_top = queue_mem[queue_head[2:0]];
 
   always_ff @(posedge clk) begin
