@@ -31,3 +31,5 @@ Records:
   step's cell choice and the floorplan check.
 * ``02_page_count.rst``: runs 2 and 3, the trunk at global route and the cell
   count by page count.
+* ``03_equivalence.rst``: run 4's placed netlist against the RTL, and two
+  broken netlists.
