@@ -17,12 +17,12 @@ The 10,378 dropped instances are the tap cells, which have no function.
 
 The check was seen to fail on two broken copies of the netlist:
 
-================================================ ================ =========
-Change to the netlist                            Verdict          Time
-================================================ ================ =========
-An AND2 inside the scheduler made an OR2         INCONCLUSIVE (2) 23.8 min
+================================================= ================== ========
+Change to the netlist                             Verdict            Time
+================================================= ================== ========
+An AND2 inside the scheduler made an OR2          INCONCLUSIVE (2)   23.8 min
 The buffer on ``s_axi_rdata[5]`` made an inverter NOT-EQUIVALENT (1) 4.1 min
-================================================ ================ =========
+================================================= ================== ========
 
 The first change ran into the 1,800 s budget without finding a run that
 tells the designs apart (2,653 registers of the reference stayed unknown).
