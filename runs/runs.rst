@@ -16,6 +16,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 2    81f10e5 global route   -167.9    -9,175     -12.9     190      --    71,155 (55.0%)
 3    81f10e5 global route   -23.6     -171       -13.1     80       --    59,063 (55.2%)
 4    1143842 placement      -322.6    -133,718   -13.2     --       --    71,402 (55.2%)
+5    2f82c40 placement      -504.5    -21,501    -13.1     --       --    71,261 (54.9%)
 ==== ======= ============== ========= ========== ========= ======== ===== ===================
 
 Runs 1 to 3 take the RTL of commit 81f10e5 with the functional constraints
@@ -24,6 +25,10 @@ flow's copy of the SDC cannot follow). Run 3 sets ``NUM_PAGES`` to 12 in a
 copy of the package under ``build/``; the other runs keep 16. Run 4 is a
 clean export of commit 1143842 built with ``make place check-place
 check-floorplan``, all three passing, on the committed RTL and constraints.
+Run 5 is built the same way with ``make equiv`` as well, which passed. Its
+core clock meets with 53.5 ps to spare and every failing endpoint is a
+``clk_core`` to ``clk_apb`` crossing that the constraints do not list yet
+(``u_apb_core.a_err`` and the core reset's hand-over).
 
 Records:
 
