@@ -18,7 +18,6 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES)
 RESULTS := $(BUILD)/orfs/results/asap7/masonry_snb/base
-REPORTS := $(BUILD)/orfs/reports/asap7/masonry_snb/base
 LAYOUT = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place congestion check-place check-floorplan equiv picture early bench model ci clean FORCE
@@ -81,8 +80,9 @@ check-floorplan: $(PLACED_DEF)
 	  CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) $(LAYOUT) scripts/check_floorplan.tcl
 
 # Equivalence of the placed netlist and the RTL
+$(eval $(call stamp,equiv,$(PLACED_DEF) $(BUILD)/place/masonry_snb.v $(RTL) tools/equiv.sh,| $(PLACED_DEF)))
 equiv: $(BUILD)/equiv/passed
-$(BUILD)/equiv/passed: $(PLACED_DEF)
+$(BUILD)/equiv/passed: $(STAMPS)/equiv.hash
 	rm -f $@
 	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) $(EQUIVALENCE) $(BUILD)/equiv/run $(BUILD)/place/masonry_snb.v $(BUILD)/synth/stages $(RTL)
 	touch $@
