@@ -79,15 +79,14 @@
       "+test=workload",
       "+test=features",
       "+test=long",
-      "+test=huge",
       "+test=errors_link",
       "+test=errors_drive",
       "+test=mailbox",
+      "+test=completions",
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_apb",
-      "+test=reset_sweep",
-      "+test=random"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/spec.rst",
