@@ -104,8 +104,9 @@ module snb_cpl_agg
 
   for (genvar t = 0; t < NUM_TAGS; t++) begin : g_set
     assign data_onehot[t] = data_done_valid && (data_done_tag == 5'(t));
+    // the last Data FIS's R_OK in the same cycle as the completion counts too
     assign set_from_cqe[t] = entry_onehot[t] && entry_good && !tag_drain[t] && tag_last[t]
-                             && (tag_write[t] || data_done[t]);
+                             && (tag_write[t] || data_done[t] || data_onehot[t]);
     assign set_from_data[t] = data_onehot[t] && cqe_done[t];
   end
 
