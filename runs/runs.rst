@@ -38,3 +38,5 @@ Records:
   count by page count.
 * ``03_equivalence.rst``: run 4's placed netlist against the RTL, and two
   broken netlists.
+* ``04_scheduler_pipeline.rst``: runs 4 and 5, before and after the
+  scheduler's pipeline.
