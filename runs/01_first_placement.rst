@@ -13,8 +13,8 @@ The first placements on the real RTL came out with almost every scan flop in
 RVT (``SDFHx1_ASAP7_75t_R``), although synthesis bars RVT and SLVT flops. The
 flow's floorplan step sizes and swaps cells for timing before any stage has
 read ``DONT_USE_CELLS``, so its Vt swap was free to move LVT flops to RVT. The
-outline script now calls ``set_dont_use`` first. After the fix all 15,297 scan
-flops of run 2 are LVT (15,238 ``SDFHx1``, 46 ``SDFHx2``, 13 ``SDFHx3``).
+outline script now calls ``set_dont_use`` first. After the fix all 15,286 scan
+flops of run 2 are LVT (15,263 ``SDFHx1``, 15 ``SDFHx2``, 8 ``SDFHx3``).
 
 Synthesis effort
 ----------------
