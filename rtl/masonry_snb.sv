@@ -93,9 +93,6 @@ module masonry_snb (
   import snb_pkg::*;
 
   // reset synchronizers; in scan mode the tester drives the resets directly
-  logic core_rst_sync_n;
-  logic link_rst_sync_n;
-  logic apb_rst_sync_n;
   logic core_rst_n;
   logic link_rst_n;
   logic apb_rst_n;
@@ -103,24 +100,23 @@ module masonry_snb (
   snb_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
-    .rst_n_out (core_rst_sync_n)
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_n)
   );
 
   snb_reset_sync u_link_reset (
     .clk       (clk_link),
     .rst_n_in  (rst_link_n),
-    .rst_n_out (link_rst_sync_n)
+    .scan_mode (scan_mode),
+    .rst_n_out (link_rst_n)
   );
 
   snb_reset_sync u_apb_reset (
     .clk       (clk_apb),
     .rst_n_in  (rst_apb_n),
-    .rst_n_out (apb_rst_sync_n)
+    .scan_mode (scan_mode),
+    .rst_n_out (apb_rst_n)
   );
-
-  assign core_rst_n = scan_mode ? rst_core_n : core_rst_sync_n;
-  assign link_rst_n = scan_mode ? rst_link_n : link_rst_sync_n;
-  assign apb_rst_n = scan_mode ? rst_apb_n : apb_rst_sync_n;
 
   // each FIFO half also resets while the other domain is in reset, seen through a synchronizer
   logic core_up_in_link;

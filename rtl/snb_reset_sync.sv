@@ -2,10 +2,12 @@
 module snb_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
+  input  logic scan_mode,
   output logic rst_n_out
 );
 
   logic [1:0] stage;
+  logic       scan_mode_n;
 
   // Assert at once, release on the second edge. These are the only
   // asynchronous-reset flops of the block.
@@ -17,6 +19,19 @@ module snb_reset_sync (
     end
   end
 
-  assign rst_n_out = stage[1];
+  // Bypass in scan mode with library cells. A behavioural mux was synthesized
+  // with a consensus term that left the raw reset on every flop in functional mode.
+  INVx1_ASAP7_75t_R u_scan_mode_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (scan_mode_n),
+    .B2 (stage[1]),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -83,7 +83,7 @@ module snb_stage_bank
 
   // one requester per bank and cycle
   assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0({fis_wr_hit, fis_rd_hit, axi_hit}))
+    ({1'b0, fis_wr_hit} + {1'b0, fis_rd_hit} + {1'b0, axi_hit}) <= 2'd1)
     else $error("staging bank %0d: FIS and AXI sides met in one cycle", BANK);
 
   // macro read matches the side valids
