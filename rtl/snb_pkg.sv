@@ -5,7 +5,7 @@ package snb_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // staging pages
-  parameter int NUM_PAGES = 16;
+  parameter int NUM_PAGES = 12;
   parameter int PAGE_W = 4;
 
   // tags and rings
