@@ -116,15 +116,15 @@ set_max_delay -ignore_clock_latency $crossing_bound -from $core_to_link -to [get
 set_false_path -hold -from $core_to_link -to [get_clocks clk_link]
 
 # crossings: APB to core
-set apb_to_core [get_cells {u_apb_regs.a_* u_apb_regs.tx_dwords_field* u_apb_regs.b_ack*}]
-# The request level a_req enters a two-flop synchronizer, and the operands beside it stay stable until the acknowledge returns. b_ack answers the core's event request.
+set apb_to_core [get_cells {u_apb_regs.a_* u_apb_regs.tx_dwords_field* u_apb_regs.b_ack* u_apb_reset.stage*}]
+# The request level a_req enters a two-flop synchronizer, and the operands beside it stay stable until the acknowledge returns. b_ack answers the core's status request, and the APB reset synchronizer's output reaches a two-flop synchronizer in the core.
 set_max_delay -ignore_clock_latency $crossing_bound -from $apb_to_core -to [get_clocks clk_core]
 # A synchronizer input or an operand held stable has no hold requirement.
 set_false_path -hold -from $apb_to_core -to [get_clocks clk_core]
 
 # crossings: core to APB
-set core_to_apb [get_cells {u_apb_core.a_ack* u_apb_core.a_rdata* u_apb_core.b_*}]
-# The acknowledge a_ack and the event request b_req enter two-flop synchronizers, and the read data and event bundle beside them stay stable until the other side answers.
+set core_to_apb [get_cells {u_apb_core.a_ack* u_apb_core.a_rdata* u_apb_core.a_err* u_apb_core.b_* u_core_reset.stage*}]
+# The acknowledge a_ack and the status request b_req enter two-flop synchronizers, and the read data, its error flag and the status bundle beside them stay stable until the other side answers. The core reset synchronizer's output reaches a two-flop synchronizer in the APB domain.
 set_max_delay -ignore_clock_latency $crossing_bound -from $core_to_apb -to [get_clocks clk_apb]
 # A synchronizer input or data held stable has no hold requirement.
 set_false_path -hold -from $core_to_apb -to [get_clocks clk_apb]

@@ -98,8 +98,8 @@ reason = "FIFO words, read only after their write pointer has passed the synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage*", "u_link_reset.stage*"]
-reason = "each domain's synchronized reset, taken into the other domain's FIFO half through a two-flop synchronizer"
+from = ["u_core_reset.stage*", "u_link_reset.stage*", "u_apb_reset.stage*"]
+reason = "each domain's synchronized reset, taken into the other domains' FIFO halves and handshakes through a two-flop synchronizer"
 
 # crossings: APB and core handshakes
 [[crossing]]
@@ -114,8 +114,8 @@ reason = "operations and configuration, held stable by the APB side from a_req u
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_core.a_rdata*", "u_apb_core.b_*"]
-reason = "read data and the event and status bundle, held stable by the core until the APB side answers"
+from = ["u_apb_core.a_rdata*", "u_apb_core.a_err*", "u_apb_core.b_*"]
+reason = "read data, its error flag and the status bundle, held stable by the core until the APB side answers"
 
 # resets
 [[crossing]]
