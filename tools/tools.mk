@@ -8,3 +8,10 @@ OPENROAD_EXE = /usr/local/bin/laypnr
 
 # Equivalence: $(EQUIVALENCE) WORK_DIR NETLIST STAGES_DIR SOURCES..
 EQUIVALENCE = tools/equiv.sh
+
+# Four-state simulation: $(FOUR_STATE_SIM) TOP FILES.. +PLUSARGS
+SIM_THREADS ?= 3
+FOUR_STATE_SIM = poppy sim --threads $(SIM_THREADS) --top
+
+# Netlist simulation with the kit's cell models, without delays or timing checks
+NETLIST_SIM = poppy sim --threads $(SIM_THREADS) -nospecify --top
