@@ -1,0 +1,54 @@
+#!/bin/bash
+# Scan shift simulation of the stitched netlist
+set -euo pipefail
+
+netlist=${1:?usage: scan_sim.sh NETLIST CHAIN_REPORT WORK_DIR}
+report=${2:?usage: scan_sim.sh NETLIST CHAIN_REPORT WORK_DIR}
+work=${3:?usage: scan_sim.sh NETLIST CHAIN_REPORT WORK_DIR}
+simulator=${NETLIST_SIM:?NETLIST_SIM is not set}
+chains=8
+
+# Check the inputs
+for file in "$netlist" "$report"; do
+  if [ ! -s "$file" ]; then
+    echo "scan-sim: missing input $file" >&2
+    exit 1
+  fi
+done
+mkdir -p "$work"
+
+# Read each chain's length from the stitching report
+plusargs=()
+seen=0
+while read -r line; do
+  if [[ "$line" =~ ^chain\ ([0-9]+)\ +(clk_[a-z]+)\ +([0-9]+)\ flops ]]; then
+    plusargs+=("+chain${BASH_REMATCH[1]}=${BASH_REMATCH[3]}")
+    echo "scan-sim: chain ${BASH_REMATCH[1]} on ${BASH_REMATCH[2]}, ${BASH_REMATCH[3]} flops"
+    seen=$((seen + 1))
+  else
+    echo "scan-sim: unparsed line in $report: $line" >&2
+    exit 1
+  fi
+done < "$report"
+if [ "$seen" -ne "$chains" ]; then
+  echo "scan-sim: $seen chains in $report, $chains expected" >&2
+  exit 1
+fi
+
+# Build the cell models of every flavour
+"$(dirname "$0")/cell_models.sh" "$work/cells.v"
+
+# Shift through every chain, then leave scan mode through the reset sequence
+echo "scan-sim: simulating $netlist"
+status=0
+$simulator scan_tb "$work/cells.v" macros/*.v "$netlist" tests/scan_tb.sv "${plusargs[@]}" \
+  > "$work/scan_sim.log" 2>&1 || status=$?
+grep -E "^scan|SCAN (PASS|FAIL)" "$work/scan_sim.log" || true
+
+# Pass only on the bench's own verdict and a clean exit
+if [ "$status" -ne 0 ] || [ "$(grep -c '^SCAN PASS' "$work/scan_sim.log")" -ne 1 ] || grep -q "SCAN FAIL" "$work/scan_sim.log"; then
+  echo "scan-sim: FAILED (exit $status), log in $work/scan_sim.log" >&2
+  tail -5 "$work/scan_sim.log" >&2
+  exit 1
+fi
+echo "scan-sim: passed"
