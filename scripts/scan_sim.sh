@@ -40,15 +40,5 @@ fi
 
 # Shift through every chain, then leave scan mode through the reset sequence
 echo "scan-sim: simulating $netlist"
-status=0
-$simulator scan_tb "$work/cells.v" macros/*.v "$netlist" tests/scan_tb.sv "${plusargs[@]}" \
-  > "$work/scan_sim.log" 2>&1 || status=$?
-grep -E "^scan|SCAN (PASS|FAIL)" "$work/scan_sim.log" || true
-
-# Pass only on the bench's own verdict and a clean exit
-if [ "$status" -ne 0 ] || [ "$(grep -c '^SCAN PASS' "$work/scan_sim.log")" -ne 1 ] || grep -q "SCAN FAIL" "$work/scan_sim.log"; then
-  echo "scan-sim: FAILED (exit $status), log in $work/scan_sim.log" >&2
-  tail -5 "$work/scan_sim.log" >&2
-  exit 1
-fi
-echo "scan-sim: passed"
+"$(dirname "$0")/run_bench.sh" SCAN "$work/scan_sim.log" \
+  $simulator scan_tb +incdir+tests "$work/cells.v" macros/*.v "$netlist" tests/scan_tb.sv "${plusargs[@]}"

@@ -7,76 +7,12 @@ module scan_tb;
   localparam int EXTRA_BITS = 256;
   localparam int MAX_LENGTH = 4096;
 
-  // top ports
-  logic         clk_core = 1'b0;
-  logic         clk_link = 1'b0;
-  logic         clk_apb = 1'b0;
-  logic         rst_core_n = 1'b1;
-  logic         rst_link_n = 1'b1;
-  logic         rst_apb_n = 1'b1;
-  logic         link_rx_valid = 1'b0;
-  logic         link_rx_ready;
-  logic [31:0]  link_rx_data = '0;
-  logic         link_rx_sof = 1'b0;
-  logic         link_rx_eof = 1'b0;
-  logic         link_rx_err = 1'b0;
-  logic         link_tx_valid;
-  logic         link_tx_ready = 1'b0;
-  logic [31:0]  link_tx_data;
-  logic         link_tx_sof;
-  logic         link_tx_eof;
-  logic         link_tx_done = 1'b0;
-  logic         link_tx_err = 1'b0;
-  logic [3:0]   s_axi_awid = '0;
-  logic [39:0]  s_axi_awaddr = '0;
-  logic [7:0]   s_axi_awlen = '0;
-  logic [2:0]   s_axi_awsize = '0;
-  logic [1:0]   s_axi_awburst = '0;
-  logic         s_axi_awvalid = 1'b0;
-  logic         s_axi_awready;
-  logic [127:0] s_axi_wdata = '0;
-  logic [15:0]  s_axi_wstrb = '0;
-  logic         s_axi_wlast = 1'b0;
-  logic         s_axi_wvalid = 1'b0;
-  logic         s_axi_wready;
-  logic [3:0]   s_axi_bid;
-  logic [1:0]   s_axi_bresp;
-  logic         s_axi_bvalid;
-  logic         s_axi_bready = 1'b0;
-  logic [3:0]   s_axi_arid = '0;
-  logic [39:0]  s_axi_araddr = '0;
-  logic [7:0]   s_axi_arlen = '0;
-  logic [2:0]   s_axi_arsize = '0;
-  logic [1:0]   s_axi_arburst = '0;
-  logic         s_axi_arvalid = 1'b0;
-  logic         s_axi_arready;
-  logic [3:0]   s_axi_rid;
-  logic [127:0] s_axi_rdata;
-  logic [1:0]   s_axi_rresp;
-  logic         s_axi_rlast;
-  logic         s_axi_rvalid;
-  logic         s_axi_rready = 1'b0;
-  logic         db_valid;
-  logic         db_ready = 1'b0;
-  logic         db_queue;
-  logic [5:0]   db_value;
-  logic         apb_psel = 1'b0;
-  logic         apb_penable = 1'b0;
-  logic         apb_pwrite = 1'b0;
-  logic [11:0]  apb_paddr = '0;
-  logic [31:0]  apb_pwdata = '0;
-  logic [31:0]  apb_prdata;
-  logic         apb_pready;
-  logic         apb_pslverr;
-  logic         apb_irq;
-  logic         scan_en = 1'b0;
-  logic         scan_mode = 1'b0;
-  logic [7:0]   scan_in = '0;
-  logic [7:0]   scan_out;
+  `include "top_signals.svh"
 
   masonry_snb dut (.*);
 
   // clocks: 10 ns from the tester in shift, functional periods after scan mode
+  initial {clk_core, clk_link, clk_apb} = '0;
   real core_half = 5.0;
   real link_half = 5.0;
   real apb_half = 5.0;
@@ -128,7 +64,9 @@ module scan_tb;
     end
     shifts = longest + EXTRA_BITS;
 
-    // Enter shift mode
+    // Enter shift mode with the resets released
+    rest_inputs();
+    {rst_core_n, rst_link_n, rst_apb_n} = '1;
     scan_mode = 1'b1;
     scan_en = 1'b1;
     $display("scan: shift mode, %0d shifts, longest chain %0d", shifts, longest);
