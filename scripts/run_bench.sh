@@ -10,6 +10,7 @@ name=$1
 log=$2
 shift 2
 mkdir -p "$(dirname "$log")"
+: > "$log"
 
 # Run the bench, showing its own progress lines as they come
 "$@" > "$log" 2>&1 &
