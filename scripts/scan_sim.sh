@@ -2,14 +2,16 @@
 # Scan shift simulation of the stitched netlist
 set -euo pipefail
 
-netlist=${1:?usage: scan_sim.sh NETLIST CHAIN_REPORT WORK_DIR}
-report=${2:?usage: scan_sim.sh NETLIST CHAIN_REPORT WORK_DIR}
-work=${3:?usage: scan_sim.sh NETLIST CHAIN_REPORT WORK_DIR}
+usage="usage: scan_sim.sh NETLIST CHAIN_REPORT CELL_MODELS WORK_DIR"
+netlist=${1:?$usage}
+report=${2:?$usage}
+cells=${3:?$usage}
+work=${4:?$usage}
 simulator=${NETLIST_SIM:?NETLIST_SIM is not set}
 chains=8
 
 # Check the inputs
-for file in "$netlist" "$report"; do
+for file in "$netlist" "$report" "$cells"; do
   if [ ! -s "$file" ]; then
     echo "scan-sim: missing input $file" >&2
     exit 1
@@ -35,10 +37,7 @@ if [ "$seen" -ne "$chains" ]; then
   exit 1
 fi
 
-# Build the cell models of every flavour
-"$(dirname "$0")/cell_models.sh" "$work/cells.v"
-
 # Shift through every chain, then leave scan mode through the reset sequence
 echo "scan-sim: simulating $netlist"
 "$(dirname "$0")/run_bench.sh" SCAN "$work/scan_sim.log" \
-  $simulator scan_tb +incdir+tests "$work/cells.v" macros/*.v "$netlist" tests/scan_tb.sv "${plusargs[@]}"
+  $simulator scan_tb +incdir+tests "$cells" macros/*.v "$netlist" tests/scan_tb.sv "${plusargs[@]}"
