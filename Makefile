@@ -21,6 +21,7 @@ RESULTS := $(BUILD)/orfs/results/asap7/masonry_snb/base
 LAYOUT = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place congestion check-place check-floorplan equiv picture early bench model ci clean FORCE
+.PHONY: latency xcheck scan-sim vt-mix checks
 all: place
 
 # Write a stage's input hash, touching the stamp only when the content changes
@@ -104,6 +105,43 @@ model:
 # Testbench and RTL checks
 bench:
 	signoff run signoff/masonry_snb.toml --only lock,design,bench
+
+# Project checks
+CHECKS := build/checks
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+SIM_MODELS := $(CELL_MODELS) $(wildcard macros/*.v)
+CHECK_NETLIST ?= $(BUILD)/place/masonry_snb.v
+SCAN_REPORT ?= $(BUILD)/orfs/reports/asap7/masonry_snb/base/scan_chains.txt
+
+$(CELL_MODELS): scripts/cell_models.sh
+	FLOW_HOME=$(FLOW_HOME) scripts/cell_models.sh $@
+
+# Completion latency on the RTL
+latency: $(CELL_MODELS)
+	scripts/run_bench.sh LATENCY $(CHECKS)/latency/latency.log \
+	  $(FOUR_STATE_SIM) latency_tb +incdir+tests $(SIM_MODELS) $(RTL) tests/latency_tb.sv
+
+# No control output unknown after reset
+xcheck: $(CELL_MODELS)
+	scripts/run_bench.sh XCHECK $(CHECKS)/xcheck/xcheck.log \
+	  $(FOUR_STATE_SIM) xcheck_tb +incdir+tests $(SIM_MODELS) $(RTL) tests/xcheck_tb.sv
+
+# Scan shift through every chain of the stitched netlist
+scan-sim: $(CELL_MODELS)
+	NETLIST_SIM="$(NETLIST_SIM)" scripts/scan_sim.sh $(CHECK_NETLIST) $(SCAN_REPORT) $(CELL_MODELS) $(CHECKS)/scan
+
+# Threshold voltage mix
+vt-mix:
+	tclsh scripts/vt_mix.tcl $(CHECK_NETLIST)
+
+# Run every check, then fail if any failed
+checks: $(CELL_MODELS)
+	@failed=""; \
+	for check in latency xcheck scan-sim vt-mix; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed"
 
 ci: bench place check-place check-floorplan equiv early
 
