@@ -143,7 +143,7 @@ checks: $(CELL_MODELS)
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
 
-ci: bench place check-place check-floorplan equiv early
+ci: bench place check-place check-floorplan equiv early latency scan-sim vt-mix
 
 clean:
 	rm -rf $(BUILD)
