@@ -40,3 +40,6 @@ Records:
   broken netlists.
 * ``04_scheduler_pipeline.rst``: runs 4 and 5, before and after the
   scheduler's pipeline.
+* ``05_project_checks.rst``: the project's own latency, four-state reset,
+  scan shift and threshold voltage checks, and the inputs that make each
+  fail.
