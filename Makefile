@@ -77,7 +77,7 @@ check-place: $(PLACED_DEF)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
-	PIN_ORDER_DIR=flow/pins DEF=$(PLACED_DEF) \
+	PIN_ORDER_DIR=flow/pins DEF=$(PLACED_DEF) PACKAGE=rtl/snb_pkg.sv \
 	  CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) $(LAYOUT) scripts/check_floorplan.tcl
 
 # Equivalence of the placed netlist and the RTL

@@ -36,14 +36,16 @@ export FLOORPLAN_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
-export PIN_ORDER_DIR = $(FLOW_DIR)/pins
 export MACRO_HALO = 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Pins, placed after the grid so that the east edge's M6 pins miss its straps
+export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_DIR = $(FLOW_DIR)/pins
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

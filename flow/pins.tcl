@@ -103,9 +103,88 @@ proc spread_pins {ports edge low high layers} {
 set west [read_pin_order $::env(PIN_ORDER_DIR)/west.txt]
 spread_pins [dict get $west trunk] west $trunk_low $trunk_high {M4}
 
-# Place the AXI and doorbell pins between the east stacks
+# Find the M6 tracks clear of the grid's straps
+# The straps run across the whole core, over the macros too, so a pin on a
+# track under one could not leave the edge on M6.
+set tech [[ord::get_db] getTech]
+set m6 [$tech findLayer M6]
+set m6_clearance [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $m6} {
+        lappend straps [list [expr {[$shape yMin] - $m6_clearance}] [expr {[$shape yMax] + $m6_clearance}]]
+      }
+    }
+  }
+}
+set free_m6 {}
+foreach y [[$block findTrackGrid $m6] getGridY] {
+  set clear 1
+  foreach strap $straps {
+    if {$y > [lindex $strap 0] && $y < [lindex $strap 1]} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    lappend free_m6 [ord::dbu_to_microns $y]
+  }
+}
+puts "pins: [llength $free_m6] M6 tracks clear of the straps, [llength $straps] straps"
+
+# Keep every other track, so that neighbouring pins leave a track between them
+proc every_other {tracks low high pitch} {
+  set kept {}
+  set last -1e9
+  foreach y [lsort -real $tracks] {
+    if {$y >= $low && $y <= $high && $y - $last >= 2 * $pitch - 1e-6} {
+      lappend kept $y
+      set last $y
+    }
+  }
+  return $kept
+}
+
+# Place the AXI and doorbell pins level with the trunk
+# M4 can leave the edge only between the two stacks, whose obstructions cover
+# M1 to M4, so the M4 pins fill that gap. The rest go on M6, nearest the trunk
+# first, over the stacks where the gap runs out. Ports keep the order of the
+# pin order file from south to north.
 set east [read_pin_order $::env(PIN_ORDER_DIR)/east.txt]
-spread_pins [dict get $east stacks] east $gap_low $gap_high {M4 M6}
+set ports [dict get $east stacks]
+set m4 [$tech findLayer M4]
+set m4_pitch [ord::dbu_to_microns [$m4 getPitch]]
+set m6_pitch [ord::dbu_to_microns [$m6 getPitch]]
+set m4_tracks [lmap y [[$block findTrackGrid $m4] getGridY] {ord::dbu_to_microns $y}]
+set slots {}
+foreach y [every_other $m4_tracks $gap_low $gap_high $m4_pitch] {
+  lappend slots [list $y M4]
+}
+set gap_middle [expr {($gap_low + $gap_high) / 2.0}]
+set m6_slots {}
+foreach y [every_other $free_m6 $core_ly $core_uy $m6_pitch] {
+  lappend m6_slots [list $y M6 [expr {abs($y - $gap_middle)}]]
+}
+set needed [expr {[llength $ports] - [llength $slots]}]
+if {$needed > [llength $m6_slots]} {
+  error "pins: [llength $ports] east ports, room for [expr {[llength $slots] + [llength $m6_slots]}]"
+}
+foreach slot [lrange [lsort -real -index 2 $m6_slots] 0 [expr {$needed - 1}]] {
+  lappend slots [lrange $slot 0 1]
+}
+set slots [lsort -real -index 0 $slots]
+for {set index 0} {$index < [llength $ports]} {incr index} {
+  lassign [lindex $slots $index] y layer
+  place_pin -pin_name [lindex $ports $index] -layer $layer -location [list $::die_ux $y] -force_to_die_boundary
+}
+set m4_count [llength [lsearch -all -index 1 $slots M4]]
+puts [format "pins: %d on the east edge from %.2f to %.2f um, %d on M4 between the stacks and %d on M6" \
+  [llength $ports] [lindex $slots 0 0] [lindex $slots end 0] $m4_count [expr {[llength $ports] - $m4_count}]]
 
 # Place test and APB pins over the west and east regions
 set north [read_pin_order $::env(PIN_ORDER_DIR)/north.txt]

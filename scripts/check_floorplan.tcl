@@ -105,10 +105,18 @@ foreach inst $macros {
     incr bad_macros
   }
 }
-if {[llength $macros] != 24} {
-  fail "[llength $macros] macros, the plan has 24"
+set file [open $::env(PACKAGE)]
+set found [regexp {NUM_PAGES\s*=\s*(\d+)} [read $file] -> pages]
+close $file
+if {!$found} {
+  puts "FAIL: no NUM_PAGES in $::env(PACKAGE)"
+  exit 1
+}
+set planned [expr {$pages + 8}]
+if {[llength $macros] != $planned} {
+  fail "[llength $macros] macros, the plan has $planned ($pages staging pages and 8 others)"
 } elseif {$bad_macros == 0} {
-  pass "24 macros R0 or MY, fixed, on the grid, inside the core"
+  pass "$planned macros R0 or MY, fixed, on the grid, inside the core"
 }
 
 # Check the halos: a placement blockage around each macro and no cell inside it
@@ -211,6 +219,40 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
     fail "port [$bterm getName] is in no pin order file"
   }
+}
+
+# Check that neighbouring pins on one layer leave a track free between them
+set positions [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      if {[$shape xMax] == [$die xMax] || [$shape xMin] == [$die xMin]} {
+        dict lappend positions "[expr {[$shape xMax] == [$die xMax] ? "east" : "west"}] $layer" [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      } elseif {[$shape yMax] == [$die yMax]} {
+        dict lappend positions "north $layer" [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      }
+    }
+  }
+}
+set crowded 0
+dict for {key places} $positions {
+  lassign $key side layer
+  set pitch [[$tech findLayer $layer] getPitch]
+  set places [lsort -integer $places]
+  set closest [expr {2 * $pitch}]
+  foreach a [lrange $places 0 end-1] b [lrange $places 1 end] {
+    set closest [expr {min($closest, $b - $a)}]
+  }
+  if {$closest < 2 * $pitch} {
+    fail "pins on the $side edge on $layer only [format %.3f [um $closest]] um apart, under two tracks ([format %.3f [um [expr {2 * $pitch}]]] um)"
+    incr crowded
+  } else {
+    puts [format "      %d pins on the %s edge on %s, at least %.3f um apart" [llength $places] $side $layer [um $closest]]
+  }
+}
+if {$crowded == 0} {
+  pass "pins on every edge leave a track free between neighbours"
 }
 
 # Check the routing layers and the reserved M7 tracks
