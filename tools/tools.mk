@@ -15,3 +15,6 @@ FOUR_STATE_SIM = poppy sim --threads $(SIM_THREADS) --top
 
 # Netlist simulation with the kit's cell models, without delays or timing checks
 NETLIST_SIM = poppy sim --threads $(SIM_THREADS) -nospecify --top
+
+# Clock tree options of the router's own: skew bound and slew aim, in ps at the slow corner
+export CTS_TOOL_ARGS = -max_skew 40 -max_slew 50
