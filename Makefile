@@ -18,9 +18,10 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) \
   FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES)
 RESULTS := $(BUILD)/orfs/results/asap7/masonry_snb/base
+REPORTS := $(BUILD)/orfs/reports/asap7/masonry_snb/base
 LAYOUT = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place congestion check-place check-floorplan equiv picture early bench model ci clean FORCE
+.PHONY: all synth floorplan place cts route final picture-routed congestion check-place check-floorplan equiv picture early bench model ci clean FORCE
 .PHONY: latency xcheck scan-sim vt-mix checks
 all: place
 
@@ -64,6 +65,60 @@ $(PLACED_DEF): $(STAMPS)/place.hash
 	ODB=$(RESULTS)/3_place.odb DEF=$@ NETLIST=$(BUILD)/place/masonry_snb.v $(LAYOUT) flow/export.tcl
 	$(ORFS) FUNC_SDC=$(CURDIR)/$(FUNC_SDC) REPORT_DIR=$(CURDIR)/$(BUILD)/place run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl
 
+# Clock tree, then setup and hold repair at both corners
+CTS_DEF := $(BUILD)/cts/masonry_snb.def
+CTS_FILES := flow/config.mk flow/cts.tcl flow/report_slack.tcl tools/tools.mk
+$(eval $(call stamp,cts,$(PLACED_DEF) $(CTS_FILES) $(FUNC_SDC),| $(PLACED_DEF)))
+cts: $(CTS_DEF)
+$(CTS_DEF): $(STAMPS)/cts.hash
+	$(ORFS) clean_cts
+	mkdir -p $(BUILD)/cts
+	$(ORFS) FUNC_SDC=$(CURDIR)/$(FUNC_SDC) SLACK_REPORT=4_cts_slack RUN_LOG_NAME_STEM=4_1_cts \
+	  run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -40 $(BUILD)/cts/cts.log; exit 1)
+	$(ORFS) do-4_cts
+	ODB=$(RESULTS)/4_cts.odb DEF=$@ $(LAYOUT) flow/export.tcl
+	$(ORFS) STAGE_ODB=4_cts.odb STAGE_SDC=4_cts.sdc REPORT_DIR=$(CURDIR)/$(BUILD)/cts RUN_LOG_NAME_STEM=4_clocks \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl > $(BUILD)/cts/clocks.log 2>&1 || (tail -40 $(BUILD)/cts/clocks.log; exit 1)
+	@cat $(REPORTS)/4_cts_slack.txt $(BUILD)/cts/clocks.txt
+
+# Global route, judged before detailed route, then detailed route and filler cells
+# The route stops after global route if the slow corner misses setup by more
+# than a placement would be allowed to (55 ps).
+ROUTED_DEF := $(BUILD)/route/masonry_snb.def
+ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/report_slack.tcl
+$(eval $(call stamp,route,$(CTS_DEF) $(ROUTE_FILES),| $(CTS_DEF)))
+route: $(ROUTED_DEF)
+$(ROUTED_DEF): $(STAMPS)/route.hash
+	$(ORFS) clean_route
+	mkdir -p $(BUILD)/route
+	$(ORFS) SLACK_REPORT=5_1_grt_slack do-5_1_grt > $(BUILD)/route/global_route.log 2>&1 || (tail -40 $(BUILD)/route/global_route.log; exit 1)
+	@grep -A12 "GRT-0096" $(BUILD)/route/global_route.log | tail -11
+	@test -f $(REPORTS)/congestion_post_recover_power.rpt
+	@echo "global route: $$(grep -c "violation type" $(REPORTS)/congestion_post_recover_power.rpt || true) gcell edges over the adjusted capacity after repair"
+	@cat $(REPORTS)/5_1_grt_slack.txt
+	@awk '$$1 == "setup_wns_slow_ps" && $$2 < -55 { print "global route: setup misses by " -$$2 " ps, detailed route not started"; exit 1 }' $(REPORTS)/5_1_grt_slack.txt
+	$(ORFS) do-5_2_route > $(BUILD)/route/detail_route.log 2>&1 || (tail -40 $(BUILD)/route/detail_route.log; exit 1)
+	@grep "Number of violations" $(BUILD)/route/detail_route.log | tail -1
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route/fill.log 2>&1 || (tail -40 $(BUILD)/route/fill.log; exit 1)
+	ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT) flow/export.tcl
+
+# Final report with extracted parasitics, GDS, and the DEF and netlist for sign-off
+FINAL_DEF := $(BUILD)/final/masonry_snb.def
+FINAL_FILES := flow/config.mk flow/final.tcl flow/report_slack.tcl
+$(eval $(call stamp,final,$(ROUTED_DEF) $(FINAL_FILES),| $(ROUTED_DEF)))
+final: $(FINAL_DEF)
+$(FINAL_DEF): $(STAMPS)/final.hash
+	$(ORFS) clean_finish
+	mkdir -p $(BUILD)/final
+	$(ORFS) SLACK_REPORT=6_final_slack do-finish > $(BUILD)/final/final.log 2>&1 || (tail -40 $(BUILD)/final/final.log; exit 1)
+	$(ORFS) do-gds > $(BUILD)/final/gds.log 2>&1 || (tail -40 $(BUILD)/final/gds.log; exit 1)
+	@cat $(REPORTS)/6_final_slack.txt
+	$(ORFS) STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc STAGE_SPEF=6_final.spef REPORT_DIR=$(CURDIR)/$(BUILD)/final \
+	  RUN_LOG_NAME_STEM=6_clocks run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl > $(BUILD)/final/clocks.log 2>&1 || (tail -40 $(BUILD)/final/clocks.log; exit 1)
+	@cat $(BUILD)/final/clocks.txt
+	ODB=$(RESULTS)/6_final.odb DEF=$@ NETLIST=$(BUILD)/final/masonry_snb.v $(LAYOUT) flow/export.tcl
+	ls -l $(RESULTS)/6_final.gds
+
 # Global route of the placed design, for the trunk's congestion
 congestion: $(BUILD)/place/congestion.rpt
 $(BUILD)/place/congestion.rpt: $(PLACED_DEF) flow/congestion.tcl
@@ -93,6 +148,12 @@ picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(CURDIR)/$(PLACED_DEF) IMAGE=$(CURDIR)/$(BUILD)/place/placed.png \
 	  openroad -no_init -exit flow/picture.tcl
 	convert $(BUILD)/place/placed.png -resize 1000x -colors 32 doc/layout_placed.png
+
+# Picture of the routed design
+picture-routed: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(CURDIR)/$(FINAL_DEF) IMAGE=$(CURDIR)/$(BUILD)/final/routed.png \
+	  openroad -no_init -exit flow/picture.tcl
+	convert $(BUILD)/final/routed.png -resize 1000x -colors 32 doc/layout_routed.png
 
 # Early sign-off on the placed design
 early: $(PLACED_DEF)

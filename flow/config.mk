@@ -55,3 +55,15 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk_core:6 clk_link:1 clk_apb:1
+
+# Clock tree and repair after it
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_slack.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_slack.tcl
