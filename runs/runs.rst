@@ -1,13 +1,19 @@
 Runs
 ====
 
-Every run below was made with ``make place`` (and the global-route check of
-``flow/congestion.tcl`` where an overflow is given) from the commit named,
-with the six-thread setting of the Makefile. Timing is read after detailed
-placement at the slow corner in the functional mode, with 5% OCV and the
-clock uncertainty, on ideal clocks and placement parasitics. Hold is at the
-fast corner before the clock tree, so it shows only that no path is grossly
-short. The area is the core (cells, taps and macros over it in brackets).
+Every run below was made from the commit named, with the six-thread setting
+of the Makefile: runs 1 to 7 with ``make place`` (and the global-route check
+of ``flow/congestion.tcl`` where an overflow is given), runs 8 and 9 through
+``make final``. Timing is read at the slow corner in the functional mode,
+with 5% OCV and the clock uncertainty. For a placement it is read after
+detailed placement on ideal clocks and placement parasitics, and hold is at
+the fast corner before the clock tree, so it shows only that no path is
+grossly short. For a final layout it is read on the extracted parasitics with
+the clock tree propagated, and hold is the worse of the two corners. A
+positive WNS is the worst slack of a run that meets setup. The overflow of a
+final layout counts the gcell edges over the adjusted capacity after the
+route stage's repair. The area is the core (cells, taps and macros over it in
+brackets).
 
 ==== ======= ============== ========= ========== ========= ======== ===== ===================
 Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (um2)
@@ -17,18 +23,33 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 3    81f10e5 global route   -23.6     -171       -13.1     80       --    59,063 (55.2%)
 4    1143842 placement      -322.6    -133,718   -13.2     --       --    71,402 (55.2%)
 5    2f82c40 placement      -504.5    -21,501    -13.1     --       --    71,261 (54.9%)
+6    9611601 placement      -481.3    -20,826    -12.9     42       --    59,202 (55.3%)
+7    0482a9e placement      -63.0     -79.5      -13.1     73       --    59,138 (55.2%)
+8    e6b7040 final          +85.3     0          -1.1      21       0     59,138 (56.6%)
+9    e6b7040 final          +104.0    0          +8.0      22       0     59,138 (57.3%)
 ==== ======= ============== ========= ========== ========= ======== ===== ===================
 
 Runs 1 to 3 take the RTL of commit 81f10e5 with the functional constraints
 as one file (the committed constraints then sourced several files, which the
 flow's copy of the SDC cannot follow). Run 3 sets ``NUM_PAGES`` to 12 in a
-copy of the package under ``build/``; the other runs keep 16. Run 4 is a
+copy of the package under ``build/``; runs 1, 2, 4 and 5 keep 16. Run 4 is a
 clean export of commit 1143842 built with ``make place check-place
 check-floorplan``, all three passing, on the committed RTL and constraints.
 Run 5 is built the same way with ``make equiv`` as well, which passed. Its
 core clock meets with 53.5 ps to spare and every failing endpoint is a
 ``clk_core`` to ``clk_apb`` crossing that the constraints do not list yet
 (``u_apb_core.a_err`` and the core reset's hand-over).
+
+Runs 6 to 9 are clean exports at 12 staging pages, built with ``make place
+check-place check-floorplan congestion`` and, for runs 8 and 9, ``cts route
+final`` as well. Run 6 fails the floorplan check (east pins one track apart,
+and a macro count fixed at 24), and its failing endpoints are the same
+crossings as in run 5. Run 7 passes every check and misses the placement
+target only on the context unit's LBA sum. Run 8 is commit e6b7040 with the
+hold repair's margin at 5 ps, which misses hold at the fast corner after
+extraction, and run 9 is that commit as it stands, with a margin of 15 ps.
+Run 8's area is computed from its cell area, because run 9 was built in its
+folder afterwards.
 
 Records:
 
@@ -43,3 +64,7 @@ Records:
 * ``05_project_checks.rst``: the project's own latency, four-state reset,
   scan shift and threshold voltage checks, and the inputs that make each
   fail.
+* ``06_twelve_pages.rst``: runs 6 and 7, the east edge's pins, the floorplan
+  check and the placed timing at 12 pages.
+* ``07_clock_tree_and_route.rst``: runs 8 and 9, the clock tree, route, final
+  layout and the hold margin.
