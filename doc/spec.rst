@@ -697,11 +697,13 @@ The east pins sit between the two macro stacks, level with the trunk. Pins on
 every other track need 96 nm on M4 and 128 nm on M6, so the edge takes
 10.4 + 7.8 = 18.2 pins per um on the two layers together, and the 419 pins need
 23 um. On M4 alone they would need 40 um. At 16 pages the stacks leave 33.1 um
-(run 2), which is enough. At 12 pages they leave 13.7 um, where the pins fit
-only about one track apart on both layers, so the M6 half of them would move
-over the stacks, where M6 is free. The pins alternate between M4 and M6 in the
-order of the pin order files, which the floorplan reads for each edge. The die
-extends 1.08 um (four rows) beyond the core on every side.
+(run 2), which is enough. At 12 pages they leave 13.7 um, so the pins are
+placed after the power grid. M4 takes every other track in the gap, which
+holds 143 pins, and the other 276 go on every other M6 track that clears the
+grid's straps, nearest the trunk first, over the stacks where M6 is free. They
+span 40.5 um (run record Placement at twelve pages). The ports keep the order
+of the pin order files, which the floorplan reads for each edge. The die
+extends 2.16 um (eight rows) beyond the core on every side.
 
 Macro placement
 ~~~~~~~~~~~~~~~
