@@ -67,14 +67,17 @@ $(PLACED_DEF): $(STAMPS)/place.hash
 
 # Clock tree, then setup and hold repair at both corners
 CTS_DEF := $(BUILD)/cts/masonry_snb.def
-CTS_FILES := flow/config.mk flow/cts.tcl flow/report_slack.tcl tools/tools.mk
-$(eval $(call stamp,cts,$(PLACED_DEF) $(CTS_FILES) $(FUNC_SDC),| $(PLACED_DEF)))
+CTS_FILES := flow/config.mk flow/cts.tcl flow/shift_hold.tcl flow/report_slack.tcl tools/tools.mk
+SHIFT_SDC ?= constraints/shift.sdc
+$(eval $(call stamp,cts,$(PLACED_DEF) $(CTS_FILES) $(FUNC_SDC) $(SHIFT_SDC),| $(PLACED_DEF)))
 cts: $(CTS_DEF)
 $(CTS_DEF): $(STAMPS)/cts.hash
 	$(ORFS) clean_cts
 	mkdir -p $(BUILD)/cts
 	$(ORFS) FUNC_SDC=$(CURDIR)/$(FUNC_SDC) SLACK_REPORT=4_cts_slack RUN_LOG_NAME_STEM=4_1_cts \
 	  run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || (tail -40 $(BUILD)/cts/cts.log; exit 1)
+	$(ORFS) SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC) RUN_LOG_NAME_STEM=4_1_shift_hold \
+	  run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl > $(BUILD)/cts/shift_hold.log 2>&1 || (tail -40 $(BUILD)/cts/shift_hold.log; exit 1)
 	$(ORFS) do-4_cts
 	ODB=$(RESULTS)/4_cts.odb DEF=$@ $(LAYOUT) flow/export.tcl
 	$(ORFS) STAGE_ODB=4_cts.odb STAGE_SDC=4_cts.sdc REPORT_DIR=$(CURDIR)/$(BUILD)/cts RUN_LOG_NAME_STEM=4_clocks \

@@ -119,6 +119,34 @@ foreach entry $macro_clocks {
 global_connect
 puts "cts: $hung macro clock pins hung on leaf buffers of their own"
 
+# Buffer the ports left bare
+# Scan stitching wires scan_in and scan_out after the flow has buffered the
+# ports, so those reach their flops directly. Tied ports never switch.
+set bare 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match TIE* $master]} {
+      set buffered 1
+      break
+    }
+    if {![string match BUF* $master]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name port_buffer -net_name port_net
+    incr bare
+  }
+}
+puts "cts: $bare bare ports buffered"
+
 # Time the tree with the port budgets that follow it
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
