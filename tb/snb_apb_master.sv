@@ -23,6 +23,18 @@ module snb_apb_master
   int unsigned transfers = 0;
   int unsigned slverr_count = 0;
 
+  // request posted by a software thread, carried out by the bus process
+  bit request = 0;
+  bit request_write = 0;
+  logic [11:0] request_address = 0;
+  logic [31:0] request_data = 0;
+  bit response = 0;
+  logic [31:0] response_data = 0;
+  bit response_slverr = 0;
+  bit response_lost = 0;
+  int unsigned phase = 0;
+  int unsigned waited = 0;
+
   initial begin
     psel = 0;
     penable = 0;
@@ -31,36 +43,69 @@ module snb_apb_master
     pwdata = 0;
   end
 
+  // Drive the bus: setup, access, and wait states until PREADY.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+
+      // A transfer that meets an APB reset is lost, and the bench expects that.
+      if (phase != 0) begin
+        response_lost = 1;
+        response = 1;
+        phase = 0;
+      end
+      psel <= 0;
+      penable <= 0;
+    end else begin
+      case (phase)
+        1: begin
+          penable <= 1;
+          phase = 2;
+          waited = 0;
+        end
+        2: begin
+          waited++;
+          if (pready || waited >= READY_TIMEOUT) begin
+            if (!pready)
+              fail($sformatf("apb: no PREADY for %s of %03h after %0d cycles", pwrite ? "write" : "read", paddr, waited));
+            response_data = prdata;
+            response_slverr = pslverr;
+            response = 1;
+            psel <= 0;
+            penable <= 0;
+            phase = 0;
+          end
+        end
+        default: ;
+      endcase
+      if (phase == 0 && request) begin
+        request = 0;
+        psel <= 1;
+        penable <= 0;
+        pwrite <= request_write;
+        paddr <= request_address;
+        pwdata <= request_data;
+        phase = 1;
+      end
+    end
+  end
+
   // Run one transfer; the lock keeps software threads from interleaving on the bus.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit slverr, output bit lost);
-    int unsigned waited;
     while (busy)
       @(posedge clk);
     busy = 1;
-    lost = 0;
-    psel <= 1;
-    penable <= 0;
-    pwrite <= write;
-    paddr <= address;
-    pwdata <= wdata;
-    @(posedge clk);
-    penable <= 1;
-    waited = 0;
-    do begin
+    request_write = write;
+    request_address = address;
+    request_data = wdata;
+    response = 0;
+    response_lost = 0;
+    request = 1;
+    while (!response)
       @(posedge clk);
-      waited++;
-    end while (!pready && waited < READY_TIMEOUT && rst_n);
-
-    // A transfer that meets an APB reset is lost, and the bench expects that.
-    if (!rst_n && !pready)
-      lost = 1;
-    else if (!pready)
-      fail($sformatf("apb: no PREADY for %s of %03h after %0d cycles", write ? "write" : "read", address, waited));
-    rdata = prdata;
-    slverr = pslverr;
-    psel <= 0;
-    penable <= 0;
+    rdata = response_data;
+    slverr = response_slverr && !response_lost;
+    lost = response_lost;
     transfers++;
     if (slverr)
       slverr_count++;

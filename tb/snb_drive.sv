@@ -234,6 +234,16 @@ module snb_drive
     end
   endfunction
 
+  // The command's data read is presented or accepted and its data has not come.
+  function automatic bit reading(int unsigned cid);
+    if (ar_current != null && ar_current.kind == KIND_DATA && ar_current.cmd.cid == cid)
+      return 1;
+    foreach (r_pending[i])
+      if (r_pending[i].kind == KIND_DATA && r_pending[i].cmd.cid == cid)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic bit cqe_waiting(int unsigned cid);
     return active.exists(cid) && active[cid].cqe_held && active[cid].addressing_done && active[cid].bursts_open == 0;
   endfunction
@@ -669,6 +679,8 @@ module snb_drive
 
       // address handshakes
       if (arvalid && arready) begin
+        if (ar_current.kind == KIND_DATA && ar_current.cmd.write && ar_current.expect_response == EXPECT_OKAY && !abort_window)
+          model.check_read_accept(ar_current.cmd.cid, ar_current.byte_in_part, ar_current.beats * 16);
         r_pending.push_back(ar_current);
         ar_current = null;
       end

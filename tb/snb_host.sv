@@ -380,6 +380,7 @@ module snb_host
       end
       if (phase_remaining == 0)
         phase_open = 0;
+      model.host_sent[f.tag] = link_bytes[f.tag];
       if (link_bytes[f.tag] == longint'(model.command[f.tag].sectors) * SECTOR_BYTES)
         data_complete[f.tag] = 1;
     end
@@ -603,11 +604,11 @@ module snb_host
       return -1;
     end
     if (phase_open && !(phase_write ? f[0][7:0] == FIS_DMA_ACTIVATE : f[0][7:0] == FIS_DATA)
-        && !(f[0][7:0] == FIS_REG_D2H && awaiting_response)) begin
+        && !(f[0][7:0] == FIS_REG_D2H && awaiting_response) && f[0] != SDB_ERROR) begin
       fail($sformatf("host: frame type %02h inside the %s data phase of tag %0d", f[0][7:0], phase_write ? "write" : "read", phase_tag));
       return -1;
     end
-    if (awaiting_signature && f[0][7:0] != FIS_REG_D2H) begin
+    if (awaiting_signature && f[0][7:0] != FIS_REG_D2H && !(error_state && f[0] == SDB_ERROR)) begin
       fail($sformatf("host: frame type %02h after COMRESET before the signature", f[0][7:0]));
       return -1;
     end
@@ -676,11 +677,12 @@ module snb_host
         end
       end
 
-      // collect the frame being received; after a core reset the tail of a cut frame is dropped
-      if (tx_valid && tx_ready && !(resync && !tx_sof)) begin
-        resync = 0;
+      // Collect the frame being received. After a core reset a frame can be cut anywhere, so until a whole
+      // frame has arrived a new start of frame drops the partial one.
+      if (tx_valid && tx_ready && !(resync && !tx_sof && incoming.size() == 0)) begin
         if (tx_sof && incoming.size() != 0) begin
-          fail($sformatf("host: start of frame inside a frame of type %02h", incoming[0][7:0]));
+          if (!resync)
+            fail($sformatf("host: start of frame inside a frame of type %02h", incoming[0][7:0]));
           incoming.delete();
         end
         if (tx_sof) begin
@@ -743,6 +745,7 @@ module snb_host
           if (a.blocking)
             blocking_unanswered = 1;
           incoming.delete();
+          resync = 0;
           last_progress = $realtime;
         end
       end
@@ -768,7 +771,7 @@ module snb_host
       // Give the link to one frame at a time when half duplex; the block wins a tie, as a device does.
       schedule_frame();
       if (sending == null && send_queue.size() > 0
-          && !(half_duplex && (incoming.size() > 0 || (tx_valid && !(tx_ready && tx_eof))))) begin
+          && !(half_duplex && ((incoming.size() > 0 && !resync) || (tx_valid && !(tx_ready && tx_eof))))) begin
         sending = send_queue.pop_front();
         send_index = 0;
       end

@@ -227,6 +227,7 @@ package snb_ref_pkg;
     bit abort_known[NUM_TAGS];
     realtime abort_time[NUM_TAGS];
     bit drive_failed[NUM_TAGS];
+    longint unsigned host_sent[NUM_TAGS];
     bit drive_done[NUM_TAGS];
     int unsigned first_parts_seen;
     int unsigned issue_order[$];
@@ -257,6 +258,7 @@ package snb_ref_pkg;
         aborted[t] = 0;
         abort_known[t] = 0;
         abort_time[t] = 0;
+        host_sent[t] = 0;
         drive_failed[t] = 0;
         drive_done[t] = 0;
         write_seen[t].delete();
@@ -307,6 +309,7 @@ package snb_ref_pkg;
       part_open[tag] = 0;
       aborted[tag] = 0;
       abort_known[tag] = 0;
+      host_sent[tag] = 0;
       drive_failed[tag] = 0;
       drive_done[tag] = 0;
       write_seen[tag].delete();
@@ -433,6 +436,21 @@ package snb_ref_pkg;
     // Byte offset of a part's data within the whole command
     function longint unsigned part_offset(int unsigned tag);
       return longint'(parts_submitted[tag] - 1) * PART_BYTES;
+    endfunction
+
+    // A drive read of a write chunk is accepted only after the host's Data FIS for it has ended.
+    function void check_read_accept(int unsigned tag, int unsigned byte_in_part, int unsigned bytes);
+      longint unsigned chunk_end;
+      longint unsigned part_bytes;
+      if (!live[tag] || aborted[tag])
+        return;
+      part_bytes = longint'(part_sectors(command[tag].sectors, parts_submitted[tag] - 1)) * SECTOR_BYTES;
+      chunk_end = (byte_in_part / CHUNK_BYTES + 1) * CHUNK_BYTES;
+      if (chunk_end > part_bytes)
+        chunk_end = part_bytes;
+      chunk_end += part_offset(tag);
+      check(host_sent[tag] >= chunk_end, $sformatf("drive read of tag %0d byte %0d accepted with %0d bytes of the command sent by the host, %0d needed",
+                                                  tag, part_offset(tag) + byte_in_part, host_sent[tag], chunk_end));
     endfunction
 
     // Check one beat of write data that the drive read from the block.

@@ -340,7 +340,7 @@ module snb_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Software
+  // Software state
 
   bases_t bases_now;
   logic [2:0] ctrl_now = 0;
@@ -351,6 +351,7 @@ module snb_tb;
   int unsigned mailbox_waiting = 0;
   int unsigned mailbox_served = 0;
   int unsigned signature_owed = 0;
+  bit signature_any = 0;
   int unsigned link_resets_served = 0;
   bit error_cleared = 0;
   logic [31:0] identify_data[$];
@@ -358,1403 +359,1451 @@ module snb_tb;
   logic [31:0] pio_out_seen[$];
   logic [14:0] flush_status_seen = 0;
 
-  function automatic logic [31:0] identify_word(int unsigned index);
-    logic [15:0] low;
-    logic [15:0] high;
-    low = 16'(index * 2) ^ 16'h4D53;
-    high = 16'(index * 2 + 1) ^ 16'h4E42;
-    if (index == 37)
-      return {16'h0000, 16'h001F};
-    if (index == 38)
-      return {16'h0000, 16'h0100};
-    return {high, low};
-  endfunction
-
-  // Build the NCQ command error log for a tag, with its checksum in the last byte.
-  function automatic void error_log(int unsigned tag, output logic [31:0] words[$]);
-    logic [7:0] sum;
-    words.delete();
-    for (int i = 0; i < 128; i++)
-      words.push_back(32'h0);
-    words[0] = {8'h04, 8'h41, 8'h00, 3'b000, tag[4:0]};
-    sum = 0;
-    for (int i = 0; i < 127; i++)
-      sum = sum + words[i][7:0] + words[i][15:8] + words[i][23:16] + words[i][31:24];
-    sum = sum + words[127][7:0] + words[127][15:8] + words[127][23:16];
-    words[127][31:24] = 8'h00 - sum;
-  endfunction
-
-  task automatic apb_write(logic [11:0] address, logic [31:0] data);
-    u_apb.write(address, data);
-  endtask
-
-  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
-    u_apb.read(address, data);
-  endtask
-
-  task automatic write_bases(bases_t b);
-    apb_write(REG_SQ_BASE_LO, b.sq[31:0]);
-    apb_write(REG_SQ_BASE_HI, {24'h0, b.sq[39:32]});
-    apb_write(REG_CQ_BASE_LO, b.cq[31:0]);
-    apb_write(REG_CQ_BASE_HI, {24'h0, b.cq[39:32]});
-    apb_write(REG_PRP_BASE_LO, b.prp[31:0]);
-    apb_write(REG_PRP_BASE_HI, {24'h0, b.prp[39:32]});
-    apb_write(REG_DATA_BASE_LO, b.data[31:0]);
-    apb_write(REG_DATA_BASE_HI, {24'h0, b.data[39:32]});
-  endtask
-
-  task automatic wait_commit();
-    u_apb.poll(REG_COMMIT, 32'h1, 32'h0, 200, "COMMIT done");
-    u_apb.poll(REG_STATUS, 32'h1, 32'h1, 200, "CORE_READY");
-  endtask
-
-  // Write a full configuration and commit it.
-  task automatic configure(bases_t b, logic [2:0] ctrl);
-    write_bases(b);
-    apb_write(REG_CTRL, {29'h0, ctrl});
-    apb_write(REG_COMMIT, 32'h1);
-    wait_commit();
-    bases_now = b;
-    ctrl_now = ctrl;
-    model.set_config(b.sq, b.cq, b.prp, b.data, ctrl[1], ctrl[2]);
-  endtask
-
-  task automatic check_registers(bases_t b, logic [2:0] ctrl);
-    u_apb.read_expect(REG_ID, ID_VALUE);
-    u_apb.read_expect(REG_CTRL, {29'h0, ctrl});
-    u_apb.read_expect(REG_SQ_BASE_LO, {b.sq[31:12], 12'h0});
-    u_apb.read_expect(REG_SQ_BASE_HI, {24'h0, b.sq[39:32]});
-    u_apb.read_expect(REG_CQ_BASE_LO, {b.cq[31:10], 10'h0});
-    u_apb.read_expect(REG_CQ_BASE_HI, {24'h0, b.cq[39:32]});
-    u_apb.read_expect(REG_PRP_BASE_LO, {b.prp[31:12], 12'h0});
-    u_apb.read_expect(REG_PRP_BASE_HI, {24'h0, b.prp[39:32]});
-    u_apb.read_expect(REG_DATA_BASE_LO, {b.data[31:21], 21'h0});
-    u_apb.read_expect(REG_DATA_BASE_HI, {24'h0, b.data[39:32]});
-  endtask
-
-  // Send one FIS through the transmit mailbox and wait for it to leave.
-  task automatic mailbox_send(logic [31:0] words[], bit data, int unsigned data_words = 0);
-    int unsigned done_before;
-    logic [31:0] value;
-    int unsigned polls;
-    done_before = irq_seen[IRQ_MBX_TX_DONE];
-    for (int i = 0; i < words.size(); i++)
-      apb_write(REG_MBX_TX_FIS0 + 12'(4 * i), words[i]);
-    if (data)
-      apb_write(REG_MBX_TX_CTRL, {1'b1, 3'b0, 12'(data_words), 7'h0, 1'b1, 5'h0, 3'h0});
-    else
-      apb_write(REG_MBX_TX_CTRL, {1'b1, 3'b0, 12'h0, 7'h0, 1'b0, 5'h0, 3'(words.size())});
-    polls = 0;
-    do begin
-      apb_read(REG_MBX_TX_CTRL, value);
-      polls++;
-    end while (value[31] && polls < 2000);
-    check(!value[31], "software: mailbox FIS still busy");
-    polls = 0;
-    while (irq_seen[IRQ_MBX_TX_DONE] == done_before && polls < 200) begin
-      @(posedge clk_apb);
-      polls++;
-    end
-    check(irq_seen[IRQ_MBX_TX_DONE] != done_before, "software: no MBX_TX_DONE interrupt after a mailbox FIS");
-  endtask
-
-  task automatic send_d2h(logic [7:0] status, logic [7:0] error, logic [15:0] count = 0, logic [23:0] lba = 0);
-    logic [31:0] fis[];
-    fis = new[5];
-    fis[0] = {error, status, 8'h40, FIS_REG_D2H};
-    fis[1] = {8'h00, lba};
-    fis[2] = 0;
-    fis[3] = {16'h0, count};
-    fis[4] = 0;
-    mailbox_send(fis, 0);
-  endtask
-
-  task automatic lend_page();
-    int unsigned polls;
-    logic [31:0] value;
-    apb_write(REG_MBX_PAGE_CTRL, 32'h1);
-    polls = 0;
-    do begin
-      apb_read(REG_STATUS, value);
-      polls++;
-    end while (!value[ST_PAGE_LENT] && polls < 5000);
-    check(value[ST_PAGE_LENT], "software: no page lent");
-  endtask
-
-  task automatic page_write(int unsigned index, logic [31:0] words[$]);
-    apb_write(REG_MBX_PAGE_ADDR, index);
-    foreach (words[i])
-      apb_write(REG_MBX_PAGE_DATA, words[i]);
-  endtask
-
-  task automatic page_read(int unsigned index, int unsigned count, output logic [31:0] words[$]);
-    logic [31:0] value;
-    words.delete();
-    apb_write(REG_MBX_PAGE_ADDR, index);
-    for (int unsigned i = 0; i < count; i++) begin
-      apb_read(REG_MBX_PAGE_DATA, value);
-      words.push_back(value);
-    end
-  endtask
-
-  // Answer a PIO data-in command with a page of data.
-  task automatic pio_data_in(logic [31:0] words[$]);
-    logic [31:0] fis[];
-    lend_page();
-    page_write(0, words);
-    fis = new[5];
-    fis[0] = {8'h00, 8'h58, 8'h60, FIS_PIO_SETUP};
-    fis[1] = 0;
-    fis[2] = 0;
-    fis[3] = {8'h50, 24'h0};
-    fis[4] = 32'(words.size() * 4);
-    mailbox_send(fis, 0);
-    mailbox_send(fis, 1, words.size());
-    apb_write(REG_MBX_PAGE_CTRL, 32'h0);
-  endtask
-
-  task automatic pio_data_out(int unsigned bytes);
-    logic [31:0] fis[];
-    logic [31:0] value;
-    int unsigned polls;
-    apb_write(REG_MBX_PAGE_CTRL, 32'h3);
-    polls = 0;
-    do begin
-      apb_read(REG_STATUS, value);
-      polls++;
-    end while (!value[ST_PAGE_LENT] && polls < 5000);
-    check(value[ST_PAGE_LENT], "software: no page lent for PIO data-out");
-    fis = new[5];
-    fis[0] = {8'h00, 8'h58, 8'h40, FIS_PIO_SETUP};
-    fis[1] = 0;
-    fis[2] = 0;
-    fis[3] = {8'h50, 24'h0};
-    fis[4] = bytes;
-    mailbox_send(fis, 0);
-    polls = 0;
-    do begin
-      apb_read(REG_MBX_PAGE_CTRL, value);
-      polls++;
-    end while (value[1] && polls < 5000);
-    check(!value[1], "software: RX_DATA did not clear after the host's Data FIS");
-    page_read(0, bytes / 4, pio_out_seen);
-    apb_write(REG_MBX_PAGE_CTRL, 32'h0);
-    send_d2h(8'h50, 8'h00);
-  endtask
-
-  task automatic wait_status_clear(int bit_index, string what);
-    u_apb.poll(REG_STATUS, 32'h1 << bit_index, 32'h0, 20000, what);
-  endtask
-
-  // Serve one command from the receive mailbox, as the drive's firmware does.
-  task automatic serve_mailbox();
-    logic [31:0] fis[5];
-    logic [7:0] command;
-    logic [15:0] features;
-    logic [15:0] count;
-    logic [31:0] info;
-    logic [31:0] words[$];
-    logic [2:0] ctrl;
-    for (int i = 0; i < 5; i++)
-      apb_read(REG_MBX_RX_FIS0 + 12'(4 * i), fis[i]);
-    apb_write(REG_MBX_RX_CTRL, 32'h1);
-    command = fis[0][23:16];
-    features = {fis[2][31:24], fis[0][31:24]};
-    count = fis[3][15:0];
-    note($sformatf("software: mailbox command %02h features %04h count %04h", command, features, count));
-    case (command)
-      ATA_SET_FEATURES: begin
-        ctrl = ctrl_now;
-        if (features[6:0] == 7'h10 && count[7:0] == 8'h02)
-          ctrl[1] = !features[7];
-        if (features[6:0] == 7'h10 && count[7:0] == 8'h01)
-          ctrl[2] = !features[7];
-        apb_write(REG_CTRL, {29'h0, ctrl});
-        apb_write(REG_COMMIT, 32'h1);
-        wait_commit();
-        ctrl_now = ctrl;
-        model.set_config(bases_now.sq, bases_now.cq, bases_now.prp, bases_now.data, ctrl[1], ctrl[2]);
-        send_d2h(8'h50, 8'h00);
-      end
-      ATA_IDENTIFY:
-        pio_data_in(identify_data);
-      ATA_READ_LOG_EXT: begin
-        apb_read(REG_ERR_INFO, info);
-        err_info_seen = info;
-        error_log(info[4:0], words);
-        pio_data_in(words);
-        wait_status_clear(ST_DRAIN, "DRAIN clear before ERR_CLEAR");
-        apb_write(REG_ERR_CLEAR, 32'h1);
-        error_cleared = 1;
-      end
-      ATA_FLUSH_CACHE: begin
-        int unsigned previous;
-        previous = irq_seen[IRQ_FLUSH_DONE];
-        apb_write(REG_FLUSH, 32'h1);
-        while (irq_seen[IRQ_FLUSH_DONE] == previous)
-          @(posedge clk_apb);
-        apb_read(REG_FLUSH_STATUS, info);
-        flush_status_seen = info[14:0];
-        if (info[14:0] == 0)
-          send_d2h(8'h50, 8'h00);
-        else
-          send_d2h(8'h51, 8'h04);
-      end
-      8'h3F:
-        pio_data_out(pio_out_data.size() * 4);
-      8'hE5:
-        send_d2h(8'h50, 8'h00, 16'h00FF);
-      default:
-        send_d2h(8'h51, 8'h04);
-    endcase
-  endtask
-
-  // Interrupt service: count events and hand mailbox commands to the firmware thread.
-  initial begin
-    logic [31:0] status;
-    foreach (irq_seen[i])
-      irq_seen[i] = 0;
-    forever begin
-      wait (software_on && apb_irq === 1'b1 && rst_apb_n === 1'b1);
-      apb_read(REG_IRQ_STATUS, status);
-      if (status != 0)
-        apb_write(REG_IRQ_STATUS, status);
-      for (int i = 0; i < 7; i++)
-        if (status[i])
-          irq_seen[i]++;
-      if (status[IRQ_ERROR]) begin
-        apb_read(REG_ERR_INFO, err_info_seen);
-        note($sformatf("software: error interrupt, ERR_INFO %08h", err_info_seen));
-        check(irq_seen[IRQ_ERROR] <= errors_expected, $sformatf("software: unexpected error, ERR_INFO %08h", err_info_seen));
-      end
-      if (status[IRQ_MBX_RX]) begin
-        logic [31:0] mailbox;
-        apb_read(REG_MBX_RX_CTRL, mailbox);
-        if (mailbox[0])
-          mailbox_waiting++;
-      end
-      repeat (2)
-        @(posedge clk_apb);
-    end
-  end
-
-  // Firmware: the signature after a link reset, then the mailbox.
-  initial begin
-    forever begin
-      wait (software_on && rst_apb_n === 1'b1 && (signature_owed > 0 || mailbox_waiting > mailbox_served));
-      if (signature_owed > 0) begin
-        while (irq_seen[IRQ_LINK_RESET] <= link_resets_served)
-          @(posedge clk_apb);
-        link_resets_served++;
-        wait_status_clear(ST_DRAIN, "DRAIN clear before the signature");
-        send_d2h(8'h50, 8'h01, 16'h0001, 24'h000001);
-        signature_owed--;
-      end else begin
-        serve_mailbox();
-        mailbox_served++;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Host-side helpers
-
+  // traffic shape
   int unsigned lba_space = 16384;
   int unsigned small_percent = 0;
   int unsigned write_percent = 50;
   int unsigned fua_percent = 10;
 
-  function automatic int pick_free_tag();
-    int unsigned start;
-    start = $urandom_range(0, NUM_TAGS - 1);
-    for (int unsigned i = 0; i < NUM_TAGS; i++)
-      if (!model.live[(start + i) % NUM_TAGS] && !model.part_open[(start + i) % NUM_TAGS])
-        return (start + i) % NUM_TAGS;
-    return -1;
-  endfunction
-
-  function automatic int unsigned live_count();
-    int unsigned n;
-    n = 0;
-    for (int t = 0; t < NUM_TAGS; t++)
-      n += model.live[t];
-    return n;
-  endfunction
-
-  function automatic longint unsigned pick_lba(int unsigned sectors);
-    longint unsigned lba;
-    for (int tries = 0; tries < 64; tries++) begin
-      lba = 8 * $urandom_range(0, (lba_space - sectors) / 8);
-      if (!model.range_busy(lba, sectors))
-        return lba;
-    end
-    return longint'(lba_space) + 8 * $urandom_range(0, 65535);
-  endfunction
-
-  task automatic issue(int unsigned tag, bit write, longint unsigned lba, int unsigned sectors, bit fua = 0, bit crc_error = 0);
-    host_cmd_t c;
-    c = model.issue(tag, write, lba, sectors, fua, 2'($urandom_range(0, 3)));
-    u_host.queue_command(c, crc_error);
-  endtask
-
-  task automatic issue_random(int unsigned min_sectors, int unsigned max_sectors);
-    int tag;
-    int unsigned sectors;
-    bit write;
-    tag = pick_free_tag();
-    sectors = 8 * $urandom_range(min_sectors / 8, max_sectors / 8);
-    if ($urandom_range(0, 99) < small_percent)
-      sectors = min_sectors;
-    write = $urandom_range(0, 99) < write_percent;
-    issue(tag, write, pick_lba(sectors), sectors, $urandom_range(0, 99) < fua_percent);
-  endtask
-
   realtime progress_limit = 200us;
 
-  // Wait for a condition on the host or drive, failing when no progress is seen for too long.
-  task automatic wait_until_done(int unsigned completions, string what);
-    realtime start;
-    start = $realtime;
-    while (u_host.completed < completions) begin
-      @(posedge clk_link);
-      if ($realtime - u_host.last_progress > progress_limit && $realtime - u_drive.last_progress > progress_limit
-          && $realtime - start > progress_limit) begin
-        fail($sformatf("%s: no progress for %0t, %0d of %0d commands done", what, progress_limit, u_host.completed, completions));
-        dump_state();
-        finish_run();
-      end
-    end
-  endtask
-
-  // Keep up to depth commands outstanding until count commands have been issued and done.
-  task automatic traffic(int unsigned count, int unsigned depth, int unsigned min_sectors, int unsigned max_sectors, string what);
-    int unsigned target;
-    target = u_host.completed + count;
-    note($sformatf("%s: %0d commands of %0d to %0d sectors, %0d outstanding", what, count, min_sectors, max_sectors, depth));
-    for (int unsigned i = 0; i < count; i++) begin
-      while (live_count() >= depth || pick_free_tag() < 0 || u_host.requests.size() > 1)
-        @(posedge clk_link);
-      issue_random(min_sectors, max_sectors);
-      if ((i + 1) % 16 == 0)
-        note($sformatf("%s: %0d issued, %0d done", what, i + 1, u_host.completed - (target - count)));
-    end
-    wait_until_done(target, what);
-    note($sformatf("%s: all %0d done", what, count));
-  endtask
-
-  task automatic wait_host_idle(string what);
-    realtime start;
-    start = $realtime;
-    while (!u_host.idle() && $realtime - start < progress_limit)
-      @(posedge clk_link);
-    check(u_host.idle(), $sformatf("%s: host not idle (SActive %08h, requests %0d)", what, u_host.sactive, u_host.requests.size()));
-  endtask
-
-  task automatic wait_drive_idle(string what);
-    realtime start;
-    start = $realtime;
-    while (!u_drive.idle() && $realtime - start < progress_limit)
-      @(posedge clk_core);
-    check(u_drive.idle(), $sformatf("%s: drive not idle (%0d commands, CQ head %0d tail %0d)", what, u_drive.active.num(),
-                                    u_drive.cq_head, u_drive.cq_tail));
-  endtask
-
-  // Check that every page is free and no error or drain is left.
-  task automatic check_quiet(string what);
-    logic [31:0] status;
-    wait_host_idle(what);
-    wait_drive_idle(what);
-    repeat (20)
-      @(posedge clk_apb);
-    apb_read(REG_STATUS, status);
-    check(status[12:8] == NUM_PAGES && !status[ST_DRAIN] && !status[ST_ERROR] && status[ST_CORE_READY],
-          $sformatf("%s: STATUS %08h, expected all %0d pages free, no drain, no error", what, status, NUM_PAGES));
-  endtask
-
-  // Send a non-queued command and wait for its answer.
-  task automatic nonqueued(logic [7:0] command, logic [15:0] features, logic [15:0] count, longint unsigned lba, int response,
-                           logic [7:0] status, logic [7:0] error = 0);
-    logic [31:0] fis[5];
-    int unsigned previous;
-    realtime start;
-    command_fis(fis, command, features, lba, count, 8'h40);
-    previous = u_host.nonqueued_done;
-    u_host.queue_nonqueued(fis, response, status, error);
-    start = $realtime;
-    while (u_host.nonqueued_done == previous && $realtime - start < progress_limit)
-      @(posedge clk_link);
-    check(u_host.nonqueued_done != previous, $sformatf("host: no answer to command %02h", command));
-    while (mailbox_served < mailbox_waiting && $realtime - start < progress_limit)
-      @(posedge clk_apb);
-  endtask
-
-  task automatic set_features(bit auto_activate, bit buffer_offsets);
-    note($sformatf("host: SET FEATURES auto-activate %0b, buffer offsets %0b", auto_activate, buffer_offsets));
-    nonqueued(ATA_SET_FEATURES, auto_activate ? 16'h0010 : 16'h0090, 16'h0002, 0, 0, 8'h50);
-    nonqueued(ATA_SET_FEATURES, buffer_offsets ? 16'h0010 : 16'h0090, 16'h0001, 0, 0, 8'h50);
-    check(model.auto_activate == auto_activate && model.buffer_offsets == buffer_offsets, "software: features not applied");
-  endtask
-
-  // Recover from an NCQ error as a host does: read the error log, then reuse the tags.
-  task automatic recover(int unsigned tag, int cause, logic [14:0] status, string what);
-    logic [31:0] log_words[$];
-    realtime start;
-    start = $realtime;
-    while (!u_host.error_state && $realtime - start < progress_limit)
-      @(posedge clk_link);
-    check(u_host.error_state, $sformatf("%s: the host saw no error SDB or refused command", what));
-    start = $realtime;
-    while (irq_seen[IRQ_ERROR] < errors_expected && $realtime - start < progress_limit)
-      @(posedge clk_apb);
-    apb_read(REG_ERR_INFO, err_info_seen);
-    check(err_info_seen[4:0] == tag && err_info_seen[11:8] == cause && err_info_seen[30:16] == status,
-          $sformatf("%s: ERR_INFO %08h, expected tag %0d cause %0d status %0h", what, err_info_seen, tag, cause, status));
-    error_log(tag, log_words);
-    u_host.expect_pio_data(log_words);
-    error_cleared = 0;
-    nonqueued(ATA_READ_LOG_EXT, 16'h0000, 16'h0001, 64'h10, 1, 8'h50);
-    u_host.abort_outstanding();
-    start = $realtime;
-    while (!error_cleared && $realtime - start < progress_limit)
-      @(posedge clk_apb);
-    check(error_cleared, $sformatf("%s: software did not clear the error", what));
-    u_drive.abort_window = 0;
-    note($sformatf("%s: recovered", what));
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Resets
-
-  // Assert resets; a fall on a clock edge of its own domain is not judged at that edge.
-  function automatic void fall(bit core, bit link, bit apb);
-    if (core) begin
-      core_reset_fall = $realtime;
-      rst_core_n = 0;
-    end
-    if (link) begin
-      link_reset_fall = $realtime;
-      rst_link_n = 0;
-    end
-    if (apb) begin
-      apb_reset_fall = $realtime;
-      rst_apb_n = 0;
-    end
-  endfunction
-
-  task automatic assert_resets(bit core, bit link, bit apb, real length);
-    if (core) begin
-      u_host.drop_state(0);
-      model.reset_tags();
-    end
-    if (link)
-      u_host.drop_state(1);
-    fall(core, link, apb);
-    #(length);
-    if (core)
-      rst_core_n = 1;
-    if (link)
-      rst_link_n = 1;
-    if (apb)
-      rst_apb_n = 1;
-  endtask
-
-  task automatic power_up(real length);
-    #0.05;
-    fall(1, 1, 1);
-    #(length);
-    rst_core_n = 1;
-    rst_link_n = 1;
-    rst_apb_n = 1;
-    repeat (4)
-      @(posedge clk_apb);
-    u_apb.read_expect(REG_ID, ID_VALUE);
-    apb_write(REG_IRQ_ENABLE, 32'h7F);
-    software_on = 1;
-  endtask
-
-  task automatic bring_up(bit auto_activate, bit buffer_offsets);
-    power_up(70.0);
-    configure(BASES_A, CTRL_ENABLE);
-    set_features(auto_activate, buffer_offsets);
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Runs
-
+  // run control
   string test_name = "workload";
   int unsigned seed = 1;
   realtime time_limit = 2ms;
 
-  task automatic dump_state();
-    logic [31:0] status;
-    u_host.dump();
-    u_drive.dump();
-    note($sformatf("ports: AR %0b/%0b at %0h, AW %0b/%0b at %0h, W %0b/%0b, R %0b/%0b, B %0b/%0b, rx %0b/%0b, tx %0b/%0b",
-                   s_axi_arvalid, s_axi_arready, s_axi_araddr, s_axi_awvalid, s_axi_awready, s_axi_awaddr, s_axi_wvalid, s_axi_wready,
-                   s_axi_rvalid, s_axi_rready, s_axi_bvalid, s_axi_bready, link_rx_valid, link_rx_ready, link_tx_valid, link_tx_ready));
-    if (!u_apb.busy && rst_apb_n) begin
-      apb_read(REG_STATUS, status);
-      note($sformatf("STATUS %08h", status));
-    end
-  endtask
-
-  task automatic finish_run();
-    note($sformatf("summary: %0d checks, %0d errors, %0d commands done, %0d SQEs, %0d CQEs (%0d with error), %0d SDBs",
-                   check_count, error_count, u_host.completed, u_drive.sqes, u_drive.completions, u_drive.error_completions,
-                   u_host.sdb_count));
-    if (error_count == 0 && check_count > 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
-  endtask
-
-  initial begin
-    forever begin
-      #1us;
-      if ($realtime > time_limit) begin
-        fail($sformatf("watchdog: run %s passed its limit of %0t", test_name, time_limit));
-        dump_state();
-        finish_run();
-      end
-      if (error_count > 0 && $realtime - u_host.last_progress > 100us && $realtime - u_drive.last_progress > 100us) begin
-        note("watchdog: no progress for 100 us after an error");
-        dump_state();
-        finish_run();
-      end
-    end
-  end
-
-  task automatic report_throughput();
-    realtime window;
-    real mbps;
-    window = u_host.last_data_time - u_host.first_data_time + link_period * 1ns;
-    mbps = (window > 0) ? u_host.payload_bytes / (window / 1us) : 0.0;
-    note($sformatf("workload: %0d payload bytes from %0t to %0t", u_host.payload_bytes, u_host.first_data_time, u_host.last_data_time));
-    check(u_host.payload_bytes > 0, "workload: no Data FIS moved");
-    if (mbps < 585.0)
-      note($sformatf("workload: %0.1f MB/s is below the 585 MB/s goal", mbps));
-    $display("FIGURE link_mbps %0.1f", mbps);
-  endtask
-
-  function automatic int unsigned count_of(string name);
-    case (name)
-      "probes": return u_drive.probes_done;
-      "sqes": return u_drive.sqes;
-      "completions": return u_drive.completions;
-      "slverr": return u_drive.slverr_bursts;
-      "answers": return u_host.nonqueued_done;
-      "refused": return u_host.refused_count;
-      "sdbs": return u_host.sdb_count;
-      "signatures": return u_host.signatures;
-      "errors": return irq_seen[IRQ_ERROR];
-      default: return 0;
-    endcase
-  endfunction
-
-  task automatic wait_for(string name, int unsigned target, string what);
-    realtime start;
-    start = $realtime;
-    while (count_of(name) < target && $realtime - start < progress_limit)
-      @(posedge clk_link);
-    check(count_of(name) >= target, $sformatf("%s: %s still %0d, expected %0d", what, name, count_of(name), target));
-  endtask
-
-  // Issue one command on a free tag and wait for its SDB.
-  task automatic one_command(bit write, int unsigned sectors, string what, bit fua = 0);
-    int unsigned target;
-    target = u_host.completed + 1;
-    issue(pick_free_tag(), write, pick_lba(sectors), sectors, fua);
-    wait_until_done(target, what);
-  endtask
-
-  // Start commands on free tags without waiting for them.
-  task automatic background(int unsigned count, int unsigned max_sectors);
-    for (int unsigned i = 0; i < count; i++)
-      if (pick_free_tag() >= 0)
-        issue_random(8, max_sectors);
-  endtask
-
-  task automatic check_free_pages(int unsigned expected, string what);
-    logic [31:0] status;
-    repeat (8)
-      @(posedge clk_apb);
-    apb_read(REG_STATUS, status);
-    check(status[12:8] == expected, $sformatf("%s: FREE_PAGES %0d, expected %0d", what, status[12:8], expected));
-  endtask
-
-  task automatic test_workload();
-    int unsigned commands;
-    commands = 36;
-    void'($value$plusargs("commands=%d", commands));
-    time_limit = 20ms;
-    bring_up(1, 1);
-    lba_space = 65536;
-    small_percent = 60;
-    traffic(commands, 32, 8, 128, "workload");
-    check_quiet("workload");
-    report_throughput();
-  endtask
-
-  task automatic test_features();
-    int unsigned target;
-    int unsigned setups;
-    int unsigned activates;
-    time_limit = 10ms;
-
-    // auto-activate off: a DMA Activate before each host Data FIS
-    bring_up(0, 1);
-    activates = u_host.activate_count;
-    one_command(1, 32, "16 KB write, auto-activate off");
-    check(u_host.activate_count - activates == 4, $sformatf("16 KB write, auto-activate off: %0d DMA Activates, expected 4",
-                                                           u_host.activate_count - activates));
-    traffic(6, 32, 8, 32, "auto-activate off");
-
-    // offsets off: one DMA Setup for a 256-sector read
-    set_features(1, 0);
-    setups = u_host.setup_count;
-    one_command(0, 256, "256-sector read, offsets off");
-    check(u_host.setup_count - setups == 1, $sformatf("256-sector read, offsets off: %0d DMA Setups, expected 1",
-                                                      u_host.setup_count - setups));
-
-    // a 64 KB write with auto-activate needs an activate for each later 8 KB
-    activates = u_host.activate_count;
-    one_command(1, 128, "64 KB write, offsets off");
-    check(u_host.activate_count - activates == 7, $sformatf("64 KB write, auto-activate on, offsets off: %0d DMA Activates, expected 7",
-                                                           u_host.activate_count - activates));
-
-    // two 8 KB reads and two 8 KB writes at once
-    target = u_host.completed + 4;
-    for (int i = 0; i < 4; i++)
-      issue(pick_free_tag(), i % 2, pick_lba(16), 16);
-    wait_until_done(target, "two 8 KB reads and writes, offsets off");
-    traffic(6, 32, 8, 64, "offsets off");
-
-    // both off: 32 writes of 8 KB at once
-    set_features(0, 0);
-    target = u_host.completed + 32;
-    for (int i = 0; i < 32; i++)
-      issue(i, 1, pick_lba(16), 16);
-    wait_until_done(target, "32 writes of 8 KB, both off");
-    traffic(6, 32, 8, 32, "both off");
-    check_quiet("features");
-  endtask
-
-  task automatic test_long();
-    int unsigned target;
-    int unsigned parts;
-    int unsigned setups;
-    time_limit = 10ms;
-    bring_up(1, 1);
-
-    // 129 and 256 sectors with offsets on, among short commands
-    target = u_host.completed + 2;
-    issue(pick_free_tag(), 0, pick_lba(129), 129, 1);
-    issue(pick_free_tag(), 1, pick_lba(256), 256);
-    traffic(4, 32, 8, 16, "short commands beside long ones");
-    wait_until_done(target, "129-sector read and 256-sector write");
-    check_quiet("long commands");
-
-    // count 0 is 65,536 sectors: check its single DMA Setup and first parts, then end it with COMRESET
-    set_features(1, 0);
-    setups = u_host.setup_count;
-    parts = u_drive.completions;
-    u_drive.abort_window = 1;
-    issue(13, 1, 64'h10_0000, 65536, 1);
-    while (u_drive.completions < parts + 2)
-      @(posedge clk_link);
-    check(u_host.setup_count == setups + 1, "65,536-sector write: one DMA Setup expected so far");
-    check(model.parts_completed[13] == 2, $sformatf("65,536-sector write: %0d parts done at the drive, expected 2", model.parts_completed[13]));
-    link_reset(47.0, "65,536-sector write cut short");
-    check_quiet("65,536-sector write cut short");
-    u_drive.abort_window = 0;
-    target = u_host.completed + 1;
-    issue(2, 0, 64'h10_0000, 16);
-    wait_until_done(target, "read back the long write's first part");
-  endtask
-
-  task automatic test_errors_link();
-    int unsigned target;
-    int unsigned errors;
-    logic [31:0] info;
-    host_cmd_t c;
-    time_limit = 10ms;
-    bring_up(1, 1);
-
-    // CRC on a command FIS: the host sends it again and the block acts once
-    target = u_host.completed + 1;
-    issue(pick_free_tag(), 1, pick_lba(8), 8, 0, 1);
-    wait_until_done(target, "command FIS with a CRC error");
-
-    // R_ERR on a Register D2H, on a read's DMA Setup (M1) and on an SDB: each is sent again
-    u_host.rerr_count[FIS_REG_D2H] = 1;
-    one_command(0, 8, "R_ERR on a Register D2H");
-    u_host.rerr_count[FIS_DMA_SETUP] = 1;
-    one_command(0, 8, "R_ERR on a read's DMA Setup");
-    u_host.rerr_count[FIS_SDB] = 1;
-    target = u_host.completed + 3;
-    background(3, 8);
-    wait_until_done(target, "R_ERR on an SDB");
-    check(u_host.rerr_count[FIS_SDB] == 0, "R_ERR on an SDB: no SDB was answered with R_ERR");
-
-    // R_ERR on a DMA Activate, with auto-activate off
-    set_features(0, 1);
-    u_host.rerr_count[FIS_DMA_ACTIVATE] = 1;
-    one_command(1, 8, "R_ERR on a DMA Activate");
-    set_features(1, 1);
-
-    // CRC on a received Data FIS ends its tag with cause 2; a queued command in the error state is refused
-    errors_expected++;
-    u_drive.abort_window = 1;
-    background(3, 16);
-    u_host.crc_next_data = 1;
-    issue(pick_free_tag(), 1, pick_lba(16), 16);
-    while (u_host.crc_next_data)
-      @(posedge clk_link);
-    wait_for("errors", errors_expected, "CRC on a Data FIS");
-    errors = irq_seen[IRQ_ERROR];
-    apb_read(REG_ERR_INFO, info);
-    c = model.issue(pick_free_tag(), 0, pick_lba(8), 8, 0, 0);
-    u_host.queue_command(c, 0, 1);
-    wait_for("refused", u_host.refused_count + 1, "queued command in the error state");
-    u_apb.read_expect(REG_ERR_INFO, info);
-    check(irq_seen[IRQ_ERROR] == errors, "queued command in the error state raised another error");
-    recover(u_host.crc_tag, CAUSE_DATA_CRC, 0, "CRC on a Data FIS");
-    traffic(6, 32, 8, 16, "tags reused after the CRC error");
-
-    // R_ERR on a Data FIS ends its tag with cause 3
-    errors_expected++;
-    u_drive.abort_window = 1;
-    write_percent = 0;
-    background(3, 16);
-    write_percent = 50;
-    u_host.rerr_count[FIS_DATA] = 1;
-    while (u_host.rerr_count[FIS_DATA] != 0)
-      @(posedge clk_link);
-    recover(u_host.rerr_tag[FIS_DATA], CAUSE_DATA_RERR, 0, "R_ERR on a Data FIS");
-
-    // three SDBs in a row with R_ERR: cause 4, tag 0, and their bits dropped
-    errors_expected++;
-    u_drive.abort_window = 1;
-    u_host.rerr_count[FIS_SDB] = 3;
-    background(4, 8);
-    while (u_host.rerr_count[FIS_SDB] != 0)
-      @(posedge clk_link);
-    recover(0, CAUSE_RETRIES, 0, "three SDBs with R_ERR");
-
-    // a DMA Setup with R_ERR on every try: cause 4 with its tag
-    errors_expected++;
-    u_drive.abort_window = 1;
-    u_host.rerr_count[FIS_DMA_SETUP] = 4;
-    background(3, 16);
-    while (u_host.rerr_count[FIS_DMA_SETUP] != 0)
-      @(posedge clk_link);
-    recover(u_host.rerr_tag[FIS_DMA_SETUP], CAUSE_RETRIES, 0, "DMA Setup with R_ERR on every try");
-    traffic(6, 32, 8, 32, "tags reused after the errors");
-    check_quiet("link errors");
-  endtask
-
-  // Make the drive fail one command in the given way among other traffic, then recover.
-  task automatic drive_error(int kind, bit write, int unsigned sectors, logic [14:0] status, int unsigned others, string what);
-    int tag;
-    errors_expected++;
-    u_drive.abort_window = 1;
-    background(others, 16);
-    tag = pick_free_tag();
-    u_drive.inject(tag, kind, status);
-    issue(tag, write, pick_lba(sectors), sectors);
-    recover(tag, CAUSE_CQE_STATUS, (kind == INJECT_CQE_STATUS || kind == INJECT_CQE_EARLY) ? status : STATUS_TRANSFER_ERROR, what);
-  endtask
-
-  task automatic test_errors_drive();
-    int unsigned sqes;
-    int unsigned probes;
-    logic [39:0] outside;
-    logic [31:0] pattern[$];
-    logic [31:0] words[$];
-    int unsigned target;
-    int unsigned tag;
-    time_limit = 10ms;
-    u_drive.r_stall_percent = 10;
-    u_drive.b_stall_percent = 10;
-    u_drive.w_gap_percent = 10;
-    u_drive.burst_sizes = '{256, 1024, 4096};
-    bring_up(1, 1);
-
-    // accesses that no command owns
-    probes = u_drive.probes_done;
-    outside = bases_now.sq ^ 40'h80_0000_0000;
-    u_drive.probe(0, outside, 4, EXPECT_SLVERR);
-    u_drive.probe(1, outside + 40'h100, 2, EXPECT_SLVERR);
-    u_drive.probe(1, bases_now.sq + 40'd320, 4, EXPECT_SLVERR);
-    u_drive.probe(1, bases_now.prp + 40'd384, 2, EXPECT_SLVERR);
-    u_drive.probe(0, bases_now.data + 40'h7_0000, 16, EXPECT_SLVERR);
-    u_drive.probe(1, bases_now.data + 40'h7_1000, 16, EXPECT_SLVERR);
-    u_drive.probe(0, bases_now.data + 40'h20_0000, 4, EXPECT_SLVERR);
-    wait_for("probes", probes + 7, "probes outside every command");
-
-    // a write to the SQ window leaves the SQE, and the CQ window reads back
-    one_command(0, 8, "command before the ring probes");
-    u_drive.hold_new = 1;
-    sqes = u_drive.sqes;
-    issue(pick_free_tag(), 0, pick_lba(8), 8);
-    wait_for("sqes", sqes + 1, "held SQE");
-    probes = u_drive.probes_done;
-    u_drive.probe(1, bases_now.sq + 40'(u_drive.last_slot * 64), 4, EXPECT_SLVERR);
-    u_drive.probe(0, bases_now.sq + 40'(u_drive.last_slot * 64), 4, EXPECT_OKAY, u_drive.last_sqe_beats);
-    u_drive.probe(0, bases_now.cq + 40'(((u_drive.cq_tail + 63) % 64) * 16), 1, EXPECT_OKAY, u_drive.last_cqe_beats);
-    wait_for("probes", probes + 3, "SQ and CQ window probes");
-    target = u_host.completed + 1;
-    u_drive.hold_new = 0;
-    u_drive.release_held();
-    wait_until_done(target, "held command");
-
-    // a CQE with an error status, and each SLVERR case that ends a command
-    drive_error(INJECT_CQE_STATUS, 0, 16, 15'h0281, 3, "error CQE on a read");
-    traffic(4, 32, 8, 16, "tags reused after an error CQE");
-    drive_error(INJECT_CQE_STATUS, 1, 24, 15'h4002, 2, "error CQE on a write");
-    drive_error(INJECT_DIRECTION, 0, 16, 0, 1, "read of a read command's chunk");
-    drive_error(INJECT_DIRECTION, 1, 16, 0, 1, "write to a write command's chunk");
-    drive_error(INJECT_BEYOND_PART, 0, 9, 0, 1, "read command, bytes beyond the part");
-    drive_error(INJECT_BEYOND_PART, 1, 12, 0, 1, "write command, bytes beyond the part");
-    drive_error(INJECT_NEXT_CHUNK_EARLY, 0, 24, 0, 1, "next chunk before the chunk is requested");
-    drive_error(INJECT_CHUNK_TOO_FAR, 1, 24, 0, 1, "chunk beyond the next");
-    drive_error(INJECT_CHUNK_AGAIN, 0, 16, 0, 1, "a chunk requested twice");
-    check_quiet("SLVERR cases");
-
-    // a partial strobe leaves the page unchanged: hold all pages but one, mark that one through the mailbox
-    u_drive.hold_new = 1;
-    sqes = u_drive.sqes;
-    for (int i = 0; i < NUM_PAGES - 1; i++)
-      issue(i, 0, pick_lba(8), 8);
-    wait_for("sqes", sqes + NUM_PAGES - 1, "held commands");
-    u_drive.hold_new = 0;
-    check_free_pages(1, "one page left");
-    for (int i = 0; i < 64; i++)
-      pattern.push_back(32'hC0DE_0000 + i);
-    lend_page();
-    page_write(0, pattern);
-    apb_write(REG_MBX_PAGE_CTRL, 32'h0);
-    check_free_pages(1, "page returned");
-    errors_expected++;
-    u_drive.abort_window = 1;
-    u_drive.partial_beat = 5;
-    tag = NUM_PAGES - 1;
-    u_drive.inject(tag, INJECT_PARTIAL_STROBE, 0);
-    issue(tag, 0, pick_lba(8), 8);
-    wait_for("errors", errors_expected, "partial strobe");
-    check_free_pages(1, "page freed after the partial strobe");
-    lend_page();
-    page_read(0, 64, words);
-    apb_write(REG_MBX_PAGE_CTRL, 32'h0);
-    for (int i = 0; i < 64; i++)
-      if (i / 4 == 5)
-        check(words[i] == pattern[i], $sformatf("partial strobe: page DWORD %0d is %08h, expected the old %08h", i, words[i], pattern[i]));
-      else
-        check(words[i] == model.media_beat(u_drive.partial_lba, (i / 4) * 16)[32 * (i % 4) +: 32],
-              $sformatf("partial strobe: page DWORD %0d is %08h, expected the drive's data", i, words[i]));
-    u_drive.release_held();
-    recover(tag, CAUSE_CQE_STATUS, STATUS_TRANSFER_ERROR, "partial strobe");
-    check_quiet("partial strobe");
-
-    // repeated errors free the failing tag's pages every time
-    for (int i = 0; i < 6; i++) begin
-      drive_error(INJECT_CQE_EARLY, i % 2, 24, 15'h0002 + i, 0, $sformatf("repeated error %0d", i));
-      check_quiet($sformatf("repeated error %0d", i));
-    end
-    traffic(6, 32, 8, 32, "traffic after repeated errors");
-    check_quiet("drive errors");
-  endtask
-
-  task automatic test_mailbox();
-    logic [31:0] fis[5];
-    int unsigned flushes;
-    int unsigned target;
-    logic [31:0] value;
-    time_limit = 10ms;
-    bring_up(1, 1);
-
-    // registers
-    check_registers(BASES_A, CTRL_ENABLE | CTRL_AUTO_ACT | CTRL_BUF_OFFSET);
-    u_apb.expect_slverr(0, 12'h0FC);
-    u_apb.expect_slverr(1, 12'h0FC);
-    u_apb.read_expect(REG_MBX_PAGE_DATA, 32'h0);
-    apb_write(REG_ID, 32'h0);
-    u_apb.read_expect(REG_ID, ID_VALUE);
-    u_apb.read_expect(REG_ERR_CLEAR, 32'h0);
-    u_apb.read_expect(REG_FLUSH, 32'h0);
-
-    // IDENTIFY as PIO data-in through the lent page
-    identify_data.delete();
-    for (int i = 0; i < 128; i++)
-      identify_data.push_back(identify_word(i));
-    u_host.expect_pio_data(identify_data);
-    nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
-    check_free_pages(NUM_PAGES, "page returned after IDENTIFY");
-
-    // FLUSH CACHE, good and failing
-    flushes = u_drive.flushes;
-    nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
-    check(u_drive.flushes == flushes + 1 && flush_status_seen == 0, "flush: not seen by the drive, or bad status");
-    u_drive.inject(FLUSH_CID, INJECT_CQE_STATUS, 15'h0006);
-    nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h51, 8'h04);
-    check(flush_status_seen == 15'h0006, $sformatf("flush: FLUSH_STATUS %0h, expected 6", flush_status_seen));
-
-    // PIO data-out into the lent page
-    pio_out_data.delete();
-    for (int i = 0; i < 128; i++)
-      pio_out_data.push_back(32'h5A00_0000 ^ (i * 32'h0101_0101));
-    u_host.supply_pio_data(pio_out_data);
-    nonqueued(8'h3F, 0, 1, 64'h80, 2, 8'h50);
-    check(pio_out_seen == pio_out_data, "PIO data-out: the lent page does not hold the host's data");
-
-    // an unknown command is aborted, and a device control FIS is dropped
-    nonqueued(8'hB0, 16'h00D0, 0, 0, 0, 8'h51, 8'h04);
-    command_fis(fis, 8'h00, 0, 0, 0, 0);
-    fis[0][15] = 0;
-    u_host.queue_nonqueued(fis, 0, 0, 0);
-    repeat (200)
-      @(posedge clk_link);
-    check(u_host.awaiting_response, "device control FIS: the block answered it");
-    u_host.awaiting_response = 0;
-    one_command(0, 8, "command after a device control FIS");
-
-    // a non-queued command and a flush among queued traffic
-    u_host.allow_mixed = 1;
-    target = u_host.completed + 4;
-    background(4, 16);
-    u_host.expect_pio_data(identify_data);
-    nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
-    nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
-    wait_until_done(target, "queued traffic around mailbox commands");
-    u_host.allow_mixed = 0;
-
-    // READ LOG EXT after an NCQ error
-    drive_error(INJECT_CQE_STATUS, 1, 16, 15'h0285, 2, "error for READ LOG EXT");
-    u_apb.poll(REG_STATUS, 32'h1 << ST_ERROR, 32'h0, 20, "error state cleared after READ LOG EXT");
-
-    // SET FEATURES off and on again
-    set_features(0, 0);
-    traffic(3, 32, 8, 16, "features off");
-    set_features(1, 1);
-    traffic(3, 32, 8, 16, "features on");
-    check_quiet("mailbox");
-  endtask
-
-  task automatic test_completions();
-    int unsigned target;
-    int unsigned sdbs;
-    int unsigned tag;
-    time_limit = 10ms;
-    bring_up(1, 1);
-
-    // B1: a read's CQE taken around the R_OK of its last Data FIS, swept over core cycles
-    u_host.answer_delay_fixed = 4;
-    for (int k = 0; k < 40; k += 4) begin
-      tag = pick_free_tag();
-      u_drive.hold_cqe[tag] = 1;
-      target = u_host.completed + 1;
-      issue(tag, 0, pick_lba(8), 8);
-      while (u_host.link_bytes[tag] < 4096 || !u_drive.cqe_waiting(tag))
-        @(posedge clk_core);
-      repeat (k)
-        @(posedge clk_core);
-      u_drive.release_cqe(tag);
-      wait_until_done(target, $sformatf("read CQE %0d core cycles after its last Data FIS", k));
-    end
-
-    // M4 and M5: a tag reused as soon as its SDB arrives, while that SDB's status is still on its way
-    u_host.answer_delay_fixed = 600;
-    u_host.hold_until_answer = 0;
-    for (int i = 0; i < 3; i++) begin
-      tag = pick_free_tag();
-      target = u_host.completed + 1;
-      sdbs = u_host.sdb_count;
-      issue(tag, i % 2, pick_lba(8), 8);
-      wait_until_done(target, "command before the reuse");
-      target = u_host.completed + 1;
-      issue(tag, 0, pick_lba(8), 8);
-      wait_until_done(target, $sformatf("tag %0d reused before its SDB's status", tag));
-    end
-    u_host.answer_delay_fixed = 0;
-    u_host.hold_until_answer = 1;
-
-    // delayed answers with all tags busy reuse each tag at once
-    u_host.answer_delay_max = 8;
-    traffic(12, 32, 8, 16, "delayed answers, tags reused at once");
-    u_host.answer_delay_max = 0;
-    check_quiet("completions");
-  endtask
-
-  // Issue a batch of commands and let them run for a random time before a reset.
-  task automatic traffic_then_wait(int unsigned count, int unsigned min_us, int unsigned max_us);
-    background(count, 32);
-    #($urandom_range(min_us * 1000, max_us * 1000) * 1ns);
-  endtask
-
-  task automatic wait_signature(int unsigned previous, string what);
-    realtime start;
-    start = $realtime;
-    while (u_host.signatures == previous && $realtime - start < progress_limit)
-      @(posedge clk_link);
-    check(u_host.signatures > previous, $sformatf("%s: no signature FIS", what));
-  endtask
-
-  task automatic core_reset(real length, string what);
-    int unsigned irqs;
-    irqs = irq_seen[IRQ_ERROR] + irq_seen[IRQ_MBX_RX] + irq_seen[IRQ_DRAIN_DONE] + irq_seen[IRQ_LINK_RESET];
-    note($sformatf("%s: core reset for %0.1f ns", what, length));
-    u_drive.first_access = 1;
-    assert_resets(1, 0, 0, length);
-    wait_commit();
-    check(u_drive.first_access_response == 2'b10, $sformatf("%s: first AXI access after the reset got response %0d, expected SLVERR",
-                                                           what, u_drive.first_access_response));
-    check_registers(bases_now, ctrl_now);
-    check(irq_seen[IRQ_ERROR] + irq_seen[IRQ_MBX_RX] + irq_seen[IRQ_DRAIN_DONE] + irq_seen[IRQ_LINK_RESET] == irqs,
-          $sformatf("%s: the core reset raised an interrupt", what));
-  endtask
-
-  task automatic test_reset_core();
-    time_limit = 10ms;
-    u_drive.interleave = 1;
-    u_drive.burst_sizes = '{512, 2048, 4096};
-    bring_up(1, 1);
-    for (int i = 0; i < 3; i++) begin
-      traffic_then_wait(8, 3, 15);
-      core_reset(47.0 + $urandom_range(0, 40), $sformatf("core reset %0d", i));
-      check_quiet($sformatf("core reset %0d", i));
-      traffic(4, 32, 8, 32, "tags reused after the core reset");
-    end
-    check_quiet("core resets");
-  endtask
-
-  task automatic link_reset(real length, string what, bit first_command = 1);
-    logic [31:0] fis[5];
-    int unsigned signatures;
-    int unsigned answered;
-    int unsigned resets;
-    note($sformatf("%s: link reset for %0.1f ns", what, length));
-    signatures = u_host.signatures;
-    answered = u_host.nonqueued_done;
-    resets = irq_seen[IRQ_LINK_RESET];
-    u_drive.abort_window = 1;
-    signature_owed++;
-    u_host.drop_state(1);
-    fall(0, 1, 0);
-    if (first_command) begin
-      command_fis(fis, 8'hE5, 0, 0, 0, 8'h40);
-      u_host.first_after_reset(fis, 8'h50);
-    end
-    #(length);
-    rst_link_n = 1;
-    wait_signature(signatures, what);
-    check(irq_seen[IRQ_LINK_RESET] > resets, $sformatf("%s: no LINK_RESET interrupt", what));
-    if (first_command)
-      wait_for("answers", answered + 1, $sformatf("%s: answer to the first command", what));
-  endtask
-
-  task automatic test_reset_link();
-    int unsigned sqes;
-    int unsigned drains;
-    int unsigned slverrs;
-    int unsigned completions;
-    int unsigned sdbs;
-    int unsigned held_cycles;
-    int unsigned tag_a;
-    int unsigned tag_b;
-    host_cmd_t c;
-    time_limit = 10ms;
-    u_host.answer_delay_max = 3;
-    bring_up(1, 1);
-    for (int i = 0; i < 2; i++) begin
-      traffic_then_wait(8, 3, 15);
-      link_reset(47.0 + $urandom_range(0, 30), $sformatf("link reset %0d", i));
-      check_quiet($sformatf("link reset %0d", i));
-      u_drive.abort_window = 0;
-      traffic(4, 32, 8, 32, "tags reused after the link reset");
-    end
-    u_host.answer_delay_max = 0;
-
-    // M2: COMRESET while the drive's read address waits for host data that will not come
-    u_host.hold_write_data = 1;
-    slverrs = u_drive.slverr_bursts;
-    issue(pick_free_tag(), 1, pick_lba(16), 16);
-    held_cycles = 0;
-    while (held_cycles < 64) begin
-      @(posedge clk_core);
-      held_cycles = (s_axi_arvalid && !s_axi_arready) ? held_cycles + 1 : 0;
-    end
-    u_host.hold_write_data = 0;
-    link_reset(47.0, "link reset with a read address held");
-    check(u_drive.slverr_bursts > slverrs, "held read address: no SLVERR after the link reset");
-    check_quiet("held read address");
-    u_drive.abort_window = 0;
-
-    // M3: COMRESET right after a write's CQE, while an SDB waits for its status
-    tag_a = pick_free_tag();
-    issue(tag_a, 1, pick_lba(8), 8);
-    tag_b = pick_free_tag();
-    u_drive.hold_cqe[tag_b] = 1;
-    issue(tag_b, 1, pick_lba(8), 8);
-    u_host.answer_delay_fixed = 40;
-    sdbs = u_host.sdb_count;
-    wait_for("sdbs", sdbs + 1, "SDB before the pending completion");
-    while (!u_drive.cqe_waiting(tag_b))
-      @(posedge clk_core);
-    completions = u_drive.completions;
-    u_drive.release_cqe(tag_b);
-    while (u_drive.completions == completions)
-      @(posedge clk_core);
-    u_host.answer_delay_fixed = 0;
-    link_reset(47.0, "link reset after a completion");
-    check_quiet("link reset after a completion");
-    u_drive.abort_window = 0;
-    traffic(3, 32, 8, 16, "tags reused after the completion reset");
-
-    // a queued command for a tag that still drains is refused with cause 5
-    u_drive.hold_new = 1;
-    sqes = u_drive.sqes;
-    issue(9, 0, pick_lba(16), 16);
-    wait_for("sqes", sqes + 1, "held command before the link reset");
-    u_drive.hold_new = 0;
-    errors_expected++;
-    c.tag = 9;
-    c.write = 0;
-    c.lba = pick_lba(8);
-    c.sectors = 8;
-    c.fua = 0;
-    c.prio = 0;
-    c.version = 0;
-    note("link reset with tag 9 held at the drive");
-    u_drive.abort_window = 1;
-    signature_owed++;
-    drains = irq_seen[IRQ_DRAIN_DONE];
-    u_host.drop_state(1);
-    fall(0, 1, 0);
-    u_host.first_queued_after_reset(c, 1);
-    #47;
-    rst_link_n = 1;
-    wait_for("refused", 1, "refused command for a draining tag");
-    u_drive.release_held();
-    wait_signature(0, "signature after the drain");
-    check(irq_seen[IRQ_DRAIN_DONE] > drains, "no DRAIN_DONE interrupt after the drain");
-    recover(9, CAUSE_BUSY_TAG, 0, "command for a draining tag");
-    traffic(4, 32, 8, 32, "tags reused after the refusal");
-    check_quiet("link resets");
-  endtask
-
-  task automatic apb_reset(real length, string what);
-    note($sformatf("%s: APB reset for %0.1f ns", what, length));
-    software_on = 0;
-    while (u_apb.busy)
-      @(posedge clk_apb);
-    fall(0, 0, 1);
-    #(length);
-    rst_apb_n = 1;
-
-    // access in the first cycle after the reset ends
-    u_apb.read_expect(REG_CTRL, 32'h0);
-    u_apb.read_expect(REG_IRQ_ENABLE, 32'h0);
-    u_apb.read_expect(REG_IRQ_STATUS, 32'h0);
-    u_apb.read_expect(REG_SQ_BASE_LO, 32'h0);
-    u_apb.read_expect(REG_DATA_BASE_HI, 32'h0);
-    u_apb.read_expect(REG_MBX_PAGE_CTRL, 32'h0);
-    u_apb.read_expect(REG_MBX_TX_CTRL, 32'h1);
-    check(!apb_irq, $sformatf("%s: apb_irq high after the reset", what));
-    u_apb.poll(REG_STATUS, 32'h1, 32'h1, 20, "CORE_READY a few cycles after the APB reset");
-    apb_write(REG_MBX_RX_CTRL, 32'h1);
-  endtask
-
-  task automatic restore_software();
-    configure(bases_now, ctrl_now);
-    apb_write(REG_IRQ_STATUS, 32'h7F);
-    apb_write(REG_IRQ_ENABLE, 32'h7F);
-    software_on = 1;
-  endtask
-
-  task automatic test_reset_apb();
-    int unsigned target;
-    time_limit = 10ms;
-    u_drive.r_stall_percent = 5;
-    u_drive.b_stall_percent = 5;
-    bring_up(1, 1);
-    for (int i = 0; i < 3; i++) begin
-      for (int j = 0; j < i; j++) begin
-        apb_write(REG_COMMIT, 32'h1);
-        wait_commit();
-      end
-      target = u_host.completed + 6;
-      background(6, 32);
-      #($urandom_range(2000, 8000) * 1ns);
-      apb_reset(70.0 + $urandom_range(0, 50), $sformatf("APB reset after %0d commits", i + 1));
-      wait_until_done(target, "traffic across the APB reset");
-      restore_software();
-      traffic(3, 32, 8, 16, "traffic after the APB reset");
-    end
-
-    // a lent page goes back when the APB domain resets
-    lend_page();
-    check_free_pages(NUM_PAGES - 1, "page lent");
-    apb_reset(70.0, "APB reset with a page lent");
-    check_free_pages(NUM_PAGES, "page returned by the APB reset");
-    restore_software();
-    traffic(4, 32, 8, 32, "traffic after the last APB reset");
-    check_quiet("APB resets");
-  endtask
-
-  // Find which base set the core holds from the PRPs of a three-chunk command.
-  task automatic check_whole_configuration(string what);
-    int unsigned target;
-    model.accept_either(BASES_A.prp, BASES_A.data, BASES_B.prp, BASES_B.data);
-    target = u_host.completed + 1;
-    issue(pick_free_tag(), 0, pick_lba(17), 17);
-    wait_until_done(target, what);
-    check(model.either_matched, $sformatf("%s: the SQE's PRPs mix two configurations", what));
-  endtask
-
-  task automatic test_reset_sweep();
-    bases_t next;
-    int unsigned signatures;
-    logic [31:0] fis[5];
-    int unsigned previous;
-    logic [31:0] value;
-    time_limit = 20ms;
-    link_spread = 0.005;
-
-    // power-up from a random state with all resets at the APB minimum, then each alone at its minimum
-    bring_up(1, 1);
-    traffic(3, 32, 8, 16, "after power-up");
-    traffic_then_wait(4, 2, 5);
-    core_reset(47.0, "core reset at its minimum");
-    traffic(2, 32, 8, 16, "after the minimum core reset");
-    traffic_then_wait(4, 2, 5);
-    link_reset(47.0, "link reset at its minimum");
-    u_drive.abort_window = 0;
-    traffic(2, 32, 8, 16, "after the minimum link reset");
-    apb_reset(70.0, "APB reset at its minimum");
-    restore_software();
-    traffic(2, 32, 8, 16, "after the minimum APB reset");
-
-    // core and link together, then all three together
-    traffic_then_wait(4, 2, 5);
-    note("core and link resets together at their minimum");
-    signature_owed++;
-    u_drive.abort_window = 1;
-    u_drive.first_access = 1;
-    signatures = u_host.signatures;
-    assert_resets(1, 1, 0, 47.0);
-    u_apb.poll(REG_STATUS, 32'h1, 32'h1, 400, "CORE_READY after core and link resets");
-    wait_signature(signatures, "core and link resets");
-    u_drive.abort_window = 0;
-    traffic(2, 32, 8, 16, "after core and link resets");
-    traffic_then_wait(4, 2, 5);
-    note("all three resets together at the APB minimum");
-    software_on = 0;
-    while (u_apb.busy)
-      @(posedge clk_apb);
-    signatures = u_host.signatures;
-    u_drive.abort_window = 1;
-    assert_resets(1, 1, 1, 70.0);
-    signature_owed++;
-    restore_software();
-    wait_signature(signatures, "all resets together");
-    u_drive.abort_window = 0;
-    traffic(2, 32, 8, 16, "after all resets together");
-    check_quiet("resets at their minimum");
-
-    // APB reset in each APB cycle of a commit: the core takes all of it or none
-    for (int k = 0; k < 8; k++) begin
-      next = (k % 2 == 0) ? BASES_B : BASES_A;
-      write_bases(next);
-      software_on = 0;
-      while (u_apb.busy)
-        @(posedge clk_apb);
-      fork
-        apb_write(REG_COMMIT, 32'h1);
-      join_none
-      repeat (k + 1)
-        @(posedge clk_apb);
-      fall(0, 0, 1);
-      #70;
-      rst_apb_n = 1;
-      #1;
-      check_whole_configuration($sformatf("APB reset %0d cycles into a commit", k));
-      bases_now = next;
-      restore_software();
-    end
-
-    // core reset in each core cycle of a commit crossing
-    for (int k = 0; k < 24; k += 3) begin
-      next = (k % 2 == 0) ? BASES_B : BASES_A;
-      write_bases(next);
+  // Software, host-side helpers and runs, kept in a class so that each task stays out of line
+  class bench_runs;
+
+    function logic [31:0] identify_word(int unsigned index);
+      logic [15:0] low;
+      logic [15:0] high;
+      low = 16'(index * 2) ^ 16'h4D53;
+      high = 16'(index * 2 + 1) ^ 16'h4E42;
+      if (index == 37)
+        return {16'h0000, 16'h001F};
+      if (index == 38)
+        return {16'h0000, 16'h0100};
+      return {high, low};
+    endfunction
+
+    // Build the NCQ command error log for a tag, with its checksum in the last byte.
+    function void error_log(int unsigned tag, output logic [31:0] words[$]);
+      logic [7:0] sum;
+      words.delete();
+      for (int i = 0; i < 128; i++)
+        words.push_back(32'h0);
+      words[0] = {8'h04, 8'h41, 8'h00, 3'b000, tag[4:0]};
+      sum = 0;
+      for (int i = 0; i < 127; i++)
+        sum = sum + words[i][7:0] + words[i][15:8] + words[i][23:16] + words[i][31:24];
+      sum = sum + words[127][7:0] + words[127][15:8] + words[127][23:16];
+      words[127][31:24] = 8'h00 - sum;
+    endfunction
+
+    task apb_write(logic [11:0] address, logic [31:0] data);
+      u_apb.write(address, data);
+    endtask
+
+    task apb_read(logic [11:0] address, output logic [31:0] data);
+      u_apb.read(address, data);
+    endtask
+
+    task write_bases(bases_t b);
+      apb_write(REG_SQ_BASE_LO, b.sq[31:0]);
+      apb_write(REG_SQ_BASE_HI, {24'h0, b.sq[39:32]});
+      apb_write(REG_CQ_BASE_LO, b.cq[31:0]);
+      apb_write(REG_CQ_BASE_HI, {24'h0, b.cq[39:32]});
+      apb_write(REG_PRP_BASE_LO, b.prp[31:0]);
+      apb_write(REG_PRP_BASE_HI, {24'h0, b.prp[39:32]});
+      apb_write(REG_DATA_BASE_LO, b.data[31:0]);
+      apb_write(REG_DATA_BASE_HI, {24'h0, b.data[39:32]});
+    endtask
+
+    task wait_commit();
+      u_apb.poll(REG_COMMIT, 32'h1, 32'h0, 200, "COMMIT done");
+      u_apb.poll(REG_STATUS, 32'h1, 32'h1, 200, "CORE_READY");
+    endtask
+
+    // Write a full configuration and commit it.
+    task configure(bases_t b, logic [2:0] ctrl);
+      write_bases(b);
+      apb_write(REG_CTRL, {29'h0, ctrl});
       apb_write(REG_COMMIT, 32'h1);
-      repeat (k)
-        @(posedge clk_core);
-      assert_resets(1, 0, 0, 47.0);
       wait_commit();
-      bases_now = next;
-      model.set_config(next.sq, next.cq, next.prp, next.data, ctrl_now[1], ctrl_now[2]);
-      one_command(0, 17, $sformatf("core reset %0d cycles into a commit", k));
-    end
+      bases_now = b;
+      ctrl_now = ctrl;
+      model.set_config(b.sq, b.cq, b.prp, b.data, ctrl[1], ctrl[2]);
+    endtask
 
-    // link reset in each link cycle of a command crossing into the core
-    for (int k = 0; k < 10; k += 2) begin
-      issue(pick_free_tag(), k % 4 == 0, pick_lba(8), 8);
-      while (!(link_rx_valid && link_rx_sof))
-        @(posedge clk_link);
-      repeat (k)
-        @(posedge clk_link);
-      link_reset(47.0, $sformatf("link reset %0d cycles into a command", k), 0);
-      check_quiet($sformatf("link reset %0d cycles into a command", k));
-      u_drive.abort_window = 0;
-      one_command(k % 4 != 0, 8, "command after the crossing reset");
-    end
+    task check_registers(bases_t b, logic [2:0] ctrl);
+      u_apb.read_expect(REG_ID, ID_VALUE);
+      u_apb.read_expect(REG_CTRL, {29'h0, ctrl});
+      u_apb.read_expect(REG_SQ_BASE_LO, {b.sq[31:12], 12'h0});
+      u_apb.read_expect(REG_SQ_BASE_HI, {24'h0, b.sq[39:32]});
+      u_apb.read_expect(REG_CQ_BASE_LO, {b.cq[31:10], 10'h0});
+      u_apb.read_expect(REG_CQ_BASE_HI, {24'h0, b.cq[39:32]});
+      u_apb.read_expect(REG_PRP_BASE_LO, {b.prp[31:12], 12'h0});
+      u_apb.read_expect(REG_PRP_BASE_HI, {24'h0, b.prp[39:32]});
+      u_apb.read_expect(REG_DATA_BASE_LO, {b.data[31:21], 21'h0});
+      u_apb.read_expect(REG_DATA_BASE_HI, {24'h0, b.data[39:32]});
+    endtask
 
-    // core reset in each core cycle of a command crossing in and its answer crossing out
-    for (int k = 0; k < 48; k += 6) begin
-      issue(pick_free_tag(), 0, pick_lba(8), 8);
-      while (!(link_rx_valid && link_rx_sof))
+    // Send one FIS through the transmit mailbox and wait for it to leave.
+    task mailbox_send(logic [31:0] words[], bit data, int unsigned data_words = 0);
+      int unsigned done_before;
+      logic [31:0] value;
+      int unsigned polls;
+      done_before = irq_seen[IRQ_MBX_TX_DONE];
+      for (int i = 0; i < words.size(); i++)
+        apb_write(REG_MBX_TX_FIS0 + 12'(4 * i), words[i]);
+      if (data)
+        apb_write(REG_MBX_TX_CTRL, {1'b1, 3'b0, 12'(data_words), 7'h0, 1'b1, 5'h0, 3'h0});
+      else
+        apb_write(REG_MBX_TX_CTRL, {1'b1, 3'b0, 12'h0, 7'h0, 1'b0, 5'h0, 3'(words.size())});
+      polls = 0;
+      do begin
+        apb_read(REG_MBX_TX_CTRL, value);
+        polls++;
+      end while (value[31] && polls < 2000);
+      check(!value[31], "software: mailbox FIS still busy");
+      polls = 0;
+      while (irq_seen[IRQ_MBX_TX_DONE] == done_before && polls < 200) begin
+        @(posedge clk_apb);
+        polls++;
+      end
+      check(irq_seen[IRQ_MBX_TX_DONE] != done_before, "software: no MBX_TX_DONE interrupt after a mailbox FIS");
+    endtask
+
+    task send_d2h(logic [7:0] status, logic [7:0] error, logic [15:0] count = 0, logic [23:0] lba = 0);
+      logic [31:0] fis[];
+      fis = new[5];
+      fis[0] = {error, status, 8'h40, FIS_REG_D2H};
+      fis[1] = {8'h00, lba};
+      fis[2] = 0;
+      fis[3] = {16'h0, count};
+      fis[4] = 0;
+      mailbox_send(fis, 0);
+    endtask
+
+    task lend_page();
+      int unsigned polls;
+      logic [31:0] value;
+      apb_write(REG_MBX_PAGE_CTRL, 32'h1);
+      polls = 0;
+      do begin
+        apb_read(REG_STATUS, value);
+        polls++;
+      end while (!value[ST_PAGE_LENT] && polls < 5000);
+      check(value[ST_PAGE_LENT], "software: no page lent");
+    endtask
+
+    task page_write(int unsigned index, logic [31:0] words[$]);
+      apb_write(REG_MBX_PAGE_ADDR, index);
+      foreach (words[i])
+        apb_write(REG_MBX_PAGE_DATA, words[i]);
+    endtask
+
+    task page_read(int unsigned index, int unsigned count, output logic [31:0] words[$]);
+      logic [31:0] value;
+      words.delete();
+      apb_write(REG_MBX_PAGE_ADDR, index);
+      for (int unsigned i = 0; i < count; i++) begin
+        apb_read(REG_MBX_PAGE_DATA, value);
+        words.push_back(value);
+      end
+    endtask
+
+    // Answer a PIO data-in command with a page of data.
+    task pio_data_in(logic [31:0] words[$]);
+      logic [31:0] fis[];
+      lend_page();
+      page_write(0, words);
+      fis = new[5];
+      fis[0] = {8'h00, 8'h58, 8'h60, FIS_PIO_SETUP};
+      fis[1] = 0;
+      fis[2] = 0;
+      fis[3] = {8'h50, 24'h0};
+      fis[4] = 32'(words.size() * 4);
+      mailbox_send(fis, 0);
+      mailbox_send(fis, 1, words.size());
+      apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+    endtask
+
+    task pio_data_out(int unsigned bytes);
+      logic [31:0] fis[];
+      logic [31:0] value;
+      int unsigned polls;
+      apb_write(REG_MBX_PAGE_CTRL, 32'h3);
+      polls = 0;
+      do begin
+        apb_read(REG_STATUS, value);
+        polls++;
+      end while (!value[ST_PAGE_LENT] && polls < 5000);
+      check(value[ST_PAGE_LENT], "software: no page lent for PIO data-out");
+      fis = new[5];
+      fis[0] = {8'h00, 8'h58, 8'h40, FIS_PIO_SETUP};
+      fis[1] = 0;
+      fis[2] = 0;
+      fis[3] = {8'h50, 24'h0};
+      fis[4] = bytes;
+      mailbox_send(fis, 0);
+      polls = 0;
+      do begin
+        apb_read(REG_MBX_PAGE_CTRL, value);
+        polls++;
+      end while (value[1] && polls < 5000);
+      check(!value[1], "software: RX_DATA did not clear after the host's Data FIS");
+      page_read(0, bytes / 4, pio_out_seen);
+      apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+      send_d2h(8'h50, 8'h00);
+    endtask
+
+    task wait_status_clear(int bit_index, string what);
+      u_apb.poll(REG_STATUS, 32'h1 << bit_index, 32'h0, 20000, what);
+    endtask
+
+    // Serve one command from the receive mailbox, as the drive's firmware does.
+    task serve_mailbox();
+      logic [31:0] fis[5];
+      logic [7:0] command;
+      logic [15:0] features;
+      logic [15:0] count;
+      logic [31:0] info;
+      logic [31:0] words[$];
+      logic [2:0] ctrl;
+      for (int i = 0; i < 5; i++)
+        apb_read(REG_MBX_RX_FIS0 + 12'(4 * i), fis[i]);
+      apb_write(REG_MBX_RX_CTRL, 32'h1);
+      command = fis[0][23:16];
+      features = {fis[2][31:24], fis[0][31:24]};
+      count = fis[3][15:0];
+      note($sformatf("software: mailbox command %02h features %04h count %04h", command, features, count));
+      case (command)
+        ATA_SET_FEATURES: begin
+          ctrl = ctrl_now;
+          if (features[6:0] == 7'h10 && count[7:0] == 8'h02)
+            ctrl[1] = !features[7];
+          if (features[6:0] == 7'h10 && count[7:0] == 8'h01)
+            ctrl[2] = !features[7];
+          apb_write(REG_CTRL, {29'h0, ctrl});
+          apb_write(REG_COMMIT, 32'h1);
+          wait_commit();
+          ctrl_now = ctrl;
+          model.set_config(bases_now.sq, bases_now.cq, bases_now.prp, bases_now.data, ctrl[1], ctrl[2]);
+          send_d2h(8'h50, 8'h00);
+        end
+        ATA_IDENTIFY:
+          pio_data_in(identify_data);
+        ATA_READ_LOG_EXT: begin
+          apb_read(REG_ERR_INFO, info);
+          err_info_seen = info;
+          error_log(info[4:0], words);
+          pio_data_in(words);
+          wait_status_clear(ST_DRAIN, "DRAIN clear before ERR_CLEAR");
+          apb_write(REG_ERR_CLEAR, 32'h1);
+          error_cleared = 1;
+        end
+        ATA_FLUSH_CACHE: begin
+          int unsigned previous;
+          previous = irq_seen[IRQ_FLUSH_DONE];
+          apb_write(REG_FLUSH, 32'h1);
+          while (irq_seen[IRQ_FLUSH_DONE] == previous)
+            @(posedge clk_apb);
+          apb_read(REG_FLUSH_STATUS, info);
+          flush_status_seen = info[14:0];
+          if (info[14:0] == 0)
+            send_d2h(8'h50, 8'h00);
+          else
+            send_d2h(8'h51, 8'h04);
+        end
+        8'h3F:
+          pio_data_out(pio_out_data.size() * 4);
+        8'hE5:
+          send_d2h(8'h50, 8'h00, 16'h00FF);
+        default:
+          send_d2h(8'h51, 8'h04);
+      endcase
+    endtask
+
+    // Interrupt service: count events and hand mailbox commands to the firmware thread.
+    task isr();
+      logic [31:0] status;
+      foreach (irq_seen[i])
+        irq_seen[i] = 0;
+      forever begin
+        while (!(software_on && apb_irq === 1'b1 && rst_apb_n === 1'b1))
+          @(posedge clk_apb);
+        apb_read(REG_IRQ_STATUS, status);
+        if (status != 0)
+          apb_write(REG_IRQ_STATUS, status);
+        for (int i = 0; i < 7; i++)
+          if (status[i])
+            irq_seen[i]++;
+        if (status[IRQ_ERROR]) begin
+          apb_read(REG_ERR_INFO, err_info_seen);
+          note($sformatf("software: error interrupt, ERR_INFO %08h", err_info_seen));
+          check(irq_seen[IRQ_ERROR] <= errors_expected, $sformatf("software: unexpected error, ERR_INFO %08h", err_info_seen));
+        end
+        if (status[IRQ_MBX_RX]) begin
+          logic [31:0] mailbox;
+          apb_read(REG_MBX_RX_CTRL, mailbox);
+          if (mailbox[0])
+            mailbox_waiting++;
+        end
+        repeat (2)
+          @(posedge clk_apb);
+      end
+    endtask
+
+    // Firmware: the signature after a link reset, then the mailbox.
+    task firmware();
+      forever begin
+        while (!(software_on && rst_apb_n === 1'b1 && (signature_owed > 0 || mailbox_waiting > mailbox_served)))
+          @(posedge clk_apb);
+        if (signature_owed > 0) begin
+          while (irq_seen[IRQ_LINK_RESET] <= link_resets_served && !signature_any)
+            @(posedge clk_apb);
+          if (irq_seen[IRQ_LINK_RESET] > link_resets_served)
+            link_resets_served++;
+          signature_any = 0;
+          wait_status_clear(ST_DRAIN, "DRAIN clear before the signature");
+          send_d2h(8'h50, 8'h01, 16'h0001, 24'h000001);
+          signature_owed--;
+        end else begin
+          serve_mailbox();
+          mailbox_served++;
+        end
+      end
+    endtask
+
+    function int pick_free_tag();
+      int unsigned start;
+      start = $urandom_range(0, NUM_TAGS - 1);
+      for (int unsigned i = 0; i < NUM_TAGS; i++)
+        if (!model.live[(start + i) % NUM_TAGS] && !model.part_open[(start + i) % NUM_TAGS])
+          return (start + i) % NUM_TAGS;
+      return -1;
+    endfunction
+
+    function int unsigned live_count();
+      int unsigned n;
+      n = 0;
+      for (int t = 0; t < NUM_TAGS; t++)
+        n += model.live[t];
+      return n;
+    endfunction
+
+    function longint unsigned pick_lba(int unsigned sectors);
+      longint unsigned lba;
+      for (int tries = 0; tries < 64; tries++) begin
+        lba = 8 * $urandom_range(0, (lba_space - sectors) / 8);
+        if (!model.range_busy(lba, sectors))
+          return lba;
+      end
+      return longint'(lba_space) + 8 * $urandom_range(0, 65535);
+    endfunction
+
+    task issue(int unsigned tag, bit write, longint unsigned lba, int unsigned sectors, bit fua = 0, bit crc_error = 0);
+      host_cmd_t c;
+      c = model.issue(tag, write, lba, sectors, fua, 2'($urandom_range(0, 3)));
+      u_host.queue_command(c, crc_error);
+    endtask
+
+    task issue_random(int unsigned min_sectors, int unsigned max_sectors);
+      int tag;
+      int unsigned sectors;
+      bit write;
+      tag = pick_free_tag();
+      sectors = 8 * $urandom_range(min_sectors / 8, max_sectors / 8);
+      if ($urandom_range(0, 99) < small_percent)
+        sectors = min_sectors;
+      write = $urandom_range(0, 99) < write_percent;
+      issue(tag, write, pick_lba(sectors), sectors, $urandom_range(0, 99) < fua_percent);
+    endtask
+
+    // Wait for a condition on the host or drive, failing when no progress is seen for too long.
+    task wait_until_done(int unsigned completions, string what);
+      realtime start;
+      start = $realtime;
+      while (u_host.completed < completions) begin
         @(posedge clk_link);
-      repeat (k)
+        if ($realtime - u_host.last_progress > progress_limit && $realtime - u_drive.last_progress > progress_limit
+            && $realtime - start > progress_limit) begin
+          fail($sformatf("%s: no progress for %0t, %0d of %0d commands done", what, progress_limit, u_host.completed, completions));
+          dump_state();
+          finish_run();
+        end
+      end
+    endtask
+
+    // Keep up to depth commands outstanding until count commands have been issued and done.
+    task traffic(int unsigned count, int unsigned depth, int unsigned min_sectors, int unsigned max_sectors, string what);
+      int unsigned target;
+      target = u_host.completed + count;
+      note($sformatf("%s: %0d commands of %0d to %0d sectors, %0d outstanding", what, count, min_sectors, max_sectors, depth));
+      for (int unsigned i = 0; i < count; i++) begin
+        while (live_count() >= depth || pick_free_tag() < 0 || u_host.requests.size() > 1)
+          @(posedge clk_link);
+        issue_random(min_sectors, max_sectors);
+        if ((i + 1) % 16 == 0)
+          note($sformatf("%s: %0d issued, %0d done", what, i + 1, u_host.completed - (target - count)));
+      end
+      wait_until_done(target, what);
+      note($sformatf("%s: all %0d done", what, count));
+    endtask
+
+    task wait_host_idle(string what);
+      realtime start;
+      start = $realtime;
+      while (!u_host.idle() && $realtime - start < progress_limit)
+        @(posedge clk_link);
+      check(u_host.idle(), $sformatf("%s: host not idle (SActive %08h, requests %0d)", what, u_host.sactive, u_host.requests.size()));
+    endtask
+
+    task wait_drive_idle(string what);
+      realtime start;
+      start = $realtime;
+      while (!u_drive.idle() && $realtime - start < progress_limit)
         @(posedge clk_core);
-      core_reset(47.0, $sformatf("core reset %0d core cycles into a command", k));
-      check_quiet($sformatf("core reset %0d core cycles into a command", k));
-      one_command(1, 8, "command after the crossing reset");
-    end
+      check(u_drive.idle(), $sformatf("%s: drive not idle (%0d commands, CQ head %0d tail %0d)", what, u_drive.active.num(),
+                                      u_drive.cq_head, u_drive.cq_tail));
+    endtask
 
-    // APB reset in each APB cycle of a mailbox event crossing
-    for (int k = 0; k < 8; k++) begin
+    // Check that every page is free and no error or drain is left.
+    task check_quiet(string what);
+      logic [31:0] status;
+      wait_host_idle(what);
+      wait_drive_idle(what);
+      repeat (20)
+        @(posedge clk_apb);
+      apb_read(REG_STATUS, status);
+      check(status[12:8] == NUM_PAGES && !status[ST_DRAIN] && !status[ST_ERROR] && status[ST_CORE_READY],
+            $sformatf("%s: STATUS %08h, expected all %0d pages free, no drain, no error", what, status, NUM_PAGES));
+    endtask
+
+    // Send a non-queued command and wait for its answer.
+    task nonqueued(logic [7:0] command, logic [15:0] features, logic [15:0] count, longint unsigned lba, int response,
+                             logic [7:0] status, logic [7:0] error = 0);
+      logic [31:0] fis[5];
+      int unsigned previous;
+      realtime start;
+      command_fis(fis, command, features, lba, count, 8'h40);
+      previous = u_host.nonqueued_done;
+      u_host.queue_nonqueued(fis, response, status, error);
+      start = $realtime;
+      while (u_host.nonqueued_done == previous && $realtime - start < progress_limit)
+        @(posedge clk_link);
+      check(u_host.nonqueued_done != previous, $sformatf("host: no answer to command %02h", command));
+      while (mailbox_served < mailbox_waiting && $realtime - start < progress_limit)
+        @(posedge clk_apb);
+    endtask
+
+    task set_features(bit auto_activate, bit buffer_offsets);
+      note($sformatf("host: SET FEATURES auto-activate %0b, buffer offsets %0b", auto_activate, buffer_offsets));
+      nonqueued(ATA_SET_FEATURES, auto_activate ? 16'h0010 : 16'h0090, 16'h0002, 0, 0, 8'h50);
+      nonqueued(ATA_SET_FEATURES, buffer_offsets ? 16'h0010 : 16'h0090, 16'h0001, 0, 0, 8'h50);
+      check(model.auto_activate == auto_activate && model.buffer_offsets == buffer_offsets, "software: features not applied");
+    endtask
+
+    // Recover from an NCQ error as a host does: read the error log, then reuse the tags.
+    task recover(int unsigned tag, int cause, logic [14:0] status, string what);
+      logic [31:0] log_words[$];
+      realtime start;
+      start = $realtime;
+      while (!u_host.error_state && $realtime - start < progress_limit)
+        @(posedge clk_link);
+      check(u_host.error_state, $sformatf("%s: the host saw no error SDB or refused command", what));
+      start = $realtime;
+      while (irq_seen[IRQ_ERROR] < errors_expected && $realtime - start < progress_limit)
+        @(posedge clk_apb);
+      apb_read(REG_ERR_INFO, err_info_seen);
+      check(err_info_seen[4:0] == tag && err_info_seen[11:8] == cause && err_info_seen[30:16] == status,
+            $sformatf("%s: ERR_INFO %08h, expected tag %0d cause %0d status %0h", what, err_info_seen, tag, cause, status));
+      error_log(tag, log_words);
+      u_host.expect_pio_data(log_words);
+      error_cleared = 0;
+      nonqueued(ATA_READ_LOG_EXT, 16'h0000, 16'h0001, 64'h10, 1, 8'h50);
+      u_host.abort_outstanding();
+      start = $realtime;
+      while (!error_cleared && $realtime - start < progress_limit)
+        @(posedge clk_apb);
+      check(error_cleared, $sformatf("%s: software did not clear the error", what));
+      u_drive.abort_window = 0;
+      note($sformatf("%s: recovered", what));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Resets
+
+    // Assert resets; a fall on a clock edge of its own domain is not judged at that edge.
+    function void fall(bit core, bit link, bit apb);
+      if (core) begin
+        core_reset_fall = $realtime;
+        rst_core_n = 0;
+      end
+      if (link) begin
+        link_reset_fall = $realtime;
+        rst_link_n = 0;
+      end
+      if (apb) begin
+        apb_reset_fall = $realtime;
+        rst_apb_n = 0;
+      end
+    endfunction
+
+    task assert_resets(bit core, bit link, bit apb, real length);
+      if (core) begin
+        u_host.drop_state(0);
+        model.reset_tags();
+      end
+      if (link)
+        u_host.drop_state(1);
+      fall(core, link, apb);
+      #(length);
+      if (core)
+        rst_core_n = 1;
+      if (link)
+        rst_link_n = 1;
+      if (apb)
+        rst_apb_n = 1;
+    endtask
+
+    task power_up(real length);
+      #0.05;
+      fall(1, 1, 1);
+      #(length);
+      rst_core_n = 1;
+      rst_link_n = 1;
+      rst_apb_n = 1;
+      repeat (4)
+        @(posedge clk_apb);
+      u_apb.read_expect(REG_ID, ID_VALUE);
+      apb_write(REG_IRQ_ENABLE, 32'h7F);
+      software_on = 1;
+    endtask
+
+    task bring_up(bit auto_activate, bit buffer_offsets);
+      power_up(70.0);
+      configure(BASES_A, CTRL_ENABLE);
+      set_features(auto_activate, buffer_offsets);
+    endtask
+
+    task dump_state();
+      logic [31:0] status;
+      u_host.dump();
+      u_drive.dump();
+      note($sformatf("ports: AR %0b/%0b at %0h, AW %0b/%0b at %0h, W %0b/%0b, R %0b/%0b, B %0b/%0b, rx %0b/%0b, tx %0b/%0b",
+                     s_axi_arvalid, s_axi_arready, s_axi_araddr, s_axi_awvalid, s_axi_awready, s_axi_awaddr, s_axi_wvalid, s_axi_wready,
+                     s_axi_rvalid, s_axi_rready, s_axi_bvalid, s_axi_bready, link_rx_valid, link_rx_ready, link_tx_valid, link_tx_ready));
+      if (!u_apb.busy && rst_apb_n) begin
+        logic [31:0] pending;
+        logic [31:0] enabled;
+        apb_read(REG_STATUS, status);
+        apb_read(REG_IRQ_STATUS, pending);
+        apb_read(REG_IRQ_ENABLE, enabled);
+        note($sformatf("STATUS %08h, IRQ_STATUS %08h, IRQ_ENABLE %08h, apb_irq %0b, software %0b, mailbox %0d of %0d served",
+                       status, pending, enabled, apb_irq, software_on, mailbox_served, mailbox_waiting));
+      end
+    endtask
+
+    task finish_run();
+      note($sformatf("summary: %0d checks, %0d errors, %0d commands done, %0d SQEs, %0d CQEs (%0d with error), %0d SDBs",
+                     check_count, error_count, u_host.completed, u_drive.sqes, u_drive.completions, u_drive.error_completions,
+                     u_host.sdb_count));
+      note($sformatf("interrupts: error %0d, mailbox %0d, transmit done %0d, flush %0d, drain done %0d, link reset %0d, page lent %0d",
+                     irq_seen[IRQ_ERROR], irq_seen[IRQ_MBX_RX], irq_seen[IRQ_MBX_TX_DONE], irq_seen[IRQ_FLUSH_DONE], irq_seen[IRQ_DRAIN_DONE],
+                     irq_seen[IRQ_LINK_RESET], irq_seen[IRQ_PAGE_LENT]));
+      if (error_count == 0 && check_count > 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    task watchdog();
+      forever begin
+        #1us;
+        if ($realtime > time_limit) begin
+          fail($sformatf("watchdog: run %s passed its limit of %0t", test_name, time_limit));
+          dump_state();
+          finish_run();
+        end
+        if (error_count > 0 && $realtime - u_host.last_progress > 100us && $realtime - u_drive.last_progress > 100us) begin
+          note("watchdog: no progress for 100 us after an error");
+          dump_state();
+          finish_run();
+        end
+      end
+    endtask
+
+    task report_throughput();
+      realtime window;
+      real mbps;
+      window = u_host.last_data_time - u_host.first_data_time + link_period * 1ns;
+      mbps = (window > 0) ? u_host.payload_bytes / (window / 1us) : 0.0;
+      note($sformatf("workload: %0d payload bytes from %0t to %0t", u_host.payload_bytes, u_host.first_data_time, u_host.last_data_time));
+      check(u_host.payload_bytes > 0, "workload: no Data FIS moved");
+      if (mbps < 585.0)
+        note($sformatf("workload: %0.1f MB/s is below the 585 MB/s goal", mbps));
+      $display("FIGURE link_mbps %0.1f", mbps);
+    endtask
+
+    function int unsigned count_of(string name);
+      case (name)
+        "probes": return u_drive.probes_done;
+        "sqes": return u_drive.sqes;
+        "completions": return u_drive.completions;
+        "slverr": return u_drive.slverr_bursts;
+        "answers": return u_host.nonqueued_done;
+        "refused": return u_host.refused_count;
+        "sdbs": return u_host.sdb_count;
+        "signatures": return u_host.signatures;
+        "errors": return irq_seen[IRQ_ERROR];
+        default: return 0;
+      endcase
+    endfunction
+
+    task wait_for(string name, int unsigned target, string what);
+      realtime start;
+      start = $realtime;
+      while (count_of(name) < target && $realtime - start < progress_limit)
+        @(posedge clk_link);
+      check(count_of(name) >= target, $sformatf("%s: %s still %0d, expected %0d", what, name, count_of(name), target));
+    endtask
+
+    // Issue one command on a free tag and wait for its SDB.
+    task one_command(bit write, int unsigned sectors, string what, bit fua = 0);
+      int unsigned target;
+      target = u_host.completed + 1;
+      issue(pick_free_tag(), write, pick_lba(sectors), sectors, fua);
+      wait_until_done(target, what);
+    endtask
+
+    // Start commands on free tags without waiting for them.
+    task background(int unsigned count, int unsigned max_sectors);
+      for (int unsigned i = 0; i < count; i++)
+        if (pick_free_tag() >= 0)
+          issue_random(8, max_sectors);
+    endtask
+
+    task check_free_pages(int unsigned expected, string what);
+      logic [31:0] status;
+      repeat (8)
+        @(posedge clk_apb);
+      apb_read(REG_STATUS, status);
+      check(status[12:8] == expected, $sformatf("%s: FREE_PAGES %0d, expected %0d", what, status[12:8], expected));
+    endtask
+
+    task test_workload();
+      int unsigned commands;
+      commands = 36;
+      void'($value$plusargs("commands=%d", commands));
+      time_limit = 20ms;
+      bring_up(1, 1);
+      lba_space = 65536;
+      small_percent = 60;
+      traffic(commands, 32, 8, 128, "workload");
+      check_quiet("workload");
+      report_throughput();
+    endtask
+
+    task test_features();
+      int unsigned target;
+      int unsigned setups;
+      int unsigned activates;
+      time_limit = 10ms;
+
+      // auto-activate off: a DMA Activate before each host Data FIS
+      bring_up(0, 1);
+      activates = u_host.activate_count;
+      one_command(1, 32, "16 KB write, auto-activate off");
+      check(u_host.activate_count - activates == 4, $sformatf("16 KB write, auto-activate off: %0d DMA Activates, expected 4",
+                                                             u_host.activate_count - activates));
+      traffic(6, 32, 8, 32, "auto-activate off");
+
+      // offsets off: one DMA Setup for a 256-sector read
+      set_features(1, 0);
+      setups = u_host.setup_count;
+      one_command(0, 256, "256-sector read, offsets off");
+      check(u_host.setup_count - setups == 1, $sformatf("256-sector read, offsets off: %0d DMA Setups, expected 1",
+                                                        u_host.setup_count - setups));
+
+      // a 64 KB write with auto-activate needs an activate for each later 8 KB
+      activates = u_host.activate_count;
+      one_command(1, 128, "64 KB write, offsets off");
+      check(u_host.activate_count - activates == 7, $sformatf("64 KB write, auto-activate on, offsets off: %0d DMA Activates, expected 7",
+                                                             u_host.activate_count - activates));
+
+      // two 8 KB reads and two 8 KB writes at once
+      target = u_host.completed + 4;
+      for (int i = 0; i < 4; i++)
+        issue(pick_free_tag(), i % 2, pick_lba(16), 16);
+      wait_until_done(target, "two 8 KB reads and writes, offsets off");
+      traffic(6, 32, 8, 64, "offsets off");
+
+      // both off: 32 writes of 8 KB at once
+      set_features(0, 0);
+      target = u_host.completed + 32;
+      for (int i = 0; i < 32; i++)
+        issue(i, 1, pick_lba(16), 16);
+      wait_until_done(target, "32 writes of 8 KB, both off");
+      traffic(6, 32, 8, 32, "both off");
+      check_quiet("features");
+    endtask
+
+    task test_long();
+      int unsigned target;
+      int unsigned parts;
+      int unsigned setups;
+      time_limit = 10ms;
+      bring_up(1, 1);
+
+      // 129 and 256 sectors with offsets on, among short commands
+      target = u_host.completed + 2;
+      issue(pick_free_tag(), 0, pick_lba(129), 129, 1);
+      issue(pick_free_tag(), 1, pick_lba(256), 256);
+      traffic(4, 32, 8, 16, "short commands beside long ones");
+      wait_until_done(target, "129-sector read and 256-sector write");
+      check_quiet("long commands");
+
+      // count 0 is 65,536 sectors: check its single DMA Setup and first parts, then end it with COMRESET
+      set_features(1, 0);
+      setups = u_host.setup_count;
+      parts = u_drive.completions;
+      u_drive.abort_window = 1;
+      issue(13, 1, 64'h10_0000, 65536, 1);
+      while (u_drive.completions < parts + 2)
+        @(posedge clk_link);
+      check(u_host.setup_count == setups + 1, "65,536-sector write: one DMA Setup expected so far");
+      check(model.parts_completed[13] == 2, $sformatf("65,536-sector write: %0d parts done at the drive, expected 2", model.parts_completed[13]));
+      link_reset(47.0, "65,536-sector write cut short");
+      check_quiet("65,536-sector write cut short");
+      u_drive.abort_window = 0;
+      target = u_host.completed + 1;
+      issue(2, 0, 64'h10_0000, 16);
+      wait_until_done(target, "read back the long write's first part");
+    endtask
+
+    // Not among the listed runs: 32 MB at the line rate is 56 ms of simulated time.
+    task test_huge();
+      int unsigned target;
+      time_limit = 100ms;
+      progress_limit = 400us;
+      bring_up(1, 1);
+      note("huge: one write of 65,536 sectors (count 0), alone on the link");
+      target = u_host.completed + 1;
+      issue(13, 1, 64'h10_0000, 65536, 1);
+      wait_until_done(target, "65,536-sector write");
+      check(model.parts_completed[13] == 512, $sformatf("huge: %0d parts completed, expected 512", model.parts_completed[13]));
+      target = u_host.completed + 2;
+      issue(2, 0, 64'h10_0000, 16);
+      issue(3, 0, 64'h10_0000 + 65536 - 16, 16);
+      wait_until_done(target, "read back the ends of the long write");
+      check_quiet("huge");
+    endtask
+
+    task test_errors_link();
+      int unsigned target;
+      int unsigned errors;
+      logic [31:0] info;
+      host_cmd_t c;
+      time_limit = 10ms;
+      bring_up(1, 1);
+
+      // CRC on a command FIS: the host sends it again and the block acts once
+      target = u_host.completed + 1;
+      issue(pick_free_tag(), 1, pick_lba(8), 8, 0, 1);
+      wait_until_done(target, "command FIS with a CRC error");
+
+      // R_ERR on a Register D2H, on a read's DMA Setup (M1) and on an SDB: each is sent again
+      u_host.rerr_count[FIS_REG_D2H] = 1;
+      one_command(0, 8, "R_ERR on a Register D2H");
+      u_host.rerr_count[FIS_DMA_SETUP] = 1;
+      one_command(0, 8, "R_ERR on a read's DMA Setup");
+      u_host.rerr_count[FIS_SDB] = 1;
+      target = u_host.completed + 3;
+      background(3, 8);
+      wait_until_done(target, "R_ERR on an SDB");
+      check(u_host.rerr_count[FIS_SDB] == 0, "R_ERR on an SDB: no SDB was answered with R_ERR");
+
+      // R_ERR on a DMA Activate, with auto-activate off
+      set_features(0, 1);
+      u_host.rerr_count[FIS_DMA_ACTIVATE] = 1;
+      one_command(1, 8, "R_ERR on a DMA Activate");
+      set_features(1, 1);
+
+      // CRC on a received Data FIS ends its tag with cause 2; a queued command in the error state is refused
+      errors_expected++;
+      u_drive.abort_window = 1;
+      background(3, 16);
+      u_host.crc_next_data = 1;
+      issue(pick_free_tag(), 1, pick_lba(16), 16);
+      while (u_host.crc_next_data)
+        @(posedge clk_link);
+      wait_for("errors", errors_expected, "CRC on a Data FIS");
+      errors = irq_seen[IRQ_ERROR];
+      apb_read(REG_ERR_INFO, info);
+      c = model.issue(pick_free_tag(), 0, pick_lba(8), 8, 0, 0);
+      u_host.queue_command(c, 0, 1);
+      wait_for("refused", u_host.refused_count + 1, "queued command in the error state");
+      u_apb.read_expect(REG_ERR_INFO, info);
+      check(irq_seen[IRQ_ERROR] == errors, "queued command in the error state raised another error");
+      recover(u_host.crc_tag, CAUSE_DATA_CRC, 0, "CRC on a Data FIS");
+      traffic(6, 32, 8, 16, "tags reused after the CRC error");
+
+      // R_ERR on a Data FIS ends its tag with cause 3
+      errors_expected++;
+      u_drive.abort_window = 1;
+      write_percent = 0;
+      background(3, 16);
+      write_percent = 50;
+      u_host.rerr_count[FIS_DATA] = 1;
+      while (u_host.rerr_count[FIS_DATA] != 0)
+        @(posedge clk_link);
+      recover(u_host.rerr_tag[FIS_DATA], CAUSE_DATA_RERR, 0, "R_ERR on a Data FIS");
+
+      // three SDBs in a row with R_ERR: cause 4, tag 0, and their bits dropped
+      errors_expected++;
+      u_drive.abort_window = 1;
+      u_host.rerr_count[FIS_SDB] = 3;
+      background(4, 8);
+      while (u_host.rerr_count[FIS_SDB] != 0)
+        @(posedge clk_link);
+      recover(0, CAUSE_RETRIES, 0, "three SDBs with R_ERR");
+
+      // a DMA Setup with R_ERR on every try: cause 4 with its tag
+      errors_expected++;
+      u_drive.abort_window = 1;
+      u_host.rerr_count[FIS_DMA_SETUP] = 4;
+      background(3, 16);
+      while (u_host.rerr_count[FIS_DMA_SETUP] != 0)
+        @(posedge clk_link);
+      recover(u_host.rerr_tag[FIS_DMA_SETUP], CAUSE_RETRIES, 0, "DMA Setup with R_ERR on every try");
+      traffic(6, 32, 8, 32, "tags reused after the errors");
+      check_quiet("link errors");
+    endtask
+
+    // Make the drive fail one command in the given way among other traffic, then recover.
+    task drive_error(int kind, bit write, int unsigned sectors, logic [14:0] status, int unsigned others, string what);
+      int tag;
+      errors_expected++;
+      u_drive.abort_window = 1;
+      background(others, 16);
+      tag = pick_free_tag();
+      u_drive.inject(tag, kind, status);
+      issue(tag, write, pick_lba(sectors), sectors);
+      recover(tag, CAUSE_CQE_STATUS, (kind == INJECT_CQE_STATUS || kind == INJECT_CQE_EARLY) ? status : STATUS_TRANSFER_ERROR, what);
+    endtask
+
+    task test_errors_drive();
+      int unsigned sqes;
+      int unsigned probes;
+      logic [39:0] outside;
+      logic [31:0] pattern[$];
+      logic [31:0] words[$];
+      int unsigned target;
+      int unsigned tag;
+      time_limit = 10ms;
+      u_drive.r_stall_percent = 10;
+      u_drive.b_stall_percent = 10;
+      u_drive.w_gap_percent = 10;
+      u_drive.burst_sizes = '{256, 1024, 4096};
+      bring_up(1, 1);
+
+      // accesses that no command owns
+      probes = u_drive.probes_done;
+      outside = bases_now.sq ^ 40'h80_0000_0000;
+      u_drive.probe(0, outside, 4, EXPECT_SLVERR);
+      u_drive.probe(1, outside + 40'h100, 2, EXPECT_SLVERR);
+      u_drive.probe(1, bases_now.sq + 40'd320, 4, EXPECT_SLVERR);
+      u_drive.probe(1, bases_now.prp + 40'd384, 2, EXPECT_SLVERR);
+      u_drive.probe(0, bases_now.data + 40'h7_0000, 16, EXPECT_SLVERR);
+      u_drive.probe(1, bases_now.data + 40'h7_1000, 16, EXPECT_SLVERR);
+      u_drive.probe(0, bases_now.data + 40'h20_0000, 4, EXPECT_SLVERR);
+      wait_for("probes", probes + 7, "probes outside every command");
+
+      // a write to the SQ window leaves the SQE, and the CQ window reads back
+      one_command(0, 8, "command before the ring probes");
+      u_drive.hold_new = 1;
+      sqes = u_drive.sqes;
+      issue(pick_free_tag(), 0, pick_lba(8), 8);
+      wait_for("sqes", sqes + 1, "held SQE");
+      probes = u_drive.probes_done;
+      u_drive.probe(1, bases_now.sq + 40'(u_drive.last_slot * 64), 4, EXPECT_SLVERR);
+      u_drive.probe(0, bases_now.sq + 40'(u_drive.last_slot * 64), 4, EXPECT_OKAY, u_drive.last_sqe_beats);
+      u_drive.probe(0, bases_now.cq + 40'(((u_drive.cq_tail + 63) % 64) * 16), 1, EXPECT_OKAY, u_drive.last_cqe_beats);
+      wait_for("probes", probes + 3, "SQ and CQ window probes");
+      target = u_host.completed + 1;
+      u_drive.hold_new = 0;
+      u_drive.release_held();
+      wait_until_done(target, "held command");
+
+      // a CQE with an error status, and each SLVERR case that ends a command
+      drive_error(INJECT_CQE_STATUS, 0, 16, 15'h0281, 3, "error CQE on a read");
+      traffic(4, 32, 8, 16, "tags reused after an error CQE");
+      drive_error(INJECT_CQE_STATUS, 1, 24, 15'h4002, 2, "error CQE on a write");
+      drive_error(INJECT_DIRECTION, 0, 16, 0, 1, "read of a read command's chunk");
+      drive_error(INJECT_DIRECTION, 1, 16, 0, 1, "write to a write command's chunk");
+      drive_error(INJECT_BEYOND_PART, 0, 9, 0, 1, "read command, bytes beyond the part");
+      drive_error(INJECT_BEYOND_PART, 1, 12, 0, 1, "write command, bytes beyond the part");
+      drive_error(INJECT_NEXT_CHUNK_EARLY, 0, 24, 0, 1, "next chunk before the chunk is requested");
+      drive_error(INJECT_CHUNK_TOO_FAR, 1, 24, 0, 1, "chunk beyond the next");
+      drive_error(INJECT_CHUNK_AGAIN, 0, 16, 0, 1, "a chunk requested twice");
+      check_quiet("SLVERR cases");
+
+      // a partial strobe leaves the page unchanged: hold all pages but one, mark that one through the mailbox
+      u_drive.hold_new = 1;
+      sqes = u_drive.sqes;
+      for (int i = 0; i < NUM_PAGES - 1; i++)
+        issue(i, 0, pick_lba(8), 8);
+      wait_for("sqes", sqes + NUM_PAGES - 1, "held commands");
+      u_drive.hold_new = 0;
+      check_free_pages(1, "one page left");
+      for (int i = 0; i < 64; i++)
+        pattern.push_back(32'hC0DE_0000 + i);
+      lend_page();
+      page_write(0, pattern);
+      apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+      check_free_pages(1, "page returned");
+      errors_expected++;
+      u_drive.abort_window = 1;
+      u_drive.partial_beat = 5;
+      tag = NUM_PAGES - 1;
+      u_drive.inject(tag, INJECT_PARTIAL_STROBE, 0);
+      issue(tag, 0, pick_lba(8), 8);
+      wait_for("errors", errors_expected, "partial strobe");
+      check_free_pages(1, "page freed after the partial strobe");
+      lend_page();
+      page_read(0, 64, words);
+      apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+      for (int i = 0; i < 64; i++)
+        if (i / 4 == 5)
+          check(words[i] == pattern[i], $sformatf("partial strobe: page DWORD %0d is %08h, expected the old %08h", i, words[i], pattern[i]));
+        else
+          check(words[i] == model.media_beat(u_drive.partial_lba, (i / 4) * 16)[32 * (i % 4) +: 32],
+                $sformatf("partial strobe: page DWORD %0d is %08h, expected the drive's data", i, words[i]));
+      u_drive.release_held();
+      recover(tag, CAUSE_CQE_STATUS, STATUS_TRANSFER_ERROR, "partial strobe");
+      check_quiet("partial strobe");
+
+      // repeated errors free the failing tag's pages every time
+      for (int i = 0; i < 6; i++) begin
+        drive_error(INJECT_CQE_EARLY, i % 2, 24, 15'h0002 + i, 0, $sformatf("repeated error %0d", i));
+        check_quiet($sformatf("repeated error %0d", i));
+      end
+      traffic(6, 32, 8, 32, "traffic after repeated errors");
+      check_quiet("drive errors");
+    endtask
+
+    task test_mailbox();
+      logic [31:0] fis[5];
+      int unsigned flushes;
+      int unsigned target;
+      logic [31:0] value;
+      time_limit = 10ms;
+      bring_up(1, 1);
+
+      // registers
+      check_registers(BASES_A, CTRL_ENABLE | CTRL_AUTO_ACT | CTRL_BUF_OFFSET);
+      u_apb.expect_slverr(0, 12'h0FC);
+      u_apb.expect_slverr(1, 12'h0FC);
+      u_apb.expect_slverr(0, REG_MBX_PAGE_DATA);
+      u_apb.expect_slverr(1, REG_MBX_PAGE_DATA);
+      apb_write(REG_ID, 32'h0);
+      u_apb.read_expect(REG_ID, ID_VALUE);
+      u_apb.read_expect(REG_ERR_CLEAR, 32'h0);
+      u_apb.read_expect(REG_FLUSH, 32'h0);
+
+      // IDENTIFY as PIO data-in through the lent page
+      identify_data.delete();
+      for (int i = 0; i < 128; i++)
+        identify_data.push_back(identify_word(i));
+      u_host.expect_pio_data(identify_data);
+      nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
+      check_free_pages(NUM_PAGES, "page returned after IDENTIFY");
+
+      // FLUSH CACHE, good and failing
+      flushes = u_drive.flushes;
+      nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
+      check(u_drive.flushes == flushes + 1 && flush_status_seen == 0, "flush: not seen by the drive, or bad status");
+      u_drive.inject(FLUSH_CID, INJECT_CQE_STATUS, 15'h0006);
+      nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h51, 8'h04);
+      check(flush_status_seen == 15'h0006, $sformatf("flush: FLUSH_STATUS %0h, expected 6", flush_status_seen));
+
+      // PIO data-out into the lent page
+      pio_out_data.delete();
+      for (int i = 0; i < 128; i++)
+        pio_out_data.push_back(32'h5A00_0000 ^ (i * 32'h0101_0101));
+      u_host.supply_pio_data(pio_out_data);
+      nonqueued(8'h3F, 0, 1, 64'h80, 2, 8'h50);
+      check(pio_out_seen == pio_out_data, "PIO data-out: the lent page does not hold the host's data");
+
+      // an unknown command is aborted, and a device control FIS is dropped
+      nonqueued(8'hB0, 16'h00D0, 0, 0, 0, 8'h51, 8'h04);
+      command_fis(fis, 8'h00, 0, 0, 0, 0);
+      fis[0][15] = 0;
+      u_host.queue_nonqueued(fis, 0, 0, 0);
+      repeat (200)
+        @(posedge clk_link);
+      check(u_host.awaiting_response, "device control FIS: the block answered it");
+      u_host.awaiting_response = 0;
+      one_command(0, 8, "command after a device control FIS");
+
+      // a non-queued command and a flush among queued traffic
+      u_host.allow_mixed = 1;
+      target = u_host.completed + 4;
+      background(4, 16);
+      u_host.expect_pio_data(identify_data);
+      nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
+      nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
+      wait_until_done(target, "queued traffic around mailbox commands");
+      u_host.allow_mixed = 0;
+
+      // READ LOG EXT after an NCQ error
+      drive_error(INJECT_CQE_STATUS, 1, 16, 15'h0285, 2, "error for READ LOG EXT");
+      u_apb.poll(REG_STATUS, 32'h1 << ST_ERROR, 32'h0, 20, "error state cleared after READ LOG EXT");
+
+      // SET FEATURES off and on again
+      set_features(0, 0);
+      traffic(3, 32, 8, 16, "features off");
+      set_features(1, 1);
+      traffic(3, 32, 8, 16, "features on");
+      check_quiet("mailbox");
+    endtask
+
+    task test_completions();
+      int unsigned target;
+      int unsigned sdbs;
+      int unsigned tag;
+      time_limit = 10ms;
+      bring_up(1, 1);
+
+      // B1: a read's CQE taken around the R_OK of its last Data FIS, swept over core cycles
+      u_host.answer_delay_fixed = 4;
+      for (int k = 0; k < 40; k += 4) begin
+        tag = pick_free_tag();
+        u_drive.hold_cqe[tag] = 1;
+        target = u_host.completed + 1;
+        issue(tag, 0, pick_lba(8), 8);
+        while (u_host.link_bytes[tag] < 4096 || !u_drive.cqe_waiting(tag))
+          @(posedge clk_core);
+        repeat (k)
+          @(posedge clk_core);
+        u_drive.release_cqe(tag);
+        wait_until_done(target, $sformatf("read CQE %0d core cycles after its last Data FIS", k));
+      end
+
+      // M4 and M5: a tag reused as soon as its SDB arrives, while that SDB's status is still on its way
+      u_host.answer_delay_fixed = 600;
+      u_host.hold_until_answer = 0;
+      for (int i = 0; i < 3; i++) begin
+        tag = pick_free_tag();
+        target = u_host.completed + 1;
+        sdbs = u_host.sdb_count;
+        issue(tag, i % 2, pick_lba(8), 8);
+        wait_until_done(target, "command before the reuse");
+        target = u_host.completed + 1;
+        issue(tag, 0, pick_lba(8), 8);
+        wait_until_done(target, $sformatf("tag %0d reused before its SDB's status", tag));
+      end
+      u_host.answer_delay_fixed = 0;
+      u_host.hold_until_answer = 1;
+
+      // delayed answers with all tags busy reuse each tag at once
+      u_host.answer_delay_max = 8;
+      traffic(12, 32, 8, 16, "delayed answers, tags reused at once");
+      u_host.answer_delay_max = 0;
+      check_quiet("completions");
+    endtask
+
+    // Issue a batch of commands and let them run for a random time before a reset.
+    task traffic_then_wait(int unsigned count, int unsigned min_us, int unsigned max_us);
+      background(count, 32);
+      #($urandom_range(min_us * 1000, max_us * 1000) * 1ns);
+    endtask
+
+    task wait_signature(int unsigned previous, string what);
+      realtime start;
+      start = $realtime;
+      while (u_host.signatures == previous && $realtime - start < progress_limit)
+        @(posedge clk_link);
+      check(u_host.signatures > previous, $sformatf("%s: no signature FIS", what));
+      note($sformatf("%s: signature received", what));
+    endtask
+
+    task core_reset(real length, string what);
+      int unsigned irqs;
+      irqs = irq_seen[IRQ_ERROR] + irq_seen[IRQ_MBX_RX] + irq_seen[IRQ_DRAIN_DONE] + irq_seen[IRQ_LINK_RESET];
+      note($sformatf("%s: core reset for %0.1f ns", what, length));
+      u_drive.first_access = 1;
+      assert_resets(1, 0, 0, length);
+      wait_commit();
+      check(u_drive.first_access_response == 2'b10, $sformatf("%s: first AXI access after the reset got response %0d, expected SLVERR",
+                                                             what, u_drive.first_access_response));
+      check_registers(bases_now, ctrl_now);
+      check(irq_seen[IRQ_ERROR] + irq_seen[IRQ_MBX_RX] + irq_seen[IRQ_DRAIN_DONE] + irq_seen[IRQ_LINK_RESET] == irqs,
+            $sformatf("%s: the core reset raised an interrupt", what));
+    endtask
+
+    task test_reset_core();
+      time_limit = 10ms;
+      u_drive.interleave = 1;
+      u_drive.burst_sizes = '{512, 2048, 4096};
+      bring_up(1, 1);
+      for (int i = 0; i < 3; i++) begin
+        traffic_then_wait(8, 3, 15);
+        core_reset(47.0 + $urandom_range(0, 40), $sformatf("core reset %0d", i));
+        check_quiet($sformatf("core reset %0d", i));
+        traffic(4, 32, 8, 32, "tags reused after the core reset");
+      end
+      check_quiet("core resets");
+    endtask
+
+    task link_reset(real length, string what, bit first_command = 1);
+      logic [31:0] fis[5];
+      int unsigned signatures;
+      int unsigned answered;
+      int unsigned resets;
+      note($sformatf("%s: link reset for %0.1f ns", what, length));
+      signatures = u_host.signatures;
+      answered = u_host.nonqueued_done;
+      resets = irq_seen[IRQ_LINK_RESET];
+      u_drive.abort_window = 1;
+      signature_owed++;
+      u_host.drop_state(1);
+      fall(0, 1, 0);
+      if (first_command) begin
+        command_fis(fis, 8'hE5, 0, 0, 0, 8'h40);
+        u_host.first_after_reset(fis, 8'h50);
+      end
+      #(length);
+      rst_link_n = 1;
+      wait_signature(signatures, what);
+      check(irq_seen[IRQ_LINK_RESET] > resets, $sformatf("%s: no LINK_RESET interrupt", what));
+      if (first_command)
+        wait_for("answers", answered + 1, $sformatf("%s: answer to the first command", what));
+    endtask
+
+    task test_reset_link();
+      int unsigned sqes;
+      int unsigned drains;
+      int unsigned slverrs;
+      int unsigned completions;
+      int unsigned sdbs;
+      int unsigned held_cycles;
+      int unsigned refusals;
+      int unsigned signatures;
+      int unsigned tag_a;
+      int unsigned tag_b;
+      host_cmd_t c;
+      time_limit = 10ms;
+      u_host.answer_delay_max = 3;
+      bring_up(1, 1);
+      for (int i = 0; i < 2; i++) begin
+        traffic_then_wait(8, 3, 15);
+        link_reset(47.0 + $urandom_range(0, 30), $sformatf("link reset %0d", i));
+        check_quiet($sformatf("link reset %0d", i));
+        u_drive.abort_window = 0;
+        traffic(4, 32, 8, 32, "tags reused after the link reset");
+      end
+      u_host.answer_delay_max = 0;
+
+      // M2: COMRESET while the drive's read address waits for host data that will not come
+      u_host.hold_write_data = 1;
+      slverrs = u_drive.slverr_bursts;
+      tag_a = pick_free_tag();
+      issue(tag_a, 1, pick_lba(16), 16);
+      held_cycles = 0;
+      while (held_cycles < 64 && $realtime < time_limit) begin
+        @(posedge clk_core);
+        held_cycles = (u_drive.reading(tag_a) && u_host.phase_open) ? held_cycles + 1 : 0;
+      end
+      check(held_cycles >= 64, "held read address: the drive never issued its read");
+      u_host.hold_write_data = 0;
+      link_reset(47.0, "link reset with a read address held");
+      check(u_drive.slverr_bursts > slverrs, "held read address: no SLVERR after the link reset");
+      check_quiet("held read address");
+      u_drive.abort_window = 0;
+
+      // M3: COMRESET right after a write's CQE, while an SDB waits for its status
+      tag_a = pick_free_tag();
+      issue(tag_a, 1, pick_lba(8), 8);
+      tag_b = pick_free_tag();
+      u_drive.hold_cqe[tag_b] = 1;
+      issue(tag_b, 1, pick_lba(8), 8);
+      u_host.answer_delay_fixed = 40;
+      sdbs = u_host.sdb_count;
+      wait_for("sdbs", sdbs + 1, "SDB before the pending completion");
+      while (!u_drive.cqe_waiting(tag_b))
+        @(posedge clk_core);
+      completions = u_drive.completions;
+      u_drive.release_cqe(tag_b);
+      while (u_drive.completions == completions)
+        @(posedge clk_core);
+      u_host.answer_delay_fixed = 0;
+      link_reset(47.0, "link reset after a completion");
+      check_quiet("link reset after a completion");
+      u_drive.abort_window = 0;
+      traffic(3, 32, 8, 16, "tags reused after the completion reset");
+
+      // a queued command for a tag that still drains is refused with cause 5
+      u_drive.hold_new = 1;
+      sqes = u_drive.sqes;
+      issue(9, 0, pick_lba(16), 16);
+      wait_for("sqes", sqes + 1, "held command before the link reset");
+      u_drive.hold_new = 0;
+      errors_expected++;
+      c.tag = 9;
+      c.write = 0;
+      c.lba = pick_lba(8);
+      c.sectors = 8;
+      c.fua = 0;
+      c.prio = 0;
+      c.version = 0;
+      note("link reset with tag 9 held at the drive");
+      u_drive.abort_window = 1;
+      signature_owed++;
+      drains = irq_seen[IRQ_DRAIN_DONE];
+      refusals = u_host.refused_count;
+      signatures = u_host.signatures;
+      u_host.drop_state(1);
+      fall(0, 1, 0);
+      u_host.first_queued_after_reset(c, 1);
+      #47;
+      rst_link_n = 1;
+      wait_for("refused", refusals + 1, "refused command for a draining tag");
+      u_drive.release_held();
+      wait_signature(signatures, "signature after the drain");
+      for (int i = 0; i < 400 && irq_seen[IRQ_DRAIN_DONE] == drains; i++)
+        @(posedge clk_apb);
+      check(irq_seen[IRQ_DRAIN_DONE] > drains, $sformatf("no DRAIN_DONE interrupt after the drain (%0d seen, %0d before the reset)",
+                                                        irq_seen[IRQ_DRAIN_DONE], drains));
+      recover(9, CAUSE_BUSY_TAG, 0, "command for a draining tag");
+      traffic(4, 32, 8, 32, "tags reused after the refusal");
+      check_quiet("link resets");
+    endtask
+
+    task apb_reset(real length, string what);
+      note($sformatf("%s: APB reset for %0.1f ns", what, length));
       software_on = 0;
       while (u_apb.busy)
         @(posedge clk_apb);
-      command_fis(fis, 8'hE5, 0, 0, 0, 8'h40);
-      previous = u_host.nonqueued_done;
-      u_host.queue_nonqueued(fis, 0, 8'h50, 0);
-      while (!(link_rx_valid && link_rx_eof && link_rx_ready))
-        @(posedge clk_link);
-      repeat (k)
-        @(posedge clk_apb);
       fall(0, 0, 1);
-      #70;
+      #(length);
       rst_apb_n = 1;
-      #2000;
-      apb_read(REG_MBX_RX_CTRL, value);
-      if (value[0]) begin
-        for (int i = 0; i < 5; i++)
-          u_apb.read_expect(REG_MBX_RX_FIS0 + 12'(4 * i), fis[i]);
-        apb_write(REG_MBX_RX_CTRL, 32'h1);
-        send_d2h(8'h50, 8'h00, 16'h00FF);
-        wait_for("answers", previous + 1, "answer after the APB reset");
-      end else begin
-        note($sformatf("APB reset %0d cycles after a mailbox command: the command was dropped", k));
-        apb_write(REG_MBX_RX_CTRL, 32'h1);
-        u_host.awaiting_response = 0;
+
+      // access in the first cycle after the reset ends
+      u_apb.read_expect(REG_CTRL, 32'h0);
+      u_apb.read_expect(REG_IRQ_ENABLE, 32'h0);
+      u_apb.read_expect(REG_IRQ_STATUS, 32'h0);
+      u_apb.read_expect(REG_SQ_BASE_LO, 32'h0);
+      u_apb.read_expect(REG_DATA_BASE_HI, 32'h0);
+      u_apb.read_expect(REG_MBX_PAGE_CTRL, 32'h0);
+      u_apb.read_expect(REG_MBX_TX_CTRL, 32'h1);
+      check(!apb_irq, $sformatf("%s: apb_irq high after the reset", what));
+      u_apb.poll(REG_STATUS, 32'h1, 32'h1, 20, "CORE_READY a few cycles after the APB reset");
+      apb_write(REG_MBX_RX_CTRL, 32'h1);
+    endtask
+
+    task restore_software();
+      configure(bases_now, ctrl_now);
+      apb_write(REG_IRQ_STATUS, 32'h7F);
+      apb_write(REG_IRQ_ENABLE, 32'h7F);
+      software_on = 1;
+    endtask
+
+    task test_reset_apb();
+      int unsigned target;
+      time_limit = 10ms;
+      u_drive.r_stall_percent = 5;
+      u_drive.b_stall_percent = 5;
+      bring_up(1, 1);
+      for (int i = 0; i < 3; i++) begin
+        for (int j = 0; j < i; j++) begin
+          apb_write(REG_COMMIT, 32'h1);
+          wait_commit();
+        end
+        target = u_host.completed + 6;
+        background(6, 32);
+        #($urandom_range(2000, 8000) * 1ns);
+        apb_reset(70.0 + $urandom_range(0, 50), $sformatf("APB reset after %0d commits", i + 1));
+        wait_until_done(target, "traffic across the APB reset");
+        restore_software();
+        traffic(3, 32, 8, 16, "traffic after the APB reset");
       end
+
+      // a lent page goes back when the APB domain resets
+      lend_page();
+      check_free_pages(NUM_PAGES - 1, "page lent");
+      apb_reset(70.0, "APB reset with a page lent");
+      check_free_pages(NUM_PAGES, "page returned by the APB reset");
       restore_software();
-    end
-    traffic(4, 32, 8, 32, "after the sweeps");
-    check_quiet("reset sweeps");
-  endtask
+      traffic(4, 32, 8, 32, "traffic after the last APB reset");
+      check_quiet("APB resets");
+    endtask
+
+    // Find which base set the core holds from the PRPs of a three-chunk command.
+    task check_whole_configuration(string what);
+      int unsigned target;
+      model.accept_either(BASES_A.prp, BASES_A.data, BASES_B.prp, BASES_B.data);
+      target = u_host.completed + 1;
+      issue(pick_free_tag(), 0, pick_lba(17), 17);
+      wait_until_done(target, what);
+      check(model.either_matched, $sformatf("%s: the SQE's PRPs mix two configurations", what));
+    endtask
+
+    task test_reset_sweep();
+      bases_t next;
+      int unsigned signatures;
+      logic [31:0] fis[5];
+      int unsigned previous;
+      logic [31:0] value;
+      time_limit = 20ms;
+      link_spread = 0.005;
+
+      // power-up from a random state with all resets at the APB minimum, then each alone at its minimum
+      bring_up(1, 1);
+      traffic(3, 32, 8, 16, "after power-up");
+      traffic_then_wait(4, 2, 5);
+      core_reset(47.0, "core reset at its minimum");
+      traffic(2, 32, 8, 16, "after the minimum core reset");
+      traffic_then_wait(4, 2, 5);
+      link_reset(47.0, "link reset at its minimum");
+      u_drive.abort_window = 0;
+      traffic(2, 32, 8, 16, "after the minimum link reset");
+      apb_reset(70.0, "APB reset at its minimum");
+      restore_software();
+      traffic(2, 32, 8, 16, "after the minimum APB reset");
+
+      // core and link together, then all three together
+      traffic_then_wait(4, 2, 5);
+      note("core and link resets together at their minimum");
+      signature_owed++;
+      signature_any = 1;
+      u_drive.abort_window = 1;
+      u_drive.first_access = 1;
+      signatures = u_host.signatures;
+      assert_resets(1, 1, 0, 47.0);
+      u_apb.poll(REG_STATUS, 32'h1, 32'h1, 400, "CORE_READY after core and link resets");
+      wait_signature(signatures, "core and link resets");
+      link_resets_served = irq_seen[IRQ_LINK_RESET];
+      u_drive.abort_window = 0;
+      traffic(2, 32, 8, 16, "after core and link resets");
+      traffic_then_wait(4, 2, 5);
+      note("all three resets together at the APB minimum");
+      software_on = 0;
+      while (u_apb.busy)
+        @(posedge clk_apb);
+      signatures = u_host.signatures;
+      u_drive.abort_window = 1;
+      assert_resets(1, 1, 1, 70.0);
+      signature_owed++;
+      signature_any = 1;
+      restore_software();
+      wait_signature(signatures, "all resets together");
+      link_resets_served = irq_seen[IRQ_LINK_RESET];
+      u_drive.abort_window = 0;
+      traffic(2, 32, 8, 16, "after all resets together");
+      check_quiet("resets at their minimum");
+
+      // APB reset in each APB cycle of a commit: the core takes all of it or none
+      for (int k = 0; k < 8; k++) begin
+        next = (k % 2 == 0) ? BASES_B : BASES_A;
+        write_bases(next);
+        software_on = 0;
+        while (u_apb.busy)
+          @(posedge clk_apb);
+        fork
+          apb_write(REG_COMMIT, 32'h1);
+        join_none
+        repeat (k + 1)
+          @(posedge clk_apb);
+        fall(0, 0, 1);
+        #70;
+        rst_apb_n = 1;
+        #1;
+        check_whole_configuration($sformatf("APB reset %0d cycles into a commit", k));
+        bases_now = next;
+        restore_software();
+      end
+
+      // core reset in each core cycle of a commit crossing
+      for (int k = 0; k < 24; k += 3) begin
+        next = (k % 2 == 0) ? BASES_B : BASES_A;
+        write_bases(next);
+        apb_write(REG_COMMIT, 32'h1);
+        repeat (k)
+          @(posedge clk_core);
+        assert_resets(1, 0, 0, 47.0);
+        wait_commit();
+        bases_now = next;
+        model.set_config(next.sq, next.cq, next.prp, next.data, ctrl_now[1], ctrl_now[2]);
+        one_command(0, 17, $sformatf("core reset %0d cycles into a commit", k));
+      end
+
+      // link reset in each link cycle of a command crossing into the core
+      for (int k = 0; k < 10; k += 2) begin
+        issue(pick_free_tag(), k % 4 == 0, pick_lba(8), 8);
+        while (!(link_rx_valid && link_rx_sof))
+          @(posedge clk_link);
+        repeat (k)
+          @(posedge clk_link);
+        link_reset(47.0, $sformatf("link reset %0d cycles into a command", k), 0);
+        check_quiet($sformatf("link reset %0d cycles into a command", k));
+        u_drive.abort_window = 0;
+        one_command(k % 4 != 0, 8, "command after the crossing reset");
+      end
+
+      // core reset in each core cycle of a command crossing in and its answer crossing out
+      for (int k = 0; k < 48; k += 6) begin
+        issue(pick_free_tag(), 0, pick_lba(8), 8);
+        while (!(link_rx_valid && link_rx_sof))
+          @(posedge clk_link);
+        repeat (k)
+          @(posedge clk_core);
+        core_reset(47.0, $sformatf("core reset %0d core cycles into a command", k));
+        check_quiet($sformatf("core reset %0d core cycles into a command", k));
+        one_command(1, 8, "command after the crossing reset");
+      end
+
+      // APB reset in each APB cycle of a mailbox event crossing
+      for (int k = 0; k < 8; k++) begin
+        software_on = 0;
+        while (u_apb.busy)
+          @(posedge clk_apb);
+        command_fis(fis, 8'hE5, 0, 0, 0, 8'h40);
+        previous = u_host.nonqueued_done;
+        u_host.queue_nonqueued(fis, 0, 8'h50, 0);
+        while (!(link_rx_valid && link_rx_eof && link_rx_ready))
+          @(posedge clk_link);
+        repeat (k)
+          @(posedge clk_apb);
+        fall(0, 0, 1);
+        #70;
+        rst_apb_n = 1;
+        #2000;
+        apb_read(REG_MBX_RX_CTRL, value);
+        if (value[0]) begin
+          for (int i = 0; i < 5; i++)
+            u_apb.read_expect(REG_MBX_RX_FIS0 + 12'(4 * i), fis[i]);
+          apb_write(REG_MBX_RX_CTRL, 32'h1);
+          send_d2h(8'h50, 8'h00, 16'h00FF);
+          wait_for("answers", previous + 1, "answer after the APB reset");
+        end else begin
+          note($sformatf("APB reset %0d cycles after a mailbox command: the command was dropped", k));
+          apb_write(REG_MBX_RX_CTRL, 32'h1);
+          u_host.awaiting_response = 0;
+        end
+        restore_software();
+      end
+      traffic(4, 32, 8, 32, "after the sweeps");
+      check_quiet("reset sweeps");
+    endtask
+
+  endclass
+
+  bench_runs runs;
 
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -1762,22 +1811,29 @@ module snb_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     model = new;
+    runs = new;
+    fork
+      runs.isr();
+      runs.firmware();
+      runs.watchdog();
+    join_none
     note($sformatf("run %s, seed %0d, core period %0.3f ns, %0d staging pages", test_name, seed, core_period, NUM_PAGES));
     case (test_name)
-      "workload": test_workload();
-      "features": test_features();
-      "long": test_long();
-      "errors_link": test_errors_link();
-      "errors_drive": test_errors_drive();
-      "mailbox": test_mailbox();
-      "reset_core": test_reset_core();
-      "reset_link": test_reset_link();
-      "reset_apb": test_reset_apb();
-      "reset_sweep": test_reset_sweep();
-      "completions": test_completions();
+      "workload": runs.test_workload();
+      "features": runs.test_features();
+      "long": runs.test_long();
+      "huge": runs.test_huge();
+      "errors_link": runs.test_errors_link();
+      "errors_drive": runs.test_errors_drive();
+      "mailbox": runs.test_mailbox();
+      "reset_core": runs.test_reset_core();
+      "reset_link": runs.test_reset_link();
+      "reset_apb": runs.test_reset_apb();
+      "reset_sweep": runs.test_reset_sweep();
+      "completions": runs.test_completions();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
+    runs.finish_run();
   end
 
 endmodule
