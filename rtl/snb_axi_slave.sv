@@ -143,13 +143,14 @@ module snb_axi_slave (
 
   assign windows_on = cfg_held && cfg_enable;
 
-  // input buffers
+  // address copies and write data buffer
 
   logic        aw_fire;
   logic        w_last_fire;
   logic [1:0]  w_bursts;
   logic [1:0]  w_bursts_next;
 
+  logic        aw_open;
   logic        aw_valid;
   logic        aw_pop;
   logic [3:0]  aw_id;
@@ -162,23 +163,42 @@ module snb_axi_slave (
   logic [15:0]  w_strb;
   logic         w_full_strobe;
 
+  logic        ar_fire;
+  logic        ar_open;
   logic        ar_valid;
   logic        ar_pop;
   logic [3:0]  ar_id;
   logic [35:0] ar_addr;
   logic [7:0]  ar_len;
 
-  snb_input_buffer #(.WIDTH(48)) u_aw_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (s_axi_awvalid),
-    .in_ready  (s_axi_awready),
-    .in_data   ({s_axi_awid, s_axi_awaddr[39:4], s_axi_awlen}),
-    .in_allow  (1'b1),
-    .out_valid (aw_valid),
-    .out_ready (aw_pop),
-    .out_data  ({aw_id, aw_addr, aw_len})
-  );
+  // Copy each address while it waits at the port, and take it only once its
+  // burst is decided. A data address that waits for the link side then keeps
+  // its ready low, and the master holds it unchanged meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_open <= 1'b0;
+      aw_valid <= 1'b0;
+    end else begin
+      if (aw_fire) begin
+        aw_open <= 1'b0;
+      end else if (s_axi_awvalid && !aw_open) begin
+        aw_open <= 1'b1;
+      end
+      if (s_axi_awvalid && !aw_open) begin
+        aw_valid <= 1'b1;
+      end else if (aw_pop) begin
+        aw_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_axi_awvalid && !aw_open) begin
+      aw_id <= s_axi_awid;
+      aw_addr <= s_axi_awaddr[39:4];
+      aw_len <= s_axi_awlen;
+    end
+  end
 
   // Take W beats only for addresses already taken. Count bursts by wlast
   // rather than beats by awlen, to keep an adder off the input pins.
@@ -207,17 +227,34 @@ module snb_axi_slave (
     .out_data  ({w_data, w_strb, w_full_strobe})
   );
 
-  snb_input_buffer #(.WIDTH(48)) u_ar_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (s_axi_arvalid),
-    .in_ready  (s_axi_arready),
-    .in_data   ({s_axi_arid, s_axi_araddr[39:4], s_axi_arlen}),
-    .in_allow  (1'b1),
-    .out_valid (ar_valid),
-    .out_ready (ar_pop),
-    .out_data  ({ar_id, ar_addr, ar_len})
-  );
+  // copy the read address the same way
+  assign ar_fire = s_axi_arvalid && s_axi_arready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_open <= 1'b0;
+      ar_valid <= 1'b0;
+    end else begin
+      if (ar_fire) begin
+        ar_open <= 1'b0;
+      end else if (s_axi_arvalid && !ar_open) begin
+        ar_open <= 1'b1;
+      end
+      if (s_axi_arvalid && !ar_open) begin
+        ar_valid <= 1'b1;
+      end else if (ar_pop) begin
+        ar_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_axi_arvalid && !ar_open) begin
+      ar_id <= s_axi_arid;
+      ar_addr <= s_axi_araddr[39:4];
+      ar_len <= s_axi_arlen;
+    end
+  end
 
   // window decode, first match in SQ, CQ, PRP, data order
 
@@ -313,6 +350,17 @@ module snb_axi_slave (
       wb_active <= 1'b1;
     end else if (w_beat && wb_last) begin
       wb_active <= 1'b0;
+    end
+  end
+
+  // Take the address when its burst is loaded, or for the data window when
+  // ownership is granted or refused. W beats are taken only after that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axi_awready <= 1'b0;
+    end else begin
+      s_axi_awready <= (aw_load && aw_kind != KIND_DATA)
+                       || (own_resp_valid && own_req_write && !own_resp_retry);
     end
   end
 
@@ -417,6 +465,16 @@ module snb_axi_slave (
       rb_active <= 1'b1;
     end else if (rd_issue && rb_last) begin
       rb_active <= 1'b0;
+    end
+  end
+
+  // Take the address as the write side does. Its first beat returns later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axi_arready <= 1'b0;
+    end else begin
+      s_axi_arready <= (ar_load && ar_kind != KIND_DATA)
+                       || (own_resp_valid && !own_req_write && !own_resp_retry);
     end
   end
 
