@@ -730,6 +730,7 @@ module masonry_snb (
     .wph_words       (wph_words),
     .wchunk_done     (wchunk_done),
     .wfis_end        (wfis_end),
+    .wfis_err        (rx_err_valid),
     .rx_page_busy    (rx_page_busy),
     .lend_req        (lend_req),
     .lent            (lent),

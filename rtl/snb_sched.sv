@@ -70,6 +70,7 @@ module snb_sched
   output logic [8:0]              wph_words,
   input  logic                    wchunk_done,
   input  logic                    wfis_end,
+  input  logic                    wfis_err,
   input  logic                    rx_page_busy,
 
   // page lent to the mailbox
@@ -91,6 +92,7 @@ module snb_sched
   logic [12:0] pg_move_left [P];
   logic [8:0]  pg_bursts [P];
   logic [P-1:0] pg_changed;
+  logic [P-1:0] pg_fis_wait;
 
   // per-tag chunk state
   logic [T-1:0] t_run;
@@ -1216,6 +1218,8 @@ module snb_sched
     logic alloc_hit;
     logic lend_hit;
     logic filled_in;
+    logic filled_early;
+    logic fis_good;
     logic sent_out;
     logic moved_all;
     logic release_hit;
@@ -1223,7 +1227,9 @@ module snb_sched
 
     assign alloc_hit = al_do && pg_free[p] && (first_free == PAGE_W'(p));
     assign lend_hit = al_lend && pg_free[p] && (first_free == PAGE_W'(p));
-    assign filled_in = chunk_in && lk0_found && lk0_hit[p];
+    assign filled_in = chunk_in && lk0_found && lk0_hit[p] && wfis_end && !wfis_err;
+    assign filled_early = chunk_in && lk0_found && lk0_hit[p] && !wfis_end;
+    assign fis_good = pg_fis_wait[p] && wfis_end && !wfis_err;
     assign sent_out = chunk_out && (ph_page == PAGE_W'(p));
     assign moved_all = xm_valid && xm_hit[p] && (pg_move_left[p] == xm_bytes);
     assign release_hit = (pg_state[p] == PG_HOLD) && (pg_bursts[p] == 9'd0) && !tag_drain[pg_tag[p]]
@@ -1240,8 +1246,17 @@ module snb_sched
         pg_move_left[p] <= '0;
         pg_bursts[p] <= '0;
         pg_changed[p] <= 1'b0;
+        pg_fis_wait[p] <= 1'b0;
       end else begin
         pg_changed[p] <= 1'b0;
+
+        // Release a chunk that a host Data FIS filled only when that FIS ends
+        // without error, since a CRC error at its end keeps every chunk it wrote.
+        if (halt || wfis_end) begin
+          pg_fis_wait[p] <= 1'b0;
+        end else if (filled_early) begin
+          pg_fis_wait[p] <= 1'b1;
+        end
 
         // count bytes and bursts in every state
         if (own_grant[p] && !(xm_valid && xm_hit[p])) begin
@@ -1282,7 +1297,7 @@ module snb_sched
         end else if (release_hit) begin
           pg_state[p] <= PG_FREE;
           pg_changed[p] <= 1'b1;
-        end else if (filled_in) begin
+        end else if (filled_in || fis_good) begin
           pg_state[p] <= PG_W_DRIVE;
           pg_changed[p] <= 1'b1;
         end else if (sent_out) begin
