@@ -369,6 +369,8 @@ module snb_apb_core
   logic                  bundle_changed;
   logic                  link_reset_d;
   logic                  lent_d;
+  logic [1:0]            error_delay;
+  logic [1:0]            link_reset_delay;
 
   // edges are taken only after the synchronizers have settled
   always_ff @(posedge clk) begin
@@ -385,14 +387,27 @@ module snb_apb_core
     end
   end
 
+  // Hold an error or a link reset back two cycles, until DRAIN shows the
+  // tags that its abort leaves at the drive. Software reads DRAIN after
+  // the interrupt to know when the drain has ended.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_delay <= '0;
+      link_reset_delay <= '0;
+    end else begin
+      error_delay <= {error_delay[0], err_event};
+      link_reset_delay <= {link_reset_delay[0], link_reset && !link_reset_d && (settle == 3'd7)};
+    end
+  end
+
   always_comb begin
     events_new = '0;
-    events_new[EV_ERROR] = err_event;
+    events_new[EV_ERROR] = error_delay[1];
     events_new[EV_MBX_RX] = mbx_rx_valid || mbx_rx_data_done;
     events_new[EV_MBX_TX_DONE] = mbx_tx_done;
     events_new[EV_FLUSH_DONE] = flush_done;
     events_new[EV_DRAIN_DONE] = drain_done;
-    events_new[EV_LINK_RESET] = link_reset && !link_reset_d && (settle == 3'd7);
+    events_new[EV_LINK_RESET] = link_reset_delay[1];
     events_new[EV_PAGE_LENT] = lent && !lent_d;
     events_new[EV_MBX_FULL] = mbx_rx_valid;
   end
