@@ -119,14 +119,16 @@ What failed or was not checked
 
 * The global route leaves 22 gcell edges over the adjusted capacity, where
   the plan asks for none. Detailed route closed them without a violation.
-* The clock slew limit of 60 ps holds at the typical corner. The flow loads
-  only the slow and fast corners, so it was not read at typical. The tree
-  aims at 50 ps at the slow corner, and its worst register pin there is
-  49.9 ps.
+* The clock slew limit of 60 ps holds at the typical corner, which the flow
+  does not load. The tree aims at 50 ps at the slow corner, and its worst
+  register pin there is 49.9 ps. Sign-off later read 36.0 ps at typical
+  (record Sign-off timing on the routed layout).
 * The final report's own static drop estimate, vectorless at the slow
   corner's 0.63 V, reads 29.6 mV on VDD and 34.4 mV on VSS, over the 3% of the
   specification. It is not the sign-off figure, which takes the workload's
   activity and the assumed macro power at the typical corner, and sign-off
   was not run on this layout.
-* Sign-off, equivalence of the routed netlist and the scan shift simulation
-  were not run on run 9.
+* Equivalence of the routed netlist and the scan shift simulation were not
+  run on run 9. Sign-off's slack, clocks and electrical checks were run on it
+  afterwards and found two faults of the scan ports (record Sign-off timing
+  on the routed layout).

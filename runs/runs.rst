@@ -3,7 +3,7 @@ Runs
 
 Every run below was made from the commit named, with the six-thread setting
 of the Makefile: runs 1 to 7 with ``make place`` (and the global-route check
-of ``flow/congestion.tcl`` where an overflow is given), runs 8 and 9 through
+of ``flow/congestion.tcl`` where an overflow is given), runs 8 to 10 through
 ``make final``. Timing is read at the slow corner in the functional mode,
 with 5% OCV and the clock uncertainty. For a placement it is read after
 detailed placement on ideal clocks and placement parasitics, and hold is at
@@ -27,6 +27,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 7    0482a9e placement      -63.0     -79.5      -13.1     73       --    59,138 (55.2%)
 8    e6b7040 final          +85.3     0          -1.1      21       0     59,138 (56.6%)
 9    e6b7040 final          +104.0    0          +8.0      22       0     59,138 (57.3%)
+10   fe08583 final          +68.3     0          +9.7      17       0     59,138 (57.3%)
 ==== ======= ============== ========= ========== ========= ======== ===== ===================
 
 Runs 1 to 3 take the RTL of commit 81f10e5 with the functional constraints
@@ -51,6 +52,10 @@ extraction, and run 9 is that commit as it stands, with a margin of 15 ps.
 Run 8's area is computed from its cell area, because run 9 was built in its
 folder afterwards.
 
+Sign-off's slack, clocks and electrical checks were run on the final layouts
+of runs 9 and 10. Run 10 is commit fe08583 built as run 9, and passes all
+three.
+
 Records:
 
 * ``01_first_placement.rst``: runs 1 and 2, synthesis effort, the floorplan
@@ -68,3 +73,5 @@ Records:
   check and the placed timing at 12 pages.
 * ``07_clock_tree_and_route.rst``: runs 8 and 9, the clock tree, route, final
   layout and the hold margin.
+* ``08_signoff_timing.rst``: runs 9 and 10, sign-off's timing of the routed
+  layout, the bare scan ports and the shift mode's hold.
