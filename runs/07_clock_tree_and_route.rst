@@ -119,9 +119,9 @@ What failed or was not checked
 
 * The global route leaves 22 gcell edges over the adjusted capacity, where
   the plan asks for none. Detailed route closed them without a violation.
-  Most of them lie in gcells that straddle a macro's pin edge (bank 5 at
-  x = 156.98 um, bank 8 at x = 194.70 um), where the macro's obstruction
-  leaves 6 to 9 tracks, and each is one track over. More congestion
+  Each is one track over. About half of them lie in gcells that straddle a
+  macro's pin edge (bank 5 at x = 156.98 um, bank 8 at x = 194.70 um) or in
+  the die margin below bank 5, where 6 to 9 tracks are left. More congestion
   iterations (100 in place of 30) left the same count on run 10's design.
 * The clock slew limit of 60 ps holds at the typical corner, which the flow
   does not load. The tree aims at 50 ps at the slow corner, and its worst
