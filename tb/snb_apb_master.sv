@@ -47,11 +47,12 @@ module snb_apb_master
   always @(posedge clk) begin
     if (!rst_n) begin
 
-      // A transfer that meets an APB reset is lost, and the bench expects that.
-      if (phase != 0) begin
+      // A transfer that meets an APB reset is lost, posted or started, and the bench expects that.
+      if (phase != 0 || request) begin
         response_lost = 1;
         response = 1;
         phase = 0;
+        request = 0;
       end
       psel <= 0;
       penable <= 0;

@@ -149,6 +149,7 @@ module snb_drive
   int unsigned r_index = 0;
   int unsigned db_wait = 0;
   bit db_seen = 0;
+  realtime db_offered = 0;
   logic db_queue_seen = 0;
   logic [5:0] db_value_seen = 0;
 
@@ -557,7 +558,7 @@ module snb_drive
       check(((value - sq_reported) & 63) <= 33, $sformatf("drive: SQ tail %0d leaves %0d slots in use past head %0d", value,
                                                            (value - sq_reported) & 63, sq_reported));
       for (int unsigned i = 0; i < added; i++) begin
-        slot_time[(sq_tail + i) % 64] = $realtime;
+        slot_time[(sq_tail + i) % 64] = db_offered;
         fetch_slot.push_back((sq_tail + i) % 64);
         fetch_due.push_back(cycle + pick_delay(sqe_delay_max));
       end
@@ -754,6 +755,7 @@ module snb_drive
         check(db_queue == db_queue_seen && db_value == db_value_seen, "drive: doorbell changed while waiting");
       if (db_valid && !db_seen && !(db_ready)) begin
         db_seen = 1;
+        db_offered = $realtime;
         db_queue_seen = db_queue;
         db_value_seen = db_value;
         db_wait = pick_delay(doorbell_delay_max);

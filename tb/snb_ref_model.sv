@@ -389,8 +389,11 @@ package snb_ref_pkg;
         fail($sformatf("%s: no live command for this identifier", where));
         return;
       end
-      if (abort_known[s.cid] && submitted > abort_time[s.cid]) begin
-        fail($sformatf("%s: doorbell at %0t after the tag was aborted at %0t", where, submitted, abort_time[s.cid]));
+      // The core hears of a link reset through its synchronizer, so allow it a few core cycles.
+      if (abort_known[s.cid] && submitted > abort_time[s.cid] + 5ns) begin
+        fail($sformatf("%s: doorbell offered at %0t after the tag was aborted at %0t", where, submitted, abort_time[s.cid]));
+        part_open[s.cid] = 1;
+        parts_submitted[s.cid]++;
         return;
       end
       c = command[s.cid];

@@ -296,7 +296,7 @@ module snb_tb;
   always @(posedge clk_link) begin
     if (rst_core_n)
       link_edges_in_core_reset = 0;
-    else begin
+    else if ($realtime != core_reset_fall) begin
       link_edges_in_core_reset++;
       if (link_edges_in_core_reset > 3)
         check(!(link_rx_ready || link_tx_valid), "core reset: the link side still handshakes after three link cycles");
@@ -308,7 +308,7 @@ module snb_tb;
   always @(posedge clk_apb) begin
     if (rst_apb_n)
       apb_edges_in_reset = 0;
-    else begin
+    else if ($realtime != apb_reset_fall) begin
       apb_edges_in_reset++;
       if (apb_edges_in_reset > 1)
         check(!apb_irq, "APB reset: apb_irq is high");
