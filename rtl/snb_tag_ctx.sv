@@ -182,14 +182,19 @@ module snb_tag_ctx
           end
         end
 
-        // add the part offset in two cycles: the low 16 bits, then the carry into the rest
+        // Add the part offset in two cycles. The upper half is incremented
+        // beside the low add, and the carry then only picks it or the base,
+        // which keeps the 32-bit carry chain off the carry flop's fanout.
         SUB_SUM: begin
           {sub_carry, job_lba[15:0]} <= {1'b0, sub_base[15:0]} + {1'b0, sub_part, 7'd0};
+          job_lba[47:16] <= sub_base[47:16] + 32'd1;
           sub_state <= SUB_CARRY;
         end
 
         SUB_CARRY: begin
-          job_lba[47:16] <= sub_base[47:16] + {31'd0, sub_carry};
+          if (!sub_carry) begin
+            job_lba[47:16] <= sub_base[47:16];
+          end
           job_tag <= sub_t;
           if (sub_part == 9'(sub_total_m1 >> 7)) begin
             job_sectors <= {1'b0, sub_total_m1[6:0]} + 8'd1;
