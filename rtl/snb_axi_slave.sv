@@ -407,7 +407,7 @@ module snb_axi_slave (
   // write responses
   logic [5:0] b_out;
 
-  snb_output_buffer #(.WIDTH(6), .DEPTH(2)) u_b_queue (
+  snb_output_buffer #(.WIDTH(6), .DEPTH(2), .RESET_LOW(2)) u_b_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (b_push),
@@ -804,7 +804,7 @@ module snb_axi_slave (
     end
   end
 
-  snb_output_buffer #(.WIDTH(136), .DEPTH(R_DEPTH)) u_r_queue (
+  snb_output_buffer #(.WIDTH(136), .DEPTH(R_DEPTH), .RESET_LOW(4)) u_r_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (ret_valid),

@@ -109,8 +109,11 @@ module snb_link_fifo #(
     end
   end
 
+  // Clear the output word at reset, so sof and eof are never unknown.
   always_ff @(posedge rd_clk) begin
-    if (rd_fetch) begin
+    if (!rd_rst_n) begin
+      rd_data <= '0;
+    end else if (rd_fetch) begin
       rd_data <= storage[rd_bin[AW-1:0]];
     end
   end

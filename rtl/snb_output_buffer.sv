@@ -1,7 +1,8 @@
 // Registered output queue
 module snb_output_buffer #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter int RESET_LOW = 0
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -57,9 +58,15 @@ module snb_output_buffer #(
   end
 
 
+  // Clear the head's low RESET_LOW bits at reset, so the control fields
+  // kept there are never unknown at the port while out_valid is low.
+  localparam logic [WIDTH-1:0] RESET_MASK = (WIDTH'(1) << RESET_LOW) - WIDTH'(1);
+
   // head register
   always_ff @(posedge clk) begin
-    if (from_body) begin
+    if (!rst_n) begin
+      out_data <= out_data & ~RESET_MASK;
+    end else if (from_body) begin
       out_data <= body_head;
     end else if (bypass) begin
       out_data <= in_data;
