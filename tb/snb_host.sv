@@ -249,6 +249,9 @@ module snb_host
     for (int t = 0; t < NUM_TAGS; t++)
       if (sactive[t])
         model.retire(t, 1);
+    foreach (requests[i])
+      if (requests[i].queued)
+        model.retire(requests[i].cmd.tag, 1);
     sactive = 0;
     failed_tags = 0;
     requests.delete();

@@ -230,6 +230,8 @@ package snb_ref_pkg;
     longint unsigned host_sent[NUM_TAGS];
     bit drive_done[NUM_TAGS];
     int unsigned first_parts_seen;
+
+    // tags whose first part has not been submitted, oldest first
     int unsigned issue_order[$];
 
     // drive writes seen but not yet committed, by tag
@@ -413,9 +415,15 @@ package snb_ref_pkg;
         fail($sformatf("%s: part %0d beyond the command's %0d parts", where, part, parts_of(c.sectors)));
         return;
       end
+      // With buffer offsets on, tags get their first page, and so their first SQE, in arrival order.
       if (part == 0) begin
-        if (issue_order.size() > 0 && issue_order[0] != s.cid && buffer_offsets)
-          note($sformatf("%s: first part out of arrival order (oldest waiting tag %0d)", where, issue_order[0]));
+        if (buffer_offsets && issue_order.size() > 0 && issue_order[0] != s.cid)
+          fail($sformatf("%s: first part submitted before that of tag %0d, which arrived earlier", where, issue_order[0]));
+        foreach (issue_order[i])
+          if (issue_order[i] == s.cid) begin
+            issue_order.delete(i);
+            break;
+          end
       end
       sectors = part_sectors(c.sectors, part);
       chunks = chunks_of(sectors * SECTOR_BYTES);
