@@ -182,12 +182,14 @@ module snb_tag_ctx
           end
         end
 
-        // Add the part offset in two cycles. The upper half is incremented
-        // beside the low add, and the carry then only picks it or the base,
-        // which keeps the 32-bit carry chain off the carry flop's fanout.
+        // Add the part offset in two cycles. The upper 32 bits are
+        // incremented beside the low add, as two 16-bit halves, and the carry
+        // then only picks them or the base. This keeps a 32-bit carry chain
+        // off the carry flop's fanout.
         SUB_SUM: begin
           {sub_carry, job_lba[15:0]} <= {1'b0, sub_base[15:0]} + {1'b0, sub_part, 7'd0};
-          job_lba[47:16] <= sub_base[47:16] + 32'd1;
+          job_lba[31:16] <= sub_base[31:16] + 16'd1;
+          job_lba[47:32] <= (&sub_base[31:16]) ? sub_base[47:32] + 16'd1 : sub_base[47:32];
           sub_state <= SUB_CARRY;
         end
 
