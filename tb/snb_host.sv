@@ -732,9 +732,13 @@ module snb_host
                 rerr_tag[FIS_DATA] = phase_tag;
               default: ;
             endcase
+            // The block sends on before this status reaches it, so keep the phase's count as it does.
             if (incoming[0][7:0] == FIS_DATA && phase_open && !phase_write) begin
               expect_error[phase_tag] = 1;
-              phase_open = 0;
+              link_bytes[phase_tag] += 4 * (incoming.size() - 1);
+              phase_remaining -= (4 * (incoming.size() - 1) > phase_remaining) ? phase_remaining : 4 * (incoming.size() - 1);
+              if (phase_remaining == 0)
+                phase_open = 0;
             end
           end else begin
             int tag_done;

@@ -1003,16 +1003,19 @@ module snb_tb;
       bring_up(1, 1);
       lba_space = 65536;
       small_percent = 60;
+      void'($value$plusargs("small_percent=%d", small_percent));
       traffic(commands, 32, 8, 128, "workload");
       check_quiet("workload");
       report_throughput();
     endtask
 
     task test_features();
+      int unsigned mixed;
       int unsigned target;
       int unsigned setups;
       int unsigned activates;
       time_limit = 10ms;
+      mixed = 8;
 
       // auto-activate off: a DMA Activate before each host Data FIS
       bring_up(0, 1);
@@ -1040,7 +1043,8 @@ module snb_tb;
       for (int i = 0; i < 4; i++)
         issue(pick_free_tag(), i % 2, pick_lba(16), 16);
       wait_until_done(target, "two 8 KB reads and writes, offsets off");
-      traffic(6, 32, 8, 64, "offsets off");
+      void'($value$plusargs("offsets_off_commands=%d", mixed));
+      traffic(mixed, 32, 8, 128, "offsets off");
 
       // both off: 32 writes of 8 KB at once
       set_features(0, 0);
