@@ -997,12 +997,12 @@ module snb_tb;
 
     task test_workload();
       int unsigned commands;
-      commands = 36;
+      commands = 96;
       void'($value$plusargs("commands=%d", commands));
       time_limit = 20ms;
       bring_up(1, 1);
       lba_space = 65536;
-      small_percent = 60;
+      small_percent = 75;
       void'($value$plusargs("small_percent=%d", small_percent));
       traffic(commands, 32, 8, 128, "workload");
       check_quiet("workload");
