@@ -134,6 +134,7 @@ module snb_tag_ctx
   logic [8:0]  sub_part;
   logic [16:0] sub_total;
   logic        sub_carry;
+  logic [2:0]  sub_ones;
   logic [16:0] sub_total_m1;
 
   assign sub_total_m1 = sub_total - 17'd1;
@@ -150,6 +151,7 @@ module snb_tag_ctx
       sub_t <= '0;
       sub_base <= '0;
       sub_carry <= 1'b0;
+      sub_ones <= '0;
       sub_part <= '0;
       sub_total <= '0;
       job_valid <= 1'b0;
@@ -182,20 +184,34 @@ module snb_tag_ctx
           end
         end
 
-        // Add the part offset in two cycles. The upper 32 bits are
-        // incremented beside the low add, as two 16-bit halves, and the carry
-        // then only picks them or the base. This keeps a 32-bit carry chain
-        // off the carry flop's fanout.
+        // Add the part offset in two cycles. Each byte of the upper 32 bits
+        // is incremented on its own beside the low add, and the carry step
+        // then keeps a byte's increment only where the carry reaches it, so
+        // neither cycle holds a carry chain longer than 16 bits.
         SUB_SUM: begin
           {sub_carry, job_lba[15:0]} <= {1'b0, sub_base[15:0]} + {1'b0, sub_part, 7'd0};
-          job_lba[31:16] <= sub_base[31:16] + 16'd1;
-          job_lba[47:32] <= (&sub_base[31:16]) ? sub_base[47:32] + 16'd1 : sub_base[47:32];
+          for (int b = 0; b < 4; b++) begin
+            job_lba[16 + 8*b +: 8] <= sub_base[16 + 8*b +: 8] + 8'd1;
+          end
+          for (int b = 0; b < 3; b++) begin
+            sub_ones[b] <= &sub_base[16 + 8*b +: 8];
+          end
           sub_state <= SUB_CARRY;
         end
 
+        // restore the bytes that the carry does not reach
         SUB_CARRY: begin
           if (!sub_carry) begin
-            job_lba[47:16] <= sub_base[47:16];
+            job_lba[23:16] <= sub_base[23:16];
+          end
+          if (!(sub_carry && sub_ones[0])) begin
+            job_lba[31:24] <= sub_base[31:24];
+          end
+          if (!(sub_carry && (&sub_ones[1:0]))) begin
+            job_lba[39:32] <= sub_base[39:32];
+          end
+          if (!(sub_carry && (&sub_ones))) begin
+            job_lba[47:40] <= sub_base[47:40];
           end
           job_tag <= sub_t;
           if (sub_part == 9'(sub_total_m1 >> 7)) begin
