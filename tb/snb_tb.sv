@@ -1213,6 +1213,8 @@ module snb_tb;
       u_drive.b_stall_percent = 10;
       u_drive.w_gap_percent = 10;
       u_drive.burst_sizes = '{256, 1024, 4096};
+      u_host.rx_gap_percent = 5;
+      u_host.tx_hold_percent = 5;
       bring_up(1, 1);
 
       // accesses that no command owns
@@ -1622,6 +1624,9 @@ module snb_tb;
       time_limit = 10ms;
       u_drive.r_stall_percent = 5;
       u_drive.b_stall_percent = 5;
+      u_host.rx_gap_percent = 10;
+      u_host.tx_hold_percent = 10;
+      u_host.answer_delay_max = 2;
       bring_up(1, 1);
       for (int i = 0; i < 3; i++) begin
         for (int j = 0; j < i; j++) begin
