@@ -73,8 +73,8 @@ specification, section Model checking.
        still read 600.
      - A second page per tag while pages are free. The figure counts payload
        over the whole busy window, against a goal of 585 MB/s.
-     - test=workload (``FIGURE link_mbps``): 590.4 MB/s in the sign-off
-       bench check of commit fcda06c
+     - test=workload (``FIGURE link_mbps``): 588.3 MB/s in the sign-off
+       bench check of commit caa35d1
    * - R6
      - serious
      - With ``rst_core_n`` asserted, synchronously reset ready flops still

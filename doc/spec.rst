@@ -566,7 +566,8 @@ that can overlap the wait. With about 33 idle cycles per chunk the link reaches
 
 The workload run of the first sign-off bench check gave 581.4 MB/s, short of
 the goal by 3.6 MB/s, or about 6 link cycles per 1,024 payload DWORDs. The
-sign-off bench check of commit fcda06c, at 12 staging pages, gives 590.4 MB/s
+sign-off bench check of commit caa35d1, at 12 staging pages and with the
+workload at 96 commands, three quarters of them 8 sectors, gives 588.3 MB/s
 and meets the goal.
 
 The number of pages needed is small. The drive starts filling a page within
