@@ -43,7 +43,7 @@ module snb_apb_master
     pwdata = 0;
   end
 
-  // Drive the bus: setup, access, and wait states until PREADY.
+  // Drive the bus
   always @(posedge clk) begin
     if (!rst_n) begin
 
@@ -90,7 +90,7 @@ module snb_apb_master
     end
   end
 
-  // Run one transfer; the lock keeps software threads from interleaving on the bus.
+  // Run one transfer under the bus lock
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit slverr, output bit lost);
     while (busy)
@@ -142,7 +142,7 @@ module snb_apb_master
     check((data & mask) == (expected & mask), $sformatf("apb: read %03h gave %08h, expected %08h under mask %08h", address, data, expected, mask));
   endtask
 
-  // Wait until (register & mask) == value, polling.
+  // Poll until a field matches
   task automatic poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input int unsigned limit,
                       input string what);
     logic [31:0] data;

@@ -217,7 +217,7 @@ module snb_drive
                      active[cid].cqe_cycle));
   endfunction
 
-  // Release every held command.
+  // Release held commands
   function automatic void release_held();
     foreach (active[cid])
       if (active[cid].held) begin
@@ -226,7 +226,7 @@ module snb_drive
     hold_new = 0;
   endfunction
 
-  // Let a held CQE go in the next cycle.
+  // Release a held CQE
   function automatic void release_cqe(int unsigned cid);
     if (active.exists(cid)) begin
       active[cid].cqe_held = 0;
@@ -235,7 +235,7 @@ module snb_drive
     end
   endfunction
 
-  // The command's data read is presented or accepted and its data has not come.
+  // Find a pending data read
   function automatic bit reading(int unsigned cid);
     if (ar_current != null && ar_current.kind == KIND_DATA && ar_current.cmd.cid == cid)
       return 1;
@@ -266,7 +266,7 @@ module snb_drive
     return b;
   endfunction
 
-  // Queue an access of the test's own, outside any command.
+  // Queue a probe access
   function automatic void probe(bit write, logic [39:0] address, int unsigned beats, int expect_response,
                                 logic [127:0] compare[$] = {}, logic [15:0] strobe = '1);
     burst b;
@@ -292,7 +292,7 @@ module snb_drive
     c.plan.push_back(b);
   endfunction
 
-  // Lay out a command's bursts, chunk by chunk, with the test's injection.
+  // Plan a command's bursts
   function automatic void plan_command(command c);
     int unsigned size;
     int unsigned chunk_bytes;
@@ -359,7 +359,7 @@ module snb_drive
     c.scheduled = 1;
   endfunction
 
-  // Take an SQE from the ring and check it against the reference model.
+  // Take and check an SQE
   function automatic void take_sqe(burst b);
     logic [511:0] raw;
     command c;
@@ -430,7 +430,7 @@ module snb_drive
     schedule_start(c);
   endfunction
 
-  // Account for the end of a data burst, with its response.
+  // Finish a data burst
   function automatic void data_burst_done(burst b, logic [1:0] response);
     command c;
     c = b.cmd;
@@ -505,7 +505,7 @@ module snb_drive
     endcase
   endfunction
 
-  // Write a command's CQE into the next CQ slot.
+  // Post a CQE
   function automatic void post_cqe(command c);
     burst b;
     logic [14:0] status;
@@ -532,7 +532,7 @@ module snb_drive
     c.completing = 1;
   endfunction
 
-  // Note a CQE as written: the command leaves the drive.
+  // Retire a written CQE
   function automatic void cqe_written(burst b);
     command c;
     logic [14:0] status;
@@ -598,7 +598,7 @@ module snb_drive
     db_seen = 0;
   endfunction
 
-  // Take the next data burst of the oldest ready command of a channel, or of any when interleaving.
+  // Pick the next data burst
   function automatic burst next_data_burst(bit write_channel);
     int index;
     command c;
@@ -638,7 +638,7 @@ module snb_drive
     return b;
   endfunction
 
-  // Fill the W beats of a read command's burst from the media.
+  // Fill write beats from the media
   function automatic void fill_from_media(burst b);
     longint unsigned lba;
     int unsigned offset;

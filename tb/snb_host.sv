@@ -157,7 +157,7 @@ module snb_host
     end
   end
 
-  // Queue a native queued command; SActive is set as it is handed to the link.
+  // Queue an NCQ command
   function automatic void queue_command(host_cmd_t c, bit crc_error = 0, bit refused = 0);
     request_t r;
     r.queued = 1;
@@ -171,7 +171,7 @@ module snb_host
     requests.push_back(r);
   endfunction
 
-  // Queue a non-queued command with the response that software will compose.
+  // Queue a non-queued command
   function automatic void queue_nonqueued(logic [31:0] fis[5], int response, logic [7:0] status, logic [7:0] error,
                                           bit crc_error = 0);
     request_t r;
@@ -185,7 +185,7 @@ module snb_host
     requests.push_back(r);
   endfunction
 
-  // Offer a non-queued command in the first link cycle after the link reset ends.
+  // Send a command right after reset
   function automatic void first_after_reset(logic [31:0] fis[5], logic [7:0] status);
     first_request.queued = 0;
     first_request.fis = fis;
@@ -197,7 +197,7 @@ module snb_host
     first_pending = 1;
   endfunction
 
-  // Offer a queued command in the first link cycle after the link reset ends.
+  // Send an NCQ command right after reset
   function automatic void first_queued_after_reset(host_cmd_t c, bit refused);
     first_request.queued = 1;
     first_request.cmd = c;
@@ -228,7 +228,7 @@ module snb_host
     return NUM_TAGS - $countones(sactive);
   endfunction
 
-  // Forget every queued command after an NCQ error, as the host does once it has read the error log.
+  // Abort all queued commands
   function automatic void abort_outstanding();
     for (int t = 0; t < NUM_TAGS; t++)
       if (sactive[t]) begin
@@ -244,7 +244,7 @@ module snb_host
     error_state = 0;
   endfunction
 
-  // Drop all queue state when the block loses its tags; after COMRESET the host also waits for the signature.
+  // Drop the queue state
   function automatic void drop_state(bit comreset);
     for (int t = 0; t < NUM_TAGS; t++)
       if (sactive[t])
@@ -287,7 +287,7 @@ module snb_host
                      model.command[tag].lba, model.command[tag].sectors);
   endfunction
 
-  // Build the next host Data FIS of the open write phase.
+  // Build a write Data FIS
   function automatic frame build_data_frame();
     frame f;
     longint unsigned bytes;
@@ -320,7 +320,7 @@ module snb_host
     return f;
   endfunction
 
-  // Pick the next frame: write data first, then a command when the protocol allows one.
+  // Pick the next frame
   function automatic void schedule_frame();
     request_t r;
     if (sending != null || send_queue.size() > 0)
@@ -356,7 +356,7 @@ module snb_host
     send_queue.push_back(build_command_frame(r));
   endfunction
 
-  // Account for a frame whose last DWORD the block accepted.
+  // Finish a sent frame
   function automatic void frame_sent(frame f);
     if (f.command) begin
       if (f.crc_error) begin
@@ -584,7 +584,7 @@ module snb_host
     pio_expect_data = 1;
   endfunction
 
-  // Decode a received frame; returns the tag whose read data ends with it, or -1.
+  // Decode a received frame
   function automatic int receive_frame(logic [31:0] f[$]);
     int tag_done;
     int expected_length;
@@ -632,7 +632,7 @@ module snb_host
     return tag_done;
   endfunction
 
-  // Decide whether this frame is answered with R_ERR.
+  // Choose an R_ERR answer
   function automatic bit take_rerr(logic [7:0] kind);
     if (rerr_count.exists(kind) && rerr_count[kind] > 0) begin
       rerr_count[kind]--;

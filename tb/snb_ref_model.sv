@@ -185,7 +185,7 @@ package snb_ref_pkg;
     return s;
   endfunction
 
-  // Build a Register H2D command FIS.
+  // Build a command FIS
   function automatic void command_fis(output logic [31:0] fis[5], input logic [7:0] command, input logic [15:0] features,
                                       input longint unsigned lba, input logic [15:0] count, input logic [7:0] device);
     fis[0] = {features[7:0], command, 8'h80, FIS_REG_H2D};
@@ -286,7 +286,7 @@ package snb_ref_pkg;
       either_matched = 0;
     endfunction
 
-    // Register a host command; writes get a fresh data version.
+    // Register a host command
     function host_cmd_t issue(int unsigned tag, bit write, longint unsigned lba, int unsigned sectors, bit fua, bit [1:0] prio);
       host_cmd_t c;
       c.tag = tag;
@@ -319,7 +319,7 @@ package snb_ref_pkg;
       return c;
     endfunction
 
-    // Retire a tag that the host saw end; an aborted one may still drain at the drive.
+    // Retire a tag
     function void retire(int unsigned tag, bit abort = 0);
       live[tag] = 0;
       aborted[tag] = abort;
@@ -334,7 +334,7 @@ package snb_ref_pkg;
         end
     endfunction
 
-    // Note the time by which the host knows that every live tag is aborted.
+    // Note the abort time
     function void abort_seen();
       for (int t = 0; t < NUM_TAGS; t++)
         if (live[t] && !abort_known[t]) begin
@@ -371,7 +371,7 @@ package snb_ref_pkg;
       return beat;
     endfunction
 
-    // Predict the SQE of the tag's next part and compare.
+    // Check an SQE
     function void check_sqe(sqe_t s, int unsigned slot, realtime submitted);
       host_cmd_t c;
       int unsigned part;
@@ -464,7 +464,7 @@ package snb_ref_pkg;
                                                   tag, part_offset(tag) + byte_in_part, host_sent[tag], chunk_end));
     endfunction
 
-    // Check one beat of write data that the drive read from the block.
+    // Check write data
     function void check_write_beat(int unsigned tag, int unsigned byte_in_part, logic [127:0] beat);
       longint unsigned offset;
       logic [31:0] expected;
@@ -480,7 +480,7 @@ package snb_ref_pkg;
       write_seen[tag][byte_in_part / 16] = 1;
     endfunction
 
-    // Record a part's completion as the drive wrote it.
+    // Record a part's completion
     function void drive_complete(int unsigned tag, bit good);
       host_cmd_t c;
       longint unsigned first;
@@ -511,7 +511,7 @@ package snb_ref_pkg;
         drive_done[tag] = 1;
     endfunction
 
-    // A tag may be reported done only after the drive finished its last part well.
+    // Check an SDB bit
     function void check_sdb_bit(int unsigned tag);
       check(live[tag], $sformatf("SDB reports tag %0d, which is not live", tag));
       check(drive_done[tag], $sformatf("SDB reports tag %0d before the drive completed all %0d parts (%0d done)",
@@ -519,7 +519,7 @@ package snb_ref_pkg;
       check(!drive_failed[tag], $sformatf("SDB reports tag %0d as good after a failed part", tag));
     endfunction
 
-    // Predict the DMA Setup of a tag's next data phase.
+    // Predict a DMA Setup
     function void expected_setup(int unsigned tag, longint unsigned done_bytes, output longint unsigned offset,
                                  output longint unsigned count, output bit auto_bit);
       host_cmd_t c;

@@ -94,7 +94,7 @@ module snb_tb;
   logic apb_irq;
   logic [7:0] scan_out;
 
-  // Generate the clocks from whole picoseconds so that each period is exact.
+  // Generate the clocks
   function automatic real half_period(real period, bit high);
     longint unsigned picoseconds;
     picoseconds = longint'(period * 1000.0 + 0.5);
@@ -277,7 +277,7 @@ module snb_tb;
     .pslverr (apb_pslverr)
   );
 
-  // No handshake output of a domain is high while its reset is asserted.
+  // Check handshakes in reset
   always @(posedge clk_core)
     if (!rst_core_n && $realtime != core_reset_fall)
       check(!(s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid || db_valid),
@@ -315,7 +315,7 @@ module snb_tb;
     end
   end
 
-  // Responses hold still until taken.
+  // Check response stability
   logic [127:0] r_data_held;
   logic [5:0] r_control_held;
   logic r_waiting = 0;
@@ -387,7 +387,7 @@ module snb_tb;
       return {high, low};
     endfunction
 
-    // Build the NCQ command error log for a tag, with its checksum in the last byte.
+    // Build the NCQ error log
     function void error_log(int unsigned tag, output logic [31:0] words[$]);
       logic [7:0] sum;
       words.delete();
@@ -425,7 +425,7 @@ module snb_tb;
       u_apb.poll(REG_STATUS, 32'h1, 32'h1, 200, "CORE_READY");
     endtask
 
-    // Write a full configuration and commit it.
+    // Commit a configuration
     task configure(bases_t b, logic [2:0] ctrl);
       write_bases(b);
       apb_write(REG_CTRL, {29'h0, ctrl});
@@ -449,7 +449,7 @@ module snb_tb;
       u_apb.read_expect(REG_DATA_BASE_HI, {24'h0, b.data[39:32]});
     endtask
 
-    // Send one FIS through the transmit mailbox and wait for it to leave.
+    // Send a mailbox FIS
     task mailbox_send(logic [31:0] words[], bit data, int unsigned data_words = 0);
       int unsigned done_before;
       logic [31:0] value;
@@ -514,7 +514,7 @@ module snb_tb;
       end
     endtask
 
-    // Answer a PIO data-in command with a page of data.
+    // Answer PIO data-in
     task pio_data_in(logic [31:0] words[$]);
       logic [31:0] fis[];
       lend_page();
@@ -563,7 +563,7 @@ module snb_tb;
       u_apb.poll(REG_STATUS, 32'h1 << bit_index, 32'h0, 20000, what);
     endtask
 
-    // Serve one command from the receive mailbox, as the drive's firmware does.
+    // Serve the receive mailbox
     task serve_mailbox();
       logic [31:0] fis[5];
       logic [7:0] command;
@@ -626,7 +626,7 @@ module snb_tb;
       endcase
     endtask
 
-    // Interrupt service: count events and hand mailbox commands to the firmware thread.
+    // Service interrupts
     task isr();
       logic [31:0] status;
       foreach (irq_seen[i])
@@ -656,7 +656,7 @@ module snb_tb;
       end
     endtask
 
-    // Firmware: the signature after a link reset, then the mailbox.
+    // Run the firmware
     task firmware();
       forever begin
         while (!(software_on && rst_apb_n === 1'b1 && (signature_owed > 0 || mailbox_waiting > mailbox_served)))
@@ -722,7 +722,7 @@ module snb_tb;
       issue(tag, write, pick_lba(sectors), sectors, $urandom_range(0, 99) < fua_percent);
     endtask
 
-    // Wait for a condition on the host or drive, failing when no progress is seen for too long.
+    // Wait for completions
     task wait_until_done(int unsigned completions, string what);
       realtime start;
       start = $realtime;
@@ -737,7 +737,7 @@ module snb_tb;
       end
     endtask
 
-    // Keep up to depth commands outstanding until count commands have been issued and done.
+    // Run mixed traffic
     task traffic(int unsigned count, int unsigned depth, int unsigned min_sectors, int unsigned max_sectors, string what);
       int unsigned target;
       target = u_host.completed + count;
@@ -770,7 +770,7 @@ module snb_tb;
                                       u_drive.cq_head, u_drive.cq_tail));
     endtask
 
-    // Check that every page is free and no error or drain is left.
+    // Check the block is quiet
     task check_quiet(string what);
       logic [31:0] status;
       wait_host_idle(what);
@@ -782,7 +782,7 @@ module snb_tb;
             $sformatf("%s: STATUS %08h, expected all %0d pages free, no drain, no error", what, status, NUM_PAGES));
     endtask
 
-    // Send a non-queued command and wait for its answer.
+    // Run a non-queued command
     task nonqueued(logic [7:0] command, logic [15:0] features, logic [15:0] count, longint unsigned lba, int response,
                              logic [7:0] status, logic [7:0] error = 0);
       logic [31:0] fis[5];
@@ -806,7 +806,7 @@ module snb_tb;
       check(model.auto_activate == auto_activate && model.buffer_offsets == buffer_offsets, "software: features not applied");
     endtask
 
-    // Recover from an NCQ error as a host does: read the error log, then reuse the tags.
+    // Recover from an NCQ error
     task recover(int unsigned tag, int cause, logic [14:0] status, string what);
       logic [31:0] log_words[$];
       realtime start;
@@ -972,7 +972,7 @@ module snb_tb;
       check(count_of(name) >= target, $sformatf("%s: %s still %0d, expected %0d", what, name, count_of(name), target));
     endtask
 
-    // Issue one command on a free tag and wait for its SDB.
+    // Run one command
     task one_command(bit write, int unsigned sectors, string what, bit fua = 0);
       int unsigned target;
       target = u_host.completed + 1;
@@ -980,7 +980,7 @@ module snb_tb;
       wait_until_done(target, what);
     endtask
 
-    // Start commands on free tags without waiting for them.
+    // Start background commands
     task background(int unsigned count, int unsigned max_sectors);
       for (int unsigned i = 0; i < count; i++)
         if (pick_free_tag() >= 0)
@@ -1188,7 +1188,7 @@ module snb_tb;
       check_quiet("link errors");
     endtask
 
-    // Make the drive fail one command in the given way among other traffic, then recover.
+    // Inject a drive failure
     task drive_error(int kind, bit write, int unsigned sectors, logic [14:0] status, int unsigned others, string what);
       int tag;
       errors_expected++;
@@ -1423,7 +1423,7 @@ module snb_tb;
       check_quiet("completions");
     endtask
 
-    // Issue a batch of commands and let them run for a random time before a reset.
+    // Start traffic before a reset
     task traffic_then_wait(int unsigned count, int unsigned min_us, int unsigned max_us);
       background(count, 32);
       #($urandom_range(min_us * 1000, max_us * 1000) * 1ns);
@@ -1652,7 +1652,7 @@ module snb_tb;
       check_quiet("APB resets");
     endtask
 
-    // Find which base set the core holds from the PRPs of a three-chunk command.
+    // Identify the held base set
     task check_whole_configuration(string what);
       int unsigned target;
       model.accept_either(BASES_A.prp, BASES_A.data, BASES_B.prp, BASES_B.data);
