@@ -54,7 +54,7 @@ staging array, where the channels meet the core's edge, and 2 in the trunk.
 Detailed route still closes with no violation.
 
 Sign-off's slack, clocks and electrical checks pass on run 11's final
-layout (25 minutes on six cores)::
+layout (15 minutes on six cores)::
 
     PASS  electrical   13 of 13 items passed, 253 s
     PASS  slack        42 of 42 items passed, 254 s
