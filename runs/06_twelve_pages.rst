@@ -4,9 +4,9 @@ Placement at twelve pages
 Runs 6 and 7 are the first placements of the committed tree at 12 staging
 pages, each a clean export built with ``make place check-place
 check-floorplan congestion``. Run 6 takes commit 9611601, where the page count
-was set. Run 7 takes commit 0482a9e, which adds the constraints' new crossing
-bounds (``u_apb_core.a_err`` and the reset hand-overs) and the pin and check
-changes below.
+was set. Run 7 takes commit 0482a9e, whose tree also holds the constraints'
+new crossing bounds (``u_apb_core.a_err`` and the reset hand-overs, commit
+66dbcf6) and the pin and check changes below.
 
 East edge pins
 --------------
