@@ -52,6 +52,7 @@ module snb_host
     logic [7:0] error;
     bit crc_error;
     bit refused;
+    bit long_frame;
   } request_t;
 
   typedef struct {
@@ -158,7 +159,7 @@ module snb_host
   end
 
   // Queue an NCQ command
-  function automatic void queue_command(host_cmd_t c, bit crc_error = 0, bit refused = 0);
+  function automatic void queue_command(host_cmd_t c, bit crc_error = 0, bit refused = 0, bit long_frame = 0);
     request_t r;
     r.queued = 1;
     r.cmd = c;
@@ -168,6 +169,7 @@ module snb_host
     r.error = refused ? 8'h04 : 8'h00;
     r.crc_error = crc_error;
     r.refused = refused;
+    r.long_frame = long_frame;
     requests.push_back(r);
   endfunction
 
@@ -182,7 +184,16 @@ module snb_host
     r.error = error;
     r.crc_error = crc_error;
     r.refused = 0;
+    r.long_frame = 0;
     requests.push_back(r);
+  endfunction
+
+  // Send a frame that no command answers
+  function automatic void queue_frame(logic [31:0] words[$]);
+    frame f;
+    f = new;
+    f.dwords = words;
+    send_queue.push_back(f);
   endfunction
 
   // Send a command right after reset
@@ -194,6 +205,7 @@ module snb_host
     first_request.error = 0;
     first_request.crc_error = 0;
     first_request.refused = 0;
+    first_request.long_frame = 0;
     first_pending = 1;
   endfunction
 
@@ -207,6 +219,7 @@ module snb_host
     first_request.error = refused ? 8'h04 : 8'h00;
     first_request.crc_error = 0;
     first_request.refused = refused;
+    first_request.long_frame = 0;
     sactive[c.tag] = 1;
     first_pending = 1;
   endfunction
@@ -282,6 +295,17 @@ module snb_host
         note($sformatf("host:   %s moved %0d bytes, data complete %0b", tag_text(t), link_bytes[t], data_complete[t]));
   endfunction
 
+  // Drop queued commands not yet sent, as a host does once it sees an NCQ error.
+  function automatic void drop_unsent();
+    request_t kept[$];
+    foreach (requests[i])
+      if (requests[i].queued && !requests[i].refused)
+        model.retire(requests[i].cmd.tag, 1);
+      else
+        kept.push_back(requests[i]);
+    requests = kept;
+  endfunction
+
   function automatic string tag_text(int unsigned tag);
     return $sformatf("tag %0d (%s lba %0h, %0d sectors)", tag, model.command[tag].write ? "write" : "read",
                      model.command[tag].lba, model.command[tag].sectors);
@@ -313,6 +337,8 @@ module snb_host
     f = new;
     for (int i = 0; i < 5; i++)
       f.dwords.push_back(r.fis[i]);
+    if (r.long_frame)
+      f.dwords.push_back(32'h0);
     f.command = 1;
     f.queued = r.queued;
     f.tag = r.cmd.tag;
@@ -426,6 +452,7 @@ module snb_host
       model.retire(current.cmd.tag, 1);
       error_state = 1;
       phase_open = 0;
+      drop_unsent();
     end
   endfunction
 
@@ -488,7 +515,7 @@ module snb_host
     words = f.size() - 1;
     data_in_count++;
     check(f[0] == 32'h0000_0046, $sformatf("host: Data FIS header %08h", f[0]));
-    if (pio_expect_data) begin
+    if (pio_expect_data && !(phase_open && !phase_write)) begin
       check(words * 4 == pio_bytes, $sformatf("host: PIO Data FIS of %0d bytes, expected %0d", words * 4, pio_bytes));
       for (int unsigned i = 0; i < words && i < pio_expected.size(); i++)
         if (f[i + 1] !== pio_expected[i]) begin
@@ -538,6 +565,7 @@ module snb_host
       note($sformatf("host: error SDB, SActive field %08h, outstanding %08h", bits, sactive));
       error_state = 1;
       model.abort_seen();
+      drop_unsent();
       phase_open = 0;
     end else
       check(f[0] == SDB_GOOD, $sformatf("host: SDB DWORD 0 is %08h", f[0]));
@@ -716,7 +744,7 @@ module snb_host
           a.rerr = take_rerr(incoming[0][7:0]);
           a.read_data_end = 0;
           a.tag = 0;
-          a.blocking = incoming[0][7:0] != FIS_SDB && !(incoming[0][7:0] == FIS_DATA && !pio_expect_data);
+          a.blocking = incoming[0][7:0] != FIS_SDB && !(incoming[0][7:0] == FIS_DATA && (phase_open || !pio_expect_data));
           if (a.rerr) begin
             note($sformatf("host: answering frame type %02h with R_ERR", incoming[0][7:0]));
             case (incoming[0][7:0])

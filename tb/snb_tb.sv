@@ -1167,6 +1167,14 @@ module snb_tb;
         @(posedge clk_link);
       recover(u_host.rerr_tag[FIS_DATA], CAUSE_DATA_RERR, 0, "R_ERR on a Data FIS");
 
+      // a command frame of six DWORDs is refused with cause 6
+      errors_expected++;
+      u_drive.abort_window = 1;
+      background(2, 8);
+      c = model.issue(pick_free_tag(), 1, pick_lba(8), 8, 0, 0);
+      u_host.queue_command(c, 0, 1, 1);
+      recover(c.tag, CAUSE_MALFORMED, 0, "command frame of six DWORDs");
+
       // three SDBs in a row with R_ERR: cause 4, tag 0, and their bits dropped
       errors_expected++;
       u_drive.abort_window = 1;
@@ -1176,14 +1184,19 @@ module snb_tb;
         @(posedge clk_link);
       recover(0, CAUSE_RETRIES, 0, "three SDBs with R_ERR");
 
-      // a DMA Setup with R_ERR on every try: cause 4 with its tag
-      errors_expected++;
-      u_drive.abort_window = 1;
-      u_host.rerr_count[FIS_DMA_SETUP] = 4;
-      background(3, 16);
-      while (u_host.rerr_count[FIS_DMA_SETUP] != 0)
-        @(posedge clk_link);
-      recover(u_host.rerr_tag[FIS_DMA_SETUP], CAUSE_RETRIES, 0, "DMA Setup with R_ERR on every try");
+      // a read's and then a write's DMA Setup with R_ERR on every try: cause 4 with its tag
+      for (int direction = 0; direction < 2; direction++) begin
+        errors_expected++;
+        u_drive.abort_window = 1;
+        u_host.rerr_count[FIS_DMA_SETUP] = 4;
+        write_percent = direction * 100;
+        background(3, 16);
+        write_percent = 50;
+        while (u_host.rerr_count[FIS_DMA_SETUP] != 0)
+          @(posedge clk_link);
+        recover(u_host.rerr_tag[FIS_DMA_SETUP], CAUSE_RETRIES, 0, direction ? "write's DMA Setup with R_ERR on every try"
+                                                                            : "read's DMA Setup with R_ERR on every try");
+      end
       traffic(6, 32, 8, 32, "tags reused after the errors");
       check_quiet("link errors");
     endtask
@@ -1201,6 +1214,7 @@ module snb_tb;
     endtask
 
     task test_errors_drive();
+      logic [127:0] nothing[$];
       int unsigned sqes;
       int unsigned probes;
       logic [39:0] outside;
@@ -1244,6 +1258,13 @@ module snb_tb;
       u_drive.hold_new = 0;
       u_drive.release_held();
       wait_until_done(target, "held command");
+
+      // a CQ beat with a partial strobe is not taken as a completion
+      probes = u_drive.probes_done;
+      nothing.delete();
+      u_drive.probe(1, bases_now.cq + 40'(u_drive.cq_tail * 16), 1, EXPECT_OKAY, nothing, 16'h00FF);
+      wait_for("probes", probes + 1, "partial CQ beat");
+      one_command(1, 8, "command after a partial CQ beat");
 
       // a CQE with an error status, and each SLVERR case that ends a command
       drive_error(INJECT_CQE_STATUS, 0, 16, 15'h0281, 3, "error CQE on a read");
@@ -1303,6 +1324,7 @@ module snb_tb;
     endtask
 
     task test_mailbox();
+      int unsigned previous;
       logic [31:0] fis[5];
       int unsigned flushes;
       int unsigned target;
@@ -1328,6 +1350,27 @@ module snb_tb;
       u_host.expect_pio_data(identify_data);
       nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
       check_free_pages(NUM_PAGES, "page returned after IDENTIFY");
+
+      // mailbox FIS registers hold what software writes
+      for (int i = 0; i < 7; i++)
+        apb_write(REG_MBX_TX_FIS0 + 12'(4 * i), 32'hF150_0000 + i);
+      for (int i = 0; i < 7; i++)
+        u_apb.read_expect(REG_MBX_TX_FIS0 + 12'(4 * i), 32'hF150_0000 + i);
+
+      // a mailbox PIO Setup and its Data FIS answered with R_ERR are sent again
+      u_host.rerr_count[FIS_PIO_SETUP] = 1;
+      u_host.rerr_count[FIS_DATA] = 1;
+      u_host.expect_pio_data(identify_data);
+      nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
+      check(u_host.rerr_count[FIS_PIO_SETUP] == 0 && u_host.rerr_count[FIS_DATA] == 0, "IDENTIFY: a mailbox FIS was not answered with R_ERR");
+
+      // a FIS of another type is dropped
+      previous = u_host.frames_received;
+      u_host.queue_frame('{32'h0000_0058, 32'h0, 32'h0});
+      repeat (300)
+        @(posedge clk_link);
+      check(u_host.frames_received == previous, "a BIST Activate FIS was answered");
+      one_command(0, 8, "command after a dropped FIS");
 
       // FLUSH CACHE, good and failing
       flushes = u_drive.flushes;
