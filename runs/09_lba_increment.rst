@@ -51,7 +51,10 @@ Design area, cells, taps and macros (um2)   33,883     33,977
 The global route of this netlist leaves 34 gcell edges over the adjusted
 capacity, twice run 10's count. Of these, 31 lie at the south end of the
 staging array, where the channels meet the core's edge, and 2 in the trunk.
-Detailed route still closes with no violation.
+Detailed route still closes with no violation. A trial on the same tree with
+a soft placement blockage over the last 10 um of each channel at the core's
+north and south edges brought the count down to 18, but the placement then
+missed by 108.2 ps, so the blockage was not kept.
 
 Sign-off's slack, clocks and electrical checks pass on run 11's final
 layout (15 minutes on six cores)::
