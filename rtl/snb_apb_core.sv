@@ -251,10 +251,15 @@ module snb_apb_core
             mbx_rd_valid <= 1'b0;
           end
           if (mbx_rd_back) begin
-                  a_rdata <= fis_rd_rdata[page_lane*32 +: 32];
+            a_rdata <= fis_rd_rdata[page_lane*32 +: 32];
             if (page_write) begin
               page_word <= fis_rd_rdata;
-              page_word[page_lane*32 +: 32] <= a_page_wdata;
+              case (page_lane)
+                2'd0: page_word[31:0] <= a_page_wdata;
+                2'd1: page_word[63:32] <= a_page_wdata;
+                2'd2: page_word[95:64] <= a_page_wdata;
+                default: page_word[127:96] <= a_page_wdata;
+              endcase
               mbx_wr_valid <= 1'b1;
               a_state <= A_WRITE;
             end else begin

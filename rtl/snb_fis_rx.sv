@@ -90,7 +90,12 @@ module snb_fis_rx
   // place the last DWORD in its lane; lanes above it stay zero
   always_comb begin
     assembled = {32'd0, lanes};
-    assembled[lane*32 +: 32] = dword;
+    case (lane)
+      2'd0: assembled[31:0] = dword;
+      2'd1: assembled[63:32] = dword;
+      2'd2: assembled[95:64] = dword;
+      default: assembled[127:96] = dword;
+    endcase
   end
 
   // hold the data until the scheduler shows the chunk's page
@@ -227,7 +232,11 @@ module snb_fis_rx
             state <= DROP;
           end else if (take) begin
             if (!word_end) begin
-              lanes[lane*32 +: 32] <= dword;
+              case (lane)
+                2'd0: lanes[31:0] <= dword;
+                2'd1: lanes[63:32] <= dword;
+                default: lanes[95:64] <= dword;
+              endcase
               lane <= lane + 2'd1;
             end else begin
               lane <= '0;
