@@ -3,7 +3,7 @@ Runs
 
 Every run below was made from the commit named, with the six-thread setting
 of the Makefile: runs 1 to 7 with ``make place`` (and the global-route check
-of ``flow/congestion.tcl`` where an overflow is given), runs 8 to 11 through
+of ``flow/congestion.tcl`` where an overflow is given), runs 8 to 12 through
 ``make final``. Timing is read at the slow corner in the functional mode,
 with 5% OCV and the clock uncertainty. For a placement it is read after
 detailed placement on ideal clocks and placement parasitics, and hold is at
@@ -29,6 +29,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 9    e6b7040 final          +104.0    0          +8.0      22       0     59,138 (57.3%)
 10   fe08583 final          +68.3     0          +9.7      17       0     59,138 (57.3%)
 11   6c2f8db final          +140.2    0          +10.6     34       0     59,127 (57.5%)
+12   38d7790 final          +126.3    0          +6.8      2        0     59,149 (57.5%)
 ==== ======= ============== ========= ========== ========= ======== ===== ===================
 
 Runs 1 to 3 take the RTL of commit 81f10e5 with the functional constraints
@@ -58,6 +59,8 @@ of runs 9 to 11. Run 10 is commit fe08583 built as run 9, and passes all
 three. Run 11 takes the RTL with the LBA increment moved a step earlier,
 meets the placement target with no failing endpoint (+23.0 ps) and passes
 the same three checks.
+Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
+FIFO's read word, and its routed layout meets after extraction.
 
 Records:
 
@@ -80,3 +83,5 @@ Records:
   layout, the bare scan ports and the shift mode's hold.
 * ``09_lba_increment.rst``: runs 10 and 11, the placement target met after
   the LBA increment, and the current tree through sign-off's timing.
+* ``10_link_reset_fanout.rst``: run 12, the placed miss on the receive FIFO's
+  read word at the latest commit.
