@@ -16,11 +16,16 @@ estimated on M5, a skew bound of 40 ps and a slew aim of 50 ps at the slow
 corner, and then gives each macro clock pin a copy of its nearest register
 leaf buffer, driven from that leaf's own input. It then reads the functional
 constraints again on the built tree, so that the port budgets count from the
-registers' mean arrival, and repairs setup and then hold at both corners::
+registers' mean arrival, and repairs setup and then hold at both corners.
+The tree builder's own figures, at the slow corner before repair:
 
-    Latency 312.5 - 332.5 ps, skew 20.0 ps, largest slew at a register 49.9 ps, wire 23835 um
-    Latency 155.3 - 159.0 ps, skew 3.8 ps, largest slew at a register 39.3 ps, wire 2205 um
-    Latency 146.6 - 148.7 ps, skew 2.1 ps, largest slew at a register 43.0 ps, wire 1334 um
+============ ============== ========= ====================== ==========
+Clock        Latency (ps)   Skew (ps) Worst register slew    Wire (um)
+============ ============== ========= ====================== ==========
+``clk_core`` 312.5 to 332.5 20.0      49.9                   23,835
+``clk_link`` 155.3 to 159.0 3.8       39.3                   2,205
+``clk_apb``  146.6 to 148.7 2.1       43.0                   1,334
+============ ============== ========= ====================== ==========
 
 Before repair the tree gave -104.8 ps of setup and -34.2 ps of hold. Hold
 repair added 9,700 buffers. The last buffer of a string drives a scan input
