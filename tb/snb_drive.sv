@@ -133,7 +133,6 @@ module snb_drive
   int unsigned cq_head = 0;
   bit cq_phase = 1;
   int unsigned fetch_slot[$];
-  realtime slot_time[64];
   longint unsigned fetch_due[$];
   command active[int unsigned];
   command ar_commands[$];
@@ -149,7 +148,6 @@ module snb_drive
   int unsigned r_index = 0;
   int unsigned db_wait = 0;
   bit db_seen = 0;
-  realtime db_offered = 0;
   logic db_queue_seen = 0;
   logic [5:0] db_value_seen = 0;
 
@@ -243,6 +241,21 @@ module snb_drive
       if (r_pending[i].kind == KIND_DATA && r_pending[i].cmd.cid == cid)
         return 1;
     return 0;
+  endfunction
+
+  // Count the commands at the drive, with doorbelled SQEs not yet fetched.
+  function automatic int unsigned outstanding();
+    int unsigned count;
+    count = active.num() + fetch_slot.size();
+    foreach (ar_ring[i])
+      if (ar_ring[i].kind == KIND_SQE)
+        count++;
+    if (ar_current != null && ar_current.kind == KIND_SQE)
+      count++;
+    foreach (r_pending[i])
+      if (r_pending[i].kind == KIND_SQE)
+        count++;
+    return count;
   endfunction
 
   function automatic bit cqe_waiting(int unsigned cid);
@@ -373,7 +386,7 @@ module snb_drive
     last_slot = b.slot;
     last_sqe_beats = b.rbeats;
     sq_head = (b.slot + 1) % 64;
-    model.check_sqe(c.sqe, b.slot, slot_time[b.slot]);
+    model.check_sqe(c.sqe, b.slot);
     if (active.exists(c.cid)) begin
       fail($sformatf("drive: SQE slot %0d reuses identifier %0d, which is still at the drive", b.slot, c.cid));
       return;
@@ -558,7 +571,6 @@ module snb_drive
       check(((value - sq_reported) & 63) <= 33, $sformatf("drive: SQ tail %0d leaves %0d slots in use past head %0d", value,
                                                            (value - sq_reported) & 63, sq_reported));
       for (int unsigned i = 0; i < added; i++) begin
-        slot_time[(sq_tail + i) % 64] = db_offered;
         fetch_slot.push_back((sq_tail + i) % 64);
         fetch_due.push_back(cycle + pick_delay(sqe_delay_max));
       end
@@ -755,7 +767,6 @@ module snb_drive
         check(db_queue == db_queue_seen && db_value == db_value_seen, "drive: doorbell changed while waiting");
       if (db_valid && !db_seen && !(db_ready)) begin
         db_seen = 1;
-        db_offered = $realtime;
         db_queue_seen = db_queue;
         db_value_seen = db_value;
         db_wait = pick_delay(doorbell_delay_max);

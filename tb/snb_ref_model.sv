@@ -372,7 +372,7 @@ package snb_ref_pkg;
     endfunction
 
     // Check an SQE
-    function void check_sqe(sqe_t s, int unsigned slot, realtime submitted);
+    function void check_sqe(sqe_t s, int unsigned slot);
       host_cmd_t c;
       int unsigned part;
       int unsigned sectors;
@@ -389,13 +389,6 @@ package snb_ref_pkg;
       end
       if (s.cid >= NUM_TAGS || !(live[s.cid] || aborted[s.cid])) begin
         fail($sformatf("%s: no live command for this identifier", where));
-        return;
-      end
-      // The core hears of a link reset through its synchronizer, so allow it a few core cycles.
-      if (abort_known[s.cid] && submitted > abort_time[s.cid] + 5ns) begin
-        fail($sformatf("%s: doorbell offered at %0t after the tag was aborted at %0t", where, submitted, abort_time[s.cid]));
-        part_open[s.cid] = 1;
-        parts_submitted[s.cid]++;
         return;
       end
       c = command[s.cid];

@@ -829,6 +829,8 @@ module snb_tb;
       while (!error_cleared && $realtime - start < progress_limit)
         @(posedge clk_apb);
       check(error_cleared, $sformatf("%s: software did not clear the error", what));
+      check(u_drive.outstanding() == 0, $sformatf("%s: error cleared after DRAIN fell with %0d commands still at the drive", what,
+                                                  u_drive.outstanding()));
       u_drive.abort_window = 0;
       note($sformatf("%s: recovered", what));
     endtask
@@ -1479,6 +1481,9 @@ module snb_tb;
         @(posedge clk_link);
       check(u_host.signatures > previous, $sformatf("%s: no signature FIS", what));
       note($sformatf("%s: signature received", what));
+
+      // Software sent the signature once DRAIN fell, so no part may be left at the drive.
+      check(u_drive.outstanding() == 0, $sformatf("%s: signature sent with %0d commands still at the drive", what, u_drive.outstanding()));
     endtask
 
     task core_reset(real length, string what);
@@ -1795,8 +1800,8 @@ module snb_tb;
       end
 
       // link reset in each link cycle of a command crossing into the core
-      for (int k = 0; k < 10; k += 2) begin
-        issue(pick_free_tag(), k % 4 == 0, pick_lba(8), 8);
+      for (int k = 0; k < 10; k++) begin
+        issue(pick_free_tag(), k % 2 == 0, pick_lba(8), 8);
         while (!(link_rx_valid && link_rx_sof))
           @(posedge clk_link);
         repeat (k)
@@ -1804,7 +1809,7 @@ module snb_tb;
         link_reset(47.0, $sformatf("link reset %0d cycles into a command", k), 0);
         check_quiet($sformatf("link reset %0d cycles into a command", k));
         u_drive.abort_window = 0;
-        one_command(k % 4 != 0, 8, "command after the crossing reset");
+        one_command(k % 2 != 0, 8, "command after the crossing reset");
       end
 
       // core reset in each core cycle of a command crossing in and its answer crossing out
