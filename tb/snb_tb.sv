@@ -1813,7 +1813,7 @@ module snb_tb;
       end
 
       // core reset in each core cycle of a command crossing in and its answer crossing out
-      for (int k = 0; k < 48; k += 6) begin
+      for (int k = 0; k < 48; k += 3) begin
         issue(pick_free_tag(), 0, pick_lba(8), 8);
         while (!(link_rx_valid && link_rx_sof))
           @(posedge clk_link);
