@@ -174,7 +174,7 @@ module masonry_snb (
     .rd_data  (rx_data)
   );
 
-  snb_link_fifo #(.WIDTH(LINK_W), .DEPTH(32)) u_tx_fifo (
+  snb_link_fifo #(.WIDTH(LINK_W), .DEPTH(32), .CLEAR_OUTPUT(1'b1)) u_tx_fifo (
     .wr_clk   (clk_core),
     .wr_rst_n (core_fifo_rst_n),
     .wr_valid (tx_valid),

@@ -1,7 +1,8 @@
 // Link clock-crossing FIFO
 module snb_link_fifo #(
   parameter int WIDTH = 35,
-  parameter int DEPTH = 32
+  parameter int DEPTH = 32,
+  parameter bit CLEAR_OUTPUT = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -109,9 +110,11 @@ module snb_link_fifo #(
     end
   end
 
-  // Clear the output word at reset, so sof and eof are never unknown.
+  // Clear the output word at reset where it drives ports, so sof and eof are
+  // never unknown. A core-side half leaves it out, because its reset has a
+  // wide fanout and the clear would sit on the read path.
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n) begin
+    if (CLEAR_OUTPUT && !rd_rst_n) begin
       rd_data <= '0;
     end else if (rd_fetch) begin
       rd_data <= storage[rd_bin[AW-1:0]];
