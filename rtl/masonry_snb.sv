@@ -510,6 +510,7 @@ module masonry_snb (
   logic [PAGE_W-1:0]   lreq_page;
   logic [10:0]         lreq_dwords;
   logic                lreq_last;
+  logic                setup_ok;
   logic                data_sent;
   logic                tx_page_busy;
   logic                data_done_valid;
@@ -551,6 +552,7 @@ module masonry_snb (
     .lreq_page        (lreq_page),
     .lreq_dwords      (lreq_dwords),
     .lreq_last        (lreq_last),
+    .setup_ok         (setup_ok),
     .data_sent        (data_sent),
     .tx_page_busy     (tx_page_busy),
     .mbx_go           (mbx_go),
@@ -720,6 +722,7 @@ module masonry_snb (
     .lreq_page       (lreq_page),
     .lreq_dwords     (lreq_dwords),
     .lreq_last       (lreq_last),
+    .setup_ok        (setup_ok),
     .data_sent       (data_sent),
     .phase_open      (phase_open),
     .tx_page_busy    (tx_page_busy),

@@ -42,6 +42,7 @@ module snb_fis_tx
   input  logic [PAGE_W-1:0]    lreq_page,
   input  logic [10:0]          lreq_dwords,
   input  logic                 lreq_last,
+  output logic                 setup_ok,
   output logic                 data_sent,
   output logic                 tx_page_busy,
 
@@ -89,6 +90,7 @@ module snb_fis_tx
   logic        frame_data;
   logic        frame_retry;
   logic        frame_mbx;
+  logic        frame_setup;
   logic [4:0]  frame_tag;
   logic [1:0]  retry_count;
   logic        advance;
@@ -279,6 +281,7 @@ module snb_fis_tx
       frame_data <= 1'b0;
       frame_retry <= 1'b0;
       frame_mbx <= 1'b0;
+      frame_setup <= 1'b0;
       frame_tag <= '0;
       retry_count <= '0;
       data_page <= '0;
@@ -300,6 +303,7 @@ module snb_fis_tx
       tx_err_valid <= 1'b0;
       tx_err_tag <= '0;
       tx_err_cause <= '0;
+      setup_ok <= 1'b0;
     end else if (link_reset) begin
       state <= S_IDLE;
       tx_valid <= 1'b0;
@@ -310,10 +314,12 @@ module snb_fis_tx
       mbx_started <= 1'b0;
       mbx_done <= 1'b0;
       tx_err_valid <= 1'b0;
+      setup_ok <= 1'b0;
     end else begin
       sdb_taken <= 1'b0;
       mbx_done <= 1'b0;
       tx_err_valid <= 1'b0;
+      setup_ok <= 1'b0;
       queue_push <= 1'b0;
 
       if (tx_ready) begin
@@ -340,6 +346,7 @@ module snb_fis_tx
         S_IDLE: begin
           frame_index <= 3'd1;
           retry_count <= '0;
+          frame_setup <= grant_link && lreq_kind == LREQ_SETUP;
           if (grant_sdb) begin
             tx_valid <= 1'b1;
             tx_data <= {3'b001, sdb_dw0};
@@ -483,6 +490,10 @@ module snb_fis_tx
                 tx_err_tag <= frame_tag;
                 tx_err_cause <= CAUSE_RETRY;
               end
+
+              // Tell the scheduler that its DMA Setup got R_OK. One that failed
+              // for good never opens the phase, and the abort that follows ends it.
+              setup_ok <= !st_err && frame_setup;
               if (frame_mbx) begin
                 mbx_busy <= 1'b0;
                 mbx_started <= 1'b0;

@@ -49,6 +49,7 @@ module snb_sched
   // link requests to the transmitter
   output logic                    lreq_valid,
   input  logic                    lreq_ready,
+  input  logic                    setup_ok,
   output logic [1:0]              lreq_kind,
   output logic [4:0]              lreq_tag,
   output logic                    lreq_write,
@@ -852,6 +853,7 @@ module snb_sched
   typedef enum logic [2:0] {
     LK_IDLE,
     LK_SETUP,
+    LK_SETUP_WAIT,
     LK_ACT,
     LK_DATA,
     LK_RD_WAIT,
@@ -1095,6 +1097,14 @@ module snb_sched
         LK_SETUP: begin
           if (lreq_ready) begin
             lreq_valid <= 1'b0;
+            lk_state <= LK_SETUP_WAIT;
+          end
+        end
+
+        // Move on only once the DMA Setup has got R_OK, so that neither a read's
+        // Data FIS nor a DMA Activate can follow a DMA Setup that failed for good.
+        LK_SETUP_WAIT: begin
+          if (setup_ok) begin
             if (!ph_write) begin
               lk_state <= LK_DATA;
             end else if (cfg_auto_act) begin
@@ -1178,7 +1188,7 @@ module snb_sched
       wph_words <= '0;
     end else begin
       wph_open <= !halt && ph_write && (lk_state == LK_WR_WAIT || lk_state == LK_WR_ROOM || lk_state == LK_ACT
-                                        || (lk_state == LK_SETUP && lreq_ready));
+                                        || lk_state == LK_SETUP_WAIT || (lk_state == LK_SETUP && lreq_ready));
       wph_valid <= !halt && ph_write && !chunk_in && lk0_found && (lk0_state == PG_W_LINK)
                    && (lk_state == LK_WR_WAIT || lk_state == LK_WR_ROOM || lk_state == LK_ACT);
       wph_tag <= ph_tag;
