@@ -75,7 +75,6 @@ module snb_host
   int unsigned rerr_tag[int unsigned];
   bit crc_next_data = 0;
   int unsigned crc_tag = 0;
-  bit rerr_dma_setup_after_data = 0;
 
   // requests and frames
   request_t requests[$];
@@ -92,7 +91,6 @@ module snb_host
 
   // queue state
   logic [31:0] sactive = 0;
-  logic [31:0] failed_tags = 0;
   longint unsigned link_bytes[NUM_TAGS];
   bit data_complete[NUM_TAGS];
   bit expect_error[NUM_TAGS];
@@ -126,7 +124,6 @@ module snb_host
   int unsigned d2h_count = 0;
   int unsigned sdb_count = 0;
   int unsigned error_sdb_count = 0;
-  logic [31:0] error_sdb_bits = 0;
   int unsigned setup_count = 0;
   int unsigned activate_count = 0;
   int unsigned data_in_count = 0;
@@ -251,7 +248,6 @@ module snb_host
         expect_error[t] = 0;
       end
     sactive = 0;
-    failed_tags = 0;
     phase_open = 0;
     phase_frame_queued = 0;
     error_state = 0;
@@ -266,7 +262,6 @@ module snb_host
       if (requests[i].queued)
         model.retire(requests[i].cmd.tag, 1);
     sactive = 0;
-    failed_tags = 0;
     requests.delete();
     send_queue.delete();
     sending = null;
@@ -560,11 +555,9 @@ module snb_host
     sdb_count++;
     if (err) begin
       error_sdb_count++;
-      error_sdb_bits = bits;
       check(f[0] == SDB_ERROR, $sformatf("host: error SDB DWORD 0 is %08h", f[0]));
       note($sformatf("host: error SDB, SActive field %08h, outstanding %08h", bits, sactive));
       error_state = 1;
-      model.abort_seen();
       drop_unsent();
       phase_open = 0;
     end else

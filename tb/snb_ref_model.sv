@@ -224,12 +224,9 @@ package snb_ref_pkg;
     int unsigned parts_completed[NUM_TAGS];
     bit part_open[NUM_TAGS];
     bit aborted[NUM_TAGS];
-    bit abort_known[NUM_TAGS];
-    realtime abort_time[NUM_TAGS];
     bit drive_failed[NUM_TAGS];
     longint unsigned host_sent[NUM_TAGS];
     bit drive_done[NUM_TAGS];
-    int unsigned first_parts_seen;
 
     // tags whose first part has not been submitted, oldest first
     int unsigned issue_order[$];
@@ -245,7 +242,6 @@ package snb_ref_pkg;
 
     function new();
       next_version = 1;
-      first_parts_seen = 0;
       either_pending = 0;
       either_matched = 0;
       reset_tags();
@@ -258,8 +254,6 @@ package snb_ref_pkg;
         parts_completed[t] = 0;
         part_open[t] = 0;
         aborted[t] = 0;
-        abort_known[t] = 0;
-        abort_time[t] = 0;
         host_sent[t] = 0;
         drive_failed[t] = 0;
         drive_done[t] = 0;
@@ -310,7 +304,6 @@ package snb_ref_pkg;
       parts_completed[tag] = 0;
       part_open[tag] = 0;
       aborted[tag] = 0;
-      abort_known[tag] = 0;
       host_sent[tag] = 0;
       drive_failed[tag] = 0;
       drive_done[tag] = 0;
@@ -323,10 +316,6 @@ package snb_ref_pkg;
     function void retire(int unsigned tag, bit abort = 0);
       live[tag] = 0;
       aborted[tag] = abort;
-      if (abort && !abort_known[tag]) begin
-        abort_known[tag] = 1;
-        abort_time[tag] = $realtime;
-      end
       foreach (issue_order[i])
         if (issue_order[i] == tag) begin
           issue_order.delete(i);
@@ -334,14 +323,6 @@ package snb_ref_pkg;
         end
     endfunction
 
-    // Note the abort time
-    function void abort_seen();
-      for (int t = 0; t < NUM_TAGS; t++)
-        if (live[t] && !abort_known[t]) begin
-          abort_known[t] = 1;
-          abort_time[t] = $realtime;
-        end
-    endfunction
 
     function bit range_busy(longint unsigned lba, int unsigned sectors);
       for (int t = 0; t < NUM_TAGS; t++)

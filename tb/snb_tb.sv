@@ -1330,7 +1330,6 @@ module snb_tb;
       logic [31:0] fis[5];
       int unsigned flushes;
       int unsigned target;
-      logic [31:0] value;
       time_limit = 10ms;
       bring_up(1, 1);
 
@@ -1380,7 +1379,8 @@ module snb_tb;
       check(u_drive.flushes == flushes + 1 && flush_status_seen == 0, "flush: not seen by the drive, or bad status");
       u_drive.inject(FLUSH_CID, INJECT_CQE_STATUS, 15'h0006);
       nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h51, 8'h04);
-      check(flush_status_seen == 15'h0006, $sformatf("flush: FLUSH_STATUS %0h, expected 6", flush_status_seen));
+      check(flush_status_seen == 15'h0006 && u_drive.last_flush_status == 15'h0006,
+            $sformatf("flush: FLUSH_STATUS %0h, drive's CQE status %0h, expected 6", flush_status_seen, u_drive.last_flush_status));
 
       // PIO data-out into the lent page
       pio_out_data.delete();
@@ -1425,7 +1425,6 @@ module snb_tb;
 
     task test_completions();
       int unsigned target;
-      int unsigned sdbs;
       int unsigned tag;
       time_limit = 10ms;
       bring_up(1, 1);
@@ -1451,7 +1450,6 @@ module snb_tb;
       for (int i = 0; i < 3; i++) begin
         tag = pick_free_tag();
         target = u_host.completed + 1;
-        sdbs = u_host.sdb_count;
         issue(tag, i % 2, pick_lba(8), 8);
         wait_until_done(target, "command before the reuse");
         target = u_host.completed + 1;
