@@ -98,6 +98,7 @@ module snb_drive
     logic [1:0] response;
     bit done;
     bit first;
+    longint unsigned queued_cycle;
   endclass
 
   // knobs set by the test
@@ -160,6 +161,9 @@ module snb_drive
   int unsigned probes_done = 0;
   longint unsigned data_beats = 0;
   logic [14:0] last_flush_status = 0;
+  longint unsigned ar_stall_cycles = 0;
+  longint unsigned sqe_wait_cycles = 0;
+  longint unsigned sqe_wait_max = 0;
   int unsigned last_slot = 0;
   logic [127:0] last_sqe_beats[$];
   logic [127:0] last_cqe_beats[$];
@@ -276,6 +280,7 @@ module snb_drive
     b.done = 0;
     b.first = 0;
     b.response = 2'b00;
+    b.queued_cycle = cycle;
     return b;
   endfunction
 
@@ -691,7 +696,14 @@ module snb_drive
       end
 
       // address handshakes
+      if (arvalid && !arready)
+        ar_stall_cycles++;
       if (arvalid && arready) begin
+        if (ar_current.kind == KIND_SQE) begin
+          sqe_wait_cycles += cycle - ar_current.queued_cycle;
+          if (cycle - ar_current.queued_cycle > sqe_wait_max)
+            sqe_wait_max = cycle - ar_current.queued_cycle;
+        end
         if (ar_current.kind == KIND_DATA && ar_current.cmd.write && ar_current.expect_response == EXPECT_OKAY && !abort_window)
           model.check_read_accept(ar_current.cmd.cid, ar_current.byte_in_part, ar_current.beats * 16);
         r_pending.push_back(ar_current);

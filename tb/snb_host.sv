@@ -138,6 +138,9 @@ module snb_host
   realtime last_data_time = 0;
   bit data_seen = 0;
   realtime last_progress = 0;
+  longint unsigned idle_in_phase = 0;
+  longint unsigned idle_between = 0;
+  longint unsigned idle_pending = 0;
 
   initial begin
     rx_valid = 0;
@@ -680,6 +683,14 @@ module snb_host
     end else begin
       link_cycle++;
 
+      // count idle link cycles after the first Data FIS, in and between data phases
+      if (data_seen && !(rx_valid && rx_ready) && !(tx_valid && tx_ready)) begin
+        if (phase_open)
+          idle_in_phase++;
+        else
+          idle_between++;
+      end
+
       // advance the frame being sent
       if (rx_valid && rx_ready && sending != null) begin
         if (sending.data) begin
@@ -689,8 +700,10 @@ module snb_host
           end
           if (send_index > 0)
             payload_bytes += 4;
-          if (send_index == sending.dwords.size() - 1)
+          if (send_index == sending.dwords.size() - 1) begin
             last_data_time = $realtime;
+            idle_pending = idle_in_phase + idle_between;
+          end
         end
         send_index++;
         if (send_index == sending.dwords.size()) begin
@@ -727,8 +740,10 @@ module snb_host
             end
             if (incoming.size() > 1)
               payload_bytes += 4;
-            if (tx_eof)
+            if (tx_eof) begin
               last_data_time = $realtime;
+              idle_pending = idle_in_phase + idle_between;
+            end
           end
         end
         if (tx_eof && incoming.size() > 0) begin

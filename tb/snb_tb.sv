@@ -1,9 +1,9 @@
 // Masonry-SNB testbench
 module snb_tb;
-  import snb_ref_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import snb_ref_pkg::*;
 
   localparam int NUM_PAGES = snb_pkg::NUM_PAGES;
 
@@ -946,6 +946,10 @@ module snb_tb;
       mbps = (window > 0) ? u_host.payload_bytes / (window / 1us) : 0.0;
       note($sformatf("workload: %0d payload bytes from %0t to %0t", u_host.payload_bytes, u_host.first_data_time, u_host.last_data_time));
       check(u_host.payload_bytes > 0, "workload: no Data FIS moved");
+      note($sformatf("workload: %0d idle link cycles up to the last Data FIS, %0d of them inside data phases",
+                     u_host.idle_pending, u_host.idle_in_phase));
+      note($sformatf("workload: the drive's read address waited %0d core cycles with ready low; SQE reads waited %0d cycles on average, %0d at most, from the doorbell's fetch time",
+                     u_drive.ar_stall_cycles, u_drive.sqes > 0 ? u_drive.sqe_wait_cycles / u_drive.sqes : 0, u_drive.sqe_wait_max));
       if (mbps < 585.0)
         note($sformatf("workload: %0.1f MB/s is below the 585 MB/s goal", mbps));
       $display("FIGURE link_mbps %0.1f", mbps);
