@@ -21,7 +21,7 @@ RESULTS := $(BUILD)/orfs/results/asap7/masonry_snb/base
 REPORTS := $(BUILD)/orfs/reports/asap7/masonry_snb/base
 LAYOUT = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts route final picture-routed congestion check-place check-floorplan equiv picture early bench model ci clean FORCE
+.PHONY: all synth floorplan place cts route final picture-routed congestion check-place check-floorplan equiv picture early bench model ci signoff clean FORCE
 .PHONY: latency xcheck scan-sim vt-mix checks
 all: place
 
@@ -168,7 +168,7 @@ model:
 
 # Testbench and RTL checks
 bench:
-	signoff run signoff/masonry_snb.toml --only lock,design,bench
+	signoff run signoff/masonry_snb.toml --only lock,design,bench,mutants -j $(NUM_CORES)
 
 # Project checks
 CHECKS := build/checks
@@ -207,7 +207,12 @@ checks: $(CELL_MODELS)
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
 
-ci: bench place check-place check-floorplan equiv early latency scan-sim vt-mix
+ci: bench place check-place check-floorplan equiv early latency xcheck scan-sim vt-mix
+
+# Whole sign-off of the routed layout, then the project's own checks
+signoff: final
+	signoff run signoff/masonry_snb.toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory checks
 
 clean:
 	rm -rf $(BUILD)
