@@ -1071,8 +1071,9 @@ module snb_tb;
 
       // 129 and 256 sectors with offsets on, among short commands
       target = u_host.completed + 2;
-      issue(pick_free_tag(), 0, pick_lba(129), 129, 1);
-      issue(pick_free_tag(), 1, pick_lba(256), 256);
+      // Start both across a 65,536-sector boundary, so that a later part's SLBA carries into bit 16 and beyond.
+      issue(pick_free_tag(), 0, 64'h1_FF80, 129, 1);
+      issue(pick_free_tag(), 1, 64'h0_FF80, 256);
       traffic(4, 32, 8, 16, "short commands beside long ones");
       wait_until_done(target, "129-sector read and 256-sector write");
       check_quiet("long commands");
@@ -1657,6 +1658,8 @@ module snb_tb;
       u_apb.read_expect(REG_DATA_BASE_HI, 32'h0);
       u_apb.read_expect(REG_MBX_PAGE_CTRL, 32'h0);
       u_apb.read_expect(REG_MBX_TX_CTRL, 32'h1);
+      for (int i = 0; i < 7; i++)
+        u_apb.read_expect(REG_MBX_TX_FIS0 + 12'(4 * i), 32'h0);
       check(!apb_irq, $sformatf("%s: apb_irq high after the reset", what));
       u_apb.poll(REG_STATUS, 32'h1, 32'h1, 20, "CORE_READY a few cycles after the APB reset");
       apb_write(REG_MBX_RX_CTRL, 32'h1);
