@@ -1335,8 +1335,31 @@ module snb_tb;
       logic [31:0] fis[5];
       int unsigned flushes;
       int unsigned target;
+      int unsigned sqes;
       time_limit = 10ms;
       bring_up(1, 1);
+
+      // Lend the page just above a held read on tag 0, for each page in turn. The lent page was last used by tag 0,
+      // so a lookup that took lent pages in would find two pages for the read's data.
+      for (int unsigned below = 0; below < NUM_PAGES - 1; below++) begin
+        note($sformatf("tag 0 read held on page %0d, the page above it lent", below));
+        u_drive.hold_new = 1;
+        sqes = u_drive.sqes;
+        target = u_host.completed + below + 1;
+        for (int unsigned tag = 1; tag <= below; tag++)
+          issue(tag, 0, pick_lba(1), 1);
+        issue(0, 0, pick_lba(1), 1);
+        wait_for("sqes", sqes + below + 1, "held reads before the lend");
+        u_drive.hold_new = 0;
+        lend_page();
+        check_free_pages(NUM_PAGES - below - 2, "reads held and a page lent");
+
+        // release the reads, then return the page
+        u_drive.release_held();
+        wait_until_done(target, "held reads beside a lent page");
+        apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+        check_free_pages(NUM_PAGES, "lent page returned");
+      end
 
       // registers
       check_registers(BASES_A, CTRL_ENABLE | CTRL_AUTO_ACT | CTRL_BUF_OFFSET);
