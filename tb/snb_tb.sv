@@ -1484,6 +1484,11 @@ module snb_tb;
         issue(tag, 0, pick_lba(8), 8);
         wait_until_done(target, $sformatf("tag %0d reused before its SDB's status", tag));
       end
+
+      // Send each write's data while its DMA Setup still waits for R_OK, so the receive FIFO fills behind a stalled reader.
+      u_host.answer_delay_fixed = 100;
+      for (int i = 0; i < 3; i++)
+        one_command(1, 8, $sformatf("write %0d with its DMA Setup's R_OK late", i));
       u_host.answer_delay_fixed = 0;
       u_host.hold_until_answer = 1;
 
