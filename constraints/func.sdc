@@ -92,26 +92,15 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
 # A static input has no hold requirement.
 set_false_path -hold -from [get_ports scan_en]
 
-# scan chains on clk_core
-# Scan data moves only in shift mode, but these ports are timed here like the other ports of their chain's clock, so that the layout repairs their hold as well.
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay {*}$core_clock -max 450 $core_scan_inputs
-set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 450 $core_scan_outputs
-set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-
-# scan chain on clk_link
-set_input_delay {*}$link_clock -max 2700 [get_ports {scan_in[6]}]
-set_input_delay {*}$link_clock -min 0 [get_ports {scan_in[6]}]
-set_output_delay {*}$link_clock -max 2700 [get_ports {scan_out[6]}]
-set_output_delay {*}$link_clock -min 0 [get_ports {scan_out[6]}]
-
-# scan chain on clk_apb
-set_input_delay {*}$apb_clock -max 5000 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb_clock -max 5000 [get_ports {scan_out[7]}]
-set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[7]}]
+# scan chains
+# Scan data moves only in shift mode. Here the tester holds scan_in, so bound it like the test controls.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*]
+# A held input has no hold requirement.
+set_false_path -hold -from [get_ports scan_in*]
+# scan_out is read only in shift mode, so here it is only bounded.
+set_max_delay -ignore_clock_latency 10000 -to [get_ports scan_out*]
+# An unread output has no hold requirement.
+set_false_path -hold -to [get_ports scan_out*]
 
 # crossings
 # Every crossing path between clk_core, clk_link and clk_apb is bounded by one core period, the data as well as the pointer or request that releases it, so data never arrives later than its pointer or request.

@@ -23,17 +23,6 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
-# scan ports in functional mode
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.450]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.450]
-
 # shift mode clocks and ports
 [[timing.clock]]
 name = "*"
