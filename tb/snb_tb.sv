@@ -291,6 +291,28 @@ module snb_tb;
     if (!rst_apb_n && $realtime != apb_reset_fall)
       check(!apb_pready, "APB reset: PREADY is high");
 
+  // A core reset clears the ring positions, so db_value stays zero from the reset to the first doorbell.
+  int unsigned core_edges_in_reset = 0;
+  bit doorbell_since_reset = 1;
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      if ($realtime != core_reset_fall)
+        core_edges_in_reset++;
+      if (core_edges_in_reset == 9)
+        doorbell_since_reset = 0;
+    end else begin
+      core_edges_in_reset = 0;
+      if (db_valid)
+        doorbell_since_reset = 1;
+    end
+
+    // Report a wrong value once for each reset, not in every cycle after it
+    if (!doorbell_since_reset) begin
+      check(db_value == 6'd0, $sformatf("doorbell: db_value %0d before the first doorbell after a core reset", db_value));
+      doorbell_since_reset = db_value != 6'd0;
+    end
+  end
+
   // The link halves of the FIFOs follow a core reset within three link cycles.
   int unsigned link_edges_in_core_reset = 0;
   always @(posedge clk_link) begin
