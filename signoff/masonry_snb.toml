@@ -143,3 +143,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, so the RTL has the scan ports with scan_out tied low"
+
+# AXI fields the slave does not read
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_araddr[2]", "s_axi_araddr[3]",
+         "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_awaddr[2]", "s_axi_awaddr[3]",
+         "s_axi_arburst", "s_axi_awburst", "s_axi_arsize", "s_axi_awsize"]
+reason = "every beat is 16 bytes and aligned, and every burst is INCR, as the interface requires of the drive, so the low address bits, the size and the burst type carry nothing the slave needs"
