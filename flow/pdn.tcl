@@ -30,7 +30,7 @@ puts "pdn: $reserved of [llength $tracks] M7 tracks reserved for the chip top"
 set core_lx [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set track_pitch [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
 set m7_width [ord::dbu_to_microns [$m7 getWidth]]
-set m7_pitch [expr {2 * 28 * 3 * $track_pitch}]
+set m7_pitch [expr {2 * 4 * 3 * $track_pitch}]
 set first 0
 while {[ord::dbu_to_microns [lindex $tracks $first]] < $core_lx + 1.0} {
   incr first 3
