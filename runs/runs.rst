@@ -3,7 +3,7 @@ Runs
 
 Every run below was made from the commit named, with the six-thread setting
 of the Makefile: runs 1 to 7 with ``make place`` (and the global-route check
-of ``flow/congestion.tcl`` where an overflow is given), runs 8 to 12 through
+of ``flow/congestion.tcl`` where an overflow is given), runs 8 to 14 through
 ``make final``. Timing is read at the slow corner in the functional mode,
 with 5% OCV and the clock uncertainty. For a placement it is read after
 detailed placement on ideal clocks and placement parasitics, and hold is at
@@ -30,6 +30,8 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 10   fe08583 final          +68.3     0          +9.7      17       0     59,138 (57.3%)
 11   6c2f8db final          +140.2    0          +10.6     34       0     59,127 (57.5%)
 12   38d7790 final          +126.3    0          +6.8      2        0     59,149 (57.5%)
+13   361ffed final          +143.3    0          +10.2     39       0     59,127 (57.3%)
+14   65dcda6 final          +56.9     0          +8.1      17       0     59,127 (57.3%)
 ==== ======= ============== ========= ========== ========= ======== ===== ===================
 
 Runs 1 to 3 take the RTL of commit 81f10e5 with the functional constraints
@@ -85,3 +87,5 @@ Records:
   the LBA increment, and the current tree through sign-off's timing.
 * ``10_link_reset_fanout.rst``: run 12, the placed miss on the receive FIFO's
   read word at the latest commit.
+* ``11_signoff_layout.rst``: runs 13 and 14, sign-off of the routed layout
+  at 361ffed, and the M7 straps that bring the IR drop within its limit.
