@@ -13,13 +13,12 @@ are settled in the same documents.
 
 The last column names the testbench run, assertion, Murphi model or flow run
 that covers each finding. "Planned" marks one that has not run yet. The
-testbench results are those of the first sign-off bench check, in which four
-runs passed and eight failed. The failing runs and the throughput miss stand
-on the project's pending list with their first error, and the covering run of
-a failing finding stays failing until the design passes it. The Murphi
-runs are those of ``make model`` listed in Protocol model checking, section
-Results. The cases that the models found are in the Masonry-SNB
-specification, section Model checking.
+testbench results are those of the sign-off bench check of commit 361ffed,
+in which all eleven runs passed and the workload gave 588.3 MB/s. The layout
+results are those of runs 13 and 14 in the runs table. The Murphi runs are
+those of ``make model`` listed in Protocol model checking, section Results.
+The cases that the models found are in the Masonry-SNB specification,
+section Model checking.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +46,7 @@ specification, section Model checking.
        an NCQ error.
      - Software composes any FIS sequence, with data through a staging page
        lent to the mailbox and an APB window.
-     - test=mailbox (IDENTIFY, SET FEATURES, READ LOG EXT, PIO data-out),
-       failing
+     - test=mailbox (IDENTIFY, SET FEATURES, READ LOG EXT, PIO data-out), passing
    * - R3
      - serious
      - Auto-activate and non-zero buffer offsets are off after the host's
@@ -56,7 +54,7 @@ specification, section Model checking.
        or overwrote chunk 0 with chunk 1.
      - Two feature bits set by software. DMA Activate when auto-activate is
        off, and one DMA Setup per command when offsets are off.
-     - test=features (each bit off, both off), failing
+     - test=features (each bit off, both off), passing
    * - R4
      - serious
      - A 256-sector read got an error SDB, although hosts send up to 65,536
@@ -84,8 +82,8 @@ specification, section Model checking.
        reset. FIFO halves reset by either domain's reset. The core reset also
        resets the drive's AXI interface and queues.
      - test=reset_core and test=reset_sweep (each reset in each cycle of a
-       crossing, first access after release), failing; planned: four-state
-       reset simulation
+       crossing, first access after release), passing; four-state reset
+       check (``make xcheck``), passing
    * - R7
      - serious
      - An APB reset alone flipped the configuration toggle and loaded bases
@@ -94,7 +92,7 @@ specification, section Model checking.
      - Reset-safe toggles that take their state from the other side. The core
        asks for the configuration after its reset.
      - test=reset_apb and test=reset_sweep (APB reset in each cycle of a
-       commit), failing
+       commit), passing
    * - R8
      - serious
      - After COMRESET or an error SDB the host reused tag 5 while the drive
@@ -102,7 +100,7 @@ specification, section Model checking.
      - Aborted tags drain and refuse new commands until drained. STATUS.DRAIN
        tells software when to send the signature FIS.
      - Murphi message model, COMRESET during a drain (passes);
-       test=reset_link and test=errors_drive (tags reused at once), failing
+       test=reset_link and test=errors_drive (tags reused at once), passing
    * - R9
      - serious
      - ``link_rx_err`` was ignored, so a corrupted write chunk reached the
@@ -112,14 +110,14 @@ specification, section Model checking.
        status FIFO. SDB bits in flight until R_OK and merged back on R_ERR.
        Other non-data FISes retried.
      - test=errors_link (CRC error on a Data and a command FIS, R_ERR on a
-       Register D2H, DMA Setup, DMA Activate, SDB and Data FIS), failing
+       Register D2H, DMA Setup, DMA Activate, SDB and Data FIS), passing
    * - R10
      - serious
      - An error left the failing tag's half-filled page allocated. After 12
        to 16 errors no tag could get a page.
      - The failing tag's pages are freed once it has no command at the
        drive. The others drain.
-     - test=errors_drive (error CQEs, FREE_PAGES read back), failing
+     - test=errors_drive (error CQEs, FREE_PAGES read back), passing
    * - R11
      - serious
      - At 12 pages the 52% outline is 287 x 191 um, which leaves a 23 um
@@ -128,8 +126,8 @@ specification, section Model checking.
        the macro rows. The trunk is judged at global route before the page
        count is fixed.
      - Global-route runs 2 and 3 (run record Page count): 13 overflows in
-       the trunk at 16 pages, none at 12; planned: a routed run at the chosen
-       page count
+       the trunk at 16 pages, none at 12; routed runs 13 and 14 at 12 pages,
+       no detailed-route violation
    * - R12
      - minor
      - Two write DMA Setups queued back to back opened two data phases, and
@@ -144,7 +142,7 @@ specification, section Model checking.
      - FUA and priority kept in the context and FUA put into the SQE. A
        Flush with command identifier 32 on software's request.
      - The reference model's SQE check in every run (FUA); test=mailbox
-       (flush through APB), failing
+       (flush through APB), passing
    * - R14
      - minor
      - A 597 MB/s goal could not be met by any correct link layer, which
@@ -158,7 +156,8 @@ specification, section Model checking.
        10 ns on configuration data, which the core reads about 2.2 ns after
        the pointer or toggle.
      - Every crossing path bounded by 1.111 ns.
-     - Crossing constraints in the functional SDC; planned: sign-off timing
+     - Crossing constraints in the functional SDC; sign-off slack, constrained
+       and crossings checks on run 13, passing
    * - R16
      - minor
      - A 40 ns reset left the APB domain one cycle after its synchronizer.
@@ -168,8 +167,8 @@ specification, section Model checking.
        slowest clock reached (70 ns with APB, 47 ns for core and link).
        Resets asserted across the exit from scan mode.
      - test=reset_sweep (each reset alone and together at its minimum
-       length), failing; planned: scan shift simulation ending with the reset
-       sequence
+       length), passing; scan shift simulation ending with the reset
+       sequence (``make scan-sim``), passing
    * - R17
      - minor
      - The SQ pair did not fit side by side in the 60 um east region, and 419
@@ -177,22 +176,22 @@ specification, section Model checking.
      - SQ pair stacked in the south-east corner, east pins on M4 and M6
        between the stacks.
      - Floorplan check on runs 2 and 4 (passed: 24 macros R0 or MY, 600
-       ports on their edges, seen to fail on a macro turned MX); planned: the
-       same check in CI
+       ports on their edges, seen to fail on a macro turned MX); the same
+       check in CI
    * - R18
      - minor
      - ``fakeram_256x128`` has no byte enable, so a partial strobe would
        corrupt a page or break the rate of one word a cycle.
      - Data-window writes need every strobe. A partial one gets SLVERR and
        its beat is not written.
-     - test=errors_drive (partial strobe, page unchanged), failing
+     - test=errors_drive (partial strobe, page unchanged), passing
    * - R19
      - serious
      - With buffer offsets off, a command over 64 KB sent a second DMA Setup
        at offset 65,536, which the host must reject.
      - One DMA Setup per queued command, offset 0, whole byte count. The data
        phase stays open across all its parts.
-     - test=features (256-sector read with offsets off), failing;
+     - test=features (256-sector read with offsets off), passing;
        test=long, passing
    * - R20
      - serious
@@ -201,8 +200,7 @@ specification, section Model checking.
        FIS after a DMA Setup.
      - Auto-activate replaces only that first DMA Activate. A DMA Activate
        precedes every later host Data FIS of the phase.
-     - test=features (64 KB write with auto-activate on and offsets off),
-       failing
+     - test=features (64 KB write with auto-activate on and offsets off), passing
    * - R21
      - serious
      - With offsets off, two 8 KB reads A and B held one page each. The link
@@ -213,14 +211,14 @@ specification, section Model checking.
        phase opens, and a write's SQE is submitted, only then. At most one
        larger command at the drive at a time.
      - test=features (two 8 KB reads and two 8 KB writes together with
-       offsets off), failing. The Murphi models leave the feature bits out.
+       offsets off), passing. The Murphi models leave the feature bits out.
    * - R22
      - serious
      - Without auto-activate, write tags each holding one page waited forever
        for the 8 KB of room that a DMA Activate needs.
      - The pages for the next Data FIS are reserved in one step, in FIFO
        order, before the tag holds any.
-     - test=features (32 writes of 8 KB with both bits off), failing
+     - test=features (32 writes of 8 KB with both bits off), passing
    * - R23
      - serious
      - A link reset reached running core logic asynchronously through the
@@ -228,8 +226,7 @@ specification, section Model checking.
      - The other domain's reset reaches each FIFO half through a
        synchronizer on both edges.
      - test=reset_sweep (link reset in each link cycle of a command crossing
-       into the core), failing; planned: clock-domain crossing check at
-       sign-off
+       into the core), passing; sign-off crossings check on run 13, passing
    * - R24
      - serious
      - The transmitter and the aggregator both resent a rejected SDB. The
@@ -237,4 +234,4 @@ specification, section Model checking.
      - Only the aggregator resends SDB bits. After three SDBs in a row get
        R_ERR, the bits are reported as an error.
      - Murphi message and bitmap models (pass); test=errors_link (three SDBs
-       in a row with R_ERR), failing
+       in a row with R_ERR), passing
