@@ -62,7 +62,13 @@ module snb_cpl_agg
   logic [15:0] entry_cid;
   logic [14:0] entry_status;
   logic [5:0]  entry_sq_head;
+  logic        entry_tag_hit;
+  logic        entry_good;
+  logic [NUM_TAGS-1:0] entry_onehot;
 
+  // Decode the tag and the status into the entry register. The bitmap set
+  // below is a single-cycle loop, and a decode in front of it missed the
+  // clock by 158 ps at placement.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cqe_ready <= 1'b0;
@@ -71,6 +77,9 @@ module snb_cpl_agg
       entry_cid <= '0;
       entry_status <= '0;
       entry_sq_head <= '0;
+      entry_tag_hit <= 1'b0;
+      entry_good <= 1'b0;
+      entry_onehot <= '0;
     end else begin
       cqe_ready <= 1'b1;
       entry_valid <= cqe_valid && cqe_ready;
@@ -78,19 +87,12 @@ module snb_cpl_agg
       entry_cid <= cqe_data[111:96];
       entry_status <= cqe_data[127:113];
       entry_sq_head <= cqe_data[69:64];
+      entry_tag_hit <= cqe_valid && cqe_ready && (cqe_data[111:96] < 16'(NUM_TAGS));
+      entry_good <= cqe_data[127:113] == 15'd0;
+      for (int t = 0; t < NUM_TAGS; t++) begin
+        entry_onehot[t] <= cqe_valid && cqe_ready && (cqe_data[111:96] == 16'(t));
+      end
     end
-  end
-
-  // match the entry to its tag
-  logic                entry_tag_hit;
-  logic                entry_good;
-  logic [NUM_TAGS-1:0] entry_onehot;
-
-  assign entry_tag_hit = entry_valid && (entry_cid < 16'(NUM_TAGS));
-  assign entry_good = entry_status == 15'd0;
-
-  for (genvar t = 0; t < NUM_TAGS; t++) begin : g_onehot
-    assign entry_onehot[t] = entry_tag_hit && (entry_cid[4:0] == 5'(t));
   end
 
   // per-tag direction, last part and the two halves of a read's completion
