@@ -58,7 +58,7 @@ export SCAN_CHAINS = clk_core:6 clk_link:1 clk_apb:1
 
 # Clock tree and repair after it
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 25
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

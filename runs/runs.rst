@@ -3,7 +3,7 @@ Runs
 
 Every run below was made from the commit named, with the six-thread setting
 of the Makefile: runs 1 to 7 with ``make place`` (and the global-route check
-of ``flow/congestion.tcl`` where an overflow is given), runs 8 to 14 through
+of ``flow/congestion.tcl`` where an overflow is given), runs 8 to 17 through
 ``make final``. Timing is read at the slow corner in the functional mode,
 with 5% OCV and the clock uncertainty. For a placement it is read after
 detailed placement on ideal clocks and placement parasitics, and hold is at
@@ -32,6 +32,9 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 12   38d7790 final          +126.3    0          +6.8      2        0     59,149 (57.5%)
 13   361ffed final          +143.3    0          +10.2     39       0     59,127 (57.3%)
 14   65dcda6 final          +56.9     0          +8.1      17       0     59,127 (57.3%)
+15   dcb2f23 placement      +62.7     0          -13.1     --       --    59,127 (--)
+16   dcb2f23 final          +124.7    0          +6.7      33       0     59,127 (57.1%)
+17   dcb2f23 final          +75.4     0          +14.8     19       0     59,127 (--)
 ==== ======= ============== ========= ========== ========= ======== ===== ===================
 
 Runs 1 to 3 take the RTL of commit 81f10e5 with the functional constraints
@@ -89,3 +92,6 @@ Records:
   read word at the latest commit.
 * ``11_signoff_layout.rst``: runs 13 and 14, sign-off of the routed layout
   at 361ffed, and the M7 straps that bring the IR drop within its limit.
+* ``12_bitmap_decode_and_hold.rst``: runs 15 to 17, the aggregator's decode
+  moved into its entry register, sign-off of the routed layout at dcb2f23,
+  and the hold margin raised to 25 ps.
