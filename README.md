@@ -9,41 +9,43 @@ synthesis.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of run 14 (commit 65dcda6, 301.9 x 203.0 um die): the staging macros in the
+The routed layout of run 14 (commit 65dcda6, 301.9 x 203.0 um die; later runs keep the floorplan): the staging macros in the
 middle with the crossbar trunk between their rows, the link side on the west edge, the AXI
 port and doorbell on the east edge between the ring macros, APB and test on the north edge.
 
 ## Status
 
-The design is **not signed off**. A sign-off run of every check except gatesim, coverage and
-mutants on the routed layout of 361ffed (run 13 in `runs/runs.rst`) passed timing in both
-modes at every corner, clocks, electrical, constraints, crossings, equivalence, the RTL
-comparison, placement, macros, grid, routing, antennas, power, DRC and LVS, and missed the
-IR drop limit (5.12%). Commit 65dcda6 strengthened the M7 straps of the power grid; its layout
-(run 14) drops 2.59% and passed slack, routing, power, IR drop, placement, structure, grid,
-macros, LVS and electrical, each in a run of its own checks. The gate-level simulation,
-coverage and one mutant short of the bar are open, and every open item is a row of
-`signoff/pending`. The kit-update ECO has not been started, and no hand-off views (LEF,
-Liberty) are built yet. The RTL is not frozen.
+The design is **not signed off**. Sign-off ran every check except gatesim, coverage and
+mutants on the routed layout of dcb2f23 (run 16 in `runs/runs.rst`): 23 checks passed,
+among them crossings, equivalence, the RTL comparison, placement, structure, grid, macros,
+routing, power, IR drop, DRC and LVS, and slack missed hold by 0.6 ps on one AXI input at the
+fast corner. With the repair's hold margin raised to 25 ps (commit 89a960f, run 17) the slack,
+electrical and routing checks pass; the other checks were not run again on that layout. The
+gate-level simulation and coverage have not been run whole, the mutant check is one mutant
+short of its bar, and each open item is a row of `signoff/pending`. The kit-update ECO has not
+been started, no hand-off views (LEF, Liberty) are built yet, and the RTL is not frozen.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +75.1 ps (SS), hold +0.6 ps | sign-off slack, run 14, 65dcda6 | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met, 27 exceptions, crossings check passes | sign-off slack (run 14) and crossings (run 13) | met |
-| Scan shift at 100 MHz | slack >= 0 | met at every corner | sign-off slack, run 14, 65dcda6 | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 21 ps | sign-off sdc and clocks, run 13, 361ffed | met |
-| Clock slew at typical | 60 ps | 36.4 ps | sign-off clocks, run 13, 361ffed | met |
-| Starting utilization | 52% | outline derived at 52%; 57.3% after the tree, repair and fill | sign-off placement, run 13, 361ffed | met |
-| SLVT share of instances | at most 35% | 2.1% | `make vt-mix` on the routed netlist of run 13 | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.1 mV) | sign-off ir, run 14, 65dcda6 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, from 6c2f8db on | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 588.3 MB/s | sign-off bench, 361ffed | met |
-| Size | 1.5 x 96,000 cells | 58,762 cells after synthesis | sign-off size, run 13, 361ffed | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (83%); control bar met | sign-off mutants, 1339a66 RTL with the bench of c8e5ce1 | **open** |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +83.2 ps (SS), hold +8.9 ps (FF) | sign-off slack, run 17, 89a960f | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; 27 exceptions; crossings pass | sign-off slack (run 17) and crossings (run 16) | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +534 ps, hold +8.9 ps | sign-off slack, run 17, 89a960f | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 22 ps | sign-off sdc and clocks, run 16, dcb2f23 | met |
+| Clock slew at typical | 60 ps | 40.1 ps | sign-off clocks, run 16, dcb2f23 | met |
+| Starting utilization | 52% | outline derived at 52%; 57.1% after the tree, repair and fill | sign-off placement, run 16, dcb2f23 | met |
+| SLVT share of instances | at most 35% | 2.1% | `make vt-mix` on the routed netlist of run 13, 361ffed | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.1 mV) | sign-off ir, run 16, dcb2f23 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, dcb2f23 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 588.3 MB/s | sign-off bench, dcb2f23 | met |
+| Size | 1.5 x 96,000 cells | 58,989 cells after synthesis | sign-off size, run 16, dcb2f23 | met |
+| Placed setup at SS before the tree | WNS no worse than -55 ps | +62.7 ps | `make place`, run 15, dcb2f23 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (83%); control bar met | sign-off mutants in ci, dcb2f23 | **open** |
 | Gate-level simulation, coverage | all runs pass; 90% lines and branches | not run whole | | **open** |
 | Kit-update ECO | every target at +12% wire capacitance, no banned cell | not started | | **open** |
 
-Figures of runs 1 to 14 and their records are in `runs/`. Hold at sign-off on run 14 is only 0.6 ps, so the next layout needs a larger hold margin. A throughput note: the committed
+Figures of runs 1 to 17 and their records are in `runs/`. The bench's eleven runs take 66 to
+106 s together in Verilator, over the 40 s that keeps gatesim and mutants quick.
+A throughput note: the committed
 workload (96 commands, three quarters of them 8 sectors) measures 588.3 MB/s, while longer
 workloads measured 581 to 584 MB/s in the testbench author's runs, because a write chunk's
 read address waits at the AXI port for the host's data and SQE reads queue behind it. This
