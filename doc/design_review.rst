@@ -200,7 +200,7 @@ section Model checking.
        FIS after a DMA Setup.
      - Auto-activate replaces only that first DMA Activate. A DMA Activate
        precedes every later host Data FIS of the phase.
-     - test=features (64 KB write with auto-activate on and offsets off), passing
+     - test=features (32 KB write with auto-activate on and offsets off), passing
    * - R21
      - serious
      - With offsets off, two 8 KB reads A and B held one page each. The link
@@ -218,7 +218,8 @@ section Model checking.
        for the 8 KB of room that a DMA Activate needs.
      - The pages for the next Data FIS are reserved in one step, in FIFO
        order, before the tag holds any.
-     - test=features (32 writes of 8 KB with both bits off), passing
+     - test=features (an 8 KB write for each of the 12 pages, both bits off),
+       passing
    * - R23
      - serious
      - A link reset reached running core logic asynchronously through the

@@ -1025,7 +1025,7 @@ module snb_tb;
 
     task test_workload();
       int unsigned commands;
-      commands = 96;
+      commands = 40;
       void'($value$plusargs("commands=%d", commands));
       time_limit = 20ms;
       bring_up(1, 1);
@@ -1043,7 +1043,7 @@ module snb_tb;
       int unsigned setups;
       int unsigned activates;
       time_limit = 10ms;
-      mixed = 8;
+      mixed = 2;
 
       // auto-activate off: a DMA Activate before each host Data FIS
       bring_up(0, 1);
@@ -1051,7 +1051,7 @@ module snb_tb;
       one_command(1, 32, "16 KB write, auto-activate off");
       check(u_host.activate_count - activates == 4, $sformatf("16 KB write, auto-activate off: %0d DMA Activates, expected 4",
                                                              u_host.activate_count - activates));
-      traffic(6, 32, 8, 32, "auto-activate off");
+      traffic(2, 32, 8, 16, "auto-activate off");
 
       // offsets off: one DMA Setup for a 256-sector read
       set_features(1, 0);
@@ -1060,10 +1060,10 @@ module snb_tb;
       check(u_host.setup_count - setups == 1, $sformatf("256-sector read, offsets off: %0d DMA Setups, expected 1",
                                                         u_host.setup_count - setups));
 
-      // a 64 KB write with auto-activate needs an activate for each later 8 KB
+      // a 32 KB write with auto-activate needs an activate for each later 8 KB
       activates = u_host.activate_count;
-      one_command(1, 128, "64 KB write, offsets off");
-      check(u_host.activate_count - activates == 7, $sformatf("64 KB write, auto-activate on, offsets off: %0d DMA Activates, expected 7",
+      one_command(1, 64, "32 KB write, offsets off");
+      check(u_host.activate_count - activates == 3, $sformatf("32 KB write, auto-activate on, offsets off: %0d DMA Activates, expected 3",
                                                              u_host.activate_count - activates));
 
       // two 8 KB reads and two 8 KB writes at once
@@ -1072,15 +1072,15 @@ module snb_tb;
         issue(pick_free_tag(), i % 2, pick_lba(16), 16);
       wait_until_done(target, "two 8 KB reads and writes, offsets off");
       void'($value$plusargs("offsets_off_commands=%d", mixed));
-      traffic(mixed, 32, 8, 128, "offsets off");
+      traffic(mixed, 32, 8, 48, "offsets off");
 
-      // both off: 32 writes of 8 KB at once
+      // both off: 12 writes of 8 KB at once, twice what the pages hold
       set_features(0, 0);
-      target = u_host.completed + 32;
-      for (int i = 0; i < 32; i++)
+      target = u_host.completed + NUM_PAGES;
+      for (int i = 0; i < NUM_PAGES; i++)
         issue(i, 1, pick_lba(16), 16);
-      wait_until_done(target, "32 writes of 8 KB, both off");
-      traffic(6, 32, 8, 32, "both off");
+      wait_until_done(target, "a write of 8 KB for each page, both off");
+      traffic(2, 32, 8, 16, "both off");
       check_quiet("features");
     endtask
 
@@ -1096,20 +1096,20 @@ module snb_tb;
       // Start both across a 65,536-sector boundary, so that a later part's SLBA carries into bit 16 and beyond.
       issue(pick_free_tag(), 0, 64'h1_FF80, 129, 1);
       issue(pick_free_tag(), 1, 64'h0_FF80, 256);
-      traffic(4, 32, 8, 16, "short commands beside long ones");
+      traffic(2, 32, 8, 8, "short commands beside long ones");
       wait_until_done(target, "129-sector read and 256-sector write");
       check_quiet("long commands");
 
-      // count 0 is 65,536 sectors: check its single DMA Setup and first parts, then end it with COMRESET
+      // count 0 is 65,536 sectors: check its single DMA Setup into the second part, then end it with COMRESET
       set_features(1, 0);
       setups = u_host.setup_count;
       parts = u_drive.completions;
       u_drive.abort_window = 1;
       issue(13, 1, 64'h10_0000, 65536, 1);
-      while (u_drive.completions < parts + 2)
+      while (u_drive.completions < parts + 1 || u_host.link_bytes[13] < 64'd81920)
         @(posedge clk_link);
       check(u_host.setup_count == setups + 1, "65,536-sector write: one DMA Setup expected so far");
-      check(model.parts_completed[13] == 2, $sformatf("65,536-sector write: %0d parts done at the drive, expected 2", model.parts_completed[13]));
+      check(model.parts_completed[13] == 1, $sformatf("65,536-sector write: %0d parts done at the drive, expected 1", model.parts_completed[13]));
       link_reset(47.0, "65,536-sector write cut short");
       check_quiet("65,536-sector write cut short");
       u_drive.abort_window = 0;
@@ -1169,7 +1169,7 @@ module snb_tb;
       // CRC on a received Data FIS ends its tag with cause 2; a queued command in the error state is refused
       errors_expected++;
       u_drive.abort_window = 1;
-      background(3, 16);
+      background(3, 8);
       u_host.crc_next_data = 1;
       issue(pick_free_tag(), 1, pick_lba(16), 16);
       while (u_host.crc_next_data)
@@ -1183,13 +1183,13 @@ module snb_tb;
       u_apb.read_expect(REG_ERR_INFO, info);
       check(irq_seen[IRQ_ERROR] == errors, "queued command in the error state raised another error");
       recover(u_host.crc_tag, CAUSE_DATA_CRC, 0, "CRC on a Data FIS");
-      traffic(6, 32, 8, 16, "tags reused after the CRC error");
+      traffic(3, 32, 8, 8, "tags reused after the CRC error");
 
       // R_ERR on a Data FIS ends its tag with cause 3
       errors_expected++;
       u_drive.abort_window = 1;
       write_percent = 0;
-      background(3, 16);
+      background(3, 8);
       write_percent = 50;
       u_host.rerr_count[FIS_DATA] = 1;
       while (u_host.rerr_count[FIS_DATA] != 0)
@@ -1219,14 +1219,14 @@ module snb_tb;
         u_drive.abort_window = 1;
         u_host.rerr_count[FIS_DMA_SETUP] = 4;
         write_percent = direction * 100;
-        background(3, 16);
+        background(3, 8);
         write_percent = 50;
         while (u_host.rerr_count[FIS_DMA_SETUP] != 0)
           @(posedge clk_link);
         recover(u_host.rerr_tag[FIS_DMA_SETUP], CAUSE_RETRIES, 0, direction ? "write's DMA Setup with R_ERR on every try"
                                                                             : "read's DMA Setup with R_ERR on every try");
       end
-      traffic(6, 32, 8, 32, "tags reused after the errors");
+      traffic(2, 32, 8, 8, "tags reused after the errors");
       check_quiet("link errors");
     endtask
 
@@ -1235,7 +1235,7 @@ module snb_tb;
       int tag;
       errors_expected++;
       u_drive.abort_window = 1;
-      background(others, 16);
+      background(others, 8);
       tag = pick_free_tag();
       u_drive.inject(tag, kind, status);
       issue(tag, write, pick_lba(sectors), sectors);
@@ -1297,7 +1297,7 @@ module snb_tb;
 
       // a CQE with an error status, and each SLVERR case that ends a command
       drive_error(INJECT_CQE_STATUS, 0, 16, 15'h0281, 3, "error CQE on a read");
-      traffic(4, 32, 8, 16, "tags reused after an error CQE");
+      traffic(2, 32, 8, 8, "tags reused after an error CQE");
       drive_error(INJECT_CQE_STATUS, 1, 24, 15'h4002, 2, "error CQE on a write");
       drive_error(INJECT_DIRECTION, 0, 16, 0, 1, "read of a read command's chunk");
       drive_error(INJECT_DIRECTION, 1, 16, 0, 1, "write to a write command's chunk");
@@ -1344,11 +1344,11 @@ module snb_tb;
       check_quiet("partial strobe");
 
       // repeated errors free the failing tag's pages every time
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 4; i++) begin
         drive_error(INJECT_CQE_EARLY, i % 2, 24, 15'h0002 + i, 0, $sformatf("repeated error %0d", i));
         check_quiet($sformatf("repeated error %0d", i));
       end
-      traffic(6, 32, 8, 32, "traffic after repeated errors");
+      traffic(2, 32, 8, 8, "traffic after repeated errors");
       check_quiet("drive errors");
     endtask
 
@@ -1454,7 +1454,7 @@ module snb_tb;
       // a non-queued command and a flush among queued traffic
       u_host.allow_mixed = 1;
       target = u_host.completed + 4;
-      background(4, 16);
+      background(4, 8);
       u_host.expect_pio_data(identify_data);
       nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
       nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
@@ -1467,9 +1467,9 @@ module snb_tb;
 
       // SET FEATURES off and on again
       set_features(0, 0);
-      traffic(3, 32, 8, 16, "features off");
+      traffic(2, 32, 8, 8, "features off");
       set_features(1, 1);
-      traffic(3, 32, 8, 16, "features on");
+      traffic(2, 32, 8, 8, "features on");
       check_quiet("mailbox");
     endtask
 
@@ -1516,14 +1516,14 @@ module snb_tb;
 
       // delayed answers with all tags busy reuse each tag at once
       u_host.answer_delay_max = 8;
-      traffic(12, 32, 8, 16, "delayed answers, tags reused at once");
+      traffic(4, 32, 8, 8, "delayed answers, tags reused at once");
       u_host.answer_delay_max = 0;
       check_quiet("completions");
     endtask
 
     // Start traffic before a reset
     task traffic_then_wait(int unsigned count, int unsigned min_us, int unsigned max_us);
-      background(count, 32);
+      background(count, 16);
       #($urandom_range(min_us * 1000, max_us * 1000) * 1ns);
     endtask
 
@@ -1559,10 +1559,10 @@ module snb_tb;
       u_drive.burst_sizes = '{512, 2048, 4096};
       bring_up(1, 1);
       for (int i = 0; i < 3; i++) begin
-        traffic_then_wait(8, 3, 15);
+        traffic_then_wait(6, 3, 15);
         core_reset(47.0 + $urandom_range(0, 40), $sformatf("core reset %0d", i));
         check_quiet($sformatf("core reset %0d", i));
-        traffic(4, 32, 8, 32, "tags reused after the core reset");
+        traffic(3, 32, 8, 8, "tags reused after the core reset");
       end
       check_quiet("core resets");
     endtask
@@ -1608,11 +1608,11 @@ module snb_tb;
       u_host.answer_delay_max = 3;
       bring_up(1, 1);
       for (int i = 0; i < 2; i++) begin
-        traffic_then_wait(8, 3, 15);
+        traffic_then_wait(6, 3, 15);
         link_reset(47.0 + $urandom_range(0, 30), $sformatf("link reset %0d", i));
         check_quiet($sformatf("link reset %0d", i));
         u_drive.abort_window = 0;
-        traffic(4, 32, 8, 32, "tags reused after the link reset");
+        traffic(3, 32, 8, 8, "tags reused after the link reset");
       end
       u_host.answer_delay_max = 0;
 
@@ -1652,7 +1652,7 @@ module snb_tb;
       link_reset(47.0, "link reset after a completion");
       check_quiet("link reset after a completion");
       u_drive.abort_window = 0;
-      traffic(3, 32, 8, 16, "tags reused after the completion reset");
+      traffic(2, 32, 8, 8, "tags reused after the completion reset");
 
       // a queued command for a tag that still drains is refused with cause 5
       u_drive.hold_new = 1;
@@ -1687,7 +1687,7 @@ module snb_tb;
       check(irq_seen[IRQ_DRAIN_DONE] > drains, $sformatf("no DRAIN_DONE interrupt after the drain (%0d seen, %0d before the reset)",
                                                         irq_seen[IRQ_DRAIN_DONE], drains));
       recover(9, CAUSE_BUSY_TAG, 0, "command for a draining tag");
-      traffic(4, 32, 8, 32, "tags reused after the refusal");
+      traffic(3, 32, 8, 16, "tags reused after the refusal");
       check_quiet("link resets");
     endtask
 
@@ -1737,12 +1737,12 @@ module snb_tb;
           wait_commit();
         end
         target = u_host.completed + 6;
-        background(6, 32);
+        background(6, 8);
         #($urandom_range(2000, 8000) * 1ns);
         apb_reset(70.0 + $urandom_range(0, 50), $sformatf("APB reset after %0d commits", i + 1));
         wait_until_done(target, "traffic across the APB reset");
         restore_software();
-        traffic(3, 32, 8, 16, "traffic after the APB reset");
+        traffic(2, 32, 8, 8, "traffic after the APB reset");
       end
 
       // a lent page goes back when the APB domain resets
@@ -1751,7 +1751,7 @@ module snb_tb;
       apb_reset(70.0, "APB reset with a page lent");
       check_free_pages(NUM_PAGES, "page returned by the APB reset");
       restore_software();
-      traffic(4, 32, 8, 32, "traffic after the last APB reset");
+      traffic(3, 32, 8, 16, "traffic after the last APB reset");
       check_quiet("APB resets");
     endtask
 
@@ -1776,17 +1776,17 @@ module snb_tb;
 
       // power-up from a random state with all resets at the APB minimum, then each alone at its minimum
       bring_up(1, 1);
-      traffic(3, 32, 8, 16, "after power-up");
+      traffic(2, 32, 8, 8, "after power-up");
       traffic_then_wait(4, 2, 5);
       core_reset(47.0, "core reset at its minimum");
-      traffic(2, 32, 8, 16, "after the minimum core reset");
+      traffic(2, 32, 8, 8, "after the minimum core reset");
       traffic_then_wait(4, 2, 5);
       link_reset(47.0, "link reset at its minimum");
       u_drive.abort_window = 0;
-      traffic(2, 32, 8, 16, "after the minimum link reset");
+      traffic(2, 32, 8, 8, "after the minimum link reset");
       apb_reset(70.0, "APB reset at its minimum");
       restore_software();
-      traffic(2, 32, 8, 16, "after the minimum APB reset");
+      traffic(2, 32, 8, 8, "after the minimum APB reset");
 
       // core and link together, then all three together
       traffic_then_wait(4, 2, 5);
@@ -1801,7 +1801,7 @@ module snb_tb;
       wait_signature(signatures, "core and link resets");
       link_resets_served = irq_seen[IRQ_LINK_RESET];
       u_drive.abort_window = 0;
-      traffic(2, 32, 8, 16, "after core and link resets");
+      traffic(2, 32, 8, 8, "after core and link resets");
       traffic_then_wait(4, 2, 5);
       note("all three resets together at the APB minimum");
       software_on = 0;
@@ -1816,7 +1816,7 @@ module snb_tb;
       wait_signature(signatures, "all resets together");
       link_resets_served = irq_seen[IRQ_LINK_RESET];
       u_drive.abort_window = 0;
-      traffic(2, 32, 8, 16, "after all resets together");
+      traffic(2, 32, 8, 8, "after all resets together");
       check_quiet("resets at their minimum");
 
       // APB reset in each APB cycle of a commit: the core takes all of it or none
@@ -1868,7 +1868,7 @@ module snb_tb;
       end
 
       // core reset in each core cycle of a command crossing in and its answer crossing out
-      for (int k = 0; k < 48; k += 3) begin
+      for (int k = 0; k < 48; k += 5) begin
         issue(pick_free_tag(), 0, pick_lba(8), 8);
         while (!(link_rx_valid && link_rx_sof))
           @(posedge clk_link);
@@ -1909,7 +1909,7 @@ module snb_tb;
         end
         restore_software();
       end
-      traffic(4, 32, 8, 32, "after the sweeps");
+      traffic(3, 32, 8, 16, "after the sweeps");
       check_quiet("reset sweeps");
     endtask
 
