@@ -168,7 +168,7 @@ model:
 
 # Testbench and RTL checks
 bench:
-	signoff run signoff/masonry_snb.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	signoff run signoff/masonry_snb.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 # Project checks
 CHECKS := build/checks
