@@ -133,9 +133,10 @@ check-place: $(PLACED_DEF)
 	@cat $(BUILD)/place/flow_checks.txt
 	@awk '$$2 != 0 { print "flow check failed: " $$1 " " $$2; failed = 1 } END { exit failed }' $(BUILD)/place/flow_checks.txt
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design, or on CHECK_DEF
+CHECK_DEF ?= $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
-	PIN_ORDER_DIR=flow/pins DEF=$(PLACED_DEF) PACKAGE=rtl/snb_pkg.sv \
+	PIN_ORDER_DIR=flow/pins DEF=$(CHECK_DEF) PACKAGE=rtl/snb_pkg.sv \
 	  CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) $(LAYOUT) scripts/check_floorplan.tcl
 
 # Equivalence of the placed netlist and the RTL
@@ -209,10 +210,17 @@ checks: $(CELL_MODELS)
 
 ci: bench place check-place check-floorplan equiv early latency xcheck scan-sim vt-mix
 
-# Whole sign-off of the routed layout, then the project's own checks
+# Whole sign-off of the routed layout, then the project's own checks on the
+# final netlist and layout; every step runs, and the target fails if any failed
+SIGNOFF_ARGS ?=
 signoff: final
-	signoff run signoff/masonry_snb.toml -j $(NUM_CORES)
-	$(MAKE) --no-print-directory checks
+	@failed=""; \
+	signoff run signoff/masonry_snb.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(BUILD)/final/masonry_snb.v || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || failed="$$failed check-floorplan"; \
+	cat $(BUILD)/final/clocks.txt || failed="$$failed clocks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step ran; see the sign-off verdict above"
 
 clean:
 	rm -rf $(BUILD)
