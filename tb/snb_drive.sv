@@ -721,6 +721,8 @@ module snb_drive
         b = w_pending[0];
         if (b.kind == KIND_DATA)
           data_beats++;
+        if (b.kind == KIND_DATA && !b.cmd.write && wstrb == '1)
+          model.drive_staged[b.cmd.cid] += 16;
         w_index++;
         if (w_index == b.beats) begin
           void'(w_pending.pop_front());

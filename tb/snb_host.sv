@@ -475,6 +475,10 @@ module snb_host
       fail($sformatf("host: DMA Setup direction %s for %s", read ? "read" : "write", tag_text(tag)));
       return;
     end
+    if (read && !model.buffer_offsets && model.fits_pages(tag))
+      check(model.drive_staged[tag] == longint'(model.command[tag].sectors) * SECTOR_BYTES,
+            $sformatf("host: DMA Setup for %s, offsets off, with %0d bytes written by the drive, before the whole command was staged",
+                      tag_text(tag), model.drive_staged[tag]));
     model.expected_setup(tag, link_bytes[tag], offset, count, auto_bit);
     check(f[4] == offset[31:0], $sformatf("host: DMA Setup offset %0d for %s, expected %0d", f[4], tag_text(tag), offset));
     check(f[5] == count[31:0], $sformatf("host: DMA Setup count %0d for %s at offset %0d, expected %0d", f[5], tag_text(tag), offset, count));

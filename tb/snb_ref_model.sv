@@ -228,6 +228,12 @@ package snb_ref_pkg;
     longint unsigned host_sent[NUM_TAGS];
     bit drive_done[NUM_TAGS];
 
+    // read data the drive has written into the part at the drive, in bytes
+    longint unsigned drive_staged[NUM_TAGS];
+
+    // staging pages of the block, set by the testbench
+    int unsigned staging_pages = 16;
+
     // tags whose first part has not been submitted, oldest first
     int unsigned issue_order[$];
 
@@ -307,6 +313,7 @@ package snb_ref_pkg;
       host_sent[tag] = 0;
       drive_failed[tag] = 0;
       drive_done[tag] = 0;
+      drive_staged[tag] = 0;
       write_seen[tag].delete();
       issue_order.push_back(tag);
       return c;
@@ -411,6 +418,7 @@ package snb_ref_pkg;
       check(s.prp2 == prp2, $sformatf("%s: PRP2 %0h, expected %0h", where, s.prp2, prp2));
       parts_submitted[s.cid] = part + 1;
       part_open[s.cid] = 1;
+      drive_staged[s.cid] = 0;
       write_seen[s.cid].delete();
     endfunction
 
@@ -491,6 +499,11 @@ package snb_ref_pkg;
       check(drive_done[tag], $sformatf("SDB reports tag %0d before the drive completed all %0d parts (%0d done)",
                                        tag, parts_of(command[tag].sectors), parts_completed[tag]));
       check(!drive_failed[tag], $sformatf("SDB reports tag %0d as good after a failed part", tag));
+    endfunction
+
+    // A command whose bytes fit in the staging pages
+    function bit fits_pages(int unsigned tag);
+      return longint'(command[tag].sectors) * SECTOR_BYTES <= longint'(staging_pages) * CHUNK_BYTES;
     endfunction
 
     // Predict a DMA Setup

@@ -1042,6 +1042,10 @@ module snb_tb;
       int unsigned target;
       int unsigned setups;
       int unsigned activates;
+      int unsigned big;
+      int unsigned lone_tags[2] = '{30, 17};
+      int unsigned lone_sectors[2] = '{1, 16};
+      realtime start;
       time_limit = 10ms;
       mixed = 2;
 
@@ -1081,7 +1085,27 @@ module snb_tb;
         issue(i, 1, pick_lba(16), 16);
       wait_until_done(target, "a write of 8 KB for each page, both off");
       traffic(2, 32, 8, 16, "both off");
+
+      // both off: a lone read opens its data phase only once the drive has written all of it
+      foreach (lone_tags[i]) begin
+        target = u_host.completed + 1;
+        issue(lone_tags[i], 0, pick_lba(lone_sectors[i]), lone_sectors[i]);
+        wait_until_done(target, $sformatf("lone read on tag %0d, offsets off", lone_tags[i]));
+      end
+
+      // a second command larger than the pages waits while the first runs, and COMRESET ends both
+      big = 8 * NUM_PAGES + 1;
+      issue(3, 0, pick_lba(big), big);
+      issue(5, 0, pick_lba(big), big);
+      start = $realtime;
+      while ((u_host.requests.size() > 0 || u_host.awaiting_response || u_host.link_bytes[3] < 4096)
+             && $realtime - start < progress_limit)
+        @(posedge clk_link);
+      check(u_host.link_bytes[3] >= 4096, "two larger reads: the first moved no chunk");
+      check(model.parts_submitted[5] == 0, "two larger reads: the second was submitted while the first ran");
+      link_reset(47.0, "two larger reads");
       check_quiet("features");
+      u_drive.abort_window = 0;
     endtask
 
     task test_long();
@@ -1376,9 +1400,12 @@ module snb_tb;
         lend_page();
         check_free_pages(NUM_PAGES - below - 2, "reads held and a page lent");
 
-        // release the reads, then return the page
+        // release the reads, keep the page across a link reset, then return it
         u_drive.release_held();
         wait_until_done(target, "held reads beside a lent page");
+        link_reset(47.0, $sformatf("page lent after %0d held reads", below + 1), 0);
+        u_drive.abort_window = 0;
+        check_free_pages(NUM_PAGES - 1, "page kept lent across the link reset");
         apb_write(REG_MBX_PAGE_CTRL, 32'h0);
         check_free_pages(NUM_PAGES, "lent page returned");
       end
@@ -1923,6 +1950,7 @@ module snb_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     model = new;
+    model.staging_pages = NUM_PAGES;
     runs = new;
     fork
       runs.isr();
