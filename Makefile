@@ -122,6 +122,39 @@ $(FINAL_DEF): $(STAMPS)/final.hash
 	ODB=$(RESULTS)/6_final.odb DEF=$@ NETLIST=$(BUILD)/final/masonry_snb.v $(LAYOUT) flow/export.tcl
 	ls -l $(RESULTS)/6_final.gds
 
+# Hand-off views of the routed block for chip integration
+# Each timing model is written in a session with its own corner alone, from the
+# functional constraints without set_driving_cell, so that neither the other
+# corner's times nor the input driver's delay enter the model.
+.PHONY: handoff check-handoff
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow fast
+handoff: $(FINAL_DEF)
+	rm -rf $(HANDOFF) $(BUILD)/handoff
+	mkdir -p $(HANDOFF)/pins $(BUILD)/handoff
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/masonry_snb.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/masonry_snb.v
+	cp flow/pins/*.txt $(HANDOFF)/pins/
+	cp $(FUNC_SDC) $(HANDOFF)/func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF)/shift.sdc
+	RESULTS_DIR=$(RESULTS) ABSTRACT_LEF=$(HANDOFF)/masonry_snb.lef $(LAYOUT) flow/handoff_abstract.tcl \
+	  > $(BUILD)/handoff/abstract.log 2>&1 || (tail -20 $(BUILD)/handoff/abstract.log; exit 1)
+	@grep "^abstract:" $(BUILD)/handoff/abstract.log
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(BUILD)/handoff/func_model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(RESULTS)/6_final.spef $(HANDOFF)/masonry_snb_$$corner.spef; \
+	  $(ORFS) CORNERS=$$corner MODEL_SDC=$(CURDIR)/$(BUILD)/handoff/func_model.sdc \
+	    MODEL_LIB=$(CURDIR)/$(HANDOFF)/masonry_snb_$$corner.lib RUN_LOG_NAME_STEM=7_model_$$corner \
+	    run RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl > $(BUILD)/handoff/model_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/handoff/model_$$corner.log; exit 1; }; \
+	  grep -E "^(worst slack|timing model:)" $(BUILD)/handoff/model_$$corner.log; \
+	done
+	$(MAKE) --no-print-directory check-handoff
+
+# Check the hand-off views against the routed block
+check-handoff:
+	HANDOFF=$(HANDOFF) CORNERS="$(HANDOFF_CORNERS)" ODB=$(RESULTS)/6_final.odb $(LAYOUT) scripts/check_handoff.tcl
+
 # Global route of the placed design, for the trunk's congestion
 congestion: $(BUILD)/place/congestion.rpt
 $(BUILD)/place/congestion.rpt: $(PLACED_DEF) flow/congestion.tcl
