@@ -162,29 +162,124 @@ chip top's own drop adds to the block's.
 Hand-off views
 --------------
 
-Each version of the block, frozen and ECO, is handed off with these views,
-which ``make`` builds from a clean checkout.
+Each version of the block, frozen and ECO, is handed off with the views below.
+``make handoff`` builds those of the frozen block. It builds the layout through
+``make final`` where it is not up to date, writes the views to
+``build/handoff/`` from the final stage's database and runs
+``make check-handoff`` on them. The ECO has no make target yet, so its views
+are not built. Once the layout was built, the target
+took 44 s on four threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - Routed layout with the macros merged
-   * - LEF
-     - Abstract with pins, obstructions and the free M7 tracks
-   * - Liberty
-     - Timing models of the block at the slow and fast corners
-   * - Netlist
-     - Routed Verilog netlist with scan inserted
-   * - SPEF
+   * - ``masonry_snb.gds``
+     - Routed layout, as streamed by the final stage
+   * - ``masonry_snb.v``
+     - Routed netlist with scan inserted, without supply connections and
+       without filler, tap and decap cells
+   * - ``masonry_snb.lef``
+     - Abstract with the pins, the supply pins and the obstructions
+   * - ``masonry_snb_slow.lib``, ``masonry_snb_fast.lib``
+     - Timing models in the functional mode, one for each corner
+   * - ``masonry_snb_slow.spef``, ``masonry_snb_fast.spef``
      - Parasitics extracted from the routed layout
-   * - SDC
+   * - ``func.sdc``, ``shift.sdc``
      - The block's constraints for the functional and shift modes
-   * - Pin order
-     - The three pin order files
+   * - ``pins/west.txt``, ``pins/east.txt``, ``pins/north.txt``
+     - The pin order files
+
+Abstract
+~~~~~~~~
+
+The abstract has one pin for each port bit, with the shape, layer and edge
+that it has in the routed layout. VDD and VSS are the M8 and M9 straps of the
+block's grid. M1 to M6, M8 and M9 are blocked over the whole block. M7 is
+blocked everywhere except on the reserved tracks, so you can route the chip
+top's buses over the block on those tracks only. Each free strip is 0.096 um
+wide and centred on its track, which leaves the minimum M7 spacing (0.032 um)
+between a top wire on the track and the block's own M7 wires beside it.
+
+The abstract writer alone blocks all of M7, because it merges the block's M7
+wires across the reserved tracks. ``flow/handoff_abstract.tcl`` therefore
+replaces its M7 obstruction with one column between each pair of free strips.
+Before that it checks that no M7 wire, via or strap of the routed block enters
+a free strip, and it stops if one does.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with only the libraries of its
+corner loaded, because a session that holds both corners writes some slow
+figures into the fast model. The session reads the routed database, the
+extracted parasitics and a copy of ``func.sdc`` without its
+``set_driving_cell`` line, so that the input driver cannot be counted into
+the model's arcs. Clocks are propagated, and their source latency is set to
+zero, so that the model's clock-to-output times start at the clock port.
+
+Note the following when you time the block at the chip top:
+
+* The models hold the functional mode only, with ``scan_mode`` at 0. The shift
+  mode has no model.
+* The models already contain the block's on-chip variation (5%, and 10% on the
+  SRAM macros). Do not derate the block's cell again.
+* The model writer leaves out path exceptions that use ``-through`` or
+  ``-to``, such as the bounds on ``scan_out``, so the models may be tighter
+  than the block on those paths.
+* Every figure of the models is an estimate, because the SRAM macros have
+  typical models only (0.7 V, 25 C), derated by 10% at both corners.
+
+The ASAP7 extraction rules hold one set of parasitics, so the slow and the fast
+SPEF come from the same extraction. Read each at its own corner.
+
+The table shows the models' minimum periods from ``make handoff`` on the
+layout built from commit 44bd00d. They are estimates for the reason above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - ``clk_core``
+     - 1035.6
+     - 567.8
+   * - ``clk_link``
+     - 1406.2
+     - 780.7
+   * - ``clk_apb``
+     - 1489.4
+     - 874.6
+
+GDS
+~~~
+
+The kit has no layout for the SRAM macros, so the GDS contains each of them as
+an empty cell of the same name. Merge the macros' layout in at the chip top if
+your kit provides one.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` fails if any of the following does not hold:
+
+* Every view exists and is not empty. The GDS ends with its ENDLIB record,
+  the netlist with its ``endmodule``, and each SPEF closes every net.
+* The SDC and pin order files equal the project's own.
+* The abstract reads back, has the die's size and one signal pin for each port
+  bit of the netlist, each on the layer and edge of the routed layout, and
+  VDD and VSS on M8 and M9.
+* No M7 obstruction comes within the minimum spacing of a reserved track, and
+  every other M7 track is blocked over the full height.
+* Each model reads, has the cell ``masonry_snb`` with every port in its
+  direction, and has arcs related to ``clk_core``.
+* At every output the fast model's clock-to-output time is below the slow
+  model's, for the early and the late arc, and each clock's minimum period is
+  shorter at the fast corner.
 
 Until a version has signed off, its README entry says so, and its views come
 from the best routed database.
