@@ -10,6 +10,8 @@ The plan was then fixed, and the fixes are part of the Masonry-SNB
 specification and the Masonry-SNB interface. A second review of the fixed
 plan, made in the same way, found the six cases R19 to R24, and their fixes
 are settled in the same documents.
+R25 and R26 were found later, while tests were written for the mutant
+check, and are not review findings of the plan.
 
 The last column names the testbench run, assertion, Murphi model or flow run
 that covers each finding. "Planned" marks one that has not run yet. The
@@ -236,3 +238,28 @@ section Model checking.
        R_ERR, the bits are reported as an error.
      - Murphi message and bitmap models (pass); test=errors_link (three SDBs
        in a row with R_ERR), passing
+   * - R25
+     - minor
+     - With offsets off, a 97-sector read held all 12 pages after 4 KB had
+       crossed the link (FREE_PAGES read 0 in test=features). The
+       specification said the larger command holds at most two pages. An
+       address of the drive that waits for a read's page is served ahead of
+       every other request, with no limit on the pages its tag holds.
+     - None in the RTL. That priority keeps the drive's in-order channel
+       from waiting on pages that other tags hold. The read's own data phase
+       is open and frees its pages in order, so it always completes, and the
+       other tags wait for pages meanwhile. The specification now says so.
+       This departs from the plan's data flow, in which a tag takes a second
+       page only while pages are free beyond what the oldest waiting tag
+       needs, and is listed in the README as an open weakness.
+     - test=features (two 97-sector reads, both bits off), passing; no check
+       of the page count is made
+   * - R26
+     - minor
+     - Found by reading the RTL, not by a run: the scheduler ends the larger
+       command's turn once its link side and pages are done, before its CQE
+       arrives, so a second larger command could reach the drive slightly
+       early, where the interface allows one at a time.
+     - Open. No run has shown it, and the interface's rule is kept in the
+       bench's drive model.
+     - Planned

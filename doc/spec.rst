@@ -438,9 +438,14 @@ With these rules a data phase never waits for a page that only the link could
 free, and the drive's address channel never waits for a chunk that only the
 drive could supply.
 
-The larger command of the third rule holds at most two pages at a time. It
-takes them outside the FIFO, and while it runs two pages are kept back from
-the other tags for it. It therefore always finds room for its next chunk.
+The larger command of the third rule takes at most two pages at a time for
+its next chunks. It takes them outside the FIFO, and while it runs two pages
+are kept back from the other tags for it, so it always finds room for its next
+chunk. A read is the exception: an address of the drive that waits for one of
+its chunks is served ahead of every other request, like any read's, so a
+drive that writes ahead can give it every page (12 were seen in the features
+run). Its own data phase is open and frees them in order, so it completes,
+and the other tags wait for pages until it has.
 
 Completion path
 ---------------
