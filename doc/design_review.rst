@@ -193,7 +193,7 @@ section Model checking.
        at offset 65,536, which the host must reject.
      - One DMA Setup per queued command, offset 0, whole byte count. The data
        phase stays open across all its parts.
-     - test=features (256-sector read with offsets off), passing;
+     - test=features (136-sector read with offsets off), passing;
        test=long, passing
    * - R20
      - serious

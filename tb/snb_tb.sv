@@ -1057,11 +1057,11 @@ module snb_tb;
                                                              u_host.activate_count - activates));
       traffic(2, 32, 8, 16, "auto-activate off");
 
-      // offsets off: one DMA Setup for a 256-sector read
+      // offsets off: one DMA Setup for a 136-sector read, across the 64 KB part boundary
       set_features(1, 0);
       setups = u_host.setup_count;
-      one_command(0, 256, "256-sector read, offsets off");
-      check(u_host.setup_count - setups == 1, $sformatf("256-sector read, offsets off: %0d DMA Setups, expected 1",
+      one_command(0, 136, "136-sector read, offsets off");
+      check(u_host.setup_count - setups == 1, $sformatf("136-sector read, offsets off: %0d DMA Setups, expected 1",
                                                         u_host.setup_count - setups));
 
       // a 32 KB write with auto-activate needs an activate for each later 8 KB
