@@ -243,6 +243,73 @@ checks: $(CELL_MODELS)
 
 ci: bench place check-place check-floorplan equiv early latency xcheck scan-sim vt-mix
 
+# Kit-update ECO on the frozen routed layout
+# The kit copy bans the xp33 AOI and OAI cells and the SLVT flops, and raises
+# the wire capacitance of M1 to M7 by 12%. The ECO starts from the frozen
+# flow's final database, or from ECO_START (a folder with 6_final.odb and
+# 6_final.sdc), and signs off with its own configuration.
+.PHONY: kit eco eco-signoff eco-test
+ECO_BUILD ?= build/eco
+ECO_START ?= $(RESULTS)
+ECO_KIT := $(ECO_BUILD)/kit/asap7
+ECO_RESULTS := $(ECO_BUILD)/orfs/results/asap7/masonry_snb/eco
+ECO_REPORTS := $(ECO_BUILD)/orfs/reports/asap7/masonry_snb/eco
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_BUILD)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) \
+  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+  FLOW_VARIANT=eco PLATFORM_DIR=$(CURDIR)/$(ECO_KIT)
+
+# Repair margins of the ECO, in ps
+# Sign-off read hold 6 to 7 ps under the flow's figure on the frozen layout
+# (runs 16 and 17), so ends under 10 ps are repaired and the rest kept as built.
+ECO_SETUP_MARGIN := 10
+ECO_HOLD_MARGIN := 10
+
+kit: $(ECO_KIT)/setRC.tcl
+$(ECO_KIT)/setRC.tcl: scripts/kit_update.py
+	mkdir -p $(ECO_BUILD)
+	python3 scripts/kit_update.py $(FLOW_HOME)/platforms/asap7 $(ECO_KIT) > $(ECO_BUILD)/kit.log 2>&1 || (cat $(ECO_BUILD)/kit.log; exit 1)
+	@grep -v "cells removed, " $(ECO_BUILD)/kit.log
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc: $(FINAL_DEF) ;
+
+ECO_DEF := $(ECO_RESULTS)/6_final.def
+eco: $(ECO_DEF)
+$(ECO_DEF): $(ECO_KIT)/setRC.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc flow/eco.tcl flow/config.mk flow/final.tcl $(FUNC_SDC)
+	rm -rf $(ECO_BUILD)/orfs
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/frozen.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/frozen.sdc
+	$(ECO_ORFS) FUNC_SDC=$(CURDIR)/$(FUNC_SDC) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_LOG_NAME_STEM=6_0_eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || (tail -40 $(ECO_BUILD)/eco.log; exit 1)
+	@grep "^eco: " $(ECO_BUILD)/eco.log | grep -v " -> "
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) SLACK_REPORT=6_final_slack do-6_final.sdc do-6_report > $(ECO_BUILD)/final.log 2>&1 || (tail -40 $(ECO_BUILD)/final.log; exit 1)
+	$(ECO_ORFS) do-gds > $(ECO_BUILD)/gds.log 2>&1 || (tail -40 $(ECO_BUILD)/gds.log; exit 1)
+	@cat $(ECO_REPORTS)/6_final_slack.txt
+	ls -l $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef
+
+# Sign-off of the ECO layout against the same limits
+ECO_SIGNOFF_ARGS ?=
+eco-signoff: eco
+	signoff run signoff/masonry_snb_eco.toml -j $(NUM_CORES) --out build/signoff/masonry_snb_eco $(ECO_SIGNOFF_ARGS)
+
+# ECO on the frozen layout with banned cells seeded into it
+# It passes only if the ECO found the seeded cells and left none.
+ECO_TEST := build/eco_test
+ECO_SEED_COUNT := 20
+eco-test: $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc
+	rm -rf $(ECO_TEST)/start
+	mkdir -p $(ECO_TEST)/start
+	ODB=$(ECO_START)/6_final.odb OUT=$(ECO_TEST)/start/6_final.odb SEED_COUNT=$(ECO_SEED_COUNT) \
+	  $(LAYOUT) tests/cases/eco_seed_banned.tcl > $(ECO_TEST)/seed.log 2>&1 || (tail -20 $(ECO_TEST)/seed.log; exit 1)
+	@grep "made banned" $(ECO_TEST)/seed.log
+	cp $(ECO_START)/6_final.sdc $(ECO_TEST)/start/6_final.sdc
+	$(MAKE) --no-print-directory eco ECO_START=$(ECO_TEST)/start ECO_BUILD=$(ECO_TEST)
+	@awk '$$1 == "before_banned" { before = $$2 } $$1 == "after_banned" { after = $$2 } \
+	  END { print "eco test: " before " banned cells before, " after " after"; exit !(before > 0 && after == "0") }' \
+	  $(ECO_TEST)/orfs/reports/asap7/masonry_snb/eco/eco_summary.txt
+
 # Whole sign-off of the routed layout, then the project's own checks on the
 # final netlist and layout; every step runs, and the target fails if any failed
 SIGNOFF_ARGS ?=
