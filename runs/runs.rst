@@ -35,6 +35,10 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 15   dcb2f23 placement      +62.7     0          -13.1     --       --    59,127 (--)
 16   dcb2f23 final          +124.7    0          +6.7      33       0     59,127 (57.1%)
 17   dcb2f23 final          +75.4     0          +14.8     19       0     59,127 (--)
+E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
+E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
+E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
+E4   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
 ==== ======= ============== ========= ========== ========= ======== ===== ===================
 
 Runs 1 to 3 take the RTL of commit 81f10e5 with the functional constraints
@@ -64,6 +68,10 @@ of runs 9 to 11. Run 10 is commit fe08583 built as run 9, and passes all
 three. Run 11 takes the RTL with the LBA increment moved a step earlier,
 meets the placement target with no failing endpoint (+23.0 ps) and passes
 the same three checks.
+Runs E1 to E4 are the kit-update ECO's, on the final layout of a clean build
+of 819f948 (the layout of run 17), timed with the updated kit's Liberty and
+extraction rules.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -95,3 +103,6 @@ Records:
 * ``12_bitmap_decode_and_hold.rst``: runs 15 to 17, the aggregator's decode
   moved into its entry register, sign-off of the routed layout at dcb2f23,
   and the hold margin raised to 25 ps.
+* ``13_kit_update_eco.rst``: runs E1 to E4, the kit copy, the frozen
+  layout at the new kit, the ECO at two hold margins and on a layout seeded
+  with banned cells.
