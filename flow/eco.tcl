@@ -155,7 +155,14 @@ puts $summary "rerouted_nets [dict size $touched]"
 # Route the touched nets
 global_route -end_incremental
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Stop on any violation that the router left
+if {![file exists $drc_report] || [file size $drc_report] > 0} {
+  close $summary
+  error "eco: detailed route left violations or no report, see $drc_report"
+}
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
