@@ -35,6 +35,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 15   dcb2f23 placement      +62.7     0          -13.1     --       --    59,127 (--)
 16   dcb2f23 final          +124.7    0          +6.7      33       0     59,127 (57.1%)
 17   dcb2f23 final          +75.4     0          +14.8     19       0     59,127 (--)
+18   819f948 final          +75.4     0          +14.8     17       0     59,127 (58.0%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -72,6 +73,9 @@ Runs E1 to E4 are the kit-update ECO's, on the final layout of a clean build
 of 819f948 (the layout of run 17), timed with the updated kit's Liberty and
 extraction rules.
 
+Run 18 is the first whole ``make signoff`` of a clean clone of commit
+819f948, with RTL unchanged since dcb2f23, so its layout equals run 17's.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -106,3 +110,6 @@ Records:
 * ``13_kit_update_eco.rst``: runs E1 to E4, the kit copy, the frozen
   layout at the new kit, the ECO at two hold margins and on a layout seeded
   with banned cells.
+* ``14_whole_signoff.rst``: run 18, the first whole ``make signoff`` from a
+  clean checkout, with the shortened bench, coverage, gate-level simulation
+  and the mutant tests.
