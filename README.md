@@ -9,47 +9,61 @@ synthesis.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of run 14 (commit 65dcda6, 301.9 x 203.0 um die; later runs keep the floorplan): the staging macros in the
+The routed layout of run 18 (commit 819f948, 301.9 x 203.0 um die): the staging macros in the
 middle with the crossbar trunk between their rows, the link side on the west edge, the AXI
 port and doorbell on the east edge between the ring macros, APB and test on the north edge.
 
 ## Status
 
-The design is **not signed off**. Sign-off ran every check except gatesim, coverage and
-mutants on the routed layout of dcb2f23 (run 16 in `runs/runs.rst`): 23 checks passed,
-among them crossings, equivalence, the RTL comparison, placement, structure, grid, macros,
-routing, power, IR drop, DRC and LVS, and slack missed hold by 0.6 ps on one AXI input at the
-fast corner. With the repair's hold margin raised to 25 ps (commit 89a960f, run 17) the slack,
-electrical and routing checks pass; the other checks were not run again on that layout. The
-gate-level simulation and coverage have not been run whole, the mutant check is one mutant
-short of its bar, and each open item is a row of `signoff/pending`. The kit-update ECO has not
-been started, no hand-off views (LEF, Liberty) are built yet, and the RTL is not frozen.
+The design is **not signed off** yet. The first whole `make signoff` from a clean checkout
+(run 18 in `runs/runs.rst`, commit 819f948) rebuilt the layout and passed 27 checks of
+`signoff run signoff/masonry_snb.toml`, among them slack, IR drop, DRC, LVS, crossings,
+equivalence, the RTL comparison, coverage and gate-level simulation, and every project check.
+Its verdict was FAIL only because the mutant check still had a pending row that nothing failed
+under, which has since been removed, and the record check had no row yet
+(`runs/signoff.csv`, the one row of `signoff/pending`).
+
+**RTL freeze.** The RTL is frozen at commit dcb2f23, its last change, and this freeze is
+declared at the commit that adds this paragraph. Any later RTL change needs a reason from a
+report, a review or a failing test. At the frozen netlist the 52% starting utilization gives a
+die of 301.86 x 203.04 um (61,289.7 um2) and a core of 297.54 x 198.72 um (59,127.1 um2).
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +83.2 ps (SS), hold +8.9 ps (FF) | sign-off slack, run 17, 89a960f | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; 27 exceptions; crossings pass | sign-off slack (run 17) and crossings (run 16) | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +534 ps, hold +8.9 ps | sign-off slack, run 17, 89a960f | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 22 ps | sign-off sdc and clocks, run 16, dcb2f23 | met |
-| Clock slew at typical | 60 ps | 40.1 ps | sign-off clocks, run 16, dcb2f23 | met |
-| Starting utilization | 52% | outline derived at 52%; 57.1% after the tree, repair and fill | sign-off placement, run 16, dcb2f23 | met |
-| SLVT share of instances | at most 35% | 2.1% | `make vt-mix` on the routed netlist of run 13, 361ffed | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.1 mV) | sign-off ir, run 16, dcb2f23 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, dcb2f23 | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 588.3 MB/s | sign-off bench, dcb2f23 | met |
-| Size | 1.5 x 96,000 cells | 58,989 cells after synthesis | sign-off size, run 16, dcb2f23 | met |
-| Placed setup at SS before the tree | WNS no worse than -55 ps | +62.7 ps | `make place`, run 15, dcb2f23 | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 25 of 30 (83%); control bar met | sign-off mutants in ci, dcb2f23 | **open** |
-| Gate-level simulation, coverage | all runs pass; 90% lines and branches | not run whole | | **open** |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | not started | | **open** |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +83.2 ps (SS), hold +8.9 ps (FF) | sign-off slack, run 18, 819f948 | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 18 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +534 ps, hold +8.9 ps | sign-off slack, run 18 | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 22 ps | sign-off sdc and clocks, run 18 | met |
+| Clock slew at typical | 60 ps | 39.2 ps | sign-off clocks, run 18 | met |
+| Clock skew, insertion (clk_core) | bounded | skew 38.8 ps; insertion 297 ps (SS), 183 ps (FF) | sign-off clocks, run 18; `build/flow/final/clocks.txt` | met |
+| Starting utilization | 52% | outline derived at 52%; 58.0% after the tree, repair and fill | sign-off placement, run 18 | met |
+| SLVT share of instances | at most 35% | 1.6% | `make vt-mix` on the final netlist, run 18 | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.1 mV) VDD, 2.36% VSS | sign-off ir, run 18 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 18 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 589.2 MB/s | sign-off bench, run 18 | met |
+| Size | 1.5 x 96,000 cells | 59,009 cells after synthesis | sign-off size, run 18 | met |
+| Placed setup at SS before the tree | WNS no worse than -55 ps | met (WNS 0, worst +55.1 ps) | `make place`, run 18 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off mutants, run 18 | met |
+| Coverage | 90% of lines and branches | 98.95% lines, 96.49% branches | sign-off coverage, run 18 | met |
+| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 18 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 18 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` | layout of 44bd00d (same as run 18) | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | ECO runs E1 to E4: no banned cell, setup +68.9 ps, hold +12.6 ps at sign-off | `runs/13_kit_update_eco.rst` | **open**: whole ECO sign-off not run |
 
-Figures of runs 1 to 17 and their records are in `runs/`. The bench's eleven runs take 66 to
-106 s together in Verilator, over the 40 s that keeps gatesim and mutants quick.
-A throughput note: the committed
-workload (96 commands, three quarters of them 8 sectors) measures 588.3 MB/s, while longer
-workloads measured 581 to 584 MB/s in the testbench author's runs, because a write chunk's
-read address waits at the AXI port for the host's data and SQE reads queue behind it. This
-margin is listed as a weakness, not as a pass of the longer runs.
+Figures of runs 1 to 18 and E1 to E4, and their records, are in `runs/`.
+
+Known weaknesses:
+
+- The bench's eleven runs took 34.9 s together on a quiet host (e1705d9), and 41 to 51 s
+  beside other jobs. Only the quiet figure is under the 40 s asked for.
+- The committed workload (40 commands) measures 589.2 MB/s, while longer workloads measured
+  581 to 584 MB/s, because a write chunk's read address waits at the AXI port for the host's
+  data and SQE reads queue behind it. This margin is not a pass of the longer runs.
+- With offsets off, a larger read can hold every page while the drive writes ahead (review
+  finding R25), where the plan's data flow gives a tag a second page only while pages are free
+  beyond what the oldest waiting tag needs. R26, found by reading the RTL, is not yet run.
+- The SRAM macros have typical-only timing and no power model, so every figure that rests on
+  them is an estimate, and their GDS cells are empty.
 
 ## Using the repository
 
@@ -58,7 +72,7 @@ in `tools/README.rst`), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_
 Verilator, and the `signoff` command, which is the project's sign-off tool. Only `SIGNOFF PASS`
 from `signoff run signoff/masonry_snb.toml` counts as signed off.
 
-The test command is `make ci`. It runs the lock, design, testbench and mutant checks, then
+The test command is `make ci`. It runs the lock, design, testbench, coverage and mutant checks, then
 synthesis, floorplan and placement with the flow's checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan
 check (`scripts/check_floorplan.tcl`), the equivalence proof of the placed netlist against
@@ -69,7 +83,9 @@ latency, unknown outputs after reset, scan shift and Vt mix.
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap and stitch, placement |
 | `make final` | clock tree, repair, global and detailed route, extraction, GDS and final DEF |
-| `make signoff` | `make final`, the whole sign-off run, then `make checks` |
+| `make signoff` | `make final`, the whole sign-off run, then `make checks` and the floorplan check on the final netlist and layout |
+| `make handoff` | the hand-off views under `build/handoff/`, checked by `make check-handoff` |
+| `make kit`, `make eco`, `make eco-signoff` | the updated kit copy, the kit-update ECO on the frozen layout, and its sign-off |
 | `make checks` | latency, four-state reset check, scan shift simulation, Vt mix |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
 | `make picture`, `make picture-routed` | the layout pictures in `doc/` |
