@@ -275,7 +275,8 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc: $(FINAL_DEF) ;
 
 ECO_DEF := $(ECO_RESULTS)/6_final.def
 eco: $(ECO_DEF)
-$(ECO_DEF): $(ECO_KIT)/setRC.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc flow/eco.tcl flow/config.mk flow/final.tcl $(FUNC_SDC)
+$(ECO_DEF): $(ECO_KIT)/setRC.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc flow/eco.tcl flow/config.mk flow/final.tcl \
+  $(FUNC_SDC) tools/tools.mk
 	rm -rf $(ECO_BUILD)/orfs
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/frozen.odb
@@ -287,12 +288,31 @@ $(ECO_DEF): $(ECO_KIT)/setRC.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.s
 	$(ECO_ORFS) SLACK_REPORT=6_final_slack do-6_final.sdc do-6_report > $(ECO_BUILD)/final.log 2>&1 || (tail -40 $(ECO_BUILD)/final.log; exit 1)
 	$(ECO_ORFS) do-gds > $(ECO_BUILD)/gds.log 2>&1 || (tail -40 $(ECO_BUILD)/gds.log; exit 1)
 	@cat $(ECO_REPORTS)/6_final_slack.txt
+	mkdir -p $(ECO_BUILD)/final
+	ODB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO_BUILD)/final/masonry_snb.def NETLIST=$(ECO_BUILD)/final/masonry_snb.v $(LAYOUT) flow/export.tcl
 	ls -l $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef
 
-# Sign-off of the ECO layout against the same limits
+# Sign-off of the ECO layout against the same limits, then the project's own
+# checks of its netlist and layout; every step runs, and the target fails if
+# any failed. The floorplan check is run directly, since its target would
+# rebuild the frozen placement, and the frozen scan report serves because the
+# ECO keeps the chains.
 ECO_SIGNOFF_ARGS ?=
-eco-signoff: eco
-	signoff run signoff/masonry_snb_eco.toml -j $(NUM_CORES) --out build/signoff/masonry_snb_eco $(ECO_SIGNOFF_ARGS)
+ECO_SCAN_REPORT ?= $(SCAN_REPORT)
+ECO_FROZEN_DEF ?= $(FINAL_DEF)
+eco-signoff: eco $(ECO_FROZEN_DEF)
+	@failed=""; \
+	signoff run signoff/masonry_snb_eco.toml -j $(NUM_CORES) --out build/signoff/masonry_snb_eco \
+	  -D frozen=$(ECO_START) -D frozen_def=$(ECO_FROZEN_DEF) -D eco=$(ECO_RESULTS) -D kit=$(ECO_KIT) $(ECO_SIGNOFF_ARGS) \
+	  || failed="$$failed signoff"; \
+	for check in scan-sim vt-mix; do \
+	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(ECO_BUILD)/final/masonry_snb.v SCAN_REPORT=$(ECO_SCAN_REPORT) \
+	    || failed="$$failed $$check"; \
+	done; \
+	PIN_ORDER_DIR=flow/pins DEF=$(ECO_BUILD)/final/masonry_snb.def PACKAGE=rtl/snb_pkg.sv CONFIG=flow/config.mk \
+	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi; \
+	echo "make eco-signoff: every step ran; see the sign-off verdict above"
 
 # ECO on the frozen layout with banned cells seeded into it
 # It passes only if the ECO found the seeded cells and left none.

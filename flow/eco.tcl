@@ -96,10 +96,12 @@ global_route -start_incremental
 
 # Repair slew, capacitance, setup and hold at both corners
 # Logic is not rebuilt and no cell moves, so the frozen netlist's registers,
-# scan order and placement stay as they are.
+# scan order and placement stay as they are. Hold is repaired only at the ends
+# under the margin, because the frozen layout fills the core to the floorplan
+# check's limit of 58%.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_remap -skip_cell_moves -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(ECO_HOLD_TOOL_ARGS) -verbose
 
 # Find the cells that the repair added or resized
 foreach inst [$block getInsts] {

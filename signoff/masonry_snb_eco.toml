@@ -6,6 +6,7 @@ design = "design.json"
 # Frozen layout, ECO layout and the updated kit
 [vars]
 frozen = "build/flow/orfs/results/asap7/masonry_snb/base"
+frozen_def = "build/flow/final/masonry_snb.def"
 eco = "build/eco/orfs/results/asap7/masonry_snb/eco"
 kit = "build/eco/kit/asap7"
 
@@ -15,8 +16,10 @@ def = "$eco/6_final.def"
 gds = "$eco/6_final.gds"
 
 # What the ECO must leave as it is
+# The start is the frozen flow's own export of its final database, a file of
+# its own even where the ECO has nothing to change.
 [frozen]
-start = "$frozen/6_final.def"
+start = "$frozen_def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "The ECO swaps, sizes and adds cells and reroutes their nets only. Ports, pin shapes and their order on each edge are the chip top's, and the outline, macros and every placed cell stay where the frozen layout has them, so the top's floorplan holds. Logic is kept apart from sizes and buffers, which also keeps every register's name and each scan chain's order, so the frozen scan test and equivalence still stand. The clock tree is kept so that the port budgets, which count from its mean arrival, are the frozen layout's. The power grid's top layers, M8 and M9 and the vias that reach them, stay as built."
