@@ -331,7 +331,8 @@ eco-test: $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc
 	  $(ECO_TEST)/orfs/reports/asap7/masonry_snb/eco/eco_summary.txt
 
 # Whole sign-off of the routed layout, then the project's own checks on the
-# final netlist and layout; every step runs, and the target fails if any failed
+# final netlist and layout, the hand-off views, and the kit-update ECO with its
+# sign-off and its seeded test; every step runs, and the target fails if any failed
 SIGNOFF_ARGS ?=
 signoff: final
 	@failed=""; \
@@ -339,8 +340,11 @@ signoff: final
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(BUILD)/final/masonry_snb.v || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || failed="$$failed check-floorplan"; \
 	cat $(BUILD)/final/clocks.txt || failed="$$failed clocks"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	$(MAKE) --no-print-directory eco-test || failed="$$failed eco-test"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step ran; see the sign-off verdict above"
+	echo "make signoff: every step ran; see the sign-off verdicts above"
 
 clean:
 	rm -rf $(BUILD)
