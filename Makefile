@@ -126,34 +126,45 @@ $(FINAL_DEF): $(STAMPS)/final.hash
 # Each timing model is written in a session with its own corner alone, from the
 # functional constraints without set_driving_cell, so that neither the other
 # corner's times nor the input driver's delay enter the model.
-.PHONY: handoff check-handoff
+.PHONY: handoff handoff-eco check-handoff
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow fast
+HANDOFF_KIND ?= frozen
+HANDOFF_RESULTS = $(if $(filter eco,$(HANDOFF_KIND)),$(ECO_RESULTS),$(RESULTS))
+HANDOFF_ORFS = $(if $(filter eco,$(HANDOFF_KIND)),$(ECO_ORFS),$(ORFS))
+HANDOFF_LOGS = $(if $(filter eco,$(HANDOFF_KIND)),$(ECO_BUILD),$(BUILD))/handoff
 handoff: $(FINAL_DEF)
-	rm -rf $(HANDOFF) $(BUILD)/handoff
-	mkdir -p $(HANDOFF)/pins $(BUILD)/handoff
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/masonry_snb.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/masonry_snb.v
+	$(MAKE) --no-print-directory handoff-views
+
+# Views of the ECO layout, with the updated kit's timing and extraction
+handoff-eco: eco
+	$(MAKE) --no-print-directory handoff-views HANDOFF_KIND=eco HANDOFF=build/handoff_eco
+
+handoff-views:
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF)/pins $(HANDOFF_LOGS)
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/masonry_snb.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/masonry_snb.v
 	cp flow/pins/*.txt $(HANDOFF)/pins/
 	cp $(FUNC_SDC) $(HANDOFF)/func.sdc
 	cp $(SHIFT_SDC) $(HANDOFF)/shift.sdc
-	RESULTS_DIR=$(RESULTS) ABSTRACT_LEF=$(HANDOFF)/masonry_snb.lef $(LAYOUT) flow/handoff_abstract.tcl \
-	  > $(BUILD)/handoff/abstract.log 2>&1 || (tail -20 $(BUILD)/handoff/abstract.log; exit 1)
-	@grep "^abstract:" $(BUILD)/handoff/abstract.log
-	sed '/set_driving_cell/d' $(FUNC_SDC) > $(BUILD)/handoff/func_model.sdc
+	RESULTS_DIR=$(HANDOFF_RESULTS) ABSTRACT_LEF=$(HANDOFF)/masonry_snb.lef $(LAYOUT) flow/handoff_abstract.tcl \
+	  > $(HANDOFF_LOGS)/abstract.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/abstract.log; exit 1)
+	@grep "^abstract:" $(HANDOFF_LOGS)/abstract.log
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF_LOGS)/func_model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(RESULTS)/6_final.spef $(HANDOFF)/masonry_snb_$$corner.spef; \
-	  $(ORFS) CORNERS=$$corner MODEL_SDC=$(CURDIR)/$(BUILD)/handoff/func_model.sdc \
+	  cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/masonry_snb_$$corner.spef; \
+	  $(HANDOFF_ORFS) CORNERS=$$corner MODEL_SDC=$(CURDIR)/$(HANDOFF_LOGS)/func_model.sdc \
 	    MODEL_LIB=$(CURDIR)/$(HANDOFF)/masonry_snb_$$corner.lib RUN_LOG_NAME_STEM=7_model_$$corner \
-	    run RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl > $(BUILD)/handoff/model_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/handoff/model_$$corner.log; exit 1; }; \
-	  grep -E "^(worst slack|timing model:)" $(BUILD)/handoff/model_$$corner.log; \
+	    run RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl > $(HANDOFF_LOGS)/model_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/model_$$corner.log; exit 1; }; \
+	  grep -E "^(worst slack|timing model:)" $(HANDOFF_LOGS)/model_$$corner.log; \
 	done
 	$(MAKE) --no-print-directory check-handoff
 
 # Check the hand-off views against the routed block
 check-handoff:
-	HANDOFF=$(HANDOFF) CORNERS="$(HANDOFF_CORNERS)" ODB=$(RESULTS)/6_final.odb $(LAYOUT) scripts/check_handoff.tcl
+	HANDOFF=$(HANDOFF) CORNERS="$(HANDOFF_CORNERS)" ODB=$(HANDOFF_RESULTS)/6_final.odb $(LAYOUT) scripts/check_handoff.tcl
 
 # Global route of the placed design, for the trunk's congestion
 congestion: $(BUILD)/place/congestion.rpt
@@ -342,6 +353,7 @@ signoff: final
 	cat $(BUILD)/final/clocks.txt || failed="$$failed clocks"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	$(MAKE) --no-print-directory handoff-eco || failed="$$failed handoff-eco"; \
 	$(MAKE) --no-print-directory eco-test || failed="$$failed eco-test"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; see the sign-off verdicts above"
