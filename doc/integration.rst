@@ -166,9 +166,12 @@ Each version of the block, frozen and ECO, is handed off with the views below.
 ``make handoff`` builds those of the frozen block. It builds the layout through
 ``make final`` where it is not up to date, writes the views to
 ``build/handoff/`` from the final stage's database and runs
-``make check-handoff`` on them. The ECO has no make target yet, so its views
-are not built. Once the layout was built, the target
-took 44 s on four threads.
+``make check-handoff`` on them. ``make handoff-eco`` builds the same views
+of the ECO layout in ``build/handoff_eco/``. Its timing models and parasitics
+come from the updated kit's Liberty and extraction rules, so its clock-to-output
+times are longer (``db_queue`` 606.3 ps at the slow corner, against 585.2 ps
+for the frozen block). Once the layout was built, each target took under a
+minute.
 
 .. list-table::
    :header-rows: 1
