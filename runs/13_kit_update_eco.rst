@@ -5,10 +5,10 @@ The kit update bans every xp33 AOI and OAI cell in every Vt and every SLVT
 flop, and raises the wire capacitance of M1 to M7 by 12%. ``make kit`` writes
 the updated copy of the platform under ``build/eco/kit``, ``make eco`` runs
 the ECO on the frozen layout, and ``make eco-signoff`` judges it with
-``signoff/masonry_snb_eco.toml``. Runs E1 to E4 start from the final layout
+``signoff/masonry_snb_eco.toml``. Runs E1 to E5 start from the final layout
 of the clean build of commit 819f948, the same layout as run 17. E1 is that
-layout timed at the new kit, E2 and E3 are ECOs with two hold margins, and E4
-is the ECO on a copy seeded with banned cells.
+layout timed at the new kit, E2, E3 and E5 are ECOs with different hold
+repair, and E4 is the ECO on a copy seeded with banned cells.
 
 The kit copy
 ------------
@@ -56,47 +56,89 @@ and added 2,480 buffers and resized 959 cells for 9 ps more hold slack::
     [INFO RSZ-0132] Resized 959 instances.
     [INFO RSZ-0032] Inserted 2480 hold buffers.
 
-Sign-off reads hold 6 to 7 ps under the flow (runs 16 and 17), so run E3,
-which ``make eco`` now gives, takes 10 ps for both margins. No end was under them, and the router's hold
+Sign-off reads hold 6 to 7 ps under the flow (runs 16 and 17), so run E3
+takes 10 ps for both margins. No end was under them, and the router's hold
 repair still padded 178 narrow ends with 122 buffers and 37 resized cells.
 Detailed routing of the 313 touched nets ended with no violation after three
-passes, and sign-off's frozen check found no moved or removed cell, the same
-logic, clock tree, pins, outline and M8, M9, V7 and V8 shapes.
+passes. A whole sign-off of E3 (86 minutes at ``-j 4``) passed 29 checks,
+among them frozen, equiv, rtl, slack, clocks, routing, IR drop, DRC and LVS.
+It failed only record, because ``runs/signoff.csv`` had no row for the ECO::
 
-Run E4 is ``make eco-test``: it turns up to 20 cells of each AOI, OAI and
-scan flop size into their banned twins (88 in all), routes their nets again and runs
-the ECO on that. The ECO swapped each xp33 gate for the x1 size of its Vt and
-each SLVT flop for its LVT twin and left none. Its "before" slack equals the
-frozen layout's because the seeded cells have no timing model in the copy,
-so paths through them are not timed until the swap.
+    PASS  frozen       11 of 11 items passed, 312 s
+    PASS  drc          3 of 3 items passed, 4470 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL masonry_snb_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The project's floorplan check failed on E3, though::
+
+    FAIL: utilization 58.0%, target 52% (allowed 51 to 58)
+
+The frozen layout fills 58.0% of the core and passes by less than the
+0.02 points that E3's cells add, so almost any cell that the ECO adds breaks
+the check. Run E5, which
+``make eco`` now gives, keeps the 10 ps margins but pads no end that is over
+them. It changed no cell and no wire, and its DEF is the frozen flow's final
+DEF byte for byte. Sign-off's frozen check therefore compares it with the
+frozen flow's own export of the database (``build/flow/final``), a file of
+its own, and finds nothing changed.
+
+Run E4 is ``make eco-test`` at commit 5894e78: it turns up to 20 cells of
+each AOI, OAI and scan flop size into their banned twins (88 in all), routes
+their nets again and runs the ECO on that. The ECO swapped each xp33 gate for
+the x1 size of its Vt and each SLVT flop for its LVT twin, rerouted their 312
+nets without a violation and left no banned cell::
+
+    eco: 88 banned instances in the frozen layout
+    eco: 312 nets touched, 312 wires removed
+    eco: 0 banned instances after the ECO
+    eco test: 88 banned cells before, 0 after
+
+Its "before" slack equals the frozen layout's because the seeded cells have
+no timing model in the copy, so paths through them are not timed until the
+swap.
 
 Before and after
 ----------------
 
-================================================= ========== ========== ==========
-Figure                                            E1         E2         E3
-================================================= ========== ========== ==========
-Banned instances                                  0          0          0
-Repair margins, setup and hold (ps)               --         10, 25     10, 10
-Cells added or resized                            --         3,431      158
-Nets of changed cells, rerouted                   --         6,743      313
-Flow: setup, slow, extracted (ps)                 +56.8      +57.0      +56.8
-Flow: hold, fast, extracted (ps)                  +17.4      +26.4      +20.0
-Flow: hold, slow, extracted (ps)                  +43.6      +59.2      +43.6
-Setup slack, sign-off (ps)                        +68.9      --         +68.9
-Hold slack, sign-off (ps)                         +10.0      --         +12.6
-Detailed route violations                         0          0          0
-================================================= ========== ========== ==========
+================================================= ======== ======== ======== ========
+Figure                                            E1       E2       E3       E5
+================================================= ======== ======== ======== ========
+Banned instances                                  0        0        0        0
+Repair margins, setup and hold (ps)               --       10, 25   10, 10   10, 10
+Cells added or resized                            --       3,431    158      0
+Nets of changed cells, rerouted                   --       6,743    313      0
+Flow: setup, slow, extracted (ps)                 +56.8    +57.0    +56.8    +56.8
+Flow: hold, fast, extracted (ps)                  +17.4    +26.4    +20.0    +17.4
+Flow: hold, slow, extracted (ps)                  +43.6    +59.2    +43.6    +43.6
+Setup slack, sign-off (ps)                        +68.9    --       +68.9    +68.9
+Hold slack, sign-off (ps)                         +10.0    --       +12.6    +10.0
+Detailed route violations                         0        0        0        0
+Utilization, floorplan check                      58.0%    --       58.0%    58.0%
+Floorplan check                                   pass     --       fail     pass
+================================================= ======== ======== ======== ========
 
 The frozen layout at the stock kit (run 17) read +83.2 ps of setup and
 +8.9 ps of hold at sign-off. E1's sign-off figures come from ``--only slack``
-on the frozen DEF with the new kit (10 minutes at ``-j 3``), and E3's from
-``--only slack,electrical,clocks,frozen``, which passed all 88 items in
-19 minutes at ``-j 4``. E2 was not signed off.
+on the frozen DEF with the new kit (10 minutes at ``-j 3``). E2 was not
+signed off. E5's whole run is ``make eco-signoff`` with ``--record``, which
+passed every check in 78 minutes at ``-j 4`` and wrote the ECO's figures to
+``runs/signoff.csv``; the project's scan shift, Vt mix and floorplan checks
+on its netlist and layout passed after it::
 
-What was not checked: the other sign-off checks on E3 (DRC, LVS, routing,
-IR drop, equivalence and the rest) are reported in the table of runs only if
-a whole run finished. The shift mode was timed by sign-off only. Timing
-through the macros rests on their typical-only Liberty and is an estimate.
-A banned cell without a twin of the same function (AOI333xp33, for one)
-would stop the ECO, since it needs a functional patch. None occurs here.
+    PASS  frozen       11 of 11 items passed, 359 s
+    PASS  slack        42 of 42 items passed, 680 s
+    PASS  drc          3 of 3 items passed, 4367 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS masonry_snb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SCAN PASS: 8 chains shifted, reset sequence clean
+    vt-mix: passed, SLVT 1.6% is within 35%
+    floorplan check: passed
+
+Record read N/A in that run because it wrote the figures. A later run
+compares them.
+
+What was not checked: the shift mode was timed by sign-off only, and the
+ECO repairs in the functional mode. Timing through the macros rests on their
+typical-only Liberty and is an estimate. A banned cell without a twin of the
+same function (AOI333xp33, for one) would stop the ECO, since it needs a
+functional patch. None occurs here, and that stop was not tried.

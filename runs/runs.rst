@@ -39,7 +39,8 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
-E4   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
+E4   5894e78 ECO            +56.8     0          +17.4     --       0     59,127 (--)
+E5   5894e78 ECO            +56.8     0          +17.4     --       0     59,127 (58.0%)
 ==== ======= ============== ========= ========== ========= ======== ===== ===================
 
 Runs 1 to 3 take the RTL of commit 81f10e5 with the functional constraints
@@ -69,7 +70,7 @@ of runs 9 to 11. Run 10 is commit fe08583 built as run 9, and passes all
 three. Run 11 takes the RTL with the LBA increment moved a step earlier,
 meets the placement target with no failing endpoint (+23.0 ps) and passes
 the same three checks.
-Runs E1 to E4 are the kit-update ECO's, on the final layout of a clean build
+Runs E1 to E5 are the kit-update ECO's, on the final layout of a clean build
 of 819f948 (the layout of run 17), timed with the updated kit's Liberty and
 extraction rules.
 
@@ -107,9 +108,9 @@ Records:
 * ``12_bitmap_decode_and_hold.rst``: runs 15 to 17, the aggregator's decode
   moved into its entry register, sign-off of the routed layout at dcb2f23,
   and the hold margin raised to 25 ps.
-* ``13_kit_update_eco.rst``: runs E1 to E4, the kit copy, the frozen
-  layout at the new kit, the ECO at two hold margins and on a layout seeded
-  with banned cells.
+* ``13_kit_update_eco.rst``: runs E1 to E5, the kit copy, the frozen
+  layout at the new kit, the ECO's hold repair at three settings, its whole
+  sign-off, and the ECO on a layout seeded with banned cells.
 * ``14_whole_signoff.rst``: run 18, the first whole ``make signoff`` from a
   clean checkout, with the shortened bench, coverage, gate-level simulation
   and the mutant tests.
