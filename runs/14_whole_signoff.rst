@@ -85,3 +85,23 @@ Vt mix (SLVT 1.6% of the final netlist's instances) and the floorplan check
 on the final layout (utilization 58.0%).
 
 The antenna check is not applicable, because the kit has no antenna rules.
+
+Run 19
+------
+
+Run 19 is ``make signoff`` in a clean clone of commit e3a3a88, whose layout
+was built at 7fbd704 with the same flow inputs, with ``SIGNOFF_ARGS=--record``
+so that sign-off wrote its figures into ``runs/signoff.csv``. The layout and
+every figure equal run 18's. The frozen block's sign-off read::
+
+    SIGNOFF FAIL masonry_snb (not signed off): 28 passed; failed: record;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check's figures passed, and its only failing item was the
+pending row for the record itself ("nothing fails under the pending row
+masonry_snb:record: remove the row"). Mutants passed there with the bench of
+abae638 (26 of 30, 18 of 20). The project's checks passed on the final
+netlist and layout, and the hand-off views passed their check. The run was
+stopped during the ECO's sign-off, so that the next whole run could start
+with the pending row removed (commit cd4ba86) and the recorded figures
+committed.

@@ -36,6 +36,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 16   dcb2f23 final          +124.7    0          +6.7      33       0     59,127 (57.1%)
 17   dcb2f23 final          +75.4     0          +14.8     19       0     59,127 (--)
 18   819f948 final          +75.4     0          +14.8     17       0     59,127 (58.0%)
+19   e3a3a88 final          +75.4     0          +14.8     17       0     59,127 (58.0%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -76,6 +77,9 @@ extraction rules.
 
 Run 18 is the first whole ``make signoff`` of a clean clone of commit
 819f948, with RTL unchanged since dcb2f23, so its layout equals run 17's.
+Run 19 is ``make signoff`` of a clean clone of e3a3a88, whose layout was
+built at 7fbd704 (the flow's inputs are the same), and it adds the hand-off
+views and the kit-update ECO to the run.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
