@@ -15,13 +15,14 @@ port and doorbell on the east edge between the ring macros, APB and test on the 
 
 ## Status
 
-The design is **not signed off** yet. The first whole `make signoff` from a clean checkout
-(run 18 in `runs/runs.rst`, commit 819f948) rebuilt the layout and passed 27 checks of
-`signoff run signoff/masonry_snb.toml`, among them slack, IR drop, DRC, LVS, crossings,
-equivalence, the RTL comparison, coverage and gate-level simulation, and every project check.
-Its verdict was FAIL only because the mutant check still had a pending row that nothing failed
-under, which has since been removed, and the record check had no row yet
-(`runs/signoff.csv`, the one row of `signoff/pending`).
+The design is **not signed off** yet. The whole `make signoff` of run 19 (commit e3a3a88,
+clean checkout) passed every check of `signoff run signoff/masonry_snb.toml`, 28 in all, among
+them slack, IR drop, DRC, LVS, crossings, equivalence, the RTL comparison, coverage, mutants and
+gate-level simulation, with every project check and the hand-off check. Its verdict was FAIL
+only because the record check's own pending row was still listed, which nothing failed under.
+That row is removed (commit cd4ba86), `signoff/pending` is empty, and the run that should
+confirm SIGNOFF PASS had not finished when this was written. The kit-update ECO's own
+sign-off gave SIGNOFF PASS (run E5 in `runs/13_kit_update_eco.rst`).
 
 **RTL freeze.** The RTL is frozen at commit dcb2f23, its last change, and this freeze is
 declared at the commit that adds this paragraph. Any later RTL change needs a reason from a
@@ -30,7 +31,7 @@ die of 301.86 x 203.04 um (61,289.7 um2) and a core of 297.54 x 198.72 um (59,12
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +83.2 ps (SS), hold +8.9 ps (FF) | sign-off slack, run 18, 819f948 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +83.2 ps (SS), hold +8.9 ps (FF) | sign-off slack, runs 18 and 19 | met |
 | Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 18 | met |
 | Scan shift at 100 MHz | slack >= 0 | setup +534 ps, hold +8.9 ps | sign-off slack, run 18 | met |
 | Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 22 ps | sign-off sdc and clocks, run 18 | met |
@@ -47,15 +48,16 @@ die of 301.86 x 203.04 um (61,289.7 um2) and a core of 297.54 x 198.72 um (59,12
 | Coverage | 90% of lines and branches | 98.95% lines, 96.49% branches | sign-off coverage, run 18 | met |
 | Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 18 | met |
 | DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 18 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` | layout of 44bd00d (same as run 18) | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | ECO runs E1 to E4: no banned cell, setup +68.9 ps, hold +12.6 ps at sign-off | `runs/13_kit_update_eco.rst` | **open**: whole ECO sign-off not run |
+| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco` | run 19 (frozen), clean build of 7fbd704 (ECO) | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances (88 seeded ones all swapped by `make eco-test`); setup +68.9 ps, hold +10.0 ps at sign-off; SIGNOFF PASS, 29 checks | `signoff/masonry_snb_eco.toml`, run E5, 5894e78 | met |
 
-Figures of runs 1 to 18 and E1 to E4, and their records, are in `runs/`.
+Figures of runs 1 to 19 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
-- The bench's eleven runs took 34.9 s together on a quiet host (e1705d9), and 41 to 51 s
-  beside other jobs. Only the quiet figure is under the 40 s asked for.
+- The bench's eleven runs took 34.9 s together on a quiet host (e1705d9), and 41 to 54 s
+  at other times for the same simulated time, so the 40 s asked for is met only on a quiet
+  host.
 - The committed workload (40 commands) measures 589.2 MB/s, while longer workloads measured
   581 to 584 MB/s, because a write chunk's read address waits at the AXI port for the host's
   data and SQE reads queue behind it. This margin is not a pass of the longer runs.
