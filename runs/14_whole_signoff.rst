@@ -105,3 +105,56 @@ netlist and layout, and the hand-off views passed their check. The run was
 stopped during the ECO's sign-off, so that the next whole run could start
 with the pending row removed (commit cd4ba86) and the recorded figures
 committed.
+
+Run 20
+------
+
+Run 20 is ``make signoff NUM_CORES=12`` in the same clean clone, pulled to
+commit cd4ba86, which removes the record's pending row and commits the
+figures that run 19 recorded. The flow's stages were up to date, so the
+layout is run 19's. The sign-off command's summary lines, in the order that
+the checks finished::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  placement    4 of 4 items passed, 65 s
+    PASS  design       14 of 14 items passed, 87 s
+    PASS  grid         7 of 7 items passed, 103 s
+    PASS  bench        16 of 16 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 158 s
+    PASS  crossings    11 of 11 items passed, 198 s
+    PASS  coverage     3 of 3 items passed, 235 s
+    PASS  parasitics   3 of 3 items passed, 357 s
+    PASS  electrical   13 of 13 items passed, 358 s
+    PASS  slack        42 of 42 items passed, 366 s
+    PASS  corners      11 of 11 items passed, 368 s
+    PASS  lvs          7 of 7 items passed, 432 s
+    PASS  macros       23 of 23 items passed, 869 s
+    PASS  routing      6 of 6 items passed, 1050 s
+    PASS  power        5 of 5 items passed, 1193 s
+    PASS  gatesim      22 of 22 items passed, 1344 s
+    PASS  rtl          6 of 6 items passed, 1430 s
+    PASS  ir           2 of 2 items passed, 1431 s
+    PASS  drc          3 of 3 items passed, 1560 s
+    PASS  clocks       22 of 22 items passed, 1616 s
+    PASS  exceptions   3 of 3 items passed, 1616 s
+    PASS  sdc          22 of 22 items passed, 1618 s
+    PASS  constrained  19 of 19 items passed, 1638 s
+    PASS  mutants      2 of 2 items passed, 1715 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal run 19's: setup +83.2 ps at SS and hold +8.9 ps at FF,
+IR drop 2.59%, utilization 58.0%, clock skew 38.8 ps and clock slew 39.2 ps,
+mutants 26 of 30, coverage 98.95% of lines and 96.49% of branches, and
+589.2 MB/s. The bench's note read 50 s for the eleven runs. The project's
+checks passed again: completion latency 6 core cycles, no control output
+unknown after reset, the scan shift through all eight chains, SLVT 1.6%,
+the floorplan check on the final layout, and the hand-off check.

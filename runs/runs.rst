@@ -37,6 +37,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 17   dcb2f23 final          +75.4     0          +14.8     19       0     59,127 (--)
 18   819f948 final          +75.4     0          +14.8     17       0     59,127 (58.0%)
 19   e3a3a88 final          +75.4     0          +14.8     17       0     59,127 (58.0%)
+20   cd4ba86 final          +75.4     0          +14.8     17       0     59,127 (58.0%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -80,6 +81,8 @@ Run 18 is the first whole ``make signoff`` of a clean clone of commit
 Run 19 is ``make signoff`` of a clean clone of e3a3a88, whose layout was
 built at 7fbd704 (the flow's inputs are the same), and it adds the hand-off
 views and the kit-update ECO to the run.
+Run 20 is ``make signoff`` of the same clone at cd4ba86, with the stages
+up to date, and gives SIGNOFF PASS.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
@@ -115,6 +118,6 @@ Records:
 * ``13_kit_update_eco.rst``: runs E1 to E5, the kit copy, the frozen
   layout at the new kit, the ECO's hold repair at three settings, its whole
   sign-off, and the ECO on a layout seeded with banned cells.
-* ``14_whole_signoff.rst``: run 18, the first whole ``make signoff`` from a
-  clean checkout, with the shortened bench, coverage, gate-level simulation
-  and the mutant tests.
+* ``14_whole_signoff.rst``: runs 18 to 20, the whole ``make signoff`` from a
+  clean checkout, with the shortened bench, coverage, gate-level simulation,
+  the mutant tests and the verdict of each run.
