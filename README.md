@@ -15,14 +15,13 @@ port and doorbell on the east edge between the ring macros, APB and test on the 
 
 ## Status
 
-The design is **not signed off** yet. The whole `make signoff` of run 19 (commit e3a3a88,
-clean checkout) passed every check of `signoff run signoff/masonry_snb.toml`, 28 in all, among
-them slack, IR drop, DRC, LVS, crossings, equivalence, the RTL comparison, coverage, mutants and
-gate-level simulation, with every project check and the hand-off check. Its verdict was FAIL
-only because the record check's own pending row was still listed, which nothing failed under.
-That row is removed (commit cd4ba86), `signoff/pending` is empty, and the run that should
-confirm SIGNOFF PASS had not finished when this was written. The kit-update ECO's own
-sign-off gave SIGNOFF PASS (run E5 in `runs/13_kit_update_eco.rst`).
+The frozen block is **signed off**: `make signoff` in a clean checkout of commit cd4ba86
+(run 20 in `runs/runs.rst`) gave `SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, and every project check and the hand-off check passed.
+`signoff/pending` is empty. Antenna is not applicable because the kit has no antenna rules.
+The kit-update ECO's sign-off gave SIGNOFF PASS in its own run (E5 in
+`runs/13_kit_update_eco.rst`), which started from a copy of a clean build's layout; run 20's
+ECO step had not finished when this was written.
 
 **RTL freeze.** The RTL is frozen at commit dcb2f23, its last change, and this freeze is
 declared at the commit that adds this paragraph. Any later RTL change needs a reason from a
@@ -31,7 +30,7 @@ die of 301.86 x 203.04 um (61,289.7 um2) and a core of 297.54 x 198.72 um (59,12
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +83.2 ps (SS), hold +8.9 ps (FF) | sign-off slack, runs 18 and 19 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +83.2 ps (SS), hold +8.9 ps (FF) | sign-off slack, runs 18 to 20 | met |
 | Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 18 | met |
 | Scan shift at 100 MHz | slack >= 0 | setup +534 ps, hold +8.9 ps | sign-off slack, run 18 | met |
 | Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 22 ps | sign-off sdc and clocks, run 18 | met |
@@ -51,7 +50,7 @@ die of 301.86 x 203.04 um (61,289.7 um2) and a core of 297.54 x 198.72 um (59,12
 | Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco` | run 19 (frozen), clean build of 7fbd704 (ECO) | met |
 | Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances (88 seeded ones all swapped by `make eco-test`); setup +68.9 ps, hold +10.0 ps at sign-off; SIGNOFF PASS, 29 checks | `signoff/masonry_snb_eco.toml`, run E5, 5894e78 | met |
 
-Figures of runs 1 to 19 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded figures are in `runs/signoff.csv`.
+Figures of runs 1 to 20 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
