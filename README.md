@@ -23,8 +23,8 @@ The kit-update ECO's sign-off gave SIGNOFF PASS in its own run (E5 in
 `runs/13_kit_update_eco.rst`), which started from a copy of a clean build's layout; run 20's
 ECO step had not finished when this was written.
 
-**RTL freeze.** The RTL is frozen at commit dcb2f23, its last change, and this freeze is
-declared at the commit that adds this paragraph. Any later RTL change needs a reason from a
+**RTL freeze.** The RTL is frozen at commit dcb2f23, its last change, and the freeze was
+declared at commit ab30f1d. Any later RTL change needs a reason from a
 report, a review or a failing test. At the frozen netlist the 52% starting utilization gives a
 die of 301.86 x 203.04 um (61,289.7 um2) and a core of 297.54 x 198.72 um (59,127.1 um2).
 
