@@ -158,3 +158,13 @@ mutants 26 of 30, coverage 98.95% of lines and 96.49% of branches, and
 checks passed again: completion latency 6 core cycles, no control output
 unknown after reset, the scan shift through all eight chains, SLVT 1.6%,
 the floorplan check on the final layout, and the hand-off check.
+
+The run then built the ECO on the frozen layout with the updated kit and
+signed it off::
+
+    SIGNOFF PASS masonry_snb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The scan shift, Vt mix and floorplan checks passed on the ECO's netlist and
+layout, the ECO's hand-off views passed their check, and ``make eco-test``
+reported ``eco test: 88 banned cells before, 0 after``. The whole
+``make signoff`` took 61 minutes with sign-off at 12 threads.

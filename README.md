@@ -19,9 +19,9 @@ The frozen block is **signed off**: `make signoff` in a clean checkout of commit
 (run 20 in `runs/runs.rst`) gave `SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults`, and every project check and the hand-off check passed.
 `signoff/pending` is empty. Antenna is not applicable because the kit has no antenna rules.
-The kit-update ECO's sign-off gave SIGNOFF PASS in its own run (E5 in
-`runs/13_kit_update_eco.rst`), which started from a copy of a clean build's layout; run 20's
-ECO step had not finished when this was written.
+In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco: 30 passed` with the
+updated kit, its own scan, Vt and floorplan checks and its hand-off check passed, and
+`make eco-test` saw all 88 seeded banned cells swapped. The whole run took 61 minutes.
 
 **RTL freeze.** The RTL is frozen at commit dcb2f23, its last change, and the freeze was
 declared at commit ab30f1d. Any later RTL change needs a reason from a
@@ -48,7 +48,7 @@ die of 301.86 x 203.04 um (61,289.7 um2) and a core of 297.54 x 198.72 um (59,12
 | Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 18 | met |
 | DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 18 | met |
 | Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco` | run 19 (frozen), clean build of 7fbd704 (ECO) | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances (88 seeded ones all swapped by `make eco-test`); setup +68.9 ps, hold +10.0 ps at sign-off; SIGNOFF PASS, 29 checks | `signoff/masonry_snb_eco.toml`, run E5, 5894e78 | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances (88 seeded ones all swapped by `make eco-test`); setup +68.9 ps, hold +10.0 ps at sign-off; SIGNOFF PASS, 29 checks | `signoff/masonry_snb_eco.toml`, run E5 and run 20 | met |
 
 Figures of runs 1 to 20 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded figures are in `runs/signoff.csv`.
 
