@@ -246,13 +246,13 @@ section Model checking.
        specification said the larger command holds at most two pages. An
        address of the drive that waits for a read's page is served ahead of
        every other request, with no limit on the pages its tag holds.
-     - None in the RTL. That priority keeps the drive's in-order channel
-       from waiting on pages that other tags hold. The read's own data phase
-       is open and frees its pages in order, so it always completes, and the
-       other tags wait for pages meanwhile. The specification now says so.
-       This departs from the plan's data flow, in which a tag takes a second
-       page only while pages are free beyond what the oldest waiting tag
-       needs, and is listed in the README as an open weakness.
+     - A waiting address gets its tag's first page at once, and a second
+       only while pages are free beyond what the oldest waiting tag needs,
+       as in the plan's data flow. A tag that holds two pages gets no third.
+       Its oldest page is freed by the link, or by a read burst already
+       granted, and returns to the waiting address, so the in-order channel
+       never waits on pages that other tags hold. The specification, section
+       Page allocation, gives the argument.
      - test=features (two 97-sector reads, both bits off), passing; no check
        of the page count is made
    * - R26

@@ -510,6 +510,15 @@ A write command's page is released when the drive has read all bytes of its
 chunk (last R beat accepted). A read command's chunk is sent on the link once
 all its bytes have been written.
 
+A tag holds at most two pages at a time, except that with BUF_OFFSET = 0 a
+command that fits in the staging pages holds all pages of its part. The page
+for a waiting read address is given at once when its tag holds none, or holds
+one and more pages are free than the block needs for the oldest waiting
+command. Otherwise the address waits until the link has sent the tag's oldest
+chunk, whose page then goes to it. An address waits in the same way for a
+write command's page until the drive has read the tag's oldest chunk and the
+host's data for the chunk has arrived.
+
 Completion ring
 ~~~~~~~~~~~~~~~
 
@@ -912,11 +921,11 @@ With BUF_OFFSET = 0, a command whose bytes fit in the staging pages
 data phase opens only when the part is fully staged. A write's data phase
 opens only when the part's pages are reserved, and its SQE is submitted only
 when that phase opens, with its DMA Setup. At most one larger command is at
-the drive at a time, and its phase opens with two pages reserved (or one for
-its last chunk). A second one waits at the head of the page queue
-until the first has completed, and the commands behind it wait too. The larger
-command opens its data phase without waiting for a whole part, and keeps it
-while its pages are reused.
+the drive at a time. Its phase opens with two pages reserved (or one for its
+last chunk), and it never holds more than two. A second one waits at the head
+of the page queue until the first has completed, and the commands behind it
+wait too. The larger command opens its data phase without waiting for a whole
+part, and keeps it while its pages are reused.
 
 Completion reporting
 ~~~~~~~~~~~~~~~~~~~~

@@ -373,8 +373,8 @@ when it starts, and a tag that needs a page for a later chunk enters it again.
 After each allocation the allocator waits three cycles for its registered
 candidates and free-page count, and a reservation of several pages takes one
 page per cycle. It serves, in this order: a drive address that waits for a
-read command's page, the mailbox page, the long command of `Feature bits`_,
-the head of the FIFO, and last a second page.
+page, the mailbox page, the long command of `Feature bits`_, the head of the
+FIFO, and last a second page.
 
 A tag holds one page for its current chunk, and takes a second page for chunk
 k + 1 while more pages are free than the FIFO head needs, plus the long
@@ -382,6 +382,28 @@ command's reserve. The drive then fills or drains the next chunk while the link
 moves the current one, which removes the page turnaround from the link (see
 `Throughput`_). The condition on the FIFO head keeps a second page from
 starving a tag that has none.
+
+A drive address that waits for a page keeps to the same limit. Its tag's first
+page is given to it ahead of every other request, and a second page only while
+more pages are free than the FIFO head and the long command's reserve need. A
+tag that holds two pages is given no third. The address then waits for the
+recycle path, which returns the tag's oldest page to it, and the wait ends
+without any transfer queued behind the address:
+
+* A tag at the drive holds at least one page, because its SQE is submitted
+  with its first page and a freed page stays with its tag. The recycle path
+  therefore always has a page to return.
+* The tag's pages hold the chunks just before the waiting one, and the drive
+  has requested every byte of them. The slave takes an address only after the
+  previous burst's last W beat, so a read command's pages are full, and a
+  write command's pages are emptied by read bursts that are already granted.
+* A read's oldest chunk is sent once the open data phase ends, and every phase
+  that can be open ends without the AXI port. With offsets on, a phase moves
+  one chunk that is already staged, or host data into pages that it has
+  reserved. With offsets off, a command that fits in the pages reserves its
+  part before its SQE goes out, so only the larger command's addresses can
+  wait for a page. Its phase is the only one that waits for the drive, and it
+  sends the tag's oldest chunk itself.
 
 Re-entries and second pages are found by a scan that visits one tag per core
 cycle, so either can wait up to 32 core cycles. That is small against the
@@ -439,13 +461,11 @@ free, and the drive's address channel never waits for a chunk that only the
 drive could supply.
 
 The larger command of the third rule takes at most two pages at a time for
-its next chunks. It takes them outside the FIFO, and while it runs two pages
-are kept back from the other tags for it, so it always finds room for its next
-chunk. A read is the exception: an address of the drive that waits for one of
-its chunks is served ahead of every other request, like any read's, so a
-drive that writes ahead can give it every page (12 were seen in the features
-run). Its own data phase is open and frees them in order, so it completes,
-and the other tags wait for pages until it has.
+its next chunks, as a read or as a write. It takes them outside the FIFO, and
+while it runs two pages are kept back from the other tags for it, so it always
+finds room for its next chunk. A drive that writes ahead of its read waits
+for these two pages to come back from the link, and the other tags keep the
+rest of the pool (`Page allocation`_).
 
 Completion path
 ---------------

@@ -293,6 +293,7 @@ module snb_sched
   logic [3:0] own_wait_chunk;
 
   logic       c_own;
+  logic       c_own_first;
   logic [4:0] c_own_tag;
   logic [3:0] c_own_chunk;
   logic [3:0] c_own_sect;
@@ -351,6 +352,7 @@ module snb_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_own <= 1'b0;
+      c_own_first <= 1'b0;
       c_own_tag <= '0;
       c_own_chunk <= '0;
       c_own_sect <= '0;
@@ -385,8 +387,12 @@ module snb_sched
       c_second_sect <= '0;
       c_second_sub <= 1'b0;
     end else begin
-      // an address waiting for a read command's page
-      c_own <= own_waiting && t_run[own_wait_tag] && (t_al[own_wait_tag] == {1'b0, own_wait_chunk});
+      // A waiting address takes its tag's first page at once, and a second only from pages to
+      // spare. Otherwise the tag's oldest page, freed by the link or by a burst already granted,
+      // comes back to it.
+      c_own <= own_waiting && t_run[own_wait_tag] && (t_al[own_wait_tag] == {1'b0, own_wait_chunk})
+               && (t_held[own_wait_tag] < 5'd2);
+      c_own_first <= t_held[own_wait_tag] == 5'd0;
       c_own_tag <= own_wait_tag;
       c_own_chunk <= own_wait_chunk;
       c_own_sect <= chunk_sectors(t_tail[own_wait_tag], t_chunks[own_wait_tag], {1'b0, own_wait_chunk});
@@ -478,7 +484,7 @@ module snb_sched
     if (al_state == AL_MULTI) begin
       al_do = any_free && !rc_valid && !halt;
     end else if (al_decide) begin
-      if (c_own && any_free) begin
+      if (c_own && any_free && (c_own_first || c_second_fits)) begin
         al_do = 1'b1;
         al_do_tag = c_own_tag;
         al_do_chunk = c_own_chunk;
