@@ -625,8 +625,15 @@ nearest. Its runs give these outlines.
      - 13.7
 
 For 16 pages, (9,284 + 27,593) / 0.52 = 70,917 um2 and sqrt(1.5 x 70,917)
-= 326 um, as placed. The page count is not fixed yet, and the sections below
-give each size as a function of it.
+= 326 um, as placed. The block is built with 12 pages, and the sections below
+give each size as a function of the page count.
+
+The outline was fixed at RTL freeze. The frozen netlist has 8,720 um2 of cells
+and 21,975 um2 of macros, so the core is (8,720 + 21,975) / 0.52 = 59,029 um2,
+which snaps to 297.54 x 198.72 um on whole sites and on the staging macros'
+grid. With the 2.16 um margin the die is 301.86 x 203.04 um (61,290 um2). The
+floorplan settings hold this core size, so that a later RTL change moves no
+edge, macro or pin.
 
 Staging array
 ~~~~~~~~~~~~~

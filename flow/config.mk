@@ -33,6 +33,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_MARGIN = 2.16
+
+# Core fixed at RTL freeze: 52% of the frozen netlist's cell and macro area
+export FLOORPLAN_CORE_SIZE = 297.540 198.720
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -47,6 +47,14 @@ set page_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128]
 set rise [expr {ceil($page_height / $row_height) * $row_height - $page_height}]
 set height [expr {$page_height + $rise + round(($height - $page_height - $rise) / $macro_grid) * $macro_grid}]
 
+# Keep the outline fixed at RTL freeze
+# The frozen netlist's outline stands in the settings, so that a later RTL
+# change moves no edge, macro or pin of the block.
+if {[info exists ::env(FLOORPLAN_CORE_SIZE)] && $::env(FLOORPLAN_CORE_SIZE) ne ""} {
+  puts [format "outline: derived core %.3f x %.3f um, fixed core %s um" $width $height $::env(FLOORPLAN_CORE_SIZE)]
+  lassign $::env(FLOORPLAN_CORE_SIZE) width height
+}
+
 # Hand the outline to the flow
 # The flow runs initialize_floorplan right after this hook, from DIE_AREA and CORE_AREA.
 set margin $::env(FLOORPLAN_MARGIN)
