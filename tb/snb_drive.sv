@@ -105,6 +105,7 @@ module snb_drive
   int unsigned sqe_delay_max = 256;
   int unsigned address_delay_max = 256;
   int unsigned cqe_delay_max = 256;
+  int unsigned cqe_delay_min = 0;
   int unsigned doorbell_delay_max = 16;
   int unsigned burst_sizes[$] = '{4096};
   bit interleave = 0;
@@ -169,6 +170,11 @@ module snb_drive
   logic [127:0] last_cqe_beats[$];
   longint unsigned partial_lba = 0;
   realtime last_progress = 0;
+
+  // larger command at the drive, when its last CQE was taken, doorbell cycle by slot
+  int larger_tag = -1;
+  longint unsigned larger_end = 0;
+  longint unsigned rung[64];
 
   initial begin
     awvalid = 0;
@@ -260,6 +266,38 @@ module snb_drive
       if (r_pending[i].kind == KIND_SQE)
         count++;
     return count;
+  endfunction
+
+  // A larger command is at the drive until the CQE of its last part is taken.
+  function automatic bit larger_busy(int unsigned tag);
+    return model.part_open[tag] || (model.live[tag] && model.parts_submitted[tag] > 0 && !model.drive_done[tag] && !model.drive_failed[tag]);
+  endfunction
+
+  // Allow one larger command at a time with offsets off, from the doorbell that submits its SQE
+  function automatic void check_larger(command c);
+    string state;
+    if (c.flush || c.cid >= NUM_TAGS || model.buffer_offsets)
+      return;
+    if (model.fits_pages(c.cid)) begin
+      if (larger_tag == int'(c.cid))
+        larger_tag = -1;
+      return;
+    end
+    if (larger_tag >= 0 && larger_tag != int'(c.cid)) begin
+      if (larger_busy(larger_tag) && model.part_open[larger_tag])
+        state = "its CQE not yet taken";
+      else if (larger_busy(larger_tag))
+        state = "parts still to submit";
+      else if (larger_end >= rung[c.slot])
+        state = $sformatf("its last CQE taken %0d cycles after the doorbell", larger_end - rung[c.slot]);
+      else
+        state = "";
+      if (state != "")
+        fail($sformatf("drive: SQE slot %0d of the larger command on tag %0d fetched while the larger command on tag %0d was at the drive (%s)",
+                       c.slot, c.cid, larger_tag, state));
+    end
+    larger_tag = c.cid;
+    larger_end = 0;
   endfunction
 
   function automatic bit cqe_waiting(int unsigned cid);
@@ -396,6 +434,7 @@ module snb_drive
       fail($sformatf("drive: SQE slot %0d reuses identifier %0d, which is still at the drive", b.slot, c.cid));
       return;
     end
+    check_larger(c);
     c.flush = (c.sqe.opcode == NVME_FLUSH);
     c.write = (c.sqe.opcode == NVME_WRITE);
     c.bytes = (c.sqe.nlb + 1) * SECTOR_BYTES;
@@ -564,6 +603,8 @@ module snb_drive
       last_flush_status = status;
     end else
       model.drive_complete(c.cid, status == 0);
+    if (int'(c.cid) == larger_tag && !larger_busy(c.cid))
+      larger_end = cycle;
     active.delete(c.cid);
     last_progress = $realtime;
   endfunction
@@ -576,6 +617,7 @@ module snb_drive
       check(((value - sq_reported) & 63) <= 33, $sformatf("drive: SQ tail %0d leaves %0d slots in use past head %0d", value,
                                                            (value - sq_reported) & 63, sq_reported));
       for (int unsigned i = 0; i < added; i++) begin
+        rung[(sq_tail + i) % 64] = cycle;
         fetch_slot.push_back((sq_tail + i) % 64);
         fetch_due.push_back(cycle + pick_delay(sqe_delay_max));
       end
@@ -611,6 +653,7 @@ module snb_drive
     cq_tail = 0;
     cq_head = 0;
     cq_phase = 1;
+    larger_tag = -1;
     db_wait = 0;
     db_seen = 0;
   endfunction
@@ -805,7 +848,7 @@ module snb_drive
         if (c.scheduled && !c.addressing && !c.addressing_done && c.start_cycle <= cycle)
           start_command(c);
         if (c.addressing_done && c.bursts_open == 0 && c.cqe_cycle == 0)
-          c.cqe_cycle = cycle + 1 + pick_delay(cqe_delay_max);
+          c.cqe_cycle = cycle + 1 + cqe_delay_min + pick_delay(cqe_delay_max);
         if (c.cqe_cycle != 0 && c.cqe_cycle <= cycle && !c.cqe_held)
           post_cqe(c);
       end

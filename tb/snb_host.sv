@@ -125,6 +125,7 @@ module snb_host
   int unsigned sdb_count = 0;
   int unsigned error_sdb_count = 0;
   int unsigned setup_count = 0;
+  int unsigned setups_of[NUM_TAGS];
   int unsigned activate_count = 0;
   int unsigned data_in_count = 0;
   int unsigned data_out_count = 0;
@@ -155,6 +156,7 @@ module snb_host
       link_bytes[t] = 0;
       data_complete[t] = 0;
       expect_error[t] = 0;
+      setups_of[t] = 0;
     end
   end
 
@@ -463,6 +465,7 @@ module snb_host
     tag = f[1][4:0];
     read = f[0][13];
     setup_count++;
+    setups_of[tag]++;
     if (phase_open) begin
       fail($sformatf("host: DMA Setup for tag %0d while the data phase of tag %0d is open", tag, phase_tag));
       return;

@@ -1043,6 +1043,8 @@ module snb_tb;
       int unsigned setups;
       int unsigned activates;
       int unsigned big;
+      int unsigned lowest;
+      int unsigned samples;
       int unsigned lone_tags[2] = '{30, 17};
       int unsigned lone_sectors[2] = '{1, 16};
       realtime start;
@@ -1057,14 +1059,8 @@ module snb_tb;
                                                              u_host.activate_count - activates));
       traffic(2, 32, 8, 16, "auto-activate off");
 
-      // offsets off: one DMA Setup for a 136-sector read, across the 64 KB part boundary
+      // offsets off: a 32 KB write with auto-activate needs an activate for each later 8 KB
       set_features(1, 0);
-      setups = u_host.setup_count;
-      one_command(0, 136, "136-sector read, offsets off");
-      check(u_host.setup_count - setups == 1, $sformatf("136-sector read, offsets off: %0d DMA Setups, expected 1",
-                                                        u_host.setup_count - setups));
-
-      // a 32 KB write with auto-activate needs an activate for each later 8 KB
       activates = u_host.activate_count;
       one_command(1, 64, "32 KB write, offsets off");
       check(u_host.activate_count - activates == 3, $sformatf("32 KB write, auto-activate on, offsets off: %0d DMA Activates, expected 3",
@@ -1093,19 +1089,58 @@ module snb_tb;
         wait_until_done(target, $sformatf("lone read on tag %0d, offsets off", lone_tags[i]));
       end
 
-      // a second command larger than the pages waits while the first runs, and COMRESET ends both
+      // Three commands larger than the pages: a write, a 136-sector read across the part boundary, and a read that
+      // COMRESET ends. The drive answers at once but holds each CQE for 8,000 core cycles, longer than a 4 KB Data
+      // FIS takes on the link, so that the next one would be fetched early after a read as well as after a write.
       big = 8 * NUM_PAGES + 1;
-      issue(3, 0, pick_lba(big), big);
-      issue(5, 0, pick_lba(big), big);
+      u_drive.sqe_delay_max = 0;
+      u_drive.address_delay_max = 0;
+      u_drive.doorbell_delay_max = 0;
+      u_drive.cqe_delay_max = 0;
+      u_drive.cqe_delay_min = 8000;
+      setups = u_host.setups_of[5];
+      target = u_host.completed + 2;
+      issue(3, 1, pick_lba(big), big);
+      issue(5, 0, pick_lba(136), 136);
+      issue(7, 0, pick_lba(big), big);
+
+      // check that one larger read alone holds at most two pages
+      watch_free_pages(5, lowest, samples);
+      note($sformatf("136-sector read, offsets off: FREE_PAGES at least %0d in %0d samples of its data phase", lowest, samples));
+      check(samples > 0, "136-sector read, offsets off: FREE_PAGES not sampled in its data phase");
+      check(lowest >= NUM_PAGES - 2, $sformatf("136-sector read, offsets off: FREE_PAGES fell to %0d, so it held %0d pages, at most 2 allowed",
+                                               lowest, NUM_PAGES - lowest));
+      wait_until_done(target, "larger write and read, offsets off");
+      check(u_host.setups_of[5] - setups == 1, $sformatf("136-sector read, offsets off: %0d DMA Setups, expected 1",
+                                                         u_host.setups_of[5] - setups));
+
+      u_drive.cqe_delay_min = 0;
       start = $realtime;
-      while ((u_host.requests.size() > 0 || u_host.awaiting_response || u_host.link_bytes[3] < 4096)
-             && $realtime - start < progress_limit)
+      while (u_host.link_bytes[7] < 4096 && $realtime - start < progress_limit)
         @(posedge clk_link);
-      check(u_host.link_bytes[3] >= 4096, "two larger reads: the first moved no chunk");
-      check(model.parts_submitted[5] == 0, "two larger reads: the second was submitted while the first ran");
-      link_reset(47.0, "two larger reads");
+      check(u_host.link_bytes[7] >= 4096, "third larger command: no chunk moved");
+      link_reset(47.0, "third larger command");
       check_quiet("features");
       u_drive.abort_window = 0;
+    endtask
+
+    // Sample FREE_PAGES through a read's data phase
+    task watch_free_pages(int unsigned tag, output int unsigned lowest, output int unsigned samples);
+      logic [31:0] status;
+      realtime start;
+      lowest = NUM_PAGES;
+      samples = 0;
+      start = $realtime;
+      while (!(u_host.phase_open && u_host.phase_tag == tag) && $realtime - start < progress_limit)
+        @(posedge clk_apb);
+      while (u_host.phase_open && u_host.phase_tag == tag) begin
+        apb_read(REG_STATUS, status);
+        samples++;
+        if (status[12:8] < lowest)
+          lowest = status[12:8];
+        repeat (40)
+          @(posedge clk_apb);
+      end
     endtask
 
     task test_long();
