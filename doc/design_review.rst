@@ -253,8 +253,10 @@ section Model checking.
        This departs from the plan's data flow, in which a tag takes a second
        page only while pages are free beyond what the oldest waiting tag
        needs, and is listed in the README as an open weakness.
-     - test=features (two 97-sector reads, both bits off), passing; no check
-       of the page count is made
+     - test=features (a 136-sector read alone with both bits off, FREE_PAGES
+       read every 40 APB cycles of its data phase, at most two pages held),
+       failing with the bench of 0b92518 on the frozen RTL: FREE_PAGES fell
+       to 0 in 265 samples
    * - R26
      - minor
      - Found by reading the RTL, not by a run: the scheduler ends the larger
@@ -263,4 +265,10 @@ section Model checking.
        early, where the interface allows one at a time.
      - Open. No run has shown it, and the interface's rule is kept in the
        bench's drive model.
-     - Planned
+     - The drive model's check in every run: with offsets off, a larger
+       command's SQE must come from a doorbell after the previous larger
+       command's last CQE was taken. test=features (a 97-sector write, a
+       136-sector read and a 97-sector read back to back, each CQE held
+       8,000 core cycles), failing with the bench of 0b92518 on the frozen
+       RTL: the read's SQE and the third command's were each fetched before
+       the previous command's CQE was taken
