@@ -263,8 +263,9 @@ section Model checking.
        command's turn once its link side and pages are done, before its CQE
        arrives, so a second larger command could reach the drive slightly
        early, where the interface allows one at a time.
-     - Open. No run has shown it, and the interface's rule is kept in the
-       bench's drive model.
+     - The larger command's turn ends only when its pages are free and
+       the CQE of its last part has been taken. The next larger command and
+       the commands behind it wait at the head of the page queue until then.
      - The drive model's check in every run: with offsets off, a larger
        command's SQE must come from a doorbell after the previous larger
        command's last CQE was taken. test=features (a 97-sector write, a

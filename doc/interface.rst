@@ -923,8 +923,9 @@ opens only when the part's pages are reserved, and its SQE is submitted only
 when that phase opens, with its DMA Setup. At most one larger command is at
 the drive at a time. Its phase opens with two pages reserved (or one for its
 last chunk), and it never holds more than two. A second one waits at the head
-of the page queue until the first has completed, and the commands behind it
-wait too. The larger command opens its data phase without waiting for a whole
+of the page queue until the CQE of the first one's last part has been taken,
+so its SQE is fetched only after that CQE, and the commands behind it wait
+too. The larger command opens its data phase without waiting for a whole
 part, and keeps it while its pages are reused.
 
 Completion reporting

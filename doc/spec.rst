@@ -465,7 +465,11 @@ its next chunks, as a read or as a write. It takes them outside the FIFO, and
 while it runs two pages are kept back from the other tags for it, so it always
 finds room for its next chunk. A drive that writes ahead of its read waits
 for these two pages to come back from the link, and the other tags keep the
-rest of the pool (`Page allocation`_).
+rest of the pool (`Page allocation`_). Its turn ends only when its pages are
+free and the CQE of its last part has been taken, because the drive still
+runs it until then. A second larger command waits at the head of the FIFO
+until that CQE, with the two pages still kept back, and the commands behind it
+wait too.
 
 Completion path
 ---------------

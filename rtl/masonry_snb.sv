@@ -697,6 +697,8 @@ module masonry_snb (
     .sub_ready       (sub_ready),
     .pld_valid       (pld_valid),
     .pld_tag         (pld_tag),
+    .cqe_ev_valid    (cqe_ev_valid),
+    .cqe_ev_tag      (cqe_ev_tag),
     .own_req_valid   (own_req_valid),
     .own_req_tag     (own_req_tag),
     .own_req_chunk   (own_req_chunk),

@@ -26,6 +26,8 @@ module snb_sched
   input  logic                    sub_ready,
   output logic                    pld_valid,
   output logic [4:0]              pld_tag,
+  input  logic                    cqe_ev_valid,
+  input  logic [4:0]              cqe_ev_tag,
 
   // chunk ownership for the AXI slave
   input  logic                    own_req_valid,
@@ -281,6 +283,7 @@ module snb_sched
   logic       ps_continues_big;
   logic       big_active;
   logic [4:0] big_tag;
+  logic       big_cqe;
 
   assign ps_continues_big = big_active && (big_tag == ps_tag);
   assign fifo_push = (ps_valid && !ps_continues_big)
@@ -538,11 +541,13 @@ module snb_sched
       sub_tag <= '0;
       big_active <= 1'b0;
       big_tag <= '0;
+      big_cqe <= 1'b0;
     end else if (halt) begin
       al_state <= AL_IDLE;
       al_cool <= 2'd3;
       sub_valid <= 1'b0;
       big_active <= 1'b0;
+      big_cqe <= 1'b0;
     end else begin
       if (al_do || al_lend || rc_valid) begin
         al_cool <= 2'd3;
@@ -570,6 +575,7 @@ module snb_sched
             if (al_start_big) begin
               big_active <= 1'b1;
               big_tag <= al_do_tag;
+              big_cqe <= 1'b0;
             end
           end
         end
@@ -602,8 +608,13 @@ module snb_sched
         end
       endcase
 
-      // the long command ends with its last part
-      if (big_active && !t_run[big_tag] && t_last[big_tag] && !(ps_valid && ps_tag == big_tag) && !al_start_big) begin
+      // The long command ends with its last part's CQE, not with its data, so that the next one
+      // is submitted only after the drive has finished this one.
+      if (big_active && cqe_ev_valid && cqe_ev_tag == big_tag && t_last[big_tag]) begin
+        big_cqe <= 1'b1;
+      end
+      if (big_active && !t_run[big_tag] && t_last[big_tag] && big_cqe && !(ps_valid && ps_tag == big_tag)
+          && !al_start_big) begin
         big_active <= 1'b0;
       end
     end
