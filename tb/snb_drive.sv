@@ -234,6 +234,12 @@ module snb_drive
     hold_new = 0;
   endfunction
 
+  // Release one held command
+  function automatic void release_one(int unsigned cid);
+    if (active.exists(cid))
+      active[cid].held = 0;
+  endfunction
+
   // Release a held CQE
   function automatic void release_cqe(int unsigned cid);
     if (active.exists(cid)) begin
@@ -298,6 +304,11 @@ module snb_drive
     end
     larger_tag = c.cid;
     larger_end = 0;
+  endfunction
+
+  // The command's SQE and PRP list have been read
+  function automatic bit listed(int unsigned cid);
+    return active.exists(cid) && active[cid].scheduled;
   endfunction
 
   function automatic bit cqe_waiting(int unsigned cid);

@@ -66,6 +66,7 @@ module snb_host
   // link knobs set by the test
   int unsigned answer_delay_max = 0;
   int unsigned answer_delay_fixed = 0;
+  int unsigned sdb_answer_delay = 0;
   bit hold_until_answer = 1;
   bit half_duplex = 1;
   bit hold_write_data = 0;
@@ -756,6 +757,8 @@ module snb_host
         if (tx_eof && incoming.size() > 0) begin
           answer_t a;
           a.delay = (answer_delay_fixed != 0) ? answer_delay_fixed : (answer_delay_max == 0) ? 0 : $urandom_range(0, answer_delay_max);
+          if (incoming[0][7:0] == FIS_SDB && sdb_answer_delay != 0)
+            a.delay = sdb_answer_delay;
           a.rerr = take_rerr(incoming[0][7:0]);
           a.read_data_end = 0;
           a.tag = 0;

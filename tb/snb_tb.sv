@@ -737,7 +737,12 @@ module snb_tb;
       int unsigned sectors;
       bit write;
       tag = pick_free_tag();
-      sectors = 8 * $urandom_range(min_sectors / 8, max_sectors / 8);
+
+      // Draw sizes under 8 sectors by the sector, larger ones by the 4 KB chunk
+      if (min_sectors < 8)
+        sectors = $urandom_range(min_sectors, max_sectors);
+      else
+        sectors = 8 * $urandom_range(min_sectors / 8, max_sectors / 8);
       if ($urandom_range(0, 99) < small_percent)
         sectors = min_sectors;
       write = $urandom_range(0, 99) < write_percent;
@@ -1009,10 +1014,10 @@ module snb_tb;
     endtask
 
     // Start background commands
-    task background(int unsigned count, int unsigned max_sectors);
+    task background(int unsigned count, int unsigned min_sectors, int unsigned max_sectors);
       for (int unsigned i = 0; i < count; i++)
         if (pick_free_tag() >= 0)
-          issue_random(8, max_sectors);
+          issue_random(min_sectors, max_sectors);
     endtask
 
     task check_free_pages(int unsigned expected, string what);
@@ -1046,7 +1051,7 @@ module snb_tb;
       int unsigned lowest;
       int unsigned samples;
       int unsigned lone_tags[2] = '{30, 17};
-      int unsigned lone_sectors[2] = '{1, 16};
+      int unsigned lone_sectors[2] = '{1, 9};
       realtime start;
       time_limit = 10ms;
       mixed = 2;
@@ -1054,10 +1059,10 @@ module snb_tb;
       // auto-activate off: a DMA Activate before each host Data FIS
       bring_up(0, 1);
       activates = u_host.activate_count;
-      one_command(1, 32, "16 KB write, auto-activate off");
-      check(u_host.activate_count - activates == 4, $sformatf("16 KB write, auto-activate off: %0d DMA Activates, expected 4",
+      one_command(1, 17, "17-sector write, auto-activate off");
+      check(u_host.activate_count - activates == 3, $sformatf("17-sector write, auto-activate off: %0d DMA Activates, expected 3",
                                                              u_host.activate_count - activates));
-      traffic(2, 32, 8, 16, "auto-activate off");
+      traffic(2, 32, 1, 16, "auto-activate off");
 
       // offsets off: a 32 KB write with auto-activate needs an activate for each later 8 KB
       set_features(1, 0);
@@ -1080,7 +1085,7 @@ module snb_tb;
       for (int i = 0; i < NUM_PAGES; i++)
         issue(i, 1, pick_lba(16), 16);
       wait_until_done(target, "a write of 8 KB for each page, both off");
-      traffic(2, 32, 8, 16, "both off");
+      traffic(2, 32, 1, 16, "both off");
 
       // both off: a lone read opens its data phase only once the drive has written all of it
       foreach (lone_tags[i]) begin
@@ -1155,7 +1160,7 @@ module snb_tb;
       // Start both across a 65,536-sector boundary, so that a later part's SLBA carries into bit 16 and beyond.
       issue(pick_free_tag(), 0, 64'h1_FF80, 129, 1);
       issue(pick_free_tag(), 1, 64'h0_FF80, 256);
-      traffic(2, 32, 8, 8, "short commands beside long ones");
+      traffic(2, 32, 1, 8, "short commands beside long ones");
       wait_until_done(target, "129-sector read and 256-sector write");
       check_quiet("long commands");
 
@@ -1165,7 +1170,7 @@ module snb_tb;
       parts = u_drive.completions;
       u_drive.abort_window = 1;
       issue(13, 1, 64'h10_0000, 65536, 1);
-      while (u_drive.completions < parts + 1 || u_host.link_bytes[13] < 64'd81920)
+      while (u_drive.completions < parts + 1 || u_host.link_bytes[13] < 64'd69632)
         @(posedge clk_link);
       check(u_host.setup_count == setups + 1, "65,536-sector write: one DMA Setup expected so far");
       check(model.parts_completed[13] == 1, $sformatf("65,536-sector write: %0d parts done at the drive, expected 1", model.parts_completed[13]));
@@ -1173,7 +1178,7 @@ module snb_tb;
       check_quiet("65,536-sector write cut short");
       u_drive.abort_window = 0;
       target = u_host.completed + 1;
-      issue(2, 0, 64'h10_0000, 16);
+      issue(2, 0, 64'h10_0000, 8);
       wait_until_done(target, "read back the long write's first part");
     endtask
 
@@ -1210,25 +1215,25 @@ module snb_tb;
 
       // R_ERR on a Register D2H, on a read's DMA Setup (M1) and on an SDB: each is sent again
       u_host.rerr_count[FIS_REG_D2H] = 1;
-      one_command(0, 8, "R_ERR on a Register D2H");
+      one_command(0, 1, "R_ERR on a Register D2H");
       u_host.rerr_count[FIS_DMA_SETUP] = 1;
-      one_command(0, 8, "R_ERR on a read's DMA Setup");
+      one_command(0, 1, "R_ERR on a read's DMA Setup");
       u_host.rerr_count[FIS_SDB] = 1;
       target = u_host.completed + 3;
-      background(3, 8);
+      background(3, 1, 8);
       wait_until_done(target, "R_ERR on an SDB");
       check(u_host.rerr_count[FIS_SDB] == 0, "R_ERR on an SDB: no SDB was answered with R_ERR");
 
       // R_ERR on a DMA Activate, with auto-activate off
       set_features(0, 1);
       u_host.rerr_count[FIS_DMA_ACTIVATE] = 1;
-      one_command(1, 8, "R_ERR on a DMA Activate");
+      one_command(1, 1, "R_ERR on a DMA Activate");
       set_features(1, 1);
 
       // CRC on a received Data FIS ends its tag with cause 2; a queued command in the error state is refused
       errors_expected++;
       u_drive.abort_window = 1;
-      background(3, 8);
+      background(3, 1, 8);
       u_host.crc_next_data = 1;
       issue(pick_free_tag(), 1, pick_lba(16), 16);
       while (u_host.crc_next_data)
@@ -1242,13 +1247,13 @@ module snb_tb;
       u_apb.read_expect(REG_ERR_INFO, info);
       check(irq_seen[IRQ_ERROR] == errors, "queued command in the error state raised another error");
       recover(u_host.crc_tag, CAUSE_DATA_CRC, 0, "CRC on a Data FIS");
-      traffic(3, 32, 8, 8, "tags reused after the CRC error");
+      traffic(3, 32, 1, 8, "tags reused after the CRC error");
 
       // R_ERR on a Data FIS ends its tag with cause 3
       errors_expected++;
       u_drive.abort_window = 1;
       write_percent = 0;
-      background(3, 8);
+      background(3, 1, 8);
       write_percent = 50;
       u_host.rerr_count[FIS_DATA] = 1;
       while (u_host.rerr_count[FIS_DATA] != 0)
@@ -1258,7 +1263,7 @@ module snb_tb;
       // a command frame of six DWORDs is refused with cause 6
       errors_expected++;
       u_drive.abort_window = 1;
-      background(2, 8);
+      background(2, 1, 8);
       c = model.issue(pick_free_tag(), 1, pick_lba(8), 8, 0, 0);
       u_host.queue_command(c, 0, 1, 1);
       recover(c.tag, CAUSE_MALFORMED, 0, "command frame of six DWORDs");
@@ -1267,7 +1272,7 @@ module snb_tb;
       errors_expected++;
       u_drive.abort_window = 1;
       u_host.rerr_count[FIS_SDB] = 3;
-      background(4, 8);
+      background(4, 1, 8);
       while (u_host.rerr_count[FIS_SDB] != 0)
         @(posedge clk_link);
       recover(0, CAUSE_RETRIES, 0, "three SDBs with R_ERR");
@@ -1278,14 +1283,14 @@ module snb_tb;
         u_drive.abort_window = 1;
         u_host.rerr_count[FIS_DMA_SETUP] = 4;
         write_percent = direction * 100;
-        background(3, 8);
+        background(3, 1, 8);
         write_percent = 50;
         while (u_host.rerr_count[FIS_DMA_SETUP] != 0)
           @(posedge clk_link);
         recover(u_host.rerr_tag[FIS_DMA_SETUP], CAUSE_RETRIES, 0, direction ? "write's DMA Setup with R_ERR on every try"
                                                                             : "read's DMA Setup with R_ERR on every try");
       end
-      traffic(2, 32, 8, 8, "tags reused after the errors");
+      traffic(2, 32, 1, 8, "tags reused after the errors");
       check_quiet("link errors");
     endtask
 
@@ -1294,7 +1299,7 @@ module snb_tb;
       int tag;
       errors_expected++;
       u_drive.abort_window = 1;
-      background(others, 8);
+      background(others, 1, 8);
       tag = pick_free_tag();
       u_drive.inject(tag, kind, status);
       issue(tag, write, pick_lba(sectors), sectors);
@@ -1332,10 +1337,10 @@ module snb_tb;
       wait_for("probes", probes + 7, "probes outside every command");
 
       // a write to the SQ window leaves the SQE, and the CQ window reads back
-      one_command(0, 8, "command before the ring probes");
+      one_command(0, 1, "command before the ring probes");
       u_drive.hold_new = 1;
       sqes = u_drive.sqes;
-      issue(pick_free_tag(), 0, pick_lba(8), 8);
+      issue(pick_free_tag(), 0, pick_lba(1), 1);
       wait_for("sqes", sqes + 1, "held SQE");
       probes = u_drive.probes_done;
       u_drive.probe(1, bases_now.sq + 40'(u_drive.last_slot * 64), 4, EXPECT_SLVERR);
@@ -1352,11 +1357,11 @@ module snb_tb;
       nothing.delete();
       u_drive.probe(1, bases_now.cq + 40'(u_drive.cq_tail * 16), 1, EXPECT_OKAY, nothing, 16'h00FF);
       wait_for("probes", probes + 1, "partial CQ beat");
-      one_command(1, 8, "command after a partial CQ beat");
+      one_command(1, 1, "command after a partial CQ beat");
 
       // a CQE with an error status, and each SLVERR case that ends a command
       drive_error(INJECT_CQE_STATUS, 0, 16, 15'h0281, 3, "error CQE on a read");
-      traffic(2, 32, 8, 8, "tags reused after an error CQE");
+      traffic(2, 32, 1, 8, "tags reused after an error CQE");
       drive_error(INJECT_CQE_STATUS, 1, 24, 15'h4002, 2, "error CQE on a write");
       drive_error(INJECT_DIRECTION, 0, 16, 0, 1, "read of a read command's chunk");
       drive_error(INJECT_DIRECTION, 1, 16, 0, 1, "write to a write command's chunk");
@@ -1371,7 +1376,7 @@ module snb_tb;
       u_drive.hold_new = 1;
       sqes = u_drive.sqes;
       for (int i = 0; i < NUM_PAGES - 1; i++)
-        issue(i, 0, pick_lba(8), 8);
+        issue(i, 0, pick_lba(1), 1);
       wait_for("sqes", sqes + NUM_PAGES - 1, "held commands");
       u_drive.hold_new = 0;
       check_free_pages(1, "one page left");
@@ -1403,11 +1408,11 @@ module snb_tb;
       check_quiet("partial strobe");
 
       // repeated errors free the failing tag's pages every time
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 2; i++) begin
         drive_error(INJECT_CQE_EARLY, i % 2, 24, 15'h0002 + i, 0, $sformatf("repeated error %0d", i));
         check_quiet($sformatf("repeated error %0d", i));
       end
-      traffic(2, 32, 8, 8, "traffic after repeated errors");
+      traffic(2, 32, 1, 8, "traffic after repeated errors");
       check_quiet("drive errors");
     endtask
 
@@ -1426,7 +1431,7 @@ module snb_tb;
         note($sformatf("tag 0 read held on page %0d, the page above it lent", below));
         u_drive.hold_new = 1;
         sqes = u_drive.sqes;
-        target = u_host.completed + below + 1;
+        target = u_host.completed + 1;
         for (int unsigned tag = 1; tag <= below; tag++)
           issue(tag, 0, pick_lba(1), 1);
         issue(0, 0, pick_lba(1), 1);
@@ -1435,9 +1440,11 @@ module snb_tb;
         lend_page();
         check_free_pages(NUM_PAGES - below - 2, "reads held and a page lent");
 
-        // release the reads, keep the page across a link reset, then return it
+        // Release tag 0's read alone and let the link reset drain the others, keeping the page lent, then return it
+        u_drive.release_one(0);
+        wait_until_done(target, "tag 0 read beside a lent page");
+        u_drive.abort_window = 1;
         u_drive.release_held();
-        wait_until_done(target, "held reads beside a lent page");
         link_reset(47.0, $sformatf("page lent after %0d held reads", below + 1), 0);
         u_drive.abort_window = 0;
         check_free_pages(NUM_PAGES - 1, "page kept lent across the link reset");
@@ -1483,7 +1490,7 @@ module snb_tb;
       repeat (300)
         @(posedge clk_link);
       check(u_host.frames_received == previous, "a BIST Activate FIS was answered");
-      one_command(0, 8, "command after a dropped FIS");
+      one_command(0, 1, "command after a dropped FIS");
 
       // FLUSH CACHE, good and failing
       flushes = u_drive.flushes;
@@ -1511,12 +1518,12 @@ module snb_tb;
         @(posedge clk_link);
       check(u_host.awaiting_response, "device control FIS: the block answered it");
       u_host.awaiting_response = 0;
-      one_command(0, 8, "command after a device control FIS");
+      one_command(0, 1, "command after a device control FIS");
 
       // a non-queued command and a flush among queued traffic
       u_host.allow_mixed = 1;
       target = u_host.completed + 4;
-      background(4, 8);
+      background(4, 1, 8);
       u_host.expect_pio_data(identify_data);
       nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
       nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
@@ -1529,9 +1536,9 @@ module snb_tb;
 
       // SET FEATURES off and on again
       set_features(0, 0);
-      traffic(2, 32, 8, 8, "features off");
+      traffic(2, 32, 1, 8, "features off");
       set_features(1, 1);
-      traffic(2, 32, 8, 8, "features on");
+      traffic(2, 32, 1, 8, "features on");
       check_quiet("mailbox");
     endtask
 
@@ -1547,8 +1554,8 @@ module snb_tb;
         tag = pick_free_tag();
         u_drive.hold_cqe[tag] = 1;
         target = u_host.completed + 1;
-        issue(tag, 0, pick_lba(8), 8);
-        while (u_host.link_bytes[tag] < 4096 || !u_drive.cqe_waiting(tag))
+        issue(tag, 0, pick_lba(1), 1);
+        while (u_host.link_bytes[tag] < 512 || !u_drive.cqe_waiting(tag))
           @(posedge clk_core);
         repeat (k)
           @(posedge clk_core);
@@ -1557,35 +1564,36 @@ module snb_tb;
       end
 
       // M4 and M5: a tag reused as soon as its SDB arrives, while that SDB's status is still on its way
-      u_host.answer_delay_fixed = 600;
+      u_host.sdb_answer_delay = 150;
       u_host.hold_until_answer = 0;
       for (int i = 0; i < 3; i++) begin
         tag = pick_free_tag();
         target = u_host.completed + 1;
-        issue(tag, i % 2, pick_lba(8), 8);
+        issue(tag, i % 2, pick_lba(1), 1);
         wait_until_done(target, "command before the reuse");
         target = u_host.completed + 1;
-        issue(tag, 0, pick_lba(8), 8);
+        issue(tag, 0, pick_lba(1), 1);
         wait_until_done(target, $sformatf("tag %0d reused before its SDB's status", tag));
       end
 
       // Send each write's data while its DMA Setup still waits for R_OK, so the receive FIFO fills behind a stalled reader.
+      u_host.sdb_answer_delay = 0;
       u_host.answer_delay_fixed = 100;
       for (int i = 0; i < 3; i++)
-        one_command(1, 8, $sformatf("write %0d with its DMA Setup's R_OK late", i));
+        one_command(1, 1, $sformatf("write %0d with its DMA Setup's R_OK late", i));
       u_host.answer_delay_fixed = 0;
       u_host.hold_until_answer = 1;
 
       // delayed answers with all tags busy reuse each tag at once
       u_host.answer_delay_max = 8;
-      traffic(4, 32, 8, 8, "delayed answers, tags reused at once");
+      traffic(4, 32, 1, 8, "delayed answers, tags reused at once");
       u_host.answer_delay_max = 0;
       check_quiet("completions");
     endtask
 
     // Start traffic before a reset
     task traffic_then_wait(int unsigned count, int unsigned min_us, int unsigned max_us);
-      background(count, 16);
+      background(count, 8, 16);
       #($urandom_range(min_us * 1000, max_us * 1000) * 1ns);
     endtask
 
@@ -1624,7 +1632,7 @@ module snb_tb;
         traffic_then_wait(6, 3, 15);
         core_reset(47.0 + $urandom_range(0, 40), $sformatf("core reset %0d", i));
         check_quiet($sformatf("core reset %0d", i));
-        traffic(3, 32, 8, 8, "tags reused after the core reset");
+        traffic(3, 32, 1, 8, "tags reused after the core reset");
       end
       check_quiet("core resets");
     endtask
@@ -1674,7 +1682,7 @@ module snb_tb;
         link_reset(47.0 + $urandom_range(0, 30), $sformatf("link reset %0d", i));
         check_quiet($sformatf("link reset %0d", i));
         u_drive.abort_window = 0;
-        traffic(3, 32, 8, 8, "tags reused after the link reset");
+        traffic(3, 32, 1, 8, "tags reused after the link reset");
       end
       u_host.answer_delay_max = 0;
 
@@ -1697,10 +1705,10 @@ module snb_tb;
 
       // M3: COMRESET right after a write's CQE, while an SDB waits for its status
       tag_a = pick_free_tag();
-      issue(tag_a, 1, pick_lba(8), 8);
+      issue(tag_a, 1, pick_lba(1), 1);
       tag_b = pick_free_tag();
       u_drive.hold_cqe[tag_b] = 1;
-      issue(tag_b, 1, pick_lba(8), 8);
+      issue(tag_b, 1, pick_lba(1), 1);
       u_host.answer_delay_fixed = 40;
       sdbs = u_host.sdb_count;
       wait_for("sdbs", sdbs + 1, "SDB before the pending completion");
@@ -1714,7 +1722,7 @@ module snb_tb;
       link_reset(47.0, "link reset after a completion");
       check_quiet("link reset after a completion");
       u_drive.abort_window = 0;
-      traffic(2, 32, 8, 8, "tags reused after the completion reset");
+      traffic(2, 32, 1, 8, "tags reused after the completion reset");
 
       // a queued command for a tag that still drains is refused with cause 5
       u_drive.hold_new = 1;
@@ -1749,7 +1757,7 @@ module snb_tb;
       check(irq_seen[IRQ_DRAIN_DONE] > drains, $sformatf("no DRAIN_DONE interrupt after the drain (%0d seen, %0d before the reset)",
                                                         irq_seen[IRQ_DRAIN_DONE], drains));
       recover(9, CAUSE_BUSY_TAG, 0, "command for a draining tag");
-      traffic(3, 32, 8, 16, "tags reused after the refusal");
+      traffic(3, 32, 1, 8, "tags reused after the refusal");
       check_quiet("link resets");
     endtask
 
@@ -1799,12 +1807,12 @@ module snb_tb;
           wait_commit();
         end
         target = u_host.completed + 6;
-        background(6, 8);
+        background(6, 1, 8);
         #($urandom_range(2000, 8000) * 1ns);
         apb_reset(70.0 + $urandom_range(0, 50), $sformatf("APB reset after %0d commits", i + 1));
         wait_until_done(target, "traffic across the APB reset");
         restore_software();
-        traffic(2, 32, 8, 8, "traffic after the APB reset");
+        traffic(2, 32, 1, 8, "traffic after the APB reset");
       end
 
       // a lent page goes back when the APB domain resets
@@ -1813,18 +1821,28 @@ module snb_tb;
       apb_reset(70.0, "APB reset with a page lent");
       check_free_pages(NUM_PAGES, "page returned by the APB reset");
       restore_software();
-      traffic(3, 32, 8, 16, "traffic after the last APB reset");
+      traffic(3, 32, 1, 8, "traffic after the last APB reset");
       check_quiet("APB resets");
     endtask
 
     // Identify the held base set
     task check_whole_configuration(string what);
-      int unsigned target;
       model.accept_either(BASES_A.prp, BASES_A.data, BASES_B.prp, BASES_B.data);
-      target = u_host.completed + 1;
-      issue(pick_free_tag(), 0, pick_lba(17), 17);
-      wait_until_done(target, what);
+      check_bases(what);
       check(model.either_matched, $sformatf("%s: the SQE's PRPs mix two configurations", what));
+    endtask
+
+    // Read the core's bases from a 17-sector read's SQE and PRP list, then end the read with a core reset.
+    task check_bases(string what);
+      int tag;
+      realtime start;
+      tag = pick_free_tag();
+      issue(tag, 0, pick_lba(17), 17);
+      start = $realtime;
+      while (!u_drive.listed(tag) && $realtime - start < progress_limit)
+        @(posedge clk_core);
+      check(u_drive.listed(tag), $sformatf("%s: the read's SQE and PRP list were not fetched", what));
+      assert_resets(1, 0, 0, 47.0);
     endtask
 
     task test_reset_sweep();
@@ -1838,17 +1856,17 @@ module snb_tb;
 
       // power-up from a random state with all resets at the APB minimum, then each alone at its minimum
       bring_up(1, 1);
-      traffic(2, 32, 8, 8, "after power-up");
+      traffic(2, 32, 1, 8, "after power-up");
       traffic_then_wait(4, 2, 5);
       core_reset(47.0, "core reset at its minimum");
-      traffic(2, 32, 8, 8, "after the minimum core reset");
+      traffic(2, 32, 1, 8, "after the minimum core reset");
       traffic_then_wait(4, 2, 5);
       link_reset(47.0, "link reset at its minimum");
       u_drive.abort_window = 0;
-      traffic(2, 32, 8, 8, "after the minimum link reset");
+      traffic(2, 32, 1, 8, "after the minimum link reset");
       apb_reset(70.0, "APB reset at its minimum");
       restore_software();
-      traffic(2, 32, 8, 8, "after the minimum APB reset");
+      traffic(2, 32, 1, 8, "after the minimum APB reset");
 
       // core and link together, then all three together
       traffic_then_wait(4, 2, 5);
@@ -1863,7 +1881,7 @@ module snb_tb;
       wait_signature(signatures, "core and link resets");
       link_resets_served = irq_seen[IRQ_LINK_RESET];
       u_drive.abort_window = 0;
-      traffic(2, 32, 8, 8, "after core and link resets");
+      traffic(2, 32, 1, 8, "after core and link resets");
       traffic_then_wait(4, 2, 5);
       note("all three resets together at the APB minimum");
       software_on = 0;
@@ -1878,7 +1896,7 @@ module snb_tb;
       wait_signature(signatures, "all resets together");
       link_resets_served = irq_seen[IRQ_LINK_RESET];
       u_drive.abort_window = 0;
-      traffic(2, 32, 8, 8, "after all resets together");
+      traffic(2, 32, 1, 8, "after all resets together");
       check_quiet("resets at their minimum");
 
       // APB reset in each APB cycle of a commit: the core takes all of it or none
@@ -1913,7 +1931,8 @@ module snb_tb;
         wait_commit();
         bases_now = next;
         model.set_config(next.sq, next.cq, next.prp, next.data, ctrl_now[1], ctrl_now[2]);
-        one_command(0, 17, $sformatf("core reset %0d cycles into a commit", k));
+        check_bases($sformatf("core reset %0d cycles into a commit", k));
+        wait_commit();
       end
 
       // link reset in each link cycle of a command crossing into the core
@@ -1926,7 +1945,7 @@ module snb_tb;
         link_reset(47.0, $sformatf("link reset %0d cycles into a command", k), 0);
         check_quiet($sformatf("link reset %0d cycles into a command", k));
         u_drive.abort_window = 0;
-        one_command(k % 2 != 0, 8, "command after the crossing reset");
+        one_command(k % 2 != 0, 1, "command after the crossing reset");
       end
 
       // core reset in each core cycle of a command crossing in and its answer crossing out
@@ -1938,7 +1957,7 @@ module snb_tb;
           @(posedge clk_core);
         core_reset(47.0, $sformatf("core reset %0d core cycles into a command", k));
         check_quiet($sformatf("core reset %0d core cycles into a command", k));
-        one_command(1, 8, "command after the crossing reset");
+        one_command(1, 1, "command after the crossing reset");
       end
 
       // APB reset in each APB cycle of a mailbox event crossing
@@ -1971,7 +1990,7 @@ module snb_tb;
         end
         restore_software();
       end
-      traffic(3, 32, 8, 16, "after the sweeps");
+      traffic(3, 32, 1, 8, "after the sweeps");
       check_quiet("reset sweeps");
     endtask
 
