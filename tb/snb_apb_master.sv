@@ -19,19 +19,26 @@ module snb_apb_master
 
   localparam int READY_TIMEOUT = 2000;
 
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit posted;
+  } request_t;
+
   bit busy = 0;
   int unsigned transfers = 0;
   int unsigned slverr_count = 0;
 
-  // request posted by a software thread, carried out by the bus process
-  bit request = 0;
-  bit request_write = 0;
-  logic [11:0] request_address = 0;
-  logic [31:0] request_data = 0;
-  bit response = 0;
+  // requests in bus order; software threads wait for their own by number
+  request_t queue[$];
+  longint unsigned queued = 0;
+  longint unsigned finished = 0;
   logic [31:0] response_data = 0;
   bit response_slverr = 0;
   bit response_lost = 0;
+  event response_done;
+  request_t current;
   int unsigned phase = 0;
   int unsigned waited = 0;
 
@@ -43,19 +50,32 @@ module snb_apb_master
     pwdata = 0;
   end
 
-  // Drive the bus
+  // Start the next queued transfer with its setup phase
+  function automatic void start_next();
+    current = queue.pop_front();
+    psel <= 1;
+    penable <= 0;
+    pwrite <= current.write;
+    paddr <= current.address;
+    pwdata <= current.data;
+    phase = 1;
+  endfunction
+
+  // Drive the bus, starting a queued transfer in the cycle that ends the previous one
   always @(posedge clk) begin
     if (!rst_n) begin
 
-      // A transfer that meets an APB reset is lost, posted or started, and the bench expects that.
-      if (phase != 0 || request) begin
+      // Every transfer that meets an APB reset is lost, queued or started, and the bench expects that.
+      if (phase != 0 || queue.size() > 0) begin
         response_lost = 1;
-        response = 1;
+        finished = queued;
+        queue.delete();
         phase = 0;
-        request = 0;
+        ->response_done;
       end
       psel <= 0;
       penable <= 0;
+      busy = 0;
     end else begin
       case (phase)
         1: begin
@@ -68,50 +88,58 @@ module snb_apb_master
           if (pready || waited >= READY_TIMEOUT) begin
             if (!pready)
               fail($sformatf("apb: no PREADY for %s of %03h after %0d cycles", pwrite ? "write" : "read", paddr, waited));
+            transfers++;
+            if (pslverr)
+              slverr_count++;
+            if (current.posted)
+              check(!pslverr, $sformatf("apb: PSLVERR on write of %03h", current.address));
             response_data = prdata;
             response_slverr = pslverr;
-            response = 1;
+            response_lost = 0;
+            finished++;
+            phase = 0;
             psel <= 0;
             penable <= 0;
-            phase = 0;
+            ->response_done;
           end
         end
         default: ;
       endcase
-      if (phase == 0 && request) begin
-        request = 0;
-        psel <= 1;
-        penable <= 0;
-        pwrite <= request_write;
-        paddr <= request_address;
-        pwdata <= request_data;
-        phase = 1;
-      end
+      if (phase == 0 && queue.size() > 0)
+        start_next();
+      busy = phase != 0 || queue.size() > 0;
     end
   end
 
-  // Run one transfer under the bus lock
+  // Queue a transfer and return its number
+  function automatic longint unsigned post(bit write, logic [11:0] address, logic [31:0] data, bit posted);
+    request_t r;
+    r.write = write;
+    r.address = address;
+    r.data = data;
+    r.posted = posted;
+    queue.push_back(r);
+    busy = 1;
+    queued++;
+    return queued;
+  endfunction
+
+  // Run one transfer and wait for its end
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit slverr, output bit lost);
-    while (busy)
-      @(posedge clk);
-    busy = 1;
-    request_write = write;
-    request_address = address;
-    request_data = wdata;
-    response = 0;
-    response_lost = 0;
-    request = 1;
-    while (!response)
-      @(posedge clk);
+    longint unsigned number;
+    number = post(write, address, wdata, 0);
+    while (finished < number)
+      @(response_done);
     rdata = response_data;
-    slverr = response_slverr && !response_lost;
     lost = response_lost;
-    transfers++;
-    if (slverr)
-      slverr_count++;
-    busy = 0;
+    slverr = response_slverr && !lost;
   endtask
+
+  // Queue a write without waiting; its PSLVERR is checked when it ends
+  function automatic void write_posted(input logic [11:0] address, input logic [31:0] data);
+    void'(post(1, address, data, 1));
+  endfunction
 
   task automatic write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;

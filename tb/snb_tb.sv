@@ -432,14 +432,14 @@ module snb_tb;
     endtask
 
     task write_bases(bases_t b);
-      apb_write(REG_SQ_BASE_LO, b.sq[31:0]);
-      apb_write(REG_SQ_BASE_HI, {24'h0, b.sq[39:32]});
-      apb_write(REG_CQ_BASE_LO, b.cq[31:0]);
-      apb_write(REG_CQ_BASE_HI, {24'h0, b.cq[39:32]});
-      apb_write(REG_PRP_BASE_LO, b.prp[31:0]);
-      apb_write(REG_PRP_BASE_HI, {24'h0, b.prp[39:32]});
-      apb_write(REG_DATA_BASE_LO, b.data[31:0]);
-      apb_write(REG_DATA_BASE_HI, {24'h0, b.data[39:32]});
+      u_apb.write_posted(REG_SQ_BASE_LO, b.sq[31:0]);
+      u_apb.write_posted(REG_SQ_BASE_HI, {24'h0, b.sq[39:32]});
+      u_apb.write_posted(REG_CQ_BASE_LO, b.cq[31:0]);
+      u_apb.write_posted(REG_CQ_BASE_HI, {24'h0, b.cq[39:32]});
+      u_apb.write_posted(REG_PRP_BASE_LO, b.prp[31:0]);
+      u_apb.write_posted(REG_PRP_BASE_HI, {24'h0, b.prp[39:32]});
+      u_apb.write_posted(REG_DATA_BASE_LO, b.data[31:0]);
+      u_apb.write_posted(REG_DATA_BASE_HI, {24'h0, b.data[39:32]});
     endtask
 
     task wait_commit();
@@ -478,7 +478,7 @@ module snb_tb;
       int unsigned polls;
       done_before = irq_seen[IRQ_MBX_TX_DONE];
       for (int i = 0; i < words.size(); i++)
-        apb_write(REG_MBX_TX_FIS0 + 12'(4 * i), words[i]);
+        u_apb.write_posted(REG_MBX_TX_FIS0 + 12'(4 * i), words[i]);
       if (data)
         apb_write(REG_MBX_TX_CTRL, {1'b1, 3'b0, 12'(data_words), 7'h0, 1'b1, 5'h0, 3'h0});
       else
@@ -520,10 +520,11 @@ module snb_tb;
       check(value[ST_PAGE_LENT], "software: no page lent");
     endtask
 
+    // Queue the page writes back to back; later transfers wait behind them
     task page_write(int unsigned index, logic [31:0] words[$]);
-      apb_write(REG_MBX_PAGE_ADDR, index);
+      u_apb.write_posted(REG_MBX_PAGE_ADDR, index);
       foreach (words[i])
-        apb_write(REG_MBX_PAGE_DATA, words[i]);
+        u_apb.write_posted(REG_MBX_PAGE_DATA, words[i]);
     endtask
 
     task page_read(int unsigned index, int unsigned count, output logic [31:0] words[$]);
