@@ -389,6 +389,11 @@ module snb_tb;
 
   realtime progress_limit = 200us;
 
+  // commands drawn ahead of a run
+  int unsigned planned_sectors[$];
+  bit planned_write[$];
+  bit planned_fua[$];
+
   // run control
   string test_name = "workload";
   int unsigned seed = 1;
@@ -737,18 +742,39 @@ module snb_tb;
       int tag;
       int unsigned sectors;
       bit write;
+      bit fua;
       tag = pick_free_tag();
 
-      // Draw sizes under 8 sectors by the sector, larger ones by the 4 KB chunk
-      if (min_sectors < 8)
-        sectors = $urandom_range(min_sectors, max_sectors);
-      else
-        sectors = 8 * $urandom_range(min_sectors / 8, max_sectors / 8);
-      if ($urandom_range(0, 99) < small_percent)
-        sectors = min_sectors;
-      write = $urandom_range(0, 99) < write_percent;
-      issue(tag, write, pick_lba(sectors), sectors, $urandom_range(0, 99) < fua_percent);
+      // Take a planned command, else draw one: sizes under 8 sectors by the sector, larger ones by the 4 KB chunk
+      if (planned_sectors.size() > 0) begin
+        sectors = planned_sectors.pop_front();
+        write = planned_write.pop_front();
+        fua = planned_fua.pop_front();
+      end else begin
+        if (min_sectors < 8)
+          sectors = $urandom_range(min_sectors, max_sectors);
+        else
+          sectors = 8 * $urandom_range(min_sectors / 8, max_sectors / 8);
+        if ($urandom_range(0, 99) < small_percent)
+          sectors = min_sectors;
+        write = $urandom_range(0, 99) < write_percent;
+        fua = $urandom_range(0, 99) < fua_percent;
+      end
+      issue(tag, write, pick_lba(sectors), sectors, fua);
     endtask
+
+    // Draw commands ahead, before any other process uses the random generator, so that timing cannot change them
+    function void plan_commands(int unsigned count, int unsigned min_sectors, int unsigned max_sectors);
+      int unsigned sectors;
+      for (int unsigned i = 0; i < count; i++) begin
+        sectors = 8 * $urandom_range(min_sectors / 8, max_sectors / 8);
+        if ($urandom_range(0, 99) < small_percent)
+          sectors = min_sectors;
+        planned_sectors.push_back(sectors);
+        planned_write.push_back($urandom_range(0, 99) < write_percent);
+        planned_fua.push_back($urandom_range(0, 99) < fua_percent);
+      end
+    endfunction
 
     // Wait for completions
     task wait_until_done(int unsigned completions, string what);
@@ -1034,10 +1060,11 @@ module snb_tb;
       commands = 40;
       void'($value$plusargs("commands=%d", commands));
       time_limit = 20ms;
-      bring_up(1, 1);
-      lba_space = 65536;
       small_percent = 75;
       void'($value$plusargs("small_percent=%d", small_percent));
+      plan_commands(commands, 8, 128);
+      bring_up(1, 1);
+      lba_space = 65536;
       traffic(commands, 32, 8, 128, "workload");
       check_quiet("workload");
       report_throughput();
