@@ -179,8 +179,9 @@ check-place: $(PLACED_DEF)
 
 # Floorplan and scan targets on the placed design, or on CHECK_DEF
 CHECK_DEF ?= $(PLACED_DEF)
+LAYOUT_STAGE ?= placed
 check-floorplan: $(PLACED_DEF)
-	PIN_ORDER_DIR=flow/pins DEF=$(CHECK_DEF) PACKAGE=rtl/snb_pkg.sv \
+	PIN_ORDER_DIR=flow/pins DEF=$(CHECK_DEF) PACKAGE=rtl/snb_pkg.sv LAYOUT_STAGE=$(LAYOUT_STAGE) \
 	  CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) $(LAYOUT) scripts/check_floorplan.tcl
 
 # Equivalence of the placed netlist and the RTL
@@ -321,7 +322,7 @@ eco-signoff: eco $(ECO_FROZEN_DEF)
 	    || failed="$$failed $$check"; \
 	done; \
 	PIN_ORDER_DIR=flow/pins DEF=$(ECO_BUILD)/final/masonry_snb.def PACKAGE=rtl/snb_pkg.sv CONFIG=flow/config.mk \
-	  FLOW_HOME=$(FLOW_HOME) $(LAYOUT) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
+	  LAYOUT_STAGE=routed FLOW_HOME=$(FLOW_HOME) $(LAYOUT) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi; \
 	echo "make eco-signoff: every step ran; see the sign-off verdict above"
 
@@ -349,7 +350,7 @@ signoff: final
 	@failed=""; \
 	signoff run signoff/masonry_snb.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks CHECK_NETLIST=$(BUILD)/final/masonry_snb.v || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DEF) LAYOUT_STAGE=routed || failed="$$failed check-floorplan"; \
 	cat $(BUILD)/final/clocks.txt || failed="$$failed clocks"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \

@@ -70,12 +70,27 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 set target [dict get $settings FLOORPLAN_UTILIZATION]
-# The outline is sized on the synthesized netlist; scan flops, taps and the
-# placement's buffers then add a few points.
-if {$utilization < $target - 1.0 || $utilization > $target + 6.0} {
-  fail [format "utilization %.1f%%, target %s%% (allowed %s to %s)" $utilization $target [expr {$target - 1}] [expr {$target + 6}]]
+
+# Allow for the cells that the flow adds
+# The outline is sized on the synthesized netlist. Scan flops, taps and the
+# placement's buffers add a few points by placement, and the clock tree and the
+# hold buffers of the scan chains about three more by the routed layout.
+set stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "placed"}]
+set allowance [dict get {placed 6.0 routed 8.0} $stage]
+if {$utilization < $target - 1.0 || $utilization > $target + $allowance} {
+  fail [format "utilization %.1f%% of the %s core, target %s%% (allowed %s to %s)" $utilization $stage $target [expr {$target - 1}] [expr {$target + $allowance}]]
 } else {
-  pass [format "utilization %.1f%% of the core (target %s%%)" $utilization $target]
+  pass [format "utilization %.1f%% of the %s core (target %s%%, at most %s)" $utilization $stage $target [expr {$target + $allowance}]]
+}
+
+# Check the core against the outline fixed at RTL freeze
+if {[dict exists $settings FLOORPLAN_CORE_SIZE]} {
+  lassign [dict get $settings FLOORPLAN_CORE_SIZE] frozen_width frozen_height
+  if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+    fail [format "core %.3f x %.3f um, the outline fixed at RTL freeze is %s x %s um" $core_width $core_height $frozen_width $frozen_height]
+  } else {
+    pass "core equals the outline fixed at RTL freeze"
+  }
 }
 
 # Check the macros: orientation, grid, fixed and inside the core
