@@ -884,6 +884,28 @@ module snb_sched
 
   // candidate from a scan over the pages, in two steps
   logic [PAGE_W-1:0] scan_page;
+  logic [P-1:0]      fill_hit;
+  logic              fill_first;
+  logic [PAGE_W-1:0] fill_page;
+  logic              fill_turn;
+
+  // A drive address that waits for a write chunk holds the whole read channel, SQE fetches
+  // included, so the scan visits that chunk's page every other cycle and the host fills it first.
+  for (genvar p = 0; p < P; p++) begin : g_fill
+    assign fill_hit[p] = (pg_state[p] == PG_W_LINK) && (pg_tag[p] == own_wait_tag) && (pg_chunk[p] == own_wait_chunk);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_first <= 1'b0;
+      fill_page <= '0;
+      fill_turn <= 1'b0;
+    end else begin
+      fill_first <= own_waiting && (|fill_hit);
+      fill_page <= encode(fill_hit);
+      fill_turn <= !fill_turn;
+    end
+  end
   logic              s1_valid;
   logic [PAGE_W-1:0] s1_page;
   logic [2:0]        s1_state;
@@ -930,7 +952,11 @@ module snb_sched
       cand_chunk <= '0;
       cand_sect <= '0;
     end else begin
-      scan_page <= (scan_page == PAGE_W'(P - 1)) ? '0 : scan_page + PAGE_W'(1);
+      if (fill_first && fill_turn) begin
+        scan_page <= fill_page;
+      end else begin
+        scan_page <= (scan_page == PAGE_W'(P - 1)) ? '0 : scan_page + PAGE_W'(1);
+      end
       s1_valid <= !pg_changed[scan_page];
       s1_page <= scan_page;
       s1_state <= pg_state[scan_page];
