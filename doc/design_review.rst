@@ -255,8 +255,8 @@ section Model checking.
        Page allocation, gives the argument.
      - test=features (a 136-sector read alone with both bits off, FREE_PAGES
        read every 40 APB cycles of its data phase, at most two pages held),
-       failing with the bench of 0b92518 on the frozen RTL: FREE_PAGES fell
-       to 0 in 265 samples
+       failing with the bench of 0b92518 on the frozen RTL (FREE_PAGES fell
+       to 0 in 265 samples), passing at b440f69 (at least 10 in 271 samples)
    * - R26
      - minor
      - Found by reading the RTL, not by a run: the scheduler ends the larger
@@ -271,5 +271,5 @@ section Model checking.
        command's last CQE was taken. test=features (a 97-sector write, a
        136-sector read and a 97-sector read back to back, each CQE held
        8,000 core cycles), failing with the bench of 0b92518 on the frozen
-       RTL: the read's SQE and the third command's were each fetched before
-       the previous command's CQE was taken
+       RTL (the read's SQE and the third command's were each fetched before
+       the previous command's CQE was taken), passing at b440f69
