@@ -60,7 +60,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk_core:6 clk_link:1 clk_apb:1
 
 # Clock tree and repair after it
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN = 25
 
 # Global route
