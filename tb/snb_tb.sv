@@ -1079,7 +1079,7 @@ module snb_tb;
       int unsigned lowest;
       int unsigned samples;
       int unsigned lone_tags[2] = '{30, 17};
-      int unsigned lone_sectors[2] = '{1, 9};
+      int unsigned lone_sectors[2] = '{1, 49};
       realtime start;
       time_limit = 10ms;
       mixed = 2;
