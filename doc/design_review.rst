@@ -256,7 +256,15 @@ section Model checking.
      - test=features (a 136-sector read alone with both bits off, FREE_PAGES
        read every 40 APB cycles of its data phase, at most two pages held),
        failing with the bench of 0b92518 on the frozen RTL (FREE_PAGES fell
-       to 0 in 265 samples), passing at b440f69 (at least 10 in 271 samples)
+       to 0 in 265 samples), passing at b440f69 (at least 10 in 271 samples).
+       test=completions with offsets on: all pages but one held, a 9-sector
+       read takes the last and a 1-sector read waits, then one page is
+       freed; the freed page must go to the waiting read while the 9-sector
+       read's second address waits for its first chunk to cross the link.
+       A 17-sector read alone then holds at most two pages. Passing on the
+       RTL of b440f69, and failing on scratch copies of the scheduler
+       without the spare-page condition (the second address was taken
+       first) and with a third page allowed (FREE_PAGES fell to 9)
    * - R26
      - minor
      - Found by reading the RTL, not by a run: the scheduler ends the larger

@@ -176,6 +176,10 @@ module snb_drive
   longint unsigned larger_end = 0;
   longint unsigned rung[64];
 
+  // SQE fetch and data address cycles by identifier, for the page allocation checks
+  longint unsigned sqe_cycle_of[int unsigned];
+  longint unsigned address_cycles[int unsigned][$];
+
   initial begin
     awvalid = 0;
     awid = 0;
@@ -437,6 +441,8 @@ module snb_drive
     c.slot = b.slot;
     c.cid = c.sqe.cid;
     sqes++;
+    sqe_cycle_of[c.cid] = cycle;
+    address_cycles[c.cid].delete();
     last_slot = b.slot;
     last_sqe_beats = b.rbeats;
     sq_head = (b.slot + 1) % 64;
@@ -764,6 +770,8 @@ module snb_drive
         ar_current = null;
       end
       if (awvalid && awready) begin
+        if (aw_current.kind == KIND_DATA)
+          address_cycles[aw_current.cmd.cid].push_back(cycle);
         w_pending.push_back(aw_current);
         b_pending.push_back(aw_current);
         aw_current = null;

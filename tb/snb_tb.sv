@@ -1616,7 +1616,80 @@ module snb_tb;
       u_host.answer_delay_max = 8;
       traffic(4, 32, 1, 8, "delayed answers, tags reused at once");
       u_host.answer_delay_max = 0;
+      second_page_wait();
       check_quiet("completions");
+    endtask
+
+    // Make a read's second address wait while pages are short, then run a read alone with pages to spare
+    task second_page_wait();
+      int unsigned sqes;
+      int unsigned target;
+      int unsigned lowest;
+      int unsigned samples;
+      int unsigned reader = 1;
+      int unsigned waiter = 2;
+      int unsigned alone = 3;
+      int unsigned first_holder = 20;
+      realtime start;
+      u_drive.sqe_delay_max = 0;
+      u_drive.address_delay_max = 0;
+      u_drive.doorbell_delay_max = 0;
+      u_drive.cqe_delay_max = 0;
+
+      // hold all pages but one with one-sector writes that the drive keeps back
+      note("second page: writes hold all pages but one");
+      sqes = u_drive.sqes;
+      target = u_host.completed + NUM_PAGES + 1;
+      u_drive.hold_new = 1;
+      for (int i = 0; i < NUM_PAGES - 1; i++)
+        issue(first_holder + i, 1, pick_lba(1), 1);
+      wait_for("sqes", sqes + NUM_PAGES - 1, "second page: held writes");
+      u_drive.hold_new = 0;
+
+      // A 9-sector read takes the last page, and a one-sector read waits behind it for a page. Once the read's
+      // phase is open, one held write frees its page: that page must go to the waiting read, not to the
+      // second address of the 9-sector read.
+      issue(reader, 0, pick_lba(9), 9);
+      wait_for("sqes", sqes + NUM_PAGES, "second page: 9-sector read");
+      issue(waiter, 0, pick_lba(1), 1);
+      start = $realtime;
+      while (!(u_host.phase_open && u_host.phase_tag == reader) && $realtime - start < progress_limit)
+        @(posedge clk_core);
+      check(u_host.phase_open && u_host.phase_tag == reader, "second page: 9-sector read's phase not open");
+      check(u_drive.address_cycles[reader].size() == 1,
+            $sformatf("second page: 9-sector read has %0d addresses taken before a page was freed, expected 1",
+                      u_drive.address_cycles[reader].size()));
+      u_drive.release_one(first_holder);
+      wait_for("sqes", sqes + NUM_PAGES + 1, "second page: waiting read");
+      note($sformatf("second page: waiting read's SQE fetched with %0d of the 9-sector read's addresses taken",
+                     u_drive.address_cycles[reader].size()));
+      check(u_drive.address_cycles[reader].size() == 1,
+            $sformatf("second page: 9-sector read's second address taken before the waiting read's page (%0d addresses)",
+                      u_drive.address_cycles[reader].size()));
+      check(u_drive.aw_current != null && u_drive.aw_current.cmd.cid == reader,
+            "second page: 9-sector read's second address not waiting when the freed page went to the other read");
+
+      // wait for the second address, which follows once the link has sent the first chunk
+      start = $realtime;
+      while (u_drive.address_cycles[reader].size() < 2 && $realtime - start < progress_limit)
+        @(posedge clk_core);
+      check(u_drive.address_cycles[reader].size() >= 2, "second page: 9-sector read's second address never taken");
+      note($sformatf("second page: second address taken %0d core cycles after the waiting read's SQE",
+                     longint'(u_drive.address_cycles[reader][1]) - longint'(u_drive.sqe_cycle_of[waiter])));
+      u_drive.release_held();
+      wait_until_done(target, "second page: reads and held writes");
+
+      // check that a three-chunk read alone holds at most two pages
+      target = u_host.completed + 1;
+      issue(alone, 0, pick_lba(17), 17);
+      watch_free_pages(alone, lowest, samples);
+      note($sformatf("second page: 17-sector read alone, FREE_PAGES at least %0d in %0d samples of its data phase", lowest, samples));
+      check(samples > 0, "second page: FREE_PAGES not sampled in the lone read's data phase");
+      check(lowest >= NUM_PAGES - 2, $sformatf("second page: FREE_PAGES fell to %0d in the lone read's phase, so it held %0d pages, at most 2 allowed",
+                                               lowest, NUM_PAGES - lowest));
+      wait_until_done(target, "second page: lone read");
+      check(u_drive.address_cycles[alone].size() == 3,
+            $sformatf("second page: lone read took %0d addresses, expected 3", u_drive.address_cycles[alone].size()));
     endtask
 
     // Start traffic before a reset
