@@ -38,6 +38,9 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 18   819f948 final          +75.4     0          +14.8     17       0     59,127 (58.0%)
 19   e3a3a88 final          +75.4     0          +14.8     17       0     59,127 (58.0%)
 20   cd4ba86 final          +75.4     0          +14.8     17       0     59,127 (58.0%)
+21   936c10c final          +121.6    0          +14.7     36       0     59,127 (58.3%)
+22   b440f69 final          +34.3     0          +19.3     58       0     59,127 (--)
+23   26c9a35 final          +154.3    0          +18.0     21       0     59,127 (58.3%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -84,6 +87,10 @@ views and the kit-update ECO to the run.
 Run 20 is ``make signoff`` of the same clone at cd4ba86, with the stages
 up to date, and gives SIGNOFF PASS.
 
+Runs 21 to 23 take the RTL changes of review findings R25 and R26 and the
+link's fill order for a waiting drive address, on the outline fixed at RTL
+freeze, and run 23 the setup margin of 50 ps after the clock tree.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -121,3 +128,6 @@ Records:
 * ``14_whole_signoff.rst``: runs 18 to 20, the whole ``make signoff`` from a
   clean checkout, with the shortened bench, coverage, gate-level simulation,
   the mutant tests and the verdict of each run.
+* ``15_page_limit_and_margin.rst``: runs 21 to 23, the page limit for a
+  waiting drive address, the larger command's turn, the fill order, the
+  workload's throughput and the setup margin after the clock tree.
