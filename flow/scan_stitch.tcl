@@ -30,31 +30,6 @@ proc clock_port {net} {
   return ""
 }
 
-# Follow a data net back through buffers and inverters to the flop that drives it
-proc source_flop {net} {
-  while {$net ne "NULL"} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return "NULL"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|ASYNC)} $master]} {
-      return $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return "NULL"
-    }
-  }
-  return "NULL"
-}
-
 # Sort the scan flops into clock domains
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -68,13 +43,42 @@ foreach inst [$block getInsts] {
   dict lappend domains $port $inst
 }
 
-# Mark the first stages of synchronizers: flops fed straight from another clock domain
+# Mark the first stages of synchronizers: flops fed from another clock domain
+# A synchronizer with a synchronous reset has a gate ahead of D, so the search
+# goes back through a few levels of logic, not only through buffers.
 proc first_stage {inst port} {
-  set source [source_flop [[$inst findITerm D] getNet]]
-  if {$source eq "NULL"} {
-    return 0
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
+          if {[clock_port [[$driver findITerm CLK] getNet]] ne $port} {
+            return 1
+          }
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
   }
-  return [expr {[clock_port [[$source findITerm CLK] getNet]] ne $port}]
+  return 0
 }
 
 # Order one slice of flops as a U: down its west half, up its east half
