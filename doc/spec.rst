@@ -181,10 +181,10 @@ asserted.
 
 The scan ports stand in the RTL with their outputs tied low and are listed as
 inserted. Scan flops are swapped in after the floorplan and stitched by
-location after global placement. In run 2 of the run table the chains held
-15,286 scan flops: six chains of 2,226 on ``clk_core``, 1,263 on ``clk_link``
-and 667 on ``clk_apb``. The longest chain sets the shift time, 2,226 x 10 ns =
-22.3 us per load.
+location after global placement. In run 24 of the run table the chains hold
+14,765 scan flops: six chains of 2,138 or 2,139 on ``clk_core``, 1,267 on
+``clk_link`` and 669 on ``clk_apb``. The longest chain sets the shift time,
+2,139 x 10 ns = 21.4 us per load.
 
 Units
 -----
@@ -593,11 +593,20 @@ that can overlap the wait. With about 33 idle cycles per chunk the link reaches
 600 x 1,024 / (1,042 + 33) = 572 MB/s. The second page removes this wait (see
 `Page allocation`_).
 
+The drive's read address for a write chunk that the host has not filled yet
+holds the whole read channel in the same way, SQE fetches included. The
+scheduler's scan over the pages, which finds the next chunk for the link,
+therefore visits that chunk's page every other cycle, so that the host fills it
+first. Without this, the workload ran a 104-sector write alone with a
+121-link-cycle gap before each chunk while 22 tags waited, and read 584.0 MB/s.
+
 The workload run of the first sign-off bench check gave 581.4 MB/s, short of
 the goal by 3.6 MB/s, or about 6 link cycles per 1,024 payload DWORDs. The
 sign-off bench check of commit caa35d1, at 12 staging pages and with the
 workload at 96 commands, three quarters of them 8 sectors, gives 588.3 MB/s
-and meets the goal.
+and meets the goal. The workload now has 40 commands, drawn from the seed
+before the run starts so that they do not change with the block's timing,
+and gives 591.0 MB/s at commit 7e36700.
 
 The number of pages needed is small. The drive starts filling a page within
 about 3 x 256 core cycles plus 256 beats, about 1.1 us, while the link takes

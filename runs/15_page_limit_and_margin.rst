@@ -1,7 +1,7 @@
 Page limit, larger commands and the setup margin
 ================================================
 
-Runs 21 to 23 rebuild the block after the last RTL changes, which each have a
+Runs 21 to 24 rebuild the block after the last RTL changes, which each have a
 reason from a review or a failing test, on the outline fixed at RTL freeze
 (297.54 x 198.72 um core, commit 342be19).
 
@@ -86,3 +86,16 @@ holds the core to the outline fixed at RTL freeze. Run 23 is at 58.3%.
 Runs 21 to 23 were built with six threads, and run 23 with eight from the
 floorplan on. Rebuilding run 23's placement and clock tree with six threads
 gave the same placed DEF and the same slack report.
+
+Chain ends
+----------
+
+The architecture ends no scan chain on a synchronizer's first stage. The
+stitching script moved such a flop away from a chain's end only when a buffer
+or nothing stood between it and the other domain's flop, and the
+synchronizers reset synchronously, so a gate stands ahead of each first
+stage. Run 23's chain 0 ended on ``u_rx_fifo.u_wr_ptr_sync.meta[0]``. Commit
+c498878 searches back through four levels of logic, and in run 24 chain 0 ends
+on ``u_rx_fifo.rd_bin[3]``. Run 24 has 12,419 um2 of cells (58.6% of the
+core) and 37 overflowing gcell edges at global route, and its routed slack in
+the flow's report is +159.2 ps at SS and +17.1 ps of hold at FF.

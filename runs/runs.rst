@@ -41,6 +41,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 21   936c10c final          +121.6    0          +14.7     36       0     59,127 (58.3%)
 22   b440f69 final          +34.3     0          +19.3     58       0     59,127 (--)
 23   26c9a35 final          +154.3    0          +18.0     21       0     59,127 (58.3%)
+24   c498878 final          +159.2    0          +17.1     37       0     59,127 (58.6%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -87,9 +88,10 @@ views and the kit-update ECO to the run.
 Run 20 is ``make signoff`` of the same clone at cd4ba86, with the stages
 up to date, and gives SIGNOFF PASS.
 
-Runs 21 to 23 take the RTL changes of review findings R25 and R26 and the
+Runs 21 to 24 take the RTL changes of review findings R25 and R26 and the
 link's fill order for a waiting drive address, on the outline fixed at RTL
-freeze, and run 23 the setup margin of 50 ps after the clock tree.
+freeze, run 23 the setup margin of 50 ps after the clock tree, and run 24
+the scan stitching that keeps chain ends off synchronizers' first stages.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
@@ -130,4 +132,5 @@ Records:
   the mutant tests and the verdict of each run.
 * ``15_page_limit_and_margin.rst``: runs 21 to 23, the page limit for a
   waiting drive address, the larger command's turn, the fill order, the
-  workload's throughput and the setup margin after the clock tree.
+  workload's throughput, the setup margin after the clock tree and the chain
+  ends.
