@@ -861,7 +861,9 @@ For a write command the block sends a DMA Setup when pages are reserved for
 the data it will activate, the host sends its Data FIS, and the drive reads the
 chunks once they are complete. For a read command the drive writes the chunks,
 and the block sends each complete chunk as one Data FIS, preceded by a DMA
-Setup as the feature bits below require.
+Setup as the feature bits below require. The order in which the link serves
+the tags' chunks is free. The block prefers a write chunk whose drive read
+address is waiting for it.
 
 When the drive's CQE for the tag's last part is taken, a write command is done
 at once and a read command is done when its last Data FIS has got R_OK. Done
