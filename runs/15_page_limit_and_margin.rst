@@ -99,3 +99,39 @@ c498878 searches back through four levels of logic, and in run 24 chain 0 ends
 on ``u_rx_fifo.rd_bin[3]``. Run 24 has 12,419 um2 of cells (58.6% of the
 core) and 37 overflowing gcell edges at global route, and its routed slack in
 the flow's report is +159.2 ps at SS and +17.1 ps of hold at FF.
+
+Whole sign-off
+--------------
+
+Run 25 is ``make signoff`` in a fresh clone of commit 32169ce with an empty
+build folder, on six threads. It rebuilt the layout of run 24 (the final DEF
+is the same file) and took 87 minutes. The sign-off figures had been recorded
+from run 24's layout beforehand (commit 32169ce), and the record check passed::
+
+    PASS  bench        16 of 16 items passed, 418 s
+    PASS  slack        42 of 42 items passed, 620 s
+    PASS  ir           2 of 2 items passed, 1518 s
+    PASS  gatesim      22 of 22 items passed, 1633 s
+    PASS  mutants      2 of 2 items passed, 2256 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS masonry_snb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    eco test: 87 banned cells before, 0 after
+    make signoff: every step ran; see the sign-off verdicts above
+
+================================ ============ ============
+Figure                           Frozen       ECO
+================================ ============ ============
+Setup at SS (ps)                 +167.6       +160.6
+Hold, worst (ps)                 +16.3        +13.0
+Clock skew, clk_core (ps)        44.2         48.3
+Clock slew at TT (ps)            35.6         36.7
+Static IR drop, VDD              2.59%        2.59%
+Power (mW)                       114.6        114.8
+Bench runs together (s)          29.6         --
+================================ ============ ============
+
+The latency (6 core cycles), four-state reset, scan shift (8 chains), Vt mix
+(1.9% SLVT) and floorplan checks passed on the final netlist and layout, and
+the hand-off check passed on both sets of views. The bench's workload gave
+591.0 MB/s, and its eleven runs took 29.6 s while the other checks ran.

@@ -42,6 +42,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 22   b440f69 final          +34.3     0          +19.3     58       0     59,127 (--)
 23   26c9a35 final          +154.3    0          +18.0     21       0     59,127 (58.3%)
 24   c498878 final          +159.2    0          +17.1     37       0     59,127 (58.6%)
+25   32169ce final          +159.2    0          +17.1     37       0     59,127 (58.6%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -92,6 +93,9 @@ Runs 21 to 24 take the RTL changes of review findings R25 and R26 and the
 link's fill order for a waiting drive address, on the outline fixed at RTL
 freeze, run 23 the setup margin of 50 ps after the clock tree, and run 24
 the scan stitching that keeps chain ends off synchronizers' first stages.
+Run 25 is ``make signoff`` in a fresh clone of commit 32169ce with an empty
+build folder. Its final DEF is the same file as run 24's, and it gives SIGNOFF
+PASS for the frozen block and for the ECO.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
@@ -130,7 +134,7 @@ Records:
 * ``14_whole_signoff.rst``: runs 18 to 20, the whole ``make signoff`` from a
   clean checkout, with the shortened bench, coverage, gate-level simulation,
   the mutant tests and the verdict of each run.
-* ``15_page_limit_and_margin.rst``: runs 21 to 23, the page limit for a
+* ``15_page_limit_and_margin.rst``: runs 21 to 25, the page limit for a
   waiting drive address, the larger command's turn, the fill order, the
   workload's throughput, the setup margin after the clock tree and the chain
   ends.

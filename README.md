@@ -4,65 +4,80 @@ Masonry-SNB is the whole SATA front end of an SSD controller: a SATA-to-NVMe bri
 terminates native command queuing on one SATA port and shows the drive's NVMe command
 processor a host-memory image (submission ring, PRP lists, staging pages and completion
 ring) behind one AXI4 slave port. It is implemented flat on ASAP7 at 900 MHz, with 12
-staging pages of 4 KB, 24 SRAM macros in all, and about 59,000 standard cells after
+staging pages of 4 KB, 20 SRAM macros in all, and about 59,900 standard cells after
 synthesis.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of run 18 (commit 819f948, 301.9 x 203.0 um die): the staging macros in the
+The routed layout of run 24 (commit c498878, the layout of run 25; 301.9 x 203.0 um die): the staging macros in the
 middle with the crossbar trunk between their rows, the link side on the west edge, the AXI
 port and doorbell on the east edge between the ring macros, APB and test on the north edge.
 
 ## Status
 
-The frozen block is **signed off**: `make signoff` in a clean checkout of commit cd4ba86
-(run 20 in `runs/runs.rst`) gave `SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, and every project check and the hand-off check passed.
-`signoff/pending` is empty. Antenna is not applicable because the kit has no antenna rules.
-In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco: 30 passed` with the
-updated kit, its own scan, Vt and floorplan checks and its hand-off check passed, and
-`make eco-test` saw all 88 seeded banned cells swapped. The whole run took 61 minutes.
+The frozen block is **signed off**: `make signoff` in a clean checkout of commit 32169ce, with
+an empty build folder (run 25 in `runs/runs.rst`), gave `SIGNOFF PASS masonry_snb: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults`, and every project check and the
+hand-off check passed. `signoff/pending` is empty. Antenna is not applicable because the kit has
+no antenna rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco:
+30 passed` with the updated kit (its frozen table shows no change to ports, pins, pin order,
+outline, logic or clock tree), its own scan, Vt and floorplan checks and its hand-off check
+passed, and `make eco-test` saw all 87 banned cells that it seeds swapped. The whole run took 87 minutes.
 
-**RTL freeze.** The RTL is frozen at commit dcb2f23, its last change, and the freeze was
-declared at commit ab30f1d. Any later RTL change needs a reason from a
-report, a review or a failing test. At the frozen netlist the 52% starting utilization gives a
-die of 301.86 x 203.04 um (61,289.7 um2) and a core of 297.54 x 198.72 um (59,127.1 um2).
+**RTL freeze.** The RTL was frozen at commit dcb2f23, and the freeze was declared at commit
+ab30f1d. It has changed three times since, each with a reason from a review, a failing test or a report:
+ed1b6fb and 936c10c fix review findings R25 and R26, which the bench checks of 0b92518 showed
+failing, and 5884854 lets the link fill first the chunk that a waiting drive address needs,
+because the workload measured 584.0 MB/s without it (`runs/15_page_limit_and_margin.rst`). The
+RTL now stands at 5884854, and any later change needs such a reason too. The outline was fixed
+at RTL freeze, from 52% of the frozen netlist's cell and macro area: a die of 301.86 x 203.04 um
+(61,289.7 um2) and a core of 297.54 x 198.72 um (59,127.1 um2). The floorplan settings hold
+it, so the RTL changes since have moved no edge, macro or pin.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +83.2 ps (SS), hold +8.9 ps (FF) | sign-off slack, runs 18 to 20 | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 18 | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +534 ps, hold +8.9 ps | sign-off slack, run 18 | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 22 ps | sign-off sdc and clocks, run 18 | met |
-| Clock slew at typical | 60 ps | 39.2 ps | sign-off clocks, run 18 | met |
-| Clock skew, insertion (clk_core) | bounded | skew 38.8 ps; insertion 297 ps (SS), 183 ps (FF) | sign-off clocks, run 18; `build/flow/final/clocks.txt` | met |
-| Starting utilization | 52% | outline derived at 52%; 58.0% after the tree, repair and fill | sign-off placement, run 18 | met |
-| SLVT share of instances | at most 35% | 1.6% | `make vt-mix` on the final netlist, run 18 | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.1 mV) VDD, 2.36% VSS | sign-off ir, run 18 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 18 | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 589.2 MB/s | sign-off bench, run 18 | met |
-| Size | 1.5 x 96,000 cells | 59,009 cells after synthesis | sign-off size, run 18 | met |
-| Placed setup at SS before the tree | WNS no worse than -55 ps | met (WNS 0, worst +55.1 ps) | `make place`, run 18 | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off mutants, run 18 | met |
-| Coverage | 90% of lines and branches | 98.95% lines, 96.49% branches | sign-off coverage, run 18 | met |
-| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 18 | met |
-| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 18 | met |
-| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco` | run 19 (frozen), clean build of 7fbd704 (ECO) | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances (88 seeded ones all swapped by `make eco-test`); setup +68.9 ps, hold +10.0 ps at sign-off; SIGNOFF PASS, 29 checks | `signoff/masonry_snb_eco.toml`, run E5 and run 20 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +167.6 ps (SS), hold +16.3 ps (FF) | sign-off slack, run 25 | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 25 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +539.7 ps, hold +16.3 ps | sign-off slack, run 25 | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 24.7 ps | sign-off sdc and clocks, run 25 | met |
+| Clock slew at typical | 60 ps | 35.6 ps | sign-off clocks, run 25 | met |
+| Clock skew, insertion (clk_core) | bounded | skew 44.2 ps; insertion 301 ps (SS), 189 ps (FF) | sign-off clocks, run 25; `build/flow/final/clocks.txt` | met |
+| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.2% placed, 58.6% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21 and 25 | met |
+| SLVT share of instances | at most 35% | 1.9% | `make vt-mix` on the final netlist, run 25 | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.1 mV) VDD, 2.35% VSS | sign-off ir, run 25 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 25 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 591.0 MB/s | sign-off bench, run 25 | met |
+| Size | at most 96,000 cells (twice the planned 48,000) | 59,863 cells after synthesis | sign-off size, run 25 | met |
+| Placed setup at SS before the tree | WNS no worse than -55 ps | -105.0 ps on one endpoint (TNS -105.0 ps); met up to run 20 | `make place`, run 24 | missed since 5884854 |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off mutants, run 25 | met |
+| Coverage | 90% of lines and branches | 98.96% lines, 96.51% branches | sign-off coverage, run 25 | met |
+| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 25 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 25 | met |
+| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco` | run 25 | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout, so the ECO changes nothing; setup +160.6 ps, hold +13.0 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 25 | met |
 
-Figures of runs 1 to 20 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded figures are in `runs/signoff.csv`.
+Figures of runs 1 to 25 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
-- The bench's eleven runs took 34.9 s together on a quiet host (e1705d9), and 41 to 54 s
-  at other times for the same simulated time, so the 40 s asked for is met only on a quiet
-  host.
-- The committed workload (40 commands) measures 589.2 MB/s, while longer workloads measured
-  581 to 584 MB/s, because a write chunk's read address waits at the AXI port for the host's
-  data and SQE reads queue behind it. This margin is not a pass of the longer runs.
-- With offsets off, a larger read can hold every page while the drive writes ahead (review
-  finding R25), where the plan's data flow gives a tag a second page only while pages are free
-  beyond what the oldest waiting tag needs. R26, found by reading the RTL, is not yet run.
+- The placed setup slack at SS before the clock tree misses its target of -55 ps since the
+  fill-order change of 5884854: -105.0 ps on one endpoint (`u_sched.o_bytes[6]` to
+  `u_sched.own_resp_retry`, where five buffers of 45 to 130 ps each drive its long wires).
+  The repair after the tree closes it, and the routed layout meets setup with +167.6 ps, but the RTL was not
+  pipelined further for the placed figure.
+- The bench's eleven runs took 29.6 s in run 25's sign-off, beside its other checks, and 29.6
+  to 34.2 s in other runs with other jobs on the host. Under heavy load (two sign-off runs at
+  once) they read 41 to 42 s, over the 40 s asked for.
+- The committed workload (40 commands, drawn from the seed ahead of the run) measures
+  591.0 MB/s. Over seeds 1 to 6 with 40, 120 and 200 commands, the lowest figures were 586.5,
+  588.0 and 587.5 MB/s. They were measured with the bench before its workload was drawn ahead,
+  so they are other command mixes, and the margin over the 585 MB/s goal is small.
+- The completions run checks that a drive address waiting for a second page is served once the
+  tag's oldest page is free, but not directly that its first chunk had crossed the link by then,
+  because the host model counts bytes only when a frame ends.
+- Shift-mode hold takes about 15,500 hold buffers on the scan paths, about 2.3 points of the
+  core's utilization.
 - The SRAM macros have typical-only timing and no power model, so every figure that rests on
   them is an estimate, and their GDS cells are empty.
 
