@@ -78,7 +78,7 @@ bench left out) at +132.8 ps and +13.0 ps.
 
 The floorplan check held the routed DEF to the placed layout's allowance of 6
 points over the 52% target, and run 21's 58.3% failed it, against 58.0% in run
-20. The clock tree and the scan chains' hold buffers (about 15,500) add about
+20. The clock tree and the scan chains' hold buffers (about 15,700) add about
 three points after placement (55.2% placed, 58.3% routed in run 21), so
 commit e8faf5e gives the routed DEF its own allowance of 8 points and also
 holds the core to the outline fixed at RTL freeze. Run 23 is at 58.3%.

@@ -76,8 +76,8 @@ Known weaknesses:
 - The completions run checks that a drive address waiting for a second page is served once the
   tag's oldest page is free, but not directly that its first chunk had crossed the link by then,
   because the host model counts bytes only when a frame ends.
-- Shift-mode hold takes about 15,500 hold buffers on the scan paths, about 2.3 points of the
-  core's utilization.
+- Shift-mode hold repair puts about 15,700 hold buffers on the scan paths, about two points of
+  the core's utilization (run 24).
 - The SRAM macros have typical-only timing and no power model, so every figure that rests on
   them is an estimate, and their GDS cells are empty.
 
