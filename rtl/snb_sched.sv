@@ -672,10 +672,36 @@ module snb_sched
     end
   end
 
+  // Page flags for the decision, registered in every cycle and so read in
+  // OW_DECIDE as they stood in OW_LOOK, which takes the page multiplexers and
+  // the byte compare out of the decision's cycle. They equal the live values
+  // whenever the decision is used: a change of a page's state or allocation
+  // at the edge into OW_DECIDE raises its pg_changed and makes the decision
+  // stale, and a grant's decrement of pg_req_left lands before the next
+  // OW_LOOK. The assertion below checks it against the live values.
+  logic [P-1:0] pf_fit;     // o_bytes fits in the page's bytes left to request
+  logic [P-1:0] pf_left;    // the page has bytes left to request
+  logic [P-1:0] pf_wdrive;  // the page is in PG_W_DRIVE
+  logic [P-1:0] pf_rdrive;  // the page is in PG_R_DRIVE
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pf_fit <= '0;
+      pf_left <= '0;
+      pf_wdrive <= '0;
+      pf_rdrive <= '0;
+    end else begin
+      for (int p = 0; p < P; p++) begin
+        pf_fit[p] <= o_bytes <= pg_req_left[p];
+        pf_left[p] <= pg_req_left[p] != 13'd0;
+        pf_wdrive[p] <= pg_state[p] == PG_W_DRIVE;
+        pf_rdrive[p] <= pg_state[p] == PG_R_DRIVE;
+      end
+    end
+  end
+
   // decide from the looked-up pages and the tag's registered state
   logic        cur_found;
-  logic [2:0]  cur_state;
-  logic [12:0] cur_left;
   logic        prev_full;
   logic        cur_owned;
   logic        fits_left;
@@ -686,28 +712,29 @@ module snb_sched
   logic        own_err_now;
   logic        own_wait_now;
 
-  always_comb begin
-    cur_state = '0;
-    cur_left = '0;
-    prev_full = 1'b1;
-    for (int p = 0; p < P; p++) begin
-      if (o_cur[p]) begin
-        cur_state = cur_state | pg_state[p];
-        cur_left = cur_left | pg_req_left[p];
-      end
-      if (o_prev[p] && pg_req_left[p] != 13'd0) begin
-        prev_full = 1'b0;
-      end
-    end
-  end
-
   assign cur_found = |o_cur;
-  assign cur_owned = cur_found && (o_tag_write ? (cur_state == PG_W_DRIVE) : (cur_state == PG_R_DRIVE));
-  assign fits_left = o_bytes <= cur_left;
+  assign cur_owned = |(o_cur & (o_tag_write ? pf_wdrive : pf_rdrive));
+  assign fits_left = |(o_cur & pf_fit);
+  assign prev_full = !(|(o_prev & pf_left));
   assign req_bad = !o_run || ({1'b0, o_chunk} >= o_chunks) || (o_write == o_tag_write) || (o_bytes == 13'd0);
   assign same_chunk = o_drs && (o_chunk == o_dr);
   assign next_chunk = (!o_drs && o_chunk == 4'd0) || (o_drs && (o_chunk == o_dr + 4'd1) && prev_full && (o_dr != 4'd15));
   assign stale = |((o_cur | o_prev) & pg_changed);
+
+  // A used decision reads what the live page registers hold: at most one
+  // page for the tag's chunk and one for the chunk before it, and each flag
+  // of those pages equal to its live value.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (ow_state == OW_DECIDE && !stale) |-> $onehot0(o_cur) && $onehot0(o_prev))
+    else $error("scheduler: more than one page for a chunk in a decision");
+
+  for (genvar p = 0; p < P; p++) begin : g_flag_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (ow_state == OW_DECIDE && !stale && (o_cur[p] || o_prev[p])) |->
+        (pf_fit[p] == (o_bytes <= pg_req_left[p])) && (pf_left[p] == (pg_req_left[p] != 13'd0))
+        && (pf_wdrive[p] == (pg_state[p] == PG_W_DRIVE)) && (pf_rdrive[p] == (pg_state[p] == PG_R_DRIVE)))
+      else $error("scheduler: page %0d flags differ from the live page in a decision", p);
+  end
 
   always_comb begin
     own_grant_now = 1'b0;
