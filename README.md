@@ -9,7 +9,7 @@ synthesis.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of run 24 (commit c498878, the layout of run 25; 301.9 x 203.0 um die): the staging macros in the
+The routed layout of run 27 (commit a1b1c3a; 301.9 x 203.0 um die): the staging macros in the
 middle with the crossbar trunk between their rows, the link side on the west edge, the AXI
 port and doorbell on the east edge between the ring macros, APB and test on the north edge.
 
