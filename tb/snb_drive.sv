@@ -153,6 +153,10 @@ module snb_drive
   logic db_queue_seen = 0;
   logic [5:0] db_value_seen = 0;
 
+  // Scan the commands only after an event that can change one, or at the next start or CQE cycle
+  bit scan_due = 1;
+  longint unsigned scan_cycle = 0;
+
   // counters
   int unsigned sqes = 0;
   int unsigned completions = 0;
@@ -231,6 +235,7 @@ module snb_drive
 
   // Release held commands
   function automatic void release_held();
+    scan_due = 1;
     foreach (active[cid])
       if (active[cid].held) begin
         active[cid].held = 0;
@@ -240,12 +245,14 @@ module snb_drive
 
   // Release one held command
   function automatic void release_one(int unsigned cid);
+    scan_due = 1;
     if (active.exists(cid))
       active[cid].held = 0;
   endfunction
 
   // Release a held CQE
   function automatic void release_cqe(int unsigned cid);
+    scan_due = 1;
     if (active.exists(cid)) begin
       active[cid].cqe_held = 0;
       if (active[cid].cqe_cycle != 0)
@@ -523,6 +530,7 @@ module snb_drive
   endfunction
 
   function automatic void finish_read_burst(burst b, logic [1:0] response);
+    scan_due = 1;
     b.done = 1;
     case (b.kind)
       KIND_SQE: begin
@@ -562,6 +570,7 @@ module snb_drive
   endfunction
 
   function automatic void finish_write_burst(burst b, logic [1:0] response);
+    scan_due = 1;
     b.done = 1;
     case (b.kind)
       KIND_CQE:
@@ -649,6 +658,7 @@ module snb_drive
   endfunction
 
   function automatic void reset_state();
+    scan_due = 1;
     active.delete();
     ar_commands.delete();
     aw_commands.delete();
@@ -681,6 +691,7 @@ module snb_drive
     command c;
     burst b;
     index = -1;
+    scan_due = 1;
     if (write_channel) begin
       for (int i = 0; i < aw_commands.size(); i++)
         if (!aw_commands[i].held) begin
@@ -859,17 +870,29 @@ module snb_drive
       end
 
       // start data, and complete commands whose data has moved
-      foreach (active[cid]) begin
-        command c;
-        c = active[cid];
-        if (c.completing || c.held)
-          continue;
-        if (c.scheduled && !c.addressing && !c.addressing_done && c.start_cycle <= cycle)
-          start_command(c);
-        if (c.addressing_done && c.bursts_open == 0 && c.cqe_cycle == 0)
-          c.cqe_cycle = cycle + 1 + cqe_delay_min + pick_delay(cqe_delay_max);
-        if (c.cqe_cycle != 0 && c.cqe_cycle <= cycle && !c.cqe_held)
-          post_cqe(c);
+      if (scan_due || cycle >= scan_cycle) begin
+        scan_due = 0;
+        scan_cycle = '1;
+        foreach (active[cid]) begin
+          command c;
+          c = active[cid];
+          if (c.completing || c.held)
+            continue;
+          if (c.scheduled && !c.addressing && !c.addressing_done && c.start_cycle <= cycle) begin
+            start_command(c);
+            scan_due = 1;
+          end
+          if (c.addressing_done && c.bursts_open == 0 && c.cqe_cycle == 0)
+            c.cqe_cycle = cycle + 1 + cqe_delay_min + pick_delay(cqe_delay_max);
+          if (c.cqe_cycle != 0 && c.cqe_cycle <= cycle && !c.cqe_held) begin
+            post_cqe(c);
+            scan_due = 1;
+          end
+          if (c.scheduled && !c.addressing && !c.addressing_done && c.start_cycle < scan_cycle)
+            scan_cycle = c.start_cycle;
+          if (c.cqe_cycle != 0 && !c.completing && !c.cqe_held && c.cqe_cycle < scan_cycle)
+            scan_cycle = c.cqe_cycle;
+        end
       end
 
       // present the next addresses: ring accesses first, then data in command order

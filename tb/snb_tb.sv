@@ -21,6 +21,9 @@ module snb_tb;
   localparam logic [2:0] CTRL_AUTO_ACT = 3'b010;
   localparam logic [2:0] CTRL_BUF_OFFSET = 3'b100;
 
+  // Commands whose size no check depends on stay within one chunk and take little link time.
+  localparam int unsigned SHORT_SECTORS = 4;
+
   // clocks and resets
   logic clk_core = 0;
   logic clk_link = 0;
@@ -1087,33 +1090,33 @@ module snb_tb;
       // auto-activate off: a DMA Activate before each host Data FIS
       bring_up(0, 1);
       activates = u_host.activate_count;
-      one_command(1, 17, "17-sector write, auto-activate off");
-      check(u_host.activate_count - activates == 3, $sformatf("17-sector write, auto-activate off: %0d DMA Activates, expected 3",
+      one_command(1, 9, "9-sector write, auto-activate off");
+      check(u_host.activate_count - activates == 2, $sformatf("9-sector write, auto-activate off: %0d DMA Activates, expected 2",
                                                              u_host.activate_count - activates));
-      traffic(2, 32, 1, 16, "auto-activate off");
+      traffic(2, 32, 1, SHORT_SECTORS, "auto-activate off");
 
-      // offsets off: a 32 KB write with auto-activate needs an activate for each later 8 KB
+      // offsets off: a 33-sector write with auto-activate needs an activate for each Data FIS after its first 8 KB
       set_features(1, 0);
       activates = u_host.activate_count;
-      one_command(1, 64, "32 KB write, offsets off");
-      check(u_host.activate_count - activates == 3, $sformatf("32 KB write, auto-activate on, offsets off: %0d DMA Activates, expected 3",
+      one_command(1, 33, "33-sector write, offsets off");
+      check(u_host.activate_count - activates == 2, $sformatf("33-sector write, auto-activate on, offsets off: %0d DMA Activates, expected 2",
                                                              u_host.activate_count - activates));
 
-      // two 8 KB reads and two 8 KB writes at once
+      // two reads and two writes of two chunks each at once
       target = u_host.completed + 4;
       for (int i = 0; i < 4; i++)
-        issue(pick_free_tag(), i % 2, pick_lba(16), 16);
-      wait_until_done(target, "two 8 KB reads and writes, offsets off");
+        issue(pick_free_tag(), i % 2, pick_lba(9), 9);
+      wait_until_done(target, "two 9-sector reads and writes, offsets off");
       void'($value$plusargs("offsets_off_commands=%d", mixed));
-      traffic(mixed, 32, 8, 48, "offsets off");
+      traffic(mixed, 32, 8, 16, "offsets off");
 
-      // both off: 12 writes of 8 KB at once, twice what the pages hold
+      // both off: a two-page write for each page at once, twice what the pages hold
       set_features(0, 0);
       target = u_host.completed + NUM_PAGES;
       for (int i = 0; i < NUM_PAGES; i++)
-        issue(i, 1, pick_lba(16), 16);
-      wait_until_done(target, "a write of 8 KB for each page, both off");
-      traffic(2, 32, 1, 16, "both off");
+        issue(i, 1, pick_lba(9), 9);
+      wait_until_done(target, "a 9-sector write for each page, both off");
+      traffic(2, 32, 1, SHORT_SECTORS, "both off");
 
       // both off: a lone read opens its data phase only once the drive has written all of it
       foreach (lone_tags[i]) begin
@@ -1188,7 +1191,7 @@ module snb_tb;
       // Start both across a 65,536-sector boundary, so that a later part's SLBA carries into bit 16 and beyond.
       issue(pick_free_tag(), 0, 64'h1_FF80, 129, 1);
       issue(pick_free_tag(), 1, 64'h0_FF80, 256);
-      traffic(2, 32, 1, 8, "short commands beside long ones");
+      traffic(2, 32, 1, SHORT_SECTORS, "short commands beside long ones");
       wait_until_done(target, "129-sector read and 256-sector write");
       check_quiet("long commands");
 
@@ -1248,7 +1251,7 @@ module snb_tb;
       one_command(0, 1, "R_ERR on a read's DMA Setup");
       u_host.rerr_count[FIS_SDB] = 1;
       target = u_host.completed + 3;
-      background(3, 1, 8);
+      background(3, 1, SHORT_SECTORS);
       wait_until_done(target, "R_ERR on an SDB");
       check(u_host.rerr_count[FIS_SDB] == 0, "R_ERR on an SDB: no SDB was answered with R_ERR");
 
@@ -1261,7 +1264,7 @@ module snb_tb;
       // CRC on a received Data FIS ends its tag with cause 2; a queued command in the error state is refused
       errors_expected++;
       u_drive.abort_window = 1;
-      background(3, 1, 8);
+      background(3, 1, SHORT_SECTORS);
       u_host.crc_next_data = 1;
       issue(pick_free_tag(), 1, pick_lba(16), 16);
       while (u_host.crc_next_data)
@@ -1275,13 +1278,13 @@ module snb_tb;
       u_apb.read_expect(REG_ERR_INFO, info);
       check(irq_seen[IRQ_ERROR] == errors, "queued command in the error state raised another error");
       recover(u_host.crc_tag, CAUSE_DATA_CRC, 0, "CRC on a Data FIS");
-      traffic(3, 32, 1, 8, "tags reused after the CRC error");
+      traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the CRC error");
 
       // R_ERR on a Data FIS ends its tag with cause 3
       errors_expected++;
       u_drive.abort_window = 1;
       write_percent = 0;
-      background(3, 1, 8);
+      background(3, 1, SHORT_SECTORS);
       write_percent = 50;
       u_host.rerr_count[FIS_DATA] = 1;
       while (u_host.rerr_count[FIS_DATA] != 0)
@@ -1291,7 +1294,7 @@ module snb_tb;
       // a command frame of six DWORDs is refused with cause 6
       errors_expected++;
       u_drive.abort_window = 1;
-      background(2, 1, 8);
+      background(2, 1, SHORT_SECTORS);
       c = model.issue(pick_free_tag(), 1, pick_lba(8), 8, 0, 0);
       u_host.queue_command(c, 0, 1, 1);
       recover(c.tag, CAUSE_MALFORMED, 0, "command frame of six DWORDs");
@@ -1300,7 +1303,7 @@ module snb_tb;
       errors_expected++;
       u_drive.abort_window = 1;
       u_host.rerr_count[FIS_SDB] = 3;
-      background(4, 1, 8);
+      background(4, 1, SHORT_SECTORS);
       while (u_host.rerr_count[FIS_SDB] != 0)
         @(posedge clk_link);
       recover(0, CAUSE_RETRIES, 0, "three SDBs with R_ERR");
@@ -1311,14 +1314,14 @@ module snb_tb;
         u_drive.abort_window = 1;
         u_host.rerr_count[FIS_DMA_SETUP] = 4;
         write_percent = direction * 100;
-        background(3, 1, 8);
+        background(3, 1, SHORT_SECTORS);
         write_percent = 50;
         while (u_host.rerr_count[FIS_DMA_SETUP] != 0)
           @(posedge clk_link);
         recover(u_host.rerr_tag[FIS_DMA_SETUP], CAUSE_RETRIES, 0, direction ? "write's DMA Setup with R_ERR on every try"
                                                                             : "read's DMA Setup with R_ERR on every try");
       end
-      traffic(2, 32, 1, 8, "tags reused after the errors");
+      traffic(2, 32, 1, SHORT_SECTORS, "tags reused after the errors");
       check_quiet("link errors");
     endtask
 
@@ -1327,7 +1330,7 @@ module snb_tb;
       int tag;
       errors_expected++;
       u_drive.abort_window = 1;
-      background(others, 1, 8);
+      background(others, 1, SHORT_SECTORS);
       tag = pick_free_tag();
       u_drive.inject(tag, kind, status);
       issue(tag, write, pick_lba(sectors), sectors);
@@ -1389,14 +1392,14 @@ module snb_tb;
 
       // a CQE with an error status, and each SLVERR case that ends a command
       drive_error(INJECT_CQE_STATUS, 0, 16, 15'h0281, 3, "error CQE on a read");
-      traffic(2, 32, 1, 8, "tags reused after an error CQE");
-      drive_error(INJECT_CQE_STATUS, 1, 24, 15'h4002, 2, "error CQE on a write");
+      traffic(2, 32, 1, SHORT_SECTORS, "tags reused after an error CQE");
+      drive_error(INJECT_CQE_STATUS, 1, 9, 15'h4002, 2, "error CQE on a write");
       drive_error(INJECT_DIRECTION, 0, 16, 0, 1, "read of a read command's chunk");
-      drive_error(INJECT_DIRECTION, 1, 16, 0, 1, "write to a write command's chunk");
+      drive_error(INJECT_DIRECTION, 1, 9, 0, 1, "write to a write command's chunk");
       drive_error(INJECT_BEYOND_PART, 0, 9, 0, 1, "read command, bytes beyond the part");
       drive_error(INJECT_BEYOND_PART, 1, 12, 0, 1, "write command, bytes beyond the part");
       drive_error(INJECT_NEXT_CHUNK_EARLY, 0, 24, 0, 1, "next chunk before the chunk is requested");
-      drive_error(INJECT_CHUNK_TOO_FAR, 1, 24, 0, 1, "chunk beyond the next");
+      drive_error(INJECT_CHUNK_TOO_FAR, 1, 17, 0, 1, "chunk beyond the next");
       drive_error(INJECT_CHUNK_AGAIN, 0, 16, 0, 1, "a chunk requested twice");
       check_quiet("SLVERR cases");
 
@@ -1437,10 +1440,10 @@ module snb_tb;
 
       // repeated errors free the failing tag's pages every time
       for (int i = 0; i < 2; i++) begin
-        drive_error(INJECT_CQE_EARLY, i % 2, 24, 15'h0002 + i, 0, $sformatf("repeated error %0d", i));
+        drive_error(INJECT_CQE_EARLY, i % 2, 9, 15'h0002 + i, 0, $sformatf("repeated error %0d", i));
         check_quiet($sformatf("repeated error %0d", i));
       end
-      traffic(2, 32, 1, 8, "traffic after repeated errors");
+      traffic(2, 32, 1, SHORT_SECTORS, "traffic after repeated errors");
       check_quiet("drive errors");
     endtask
 
@@ -1551,7 +1554,7 @@ module snb_tb;
       // a non-queued command and a flush among queued traffic
       u_host.allow_mixed = 1;
       target = u_host.completed + 4;
-      background(4, 1, 8);
+      background(4, 1, SHORT_SECTORS);
       u_host.expect_pio_data(identify_data);
       nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
       nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
@@ -1564,9 +1567,9 @@ module snb_tb;
 
       // SET FEATURES off and on again
       set_features(0, 0);
-      traffic(2, 32, 1, 8, "features off");
+      traffic(2, 32, 1, SHORT_SECTORS, "features off");
       set_features(1, 1);
-      traffic(2, 32, 1, 8, "features on");
+      traffic(2, 32, 1, SHORT_SECTORS, "features on");
       check_quiet("mailbox");
     endtask
 
@@ -1614,7 +1617,7 @@ module snb_tb;
 
       // delayed answers with all tags busy reuse each tag at once
       u_host.answer_delay_max = 8;
-      traffic(4, 32, 1, 8, "delayed answers, tags reused at once");
+      traffic(4, 32, 1, SHORT_SECTORS, "delayed answers, tags reused at once");
       u_host.answer_delay_max = 0;
       second_page_wait();
       check_quiet("completions");
@@ -1733,7 +1736,7 @@ module snb_tb;
         traffic_then_wait(6, 3, 15);
         core_reset(47.0 + $urandom_range(0, 40), $sformatf("core reset %0d", i));
         check_quiet($sformatf("core reset %0d", i));
-        traffic(3, 32, 1, 8, "tags reused after the core reset");
+        traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the core reset");
       end
       check_quiet("core resets");
     endtask
@@ -1783,7 +1786,7 @@ module snb_tb;
         link_reset(47.0 + $urandom_range(0, 30), $sformatf("link reset %0d", i));
         check_quiet($sformatf("link reset %0d", i));
         u_drive.abort_window = 0;
-        traffic(3, 32, 1, 8, "tags reused after the link reset");
+        traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the link reset");
       end
       u_host.answer_delay_max = 0;
 
@@ -1823,7 +1826,7 @@ module snb_tb;
       link_reset(47.0, "link reset after a completion");
       check_quiet("link reset after a completion");
       u_drive.abort_window = 0;
-      traffic(2, 32, 1, 8, "tags reused after the completion reset");
+      traffic(2, 32, 1, SHORT_SECTORS, "tags reused after the completion reset");
 
       // a queued command for a tag that still drains is refused with cause 5
       u_drive.hold_new = 1;
@@ -1858,7 +1861,7 @@ module snb_tb;
       check(irq_seen[IRQ_DRAIN_DONE] > drains, $sformatf("no DRAIN_DONE interrupt after the drain (%0d seen, %0d before the reset)",
                                                         irq_seen[IRQ_DRAIN_DONE], drains));
       recover(9, CAUSE_BUSY_TAG, 0, "command for a draining tag");
-      traffic(3, 32, 1, 8, "tags reused after the refusal");
+      traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the refusal");
       check_quiet("link resets");
     endtask
 
@@ -1902,18 +1905,21 @@ module snb_tb;
       u_host.tx_hold_percent = 10;
       u_host.answer_delay_max = 2;
       bring_up(1, 1);
-      for (int i = 0; i < 3; i++) begin
-        for (int j = 0; j < i; j++) begin
+
+      // Reset after an odd and then an even number of commits: bring-up commits three times (the configuration and
+      // two SET FEATURES), the restore once, and the second pass twice more.
+      for (int i = 0; i < 2; i++) begin
+        for (int j = 0; j < 2 * i; j++) begin
           apb_write(REG_COMMIT, 32'h1);
           wait_commit();
         end
         target = u_host.completed + 6;
-        background(6, 1, 8);
-        #($urandom_range(2000, 8000) * 1ns);
-        apb_reset(70.0 + $urandom_range(0, 50), $sformatf("APB reset after %0d commits", i + 1));
+        background(6, 1, SHORT_SECTORS);
+        #($urandom_range(1000, 4000) * 1ns);
+        apb_reset(70.0 + $urandom_range(0, 50), $sformatf("APB reset after %0d commits", 3 + 3 * i));
         wait_until_done(target, "traffic across the APB reset");
         restore_software();
-        traffic(2, 32, 1, 8, "traffic after the APB reset");
+        traffic(2, 32, 1, SHORT_SECTORS, "traffic after the APB reset");
       end
 
       // a lent page goes back when the APB domain resets
@@ -1922,7 +1928,7 @@ module snb_tb;
       apb_reset(70.0, "APB reset with a page lent");
       check_free_pages(NUM_PAGES, "page returned by the APB reset");
       restore_software();
-      traffic(3, 32, 1, 8, "traffic after the last APB reset");
+      traffic(3, 32, 1, SHORT_SECTORS, "traffic after the last APB reset");
       check_quiet("APB resets");
     endtask
 
@@ -1952,22 +1958,23 @@ module snb_tb;
       logic [31:0] fis[5];
       int unsigned previous;
       logic [31:0] value;
+      realtime start;
       time_limit = 20ms;
       link_spread = 0.005;
 
       // power-up from a random state with all resets at the APB minimum, then each alone at its minimum
       bring_up(1, 1);
-      traffic(2, 32, 1, 8, "after power-up");
+      traffic(2, 32, 1, SHORT_SECTORS, "after power-up");
       traffic_then_wait(4, 2, 5);
       core_reset(47.0, "core reset at its minimum");
-      traffic(2, 32, 1, 8, "after the minimum core reset");
+      traffic(2, 32, 1, SHORT_SECTORS, "after the minimum core reset");
       traffic_then_wait(4, 2, 5);
       link_reset(47.0, "link reset at its minimum");
       u_drive.abort_window = 0;
-      traffic(2, 32, 1, 8, "after the minimum link reset");
+      traffic(2, 32, 1, SHORT_SECTORS, "after the minimum link reset");
       apb_reset(70.0, "APB reset at its minimum");
       restore_software();
-      traffic(2, 32, 1, 8, "after the minimum APB reset");
+      traffic(2, 32, 1, SHORT_SECTORS, "after the minimum APB reset");
 
       // core and link together, then all three together
       traffic_then_wait(4, 2, 5);
@@ -1982,7 +1989,7 @@ module snb_tb;
       wait_signature(signatures, "core and link resets");
       link_resets_served = irq_seen[IRQ_LINK_RESET];
       u_drive.abort_window = 0;
-      traffic(2, 32, 1, 8, "after core and link resets");
+      traffic(2, 32, 1, SHORT_SECTORS, "after core and link resets");
       traffic_then_wait(4, 2, 5);
       note("all three resets together at the APB minimum");
       software_on = 0;
@@ -1997,7 +2004,7 @@ module snb_tb;
       wait_signature(signatures, "all resets together");
       link_resets_served = irq_seen[IRQ_LINK_RESET];
       u_drive.abort_window = 0;
-      traffic(2, 32, 1, 8, "after all resets together");
+      traffic(2, 32, 1, SHORT_SECTORS, "after all resets together");
       check_quiet("resets at their minimum");
 
       // APB reset in each APB cycle of a commit: the core takes all of it or none
@@ -2076,8 +2083,12 @@ module snb_tb;
         fall(0, 0, 1);
         #70;
         rst_apb_n = 1;
-        #2000;
-        apb_read(REG_MBX_RX_CTRL, value);
+
+        // Poll for the command for 500 ns, many times the few APB cycles that a report already on its way needs
+        start = $realtime;
+        do
+          apb_read(REG_MBX_RX_CTRL, value);
+        while (!value[0] && $realtime - start < 500ns);
         if (value[0]) begin
           for (int i = 0; i < 5; i++)
             u_apb.read_expect(REG_MBX_RX_FIS0 + 12'(4 * i), fis[i]);
@@ -2091,7 +2102,7 @@ module snb_tb;
         end
         restore_software();
       end
-      traffic(3, 32, 1, 8, "after the sweeps");
+      traffic(3, 32, 1, SHORT_SECTORS, "after the sweeps");
       check_quiet("reset sweeps");
     endtask
 
