@@ -203,7 +203,8 @@ section Model checking.
        FIS after a DMA Setup.
      - Auto-activate replaces only that first DMA Activate. A DMA Activate
        precedes every later host Data FIS of the phase.
-     - test=features (32 KB write with auto-activate on and offsets off), passing
+     - test=features (33-sector write, three Data FISes, with auto-activate
+       on and offsets off), passing
    * - R21
      - serious
      - With offsets off, two 8 KB reads A and B held one page each. The link
@@ -213,16 +214,16 @@ section Model checking.
      - A command that fits reserves all pages of its part at once. A read's
        phase opens, and a write's SQE is submitted, only then. At most one
        larger command at the drive at a time.
-     - test=features (two 8 KB reads and two 8 KB writes together with
-       offsets off), passing. The Murphi models leave the feature bits out.
+     - test=features (two 9-sector reads and two 9-sector writes together,
+       two pages each, with offsets off), passing. The Murphi models leave the feature bits out.
    * - R22
      - serious
      - Without auto-activate, write tags each holding one page waited forever
        for the 8 KB of room that a DMA Activate needs.
      - The pages for the next Data FIS are reserved in one step, in FIFO
        order, before the tag holds any.
-     - test=features (an 8 KB write for each of the 12 pages, both bits off),
-       passing
+     - test=features (a 9-sector write, two pages, for each of the 12
+       pages, both bits off), passing
    * - R23
      - serious
      - A link reset reached running core logic asynchronously through the
