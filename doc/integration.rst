@@ -169,8 +169,8 @@ Each version of the block, frozen and ECO, is handed off with the views below.
 ``make check-handoff`` on them. ``make handoff-eco`` builds the same views
 of the ECO layout in ``build/handoff_eco/``. Its timing models and parasitics
 come from the updated kit's Liberty and extraction rules, so its clock-to-output
-times are longer (``db_queue`` 537.1 ps at the slow corner, against 521.0 ps
-for the frozen block, in run 25). Once the layout was built, each target took under a
+times are longer (``db_queue`` 536.6 ps at the slow corner, against 518.5 ps
+for the frozen block, in run 28). Once the layout was built, each target took under a
 minute.
 
 .. list-table::
@@ -234,18 +234,18 @@ Note the following when you time the block at the chip top:
   than the block on those paths.
 * Every figure of the models is an estimate, because the SRAM macros have
   typical models only (0.7 V, 25 C), derated by 10% at both corners.
-* Without a driving cell, the AXI write burst length reaches its register
-  0.6 ps short of hold at the fast corner (``s_axi_awlen[2]`` to
-  ``u_axi_slave.aw_len[2]``, with zero input delay, in run 25's fast model
-  session). With the block's assumed driver, a BUFx2 cell, it meets hold, and
-  the model's hold arc on that pin asks the top for the same. Drive the AXI
-  inputs from a register and a buffer, as the port budget of 450 ps assumes.
+* Without a driving cell, the block's worst hold path meets with only 1.8 ps
+  at the fast corner, with zero input delay (run 28's fast model session; it
+  was 0.6 ps short on ``s_axi_awlen[2]`` in run 25). The block's sign-off
+  assumes a BUFx2 cell as driver, and the model's hold arcs ask the top for
+  the same. Drive the AXI inputs from a register and a buffer, as the port
+  budget of 450 ps assumes.
 
 The ASAP7 extraction rules hold one set of parasitics, so the slow and the fast
 SPEF come from the same extraction. Read each at its own corner.
 
-The table shows the models' minimum periods from ``make handoff`` in run 25
-(commit 32169ce). They are estimates for the reason above.
+The table shows the models' minimum periods from ``make handoff`` in run 28
+(commit 5d64099). They are estimates for the reason above.
 
 .. list-table::
    :header-rows: 1
@@ -255,14 +255,14 @@ The table shows the models' minimum periods from ``make handoff`` in run 25
      - Slow corner (ps)
      - Fast corner (ps)
    * - ``clk_core``
-     - 1018.1
-     - 530.4
+     - 1005.2
+     - 535.6
    * - ``clk_link``
-     - 1670.4
-     - 940.3
+     - 1593.8
+     - 866.8
    * - ``clk_apb``
-     - 1209.6
-     - 755.1
+     - 1587.0
+     - 931.3
 
 GDS
 ~~~

@@ -1,7 +1,7 @@
 Placed setup and the ownership decision
 =======================================
 
-Runs 26 and 27 rebuild the block after the scheduler's page flags were moved a
+Runs 26 to 28 rebuild the block after the scheduler's page flags were moved a
 cycle ahead of the ownership decision, on the outline fixed at RTL freeze.
 
 Cause
@@ -80,3 +80,59 @@ Power (mW)                      114.6            114.5
 The worst hold of run 27 is in the shift mode at FF, from ``scan_in[3]`` to
 the first flop of chain 3 (+6.6 ps); the functional mode's worst hold is
 +14.1 ps at FF.
+
+Shorter bench
+-------------
+
+On this host the bench's eleven runs read 39.0 s on the RTL before a1b1c3a and
+41.9 s after it (signoff's figure ``rtl_simulation_s``, bench check alone),
+against 40 s asked for. Commit 7ddfc2c cuts 0.44 ms of simulated time that no
+check needs (commands whose size no check reads are 1 to 4 sectors, the
+features run's feature-off writes are 9 and 33 sectors and still need the
+same pages and Data FISes, and the APB reset run resets twice, after 3 and 6
+commits, where its note had said 1, 2 and 3 commits and the resets came after
+3, 5 and 8), and the drive model scans its commands only after an event that
+can change one. The workload's traffic is unchanged (591.0 MB/s), mutants
+caught the same 26 of 30 and 18 of 20, and coverage stayed at 98.96% of
+lines and 96.50% of branches. The bench check then read 26.5 s with a lighter load,
+and 29.1 s in run 28.
+
+Whole sign-off
+--------------
+
+Run 28 is ``make signoff`` in a fresh clone of commit 5d64099 with an empty
+build folder, on six threads. It rebuilt the layout of run 27 (the final DEF
+is the same file) and took 93 minutes. The sign-off figures had been recorded
+from run 27's layout beforehand (commit bf12b77), and the record check passed::
+
+    PASS  slack        42 of 42 items passed, 686 s
+    PASS  bench        16 of 16 items passed, 782 s
+    PASS  ir           2 of 2 items passed, 1750 s
+    PASS  gatesim      22 of 22 items passed, 1895 s
+    PASS  mutants      2 of 2 items passed, 2509 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed, 327 s
+    SIGNOFF PASS masonry_snb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    eco test: 96 banned cells before, 0 after
+    make signoff: every step ran; see the sign-off verdicts above
+
+================================ ============ ============
+Figure                           Frozen       ECO
+================================ ============ ============
+Setup at SS (ps)                 +164.9       +153.2
+Hold, worst (ps)                 +6.6         +9.6
+Hold in the functional mode (ps) +14.1        +15.7
+Clock skew (ps)                  35.4         39.0
+Clock slew at TT (ps)            39.8         42.5
+Static IR drop, VDD              2.59%        2.59%
+Power (mW)                       114.5        114.6
+Bench runs (s)                   29.1         25.9
+SLVT share                       1.3%         1.3%
+================================ ============ ============
+
+The project's checks passed on both netlists: completion latency (6 core
+cycles), four-state reset, scan shift through the eight chains, Vt mix and the
+floorplan check (58.5% of the routed core). The hand-off views of both were
+built and checked; the frozen block's models give ``clk_core`` a minimum
+period of 1005.2 ps at the slow corner, and the ECO's 1037.4 ps.

@@ -45,6 +45,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 25   32169ce final          +159.2    0          +17.1     37       0     59,127 (58.6%)
 26   a1b1c3a placement      -38.3     -38.3      -15.5     --       --    59,127 (55.3%)
 27   a1b1c3a final          +158.8    0          +14.2     20       0     59,127 (58.5%)
+28   5d64099 final          +158.8    0          +14.2     20       0     59,127 (58.5%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -101,6 +102,10 @@ PASS for the frozen block and for the ECO.
 
 Runs 26 and 27 take the scheduler's page flags registered a cycle ahead of
 the ownership decision (a1b1c3a), which meets the placement target again.
+Run 28 is ``make signoff`` in a fresh clone of commit 5d64099 with an empty
+build folder, with the shortened bench of 7ddfc2c. Its final DEF is the same
+file as run 27's, and it gives SIGNOFF PASS for the frozen block and for the
+ECO.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
@@ -143,6 +148,7 @@ Records:
   waiting drive address, the larger command's turn, the fill order, the
   workload's throughput, the setup margin after the clock tree and the chain
   ends.
-* ``16_decision_flags.rst``: runs 26 and 27, the placed miss on the
-  ownership decision, the page flags registered a cycle ahead, and the
-  sign-off figures recorded from run 27's layout.
+* ``16_decision_flags.rst``: runs 26 to 28, the placed miss on the
+  ownership decision, the page flags registered a cycle ahead, the sign-off
+  figures recorded from run 27's layout, the shortened bench and the whole
+  sign-off.

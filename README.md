@@ -4,7 +4,7 @@ Masonry-SNB is the whole SATA front end of an SSD controller: a SATA-to-NVMe bri
 terminates native command queuing on one SATA port and shows the drive's NVMe command
 processor a host-memory image (submission ring, PRP lists, staging pages and completion
 ring) behind one AXI4 slave port. It is implemented flat on ASAP7 at 900 MHz, with 12
-staging pages of 4 KB, 20 SRAM macros in all, and about 59,900 standard cells after
+staging pages of 4 KB, 20 SRAM macros in all, and about 59,200 standard cells after
 synthesis.
 
 ![Routed layout](doc/layout_routed.png)
@@ -15,60 +15,61 @@ port and doorbell on the east edge between the ring macros, APB and test on the 
 
 ## Status
 
-The frozen block is **signed off**: `make signoff` in a clean checkout of commit 32169ce, with
-an empty build folder (run 25 in `runs/runs.rst`), gave `SIGNOFF PASS masonry_snb: 29 passed;
+The frozen block is **signed off**: `make signoff` in a clean checkout of commit 5d64099, with
+an empty build folder (run 28 in `runs/runs.rst`), gave `SIGNOFF PASS masonry_snb: 29 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults`, and every project check and the
 hand-off check passed. `signoff/pending` is empty. Antenna is not applicable because the kit has
 no antenna rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco:
 30 passed` with the updated kit (its frozen table shows no change to ports, pins, pin order,
-outline, logic or clock tree), its own scan, Vt and floorplan checks and its hand-off check
-passed, and `make eco-test` saw all 87 banned cells that it seeds swapped. The whole run took 87 minutes.
+outline, logic, clock tree or placement), its own scan, Vt and floorplan checks and its hand-off
+check passed, and `make eco-test` saw all 96 banned cells that it seeds swapped. The whole run
+took 93 minutes.
 
 **RTL freeze.** The RTL was frozen at commit dcb2f23, and the freeze was declared at commit
-ab30f1d. It has changed three times since, each with a reason from a review, a failing test or a report:
+ab30f1d. It has changed four times since, each with a reason from a review, a failing test or a report:
 ed1b6fb and 936c10c fix review findings R25 and R26, which the bench checks of 0b92518 showed
-failing, and 5884854 lets the link fill first the chunk that a waiting drive address needs,
-because the workload measured 584.0 MB/s without it (`runs/15_page_limit_and_margin.rst`). The
-RTL now stands at 5884854, and any later change needs such a reason too. The outline was fixed
+failing, 5884854 lets the link fill first the chunk that a waiting drive address needs,
+because the workload measured 584.0 MB/s without it (`runs/15_page_limit_and_margin.rst`), and
+a1b1c3a registers the page flags of the scheduler's ownership decision a cycle early, because
+the placement report gave -105.0 ps on that decision against the placed target of -55 ps
+(`runs/16_decision_flags.rst`). The last change keeps the decision the same in every cycle, and
+assertions in the scheduler check it in every bench run. The RTL now stands at a1b1c3a, and any
+later change needs such a reason too. The outline was fixed
 at RTL freeze, from 52% of the frozen netlist's cell and macro area: a die of 301.86 x 203.04 um
 (61,289.7 um2) and a core of 297.54 x 198.72 um (59,127.1 um2). The floorplan settings hold
 it, so the RTL changes since have moved no edge, macro or pin.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +167.6 ps (SS), hold +16.3 ps (FF) | sign-off slack, run 25 | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 25 | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +539.7 ps, hold +16.3 ps | sign-off slack, run 25 | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 24.7 ps | sign-off sdc and clocks, run 25 | met |
-| Clock slew at typical | 60 ps | 35.6 ps | sign-off clocks, run 25 | met |
-| Clock skew, insertion (clk_core) | bounded | skew 44.2 ps; insertion 301 ps (SS), 189 ps (FF) | sign-off clocks, run 25; `build/flow/final/clocks.txt` | met |
-| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.2% placed, 58.6% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21 and 25 | met |
-| SLVT share of instances | at most 35% | 1.9% | `make vt-mix` on the final netlist, run 25 | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.1 mV) VDD, 2.35% VSS | sign-off ir, run 25 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 25 | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 591.0 MB/s | sign-off bench, run 25 | met |
-| Size | at most 96,000 cells (twice the planned 48,000) | 59,863 cells after synthesis | sign-off size, run 25 | met |
-| Placed setup at SS before the tree | WNS no worse than -55 ps | -105.0 ps on one endpoint (TNS -105.0 ps); met up to run 20 | `make place`, run 24 | missed since 5884854 |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off mutants, run 25 | met |
-| Coverage | 90% of lines and branches | 98.96% lines, 96.51% branches | sign-off coverage, run 25 | met |
-| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 25 | met |
-| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 25 | met |
-| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco` | run 25 | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout, so the ECO changes nothing; setup +160.6 ps, hold +13.0 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 25 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +164.9 ps (SS), hold +14.1 ps (FF) | sign-off slack, run 28 | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 28 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +504.5 ps, hold +6.6 ps (FF, `scan_in[3]` to the first flop of chain 3) | sign-off slack, run 28 | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 21.2 ps | sign-off sdc and clocks, run 28 | met |
+| Clock slew at typical | 60 ps | 39.8 ps | sign-off clocks, run 28 | met |
+| Clock skew, insertion (clk_core) | bounded | skew 35.4 ps; insertion 296 ps (SS), 187 ps (FF) | sign-off clocks, run 28; `build/flow/final/clocks.txt` | met |
+| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.3% placed, 58.5% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21, 26 and 28 | met |
+| SLVT share of instances | at most 35% | 1.3% | `make vt-mix` on the final netlist, run 28 | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.1 mV) VDD, 2.35% VSS | sign-off ir, run 28 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 28 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 591.0 MB/s | sign-off bench, run 28 | met |
+| Size | at most 96,000 cells (twice the planned 48,000) | 59,246 cells after synthesis | sign-off size, run 28 | met |
+| Placed setup at SS before the tree | WNS no worse than -55 ps | -38.3 ps on one endpoint (TNS -38.3 ps); -105.0 ps in runs 22 to 25 | `make place`, run 26 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off mutants, run 28 | met |
+| Coverage | 90% of lines and branches | 98.96% lines, 96.50% branches | sign-off coverage, run 28 | met |
+| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 28 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 28 | met |
+| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco` | run 28 | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout, so the ECO changes nothing; setup +153.2 ps, hold +9.6 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 28 | met |
 
-Figures of runs 1 to 25 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 28 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
-- The placed setup slack at SS before the clock tree misses its target of -55 ps since the
-  fill-order change of 5884854: -105.0 ps on one endpoint (`u_sched.o_bytes[6]` to
-  `u_sched.own_resp_retry`, where five buffers of 45 to 130 ps each drive its long wires).
-  The repair after the tree closes it, and the routed layout meets setup with +167.6 ps, but the RTL was not
-  pipelined further for the placed figure.
-- The bench's eleven runs took 29.6 s in run 25's sign-off, beside its other checks, and 29.6
-  to 34.2 s in other runs with other jobs on the host. Under heavy load (two sign-off runs at
-  once) they read 41 to 42 s, over the 40 s asked for.
+- The bench's eleven runs took 29.1 s in run 28's sign-off and 25.9 s in its ECO sign-off,
+  beside their other checks (40 s is asked for). Before the cuts of 7ddfc2c they read 39.0 to
+  41.9 s on the same host that day. The figure follows the host's load, so the margin is not
+  large. The workload and long runs, about half the time, move data that their checks need.
 - The committed workload (40 commands, drawn from the seed ahead of the run) measures
   591.0 MB/s. Over seeds 1 to 6 with 40, 120 and 200 commands, the lowest figures were 586.5,
   588.0 and 587.5 MB/s. They were measured with the bench before its workload was drawn ahead,
@@ -76,8 +77,9 @@ Known weaknesses:
 - The completions run checks that a drive address waiting for a second page is served once the
   tag's oldest page is free, but not directly that its first chunk had crossed the link by then,
   because the host model counts bytes only when a frame ends.
-- Shift-mode hold repair puts about 15,700 hold buffers on the scan paths, about two points of
-  the core's utilization (run 24).
+- Shift-mode hold repair puts about 15,700 hold buffers on the scan paths (15,678 in run 27),
+  about two points of the core's utilization. The shift mode's worst hold slack is +6.6 ps at
+  FF, from `scan_in[3]` with zero input delay to the first flop of chain 3 (run 28).
 - The SRAM macros have typical-only timing and no power model, so every figure that rests on
   them is an estimate, and their GDS cells are empty.
 
