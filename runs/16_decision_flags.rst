@@ -136,3 +136,19 @@ cycles), four-state reset, scan shift through the eight chains, Vt mix and the
 floorplan check (58.5% of the routed core). The hand-off views of both were
 built and checked; the frozen block's models give ``clk_core`` a minimum
 period of 1005.2 ps at the slow corner, and the ECO's 1037.4 ps.
+
+Workload over seeds
+-------------------
+
+The workload run was repeated with the bench binary of run 28 for seeds 1 to
+6 (``+seed``) and 40, 120 and 200 commands (``+commands``). Every run passed.
+The figures are link_mbps.
+
+========= ====== ====== ====== ====== ====== ====== =======
+Commands  1      2      3      4      5      6      Lowest
+========= ====== ====== ====== ====== ====== ====== =======
+40        591.0  590.5  590.8  591.3  590.0  591.1  590.0
+120       590.5  588.5  589.7  590.5  590.7  590.4  588.5
+200       590.5  585.5  589.7  590.3  590.4  590.5  585.5
+========= ====== ====== ====== ====== ====== ====== =======
+

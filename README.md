@@ -71,9 +71,9 @@ Known weaknesses:
   41.9 s on the same host that day. The figure follows the host's load, so the margin is not
   large. The workload and long runs, about half the time, move data that their checks need.
 - The committed workload (40 commands, drawn from the seed ahead of the run) measures
-  591.0 MB/s. Over seeds 1 to 6 with 40, 120 and 200 commands, the lowest figures were 586.5,
-  588.0 and 587.5 MB/s. They were measured with the bench before its workload was drawn ahead,
-  so they are other command mixes, and the margin over the 585 MB/s goal is small.
+  591.0 MB/s. Over seeds 1 to 6 with 40, 120 and 200 commands, on the bench and RTL of run 28,
+  the lowest figures were 590.0, 588.5 and 585.5 MB/s (200 commands, seed 2), so the margin
+  over the 585 MB/s goal is small for some command mixes.
 - The completions run checks that a drive address waiting for a second page is served once the
   tag's oldest page is free, but not directly that its first chunk had crossed the link by then,
   because the host model counts bytes only when a frame ends.
