@@ -9,7 +9,7 @@ synthesis.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of run 27 (commit a1b1c3a; 301.9 x 203.0 um die): the staging macros in the
+The routed layout of run 27 (commit a1b1c3a, the layout of run 28; 301.9 x 203.0 um die): the staging macros in the
 middle with the crossbar trunk between their rows, the link side on the west edge, the AXI
 port and doorbell on the east edge between the ring macros, APB and test on the north edge.
 
@@ -24,6 +24,8 @@ no antenna rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_
 outline, logic, clock tree or placement), its own scan, Vt and floorplan checks and its hand-off
 check passed, and `make eco-test` saw all 96 banned cells that it seeds swapped. The whole run
 took 93 minutes.
+The continuous integration script (`.ci/run`, which runs `make ci`) passed at the same commit in
+15 minutes, with an empty HOME.
 
 **RTL freeze.** The RTL was frozen at commit dcb2f23, and the freeze was declared at commit
 ab30f1d. It has changed four times since, each with a reason from a review, a failing test or a report:
