@@ -514,8 +514,9 @@ A tag holds at most two pages at a time, except that with BUF_OFFSET = 0 a
 command that fits in the staging pages holds all pages of its part. The page
 for a waiting read address is given at once when its tag holds none, or holds
 one and more pages are free than the block needs for the oldest waiting
-command. Otherwise the address waits until the link has sent the tag's oldest
-chunk, whose page then goes to it. An address waits in the same way for a
+command. Otherwise the address waits until the block has read the tag's oldest
+chunk out of its page for the link, and that page then goes to it. Up to 42
+DWORDs of the chunk can then still be waiting to be sent. An address waits in the same way for a
 write command's page until the drive has read the tag's oldest chunk and the
 host's data for the chunk has arrived.
 

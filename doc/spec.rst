@@ -33,8 +33,8 @@ Data then moves one 4 KB chunk at a time through the tag's pages.
   answered, and when the drive has read every byte the page is free again.
 * Read command. The drive's AXI writes fill a page. Once the chunk is
   complete, the scheduler sends a DMA Setup if the feature bits call for one,
-  and a Data FIS from the page. When the last word of the chunk has been read
-  into the transmit FIFO, the page is free.
+  and a Data FIS from the page. When the transmitter has read the chunk's last
+  word out of the page, the page is free.
 
 The drive writes a CQE into the completion ring. The completion aggregator
 takes it, frees SQ slots up to the CQE's SQ head and sets the tag's bit in the
@@ -358,8 +358,12 @@ ownership.
 
 A burst's bytes count as moved when its last W beat is written to the page, or
 its last R beat is accepted. A page returns to the free pool when its chunk's
-moved bytes reach the chunk size (write command) or when its last word has
-been read into the transmit FIFO (read command). A freed page stays with its
+moved bytes reach the chunk size (write command) or when the transmitter has
+read its last word out of the page (read command). Up to 42 DWORDs of that
+chunk are then still in the block on their way to the link: 8 in the
+transmitter's two-word buffer, 1 in its output register, 32 in the transmit
+FIFO and 1 in the FIFO's output register. A read command's Data FIS is never
+resent, so the page is not read again. A freed page stays with its
 tag when the tag still needs a page for a later chunk of the part. A tag at the
 drive therefore holds a page until its last chunk has one. Without that, new
 tags could take every free page while the drive's address channel waits for a
