@@ -67,7 +67,7 @@ $(PLACED_DEF): $(STAMPS)/place.hash
 
 # Clock tree, then setup and hold repair at both corners
 CTS_DEF := $(BUILD)/cts/masonry_snb.def
-CTS_FILES := flow/config.mk flow/cts.tcl flow/shift_hold.tcl flow/report_slack.tcl tools/tools.mk
+CTS_FILES := flow/config.mk flow/cts.tcl flow/shift_hold.tcl flow/scan_inputs.tcl flow/report_slack.tcl tools/tools.mk
 SHIFT_SDC ?= constraints/shift.sdc
 $(eval $(call stamp,cts,$(PLACED_DEF) $(CTS_FILES) $(FUNC_SDC) $(SHIFT_SDC),| $(PLACED_DEF)))
 cts: $(CTS_DEF)
@@ -88,7 +88,7 @@ $(CTS_DEF): $(STAMPS)/cts.hash
 # The route stops after global route if the slow corner misses setup by more
 # than a placement would be allowed to (55 ps).
 ROUTED_DEF := $(BUILD)/route/masonry_snb.def
-ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/report_slack.tcl
+ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/global_route_scan.tcl flow/scan_inputs.tcl flow/report_slack.tcl
 $(eval $(call stamp,route,$(CTS_DEF) $(ROUTE_FILES),| $(CTS_DEF)))
 route: $(ROUTED_DEF)
 $(ROUTED_DEF): $(STAMPS)/route.hash
@@ -96,8 +96,8 @@ $(ROUTED_DEF): $(STAMPS)/route.hash
 	mkdir -p $(BUILD)/route
 	$(ORFS) SLACK_REPORT=5_1_grt_slack do-5_1_grt > $(BUILD)/route/global_route.log 2>&1 || (tail -40 $(BUILD)/route/global_route.log; exit 1)
 	@grep -A12 "GRT-0096" $(BUILD)/route/global_route.log | tail -11
-	@test -f $(REPORTS)/congestion_post_recover_power.rpt
-	@echo "global route: $$(grep -c "violation type" $(REPORTS)/congestion_post_recover_power.rpt || true) gcell edges over the adjusted capacity after repair"
+	@test -f $(REPORTS)/congestion_post_scan_hold.rpt
+	@echo "global route: $$(grep -c "violation type" $(REPORTS)/congestion_post_scan_hold.rpt || true) gcell edges over the adjusted capacity after repair"
 	@cat $(REPORTS)/5_1_grt_slack.txt
 	@awk '$$1 == "setup_wns_slow_ps" && $$2 < -55 { print "global route: setup misses by " -$$2 " ps, detailed route not started"; exit 1 }' $(REPORTS)/5_1_grt_slack.txt
 	$(ORFS) do-5_2_route > $(BUILD)/route/detail_route.log 2>&1 || (tail -40 $(BUILD)/route/detail_route.log; exit 1)

@@ -62,10 +62,15 @@ export SCAN_CHAINS = clk_core:6 clk_link:1 clk_apb:1
 # Clock tree and repair after it
 export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN = 25
+# Hold margin of the scan inputs between flops
+# In run 28 a port's routed hold fell up to 18 ps below its estimate after the
+# tree, whose placement parasitics overrate long wires. A scan input between
+# flops that the tree stage left within 7 ps of the margin fell at most 7 ps.
+export SCAN_HOLD_SLACK_MARGIN = 15
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_slack.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_scan.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -155,9 +155,17 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup, then hold at both corners
+# Repair setup at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# Repair hold, the scan inputs between flops last and to a margin of their own
+# One margin for all would pad every link of the chains to the ports' margin.
+source [file join [file dirname [info script]] scan_inputs.tcl]
+set scan_inputs [chain_scan_inputs]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
 
 # Legalize the new cells
 set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -5,3 +5,9 @@
 # crossbar and the east pins over the macro rows.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.15
+
+# Leave the scan inputs between flops out of this stage's repair
+# Its single margin would pad them to the ports' margin. They are repaired to
+# their own after it.
+source [file join [file dirname [info script]] scan_inputs.tcl]
+set_false_path -hold -to [chain_scan_inputs]

@@ -14,8 +14,13 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
-# Repair hold at both corners
+# Repair hold at both corners, the scan inputs between flops last
+source [file join [file dirname [info script]] scan_inputs.tcl]
+set scan_inputs [chain_scan_inputs]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
 
 # Legalize the new cells
 set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
