@@ -261,7 +261,17 @@ section Model checking.
        test=completions with offsets on: all pages but one held, a 9-sector
        read takes the last and a 1-sector read waits, then one page is
        freed; the freed page must go to the waiting read while the 9-sector
-       read's second address waits for its first chunk to cross the link.
+       read's second address waits until its first chunk has been read out
+       of its page. At the drive's handshake for that address, the chunk's
+       1024 DWORDs less those the host model has received (counted as each
+       arrives) must be at most 42, the DWORDs that the block can still hold
+       on their way to the link (Masonry-SNB specification, section Chunk
+       ownership), and the host must have received 982 of them no later
+       than the handshake. In the sign-off bench check of that bench on the
+       frozen RTL, 985 had arrived, so 39 were outstanding. On a scratch
+       copy whose transmitter freed the page when the chunk's first word
+       came out of it (bank assertion removed), the address was taken with
+       none received, and both comparisons failed.
        A 17-sector read alone then holds at most two pages. Passing on the
        RTL of b440f69, and failing on scratch copies of the scheduler
        without the spare-page condition (the second address was taken

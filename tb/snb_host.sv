@@ -96,6 +96,11 @@ module snb_host
   bit data_complete[NUM_TAGS];
   bit expect_error[NUM_TAGS];
 
+  // Read data DWORDs counted as each arrives, with the time a count first reaches its mark
+  longint unsigned arrived_dwords[NUM_TAGS];
+  longint unsigned arrived_mark[NUM_TAGS];
+  realtime arrived_mark_time[NUM_TAGS];
+
   // data phase
   bit phase_open = 0;
   int unsigned phase_tag = 0;
@@ -158,8 +163,22 @@ module snb_host
       data_complete[t] = 0;
       expect_error[t] = 0;
       setups_of[t] = 0;
+      clear_arrived(t);
     end
   end
+
+  // Restart a tag's arrival count
+  function automatic void clear_arrived(int unsigned tag);
+    arrived_dwords[tag] = 0;
+    arrived_mark[tag] = 0;
+    arrived_mark_time[tag] = -1.0;
+  endfunction
+
+  // Time the tag's arrival count once it reaches dwords
+  function automatic void mark_arrival(int unsigned tag, longint unsigned dwords);
+    arrived_mark[tag] = dwords;
+    arrived_mark_time[tag] = (arrived_dwords[tag] >= dwords) ? $realtime : -1.0;
+  endfunction
 
   // Queue an NCQ command
   function automatic void queue_command(host_cmd_t c, bit crc_error = 0, bit refused = 0, bit long_frame = 0);
@@ -252,6 +271,7 @@ module snb_host
         link_bytes[t] = 0;
         data_complete[t] = 0;
         expect_error[t] = 0;
+        clear_arrived(t);
       end
     sactive = 0;
     phase_open = 0;
@@ -284,6 +304,7 @@ module snb_host
       link_bytes[t] = 0;
       data_complete[t] = 0;
       expect_error[t] = 0;
+      clear_arrived(t);
     end
   endfunction
 
@@ -376,6 +397,7 @@ module snb_host
       link_bytes[r.cmd.tag] = 0;
       data_complete[r.cmd.tag] = 0;
       expect_error[r.cmd.tag] = 0;
+      clear_arrived(r.cmd.tag);
     end else if (sactive != 0 && !error_state && !allow_mixed)
       return;
     void'(requests.pop_front());
@@ -748,6 +770,13 @@ module snb_host
             end
             if (incoming.size() > 1)
               payload_bytes += 4;
+
+            // count a read's payload as it arrives
+            if (incoming.size() > 1 && phase_open && !phase_write) begin
+              arrived_dwords[phase_tag]++;
+              if (arrived_mark[phase_tag] != 0 && arrived_dwords[phase_tag] == arrived_mark[phase_tag])
+                arrived_mark_time[phase_tag] = $realtime;
+            end
             if (tx_eof) begin
               last_data_time = $realtime;
               idle_pending = idle_in_phase + idle_between;

@@ -24,6 +24,13 @@ module snb_tb;
   // Commands whose size no check depends on stay within one chunk and take little link time.
   localparam int unsigned SHORT_SECTORS = 4;
 
+  // A read's page is free once the transmitter has read the chunk's last word out of it. Up to 42
+  // DWORDs of the chunk can then still be in the block: 8 in the transmitter's two-word buffer, 1 in
+  // its output register, 32 in the transmit FIFO and 1 in the FIFO's output register
+  // (Masonry-SNB specification, section Chunk ownership).
+  localparam int unsigned CHUNK_DWORDS = 1024;
+  localparam int unsigned TX_PATH_DWORDS = 42;
+
   // clocks and resets
   logic clk_core = 0;
   logic clk_link = 0;
@@ -391,6 +398,21 @@ module snb_tb;
   int unsigned fua_percent = 10;
 
   realtime progress_limit = 200us;
+
+  // The host's read arrival count at the first address handshake of a watched chunk
+  int watch_tag = -1;
+  int unsigned watch_chunk = 0;
+  bit watch_taken = 0;
+  longint unsigned watch_dwords = 0;
+  realtime watch_time = 0;
+  always @(posedge clk_core)
+    if (rst_core_n && watch_tag >= 0 && !watch_taken && s_axi_awvalid && s_axi_awready
+        && s_axi_awaddr[39:21] == bases_now.data[39:21] && s_axi_awaddr[20:16] == 5'(watch_tag)
+        && s_axi_awaddr[15:12] == 4'(watch_chunk)) begin
+      watch_taken = 1;
+      watch_dwords = u_host.arrived_dwords[watch_tag];
+      watch_time = $realtime;
+    end
 
   // commands drawn ahead of a run
   int unsigned planned_sectors[$];
@@ -1654,6 +1676,10 @@ module snb_tb;
       // second address of the 9-sector read.
       issue(reader, 0, pick_lba(9), 9);
       wait_for("sqes", sqes + NUM_PAGES, "second page: 9-sector read");
+      watch_tag = reader;
+      watch_chunk = 1;
+      watch_taken = 0;
+      u_host.mark_arrival(reader, CHUNK_DWORDS - TX_PATH_DWORDS);
       issue(waiter, 0, pick_lba(1), 1);
       start = $realtime;
       while (!(u_host.phase_open && u_host.phase_tag == reader) && $realtime - start < progress_limit)
@@ -1677,6 +1703,19 @@ module snb_tb;
       while (u_drive.address_cycles[reader].size() < 2 && $realtime - start < progress_limit)
         @(posedge clk_core);
       check(u_drive.address_cycles[reader].size() >= 2, "second page: 9-sector read's second address never taken");
+
+      // check that the first chunk had left its page when the second address was taken
+      check(watch_taken, "second page: second address's handshake not seen on the AXI port");
+      note($sformatf("second page: host had received %0d of the first chunk's %0d DWORDs when the second address was taken",
+                     watch_dwords, CHUNK_DWORDS));
+      check(watch_dwords + TX_PATH_DWORDS >= CHUNK_DWORDS,
+            $sformatf("second page: second address taken with %0d of the first chunk's DWORDs received, so %0d were still in the page or behind it, more than the %0d that the transmit path holds",
+                      watch_dwords, CHUNK_DWORDS - watch_dwords, TX_PATH_DWORDS));
+      check(u_host.arrived_mark_time[reader] >= 0.0 && u_host.arrived_mark_time[reader] <= watch_time,
+            $sformatf("second page: second address taken at %0.1f ns, before the host had received %0d DWORDs of the first chunk (%s)",
+                      watch_time, CHUNK_DWORDS - TX_PATH_DWORDS, u_host.arrived_mark_time[reader] < 0.0 ? "not yet reached"
+                      : $sformatf("reached at %0.1f ns", u_host.arrived_mark_time[reader])));
+      watch_tag = -1;
       note($sformatf("second page: second address taken %0d core cycles after the waiting read's SQE",
                      longint'(u_drive.address_cycles[reader][1]) - longint'(u_drive.sqe_cycle_of[waiter])));
       u_drive.release_held();
