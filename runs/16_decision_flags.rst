@@ -68,7 +68,7 @@ Synthesized cells               59,863           59,246
 Placed setup WNS at SS (ps)     -105.0           -38.3
 Placed failing endpoints        1                1
 Utilization, placed / routed    55.2% / 58.6%    55.3% / 58.5%
-Overflow (gcell edges)          37               20
+Overflow (gcell edges)          37               15
 Routed setup, flow (ps)         +159.2           +158.8
 Routed hold, flow (ps)          +17.1            +14.2
 Sign-off setup at SS (ps)       +167.6           +164.9

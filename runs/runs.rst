@@ -44,8 +44,9 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 24   c498878 final          +159.2    0          +17.1     37       0     59,127 (58.6%)
 25   32169ce final          +159.2    0          +17.1     37       0     59,127 (58.6%)
 26   a1b1c3a placement      -38.3     -38.3      -15.5     --       --    59,127 (55.3%)
-27   a1b1c3a final          +158.8    0          +14.2     20       0     59,127 (58.5%)
-28   5d64099 final          +158.8    0          +14.2     20       0     59,127 (58.5%)
+27   a1b1c3a final          +158.8    0          +14.2     15       0     59,127 (58.5%)
+28   5d64099 final          +158.8    0          +14.2     15       0     59,127 (58.5%)
+29   645e1d6 final          +173.2    0          +8.2      5        0     59,127 (57.7%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -105,7 +106,11 @@ the ownership decision (a1b1c3a), which meets the placement target again.
 Run 28 is ``make signoff`` in a fresh clone of commit 5d64099 with an empty
 build folder, with the shortened bench of 7ddfc2c. Its final DEF is the same
 file as run 27's, and it gives SIGNOFF PASS for the frozen block and for the
-ECO.
+ECO. The overflow of runs 27 and 28 was first given as 20. Both builds' route
+step printed 15 gcell edges over capacity, which the table now shows.
+
+Run 29 repairs the hold of the scan inputs between flops to 15 ps, after
+every other endpoint is repaired to 25 ps (645e1d6), on the RTL of a1b1c3a.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
@@ -152,3 +157,6 @@ Records:
   ownership decision, the page flags registered a cycle ahead, the sign-off
   figures recorded from run 27's layout, the shortened bench and the whole
   sign-off.
+* ``17_scan_hold_margin.rst``: runs 29 and 30, the hold buffers of the scan
+  chains, the scan inputs' own hold margin, the shift mode's port path and
+  the whole sign-off.
