@@ -169,8 +169,8 @@ Each version of the block, frozen and ECO, is handed off with the views below.
 ``make check-handoff`` on them. ``make handoff-eco`` builds the same views
 of the ECO layout in ``build/handoff_eco/``. Its timing models and parasitics
 come from the updated kit's Liberty and extraction rules, so its clock-to-output
-times are longer (``db_queue`` 536.6 ps at the slow corner, against 518.5 ps
-for the frozen block, in run 28). Once the layout was built, each target took under a
+times are longer (``db_queue`` 530.6 ps at the slow corner, against 513.1 ps
+for the frozen block, in run 30). Once the layout was built, each target took under a
 minute.
 
 .. list-table::
@@ -234,18 +234,20 @@ Note the following when you time the block at the chip top:
   than the block on those paths.
 * Every figure of the models is an estimate, because the SRAM macros have
   typical models only (0.7 V, 25 C), derated by 10% at both corners.
-* Without a driving cell, the block's worst hold path meets with only 1.8 ps
-  at the fast corner, with zero input delay (run 28's fast model session; it
-  was 0.6 ps short on ``s_axi_awlen[2]`` in run 25). The block's sign-off
-  assumes a BUFx2 cell as driver, and the model's hold arcs ask the top for
-  the same. Drive the AXI inputs from a register and a buffer, as the port
-  budget of 450 ps assumes.
+* Without a driving cell, the block's worst hold path misses by 6.0 ps at the
+  fast corner, with zero input delay (run 30's fast model session, from
+  ``s_axi_wdata[75]`` to ``u_axi_slave.u_w_buffer.spare[92]``, whose flop is
+  clocked 29 ps after the registers' mean). It met with 1.8 ps in run 28 and
+  was 0.6 ps short in run 25. The block's sign-off assumes a BUFx2 cell as
+  driver, with which the same path meets with 9.2 ps, and the model's hold
+  arcs ask the top for the same. Drive the AXI inputs from a register and a
+  buffer, as the port budget of 450 ps assumes.
 
 The ASAP7 extraction rules hold one set of parasitics, so the slow and the fast
 SPEF come from the same extraction. Read each at its own corner.
 
-The table shows the models' minimum periods from ``make handoff`` in run 28
-(commit 5d64099). They are estimates for the reason above.
+The table shows the models' minimum periods from ``make handoff`` in run 30
+(commit e8ecfdc). They are estimates for the reason above.
 
 .. list-table::
    :header-rows: 1
@@ -255,14 +257,14 @@ The table shows the models' minimum periods from ``make handoff`` in run 28
      - Slow corner (ps)
      - Fast corner (ps)
    * - ``clk_core``
-     - 1005.2
-     - 535.6
+     - 990.3
+     - 527.1
    * - ``clk_link``
-     - 1593.8
-     - 866.8
+     - 1585.5
+     - 864.4
    * - ``clk_apb``
-     - 1587.0
-     - 931.3
+     - 1547.0
+     - 912.1
 
 GDS
 ~~~

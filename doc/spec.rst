@@ -181,7 +181,7 @@ asserted.
 
 The scan ports stand in the RTL with their outputs tied low and are listed as
 inserted. Scan flops are swapped in after the floorplan and stitched by
-location after global placement. In run 28 of the run table the chains hold
+location after global placement. In run 30 of the run table the chains hold
 14,813 scan flops: six chains of 2,146 or 2,147 on ``clk_core``, 1,267 on
 ``clk_link`` and 669 on ``clk_apb``. The longest chain sets the shift time,
 2,147 x 10 ns = 21.5 us per load.

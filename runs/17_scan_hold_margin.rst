@@ -73,8 +73,7 @@ Placed cells after the tree         85,929           81,059
 Cells, routed                       88,228           82,225
 Cell area, routed (um2)             12,350           11,871
 Utilization, routed                 58.5%            57.7%
-Overflow after global route (gcell  15               5
-edges)
+Overflow at global route (edges)    15               5
 Routed setup, flow (ps)             +158.8           +173.2
 Routed hold, flow (ps)              +14.2            +8.2
 Sign-off setup at SS (ps)           +164.9           +186.6
@@ -103,5 +102,56 @@ An earlier trial of the same fix that took every scan input into the second
 pass, the chains' first flops included, read +2.4 ps at that path in sign-off,
 and led to keeping those eight inputs at the ports' margin.
 
-Not checked in run 29: DRC, LVS, IR drop, clocks, gate-level simulation and
-the ECO. Run 30 is the whole ``make signoff`` from a clean clone.
+Run 29 left DRC, LVS, IR drop, clocks, gate-level simulation and the ECO
+unchecked. Run 30 checks them all.
+
+Whole sign-off
+--------------
+
+Run 30 is ``make signoff`` in a fresh clone of commit e8ecfdc with an empty
+build folder, on six threads, with the bench check of the completions run
+added in 99e3e9d. It rebuilt the layout of run 29 (the final DEF is the same
+file), took 106 minutes, and the record check passed against the figures
+recorded from run 29::
+
+    PASS  slack        42 of 42 items passed, 576 s
+    PASS  bench        16 of 16 items passed, 1280 s
+    PASS  ir           2 of 2 items passed, 1782 s
+    PASS  gatesim      22 of 22 items passed, 2122 s
+    PASS  mutants      2 of 2 items passed, 2895 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed, 243 s
+    SIGNOFF PASS masonry_snb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    eco test: 96 banned cells before, 0 after
+    make signoff: every step ran; see the sign-off verdicts above
+
+=================================== ============== ==============
+Figure                              Run 28         Run 30
+=================================== ============== ==============
+Clock skew, clk_core (ps)           35.4           36.6
+Clock slew at typical (ps)          39.8           39.8
+Port skew (ps)                      21.2           22.5
+IR drop, VDD / VSS                  2.59% / 2.35%  2.59% / 2.35%
+SLVT share of instances             1.3%           2.3%
+Bench, frozen / ECO (s)             29.1 / 25.9    35.7 / 37.5
+ECO setup / hold (ps)               +153.2 / +9.6  +182.0 / +6.2
+Model session hold, no driver (ps)  +1.8           -6.0
+=================================== ============== ==============
+
+The SLVT share rises because the hold buffers left out are RVT cells. In the
+frozen layout no cell is banned by the kit update, but the ECO's design repair
+at the new kit's wire capacitance buffered one net that it judged open to
+coupling from switching neighbours (one buffer added, one cell resized), and
+routed it again. In run 28 the ECO had changed nothing.
+
+The fast timing model's session, which times the block without a driving
+cell at the inputs, reads -6.0 ps from ``s_axi_wdata[75]`` to
+``u_axi_slave.u_w_buffer.spare[92]``, whose flop is clocked 29 ps after the
+port's reference register. With the BUFx2 driver that sign-off assumes, the
+path meets with 9.2 ps. The integration notes give the condition for the
+chip top.
+
+The bench check read 35.7 s, against 29.1 s in run 28. Run alone on an idle
+host after run 30, the bench check read 34.3 s with this bench and 36.8 s with
+run 28's, so the time follows the host and not the new check.

@@ -47,6 +47,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 27   a1b1c3a final          +158.8    0          +14.2     15       0     59,127 (58.5%)
 28   5d64099 final          +158.8    0          +14.2     15       0     59,127 (58.5%)
 29   645e1d6 final          +173.2    0          +8.2      5        0     59,127 (57.7%)
+30   e8ecfdc final          +173.2    0          +8.2      5        0     59,127 (57.7%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -111,6 +112,9 @@ step printed 15 gcell edges over capacity, which the table now shows.
 
 Run 29 repairs the hold of the scan inputs between flops to 15 ps, after
 every other endpoint is repaired to 25 ps (645e1d6), on the RTL of a1b1c3a.
+Run 30 is ``make signoff`` in a fresh clone of commit e8ecfdc with an empty
+build folder. Its final DEF is the same file as run 29's, and it gives SIGNOFF
+PASS for the frozen block and for the ECO.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
