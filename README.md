@@ -24,8 +24,8 @@ no antenna rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_
 outline, logic, clock tree or placement), its own scan, Vt and floorplan checks and its hand-off
 check passed, and `make eco-test` saw all 96 banned cells that it seeds swapped. The whole run
 took 106 minutes.
-The continuous integration script (`.ci/run`, which runs `make ci`) passed at the same commit in
-CI_MINUTES minutes, with an empty HOME.
+The continuous integration script (`.ci/run`, which runs `make ci`) passed at commit d18c175,
+which adds only documents to e8ecfdc, in 15 minutes, with an empty HOME.
 
 Since run 28 the flow repairs the hold of the scan inputs between flops to a margin of 15 ps,
 after every other endpoint has been repaired to 25 ps (commit 645e1d6,
