@@ -84,11 +84,12 @@ $(CTS_DEF): $(STAMPS)/cts.hash
 	  run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl > $(BUILD)/cts/clocks.log 2>&1 || (tail -40 $(BUILD)/cts/clocks.log; exit 1)
 	@cat $(REPORTS)/4_cts_slack.txt $(BUILD)/cts/clocks.txt
 
-# Global route, judged before detailed route, then detailed route and filler cells
+# Global route, judged before detailed route, then detailed route, filler cells
+# and the inputs' hold repair on the routed layout
 # The route stops after global route if the slow corner misses setup by more
 # than a placement would be allowed to (55 ps).
 ROUTED_DEF := $(BUILD)/route/masonry_snb.def
-ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/global_route_scan.tcl flow/scan_inputs.tcl flow/report_slack.tcl
+ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/global_route_scan.tcl flow/scan_inputs.tcl flow/report_slack.tcl flow/port_hold.tcl
 $(eval $(call stamp,route,$(CTS_DEF) $(ROUTE_FILES),| $(CTS_DEF)))
 route: $(ROUTED_DEF)
 $(ROUTED_DEF): $(STAMPS)/route.hash
@@ -102,7 +103,12 @@ $(ROUTED_DEF): $(STAMPS)/route.hash
 	@awk '$$1 == "setup_wns_slow_ps" && $$2 < -55 { print "global route: setup misses by " -$$2 " ps, detailed route not started"; exit 1 }' $(REPORTS)/5_1_grt_slack.txt
 	$(ORFS) do-5_2_route > $(BUILD)/route/detail_route.log 2>&1 || (tail -40 $(BUILD)/route/detail_route.log; exit 1)
 	@grep "Number of violations" $(BUILD)/route/detail_route.log | tail -1
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route/fill.log 2>&1 || (tail -40 $(BUILD)/route/fill.log; exit 1)
+	$(ORFS) do-5_3_fillcell do-5_route.sdc > $(BUILD)/route/fill.log 2>&1 || (tail -40 $(BUILD)/route/fill.log; exit 1)
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(BUILD)/route/port_hold.sdc
+	$(ORFS) PORT_HOLD_SDC=$(CURDIR)/$(BUILD)/route/port_hold.sdc RUN_LOG_NAME_STEM=5_4_port_hold \
+	  run RUN_SCRIPT=$(CURDIR)/flow/port_hold.tcl > $(BUILD)/route/port_hold.log 2>&1 || (tail -40 $(BUILD)/route/port_hold.log; exit 1)
+	@grep "^port hold: " $(BUILD)/route/port_hold.log
+	cp $(RESULTS)/5_4_port_hold.odb $(RESULTS)/5_route.odb
 	ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT) flow/export.tcl
 
 # Final report with extracted parasitics, GDS, and the DEF and netlist for sign-off

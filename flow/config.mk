@@ -72,6 +72,12 @@ export SCAN_HOLD_SLACK_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_scan.tcl
 
+# Hold margin of the inputs on the routed layout, with an ideal driver
+# Global route's estimate of the inputs' hold was up to 20 ps above the
+# extracted layout's in run 29, and flat timing at a chip top can read hold a
+# few ps worse than the block alone.
+export PORT_HOLD_SLACK_MARGIN = 10
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_slack.tcl

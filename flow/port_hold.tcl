@@ -1,0 +1,132 @@
+# Input port hold on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set summary [open $::env(REPORTS_DIR)/port_hold.txt w]
+
+# Extract the layout and read it at each corner
+proc extract_and_read {stage} {
+  set spef $::env(RESULTS_DIR)/5_4_port_hold_$stage.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+extract_and_read before
+
+# Time the inputs without a driving cell
+# A chip top reads the block's timing model, which is written without the
+# driving cell, so the hold of each input must stand with an ideal driver.
+set ::clock_tree_built 1
+read_sdc $::env(PORT_HOLD_SDC)
+
+# Time the scan inputs as the shift mode does
+# The functional mode holds them still, but the tester shifts them at zero
+# input delay from the registers' mean clock arrival.
+unset_path_exceptions -hold -from [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}[at_mean_arrival clk_link] -min 0 [get_ports {scan_in[6]}]
+set_input_delay {*}[at_mean_arrival clk_apb] -min 0 [get_ports {scan_in[7]}]
+
+# Count the inputs under the margin
+proc report_inputs {stage} {
+  global summary
+  foreach corner {slow fast} {
+    set under 0
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $::env(PORT_HOLD_SLACK_MARGIN)] {
+      if {[get_property [get_property $path startpoint] is_port]} {
+        incr under
+      }
+    }
+    set line [format "%s_hold_%s_ps %.1f" $stage $corner [worst_slack -min -corner $corner]]
+    puts "port hold: $line, $under inputs under the margin"
+    puts $summary $line
+    puts $summary [format "%s_setup_%s_ps %.1f" $stage $corner [worst_slack -max -corner $corner]]
+    puts $summary "${stage}_inputs_under_margin_$corner $under"
+  }
+}
+report_inputs before
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/port_hold_before.rpt
+
+# Repair the ends under the margin
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(PORT_HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(ECO_HOLD_TOOL_ARGS) -verbose
+
+# Find the cells that the repair added or resized
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+puts "port hold: [dict size $changed] cells added or resized"
+puts $summary "changed_cells [dict size $changed]"
+
+# Legalize only the changed cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $padding -right $padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net of a changed cell
+set touched [dict create]
+dict for {name flag} $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "port hold: [dict size $touched] nets rerouted"
+puts $summary "rerouted_nets [dict size $touched]"
+
+# Route the touched nets
+global_route -end_incremental
+set drc_report $::env(REPORTS_DIR)/port_hold_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+if {![file exists $drc_report] || [file size $drc_report] > 0} {
+  close $summary
+  error "port hold: detailed route left violations or no report, see $drc_report"
+}
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_4_port_hold.odb
+puts "port hold: wrote 5_4_port_hold.odb"
+
+# Time the repaired layout
+extract_and_read after
+report_inputs after
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/port_hold_after.rpt
+close $summary
