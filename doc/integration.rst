@@ -234,14 +234,11 @@ Note the following when you time the block at the chip top:
   than the block on those paths.
 * Every figure of the models is an estimate, because the SRAM macros have
   typical models only (0.7 V, 25 C), derated by 10% at both corners.
-* Without a driving cell, the block's worst hold path misses by 6.0 ps at the
-  fast corner, with zero input delay (run 30's fast model session, from
-  ``s_axi_wdata[75]`` to ``u_axi_slave.u_w_buffer.spare[92]``, whose flop is
-  clocked 29 ps after the registers' mean). It met with 1.8 ps in run 28 and
-  was 0.6 ps short in run 25. The block's sign-off assumes a BUFx2 cell as
-  driver, with which the same path meets with 9.2 ps, and the model's hold
-  arcs ask the top for the same. Drive the AXI inputs from a register and a
-  buffer, as the port budget of 450 ps assumes.
+* The inputs' hold is repaired on the routed layout without a driving cell,
+  to 10 ps at both corners. An input that changes at the registers' mean clock
+  arrival therefore meets hold however strong its driver is. The fast model's
+  session, which has no driving cell, reads +11.7 ps as its worst hold
+  (run 31).
 
 The ASAP7 extraction rules hold one set of parasitics, so the slow and the fast
 SPEF come from the same extraction. Read each at its own corner.
