@@ -679,54 +679,25 @@ module snb_tb;
       endcase
     endtask
 
-    // Service interrupts
+    // Service one interrupt
     task isr();
       logic [31:0] status;
-      foreach (irq_seen[i])
-        irq_seen[i] = 0;
-      forever begin
-        while (!(software_on && apb_irq === 1'b1 && rst_apb_n === 1'b1))
-          @(posedge clk_apb);
-        apb_read(REG_IRQ_STATUS, status);
-        if (status != 0)
-          apb_write(REG_IRQ_STATUS, status);
-        for (int i = 0; i < 7; i++)
-          if (status[i])
-            irq_seen[i]++;
-        if (status[IRQ_ERROR]) begin
-          apb_read(REG_ERR_INFO, err_info_seen);
-          note($sformatf("software: error interrupt, ERR_INFO %08h", err_info_seen));
-          check(irq_seen[IRQ_ERROR] <= errors_expected, $sformatf("software: unexpected error, ERR_INFO %08h", err_info_seen));
-        end
-        if (status[IRQ_MBX_RX]) begin
-          logic [31:0] mailbox;
-          apb_read(REG_MBX_RX_CTRL, mailbox);
-          if (mailbox[0])
-            mailbox_waiting++;
-        end
-        repeat (2)
-          @(posedge clk_apb);
+      apb_read(REG_IRQ_STATUS, status);
+      if (status != 0)
+        apb_write(REG_IRQ_STATUS, status);
+      for (int i = 0; i < 7; i++)
+        if (status[i])
+          irq_seen[i]++;
+      if (status[IRQ_ERROR]) begin
+        apb_read(REG_ERR_INFO, err_info_seen);
+        note($sformatf("software: error interrupt, ERR_INFO %08h", err_info_seen));
+        check(irq_seen[IRQ_ERROR] <= errors_expected, $sformatf("software: unexpected error, ERR_INFO %08h", err_info_seen));
       end
-    endtask
-
-    // Run the firmware
-    task firmware();
-      forever begin
-        while (!(software_on && rst_apb_n === 1'b1 && (signature_owed > 0 || mailbox_waiting > mailbox_served)))
-          @(posedge clk_apb);
-        if (signature_owed > 0) begin
-          while (irq_seen[IRQ_LINK_RESET] <= link_resets_served && !signature_any)
-            @(posedge clk_apb);
-          if (irq_seen[IRQ_LINK_RESET] > link_resets_served)
-            link_resets_served++;
-          signature_any = 0;
-          wait_status_clear(ST_DRAIN, "DRAIN clear before the signature");
-          send_d2h(8'h50, 8'h01, 16'h0001, 24'h000001);
-          signature_owed--;
-        end else begin
-          serve_mailbox();
-          mailbox_served++;
-        end
+      if (status[IRQ_MBX_RX]) begin
+        logic [31:0] mailbox;
+        apb_read(REG_MBX_RX_CTRL, mailbox);
+        if (mailbox[0])
+          mailbox_waiting++;
       end
     endtask
 
@@ -2149,6 +2120,43 @@ module snb_tb;
 
   bench_runs runs;
 
+  // Keep the idle waits of the software loops in module tasks. The simulator wakes a process that waits inside a
+  // class method in every evaluation pass of every time step, and a module process only on its own clock edge.
+
+  // Service interrupts
+  task automatic service_interrupts();
+    foreach (irq_seen[i])
+      irq_seen[i] = 0;
+    forever begin
+      while (!(software_on && apb_irq === 1'b1 && rst_apb_n === 1'b1))
+        @(posedge clk_apb);
+      runs.isr();
+      repeat (2)
+        @(posedge clk_apb);
+    end
+  endtask
+
+  // Run the firmware
+  task automatic firmware();
+    forever begin
+      while (!(software_on && rst_apb_n === 1'b1 && (signature_owed > 0 || mailbox_waiting > mailbox_served)))
+        @(posedge clk_apb);
+      if (signature_owed > 0) begin
+        while (irq_seen[IRQ_LINK_RESET] <= link_resets_served && !signature_any)
+          @(posedge clk_apb);
+        if (irq_seen[IRQ_LINK_RESET] > link_resets_served)
+          link_resets_served++;
+        signature_any = 0;
+        runs.wait_status_clear(ST_DRAIN, "DRAIN clear before the signature");
+        runs.send_d2h(8'h50, 8'h01, 16'h0001, 24'h000001);
+        signature_owed--;
+      end else begin
+        runs.serve_mailbox();
+        mailbox_served++;
+      end
+    end
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
@@ -2158,8 +2166,8 @@ module snb_tb;
     model.staging_pages = NUM_PAGES;
     runs = new;
     fork
-      runs.isr();
-      runs.firmware();
+      service_interrupts();
+      firmware();
       runs.watchdog();
     join_none
     note($sformatf("run %s, seed %0d, core period %0.3f ns, %0d staging pages", test_name, seed, core_period, NUM_PAGES));
