@@ -319,13 +319,14 @@ module snb_host
 
   // Drop queued commands not yet sent, as a host does once it sees an NCQ error.
   function automatic void drop_unsent();
-    request_t kept[$];
-    foreach (requests[i])
-      if (requests[i].queued && !requests[i].refused)
+    int unsigned i;
+    i = 0;
+    while (i < requests.size())
+      if (requests[i].queued && !requests[i].refused) begin
         model.retire(requests[i].cmd.tag, 1);
-      else
-        kept.push_back(requests[i]);
-    requests = kept;
+        requests.delete(i);
+      end else
+        i++;
   endfunction
 
   function automatic string tag_text(int unsigned tag);
@@ -438,7 +439,7 @@ module snb_host
     end
   endfunction
 
-  function automatic void on_d2h(logic [31:0] f[$]);
+  function automatic void on_d2h(const ref logic [31:0] f[$]);
     logic [7:0] status;
     logic [7:0] error;
     status = f[0][23:16];
@@ -479,7 +480,7 @@ module snb_host
     end
   endfunction
 
-  function automatic void on_setup(logic [31:0] f[$]);
+  function automatic void on_setup(const ref logic [31:0] f[$]);
     int unsigned tag;
     bit read;
     longint unsigned offset;
@@ -519,7 +520,7 @@ module snb_host
     phase_frame_queued = 0;
   endfunction
 
-  function automatic void on_activate(logic [31:0] f[$]);
+  function automatic void on_activate(const ref logic [31:0] f[$]);
     activate_count++;
     check(f[0] == 32'h0000_0039, $sformatf("host: DMA Activate DWORD %08h", f[0]));
     if (!phase_open || !phase_write) begin
@@ -537,7 +538,7 @@ module snb_host
     phase_activated = 1;
   endfunction
 
-  function automatic bit on_data(logic [31:0] f[$]);
+  function automatic bit on_data(const ref logic [31:0] f[$]);
     int unsigned words;
     logic [31:0] expected;
     words = f.size() - 1;
@@ -580,7 +581,7 @@ module snb_host
     return link_bytes[phase_tag] == longint'(model.command[phase_tag].sectors) * SECTOR_BYTES;
   endfunction
 
-  function automatic void on_sdb(logic [31:0] f[$]);
+  function automatic void on_sdb(const ref logic [31:0] f[$]);
     bit err;
     logic [31:0] bits;
     err = f[0][16];
@@ -610,7 +611,7 @@ module snb_host
       end
   endfunction
 
-  function automatic void on_pio_setup(logic [31:0] f[$]);
+  function automatic void on_pio_setup(const ref logic [31:0] f[$]);
     frame out;
     pio_setup_count++;
     if (awaiting_response && current.response == RESPONSE_PIO_OUT) begin
@@ -639,7 +640,7 @@ module snb_host
   endfunction
 
   // Decode a received frame
-  function automatic int receive_frame(logic [31:0] f[$]);
+  function automatic int receive_frame(const ref logic [31:0] f[$]);
     int tag_done;
     int expected_length;
     tag_done = -1;
