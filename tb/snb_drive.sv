@@ -290,33 +290,6 @@ module snb_drive
     return model.part_open[tag] || (model.live[tag] && model.parts_submitted[tag] > 0 && !model.drive_done[tag] && !model.drive_failed[tag]);
   endfunction
 
-  // Allow one larger command at a time with offsets off, from the doorbell that submits its SQE
-  function automatic void check_larger(command c);
-    string state;
-    if (c.flush || c.cid >= NUM_TAGS || model.buffer_offsets)
-      return;
-    if (model.fits_pages(c.cid)) begin
-      if (larger_tag == int'(c.cid))
-        larger_tag = -1;
-      return;
-    end
-    if (larger_tag >= 0 && larger_tag != int'(c.cid)) begin
-      if (larger_busy(larger_tag) && model.part_open[larger_tag])
-        state = "its CQE not yet taken";
-      else if (larger_busy(larger_tag))
-        state = "parts still to submit";
-      else if (larger_end >= rung[c.slot])
-        state = $sformatf("its last CQE taken %0d cycles after the doorbell", larger_end - rung[c.slot]);
-      else
-        state = "";
-      if (state != "")
-        fail($sformatf("drive: SQE slot %0d of the larger command on tag %0d fetched while the larger command on tag %0d was at the drive (%s)",
-                       c.slot, c.cid, larger_tag, state));
-    end
-    larger_tag = c.cid;
-    larger_end = 0;
-  endfunction
-
   // The command's SQE and PRP list have been read
   function automatic bit listed(int unsigned cid);
     return active.exists(cid) && active[cid].scheduled;
@@ -360,303 +333,6 @@ module snb_drive
       ar_ring.push_back(b);
   endfunction
 
-  function automatic void data_burst(command c, int unsigned chunk, int unsigned offset, int unsigned bytes, bit write_channel,
-                                     int expect_response = EXPECT_OKAY);
-    burst b;
-    b = new_burst(KIND_DATA, write_channel, c.chunk_address[chunk][39:0] + offset, (bytes + 15) / 16, c.cid[3:0]);
-    b.cmd = c;
-    b.byte_in_part = chunk * CHUNK_BYTES + offset;
-    b.expect_response = expect_response;
-    c.plan.push_back(b);
-  endfunction
-
-  // Plan a command's bursts
-  function automatic void plan_command(command c);
-    int unsigned size;
-    int unsigned chunk_bytes;
-    bit channel;
-    size = burst_sizes[$urandom_range(0, burst_sizes.size() - 1)];
-    channel = !c.write;
-    for (int unsigned k = 0; k < c.chunks; k++) begin
-      chunk_bytes = (c.bytes - k * CHUNK_BYTES > CHUNK_BYTES) ? CHUNK_BYTES : c.bytes - k * CHUNK_BYTES;
-      for (int unsigned offset = 0; offset < chunk_bytes; offset += size)
-        data_burst(c, k, offset, (chunk_bytes - offset > size) ? size : chunk_bytes - offset, channel);
-    end
-    case (c.inject)
-      INJECT_CQE_EARLY: begin
-        while (c.plan.size() > 0 && c.plan[c.plan.size() - 1].byte_in_part >= CHUNK_BYTES)
-          void'(c.plan.pop_back());
-      end
-      INJECT_PARTIAL_STROBE: begin
-        c.plan.delete();
-        data_burst(c, 0, 0, (c.bytes > CHUNK_BYTES) ? CHUNK_BYTES : c.bytes, channel, EXPECT_SLVERR);
-        c.plan[0].strobe_beat = partial_beat;
-        c.plan[0].strobe_beat_mask = 16'hFFF7;
-        partial_lba = c.sqe.slba;
-      end
-      INJECT_BEYOND_PART: begin
-        c.plan.delete();
-        for (int unsigned k = 0; k + 1 < c.chunks; k++)
-          data_burst(c, k, 0, CHUNK_BYTES, channel);
-        data_burst(c, c.chunks - 1, 0, CHUNK_BYTES, channel, EXPECT_SLVERR);
-      end
-      INJECT_NEXT_CHUNK_EARLY: begin
-        c.plan.delete();
-        data_burst(c, 0, 0, 1024, channel);
-        data_burst(c, 1, 0, 1024, channel, EXPECT_SLVERR);
-      end
-      INJECT_CHUNK_TOO_FAR: begin
-        c.plan.delete();
-        data_burst(c, 0, 0, CHUNK_BYTES, channel);
-        data_burst(c, 2, 0, CHUNK_BYTES, channel, EXPECT_SLVERR);
-      end
-      INJECT_CHUNK_AGAIN: begin
-        c.plan.delete();
-        data_burst(c, 0, 0, CHUNK_BYTES, channel);
-        data_burst(c, 0, 0, 256, channel, EXPECT_SLVERR);
-      end
-      INJECT_DIRECTION: begin
-        c.plan.delete();
-        data_burst(c, 0, 0, 1024, !channel, EXPECT_SLVERR);
-      end
-      default: ;
-    endcase
-  endfunction
-
-  function automatic void start_command(command c);
-    plan_command(c);
-    c.addressing = 1;
-    if (c.write)
-      ar_commands.push_back(c);
-    else
-      aw_commands.push_back(c);
-  endfunction
-
-  function automatic void schedule_start(command c);
-    c.start_cycle = cycle + pick_delay(address_delay_max);
-    c.scheduled = 1;
-  endfunction
-
-  // Take and check an SQE
-  function automatic void take_sqe(burst b);
-    logic [511:0] raw;
-    command c;
-    for (int i = 0; i < 4; i++)
-      raw[128*i +: 128] = b.rbeats[i];
-    c = new;
-    c.sqe = decode_sqe(raw);
-    c.slot = b.slot;
-    c.cid = c.sqe.cid;
-    sqes++;
-    sqe_cycle_of[c.cid] = cycle;
-    address_cycles[c.cid].delete();
-    last_slot = b.slot;
-    last_sqe_beats = b.rbeats;
-    sq_head = (b.slot + 1) % 64;
-    model.check_sqe(c.sqe, b.slot);
-    if (active.exists(c.cid)) begin
-      fail($sformatf("drive: SQE slot %0d reuses identifier %0d, which is still at the drive", b.slot, c.cid));
-      return;
-    end
-    check_larger(c);
-    c.flush = (c.sqe.opcode == NVME_FLUSH);
-    c.write = (c.sqe.opcode == NVME_WRITE);
-    c.bytes = (c.sqe.nlb + 1) * SECTOR_BYTES;
-    c.chunks = c.flush ? 0 : chunks_of(c.bytes);
-    c.held = hold_new;
-    c.cqe_held = hold_cqe.exists(c.cid);
-    hold_cqe.delete(c.cid);
-    c.failed = 0;
-    c.completing = 0;
-    c.addressing = 0;
-    c.addressing_done = 0;
-    c.bursts_open = 0;
-    c.scheduled = 0;
-    c.cqe_cycle = 0;
-    c.start_cycle = 0;
-    c.inject = inject_kind.exists(c.cid) ? inject_kind[c.cid] : INJECT_NONE;
-    c.inject_status = inject_status_of.exists(c.cid) ? inject_status_of[c.cid] : 0;
-    inject_kind.delete(c.cid);
-    active[c.cid] = c;
-    if (c.flush) begin
-      c.addressing_done = 1;
-      return;
-    end
-    if (c.chunks > 16) begin
-      fail($sformatf("drive: SQE slot %0d moves %0d bytes, more than one part", b.slot, c.bytes));
-      c.chunks = 16;
-    end
-    c.chunk_address[0] = c.sqe.prp1;
-    if (c.chunks == 2)
-      c.chunk_address[1] = c.sqe.prp2;
-    if (c.chunks > 2) begin
-      burst list;
-      list = new_burst(KIND_PRP, 0, c.sqe.prp2[39:0], (c.chunks - 1 + 1) / 2, 4'hD);
-      list.cmd = c;
-      ar_ring.push_back(list);
-    end else
-      schedule_start(c);
-  endfunction
-
-  function automatic void take_prp_list(burst b);
-    command c;
-    logic [63:0] entry;
-    c = b.cmd;
-    for (int unsigned i = 0; i + 1 < c.chunks; i++) begin
-      entry = b.rbeats[i / 2][64 * (i % 2) +: 64];
-      check(entry == model.prp_entry(c.cid, i), $sformatf("drive: PRP list of tag %0d entry %0d is %0h, expected %0h", c.cid, i,
-                                                           entry, model.prp_entry(c.cid, i)));
-      c.chunk_address[i + 1] = entry;
-    end
-    schedule_start(c);
-  endfunction
-
-  // Finish a data burst
-  function automatic void data_burst_done(burst b, logic [1:0] response);
-    command c;
-    c = b.cmd;
-    c.bursts_open--;
-    if (b.expect_response == EXPECT_SLVERR)
-      check(response == RESP_SLVERR, $sformatf("drive: injected access of tag %0d at %0h got response %0d, expected SLVERR", c.cid,
-                                               b.address, response));
-    else if (response != RESP_OKAY && !abort_window)
-      fail($sformatf("drive: %s burst of tag %0d at %0h (%0d beats) got response %0d", b.write ? "write" : "read", c.cid, b.address,
-                     b.beats, response));
-    if (response != RESP_OKAY) begin
-      slverr_bursts++;
-      c.failed = 1;
-      c.plan.delete();
-    end
-  endfunction
-
-  function automatic void finish_read_burst(burst b, logic [1:0] response);
-    scan_due = 1;
-    b.done = 1;
-    case (b.kind)
-      KIND_SQE: begin
-        check(response == RESP_OKAY, $sformatf("drive: SQE read of slot %0d got response %0d", b.slot, response));
-        if (response == RESP_OKAY)
-          take_sqe(b);
-      end
-      KIND_PRP: begin
-        check(response == RESP_OKAY, $sformatf("drive: PRP list read of tag %0d got response %0d", b.cmd.cid, response));
-        if (response == RESP_OKAY)
-          take_prp_list(b);
-        else begin
-          b.cmd.failed = 1;
-          b.cmd.addressing_done = 1;
-        end
-      end
-      KIND_DATA: begin
-        if (response == RESP_OKAY && b.expect_response != EXPECT_SLVERR)
-          for (int unsigned i = 0; i < b.beats; i++)
-            model.check_write_beat(b.cmd.cid, b.byte_in_part + 16 * i, b.rbeats[i]);
-        data_burst_done(b, response);
-      end
-      KIND_PROBE: begin
-        probes_done++;
-        if (b.first)
-          first_access_response = response;
-        if (b.expect_response != EXPECT_ANY)
-          check(response == (b.expect_response == EXPECT_SLVERR ? RESP_SLVERR : RESP_OKAY),
-                $sformatf("drive: probe read at %0h got response %0d, expected %s", b.address, response,
-                          b.expect_response == EXPECT_SLVERR ? "SLVERR" : "OKAY"));
-        for (int unsigned i = 0; i < b.compare.size() && i < b.rbeats.size(); i++)
-          check(b.rbeats[i] == b.compare[i], $sformatf("drive: probe read at %0h beat %0d is %032h, expected %032h", b.address, i,
-                                                       b.rbeats[i], b.compare[i]));
-      end
-      default: ;
-    endcase
-  endfunction
-
-  function automatic void finish_write_burst(burst b, logic [1:0] response);
-    scan_due = 1;
-    b.done = 1;
-    case (b.kind)
-      KIND_CQE:
-        check(response == RESP_OKAY, $sformatf("drive: CQE write to slot %0d got response %0d", b.slot, response));
-      KIND_DATA:
-        data_burst_done(b, response);
-      KIND_PROBE: begin
-        probes_done++;
-        if (b.expect_response != EXPECT_ANY)
-          check(response == (b.expect_response == EXPECT_SLVERR ? RESP_SLVERR : RESP_OKAY),
-                $sformatf("drive: probe write at %0h got response %0d, expected %s", b.address, response,
-                          b.expect_response == EXPECT_SLVERR ? "SLVERR" : "OKAY"));
-      end
-      default: ;
-    endcase
-  endfunction
-
-  // Post a CQE
-  function automatic void post_cqe(command c);
-    burst b;
-    logic [14:0] status;
-    logic [127:0] entry;
-    if (((cq_tail - cq_head) & 63) == 63)
-      fail("drive: CQ ring full; the block has not rung the CQ head");
-    if (c.failed)
-      status = STATUS_TRANSFER_ERROR;
-    else if (c.inject != INJECT_NONE)
-      status = c.inject_status;
-    else
-      status = 0;
-    entry = {status, cq_phase, 16'(c.cid), 16'h0, 16'(sq_head), 32'h0, 32'h0};
-    b = new_burst(KIND_CQE, 1, model.cq_base + 40'(cq_tail * 16), 1, 4'hC);
-    b.cmd = c;
-    b.slot = cq_tail;
-    b.wbeats.push_back(entry);
-    last_cqe_beats = b.wbeats;
-    aw_ring.push_back(b);
-    sq_reported = sq_head;
-    cq_tail = (cq_tail + 1) % 64;
-    if (cq_tail == 0)
-      cq_phase = !cq_phase;
-    c.completing = 1;
-  endfunction
-
-  // Retire a written CQE
-  function automatic void cqe_written(burst b);
-    command c;
-    logic [14:0] status;
-    c = b.cmd;
-    status = b.wbeats[0][127:113];
-    completions++;
-    if (status != 0)
-      error_completions++;
-    if (c.flush) begin
-      flushes++;
-      last_flush_status = status;
-    end else
-      model.drive_complete(c.cid, status == 0);
-    if (int'(c.cid) == larger_tag && !larger_busy(c.cid))
-      larger_end = cycle;
-    active.delete(c.cid);
-    last_progress = $realtime;
-  endfunction
-
-  function automatic void take_doorbell(logic queue, logic [5:0] value);
-    int unsigned added;
-    if (queue == 0) begin
-      added = (value - sq_tail) & 63;
-      check(added > 0, $sformatf("drive: SQ tail doorbell %0d adds no entry", value));
-      check(((value - sq_reported) & 63) <= 33, $sformatf("drive: SQ tail %0d leaves %0d slots in use past head %0d", value,
-                                                           (value - sq_reported) & 63, sq_reported));
-      for (int unsigned i = 0; i < added; i++) begin
-        rung[(sq_tail + i) % 64] = cycle;
-        fetch_slot.push_back((sq_tail + i) % 64);
-        fetch_due.push_back(cycle + pick_delay(sqe_delay_max));
-      end
-      sq_tail = value;
-    end else begin
-      added = (value - cq_head) & 63;
-      check(added > 0 && added <= ((cq_tail - cq_head) & 63), $sformatf("drive: CQ head doorbell %0d with head %0d and tail %0d", value,
-                                                                       cq_head, cq_tail));
-      cq_head = value;
-    end
-    last_progress = $realtime;
-  endfunction
-
   function automatic void reset_state();
     scan_due = 1;
     active.delete();
@@ -691,7 +367,6 @@ module snb_drive
     command c;
     burst b;
     index = -1;
-    scan_due = 1;
     if (write_channel) begin
       for (int i = 0; i < aw_commands.size(); i++)
         if (!aw_commands[i].held) begin
@@ -713,6 +388,9 @@ module snb_drive
         return null;
       c = ar_commands[index];
     end
+
+    // Rescan the commands only when one of them changes
+    scan_due = 1;
     b = (c.plan.size() > 0) ? c.plan.pop_front() : null;
     if (b != null)
       c.bursts_open++;
@@ -726,20 +404,349 @@ module snb_drive
     return b;
   endfunction
 
-  // Fill write beats from the media
-  function automatic void fill_from_media(burst b);
-    longint unsigned lba;
-    int unsigned offset;
-    b.wbeats.delete();
-    for (int unsigned i = 0; i < b.beats; i++) begin
-      offset = b.byte_in_part + 16 * i;
-      lba = b.cmd.sqe.slba + offset / SECTOR_BYTES;
-      if (b.expect_response == EXPECT_SLVERR && i == b.strobe_beat && b.strobe_beat_mask != '1)
-        b.wbeats.push_back(128'hDEAD_BEEF_0BAD_F00D_DEAD_BEEF_0BAD_F00D);
+  // Work on an SQE, a finished burst, a doorbell or a CQE, kept in a class so that the channel process calls it out of
+  // line. Inlined into that process, these functions set up all of their locals in every cycle.
+  class handlers;
+
+    // Allow one larger command at a time with offsets off, from the doorbell that submits its SQE
+    static function void check_larger(command c);
+      string state;
+      if (c.flush || c.cid >= NUM_TAGS || model.buffer_offsets)
+        return;
+      if (model.fits_pages(c.cid)) begin
+        if (larger_tag == int'(c.cid))
+          larger_tag = -1;
+        return;
+      end
+      if (larger_tag >= 0 && larger_tag != int'(c.cid)) begin
+        if (larger_busy(larger_tag) && model.part_open[larger_tag])
+          state = "its CQE not yet taken";
+        else if (larger_busy(larger_tag))
+          state = "parts still to submit";
+        else if (larger_end >= rung[c.slot])
+          state = $sformatf("its last CQE taken %0d cycles after the doorbell", larger_end - rung[c.slot]);
+        else
+          state = "";
+        if (state != "")
+          fail($sformatf("drive: SQE slot %0d of the larger command on tag %0d fetched while the larger command on tag %0d was at the drive (%s)",
+                         c.slot, c.cid, larger_tag, state));
+      end
+      larger_tag = c.cid;
+      larger_end = 0;
+    endfunction
+
+    static function void data_burst(command c, int unsigned chunk, int unsigned offset, int unsigned bytes, bit write_channel,
+                                    int expect_response = EXPECT_OKAY);
+      burst b;
+      b = new_burst(KIND_DATA, write_channel, c.chunk_address[chunk][39:0] + offset, (bytes + 15) / 16, c.cid[3:0]);
+      b.cmd = c;
+      b.byte_in_part = chunk * CHUNK_BYTES + offset;
+      b.expect_response = expect_response;
+      c.plan.push_back(b);
+    endfunction
+
+    // Plan a command's bursts
+    static function void plan_command(command c);
+      int unsigned size;
+      int unsigned chunk_bytes;
+      bit channel;
+      size = burst_sizes[$urandom_range(0, burst_sizes.size() - 1)];
+      channel = !c.write;
+      for (int unsigned k = 0; k < c.chunks; k++) begin
+        chunk_bytes = (c.bytes - k * CHUNK_BYTES > CHUNK_BYTES) ? CHUNK_BYTES : c.bytes - k * CHUNK_BYTES;
+        for (int unsigned offset = 0; offset < chunk_bytes; offset += size)
+          data_burst(c, k, offset, (chunk_bytes - offset > size) ? size : chunk_bytes - offset, channel);
+      end
+      case (c.inject)
+        INJECT_CQE_EARLY: begin
+          while (c.plan.size() > 0 && c.plan[c.plan.size() - 1].byte_in_part >= CHUNK_BYTES)
+            void'(c.plan.pop_back());
+        end
+        INJECT_PARTIAL_STROBE: begin
+          c.plan.delete();
+          data_burst(c, 0, 0, (c.bytes > CHUNK_BYTES) ? CHUNK_BYTES : c.bytes, channel, EXPECT_SLVERR);
+          c.plan[0].strobe_beat = partial_beat;
+          c.plan[0].strobe_beat_mask = 16'hFFF7;
+          partial_lba = c.sqe.slba;
+        end
+        INJECT_BEYOND_PART: begin
+          c.plan.delete();
+          for (int unsigned k = 0; k + 1 < c.chunks; k++)
+            data_burst(c, k, 0, CHUNK_BYTES, channel);
+          data_burst(c, c.chunks - 1, 0, CHUNK_BYTES, channel, EXPECT_SLVERR);
+        end
+        INJECT_NEXT_CHUNK_EARLY: begin
+          c.plan.delete();
+          data_burst(c, 0, 0, 1024, channel);
+          data_burst(c, 1, 0, 1024, channel, EXPECT_SLVERR);
+        end
+        INJECT_CHUNK_TOO_FAR: begin
+          c.plan.delete();
+          data_burst(c, 0, 0, CHUNK_BYTES, channel);
+          data_burst(c, 2, 0, CHUNK_BYTES, channel, EXPECT_SLVERR);
+        end
+        INJECT_CHUNK_AGAIN: begin
+          c.plan.delete();
+          data_burst(c, 0, 0, CHUNK_BYTES, channel);
+          data_burst(c, 0, 0, 256, channel, EXPECT_SLVERR);
+        end
+        INJECT_DIRECTION: begin
+          c.plan.delete();
+          data_burst(c, 0, 0, 1024, !channel, EXPECT_SLVERR);
+        end
+        default: ;
+      endcase
+    endfunction
+
+    static function void start_command(command c);
+      plan_command(c);
+      c.addressing = 1;
+      if (c.write)
+        ar_commands.push_back(c);
       else
-        b.wbeats.push_back(model.media_beat(lba, offset % SECTOR_BYTES));
-    end
-  endfunction
+        aw_commands.push_back(c);
+    endfunction
+
+    static function void schedule_start(command c);
+      c.start_cycle = cycle + pick_delay(address_delay_max);
+      c.scheduled = 1;
+    endfunction
+
+    // Take and check an SQE
+    static function void take_sqe(burst b);
+      logic [511:0] raw;
+      command c;
+      for (int i = 0; i < 4; i++)
+        raw[128*i +: 128] = b.rbeats[i];
+      c = new;
+      c.sqe = decode_sqe(raw);
+      c.slot = b.slot;
+      c.cid = c.sqe.cid;
+      sqes++;
+      sqe_cycle_of[c.cid] = cycle;
+      address_cycles[c.cid].delete();
+      last_slot = b.slot;
+      last_sqe_beats = b.rbeats;
+      sq_head = (b.slot + 1) % 64;
+      model.check_sqe(c.sqe, b.slot);
+      if (active.exists(c.cid)) begin
+        fail($sformatf("drive: SQE slot %0d reuses identifier %0d, which is still at the drive", b.slot, c.cid));
+        return;
+      end
+      check_larger(c);
+      c.flush = (c.sqe.opcode == NVME_FLUSH);
+      c.write = (c.sqe.opcode == NVME_WRITE);
+      c.bytes = (c.sqe.nlb + 1) * SECTOR_BYTES;
+      c.chunks = c.flush ? 0 : chunks_of(c.bytes);
+      c.held = hold_new;
+      c.cqe_held = hold_cqe.exists(c.cid);
+      hold_cqe.delete(c.cid);
+      c.failed = 0;
+      c.completing = 0;
+      c.addressing = 0;
+      c.addressing_done = 0;
+      c.bursts_open = 0;
+      c.scheduled = 0;
+      c.cqe_cycle = 0;
+      c.start_cycle = 0;
+      c.inject = inject_kind.exists(c.cid) ? inject_kind[c.cid] : INJECT_NONE;
+      c.inject_status = inject_status_of.exists(c.cid) ? inject_status_of[c.cid] : 0;
+      inject_kind.delete(c.cid);
+      active[c.cid] = c;
+      if (c.flush) begin
+        c.addressing_done = 1;
+        return;
+      end
+      if (c.chunks > 16) begin
+        fail($sformatf("drive: SQE slot %0d moves %0d bytes, more than one part", b.slot, c.bytes));
+        c.chunks = 16;
+      end
+      c.chunk_address[0] = c.sqe.prp1;
+      if (c.chunks == 2)
+        c.chunk_address[1] = c.sqe.prp2;
+      if (c.chunks > 2) begin
+        burst list;
+        list = new_burst(KIND_PRP, 0, c.sqe.prp2[39:0], (c.chunks - 1 + 1) / 2, 4'hD);
+        list.cmd = c;
+        ar_ring.push_back(list);
+      end else
+        schedule_start(c);
+    endfunction
+
+    static function void take_prp_list(burst b);
+      command c;
+      logic [63:0] entry;
+      c = b.cmd;
+      for (int unsigned i = 0; i + 1 < c.chunks; i++) begin
+        entry = b.rbeats[i / 2][64 * (i % 2) +: 64];
+        check(entry == model.prp_entry(c.cid, i), $sformatf("drive: PRP list of tag %0d entry %0d is %0h, expected %0h", c.cid, i,
+                                                             entry, model.prp_entry(c.cid, i)));
+        c.chunk_address[i + 1] = entry;
+      end
+      schedule_start(c);
+    endfunction
+
+    // Finish a data burst
+    static function void data_burst_done(burst b, logic [1:0] response);
+      command c;
+      c = b.cmd;
+      c.bursts_open--;
+      if (b.expect_response == EXPECT_SLVERR)
+        check(response == RESP_SLVERR, $sformatf("drive: injected access of tag %0d at %0h got response %0d, expected SLVERR", c.cid,
+                                                 b.address, response));
+      else if (response != RESP_OKAY && !abort_window)
+        fail($sformatf("drive: %s burst of tag %0d at %0h (%0d beats) got response %0d", b.write ? "write" : "read", c.cid, b.address,
+                       b.beats, response));
+      if (response != RESP_OKAY) begin
+        slverr_bursts++;
+        c.failed = 1;
+        c.plan.delete();
+      end
+    endfunction
+
+    static function void finish_read_burst(burst b, logic [1:0] response);
+      scan_due = 1;
+      b.done = 1;
+      case (b.kind)
+        KIND_SQE: begin
+          check(response == RESP_OKAY, $sformatf("drive: SQE read of slot %0d got response %0d", b.slot, response));
+          if (response == RESP_OKAY)
+            take_sqe(b);
+        end
+        KIND_PRP: begin
+          check(response == RESP_OKAY, $sformatf("drive: PRP list read of tag %0d got response %0d", b.cmd.cid, response));
+          if (response == RESP_OKAY)
+            take_prp_list(b);
+          else begin
+            b.cmd.failed = 1;
+            b.cmd.addressing_done = 1;
+          end
+        end
+        KIND_DATA: begin
+          if (response == RESP_OKAY && b.expect_response != EXPECT_SLVERR)
+            for (int unsigned i = 0; i < b.beats; i++)
+              model.check_write_beat(b.cmd.cid, b.byte_in_part + 16 * i, b.rbeats[i]);
+          data_burst_done(b, response);
+        end
+        KIND_PROBE: begin
+          probes_done++;
+          if (b.first)
+            first_access_response = response;
+          if (b.expect_response != EXPECT_ANY)
+            check(response == (b.expect_response == EXPECT_SLVERR ? RESP_SLVERR : RESP_OKAY),
+                  $sformatf("drive: probe read at %0h got response %0d, expected %s", b.address, response,
+                            b.expect_response == EXPECT_SLVERR ? "SLVERR" : "OKAY"));
+          for (int unsigned i = 0; i < b.compare.size() && i < b.rbeats.size(); i++)
+            check(b.rbeats[i] == b.compare[i], $sformatf("drive: probe read at %0h beat %0d is %032h, expected %032h", b.address, i,
+                                                         b.rbeats[i], b.compare[i]));
+        end
+        default: ;
+      endcase
+    endfunction
+
+    static function void finish_write_burst(burst b, logic [1:0] response);
+      scan_due = 1;
+      b.done = 1;
+      case (b.kind)
+        KIND_CQE:
+          check(response == RESP_OKAY, $sformatf("drive: CQE write to slot %0d got response %0d", b.slot, response));
+        KIND_DATA:
+          data_burst_done(b, response);
+        KIND_PROBE: begin
+          probes_done++;
+          if (b.expect_response != EXPECT_ANY)
+            check(response == (b.expect_response == EXPECT_SLVERR ? RESP_SLVERR : RESP_OKAY),
+                  $sformatf("drive: probe write at %0h got response %0d, expected %s", b.address, response,
+                            b.expect_response == EXPECT_SLVERR ? "SLVERR" : "OKAY"));
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Post a CQE
+    static function void post_cqe(command c);
+      burst b;
+      logic [14:0] status;
+      logic [127:0] entry;
+      if (((cq_tail - cq_head) & 63) == 63)
+        fail("drive: CQ ring full; the block has not rung the CQ head");
+      if (c.failed)
+        status = STATUS_TRANSFER_ERROR;
+      else if (c.inject != INJECT_NONE)
+        status = c.inject_status;
+      else
+        status = 0;
+      entry = {status, cq_phase, 16'(c.cid), 16'h0, 16'(sq_head), 32'h0, 32'h0};
+      b = new_burst(KIND_CQE, 1, model.cq_base + 40'(cq_tail * 16), 1, 4'hC);
+      b.cmd = c;
+      b.slot = cq_tail;
+      b.wbeats.push_back(entry);
+      last_cqe_beats = b.wbeats;
+      aw_ring.push_back(b);
+      sq_reported = sq_head;
+      cq_tail = (cq_tail + 1) % 64;
+      if (cq_tail == 0)
+        cq_phase = !cq_phase;
+      c.completing = 1;
+    endfunction
+
+    // Retire a written CQE
+    static function void cqe_written(burst b);
+      command c;
+      logic [14:0] status;
+      c = b.cmd;
+      status = b.wbeats[0][127:113];
+      completions++;
+      if (status != 0)
+        error_completions++;
+      if (c.flush) begin
+        flushes++;
+        last_flush_status = status;
+      end else
+        model.drive_complete(c.cid, status == 0);
+      if (int'(c.cid) == larger_tag && !larger_busy(c.cid))
+        larger_end = cycle;
+      active.delete(c.cid);
+      last_progress = $realtime;
+    endfunction
+
+    static function void take_doorbell(logic queue, logic [5:0] value);
+      int unsigned added;
+      if (queue == 0) begin
+        added = (value - sq_tail) & 63;
+        check(added > 0, $sformatf("drive: SQ tail doorbell %0d adds no entry", value));
+        check(((value - sq_reported) & 63) <= 33, $sformatf("drive: SQ tail %0d leaves %0d slots in use past head %0d", value,
+                                                             (value - sq_reported) & 63, sq_reported));
+        for (int unsigned i = 0; i < added; i++) begin
+          rung[(sq_tail + i) % 64] = cycle;
+          fetch_slot.push_back((sq_tail + i) % 64);
+          fetch_due.push_back(cycle + pick_delay(sqe_delay_max));
+        end
+        sq_tail = value;
+      end else begin
+        added = (value - cq_head) & 63;
+        check(added > 0 && added <= ((cq_tail - cq_head) & 63), $sformatf("drive: CQ head doorbell %0d with head %0d and tail %0d", value,
+                                                                         cq_head, cq_tail));
+        cq_head = value;
+      end
+      last_progress = $realtime;
+    endfunction
+
+    // Fill write beats from the media
+    static function void fill_from_media(burst b);
+      longint unsigned lba;
+      int unsigned offset;
+      b.wbeats.delete();
+      for (int unsigned i = 0; i < b.beats; i++) begin
+        offset = b.byte_in_part + 16 * i;
+        lba = b.cmd.sqe.slba + offset / SECTOR_BYTES;
+        if (b.expect_response == EXPECT_SLVERR && i == b.strobe_beat && b.strobe_beat_mask != '1)
+          b.wbeats.push_back(128'hDEAD_BEEF_0BAD_F00D_DEAD_BEEF_0BAD_F00D);
+        else
+          b.wbeats.push_back(model.media_beat(lba, offset % SECTOR_BYTES));
+      end
+    endfunction
+  endclass
 
   // Channels and doorbell, one beat per cycle
   always @(posedge clk) begin
@@ -801,7 +808,7 @@ module snb_drive
           void'(w_pending.pop_front());
           w_index = 0;
           if (b.kind == KIND_CQE)
-            cqe_written(b);
+            handlers::cqe_written(b);
         end
       end
 
@@ -825,7 +832,7 @@ module snb_drive
           if (r_index == b.beats) begin
             void'(r_pending.pop_front());
             r_index = 0;
-            finish_read_burst(b, b.response);
+            handlers::finish_read_burst(b, b.response);
             last_progress = $realtime;
           end
         end
@@ -841,14 +848,14 @@ module snb_drive
           burst b;
           b = b_pending.pop_front();
           check(bid == b.id, $sformatf("drive: BID %0h for a burst with ID %0h", bid, b.id));
-          finish_write_burst(b, bresp);
+          handlers::finish_write_burst(b, bresp);
           last_progress = $realtime;
         end
       end
 
       // doorbells
       if (db_valid && db_ready) begin
-        take_doorbell(db_queue, db_value);
+        handlers::take_doorbell(db_queue, db_value);
         db_seen = 0;
       end else if (db_valid && db_seen)
         check(db_queue == db_queue_seen && db_value == db_value_seen, "drive: doorbell changed while waiting");
@@ -879,13 +886,13 @@ module snb_drive
           if (c.completing || c.held)
             continue;
           if (c.scheduled && !c.addressing && !c.addressing_done && c.start_cycle <= cycle) begin
-            start_command(c);
+            handlers::start_command(c);
             scan_due = 1;
           end
           if (c.addressing_done && c.bursts_open == 0 && c.cqe_cycle == 0)
             c.cqe_cycle = cycle + 1 + cqe_delay_min + pick_delay(cqe_delay_max);
           if (c.cqe_cycle != 0 && c.cqe_cycle <= cycle && !c.cqe_held) begin
-            post_cqe(c);
+            handlers::post_cqe(c);
             scan_due = 1;
           end
           if (c.scheduled && !c.addressing && !c.addressing_done && c.start_cycle < scan_cycle)
@@ -916,7 +923,7 @@ module snb_drive
           aw_current = null;
         end
         if (aw_current != null && aw_current.kind == KIND_DATA)
-          fill_from_media(aw_current);
+          handlers::fill_from_media(aw_current);
       end
       arvalid <= (ar_current != null);
       if (ar_current != null) begin
