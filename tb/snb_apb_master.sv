@@ -91,8 +91,8 @@ module snb_apb_master
             transfers++;
             if (pslverr)
               slverr_count++;
-            if (current.posted)
-              check(!pslverr, $sformatf("apb: PSLVERR on write of %03h", current.address));
+            if (current.posted && check_failed(!pslverr))
+              fail($sformatf("apb: PSLVERR on write of %03h", current.address));
             response_data = prdata;
             response_slverr = pslverr;
             response_lost = 0;
@@ -146,14 +146,16 @@ module snb_apb_master
     bit slverr;
     bit lost;
     transfer(1, address, data, unused, slverr, lost);
-    check(lost || !slverr, $sformatf("apb: PSLVERR on write of %03h", address));
+    if (check_failed(lost || !slverr))
+      fail($sformatf("apb: PSLVERR on write of %03h", address));
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data);
     bit slverr;
     bit lost;
     transfer(0, address, 0, data, slverr, lost);
-    check(lost || !slverr, $sformatf("apb: PSLVERR on read of %03h", address));
+    if (check_failed(lost || !slverr))
+      fail($sformatf("apb: PSLVERR on read of %03h", address));
   endtask
 
   task automatic expect_slverr(input bit write, input logic [11:0] address);
@@ -167,7 +169,8 @@ module snb_apb_master
   task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
     logic [31:0] data;
     read(address, data);
-    check((data & mask) == (expected & mask), $sformatf("apb: read %03h gave %08h, expected %08h under mask %08h", address, data, expected, mask));
+    if (check_failed((data & mask) == (expected & mask)))
+      fail($sformatf("apb: read %03h gave %08h, expected %08h under mask %08h", address, data, expected, mask));
   endtask
 
   // Poll until a field matches

@@ -819,15 +819,17 @@ module snb_drive
         else begin
           burst b;
           b = r_pending[0];
-          check(rid == b.id, $sformatf("drive: RID %0h for a burst with ID %0h", rid, b.id));
+          if (check_failed(rid == b.id))
+            fail($sformatf("drive: RID %0h for a burst with ID %0h", rid, b.id));
           if (r_index == 0)
             b.response = rresp;
-          else
-            check(rresp == b.response, $sformatf("drive: RRESP changes within the burst at %0h", b.address));
+          else if (check_failed(rresp == b.response))
+            fail($sformatf("drive: RRESP changes within the burst at %0h", b.address));
           b.rbeats.push_back(rdata);
           if (b.kind == KIND_DATA)
             data_beats++;
-          check(rlast == (r_index == b.beats - 1), $sformatf("drive: RLAST %0b on beat %0d of %0d at %0h", rlast, r_index, b.beats, b.address));
+          if (check_failed(rlast == (r_index == b.beats - 1)))
+            fail($sformatf("drive: RLAST %0b on beat %0d of %0d at %0h", rlast, r_index, b.beats, b.address));
           r_index++;
           if (r_index == b.beats) begin
             void'(r_pending.pop_front());
@@ -847,7 +849,8 @@ module snb_drive
         else begin
           burst b;
           b = b_pending.pop_front();
-          check(bid == b.id, $sformatf("drive: BID %0h for a burst with ID %0h", bid, b.id));
+          if (check_failed(bid == b.id))
+            fail($sformatf("drive: BID %0h for a burst with ID %0h", bid, b.id));
           handlers::finish_write_burst(b, bresp);
           last_progress = $realtime;
         end
@@ -857,8 +860,8 @@ module snb_drive
       if (db_valid && db_ready) begin
         handlers::take_doorbell(db_queue, db_value);
         db_seen = 0;
-      end else if (db_valid && db_seen)
-        check(db_queue == db_queue_seen && db_value == db_value_seen, "drive: doorbell changed while waiting");
+      end else if (db_valid && db_seen && check_failed(db_queue == db_queue_seen && db_value == db_value_seen))
+        fail("drive: doorbell changed while waiting");
       if (db_valid && !db_seen && !(db_ready)) begin
         db_seen = 1;
         db_queue_seen = db_queue;

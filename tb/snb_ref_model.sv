@@ -144,6 +144,12 @@ package snb_ref_pkg;
       fail(message);
   endfunction
 
+  // Count a check and return whether it failed, so that a check made in every cycle or beat builds its message only then
+  function automatic bit check_failed(bit condition);
+    check_count++;
+    return !condition;
+  endfunction
+
   // Mix the address, word index and version so that a misplaced or stale word never matches.
   function automatic logic [31:0] sector_word(longint unsigned lba, int unsigned index, int unsigned version);
     logic [31:0] x;

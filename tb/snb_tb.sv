@@ -289,17 +289,17 @@ module snb_tb;
 
   // Check handshakes in reset
   always @(posedge clk_core)
-    if (!rst_core_n && $realtime != core_reset_fall)
-      check(!(s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid || db_valid),
-            "core reset: an AXI or doorbell handshake output is high");
+    if (!rst_core_n && $realtime != core_reset_fall
+        && check_failed(!(s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid || db_valid)))
+      fail("core reset: an AXI or doorbell handshake output is high");
 
   always @(posedge clk_link)
-    if (!rst_link_n && $realtime != link_reset_fall)
-      check(!(link_rx_ready || link_tx_valid), "link reset: a link handshake output is high");
+    if (!rst_link_n && $realtime != link_reset_fall && check_failed(!(link_rx_ready || link_tx_valid)))
+      fail("link reset: a link handshake output is high");
 
   always @(posedge clk_apb)
-    if (!rst_apb_n && $realtime != apb_reset_fall)
-      check(!apb_pready, "APB reset: PREADY is high");
+    if (!rst_apb_n && $realtime != apb_reset_fall && check_failed(!apb_pready))
+      fail("APB reset: PREADY is high");
 
   // A core reset clears the ring positions, so db_value stays zero from the reset to the first doorbell.
   int unsigned core_edges_in_reset = 0;
@@ -318,7 +318,8 @@ module snb_tb;
 
     // Report a wrong value once for each reset, not in every cycle after it
     if (!doorbell_since_reset) begin
-      check(db_value == 6'd0, $sformatf("doorbell: db_value %0d before the first doorbell after a core reset", db_value));
+      if (check_failed(db_value == 6'd0))
+        fail($sformatf("doorbell: db_value %0d before the first doorbell after a core reset", db_value));
       doorbell_since_reset = db_value != 6'd0;
     end
   end
@@ -330,8 +331,8 @@ module snb_tb;
       link_edges_in_core_reset = 0;
     else if ($realtime != core_reset_fall) begin
       link_edges_in_core_reset++;
-      if (link_edges_in_core_reset > 3)
-        check(!(link_rx_ready || link_tx_valid), "core reset: the link side still handshakes after three link cycles");
+      if (link_edges_in_core_reset > 3 && check_failed(!(link_rx_ready || link_tx_valid)))
+        fail("core reset: the link side still handshakes after three link cycles");
     end
   end
 
@@ -342,8 +343,8 @@ module snb_tb;
       apb_edges_in_reset = 0;
     else if ($realtime != apb_reset_fall) begin
       apb_edges_in_reset++;
-      if (apb_edges_in_reset > 1)
-        check(!apb_irq, "APB reset: apb_irq is high");
+      if (apb_edges_in_reset > 1 && check_failed(!apb_irq))
+        fail("APB reset: apb_irq is high");
     end
   end
 
@@ -358,14 +359,13 @@ module snb_tb;
       r_waiting <= 0;
       b_waiting <= 0;
     end else begin
-      if (r_waiting)
-        check(s_axi_rvalid && s_axi_rdata == r_data_held && {s_axi_rid, s_axi_rresp} == r_control_held,
-              "AXI: R beat changed or withdrawn before RREADY");
+      if (r_waiting && check_failed(s_axi_rvalid && s_axi_rdata == r_data_held && {s_axi_rid, s_axi_rresp} == r_control_held))
+        fail("AXI: R beat changed or withdrawn before RREADY");
       r_waiting <= s_axi_rvalid && !s_axi_rready;
       r_data_held <= s_axi_rdata;
       r_control_held <= {s_axi_rid, s_axi_rresp};
-      if (b_waiting)
-        check(s_axi_bvalid && {s_axi_bid, s_axi_bresp} == b_held, "AXI: B response changed or withdrawn before BREADY");
+      if (b_waiting && check_failed(s_axi_bvalid && {s_axi_bid, s_axi_bresp} == b_held))
+        fail("AXI: B response changed or withdrawn before BREADY");
       b_waiting <= s_axi_bvalid && !s_axi_bready;
       b_held <= {s_axi_bid, s_axi_bresp};
     end
