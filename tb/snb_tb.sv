@@ -112,13 +112,17 @@ module snb_tb;
   endfunction
 
   initial begin
+    real high;
+    real low;
     void'($value$plusargs("period_ns=%f", core_period));
+    high = half_period(core_period, 1);
+    low = half_period(core_period, 0);
     #0.137;
     forever begin
       clk_core = 1;
-      #(half_period(core_period, 1));
+      #(high);
       clk_core = 0;
-      #(half_period(core_period, 0));
+      #(low);
     end
   end
 
@@ -126,27 +130,37 @@ module snb_tb;
   initial begin
     longint unsigned count;
     real period;
+    real high;
+    real low;
     count = 0;
+    high = half_period(link_period, 1);
+    low = half_period(link_period, 0);
     #2.903;
     forever begin
-      period = link_period;
-      if (link_spread > 0.0)
+      if (link_spread > 0.0) begin
         period = link_period * (1.0 + link_spread * ((count % 64) < 32 ? (count % 32) : 31 - (count % 32)) / 31.0);
+        high = half_period(period, 1);
+        low = half_period(period, 0);
+      end
       clk_link = 1;
-      #(half_period(period, 1));
+      #(high);
       clk_link = 0;
-      #(half_period(period, 0));
+      #(low);
       count++;
     end
   end
 
   initial begin
+    real high;
+    real low;
+    high = half_period(apb_period, 1);
+    low = half_period(apb_period, 0);
     #4.417;
     forever begin
       clk_apb = 1;
-      #(half_period(apb_period, 1));
+      #(high);
       clk_apb = 0;
-      #(half_period(apb_period, 0));
+      #(low);
     end
   end
 
