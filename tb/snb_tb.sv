@@ -438,8 +438,8 @@ module snb_tb;
   int unsigned seed = 1;
   realtime time_limit = 2ms;
 
-  // Software, host-side helpers and runs, kept in a class so that each task stays out of line
-  class bench_runs;
+  // Software and host-side steps, kept in a class so that each task stays out of line
+  class bench_steps;
 
     function logic [31:0] identify_word(int unsigned index);
       logic [15:0] low;
@@ -786,66 +786,6 @@ module snb_tb;
       end
     endfunction
 
-    // Wait for completions
-    task wait_until_done(int unsigned completions, string what);
-      realtime start;
-      start = $realtime;
-      while (u_host.completed < completions) begin
-        @(posedge clk_link);
-        if ($realtime - u_host.last_progress > progress_limit && $realtime - u_drive.last_progress > progress_limit
-            && $realtime - start > progress_limit) begin
-          fail($sformatf("%s: no progress for %0t, %0d of %0d commands done", what, progress_limit, u_host.completed, completions));
-          dump_state();
-          finish_run();
-        end
-      end
-    endtask
-
-    // Run mixed traffic
-    task traffic(int unsigned count, int unsigned depth, int unsigned min_sectors, int unsigned max_sectors, string what);
-      int unsigned target;
-      target = u_host.completed + count;
-      note($sformatf("%s: %0d commands of %0d to %0d sectors, %0d outstanding", what, count, min_sectors, max_sectors, depth));
-      for (int unsigned i = 0; i < count; i++) begin
-        while (live_count() >= depth || pick_free_tag() < 0 || u_host.requests.size() > 1)
-          @(posedge clk_link);
-        issue_random(min_sectors, max_sectors);
-        if ((i + 1) % 16 == 0)
-          note($sformatf("%s: %0d issued, %0d done", what, i + 1, u_host.completed - (target - count)));
-      end
-      wait_until_done(target, what);
-      note($sformatf("%s: all %0d done", what, count));
-    endtask
-
-    task wait_host_idle(string what);
-      realtime start;
-      start = $realtime;
-      while (!u_host.idle() && $realtime - start < progress_limit)
-        @(posedge clk_link);
-      check(u_host.idle(), $sformatf("%s: host not idle (SActive %08h, requests %0d)", what, u_host.sactive, u_host.requests.size()));
-    endtask
-
-    task wait_drive_idle(string what);
-      realtime start;
-      start = $realtime;
-      while (!u_drive.idle() && $realtime - start < progress_limit)
-        @(posedge clk_core);
-      check(u_drive.idle(), $sformatf("%s: drive not idle (%0d commands, CQ head %0d tail %0d)", what, u_drive.active.num(),
-                                      u_drive.cq_head, u_drive.cq_tail));
-    endtask
-
-    // Check the block is quiet
-    task check_quiet(string what);
-      logic [31:0] status;
-      wait_host_idle(what);
-      wait_drive_idle(what);
-      repeat (20)
-        @(posedge clk_apb);
-      apb_read(REG_STATUS, status);
-      check(status[12:8] == NUM_PAGES && !status[ST_DRAIN] && !status[ST_ERROR] && status[ST_CORE_READY],
-            $sformatf("%s: STATUS %08h, expected all %0d pages free, no drain, no error", what, status, NUM_PAGES));
-    endtask
-
     // Run a non-queued command
     task nonqueued(logic [7:0] command, logic [15:0] features, logic [15:0] count, longint unsigned lba, int response,
                              logic [7:0] status, logic [7:0] error = 0);
@@ -1042,14 +982,6 @@ module snb_tb;
       check(count_of(name) >= target, $sformatf("%s: %s still %0d, expected %0d", what, name, count_of(name), target));
     endtask
 
-    // Run one command
-    task one_command(bit write, int unsigned sectors, string what, bit fua = 0);
-      int unsigned target;
-      target = u_host.completed + 1;
-      issue(pick_free_tag(), write, pick_lba(sectors), sectors, fua);
-      wait_until_done(target, what);
-    endtask
-
     // Start background commands
     task background(int unsigned count, int unsigned min_sectors, int unsigned max_sectors);
       for (int unsigned i = 0; i < count; i++)
@@ -1065,273 +997,6 @@ module snb_tb;
       check(status[12:8] == expected, $sformatf("%s: FREE_PAGES %0d, expected %0d", what, status[12:8], expected));
     endtask
 
-    task test_workload();
-      int unsigned commands;
-      commands = 40;
-      void'($value$plusargs("commands=%d", commands));
-      time_limit = 20ms;
-      small_percent = 75;
-      void'($value$plusargs("small_percent=%d", small_percent));
-      plan_commands(commands, 8, 128);
-      bring_up(1, 1);
-      lba_space = 65536;
-      traffic(commands, 32, 8, 128, "workload");
-      check_quiet("workload");
-      report_throughput();
-    endtask
-
-    task test_features();
-      int unsigned mixed;
-      int unsigned target;
-      int unsigned setups;
-      int unsigned activates;
-      int unsigned big;
-      int unsigned lowest;
-      int unsigned samples;
-      int unsigned lone_tags[2] = '{30, 17};
-      int unsigned lone_sectors[2] = '{1, 49};
-      realtime start;
-      time_limit = 10ms;
-      mixed = 2;
-
-      // auto-activate off: a DMA Activate before each host Data FIS
-      bring_up(0, 1);
-      activates = u_host.activate_count;
-      one_command(1, 9, "9-sector write, auto-activate off");
-      check(u_host.activate_count - activates == 2, $sformatf("9-sector write, auto-activate off: %0d DMA Activates, expected 2",
-                                                             u_host.activate_count - activates));
-      traffic(2, 32, 1, SHORT_SECTORS, "auto-activate off");
-
-      // offsets off: a 33-sector write with auto-activate needs an activate for each Data FIS after its first 8 KB
-      set_features(1, 0);
-      activates = u_host.activate_count;
-      one_command(1, 33, "33-sector write, offsets off");
-      check(u_host.activate_count - activates == 2, $sformatf("33-sector write, auto-activate on, offsets off: %0d DMA Activates, expected 2",
-                                                             u_host.activate_count - activates));
-
-      // two reads and two writes of two chunks each at once
-      target = u_host.completed + 4;
-      for (int i = 0; i < 4; i++)
-        issue(pick_free_tag(), i % 2, pick_lba(9), 9);
-      wait_until_done(target, "two 9-sector reads and writes, offsets off");
-      void'($value$plusargs("offsets_off_commands=%d", mixed));
-      traffic(mixed, 32, 8, 16, "offsets off");
-
-      // both off: a two-page write for each page at once, twice what the pages hold
-      set_features(0, 0);
-      target = u_host.completed + NUM_PAGES;
-      for (int i = 0; i < NUM_PAGES; i++)
-        issue(i, 1, pick_lba(9), 9);
-      wait_until_done(target, "a 9-sector write for each page, both off");
-      traffic(2, 32, 1, SHORT_SECTORS, "both off");
-
-      // both off: a lone read opens its data phase only once the drive has written all of it
-      foreach (lone_tags[i]) begin
-        target = u_host.completed + 1;
-        issue(lone_tags[i], 0, pick_lba(lone_sectors[i]), lone_sectors[i]);
-        wait_until_done(target, $sformatf("lone read on tag %0d, offsets off", lone_tags[i]));
-      end
-
-      // Three commands larger than the pages: a write, a 136-sector read across the part boundary, and a read that
-      // COMRESET ends. The drive answers at once but holds each CQE for 8,000 core cycles, longer than a 4 KB Data
-      // FIS takes on the link, so that the next one would be fetched early after a read as well as after a write.
-      big = 8 * NUM_PAGES + 1;
-      u_drive.sqe_delay_max = 0;
-      u_drive.address_delay_max = 0;
-      u_drive.doorbell_delay_max = 0;
-      u_drive.cqe_delay_max = 0;
-      u_drive.cqe_delay_min = 8000;
-      setups = u_host.setups_of[5];
-      target = u_host.completed + 2;
-      issue(3, 1, pick_lba(big), big);
-      issue(5, 0, pick_lba(136), 136);
-      issue(7, 0, pick_lba(big), big);
-
-      // check that one larger read alone holds at most two pages
-      watch_free_pages(5, lowest, samples);
-      note($sformatf("136-sector read, offsets off: FREE_PAGES at least %0d in %0d samples of its data phase", lowest, samples));
-      check(samples > 0, "136-sector read, offsets off: FREE_PAGES not sampled in its data phase");
-      check(lowest >= NUM_PAGES - 2, $sformatf("136-sector read, offsets off: FREE_PAGES fell to %0d, so it held %0d pages, at most 2 allowed",
-                                               lowest, NUM_PAGES - lowest));
-      wait_until_done(target, "larger write and read, offsets off");
-      check(u_host.setups_of[5] - setups == 1, $sformatf("136-sector read, offsets off: %0d DMA Setups, expected 1",
-                                                         u_host.setups_of[5] - setups));
-
-      u_drive.cqe_delay_min = 0;
-      start = $realtime;
-      while (u_host.link_bytes[7] < 4096 && $realtime - start < progress_limit)
-        @(posedge clk_link);
-      check(u_host.link_bytes[7] >= 4096, "third larger command: no chunk moved");
-      link_reset(47.0, "third larger command");
-      check_quiet("features");
-      u_drive.abort_window = 0;
-    endtask
-
-    // Sample FREE_PAGES through a read's data phase
-    task watch_free_pages(int unsigned tag, output int unsigned lowest, output int unsigned samples);
-      logic [31:0] status;
-      realtime start;
-      lowest = NUM_PAGES;
-      samples = 0;
-      start = $realtime;
-      while (!(u_host.phase_open && u_host.phase_tag == tag) && $realtime - start < progress_limit)
-        @(posedge clk_apb);
-      while (u_host.phase_open && u_host.phase_tag == tag) begin
-        apb_read(REG_STATUS, status);
-        samples++;
-        if (status[12:8] < lowest)
-          lowest = status[12:8];
-        repeat (40)
-          @(posedge clk_apb);
-      end
-    endtask
-
-    task test_long();
-      int unsigned target;
-      int unsigned parts;
-      int unsigned setups;
-      time_limit = 10ms;
-      bring_up(1, 1);
-
-      // 129 and 256 sectors with offsets on, among short commands
-      target = u_host.completed + 2;
-      // Start both across a 65,536-sector boundary, so that a later part's SLBA carries into bit 16 and beyond.
-      issue(pick_free_tag(), 0, 64'h1_FF80, 129, 1);
-      issue(pick_free_tag(), 1, 64'h0_FF80, 256);
-      traffic(2, 32, 1, SHORT_SECTORS, "short commands beside long ones");
-      wait_until_done(target, "129-sector read and 256-sector write");
-      check_quiet("long commands");
-
-      // count 0 is 65,536 sectors: check its single DMA Setup into the second part, then end it with COMRESET
-      set_features(1, 0);
-      setups = u_host.setup_count;
-      parts = u_drive.completions;
-      u_drive.abort_window = 1;
-      issue(13, 1, 64'h10_0000, 65536, 1);
-      while (u_drive.completions < parts + 1 || u_host.link_bytes[13] < 64'd69632)
-        @(posedge clk_link);
-      check(u_host.setup_count == setups + 1, "65,536-sector write: one DMA Setup expected so far");
-      check(model.parts_completed[13] == 1, $sformatf("65,536-sector write: %0d parts done at the drive, expected 1", model.parts_completed[13]));
-      link_reset(47.0, "65,536-sector write cut short");
-      check_quiet("65,536-sector write cut short");
-      u_drive.abort_window = 0;
-      target = u_host.completed + 1;
-      issue(2, 0, 64'h10_0000, 8);
-      wait_until_done(target, "read back the long write's first part");
-    endtask
-
-    // Not among the listed runs: 32 MB at the line rate is 56 ms of simulated time.
-    task test_huge();
-      int unsigned target;
-      time_limit = 100ms;
-      progress_limit = 400us;
-      bring_up(1, 1);
-      note("huge: one write of 65,536 sectors (count 0), alone on the link");
-      target = u_host.completed + 1;
-      issue(13, 1, 64'h10_0000, 65536, 1);
-      wait_until_done(target, "65,536-sector write");
-      check(model.parts_completed[13] == 512, $sformatf("huge: %0d parts completed, expected 512", model.parts_completed[13]));
-      target = u_host.completed + 2;
-      issue(2, 0, 64'h10_0000, 16);
-      issue(3, 0, 64'h10_0000 + 65536 - 16, 16);
-      wait_until_done(target, "read back the ends of the long write");
-      check_quiet("huge");
-    endtask
-
-    task test_errors_link();
-      int unsigned target;
-      int unsigned errors;
-      logic [31:0] info;
-      host_cmd_t c;
-      time_limit = 10ms;
-      bring_up(1, 1);
-
-      // CRC on a command FIS: the host sends it again and the block acts once
-      target = u_host.completed + 1;
-      issue(pick_free_tag(), 1, pick_lba(8), 8, 0, 1);
-      wait_until_done(target, "command FIS with a CRC error");
-
-      // R_ERR on a Register D2H, on a read's DMA Setup (M1) and on an SDB: each is sent again
-      u_host.rerr_count[FIS_REG_D2H] = 1;
-      one_command(0, 1, "R_ERR on a Register D2H");
-      u_host.rerr_count[FIS_DMA_SETUP] = 1;
-      one_command(0, 1, "R_ERR on a read's DMA Setup");
-      u_host.rerr_count[FIS_SDB] = 1;
-      target = u_host.completed + 3;
-      background(3, 1, SHORT_SECTORS);
-      wait_until_done(target, "R_ERR on an SDB");
-      check(u_host.rerr_count[FIS_SDB] == 0, "R_ERR on an SDB: no SDB was answered with R_ERR");
-
-      // R_ERR on a DMA Activate, with auto-activate off
-      set_features(0, 1);
-      u_host.rerr_count[FIS_DMA_ACTIVATE] = 1;
-      one_command(1, 1, "R_ERR on a DMA Activate");
-      set_features(1, 1);
-
-      // CRC on a received Data FIS ends its tag with cause 2; a queued command in the error state is refused
-      errors_expected++;
-      u_drive.abort_window = 1;
-      background(3, 1, SHORT_SECTORS);
-      u_host.crc_next_data = 1;
-      issue(pick_free_tag(), 1, pick_lba(16), 16);
-      while (u_host.crc_next_data)
-        @(posedge clk_link);
-      wait_for("errors", errors_expected, "CRC on a Data FIS");
-      errors = irq_seen[IRQ_ERROR];
-      apb_read(REG_ERR_INFO, info);
-      c = model.issue(pick_free_tag(), 0, pick_lba(8), 8, 0, 0);
-      u_host.queue_command(c, 0, 1);
-      wait_for("refused", u_host.refused_count + 1, "queued command in the error state");
-      u_apb.read_expect(REG_ERR_INFO, info);
-      check(irq_seen[IRQ_ERROR] == errors, "queued command in the error state raised another error");
-      recover(u_host.crc_tag, CAUSE_DATA_CRC, 0, "CRC on a Data FIS");
-      traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the CRC error");
-
-      // R_ERR on a Data FIS ends its tag with cause 3
-      errors_expected++;
-      u_drive.abort_window = 1;
-      write_percent = 0;
-      background(3, 1, SHORT_SECTORS);
-      write_percent = 50;
-      u_host.rerr_count[FIS_DATA] = 1;
-      while (u_host.rerr_count[FIS_DATA] != 0)
-        @(posedge clk_link);
-      recover(u_host.rerr_tag[FIS_DATA], CAUSE_DATA_RERR, 0, "R_ERR on a Data FIS");
-
-      // a command frame of six DWORDs is refused with cause 6
-      errors_expected++;
-      u_drive.abort_window = 1;
-      background(2, 1, SHORT_SECTORS);
-      c = model.issue(pick_free_tag(), 1, pick_lba(8), 8, 0, 0);
-      u_host.queue_command(c, 0, 1, 1);
-      recover(c.tag, CAUSE_MALFORMED, 0, "command frame of six DWORDs");
-
-      // three SDBs in a row with R_ERR: cause 4, tag 0, and their bits dropped
-      errors_expected++;
-      u_drive.abort_window = 1;
-      u_host.rerr_count[FIS_SDB] = 3;
-      background(4, 1, SHORT_SECTORS);
-      while (u_host.rerr_count[FIS_SDB] != 0)
-        @(posedge clk_link);
-      recover(0, CAUSE_RETRIES, 0, "three SDBs with R_ERR");
-
-      // a read's and then a write's DMA Setup with R_ERR on every try: cause 4 with its tag
-      for (int direction = 0; direction < 2; direction++) begin
-        errors_expected++;
-        u_drive.abort_window = 1;
-        u_host.rerr_count[FIS_DMA_SETUP] = 4;
-        write_percent = direction * 100;
-        background(3, 1, SHORT_SECTORS);
-        write_percent = 50;
-        while (u_host.rerr_count[FIS_DMA_SETUP] != 0)
-          @(posedge clk_link);
-        recover(u_host.rerr_tag[FIS_DMA_SETUP], CAUSE_RETRIES, 0, direction ? "write's DMA Setup with R_ERR on every try"
-                                                                            : "read's DMA Setup with R_ERR on every try");
-      end
-      traffic(2, 32, 1, SHORT_SECTORS, "tags reused after the errors");
-      check_quiet("link errors");
-    endtask
-
     // Inject a drive failure
     task drive_error(int kind, bit write, int unsigned sectors, logic [14:0] status, int unsigned others, string what);
       int tag;
@@ -1342,381 +1007,6 @@ module snb_tb;
       u_drive.inject(tag, kind, status);
       issue(tag, write, pick_lba(sectors), sectors);
       recover(tag, CAUSE_CQE_STATUS, (kind == INJECT_CQE_STATUS || kind == INJECT_CQE_EARLY) ? status : STATUS_TRANSFER_ERROR, what);
-    endtask
-
-    task test_errors_drive();
-      logic [127:0] nothing[$];
-      int unsigned sqes;
-      int unsigned probes;
-      logic [39:0] outside;
-      logic [31:0] pattern[$];
-      logic [31:0] words[$];
-      int unsigned target;
-      int unsigned tag;
-      time_limit = 10ms;
-      u_drive.r_stall_percent = 10;
-      u_drive.b_stall_percent = 10;
-      u_drive.w_gap_percent = 10;
-      u_drive.burst_sizes = '{256, 1024, 4096};
-      u_host.rx_gap_percent = 5;
-      u_host.tx_hold_percent = 5;
-      bring_up(1, 1);
-
-      // accesses that no command owns
-      probes = u_drive.probes_done;
-      outside = bases_now.sq ^ 40'h80_0000_0000;
-      u_drive.probe(0, outside, 4, EXPECT_SLVERR);
-      u_drive.probe(1, outside + 40'h100, 2, EXPECT_SLVERR);
-      u_drive.probe(1, bases_now.sq + 40'd320, 4, EXPECT_SLVERR);
-      u_drive.probe(1, bases_now.prp + 40'd384, 2, EXPECT_SLVERR);
-      u_drive.probe(0, bases_now.data + 40'h7_0000, 16, EXPECT_SLVERR);
-      u_drive.probe(1, bases_now.data + 40'h7_1000, 16, EXPECT_SLVERR);
-      u_drive.probe(0, bases_now.data + 40'h20_0000, 4, EXPECT_SLVERR);
-      wait_for("probes", probes + 7, "probes outside every command");
-
-      // a write to the SQ window leaves the SQE, and the CQ window reads back
-      one_command(0, 1, "command before the ring probes");
-      u_drive.hold_new = 1;
-      sqes = u_drive.sqes;
-      issue(pick_free_tag(), 0, pick_lba(1), 1);
-      wait_for("sqes", sqes + 1, "held SQE");
-      probes = u_drive.probes_done;
-      u_drive.probe(1, bases_now.sq + 40'(u_drive.last_slot * 64), 4, EXPECT_SLVERR);
-      u_drive.probe(0, bases_now.sq + 40'(u_drive.last_slot * 64), 4, EXPECT_OKAY, u_drive.last_sqe_beats);
-      u_drive.probe(0, bases_now.cq + 40'(((u_drive.cq_tail + 63) % 64) * 16), 1, EXPECT_OKAY, u_drive.last_cqe_beats);
-      wait_for("probes", probes + 3, "SQ and CQ window probes");
-      target = u_host.completed + 1;
-      u_drive.hold_new = 0;
-      u_drive.release_held();
-      wait_until_done(target, "held command");
-
-      // a CQ beat with a partial strobe is not taken as a completion
-      probes = u_drive.probes_done;
-      nothing.delete();
-      u_drive.probe(1, bases_now.cq + 40'(u_drive.cq_tail * 16), 1, EXPECT_OKAY, nothing, 16'h00FF);
-      wait_for("probes", probes + 1, "partial CQ beat");
-      one_command(1, 1, "command after a partial CQ beat");
-
-      // a CQE with an error status, and each SLVERR case that ends a command
-      drive_error(INJECT_CQE_STATUS, 0, 16, 15'h0281, 3, "error CQE on a read");
-      traffic(2, 32, 1, SHORT_SECTORS, "tags reused after an error CQE");
-      drive_error(INJECT_CQE_STATUS, 1, 9, 15'h4002, 2, "error CQE on a write");
-      drive_error(INJECT_DIRECTION, 0, 16, 0, 1, "read of a read command's chunk");
-      drive_error(INJECT_DIRECTION, 1, 9, 0, 1, "write to a write command's chunk");
-      drive_error(INJECT_BEYOND_PART, 0, 9, 0, 1, "read command, bytes beyond the part");
-      drive_error(INJECT_BEYOND_PART, 1, 12, 0, 1, "write command, bytes beyond the part");
-      drive_error(INJECT_NEXT_CHUNK_EARLY, 0, 24, 0, 1, "next chunk before the chunk is requested");
-      drive_error(INJECT_CHUNK_TOO_FAR, 1, 17, 0, 1, "chunk beyond the next");
-      drive_error(INJECT_CHUNK_AGAIN, 0, 16, 0, 1, "a chunk requested twice");
-      check_quiet("SLVERR cases");
-
-      // a partial strobe leaves the page unchanged: hold all pages but one, mark that one through the mailbox
-      u_drive.hold_new = 1;
-      sqes = u_drive.sqes;
-      for (int i = 0; i < NUM_PAGES - 1; i++)
-        issue(i, 0, pick_lba(1), 1);
-      wait_for("sqes", sqes + NUM_PAGES - 1, "held commands");
-      u_drive.hold_new = 0;
-      check_free_pages(1, "one page left");
-      for (int i = 0; i < 64; i++)
-        pattern.push_back(32'hC0DE_0000 + i);
-      lend_page();
-      page_write(0, pattern);
-      apb_write(REG_MBX_PAGE_CTRL, 32'h0);
-      check_free_pages(1, "page returned");
-      errors_expected++;
-      u_drive.abort_window = 1;
-      u_drive.partial_beat = 5;
-      tag = NUM_PAGES - 1;
-      u_drive.inject(tag, INJECT_PARTIAL_STROBE, 0);
-      issue(tag, 0, pick_lba(8), 8);
-      wait_for("errors", errors_expected, "partial strobe");
-      check_free_pages(1, "page freed after the partial strobe");
-      lend_page();
-      page_read(0, 64, words);
-      apb_write(REG_MBX_PAGE_CTRL, 32'h0);
-      for (int i = 0; i < 64; i++)
-        if (i / 4 == 5)
-          check(words[i] == pattern[i], $sformatf("partial strobe: page DWORD %0d is %08h, expected the old %08h", i, words[i], pattern[i]));
-        else
-          check(words[i] == model.media_beat(u_drive.partial_lba, (i / 4) * 16)[32 * (i % 4) +: 32],
-                $sformatf("partial strobe: page DWORD %0d is %08h, expected the drive's data", i, words[i]));
-      u_drive.release_held();
-      recover(tag, CAUSE_CQE_STATUS, STATUS_TRANSFER_ERROR, "partial strobe");
-      check_quiet("partial strobe");
-
-      // repeated errors free the failing tag's pages every time
-      for (int i = 0; i < 2; i++) begin
-        drive_error(INJECT_CQE_EARLY, i % 2, 9, 15'h0002 + i, 0, $sformatf("repeated error %0d", i));
-        check_quiet($sformatf("repeated error %0d", i));
-      end
-      traffic(2, 32, 1, SHORT_SECTORS, "traffic after repeated errors");
-      check_quiet("drive errors");
-    endtask
-
-    task test_mailbox();
-      int unsigned previous;
-      logic [31:0] fis[5];
-      int unsigned flushes;
-      int unsigned target;
-      int unsigned sqes;
-      time_limit = 10ms;
-      bring_up(1, 1);
-
-      // Lend the page just above a held read on tag 0, for each page in turn. The lent page was last used by tag 0,
-      // so a lookup that took lent pages in would find two pages for the read's data.
-      for (int unsigned below = 0; below < NUM_PAGES - 1; below++) begin
-        note($sformatf("tag 0 read held on page %0d, the page above it lent", below));
-        u_drive.hold_new = 1;
-        sqes = u_drive.sqes;
-        target = u_host.completed + 1;
-        for (int unsigned tag = 1; tag <= below; tag++)
-          issue(tag, 0, pick_lba(1), 1);
-        issue(0, 0, pick_lba(1), 1);
-        wait_for("sqes", sqes + below + 1, "held reads before the lend");
-        u_drive.hold_new = 0;
-        lend_page();
-        check_free_pages(NUM_PAGES - below - 2, "reads held and a page lent");
-
-        // Release tag 0's read alone and let the link reset drain the others, keeping the page lent, then return it
-        u_drive.release_one(0);
-        wait_until_done(target, "tag 0 read beside a lent page");
-        u_drive.abort_window = 1;
-        u_drive.release_held();
-        link_reset(47.0, $sformatf("page lent after %0d held reads", below + 1), 0);
-        u_drive.abort_window = 0;
-        check_free_pages(NUM_PAGES - 1, "page kept lent across the link reset");
-        apb_write(REG_MBX_PAGE_CTRL, 32'h0);
-        check_free_pages(NUM_PAGES, "lent page returned");
-      end
-
-      // registers
-      check_registers(BASES_A, CTRL_ENABLE | CTRL_AUTO_ACT | CTRL_BUF_OFFSET);
-      u_apb.expect_slverr(0, 12'h0FC);
-      u_apb.expect_slverr(1, 12'h0FC);
-      u_apb.expect_slverr(0, REG_MBX_PAGE_DATA);
-      u_apb.expect_slverr(1, REG_MBX_PAGE_DATA);
-      apb_write(REG_ID, 32'h0);
-      u_apb.read_expect(REG_ID, ID_VALUE);
-      u_apb.read_expect(REG_ERR_CLEAR, 32'h0);
-      u_apb.read_expect(REG_FLUSH, 32'h0);
-
-      // IDENTIFY as PIO data-in through the lent page
-      identify_data.delete();
-      for (int i = 0; i < 128; i++)
-        identify_data.push_back(identify_word(i));
-      u_host.expect_pio_data(identify_data);
-      nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
-      check_free_pages(NUM_PAGES, "page returned after IDENTIFY");
-
-      // mailbox FIS registers hold what software writes
-      for (int i = 0; i < 7; i++)
-        apb_write(REG_MBX_TX_FIS0 + 12'(4 * i), 32'hF150_0000 + i);
-      for (int i = 0; i < 7; i++)
-        u_apb.read_expect(REG_MBX_TX_FIS0 + 12'(4 * i), 32'hF150_0000 + i);
-
-      // a mailbox PIO Setup and its Data FIS answered with R_ERR are sent again
-      u_host.rerr_count[FIS_PIO_SETUP] = 1;
-      u_host.rerr_count[FIS_DATA] = 1;
-      u_host.expect_pio_data(identify_data);
-      nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
-      check(u_host.rerr_count[FIS_PIO_SETUP] == 0 && u_host.rerr_count[FIS_DATA] == 0, "IDENTIFY: a mailbox FIS was not answered with R_ERR");
-
-      // a FIS of another type is dropped
-      previous = u_host.frames_received;
-      u_host.queue_frame('{32'h0000_0058, 32'h0, 32'h0});
-      repeat (300)
-        @(posedge clk_link);
-      check(u_host.frames_received == previous, "a BIST Activate FIS was answered");
-      one_command(0, 1, "command after a dropped FIS");
-
-      // FLUSH CACHE, good and failing
-      flushes = u_drive.flushes;
-      nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
-      check(u_drive.flushes == flushes + 1 && flush_status_seen == 0, "flush: not seen by the drive, or bad status");
-      u_drive.inject(FLUSH_CID, INJECT_CQE_STATUS, 15'h0006);
-      nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h51, 8'h04);
-      check(flush_status_seen == 15'h0006 && u_drive.last_flush_status == 15'h0006,
-            $sformatf("flush: FLUSH_STATUS %0h, drive's CQE status %0h, expected 6", flush_status_seen, u_drive.last_flush_status));
-
-      // PIO data-out into the lent page
-      pio_out_data.delete();
-      for (int i = 0; i < 128; i++)
-        pio_out_data.push_back(32'h5A00_0000 ^ (i * 32'h0101_0101));
-      u_host.supply_pio_data(pio_out_data);
-      nonqueued(8'h3F, 0, 1, 64'h80, 2, 8'h50);
-      check(pio_out_seen == pio_out_data, "PIO data-out: the lent page does not hold the host's data");
-
-      // an unknown command is aborted, and a device control FIS is dropped
-      nonqueued(8'hB0, 16'h00D0, 0, 0, 0, 8'h51, 8'h04);
-      command_fis(fis, 8'h00, 0, 0, 0, 0);
-      fis[0][15] = 0;
-      u_host.queue_nonqueued(fis, 0, 0, 0);
-      repeat (200)
-        @(posedge clk_link);
-      check(u_host.awaiting_response, "device control FIS: the block answered it");
-      u_host.awaiting_response = 0;
-      one_command(0, 1, "command after a device control FIS");
-
-      // a non-queued command and a flush among queued traffic
-      u_host.allow_mixed = 1;
-      target = u_host.completed + 4;
-      background(4, 1, SHORT_SECTORS);
-      u_host.expect_pio_data(identify_data);
-      nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
-      nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
-      wait_until_done(target, "queued traffic around mailbox commands");
-      u_host.allow_mixed = 0;
-
-      // READ LOG EXT after an NCQ error
-      drive_error(INJECT_CQE_STATUS, 1, 16, 15'h0285, 2, "error for READ LOG EXT");
-      u_apb.poll(REG_STATUS, 32'h1 << ST_ERROR, 32'h0, 20, "error state cleared after READ LOG EXT");
-
-      // SET FEATURES off and on again
-      set_features(0, 0);
-      traffic(2, 32, 1, SHORT_SECTORS, "features off");
-      set_features(1, 1);
-      traffic(2, 32, 1, SHORT_SECTORS, "features on");
-      check_quiet("mailbox");
-    endtask
-
-    task test_completions();
-      int unsigned target;
-      int unsigned tag;
-      time_limit = 10ms;
-      bring_up(1, 1);
-
-      // B1: a read's CQE taken around the R_OK of its last Data FIS, swept over core cycles
-      u_host.answer_delay_fixed = 4;
-      for (int k = 0; k < 40; k += 4) begin
-        tag = pick_free_tag();
-        u_drive.hold_cqe[tag] = 1;
-        target = u_host.completed + 1;
-        issue(tag, 0, pick_lba(1), 1);
-        while (u_host.link_bytes[tag] < 512 || !u_drive.cqe_waiting(tag))
-          @(posedge clk_core);
-        repeat (k)
-          @(posedge clk_core);
-        u_drive.release_cqe(tag);
-        wait_until_done(target, $sformatf("read CQE %0d core cycles after its last Data FIS", k));
-      end
-
-      // M4 and M5: a tag reused as soon as its SDB arrives, while that SDB's status is still on its way
-      u_host.sdb_answer_delay = 150;
-      u_host.hold_until_answer = 0;
-      for (int i = 0; i < 3; i++) begin
-        tag = pick_free_tag();
-        target = u_host.completed + 1;
-        issue(tag, i % 2, pick_lba(1), 1);
-        wait_until_done(target, "command before the reuse");
-        target = u_host.completed + 1;
-        issue(tag, 0, pick_lba(1), 1);
-        wait_until_done(target, $sformatf("tag %0d reused before its SDB's status", tag));
-      end
-
-      // Send each write's data while its DMA Setup still waits for R_OK, so the receive FIFO fills behind a stalled reader.
-      u_host.sdb_answer_delay = 0;
-      u_host.answer_delay_fixed = 100;
-      for (int i = 0; i < 3; i++)
-        one_command(1, 1, $sformatf("write %0d with its DMA Setup's R_OK late", i));
-      u_host.answer_delay_fixed = 0;
-      u_host.hold_until_answer = 1;
-
-      // delayed answers with all tags busy reuse each tag at once
-      u_host.answer_delay_max = 8;
-      traffic(4, 32, 1, SHORT_SECTORS, "delayed answers, tags reused at once");
-      u_host.answer_delay_max = 0;
-      second_page_wait();
-      check_quiet("completions");
-    endtask
-
-    // Make a read's second address wait while pages are short, then run a read alone with pages to spare
-    task second_page_wait();
-      int unsigned sqes;
-      int unsigned target;
-      int unsigned lowest;
-      int unsigned samples;
-      int unsigned reader = 1;
-      int unsigned waiter = 2;
-      int unsigned alone = 3;
-      int unsigned first_holder = 20;
-      realtime start;
-      u_drive.sqe_delay_max = 0;
-      u_drive.address_delay_max = 0;
-      u_drive.doorbell_delay_max = 0;
-      u_drive.cqe_delay_max = 0;
-
-      // hold all pages but one with one-sector writes that the drive keeps back
-      note("second page: writes hold all pages but one");
-      sqes = u_drive.sqes;
-      target = u_host.completed + NUM_PAGES + 1;
-      u_drive.hold_new = 1;
-      for (int i = 0; i < NUM_PAGES - 1; i++)
-        issue(first_holder + i, 1, pick_lba(1), 1);
-      wait_for("sqes", sqes + NUM_PAGES - 1, "second page: held writes");
-      u_drive.hold_new = 0;
-
-      // A 9-sector read takes the last page, and a one-sector read waits behind it for a page. Once the read's
-      // phase is open, one held write frees its page: that page must go to the waiting read, not to the
-      // second address of the 9-sector read.
-      issue(reader, 0, pick_lba(9), 9);
-      wait_for("sqes", sqes + NUM_PAGES, "second page: 9-sector read");
-      watch_tag = reader;
-      watch_chunk = 1;
-      watch_taken = 0;
-      u_host.mark_arrival(reader, CHUNK_DWORDS - TX_PATH_DWORDS);
-      issue(waiter, 0, pick_lba(1), 1);
-      start = $realtime;
-      while (!(u_host.phase_open && u_host.phase_tag == reader) && $realtime - start < progress_limit)
-        @(posedge clk_core);
-      check(u_host.phase_open && u_host.phase_tag == reader, "second page: 9-sector read's phase not open");
-      check(u_drive.address_cycles[reader].size() == 1,
-            $sformatf("second page: 9-sector read has %0d addresses taken before a page was freed, expected 1",
-                      u_drive.address_cycles[reader].size()));
-      u_drive.release_one(first_holder);
-      wait_for("sqes", sqes + NUM_PAGES + 1, "second page: waiting read");
-      note($sformatf("second page: waiting read's SQE fetched with %0d of the 9-sector read's addresses taken",
-                     u_drive.address_cycles[reader].size()));
-      check(u_drive.address_cycles[reader].size() == 1,
-            $sformatf("second page: 9-sector read's second address taken before the waiting read's page (%0d addresses)",
-                      u_drive.address_cycles[reader].size()));
-      check(u_drive.aw_current != null && u_drive.aw_current.cmd.cid == reader,
-            "second page: 9-sector read's second address not waiting when the freed page went to the other read");
-
-      // wait for the second address, which follows once the link has sent the first chunk
-      start = $realtime;
-      while (u_drive.address_cycles[reader].size() < 2 && $realtime - start < progress_limit)
-        @(posedge clk_core);
-      check(u_drive.address_cycles[reader].size() >= 2, "second page: 9-sector read's second address never taken");
-
-      // check that the first chunk had left its page when the second address was taken
-      check(watch_taken, "second page: second address's handshake not seen on the AXI port");
-      note($sformatf("second page: host had received %0d of the first chunk's %0d DWORDs when the second address was taken",
-                     watch_dwords, CHUNK_DWORDS));
-      check(watch_dwords + TX_PATH_DWORDS >= CHUNK_DWORDS,
-            $sformatf("second page: second address taken with %0d of the first chunk's DWORDs received, so %0d were still in the page or behind it, more than the %0d that the transmit path holds",
-                      watch_dwords, CHUNK_DWORDS - watch_dwords, TX_PATH_DWORDS));
-      check(u_host.arrived_mark_time[reader] >= 0.0 && u_host.arrived_mark_time[reader] <= watch_time,
-            $sformatf("second page: second address taken at %0.1f ns, before the host had received %0d DWORDs of the first chunk (%s)",
-                      watch_time, CHUNK_DWORDS - TX_PATH_DWORDS, u_host.arrived_mark_time[reader] < 0.0 ? "not yet reached"
-                      : $sformatf("reached at %0.1f ns", u_host.arrived_mark_time[reader])));
-      watch_tag = -1;
-      note($sformatf("second page: second address taken %0d core cycles after the waiting read's SQE",
-                     longint'(u_drive.address_cycles[reader][1]) - longint'(u_drive.sqe_cycle_of[waiter])));
-      u_drive.release_held();
-      wait_until_done(target, "second page: reads and held writes");
-
-      // check that a three-chunk read alone holds at most two pages
-      target = u_host.completed + 1;
-      issue(alone, 0, pick_lba(17), 17);
-      watch_free_pages(alone, lowest, samples);
-      note($sformatf("second page: 17-sector read alone, FREE_PAGES at least %0d in %0d samples of its data phase", lowest, samples));
-      check(samples > 0, "second page: FREE_PAGES not sampled in the lone read's data phase");
-      check(lowest >= NUM_PAGES - 2, $sformatf("second page: FREE_PAGES fell to %0d in the lone read's phase, so it held %0d pages, at most 2 allowed",
-                                               lowest, NUM_PAGES - lowest));
-      wait_until_done(target, "second page: lone read");
-      check(u_drive.address_cycles[alone].size() == 3,
-            $sformatf("second page: lone read took %0d addresses, expected 3", u_drive.address_cycles[alone].size()));
     endtask
 
     // Start traffic before a reset
@@ -1751,20 +1041,6 @@ module snb_tb;
             $sformatf("%s: the core reset raised an interrupt", what));
     endtask
 
-    task test_reset_core();
-      time_limit = 10ms;
-      u_drive.interleave = 1;
-      u_drive.burst_sizes = '{512, 2048, 4096};
-      bring_up(1, 1);
-      for (int i = 0; i < 3; i++) begin
-        traffic_then_wait(6, 3, 15);
-        core_reset(47.0 + $urandom_range(0, 40), $sformatf("core reset %0d", i));
-        check_quiet($sformatf("core reset %0d", i));
-        traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the core reset");
-      end
-      check_quiet("core resets");
-    endtask
-
     task link_reset(real length, string what, bit first_command = 1);
       logic [31:0] fis[5];
       int unsigned signatures;
@@ -1788,105 +1064,6 @@ module snb_tb;
       check(irq_seen[IRQ_LINK_RESET] > resets, $sformatf("%s: no LINK_RESET interrupt", what));
       if (first_command)
         wait_for("answers", answered + 1, $sformatf("%s: answer to the first command", what));
-    endtask
-
-    task test_reset_link();
-      int unsigned sqes;
-      int unsigned drains;
-      int unsigned slverrs;
-      int unsigned completions;
-      int unsigned sdbs;
-      int unsigned held_cycles;
-      int unsigned refusals;
-      int unsigned signatures;
-      int unsigned tag_a;
-      int unsigned tag_b;
-      host_cmd_t c;
-      time_limit = 10ms;
-      u_host.answer_delay_max = 3;
-      bring_up(1, 1);
-      for (int i = 0; i < 2; i++) begin
-        traffic_then_wait(6, 3, 15);
-        link_reset(47.0 + $urandom_range(0, 30), $sformatf("link reset %0d", i));
-        check_quiet($sformatf("link reset %0d", i));
-        u_drive.abort_window = 0;
-        traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the link reset");
-      end
-      u_host.answer_delay_max = 0;
-
-      // M2: COMRESET while the drive's read address waits for host data that will not come
-      u_host.hold_write_data = 1;
-      slverrs = u_drive.slverr_bursts;
-      tag_a = pick_free_tag();
-      issue(tag_a, 1, pick_lba(16), 16);
-      held_cycles = 0;
-      while (held_cycles < 64 && $realtime < time_limit) begin
-        @(posedge clk_core);
-        held_cycles = (u_drive.reading(tag_a) && u_host.phase_open) ? held_cycles + 1 : 0;
-      end
-      check(held_cycles >= 64, "held read address: the drive never issued its read");
-      u_host.hold_write_data = 0;
-      link_reset(47.0, "link reset with a read address held");
-      check(u_drive.slverr_bursts > slverrs, "held read address: no SLVERR after the link reset");
-      check_quiet("held read address");
-      u_drive.abort_window = 0;
-
-      // M3: COMRESET right after a write's CQE, while an SDB waits for its status
-      tag_a = pick_free_tag();
-      issue(tag_a, 1, pick_lba(1), 1);
-      tag_b = pick_free_tag();
-      u_drive.hold_cqe[tag_b] = 1;
-      issue(tag_b, 1, pick_lba(1), 1);
-      u_host.answer_delay_fixed = 40;
-      sdbs = u_host.sdb_count;
-      wait_for("sdbs", sdbs + 1, "SDB before the pending completion");
-      while (!u_drive.cqe_waiting(tag_b))
-        @(posedge clk_core);
-      completions = u_drive.completions;
-      u_drive.release_cqe(tag_b);
-      while (u_drive.completions == completions)
-        @(posedge clk_core);
-      u_host.answer_delay_fixed = 0;
-      link_reset(47.0, "link reset after a completion");
-      check_quiet("link reset after a completion");
-      u_drive.abort_window = 0;
-      traffic(2, 32, 1, SHORT_SECTORS, "tags reused after the completion reset");
-
-      // a queued command for a tag that still drains is refused with cause 5
-      u_drive.hold_new = 1;
-      sqes = u_drive.sqes;
-      issue(9, 0, pick_lba(16), 16);
-      wait_for("sqes", sqes + 1, "held command before the link reset");
-      u_drive.hold_new = 0;
-      errors_expected++;
-      c.tag = 9;
-      c.write = 0;
-      c.lba = pick_lba(8);
-      c.sectors = 8;
-      c.fua = 0;
-      c.prio = 0;
-      c.version = 0;
-      note("link reset with tag 9 held at the drive");
-      u_drive.abort_window = 1;
-      signature_owed++;
-      drains = irq_seen[IRQ_DRAIN_DONE];
-      refusals = u_host.refused_count;
-      signatures = u_host.signatures;
-      u_host.drop_state(1);
-      fall(0, 1, 0);
-      u_host.first_queued_after_reset(c, 1);
-      #47;
-      rst_link_n = 1;
-      wait_for("refused", refusals + 1, "refused command for a draining tag");
-      u_drive.release_held();
-      wait_signature(signatures, "signature after the drain");
-      for (int i = 0; i < 400 && irq_seen[IRQ_DRAIN_DONE] == drains; i++)
-        @(posedge clk_apb);
-      check(irq_seen[IRQ_DRAIN_DONE] > drains, $sformatf("no DRAIN_DONE interrupt after the drain (%0d seen, %0d before the reset)",
-                                                        irq_seen[IRQ_DRAIN_DONE], drains));
-      recover(9, CAUSE_BUSY_TAG, 0, "command for a draining tag");
-      traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the refusal");
-      check_quiet("link resets");
     endtask
 
     task apb_reset(real length, string what);
@@ -1920,42 +1097,6 @@ module snb_tb;
       software_on = 1;
     endtask
 
-    task test_reset_apb();
-      int unsigned target;
-      time_limit = 10ms;
-      u_drive.r_stall_percent = 5;
-      u_drive.b_stall_percent = 5;
-      u_host.rx_gap_percent = 10;
-      u_host.tx_hold_percent = 10;
-      u_host.answer_delay_max = 2;
-      bring_up(1, 1);
-
-      // Reset after an odd and then an even number of commits: bring-up commits three times (the configuration and
-      // two SET FEATURES), the restore once, and the second pass twice more.
-      for (int i = 0; i < 2; i++) begin
-        for (int j = 0; j < 2 * i; j++) begin
-          apb_write(REG_COMMIT, 32'h1);
-          wait_commit();
-        end
-        target = u_host.completed + 6;
-        background(6, 1, SHORT_SECTORS);
-        #($urandom_range(1000, 4000) * 1ns);
-        apb_reset(70.0 + $urandom_range(0, 50), $sformatf("APB reset after %0d commits", 3 + 3 * i));
-        wait_until_done(target, "traffic across the APB reset");
-        restore_software();
-        traffic(2, 32, 1, SHORT_SECTORS, "traffic after the APB reset");
-      end
-
-      // a lent page goes back when the APB domain resets
-      lend_page();
-      check_free_pages(NUM_PAGES - 1, "page lent");
-      apb_reset(70.0, "APB reset with a page lent");
-      check_free_pages(NUM_PAGES, "page returned by the APB reset");
-      restore_software();
-      traffic(3, 32, 1, SHORT_SECTORS, "traffic after the last APB reset");
-      check_quiet("APB resets");
-    endtask
-
     // Identify the held base set
     task check_whole_configuration(string what);
       model.accept_either(BASES_A.prp, BASES_A.data, BASES_B.prp, BASES_B.data);
@@ -1976,166 +1117,1029 @@ module snb_tb;
       assert_resets(1, 0, 0, 47.0);
     endtask
 
-    task test_reset_sweep();
-      bases_t next;
-      int unsigned signatures;
-      logic [31:0] fis[5];
-      int unsigned previous;
-      logic [31:0] value;
-      realtime start;
-      time_limit = 20ms;
-      link_spread = 0.005;
+  endclass
 
-      // power-up from a random state with all resets at the APB minimum, then each alone at its minimum
-      bring_up(1, 1);
-      traffic(2, 32, 1, SHORT_SECTORS, "after power-up");
-      traffic_then_wait(4, 2, 5);
-      core_reset(47.0, "core reset at its minimum");
-      traffic(2, 32, 1, SHORT_SECTORS, "after the minimum core reset");
-      traffic_then_wait(4, 2, 5);
-      link_reset(47.0, "link reset at its minimum");
-      u_drive.abort_window = 0;
-      traffic(2, 32, 1, SHORT_SECTORS, "after the minimum link reset");
-      apb_reset(70.0, "APB reset at its minimum");
-      restore_software();
-      traffic(2, 32, 1, SHORT_SECTORS, "after the minimum APB reset");
+  bench_steps steps;
 
-      // core and link together, then all three together
-      traffic_then_wait(4, 2, 5);
-      note("core and link resets together at their minimum");
-      signature_owed++;
-      signature_any = 1;
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  // The runs, the software loops and the steps that wait longest are module tasks, because the simulator wakes a
+  // process that waits inside a class method in every evaluation pass of every time step, and a module process only
+  // on its own clock edge.
+
+  // Wait for completions
+  task automatic wait_until_done(int unsigned completions, string what);
+    realtime start;
+    start = $realtime;
+    while (u_host.completed < completions) begin
+      @(posedge clk_link);
+      if ($realtime - u_host.last_progress > progress_limit && $realtime - u_drive.last_progress > progress_limit
+          && $realtime - start > progress_limit) begin
+        fail($sformatf("%s: no progress for %0t, %0d of %0d commands done", what, progress_limit, u_host.completed, completions));
+        steps.dump_state();
+        steps.finish_run();
+      end
+    end
+  endtask
+
+  // Run mixed traffic
+  task automatic traffic(int unsigned count, int unsigned depth, int unsigned min_sectors, int unsigned max_sectors, string what);
+    int unsigned target;
+    target = u_host.completed + count;
+    note($sformatf("%s: %0d commands of %0d to %0d sectors, %0d outstanding", what, count, min_sectors, max_sectors, depth));
+    for (int unsigned i = 0; i < count; i++) begin
+      while (steps.live_count() >= depth || steps.pick_free_tag() < 0 || u_host.requests.size() > 1)
+        @(posedge clk_link);
+      steps.issue_random(min_sectors, max_sectors);
+      if ((i + 1) % 16 == 0)
+        note($sformatf("%s: %0d issued, %0d done", what, i + 1, u_host.completed - (target - count)));
+    end
+    wait_until_done(target, what);
+    note($sformatf("%s: all %0d done", what, count));
+  endtask
+
+  task automatic wait_host_idle(string what);
+    realtime start;
+    start = $realtime;
+    while (!u_host.idle() && $realtime - start < progress_limit)
+      @(posedge clk_link);
+    check(u_host.idle(), $sformatf("%s: host not idle (SActive %08h, requests %0d)", what, u_host.sactive, u_host.requests.size()));
+  endtask
+
+  task automatic wait_drive_idle(string what);
+    realtime start;
+    start = $realtime;
+    while (!u_drive.idle() && $realtime - start < progress_limit)
+      @(posedge clk_core);
+    check(u_drive.idle(), $sformatf("%s: drive not idle (%0d commands, CQ head %0d tail %0d)", what, u_drive.active.num(),
+                                    u_drive.cq_head, u_drive.cq_tail));
+  endtask
+
+  // Check the block is quiet
+  task automatic check_quiet(string what);
+    logic [31:0] status;
+    wait_host_idle(what);
+    wait_drive_idle(what);
+    repeat (20)
+      @(posedge clk_apb);
+    steps.apb_read(REG_STATUS, status);
+    check(status[12:8] == NUM_PAGES && !status[ST_DRAIN] && !status[ST_ERROR] && status[ST_CORE_READY],
+          $sformatf("%s: STATUS %08h, expected all %0d pages free, no drain, no error", what, status, NUM_PAGES));
+  endtask
+
+  // Run one command
+  task automatic one_command(bit write, int unsigned sectors, string what, bit fua = 0);
+    int unsigned target;
+    target = u_host.completed + 1;
+    steps.issue(steps.pick_free_tag(), write, steps.pick_lba(sectors), sectors, fua);
+    wait_until_done(target, what);
+  endtask
+
+  task automatic test_workload();
+    int unsigned commands;
+    commands = 40;
+    void'($value$plusargs("commands=%d", commands));
+    time_limit = 20ms;
+    small_percent = 75;
+    void'($value$plusargs("small_percent=%d", small_percent));
+    steps.plan_commands(commands, 8, 128);
+    steps.bring_up(1, 1);
+    lba_space = 65536;
+    traffic(commands, 32, 8, 128, "workload");
+    check_quiet("workload");
+    steps.report_throughput();
+  endtask
+
+  task automatic test_features();
+    int unsigned mixed;
+    int unsigned target;
+    int unsigned setups;
+    int unsigned activates;
+    int unsigned big;
+    int unsigned lowest;
+    int unsigned samples;
+    int unsigned lone_tags[2] = '{30, 17};
+    int unsigned lone_sectors[2] = '{1, 49};
+    realtime start;
+    time_limit = 10ms;
+    mixed = 2;
+
+    // auto-activate off: a DMA Activate before each host Data FIS
+    steps.bring_up(0, 1);
+    activates = u_host.activate_count;
+    one_command(1, 9, "9-sector write, auto-activate off");
+    check(u_host.activate_count - activates == 2, $sformatf("9-sector write, auto-activate off: %0d DMA Activates, expected 2",
+                                                           u_host.activate_count - activates));
+    traffic(2, 32, 1, SHORT_SECTORS, "auto-activate off");
+
+    // offsets off: a 33-sector write with auto-activate needs an activate for each Data FIS after its first 8 KB
+    steps.set_features(1, 0);
+    activates = u_host.activate_count;
+    one_command(1, 33, "33-sector write, offsets off");
+    check(u_host.activate_count - activates == 2, $sformatf("33-sector write, auto-activate on, offsets off: %0d DMA Activates, expected 2",
+                                                           u_host.activate_count - activates));
+
+    // two reads and two writes of two chunks each at once
+    target = u_host.completed + 4;
+    for (int i = 0; i < 4; i++)
+      steps.issue(steps.pick_free_tag(), i % 2, steps.pick_lba(9), 9);
+    wait_until_done(target, "two 9-sector reads and writes, offsets off");
+    void'($value$plusargs("offsets_off_commands=%d", mixed));
+    traffic(mixed, 32, 8, 16, "offsets off");
+
+    // both off: a two-page write for each page at once, twice what the pages hold
+    steps.set_features(0, 0);
+    target = u_host.completed + NUM_PAGES;
+    for (int i = 0; i < NUM_PAGES; i++)
+      steps.issue(i, 1, steps.pick_lba(9), 9);
+    wait_until_done(target, "a 9-sector write for each page, both off");
+    traffic(2, 32, 1, SHORT_SECTORS, "both off");
+
+    // both off: a lone read opens its data phase only once the drive has written all of it
+    foreach (lone_tags[i]) begin
+      target = u_host.completed + 1;
+      steps.issue(lone_tags[i], 0, steps.pick_lba(lone_sectors[i]), lone_sectors[i]);
+      wait_until_done(target, $sformatf("lone read on tag %0d, offsets off", lone_tags[i]));
+    end
+
+    // Three commands larger than the pages: a write, a 136-sector read across the part boundary, and a read that
+    // COMRESET ends. The drive answers at once but holds each CQE for 8,000 core cycles, longer than a 4 KB Data
+    // FIS takes on the link, so that the next one would be fetched early after a read as well as after a write.
+    big = 8 * NUM_PAGES + 1;
+    u_drive.sqe_delay_max = 0;
+    u_drive.address_delay_max = 0;
+    u_drive.doorbell_delay_max = 0;
+    u_drive.cqe_delay_max = 0;
+    u_drive.cqe_delay_min = 8000;
+    setups = u_host.setups_of[5];
+    target = u_host.completed + 2;
+    steps.issue(3, 1, steps.pick_lba(big), big);
+    steps.issue(5, 0, steps.pick_lba(136), 136);
+    steps.issue(7, 0, steps.pick_lba(big), big);
+
+    // check that one larger read alone holds at most two pages
+    watch_free_pages(5, lowest, samples);
+    note($sformatf("136-sector read, offsets off: FREE_PAGES at least %0d in %0d samples of its data phase", lowest, samples));
+    check(samples > 0, "136-sector read, offsets off: FREE_PAGES not sampled in its data phase");
+    check(lowest >= NUM_PAGES - 2, $sformatf("136-sector read, offsets off: FREE_PAGES fell to %0d, so it held %0d pages, at most 2 allowed",
+                                             lowest, NUM_PAGES - lowest));
+    wait_until_done(target, "larger write and read, offsets off");
+    check(u_host.setups_of[5] - setups == 1, $sformatf("136-sector read, offsets off: %0d DMA Setups, expected 1",
+                                                       u_host.setups_of[5] - setups));
+
+    u_drive.cqe_delay_min = 0;
+    start = $realtime;
+    while (u_host.link_bytes[7] < 4096 && $realtime - start < progress_limit)
+      @(posedge clk_link);
+    check(u_host.link_bytes[7] >= 4096, "third larger command: no chunk moved");
+    steps.link_reset(47.0, "third larger command");
+    check_quiet("features");
+    u_drive.abort_window = 0;
+  endtask
+
+  // Sample FREE_PAGES through a read's data phase
+  task automatic watch_free_pages(int unsigned tag, output int unsigned lowest, output int unsigned samples);
+    logic [31:0] status;
+    realtime start;
+    lowest = NUM_PAGES;
+    samples = 0;
+    start = $realtime;
+    while (!(u_host.phase_open && u_host.phase_tag == tag) && $realtime - start < progress_limit)
+      @(posedge clk_apb);
+    while (u_host.phase_open && u_host.phase_tag == tag) begin
+      steps.apb_read(REG_STATUS, status);
+      samples++;
+      if (status[12:8] < lowest)
+        lowest = status[12:8];
+      repeat (40)
+        @(posedge clk_apb);
+    end
+  endtask
+
+  task automatic test_long();
+    int unsigned target;
+    int unsigned parts;
+    int unsigned setups;
+    time_limit = 10ms;
+    steps.bring_up(1, 1);
+
+    // 129 and 256 sectors with offsets on, among short commands
+    target = u_host.completed + 2;
+    // Start both across a 65,536-sector boundary, so that a later part's SLBA carries into bit 16 and beyond.
+    steps.issue(steps.pick_free_tag(), 0, 64'h1_FF80, 129, 1);
+    steps.issue(steps.pick_free_tag(), 1, 64'h0_FF80, 256);
+    traffic(2, 32, 1, SHORT_SECTORS, "short commands beside long ones");
+    wait_until_done(target, "129-sector read and 256-sector write");
+    check_quiet("long commands");
+
+    // count 0 is 65,536 sectors: check its single DMA Setup into the second part, then end it with COMRESET
+    steps.set_features(1, 0);
+    setups = u_host.setup_count;
+    parts = u_drive.completions;
+    u_drive.abort_window = 1;
+    steps.issue(13, 1, 64'h10_0000, 65536, 1);
+    while (u_drive.completions < parts + 1 || u_host.link_bytes[13] < 64'd69632)
+      @(posedge clk_link);
+    check(u_host.setup_count == setups + 1, "65,536-sector write: one DMA Setup expected so far");
+    check(model.parts_completed[13] == 1, $sformatf("65,536-sector write: %0d parts done at the drive, expected 1", model.parts_completed[13]));
+    steps.link_reset(47.0, "65,536-sector write cut short");
+    check_quiet("65,536-sector write cut short");
+    u_drive.abort_window = 0;
+    target = u_host.completed + 1;
+    steps.issue(2, 0, 64'h10_0000, 8);
+    wait_until_done(target, "read back the long write's first part");
+  endtask
+
+  // Not among the listed runs: 32 MB at the line rate is 56 ms of simulated time.
+  task automatic test_huge();
+    int unsigned target;
+    time_limit = 100ms;
+    progress_limit = 400us;
+    steps.bring_up(1, 1);
+    note("huge: one write of 65,536 sectors (count 0), alone on the link");
+    target = u_host.completed + 1;
+    steps.issue(13, 1, 64'h10_0000, 65536, 1);
+    wait_until_done(target, "65,536-sector write");
+    check(model.parts_completed[13] == 512, $sformatf("huge: %0d parts completed, expected 512", model.parts_completed[13]));
+    target = u_host.completed + 2;
+    steps.issue(2, 0, 64'h10_0000, 16);
+    steps.issue(3, 0, 64'h10_0000 + 65536 - 16, 16);
+    wait_until_done(target, "read back the ends of the long write");
+    check_quiet("huge");
+  endtask
+
+  task automatic test_errors_link();
+    int unsigned target;
+    int unsigned errors;
+    logic [31:0] info;
+    host_cmd_t c;
+    time_limit = 10ms;
+    steps.bring_up(1, 1);
+
+    // CRC on a command FIS: the host sends it again and the block acts once
+    target = u_host.completed + 1;
+    steps.issue(steps.pick_free_tag(), 1, steps.pick_lba(8), 8, 0, 1);
+    wait_until_done(target, "command FIS with a CRC error");
+
+    // R_ERR on a Register D2H, on a read's DMA Setup (M1) and on an SDB: each is sent again
+    u_host.rerr_count[FIS_REG_D2H] = 1;
+    one_command(0, 1, "R_ERR on a Register D2H");
+    u_host.rerr_count[FIS_DMA_SETUP] = 1;
+    one_command(0, 1, "R_ERR on a read's DMA Setup");
+    u_host.rerr_count[FIS_SDB] = 1;
+    target = u_host.completed + 3;
+    steps.background(3, 1, SHORT_SECTORS);
+    wait_until_done(target, "R_ERR on an SDB");
+    check(u_host.rerr_count[FIS_SDB] == 0, "R_ERR on an SDB: no SDB was answered with R_ERR");
+
+    // R_ERR on a DMA Activate, with auto-activate off
+    steps.set_features(0, 1);
+    u_host.rerr_count[FIS_DMA_ACTIVATE] = 1;
+    one_command(1, 1, "R_ERR on a DMA Activate");
+    steps.set_features(1, 1);
+
+    // CRC on a received Data FIS ends its tag with cause 2; a queued command in the error state is refused
+    errors_expected++;
+    u_drive.abort_window = 1;
+    steps.background(3, 1, SHORT_SECTORS);
+    u_host.crc_next_data = 1;
+    steps.issue(steps.pick_free_tag(), 1, steps.pick_lba(16), 16);
+    while (u_host.crc_next_data)
+      @(posedge clk_link);
+    steps.wait_for("errors", errors_expected, "CRC on a Data FIS");
+    errors = irq_seen[IRQ_ERROR];
+    steps.apb_read(REG_ERR_INFO, info);
+    c = model.issue(steps.pick_free_tag(), 0, steps.pick_lba(8), 8, 0, 0);
+    u_host.queue_command(c, 0, 1);
+    steps.wait_for("refused", u_host.refused_count + 1, "queued command in the error state");
+    u_apb.read_expect(REG_ERR_INFO, info);
+    check(irq_seen[IRQ_ERROR] == errors, "queued command in the error state raised another error");
+    steps.recover(u_host.crc_tag, CAUSE_DATA_CRC, 0, "CRC on a Data FIS");
+    traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the CRC error");
+
+    // R_ERR on a Data FIS ends its tag with cause 3
+    errors_expected++;
+    u_drive.abort_window = 1;
+    write_percent = 0;
+    steps.background(3, 1, SHORT_SECTORS);
+    write_percent = 50;
+    u_host.rerr_count[FIS_DATA] = 1;
+    while (u_host.rerr_count[FIS_DATA] != 0)
+      @(posedge clk_link);
+    steps.recover(u_host.rerr_tag[FIS_DATA], CAUSE_DATA_RERR, 0, "R_ERR on a Data FIS");
+
+    // a command frame of six DWORDs is refused with cause 6
+    errors_expected++;
+    u_drive.abort_window = 1;
+    steps.background(2, 1, SHORT_SECTORS);
+    c = model.issue(steps.pick_free_tag(), 1, steps.pick_lba(8), 8, 0, 0);
+    u_host.queue_command(c, 0, 1, 1);
+    steps.recover(c.tag, CAUSE_MALFORMED, 0, "command frame of six DWORDs");
+
+    // three SDBs in a row with R_ERR: cause 4, tag 0, and their bits dropped
+    errors_expected++;
+    u_drive.abort_window = 1;
+    u_host.rerr_count[FIS_SDB] = 3;
+    steps.background(4, 1, SHORT_SECTORS);
+    while (u_host.rerr_count[FIS_SDB] != 0)
+      @(posedge clk_link);
+    steps.recover(0, CAUSE_RETRIES, 0, "three SDBs with R_ERR");
+
+    // a read's and then a write's DMA Setup with R_ERR on every try: cause 4 with its tag
+    for (int direction = 0; direction < 2; direction++) begin
+      errors_expected++;
       u_drive.abort_window = 1;
-      u_drive.first_access = 1;
-      signatures = u_host.signatures;
-      assert_resets(1, 1, 0, 47.0);
-      u_apb.poll(REG_STATUS, 32'h1, 32'h1, 400, "CORE_READY after core and link resets");
-      wait_signature(signatures, "core and link resets");
-      link_resets_served = irq_seen[IRQ_LINK_RESET];
+      u_host.rerr_count[FIS_DMA_SETUP] = 4;
+      write_percent = direction * 100;
+      steps.background(3, 1, SHORT_SECTORS);
+      write_percent = 50;
+      while (u_host.rerr_count[FIS_DMA_SETUP] != 0)
+        @(posedge clk_link);
+      steps.recover(u_host.rerr_tag[FIS_DMA_SETUP], CAUSE_RETRIES, 0, direction ? "write's DMA Setup with R_ERR on every try"
+                                                                                : "read's DMA Setup with R_ERR on every try");
+    end
+    traffic(2, 32, 1, SHORT_SECTORS, "tags reused after the errors");
+    check_quiet("link errors");
+  endtask
+
+  task automatic test_errors_drive();
+    logic [127:0] nothing[$];
+    int unsigned sqes;
+    int unsigned probes;
+    logic [39:0] outside;
+    logic [31:0] pattern[$];
+    logic [31:0] words[$];
+    int unsigned target;
+    int unsigned tag;
+    time_limit = 10ms;
+    u_drive.r_stall_percent = 10;
+    u_drive.b_stall_percent = 10;
+    u_drive.w_gap_percent = 10;
+    u_drive.burst_sizes = '{256, 1024, 4096};
+    u_host.rx_gap_percent = 5;
+    u_host.tx_hold_percent = 5;
+    steps.bring_up(1, 1);
+
+    // accesses that no command owns
+    probes = u_drive.probes_done;
+    outside = bases_now.sq ^ 40'h80_0000_0000;
+    u_drive.probe(0, outside, 4, EXPECT_SLVERR);
+    u_drive.probe(1, outside + 40'h100, 2, EXPECT_SLVERR);
+    u_drive.probe(1, bases_now.sq + 40'd320, 4, EXPECT_SLVERR);
+    u_drive.probe(1, bases_now.prp + 40'd384, 2, EXPECT_SLVERR);
+    u_drive.probe(0, bases_now.data + 40'h7_0000, 16, EXPECT_SLVERR);
+    u_drive.probe(1, bases_now.data + 40'h7_1000, 16, EXPECT_SLVERR);
+    u_drive.probe(0, bases_now.data + 40'h20_0000, 4, EXPECT_SLVERR);
+    steps.wait_for("probes", probes + 7, "probes outside every command");
+
+    // a write to the SQ window leaves the SQE, and the CQ window reads back
+    one_command(0, 1, "command before the ring probes");
+    u_drive.hold_new = 1;
+    sqes = u_drive.sqes;
+    steps.issue(steps.pick_free_tag(), 0, steps.pick_lba(1), 1);
+    steps.wait_for("sqes", sqes + 1, "held SQE");
+    probes = u_drive.probes_done;
+    u_drive.probe(1, bases_now.sq + 40'(u_drive.last_slot * 64), 4, EXPECT_SLVERR);
+    u_drive.probe(0, bases_now.sq + 40'(u_drive.last_slot * 64), 4, EXPECT_OKAY, u_drive.last_sqe_beats);
+    u_drive.probe(0, bases_now.cq + 40'(((u_drive.cq_tail + 63) % 64) * 16), 1, EXPECT_OKAY, u_drive.last_cqe_beats);
+    steps.wait_for("probes", probes + 3, "SQ and CQ window probes");
+    target = u_host.completed + 1;
+    u_drive.hold_new = 0;
+    u_drive.release_held();
+    wait_until_done(target, "held command");
+
+    // a CQ beat with a partial strobe is not taken as a completion
+    probes = u_drive.probes_done;
+    nothing.delete();
+    u_drive.probe(1, bases_now.cq + 40'(u_drive.cq_tail * 16), 1, EXPECT_OKAY, nothing, 16'h00FF);
+    steps.wait_for("probes", probes + 1, "partial CQ beat");
+    one_command(1, 1, "command after a partial CQ beat");
+
+    // a CQE with an error status, and each SLVERR case that ends a command
+    steps.drive_error(INJECT_CQE_STATUS, 0, 16, 15'h0281, 3, "error CQE on a read");
+    traffic(2, 32, 1, SHORT_SECTORS, "tags reused after an error CQE");
+    steps.drive_error(INJECT_CQE_STATUS, 1, 9, 15'h4002, 2, "error CQE on a write");
+    steps.drive_error(INJECT_DIRECTION, 0, 16, 0, 1, "read of a read command's chunk");
+    steps.drive_error(INJECT_DIRECTION, 1, 9, 0, 1, "write to a write command's chunk");
+    steps.drive_error(INJECT_BEYOND_PART, 0, 9, 0, 1, "read command, bytes beyond the part");
+    steps.drive_error(INJECT_BEYOND_PART, 1, 12, 0, 1, "write command, bytes beyond the part");
+    steps.drive_error(INJECT_NEXT_CHUNK_EARLY, 0, 24, 0, 1, "next chunk before the chunk is requested");
+    steps.drive_error(INJECT_CHUNK_TOO_FAR, 1, 17, 0, 1, "chunk beyond the next");
+    steps.drive_error(INJECT_CHUNK_AGAIN, 0, 16, 0, 1, "a chunk requested twice");
+    check_quiet("SLVERR cases");
+
+    // a partial strobe leaves the page unchanged: hold all pages but one, mark that one through the mailbox
+    u_drive.hold_new = 1;
+    sqes = u_drive.sqes;
+    for (int i = 0; i < NUM_PAGES - 1; i++)
+      steps.issue(i, 0, steps.pick_lba(1), 1);
+    steps.wait_for("sqes", sqes + NUM_PAGES - 1, "held commands");
+    u_drive.hold_new = 0;
+    steps.check_free_pages(1, "one page left");
+    for (int i = 0; i < 64; i++)
+      pattern.push_back(32'hC0DE_0000 + i);
+    steps.lend_page();
+    steps.page_write(0, pattern);
+    steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+    steps.check_free_pages(1, "page returned");
+    errors_expected++;
+    u_drive.abort_window = 1;
+    u_drive.partial_beat = 5;
+    tag = NUM_PAGES - 1;
+    u_drive.inject(tag, INJECT_PARTIAL_STROBE, 0);
+    steps.issue(tag, 0, steps.pick_lba(8), 8);
+    steps.wait_for("errors", errors_expected, "partial strobe");
+    steps.check_free_pages(1, "page freed after the partial strobe");
+    steps.lend_page();
+    steps.page_read(0, 64, words);
+    steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+    for (int i = 0; i < 64; i++)
+      if (i / 4 == 5)
+        check(words[i] == pattern[i], $sformatf("partial strobe: page DWORD %0d is %08h, expected the old %08h", i, words[i], pattern[i]));
+      else
+        check(words[i] == model.media_beat(u_drive.partial_lba, (i / 4) * 16)[32 * (i % 4) +: 32],
+              $sformatf("partial strobe: page DWORD %0d is %08h, expected the drive's data", i, words[i]));
+    u_drive.release_held();
+    steps.recover(tag, CAUSE_CQE_STATUS, STATUS_TRANSFER_ERROR, "partial strobe");
+    check_quiet("partial strobe");
+
+    // repeated errors free the failing tag's pages every time
+    for (int i = 0; i < 2; i++) begin
+      steps.drive_error(INJECT_CQE_EARLY, i % 2, 9, 15'h0002 + i, 0, $sformatf("repeated error %0d", i));
+      check_quiet($sformatf("repeated error %0d", i));
+    end
+    traffic(2, 32, 1, SHORT_SECTORS, "traffic after repeated errors");
+    check_quiet("drive errors");
+  endtask
+
+  task automatic test_mailbox();
+    int unsigned previous;
+    logic [31:0] fis[5];
+    int unsigned flushes;
+    int unsigned target;
+    int unsigned sqes;
+    time_limit = 10ms;
+    steps.bring_up(1, 1);
+
+    // Lend the page just above a held read on tag 0, for each page in turn. The lent page was last used by tag 0,
+    // so a lookup that took lent pages in would find two pages for the read's data.
+    for (int unsigned below = 0; below < NUM_PAGES - 1; below++) begin
+      note($sformatf("tag 0 read held on page %0d, the page above it lent", below));
+      u_drive.hold_new = 1;
+      sqes = u_drive.sqes;
+      target = u_host.completed + 1;
+      for (int unsigned tag = 1; tag <= below; tag++)
+        steps.issue(tag, 0, steps.pick_lba(1), 1);
+      steps.issue(0, 0, steps.pick_lba(1), 1);
+      steps.wait_for("sqes", sqes + below + 1, "held reads before the lend");
+      u_drive.hold_new = 0;
+      steps.lend_page();
+      steps.check_free_pages(NUM_PAGES - below - 2, "reads held and a page lent");
+
+      // Release tag 0's read alone and let the link reset drain the others, keeping the page lent, then return it
+      u_drive.release_one(0);
+      wait_until_done(target, "tag 0 read beside a lent page");
+      u_drive.abort_window = 1;
+      u_drive.release_held();
+      steps.link_reset(47.0, $sformatf("page lent after %0d held reads", below + 1), 0);
       u_drive.abort_window = 0;
-      traffic(2, 32, 1, SHORT_SECTORS, "after core and link resets");
-      traffic_then_wait(4, 2, 5);
-      note("all three resets together at the APB minimum");
+      steps.check_free_pages(NUM_PAGES - 1, "page kept lent across the link reset");
+      steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+      steps.check_free_pages(NUM_PAGES, "lent page returned");
+    end
+
+    // registers
+    steps.check_registers(BASES_A, CTRL_ENABLE | CTRL_AUTO_ACT | CTRL_BUF_OFFSET);
+    u_apb.expect_slverr(0, 12'h0FC);
+    u_apb.expect_slverr(1, 12'h0FC);
+    u_apb.expect_slverr(0, REG_MBX_PAGE_DATA);
+    u_apb.expect_slverr(1, REG_MBX_PAGE_DATA);
+    steps.apb_write(REG_ID, 32'h0);
+    u_apb.read_expect(REG_ID, ID_VALUE);
+    u_apb.read_expect(REG_ERR_CLEAR, 32'h0);
+    u_apb.read_expect(REG_FLUSH, 32'h0);
+
+    // IDENTIFY as PIO data-in through the lent page
+    identify_data.delete();
+    for (int i = 0; i < 128; i++)
+      identify_data.push_back(steps.identify_word(i));
+    u_host.expect_pio_data(identify_data);
+    steps.nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
+    steps.check_free_pages(NUM_PAGES, "page returned after IDENTIFY");
+
+    // mailbox FIS registers hold what software writes
+    for (int i = 0; i < 7; i++)
+      steps.apb_write(REG_MBX_TX_FIS0 + 12'(4 * i), 32'hF150_0000 + i);
+    for (int i = 0; i < 7; i++)
+      u_apb.read_expect(REG_MBX_TX_FIS0 + 12'(4 * i), 32'hF150_0000 + i);
+
+    // a mailbox PIO Setup and its Data FIS answered with R_ERR are sent again
+    u_host.rerr_count[FIS_PIO_SETUP] = 1;
+    u_host.rerr_count[FIS_DATA] = 1;
+    u_host.expect_pio_data(identify_data);
+    steps.nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
+    check(u_host.rerr_count[FIS_PIO_SETUP] == 0 && u_host.rerr_count[FIS_DATA] == 0, "IDENTIFY: a mailbox FIS was not answered with R_ERR");
+
+    // a FIS of another type is dropped
+    previous = u_host.frames_received;
+    u_host.queue_frame('{32'h0000_0058, 32'h0, 32'h0});
+    repeat (300)
+      @(posedge clk_link);
+    check(u_host.frames_received == previous, "a BIST Activate FIS was answered");
+    one_command(0, 1, "command after a dropped FIS");
+
+    // FLUSH CACHE, good and failing
+    flushes = u_drive.flushes;
+    steps.nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
+    check(u_drive.flushes == flushes + 1 && flush_status_seen == 0, "flush: not seen by the drive, or bad status");
+    u_drive.inject(FLUSH_CID, INJECT_CQE_STATUS, 15'h0006);
+    steps.nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h51, 8'h04);
+    check(flush_status_seen == 15'h0006 && u_drive.last_flush_status == 15'h0006,
+          $sformatf("flush: FLUSH_STATUS %0h, drive's CQE status %0h, expected 6", flush_status_seen, u_drive.last_flush_status));
+
+    // PIO data-out into the lent page
+    pio_out_data.delete();
+    for (int i = 0; i < 128; i++)
+      pio_out_data.push_back(32'h5A00_0000 ^ (i * 32'h0101_0101));
+    u_host.supply_pio_data(pio_out_data);
+    steps.nonqueued(8'h3F, 0, 1, 64'h80, 2, 8'h50);
+    check(pio_out_seen == pio_out_data, "PIO data-out: the lent page does not hold the host's data");
+
+    // an unknown command is aborted, and a device control FIS is dropped
+    steps.nonqueued(8'hB0, 16'h00D0, 0, 0, 0, 8'h51, 8'h04);
+    command_fis(fis, 8'h00, 0, 0, 0, 0);
+    fis[0][15] = 0;
+    u_host.queue_nonqueued(fis, 0, 0, 0);
+    repeat (200)
+      @(posedge clk_link);
+    check(u_host.awaiting_response, "device control FIS: the block answered it");
+    u_host.awaiting_response = 0;
+    one_command(0, 1, "command after a device control FIS");
+
+    // a non-queued command and a flush among queued traffic
+    u_host.allow_mixed = 1;
+    target = u_host.completed + 4;
+    steps.background(4, 1, SHORT_SECTORS);
+    u_host.expect_pio_data(identify_data);
+    steps.nonqueued(ATA_IDENTIFY, 0, 0, 0, 1, 8'h50);
+    steps.nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
+    wait_until_done(target, "queued traffic around mailbox commands");
+    u_host.allow_mixed = 0;
+
+    // READ LOG EXT after an NCQ error
+    steps.drive_error(INJECT_CQE_STATUS, 1, 16, 15'h0285, 2, "error for READ LOG EXT");
+    u_apb.poll(REG_STATUS, 32'h1 << ST_ERROR, 32'h0, 20, "error state cleared after READ LOG EXT");
+
+    // SET FEATURES off and on again
+    steps.set_features(0, 0);
+    traffic(2, 32, 1, SHORT_SECTORS, "features off");
+    steps.set_features(1, 1);
+    traffic(2, 32, 1, SHORT_SECTORS, "features on");
+    check_quiet("mailbox");
+  endtask
+
+  task automatic test_completions();
+    int unsigned target;
+    int unsigned tag;
+    time_limit = 10ms;
+    steps.bring_up(1, 1);
+
+    // B1: a read's CQE taken around the R_OK of its last Data FIS, swept over core cycles
+    u_host.answer_delay_fixed = 4;
+    for (int k = 0; k < 40; k += 4) begin
+      tag = steps.pick_free_tag();
+      u_drive.hold_cqe[tag] = 1;
+      target = u_host.completed + 1;
+      steps.issue(tag, 0, steps.pick_lba(1), 1);
+      while (u_host.link_bytes[tag] < 512 || !u_drive.cqe_waiting(tag))
+        @(posedge clk_core);
+      repeat (k)
+        @(posedge clk_core);
+      u_drive.release_cqe(tag);
+      wait_until_done(target, $sformatf("read CQE %0d core cycles after its last Data FIS", k));
+    end
+
+    // M4 and M5: a tag reused as soon as its SDB arrives, while that SDB's status is still on its way
+    u_host.sdb_answer_delay = 150;
+    u_host.hold_until_answer = 0;
+    for (int i = 0; i < 3; i++) begin
+      tag = steps.pick_free_tag();
+      target = u_host.completed + 1;
+      steps.issue(tag, i % 2, steps.pick_lba(1), 1);
+      wait_until_done(target, "command before the reuse");
+      target = u_host.completed + 1;
+      steps.issue(tag, 0, steps.pick_lba(1), 1);
+      wait_until_done(target, $sformatf("tag %0d reused before its SDB's status", tag));
+    end
+
+    // Send each write's data while its DMA Setup still waits for R_OK, so the receive FIFO fills behind a stalled reader.
+    u_host.sdb_answer_delay = 0;
+    u_host.answer_delay_fixed = 100;
+    for (int i = 0; i < 3; i++)
+      one_command(1, 1, $sformatf("write %0d with its DMA Setup's R_OK late", i));
+    u_host.answer_delay_fixed = 0;
+    u_host.hold_until_answer = 1;
+
+    // delayed answers with all tags busy reuse each tag at once
+    u_host.answer_delay_max = 8;
+    traffic(4, 32, 1, SHORT_SECTORS, "delayed answers, tags reused at once");
+    u_host.answer_delay_max = 0;
+    second_page_wait();
+    check_quiet("completions");
+  endtask
+
+  // Make a read's second address wait while pages are short, then run a read alone with pages to spare
+  task automatic second_page_wait();
+    int unsigned sqes;
+    int unsigned target;
+    int unsigned lowest;
+    int unsigned samples;
+    int unsigned reader = 1;
+    int unsigned waiter = 2;
+    int unsigned alone = 3;
+    int unsigned first_holder = 20;
+    realtime start;
+    u_drive.sqe_delay_max = 0;
+    u_drive.address_delay_max = 0;
+    u_drive.doorbell_delay_max = 0;
+    u_drive.cqe_delay_max = 0;
+
+    // hold all pages but one with one-sector writes that the drive keeps back
+    note("second page: writes hold all pages but one");
+    sqes = u_drive.sqes;
+    target = u_host.completed + NUM_PAGES + 1;
+    u_drive.hold_new = 1;
+    for (int i = 0; i < NUM_PAGES - 1; i++)
+      steps.issue(first_holder + i, 1, steps.pick_lba(1), 1);
+    steps.wait_for("sqes", sqes + NUM_PAGES - 1, "second page: held writes");
+    u_drive.hold_new = 0;
+
+    // A 9-sector read takes the last page, and a one-sector read waits behind it for a page. Once the read's
+    // phase is open, one held write frees its page: that page must go to the waiting read, not to the
+    // second address of the 9-sector read.
+    steps.issue(reader, 0, steps.pick_lba(9), 9);
+    steps.wait_for("sqes", sqes + NUM_PAGES, "second page: 9-sector read");
+    watch_tag = reader;
+    watch_chunk = 1;
+    watch_taken = 0;
+    u_host.mark_arrival(reader, CHUNK_DWORDS - TX_PATH_DWORDS);
+    steps.issue(waiter, 0, steps.pick_lba(1), 1);
+    start = $realtime;
+    while (!(u_host.phase_open && u_host.phase_tag == reader) && $realtime - start < progress_limit)
+      @(posedge clk_core);
+    check(u_host.phase_open && u_host.phase_tag == reader, "second page: 9-sector read's phase not open");
+    check(u_drive.address_cycles[reader].size() == 1,
+          $sformatf("second page: 9-sector read has %0d addresses taken before a page was freed, expected 1",
+                    u_drive.address_cycles[reader].size()));
+    u_drive.release_one(first_holder);
+    steps.wait_for("sqes", sqes + NUM_PAGES + 1, "second page: waiting read");
+    note($sformatf("second page: waiting read's SQE fetched with %0d of the 9-sector read's addresses taken",
+                   u_drive.address_cycles[reader].size()));
+    check(u_drive.address_cycles[reader].size() == 1,
+          $sformatf("second page: 9-sector read's second address taken before the waiting read's page (%0d addresses)",
+                    u_drive.address_cycles[reader].size()));
+    check(u_drive.aw_current != null && u_drive.aw_current.cmd.cid == reader,
+          "second page: 9-sector read's second address not waiting when the freed page went to the other read");
+
+    // wait for the second address, which follows once the link has sent the first chunk
+    start = $realtime;
+    while (u_drive.address_cycles[reader].size() < 2 && $realtime - start < progress_limit)
+      @(posedge clk_core);
+    check(u_drive.address_cycles[reader].size() >= 2, "second page: 9-sector read's second address never taken");
+
+    // check that the first chunk had left its page when the second address was taken
+    check(watch_taken, "second page: second address's handshake not seen on the AXI port");
+    note($sformatf("second page: host had received %0d of the first chunk's %0d DWORDs when the second address was taken",
+                   watch_dwords, CHUNK_DWORDS));
+    check(watch_dwords + TX_PATH_DWORDS >= CHUNK_DWORDS,
+          $sformatf("second page: second address taken with %0d of the first chunk's DWORDs received, so %0d were still in the page or behind it, more than the %0d that the transmit path holds",
+                    watch_dwords, CHUNK_DWORDS - watch_dwords, TX_PATH_DWORDS));
+    check(u_host.arrived_mark_time[reader] >= 0.0 && u_host.arrived_mark_time[reader] <= watch_time,
+          $sformatf("second page: second address taken at %0.1f ns, before the host had received %0d DWORDs of the first chunk (%s)",
+                    watch_time, CHUNK_DWORDS - TX_PATH_DWORDS, u_host.arrived_mark_time[reader] < 0.0 ? "not yet reached"
+                    : $sformatf("reached at %0.1f ns", u_host.arrived_mark_time[reader])));
+    watch_tag = -1;
+    note($sformatf("second page: second address taken %0d core cycles after the waiting read's SQE",
+                   longint'(u_drive.address_cycles[reader][1]) - longint'(u_drive.sqe_cycle_of[waiter])));
+    u_drive.release_held();
+    wait_until_done(target, "second page: reads and held writes");
+
+    // check that a three-chunk read alone holds at most two pages
+    target = u_host.completed + 1;
+    steps.issue(alone, 0, steps.pick_lba(17), 17);
+    watch_free_pages(alone, lowest, samples);
+    note($sformatf("second page: 17-sector read alone, FREE_PAGES at least %0d in %0d samples of its data phase", lowest, samples));
+    check(samples > 0, "second page: FREE_PAGES not sampled in the lone read's data phase");
+    check(lowest >= NUM_PAGES - 2, $sformatf("second page: FREE_PAGES fell to %0d in the lone read's phase, so it held %0d pages, at most 2 allowed",
+                                             lowest, NUM_PAGES - lowest));
+    wait_until_done(target, "second page: lone read");
+    check(u_drive.address_cycles[alone].size() == 3,
+          $sformatf("second page: lone read took %0d addresses, expected 3", u_drive.address_cycles[alone].size()));
+  endtask
+
+  task automatic test_reset_core();
+    time_limit = 10ms;
+    u_drive.interleave = 1;
+    u_drive.burst_sizes = '{512, 2048, 4096};
+    steps.bring_up(1, 1);
+    for (int i = 0; i < 3; i++) begin
+      steps.traffic_then_wait(6, 3, 15);
+      steps.core_reset(47.0 + $urandom_range(0, 40), $sformatf("core reset %0d", i));
+      check_quiet($sformatf("core reset %0d", i));
+      traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the core reset");
+    end
+    check_quiet("core resets");
+  endtask
+
+  task automatic test_reset_link();
+    int unsigned sqes;
+    int unsigned drains;
+    int unsigned slverrs;
+    int unsigned completions;
+    int unsigned sdbs;
+    int unsigned held_cycles;
+    int unsigned refusals;
+    int unsigned signatures;
+    int unsigned tag_a;
+    int unsigned tag_b;
+    host_cmd_t c;
+    time_limit = 10ms;
+    u_host.answer_delay_max = 3;
+    steps.bring_up(1, 1);
+    for (int i = 0; i < 2; i++) begin
+      steps.traffic_then_wait(6, 3, 15);
+      steps.link_reset(47.0 + $urandom_range(0, 30), $sformatf("link reset %0d", i));
+      check_quiet($sformatf("link reset %0d", i));
+      u_drive.abort_window = 0;
+      traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the link reset");
+    end
+    u_host.answer_delay_max = 0;
+
+    // M2: COMRESET while the drive's read address waits for host data that will not come
+    u_host.hold_write_data = 1;
+    slverrs = u_drive.slverr_bursts;
+    tag_a = steps.pick_free_tag();
+    steps.issue(tag_a, 1, steps.pick_lba(16), 16);
+    held_cycles = 0;
+    while (held_cycles < 64 && $realtime < time_limit) begin
+      @(posedge clk_core);
+      held_cycles = (u_drive.reading(tag_a) && u_host.phase_open) ? held_cycles + 1 : 0;
+    end
+    check(held_cycles >= 64, "held read address: the drive never issued its read");
+    u_host.hold_write_data = 0;
+    steps.link_reset(47.0, "link reset with a read address held");
+    check(u_drive.slverr_bursts > slverrs, "held read address: no SLVERR after the link reset");
+    check_quiet("held read address");
+    u_drive.abort_window = 0;
+
+    // M3: COMRESET right after a write's CQE, while an SDB waits for its status
+    tag_a = steps.pick_free_tag();
+    steps.issue(tag_a, 1, steps.pick_lba(1), 1);
+    tag_b = steps.pick_free_tag();
+    u_drive.hold_cqe[tag_b] = 1;
+    steps.issue(tag_b, 1, steps.pick_lba(1), 1);
+    u_host.answer_delay_fixed = 40;
+    sdbs = u_host.sdb_count;
+    steps.wait_for("sdbs", sdbs + 1, "SDB before the pending completion");
+    while (!u_drive.cqe_waiting(tag_b))
+      @(posedge clk_core);
+    completions = u_drive.completions;
+    u_drive.release_cqe(tag_b);
+    while (u_drive.completions == completions)
+      @(posedge clk_core);
+    u_host.answer_delay_fixed = 0;
+    steps.link_reset(47.0, "link reset after a completion");
+    check_quiet("link reset after a completion");
+    u_drive.abort_window = 0;
+    traffic(2, 32, 1, SHORT_SECTORS, "tags reused after the completion reset");
+
+    // a queued command for a tag that still drains is refused with cause 5
+    u_drive.hold_new = 1;
+    sqes = u_drive.sqes;
+    steps.issue(9, 0, steps.pick_lba(16), 16);
+    steps.wait_for("sqes", sqes + 1, "held command before the link reset");
+    u_drive.hold_new = 0;
+    errors_expected++;
+    c.tag = 9;
+    c.write = 0;
+    c.lba = steps.pick_lba(8);
+    c.sectors = 8;
+    c.fua = 0;
+    c.prio = 0;
+    c.version = 0;
+    note("link reset with tag 9 held at the drive");
+    u_drive.abort_window = 1;
+    signature_owed++;
+    drains = irq_seen[IRQ_DRAIN_DONE];
+    refusals = u_host.refused_count;
+    signatures = u_host.signatures;
+    u_host.drop_state(1);
+    steps.fall(0, 1, 0);
+    u_host.first_queued_after_reset(c, 1);
+    #47;
+    rst_link_n = 1;
+    steps.wait_for("refused", refusals + 1, "refused command for a draining tag");
+    u_drive.release_held();
+    steps.wait_signature(signatures, "signature after the drain");
+    for (int i = 0; i < 400 && irq_seen[IRQ_DRAIN_DONE] == drains; i++)
+      @(posedge clk_apb);
+    check(irq_seen[IRQ_DRAIN_DONE] > drains, $sformatf("no DRAIN_DONE interrupt after the drain (%0d seen, %0d before the reset)",
+                                                      irq_seen[IRQ_DRAIN_DONE], drains));
+    steps.recover(9, CAUSE_BUSY_TAG, 0, "command for a draining tag");
+    traffic(3, 32, 1, SHORT_SECTORS, "tags reused after the refusal");
+    check_quiet("link resets");
+  endtask
+
+  task automatic test_reset_apb();
+    int unsigned target;
+    time_limit = 10ms;
+    u_drive.r_stall_percent = 5;
+    u_drive.b_stall_percent = 5;
+    u_host.rx_gap_percent = 10;
+    u_host.tx_hold_percent = 10;
+    u_host.answer_delay_max = 2;
+    steps.bring_up(1, 1);
+
+    // Reset after an odd and then an even number of commits: bring-up commits three times (the configuration and
+    // two SET FEATURES), the restore once, and the second pass twice more.
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 2 * i; j++) begin
+        steps.apb_write(REG_COMMIT, 32'h1);
+        steps.wait_commit();
+      end
+      target = u_host.completed + 6;
+      steps.background(6, 1, SHORT_SECTORS);
+      #($urandom_range(1000, 4000) * 1ns);
+      steps.apb_reset(70.0 + $urandom_range(0, 50), $sformatf("APB reset after %0d commits", 3 + 3 * i));
+      wait_until_done(target, "traffic across the APB reset");
+      steps.restore_software();
+      traffic(2, 32, 1, SHORT_SECTORS, "traffic after the APB reset");
+    end
+
+    // a lent page goes back when the APB domain resets
+    steps.lend_page();
+    steps.check_free_pages(NUM_PAGES - 1, "page lent");
+    steps.apb_reset(70.0, "APB reset with a page lent");
+    steps.check_free_pages(NUM_PAGES, "page returned by the APB reset");
+    steps.restore_software();
+    traffic(3, 32, 1, SHORT_SECTORS, "traffic after the last APB reset");
+    check_quiet("APB resets");
+  endtask
+
+  task automatic test_reset_sweep();
+    bases_t next;
+    int unsigned signatures;
+    logic [31:0] fis[5];
+    int unsigned previous;
+    logic [31:0] value;
+    realtime start;
+    time_limit = 20ms;
+    link_spread = 0.005;
+
+    // power-up from a random state with all resets at the APB minimum, then each alone at its minimum
+    steps.bring_up(1, 1);
+    traffic(2, 32, 1, SHORT_SECTORS, "after power-up");
+    steps.traffic_then_wait(4, 2, 5);
+    steps.core_reset(47.0, "core reset at its minimum");
+    traffic(2, 32, 1, SHORT_SECTORS, "after the minimum core reset");
+    steps.traffic_then_wait(4, 2, 5);
+    steps.link_reset(47.0, "link reset at its minimum");
+    u_drive.abort_window = 0;
+    traffic(2, 32, 1, SHORT_SECTORS, "after the minimum link reset");
+    steps.apb_reset(70.0, "APB reset at its minimum");
+    steps.restore_software();
+    traffic(2, 32, 1, SHORT_SECTORS, "after the minimum APB reset");
+
+    // core and link together, then all three together
+    steps.traffic_then_wait(4, 2, 5);
+    note("core and link resets together at their minimum");
+    signature_owed++;
+    signature_any = 1;
+    u_drive.abort_window = 1;
+    u_drive.first_access = 1;
+    signatures = u_host.signatures;
+    steps.assert_resets(1, 1, 0, 47.0);
+    u_apb.poll(REG_STATUS, 32'h1, 32'h1, 400, "CORE_READY after core and link resets");
+    steps.wait_signature(signatures, "core and link resets");
+    link_resets_served = irq_seen[IRQ_LINK_RESET];
+    u_drive.abort_window = 0;
+    traffic(2, 32, 1, SHORT_SECTORS, "after core and link resets");
+    steps.traffic_then_wait(4, 2, 5);
+    note("all three resets together at the APB minimum");
+    software_on = 0;
+    while (u_apb.busy)
+      @(posedge clk_apb);
+    signatures = u_host.signatures;
+    u_drive.abort_window = 1;
+    steps.assert_resets(1, 1, 1, 70.0);
+    signature_owed++;
+    signature_any = 1;
+    steps.restore_software();
+    steps.wait_signature(signatures, "all resets together");
+    link_resets_served = irq_seen[IRQ_LINK_RESET];
+    u_drive.abort_window = 0;
+    traffic(2, 32, 1, SHORT_SECTORS, "after all resets together");
+    check_quiet("resets at their minimum");
+
+    // APB reset in each APB cycle of a commit: the core takes all of it or none
+    for (int k = 0; k < 8; k++) begin
+      next = (k % 2 == 0) ? BASES_B : BASES_A;
+      steps.write_bases(next);
       software_on = 0;
       while (u_apb.busy)
         @(posedge clk_apb);
-      signatures = u_host.signatures;
-      u_drive.abort_window = 1;
-      assert_resets(1, 1, 1, 70.0);
-      signature_owed++;
-      signature_any = 1;
-      restore_software();
-      wait_signature(signatures, "all resets together");
-      link_resets_served = irq_seen[IRQ_LINK_RESET];
+      fork
+        steps.apb_write(REG_COMMIT, 32'h1);
+      join_none
+      repeat (k + 1)
+        @(posedge clk_apb);
+      steps.fall(0, 0, 1);
+      #70;
+      rst_apb_n = 1;
+      #1;
+      steps.check_whole_configuration($sformatf("APB reset %0d cycles into a commit", k));
+      bases_now = next;
+      steps.restore_software();
+    end
+
+    // core reset in each core cycle of a commit crossing
+    for (int k = 0; k < 24; k += 3) begin
+      next = (k % 2 == 0) ? BASES_B : BASES_A;
+      steps.write_bases(next);
+      steps.apb_write(REG_COMMIT, 32'h1);
+      repeat (k)
+        @(posedge clk_core);
+      steps.assert_resets(1, 0, 0, 47.0);
+      steps.wait_commit();
+      bases_now = next;
+      model.set_config(next.sq, next.cq, next.prp, next.data, ctrl_now[1], ctrl_now[2]);
+      steps.check_bases($sformatf("core reset %0d cycles into a commit", k));
+      steps.wait_commit();
+    end
+
+    // link reset in each link cycle of a command crossing into the core
+    for (int k = 0; k < 10; k++) begin
+      steps.issue(steps.pick_free_tag(), k % 2 == 0, steps.pick_lba(8), 8);
+      while (!(link_rx_valid && link_rx_sof))
+        @(posedge clk_link);
+      repeat (k)
+        @(posedge clk_link);
+      steps.link_reset(47.0, $sformatf("link reset %0d cycles into a command", k), 0);
+      check_quiet($sformatf("link reset %0d cycles into a command", k));
       u_drive.abort_window = 0;
-      traffic(2, 32, 1, SHORT_SECTORS, "after all resets together");
-      check_quiet("resets at their minimum");
+      one_command(k % 2 != 0, 1, "command after the crossing reset");
+    end
 
-      // APB reset in each APB cycle of a commit: the core takes all of it or none
-      for (int k = 0; k < 8; k++) begin
-        next = (k % 2 == 0) ? BASES_B : BASES_A;
-        write_bases(next);
-        software_on = 0;
-        while (u_apb.busy)
-          @(posedge clk_apb);
-        fork
-          apb_write(REG_COMMIT, 32'h1);
-        join_none
-        repeat (k + 1)
-          @(posedge clk_apb);
-        fall(0, 0, 1);
-        #70;
-        rst_apb_n = 1;
-        #1;
-        check_whole_configuration($sformatf("APB reset %0d cycles into a commit", k));
-        bases_now = next;
-        restore_software();
+    // core reset in each core cycle of a command crossing in and its answer crossing out
+    for (int k = 0; k < 48; k += 5) begin
+      steps.issue(steps.pick_free_tag(), 0, steps.pick_lba(8), 8);
+      while (!(link_rx_valid && link_rx_sof))
+        @(posedge clk_link);
+      repeat (k)
+        @(posedge clk_core);
+      steps.core_reset(47.0, $sformatf("core reset %0d core cycles into a command", k));
+      check_quiet($sformatf("core reset %0d core cycles into a command", k));
+      one_command(1, 1, "command after the crossing reset");
+    end
+
+    // APB reset in each APB cycle of a mailbox event crossing
+    for (int k = 0; k < 8; k++) begin
+      software_on = 0;
+      while (u_apb.busy)
+        @(posedge clk_apb);
+      command_fis(fis, 8'hE5, 0, 0, 0, 8'h40);
+      previous = u_host.nonqueued_done;
+      u_host.queue_nonqueued(fis, 0, 8'h50, 0);
+      while (!(link_rx_valid && link_rx_eof && link_rx_ready))
+        @(posedge clk_link);
+      repeat (k)
+        @(posedge clk_apb);
+      steps.fall(0, 0, 1);
+      #70;
+      rst_apb_n = 1;
+
+      // Poll for the command for 500 ns, many times the few APB cycles that a report already on its way needs
+      start = $realtime;
+      do
+        steps.apb_read(REG_MBX_RX_CTRL, value);
+      while (!value[0] && $realtime - start < 500ns);
+      if (value[0]) begin
+        for (int i = 0; i < 5; i++)
+          u_apb.read_expect(REG_MBX_RX_FIS0 + 12'(4 * i), fis[i]);
+        steps.apb_write(REG_MBX_RX_CTRL, 32'h1);
+        steps.send_d2h(8'h50, 8'h00, 16'h00FF);
+        steps.wait_for("answers", previous + 1, "answer after the APB reset");
+      end else begin
+        note($sformatf("APB reset %0d cycles after a mailbox command: the command was dropped", k));
+        steps.apb_write(REG_MBX_RX_CTRL, 32'h1);
+        u_host.awaiting_response = 0;
       end
-
-      // core reset in each core cycle of a commit crossing
-      for (int k = 0; k < 24; k += 3) begin
-        next = (k % 2 == 0) ? BASES_B : BASES_A;
-        write_bases(next);
-        apb_write(REG_COMMIT, 32'h1);
-        repeat (k)
-          @(posedge clk_core);
-        assert_resets(1, 0, 0, 47.0);
-        wait_commit();
-        bases_now = next;
-        model.set_config(next.sq, next.cq, next.prp, next.data, ctrl_now[1], ctrl_now[2]);
-        check_bases($sformatf("core reset %0d cycles into a commit", k));
-        wait_commit();
-      end
-
-      // link reset in each link cycle of a command crossing into the core
-      for (int k = 0; k < 10; k++) begin
-        issue(pick_free_tag(), k % 2 == 0, pick_lba(8), 8);
-        while (!(link_rx_valid && link_rx_sof))
-          @(posedge clk_link);
-        repeat (k)
-          @(posedge clk_link);
-        link_reset(47.0, $sformatf("link reset %0d cycles into a command", k), 0);
-        check_quiet($sformatf("link reset %0d cycles into a command", k));
-        u_drive.abort_window = 0;
-        one_command(k % 2 != 0, 1, "command after the crossing reset");
-      end
-
-      // core reset in each core cycle of a command crossing in and its answer crossing out
-      for (int k = 0; k < 48; k += 5) begin
-        issue(pick_free_tag(), 0, pick_lba(8), 8);
-        while (!(link_rx_valid && link_rx_sof))
-          @(posedge clk_link);
-        repeat (k)
-          @(posedge clk_core);
-        core_reset(47.0, $sformatf("core reset %0d core cycles into a command", k));
-        check_quiet($sformatf("core reset %0d core cycles into a command", k));
-        one_command(1, 1, "command after the crossing reset");
-      end
-
-      // APB reset in each APB cycle of a mailbox event crossing
-      for (int k = 0; k < 8; k++) begin
-        software_on = 0;
-        while (u_apb.busy)
-          @(posedge clk_apb);
-        command_fis(fis, 8'hE5, 0, 0, 0, 8'h40);
-        previous = u_host.nonqueued_done;
-        u_host.queue_nonqueued(fis, 0, 8'h50, 0);
-        while (!(link_rx_valid && link_rx_eof && link_rx_ready))
-          @(posedge clk_link);
-        repeat (k)
-          @(posedge clk_apb);
-        fall(0, 0, 1);
-        #70;
-        rst_apb_n = 1;
-
-        // Poll for the command for 500 ns, many times the few APB cycles that a report already on its way needs
-        start = $realtime;
-        do
-          apb_read(REG_MBX_RX_CTRL, value);
-        while (!value[0] && $realtime - start < 500ns);
-        if (value[0]) begin
-          for (int i = 0; i < 5; i++)
-            u_apb.read_expect(REG_MBX_RX_FIS0 + 12'(4 * i), fis[i]);
-          apb_write(REG_MBX_RX_CTRL, 32'h1);
-          send_d2h(8'h50, 8'h00, 16'h00FF);
-          wait_for("answers", previous + 1, "answer after the APB reset");
-        end else begin
-          note($sformatf("APB reset %0d cycles after a mailbox command: the command was dropped", k));
-          apb_write(REG_MBX_RX_CTRL, 32'h1);
-          u_host.awaiting_response = 0;
-        end
-        restore_software();
-      end
-      traffic(3, 32, 1, SHORT_SECTORS, "after the sweeps");
-      check_quiet("reset sweeps");
-    endtask
-
-  endclass
-
-  bench_runs runs;
-
-  // Keep the idle waits of the software loops in module tasks. The simulator wakes a process that waits inside a
-  // class method in every evaluation pass of every time step, and a module process only on its own clock edge.
+      steps.restore_software();
+    end
+    traffic(3, 32, 1, SHORT_SECTORS, "after the sweeps");
+    check_quiet("reset sweeps");
+  endtask
 
   // Service interrupts
   task automatic service_interrupts();
@@ -2144,7 +2148,7 @@ module snb_tb;
     forever begin
       while (!(software_on && apb_irq === 1'b1 && rst_apb_n === 1'b1))
         @(posedge clk_apb);
-      runs.isr();
+      steps.isr();
       repeat (2)
         @(posedge clk_apb);
     end
@@ -2161,11 +2165,11 @@ module snb_tb;
         if (irq_seen[IRQ_LINK_RESET] > link_resets_served)
           link_resets_served++;
         signature_any = 0;
-        runs.wait_status_clear(ST_DRAIN, "DRAIN clear before the signature");
-        runs.send_d2h(8'h50, 8'h01, 16'h0001, 24'h000001);
+        steps.wait_status_clear(ST_DRAIN, "DRAIN clear before the signature");
+        steps.send_d2h(8'h50, 8'h01, 16'h0001, 24'h000001);
         signature_owed--;
       end else begin
-        runs.serve_mailbox();
+        steps.serve_mailbox();
         mailbox_served++;
       end
     end
@@ -2178,29 +2182,29 @@ module snb_tb;
     void'($urandom(seed));
     model = new;
     model.staging_pages = NUM_PAGES;
-    runs = new;
+    steps = new;
     fork
       service_interrupts();
       firmware();
-      runs.watchdog();
+      steps.watchdog();
     join_none
     note($sformatf("run %s, seed %0d, core period %0.3f ns, %0d staging pages", test_name, seed, core_period, NUM_PAGES));
     case (test_name)
-      "workload": runs.test_workload();
-      "features": runs.test_features();
-      "long": runs.test_long();
-      "huge": runs.test_huge();
-      "errors_link": runs.test_errors_link();
-      "errors_drive": runs.test_errors_drive();
-      "mailbox": runs.test_mailbox();
-      "reset_core": runs.test_reset_core();
-      "reset_link": runs.test_reset_link();
-      "reset_apb": runs.test_reset_apb();
-      "reset_sweep": runs.test_reset_sweep();
-      "completions": runs.test_completions();
+      "workload": test_workload();
+      "features": test_features();
+      "long": test_long();
+      "huge": test_huge();
+      "errors_link": test_errors_link();
+      "errors_drive": test_errors_drive();
+      "mailbox": test_mailbox();
+      "reset_core": test_reset_core();
+      "reset_link": test_reset_link();
+      "reset_apb": test_reset_apb();
+      "reset_sweep": test_reset_sweep();
+      "completions": test_completions();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    runs.finish_run();
+    steps.finish_run();
   end
 
 endmodule
