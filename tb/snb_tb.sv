@@ -2189,19 +2189,22 @@ module snb_tb;
       steps.watchdog();
     join_none
     note($sformatf("run %s, seed %0d, core period %0.3f ns, %0d staging pages", test_name, seed, core_period, NUM_PAGES));
+
+    // Run each test in a process of its own, which the simulator compiles as a function of its own. Inlined into this
+    // process, the tests made one function that took most of the build time.
     case (test_name)
-      "workload": test_workload();
-      "features": test_features();
-      "long": test_long();
-      "huge": test_huge();
-      "errors_link": test_errors_link();
-      "errors_drive": test_errors_drive();
-      "mailbox": test_mailbox();
-      "reset_core": test_reset_core();
-      "reset_link": test_reset_link();
-      "reset_apb": test_reset_apb();
-      "reset_sweep": test_reset_sweep();
-      "completions": test_completions();
+      "workload": fork test_workload(); join
+      "features": fork test_features(); join
+      "long": fork test_long(); join
+      "huge": fork test_huge(); join
+      "errors_link": fork test_errors_link(); join
+      "errors_drive": fork test_errors_drive(); join
+      "mailbox": fork test_mailbox(); join
+      "reset_core": fork test_reset_core(); join
+      "reset_link": fork test_reset_link(); join
+      "reset_apb": fork test_reset_apb(); join
+      "reset_sweep": fork test_reset_sweep(); join
+      "completions": fork test_completions(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps.finish_run();
