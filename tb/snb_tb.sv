@@ -107,7 +107,7 @@ module snb_tb;
   // Generate the clocks
   function automatic real half_period(real period, bit high);
     longint unsigned picoseconds;
-    picoseconds = longint'(period * 1000.0 + 0.5);
+    picoseconds = longint'(period * 1000.0);
     return (high ? picoseconds / 2 : picoseconds - picoseconds / 2) / 1000.0;
   endfunction
 
