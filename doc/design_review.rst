@@ -15,10 +15,10 @@ check, and are not review findings of the plan.
 
 The last column names the testbench run, assertion, Murphi model or flow run
 that covers each finding. The
-testbench results are those of the sign-off bench check of run 30 (commit
-e8ecfdc), in which all eleven runs passed and the workload gave
-591.0 MB/s. The layout results are those of runs 13 and 14 in the runs table,
-and the whole sign-off of run 30 confirmed them on the current layout. The Murphi runs are
+testbench results are those of the sign-off bench check of run 32 (commit
+dc21310), in which all eleven runs passed and the workload gave
+590.9 MB/s. The layout results are those of runs 13 and 14 in the runs table,
+and the whole sign-off of run 32 confirmed them on the current layout. The Murphi runs are
 those of ``make model`` listed in Protocol model checking, section Results.
 The cases that the models found are in the Masonry-SNB specification,
 section Model checking.

@@ -170,7 +170,7 @@ Each version of the block, frozen and ECO, is handed off with the views below.
 of the ECO layout in ``build/handoff_eco/``. Its timing models and parasitics
 come from the updated kit's Liberty and extraction rules, so its clock-to-output
 times are longer (``db_queue`` 530.6 ps at the slow corner, against 513.1 ps
-for the frozen block, in run 30). Once the layout was built, each target took under a
+for the frozen block, in run 32). Once the layout was built, each target took under a
 minute.
 
 .. list-table::
@@ -238,13 +238,13 @@ Note the following when you time the block at the chip top:
   to 10 ps at both corners. An input that changes at the registers' mean clock
   arrival therefore meets hold however strong its driver is. The fast model's
   session, which has no driving cell, reads +11.7 ps as its worst hold
-  (run 31).
+  (runs 31 and 32).
 
 The ASAP7 extraction rules hold one set of parasitics, so the slow and the fast
 SPEF come from the same extraction. Read each at its own corner.
 
-The table shows the models' minimum periods from ``make handoff`` in run 30
-(commit e8ecfdc). They are estimates for the reason above.
+The table shows the models' minimum periods from ``make handoff`` in run 32
+(commit dc21310). They are estimates for the reason above.
 
 .. list-table::
    :header-rows: 1

@@ -94,3 +94,44 @@ layout changed two cells, as on run 29's.
 In the same sign-off run the bench check took 42.2 s, while other runs
 loaded the host, and sign-off noted that over 40 s slows gate-level
 simulation and mutants.
+
+Whole sign-off
+--------------
+
+Run 32 is ``make signoff`` in a fresh clone of commit dc21310 with an empty
+build folder, on six threads. Besides the stage above it has the faster bench
+(f2d0dba to 97d5376), whose eleven run logs equal the old bench's, and the
+bench's clock periods applied exactly (dc21310). It rebuilt run 31's layout
+(the final DEF is the same file), took 100 minutes, and the record check
+passed against the figures recorded from run 31::
+
+    PASS  bench        16 of 16 items passed, 840 s
+    PASS  gatesim      22 of 22 items passed, 2038 s
+    PASS  mutants      2 of 2 items passed, 2793 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed, 240 s
+    SIGNOFF PASS masonry_snb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    eco test: 96 banned cells before, 0 after
+    make signoff: every step ran; see the sign-off verdicts above
+
+=================================== ============== ==============
+Figure                              Run 30         Run 32
+=================================== ============== ==============
+Sign-off setup / hold (ps)          +186.6 / +4.6  +186.6 / +11.0
+ECO setup / hold (ps)               +182.0 / +6.2  +182.0 / +11.3
+Model session hold, no driver (ps)  -6.0           +11.7
+Bench, frozen / ECO (s)             35.7 / 37.5    27.2 / 27.3
+Bench check, frozen (s)             1,280          840
+Workload (MB/s)                     591.0          590.9
+Mutants, all / control              26/30, 18/20   26/30, 18/20
+Coverage, lines / branches          98.96 / 96.50  98.96 / 96.50
+IR drop, VDD / VSS                  2.59% / 2.35%  2.59% / 2.36%
+Power (mW)                          114.44         114.50
+Whole run (minutes)                 106            100
+=================================== ============== ==============
+
+The bench figures vary with the host's load. Run alternately with the old
+bench on one host, four times each, the new bench took 29.4 s on average
+against 33.6 s. The workload figure moved by 0.1 MB/s with the core clock's
+period (1.111 ns where the runs applied 1.112 ns before).

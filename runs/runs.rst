@@ -49,6 +49,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 29   645e1d6 final          +173.2    0          +8.2      5        0     59,127 (57.7%)
 30   e8ecfdc final          +173.2    0          +8.2      5        0     59,127 (57.7%)
 31   5d54760 final          +173.2    0          +12.2     5        0     59,127 (57.7%)
+32   dc21310 final          +173.2    0          +12.2     5        0     59,127 (57.7%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -118,7 +119,10 @@ build folder. Its final DEF is the same file as run 29's, and it gives SIGNOFF
 PASS for the frozen block and for the ECO.
 
 Run 31 adds the inputs' hold repair on the routed and extracted layout
-(5d54760) to the layout of run 29.
+(5d54760) to the layout of run 29. Run 32 is ``make signoff`` in a fresh clone
+of commit dc21310 with an empty build folder, with the faster bench and its
+exact clock periods. Its final DEF is the same file as run 31's, and it gives
+SIGNOFF PASS for the frozen block and for the ECO.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
@@ -168,5 +172,6 @@ Records:
 * ``17_scan_hold_margin.rst``: runs 29 and 30, the hold buffers of the scan
   chains, the scan inputs' own hold margin, the shift mode's port path and
   the whole sign-off.
-* ``18_input_hold.rst``: run 31, the inputs' hold without a driving cell and
-  in the shift mode, repaired on the routed layout.
+* ``18_input_hold.rst``: runs 31 and 32, the inputs' hold without a driving
+  cell and in the shift mode, repaired on the routed layout, and the whole
+  sign-off.
