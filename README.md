@@ -112,7 +112,7 @@ latency, unknown outputs after reset, scan shift and Vt mix.
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap and stitch, placement |
-| `make final` | clock tree, repair, global and detailed route, extraction, GDS and final DEF |
+| `make final` | clock tree, repair, global and detailed route, the inputs' hold repair on the routed layout, extraction, GDS and final DEF |
 | `make signoff` | `make final`, the whole sign-off run, then `make checks` and the floorplan check on the final netlist and layout |
 | `make handoff` | the hand-off views under `build/handoff/`, checked by `make check-handoff` |
 | `make kit`, `make eco`, `make eco-signoff` | the updated kit copy, the kit-update ECO on the frozen layout, and its sign-off |
