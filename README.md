@@ -85,9 +85,10 @@ Known weaknesses:
   evaluation takes about four fifths of the simulator's instructions, the scheduler about half
   of that, so the bench cannot gain much more.
 - The committed workload (40 commands, drawn from the seed ahead of the run) measures
-  590.9 MB/s (run 32). Over seeds 1 to 6 with 40, 120 and 200 commands, on the bench and RTL of run 28,
-  the lowest figures were 590.0, 588.5 and 585.5 MB/s (200 commands, seed 2), so the margin
-  over the 585 MB/s goal is small for some command mixes.
+  590.9 MB/s (run 32). Over seeds 1 to 6 with 40, 120 and 200 commands, on the bench and RTL
+  of run 32, every run passed and the lowest figures were 590.2, 588.6 and 586.7 MB/s
+  (200 commands, seed 2), so the margin over the 585 MB/s goal is small for some command
+  mixes.
 - The layout holds 12,050 hold buffers (run 31), about 7,200 of them on the scan inputs between
   flops, which are repaired to 15 ps at global route. Such an input is the worst hold path of
   both modes at sign-off (+11.0 ps at FF, run 32). The routed layout's repair covers the
