@@ -54,74 +54,81 @@ proc report_inputs {stage} {
 report_inputs before
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/port_hold_before.rpt
 
-# Repair the ends under the margin
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(PORT_HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(ECO_HOLD_TOOL_ARGS) -verbose
-
-# Find the cells that the repair added or resized
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
+# Leave the layout as it is when every end meets the margin
+set worst [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+if {$worst >= $::env(PORT_HOLD_SLACK_MARGIN)} {
+  puts "port hold: every end meets the margin, layout unchanged"
+  puts $summary "changed_cells 0"
+} else {
+  # Repair the ends under the margin
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
-}
-puts "port hold: [dict size $changed] cells added or resized"
-puts $summary "changed_cells [dict size $changed]"
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(PORT_HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(ECO_HOLD_TOOL_ARGS) -verbose
 
-# Legalize only the changed cells
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -global -left $padding -right $padding
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off every net of a changed cell
-set touched [dict create]
-dict for {name flag} $changed {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+  # Find the cells that the repair added or resized
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      dict set changed $name 1
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  puts "port hold: [dict size $changed] cells added or resized"
+  puts $summary "changed_cells [dict size $changed]"
+
+  # Legalize only the changed cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-puts "port hold: [dict size $touched] nets rerouted"
-puts $summary "rerouted_nets [dict size $touched]"
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $padding -right $padding
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# Route the touched nets
-global_route -end_incremental
-set drc_report $::env(REPORTS_DIR)/port_hold_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-if {![file exists $drc_report] || [file size $drc_report] > 0} {
-  close $summary
-  error "port hold: detailed route left violations or no report, see $drc_report"
-}
+  # Take the wires off every net of a changed cell
+  set touched [dict create]
+  dict for {name flag} $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "port hold: [dict size $touched] nets rerouted"
+  puts $summary "rerouted_nets [dict size $touched]"
 
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+  # Route the touched nets
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/port_hold_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  if {![file exists $drc_report] || [file size $drc_report] > 0} {
+    close $summary
+    error "port hold: detailed route left violations or no report, see $drc_report"
+  }
+
+  # Fill and connect the supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
 write_db $::env(RESULTS_DIR)/5_4_port_hold.odb
 puts "port hold: wrote 5_4_port_hold.odb"
 
