@@ -50,6 +50,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 30   e8ecfdc final          +173.2    0          +8.2      5        0     59,127 (57.7%)
 31   5d54760 final          +173.2    0          +12.2     5        0     59,127 (57.7%)
 32   dc21310 final          +173.2    0          +12.2     5        0     59,127 (57.7%)
+33   0088e88 final          +173.2    0          +12.2     5        0     59,127 (57.7%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -123,6 +124,9 @@ Run 31 adds the inputs' hold repair on the routed and extracted layout
 of commit dc21310 with an empty build folder, with the faster bench and its
 exact clock periods. Its final DEF is the same file as run 31's, and it gives
 SIGNOFF PASS for the frozen block and for the ECO.
+Run 33 is ``make final`` of 0088e88 in the working build, whose inputs' hold
+stage leaves a layout with nothing to repair untouched. It rebuilt the final
+DEF of run 32, byte for byte.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.

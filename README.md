@@ -26,6 +26,8 @@ check passed, and `make eco-test` saw all 96 banned cells that it seeds swapped.
 took 100 minutes.
 The continuous integration script (`.ci/run`, which runs `make ci`) passed at commit 7bf693c,
 which adds only documents to dc21310, in 16 minutes, with an empty HOME.
+Commit 0088e88 only lets the inputs' hold stage skip a layout with nothing to repair, and
+`make final` at that commit (run 33) rebuilt the final DEF of run 32, byte for byte.
 
 Since run 31 the flow repairs the hold of the inputs once more on the routed and extracted
 layout, timed without a driving cell and with the scan inputs as the shift mode times them, to
