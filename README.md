@@ -76,7 +76,7 @@ it, so the RTL changes since have moved no edge, macro or pin.
 | Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco` | run 32 | met |
 | Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; the ECO's design repair buffered one net at the new kit (one buffer added, one cell resized); setup +182.0 ps, hold +11.3 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 32 | met |
 
-Figures of runs 1 to 32 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 33 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
