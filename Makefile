@@ -85,12 +85,12 @@ $(CTS_DEF): $(STAMPS)/cts.hash
 	@cat $(REPORTS)/4_cts_slack.txt $(BUILD)/cts/clocks.txt
 
 # Global route, judged before detailed route, then detailed route, filler cells
-# and the inputs' hold repair on the routed layout
+# and the hold repair of the routed layout in each mode
 # The route stops after global route if the slow corner misses setup by more
 # than a placement would be allowed to (55 ps).
 ROUTED_DEF := $(BUILD)/route/masonry_snb.def
-ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/global_route_scan.tcl flow/scan_inputs.tcl flow/report_slack.tcl flow/port_hold.tcl
-$(eval $(call stamp,route,$(CTS_DEF) $(ROUTE_FILES),| $(CTS_DEF)))
+ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/global_route_scan.tcl flow/scan_inputs.tcl flow/report_slack.tcl flow/route_hold.tcl
+$(eval $(call stamp,route,$(CTS_DEF) $(ROUTE_FILES) $(FUNC_SDC) $(SHIFT_SDC),| $(CTS_DEF)))
 route: $(ROUTED_DEF)
 $(ROUTED_DEF): $(STAMPS)/route.hash
 	$(ORFS) clean_route
@@ -104,11 +104,17 @@ $(ROUTED_DEF): $(STAMPS)/route.hash
 	$(ORFS) do-5_2_route > $(BUILD)/route/detail_route.log 2>&1 || (tail -40 $(BUILD)/route/detail_route.log; exit 1)
 	@grep "Number of violations" $(BUILD)/route/detail_route.log | tail -1
 	$(ORFS) do-5_3_fillcell do-5_route.sdc > $(BUILD)/route/fill.log 2>&1 || (tail -40 $(BUILD)/route/fill.log; exit 1)
-	sed '/set_driving_cell/d' $(FUNC_SDC) > $(BUILD)/route/port_hold.sdc
-	$(ORFS) PORT_HOLD_SDC=$(CURDIR)/$(BUILD)/route/port_hold.sdc RUN_LOG_NAME_STEM=5_4_port_hold \
-	  run RUN_SCRIPT=$(CURDIR)/flow/port_hold.tcl > $(BUILD)/route/port_hold.log 2>&1 || (tail -40 $(BUILD)/route/port_hold.log; exit 1)
-	@grep "^port hold: " $(BUILD)/route/port_hold.log
-	cp $(RESULTS)/5_4_port_hold.odb $(RESULTS)/5_route.odb
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(BUILD)/route/hold_func.sdc
+	sed '/set_driving_cell/d' $(SHIFT_SDC) > $(BUILD)/route/hold_shift.sdc
+	$(ORFS) ROUTE_HOLD_MODE=func ROUTE_HOLD_SDC=$(CURDIR)/$(BUILD)/route/hold_func.sdc ROUTE_HOLD_INPUT=5_3_fillcell.odb \
+	  ROUTE_HOLD_OUTPUT=5_4_hold_func.odb RUN_LOG_NAME_STEM=5_4_hold_func \
+	  run RUN_SCRIPT=$(CURDIR)/flow/route_hold.tcl > $(BUILD)/route/hold_func.log 2>&1 || (tail -40 $(BUILD)/route/hold_func.log; exit 1)
+	@grep "^route hold, " $(BUILD)/route/hold_func.log
+	$(ORFS) ROUTE_HOLD_MODE=shift ROUTE_HOLD_SDC=$(CURDIR)/$(BUILD)/route/hold_shift.sdc ROUTE_HOLD_INPUT=5_4_hold_func.odb \
+	  ROUTE_HOLD_OUTPUT=5_5_hold_shift.odb RUN_LOG_NAME_STEM=5_5_hold_shift \
+	  run RUN_SCRIPT=$(CURDIR)/flow/route_hold.tcl > $(BUILD)/route/hold_shift.log 2>&1 || (tail -40 $(BUILD)/route/hold_shift.log; exit 1)
+	@grep "^route hold, " $(BUILD)/route/hold_shift.log
+	cp $(RESULTS)/5_5_hold_shift.odb $(RESULTS)/5_route.odb
 	ODB=$(RESULTS)/5_route.odb DEF=$@ $(LAYOUT) flow/export.tcl
 
 # Final report with extracted parasitics, GDS, and the DEF and netlist for sign-off
@@ -278,10 +284,11 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=eco PLATFORM_DIR=$(CURDIR)/$(ECO_KIT)
 
 # Repair margins of the ECO, in ps
-# Sign-off read hold 6 to 7 ps under the flow's figure on the frozen layout
-# (runs 16 and 17), so ends under 10 ps are repaired and the rest kept as built.
+# The frozen layout's ends meet hold by 3 ps on its extracted parasitics, so
+# the ECO repairs the ends that the new kit takes under the same margin and
+# keeps the rest as built.
 ECO_SETUP_MARGIN := 10
-ECO_HOLD_MARGIN := 10
+ECO_HOLD_MARGIN := 3
 
 kit: $(ECO_KIT)/setRC.tcl
 $(ECO_KIT)/setRC.tcl: scripts/kit_update.py

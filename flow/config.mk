@@ -61,21 +61,26 @@ export SCAN_CHAINS = clk_core:6 clk_link:1 clk_apb:1
 
 # Clock tree and repair after it
 export SETUP_SLACK_MARGIN = 50
-export HOLD_SLACK_MARGIN = 25
-# Hold margin of the scan inputs between flops
-# In run 28 a port's routed hold fell up to 18 ps below its estimate after the
-# tree, whose placement parasitics overrate long wires. A scan input between
-# flops that the tree stage left within 7 ps of the margin fell at most 7 ps.
-export SCAN_HOLD_SLACK_MARGIN = 15
+
+# Hold margins before routing
+# The routed layout is repaired again on its extracted parasitics, so these
+# margins need only keep that repair small. A scan input between flops that
+# the tree stage left within 7 ps of its margin lost at most 7 ps once routed
+# (run 28). With margins of 25 and 15 ps the layout held 12,050 hold buffers
+# (run 31).
+export HOLD_SLACK_MARGIN = 10
+export SCAN_HOLD_SLACK_MARGIN = 5
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_scan.tcl
 
-# Hold margin of the inputs on the routed layout, with an ideal driver
-# Global route's estimate of the inputs' hold was up to 20 ps above the
-# extracted layout's in run 29, and flat timing at a chip top can read hold a
-# few ps worse than the block alone.
+# Hold margins on the routed layout, with an ideal driver at the inputs
+# Every end is repaired to 3 ps beyond the uncertainty, which covers the
+# difference between the flow's extraction and sign-off's. The inputs keep
+# 10 ps, because flat timing at a chip top can read their hold a few ps worse
+# than the block alone.
+export ROUTE_HOLD_SLACK_MARGIN = 3
 export PORT_HOLD_SLACK_MARGIN = 10
 
 # Final report
