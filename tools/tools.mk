@@ -19,5 +19,6 @@ NETLIST_SIM = poppy sim --threads $(SIM_THREADS) -nospecify --top
 # Clock tree options of the router's own: skew bound and slew aim, in ps at the slow corner
 export CTS_TOOL_ARGS = -max_skew 40 -max_slew 50
 
-# Hold repair option of the router's own for the ECO: pad only the ends under the margin
-export ECO_HOLD_TOOL_ARGS = -hold_missed_only
+# Hold repair option of the router's own: pad only the ends under the margin
+export HOLD_TOOL_ARGS = -hold_missed_only
+export ECO_HOLD_TOOL_ARGS = $(HOLD_TOOL_ARGS)
