@@ -163,9 +163,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -v
 source [file join [file dirname [info script]] scan_inputs.tcl]
 set scan_inputs [chain_scan_inputs]
 set_false_path -hold -to $scan_inputs
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_TOOL_ARGS) -verbose
 unset_path_exceptions -hold -to $scan_inputs
-repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) {*}$::env(HOLD_TOOL_ARGS) -verbose
 
 # Legalize the new cells
 set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -101,7 +101,7 @@ global_route -start_incremental
 # check's limit of 58%.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_remap -skip_cell_moves -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(ECO_HOLD_TOOL_ARGS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(HOLD_TOOL_ARGS) -verbose
 
 # Find the cells that the repair added or resized
 foreach inst [$block getInsts] {

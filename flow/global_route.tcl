@@ -11,3 +11,12 @@ set_global_routing_layer_adjustment M6 0.15
 # their own after it.
 source [file join [file dirname [info script]] scan_inputs.tcl]
 set_false_path -hold -to [chain_scan_inputs]
+
+# Pad only the ends that miss hold in this stage's repair
+# The routed layout is repaired on its extracted parasitics, so no hold slack
+# is kept in hand here. The flow's own repair takes no extra options, so its
+# helper is wrapped.
+rename repair_timing_helper repair_timing_stage
+proc repair_timing_helper {args} {
+  repair_timing_stage {*}$args {*}$::env(HOLD_TOOL_ARGS)
+}

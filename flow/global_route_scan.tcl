@@ -9,7 +9,7 @@ report_worst_slack -min -digits 1
 
 # Repair their hold and route the new buffers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) {*}$::env(HOLD_TOOL_ARGS) -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_scan_hold.rpt

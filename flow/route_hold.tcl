@@ -84,9 +84,9 @@ if {$under == 0} {
   # The inputs' pass leaves out the paths that registers and macros launch.
   set launch_pins [all_registers -clock_pins]
   set_false_path -hold -from $launch_pins
-  repair_timing -hold -hold_margin $input_margin -skip_cell_moves {*}$::env(ECO_HOLD_TOOL_ARGS) -verbose
+  repair_timing -hold -hold_margin $input_margin -skip_cell_moves {*}$::env(HOLD_TOOL_ARGS) -verbose
   unset_path_exceptions -hold -from $launch_pins
-  repair_timing -hold -hold_margin $margin -skip_cell_moves {*}$::env(ECO_HOLD_TOOL_ARGS) -verbose
+  repair_timing -hold -hold_margin $margin -skip_cell_moves {*}$::env(HOLD_TOOL_ARGS) -verbose
 
   # Find the cells that the repair added or resized
   set changed [dict create]
