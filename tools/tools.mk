@@ -21,4 +21,3 @@ export CTS_TOOL_ARGS = -max_skew 40 -max_slew 50
 
 # Hold repair option of the router's own: pad only the ends under the margin
 export HOLD_TOOL_ARGS = -hold_missed_only
-export ECO_HOLD_TOOL_ARGS = $(HOLD_TOOL_ARGS)
