@@ -51,6 +51,9 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 31   5d54760 final          +173.2    0          +12.2     5        0     59,127 (57.7%)
 32   dc21310 final          +173.2    0          +12.2     5        0     59,127 (57.7%)
 33   0088e88 final          +173.2    0          +12.2     5        0     59,127 (57.7%)
+34   57178d7 final          +177.1    0          +6.6      9        0     59,127 (57.0%)
+35   4bc729c final          +187.6    0          +3.1      8        0     59,127 (56.6%)
+36   adc3e17 final          +187.6    0          +3.1      8        0     59,127 (56.6%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -128,6 +131,15 @@ Run 33 is ``make final`` of 0088e88 in the working build, whose inputs' hold
 stage leaves a layout with nothing to repair untouched. It rebuilt the final
 DEF of run 32, byte for byte.
 
+Runs 34 and 35 repair hold at every end on the routed and extracted layout,
+in both modes, and lower the margins before routing (57178d7), and run 35
+gives every hold repair the router's option that pads only the ends under the
+margin (4bc729c). Both are ``make final`` in the working build from run 33's
+placement. Run 34's area is computed from its cell area. Run 36 is ``make
+signoff`` in a fresh clone of commit adc3e17 with an empty build folder. Its
+final DEF is the same file as run 35's, and it gives SIGNOFF PASS for the
+frozen block and for the ECO.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -179,3 +191,6 @@ Records:
 * ``18_input_hold.rst``: runs 31 and 32, the inputs' hold without a driving
   cell and in the shift mode, repaired on the routed layout, and the whole
   sign-off.
+* ``19_routed_hold.rst``: runs 34 to 36, the hold buffers of the repairs
+  before routing, the hold repair of every end on the routed layout in both
+  modes, and the whole sign-off.
