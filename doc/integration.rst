@@ -237,14 +237,14 @@ Note the following when you time the block at the chip top:
 * The inputs' hold is repaired on the routed layout without a driving cell,
   to 10 ps at both corners. An input that changes at the registers' mean clock
   arrival therefore meets hold however strong its driver is. The fast model's
-  session, which has no driving cell, reads +11.7 ps as its worst hold
-  (runs 31 and 32).
+  session, which has no driving cell, reads +3.1 ps as its worst hold
+  (run 36). That end lies between registers, which are repaired to 3 ps.
 
 The ASAP7 extraction rules hold one set of parasitics, so the slow and the fast
 SPEF come from the same extraction. Read each at its own corner.
 
-The table shows the models' minimum periods from ``make handoff`` in run 32
-(commit dc21310). They are estimates for the reason above.
+The table shows the models' minimum periods from ``make handoff`` in run 36
+(commit adc3e17). They are estimates for the reason above.
 
 .. list-table::
    :header-rows: 1
@@ -254,14 +254,14 @@ The table shows the models' minimum periods from ``make handoff`` in run 32
      - Slow corner (ps)
      - Fast corner (ps)
    * - ``clk_core``
-     - 990.3
-     - 527.1
+     - 1033.8
+     - 525.5
    * - ``clk_link``
-     - 1585.5
-     - 864.4
+     - 1591.3
+     - 867.6
    * - ``clk_apb``
-     - 1547.0
-     - 912.1
+     - 1565.2
+     - 920.5
 
 GDS
 ~~~
