@@ -74,7 +74,7 @@ set target [dict get $settings FLOORPLAN_UTILIZATION]
 # Allow for the cells that the flow adds
 # The outline is sized on the synthesized netlist. Scan flops, taps and the
 # placement's buffers add a few points by placement, and the clock tree and the
-# hold buffers of the scan chains about three more by the routed layout.
+# hold buffers one to three more by the routed layout.
 set stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "placed"}]
 set allowance [dict get {placed 6.0 routed 8.0} $stage]
 if {$utilization < $target - 1.0 || $utilization > $target + $allowance} {
