@@ -9,36 +9,33 @@ synthesis.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of run 31 (commit 5d54760, the layout of run 32; 301.9 x 203.0 um die): the staging macros in the
+The routed layout of run 35 (commit 4bc729c, the layout of run 36; 301.9 x 203.0 um die): the staging macros in the
 middle with the crossbar trunk between their rows, the link side on the west edge, the AXI
 port and doorbell on the east edge between the ring macros, APB and test on the north edge.
 
 ## Status
 
-The frozen block is **signed off**: `make signoff` in a clean checkout of commit dc21310, with
-an empty build folder (run 32 in `runs/runs.rst`), gave `SIGNOFF PASS masonry_snb: 29 passed;
+The frozen block is **signed off**: `make signoff` in a clean checkout of commit adc3e17, with
+an empty build folder (run 36 in `runs/runs.rst`), gave `SIGNOFF PASS masonry_snb: 29 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults`, and every project check and the
 hand-off check passed. `signoff/pending` is empty. Antenna is not applicable because the kit has
 no antenna rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco:
 30 passed` with the updated kit (its frozen table shows no change to ports, pins, pin order,
 outline, logic, clock tree or placement), its own scan, Vt and floorplan checks and its hand-off
 check passed, and `make eco-test` saw all 96 banned cells that it seeds swapped. The whole run
-took 100 minutes.
-The continuous integration script (`.ci/run`, which runs `make ci`) passed at commit 7bf693c,
-which adds only documents to dc21310, in 16 minutes, with an empty HOME.
-Commit 0088e88 only lets the inputs' hold stage skip a layout with nothing to repair, and
-`make final` at that commit (run 33) rebuilt the final DEF of run 32, byte for byte.
+took 114 minutes.
+The continuous integration script (`.ci/run`, which runs `make ci`) passed at commit e741c9d,
+which adds only documents to adc3e17, in 17 minutes, with an empty HOME. The commits after it
+change only documents and a comment.
 
-Since run 31 the flow repairs the hold of the inputs once more on the routed and extracted
-layout, timed without a driving cell and with the scan inputs as the shift mode times them, to
-10 ps at both corners (commit 5d54760, `runs/18_input_hold.rst`). It added 29 hold buffers.
-The worst hold at sign-off rose from +9.2 to +11.0 ps in the functional mode and from +4.6 to
-+11.0 ps in the shift mode, and is now a scan input between flops in both. The fast timing
-model's session, which has no driving cell, reads +11.7 ps instead of -6.0 ps. Since run 32 the
-bench applies each clock's period exactly (1.111 ns, where it applied 1.112 ns), and its
-eleven runs took 27.2 s at sign-off in run 32, against 35.7 s in run 30. Part of that is the
-host's load. Run alternately on one host, the new bench took 12% less time than the old one,
-because its models wake fewer processes in each cycle.
+Since run 35 the flow repairs hold at every end once more on the routed and extracted layout,
+in the functional and then in the shift mode, to 3 ps beyond the 10 ps uncertainty, and the
+inputs to 10 ps as before, timed without a driving cell (commits 57178d7 and 4bc729c,
+`runs/19_routed_hold.rst`). The repairs before routing now use margins of 10 and 5 ps
+instead of 25 and 15 ps, and pad only the ends under their margin. The layout holds 3,900 hold
+buffers instead of 12,050, and 74,104 cells instead of 82,254. The worst hold at sign-off is
++2.4 ps at FF in both modes, on a scan input between flops, against +11.0 ps in run 32, and the
+worst setup is +202.1 ps at SS against +186.6 ps.
 
 **RTL freeze.** The RTL was frozen at commit dcb2f23, and the freeze was declared at commit
 ab30f1d. It has changed four times since, each with a reason from a review, a failing test or a report:
@@ -56,33 +53,33 @@ it, so the RTL changes since have moved no edge, macro or pin.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +186.6 ps (SS), hold +11.0 ps (FF) | sign-off slack, run 32 | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 32 | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +532.2 ps, hold +11.0 ps (FF, a scan input between flops) | sign-off slack, run 32 | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 22.5 ps | sign-off sdc and clocks, run 32 | met |
-| Clock slew at typical | 60 ps | 39.8 ps | sign-off clocks, run 32 | met |
-| Clock skew, insertion (clk_core) | bounded | skew 36.6 ps; insertion 295 ps (SS), 185 ps (FF) | sign-off clocks, run 32; `build/flow/final/clocks.txt` | met |
-| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.3% placed, 57.7% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21, 31 and 32 | met |
-| SLVT share of instances | at most 35% | 2.3% (1,867 of 82,254) | `make vt-mix` on the final netlist, run 32 | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 32 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 32 | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 32 | met |
-| Size | at most 96,000 cells (twice the planned 48,000) | 59,246 cells after synthesis | sign-off size, run 32 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +202.1 ps (SS), hold +2.4 ps (FF) | sign-off slack, run 36 | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 36 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +551.4 ps, hold +2.4 ps (FF, a scan input between flops) | sign-off slack, run 36 | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 18.6 ps | sign-off sdc and clocks, run 36 | met |
+| Clock slew at typical | 60 ps | 37.4 ps | sign-off clocks, run 36 | met |
+| Clock skew, insertion (clk_core) | bounded | skew 32.6 ps; insertion 295 ps (SS), 185 ps (FF) | sign-off clocks, run 36; `build/flow/final/clocks.txt` | met |
+| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.3% placed, 56.6% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21 and 36 | met |
+| SLVT share of instances | at most 35% | 2.5% (1,828 of 74,104) | `make vt-mix` on the final netlist, run 36 | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 36 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 36 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 36 | met |
+| Size | at most 96,000 cells (twice the planned 48,000) | 59,246 cells after synthesis | sign-off size, run 36 | met |
 | Placed setup at SS before the tree | WNS no worse than -55 ps | -38.3 ps on one endpoint (TNS -38.3 ps); -105.0 ps in runs 22 to 25 | `make place`, run 26 | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off mutants, run 32 | met |
-| Coverage | 90% of lines and branches | 98.96% lines, 96.50% branches | sign-off coverage, run 32 | met |
-| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 32 | met |
-| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 32 | met |
-| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco` | run 32 | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; the ECO's design repair buffered one net at the new kit (one buffer added, one cell resized); setup +182.0 ps, hold +11.3 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 32 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off mutants, run 36 | met |
+| Coverage | 90% of lines and branches | 98.96% lines, 96.50% branches | sign-off coverage, run 36 | met |
+| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 36 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 36 | met |
+| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco` | run 36 | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout, and nothing to repair at the new kit, so the ECO changed no cell; setup +193.7 ps, hold +3.0 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 36 | met |
 
-Figures of runs 1 to 33 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 36 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
-- The bench's eleven runs took 27.2 s in run 32's sign-off (40 s is asked for), against 35.7 s
-  in run 30. Run alternately on a loaded host, the old and the new bench averaged 33.6 s and
+- The bench's eleven runs took 29.8 s in run 36's sign-off and 27.2 s in run 32's (40 s is
+  asked for), against 35.7 s in run 30. Run alternately on a loaded host, the old and the new bench averaged 33.6 s and
   29.4 s, so the host's load still moves the figure by several seconds. The design's own
   evaluation takes about four fifths of the simulator's instructions, the scheduler about half
   of that, so the bench cannot gain much more.
@@ -91,10 +88,10 @@ Known weaknesses:
   of run 32, every run passed and the lowest figures were 590.2, 588.6 and 586.7 MB/s
   (200 commands, seed 2), so the margin over the 585 MB/s goal is small for some command
   mixes.
-- The layout holds 12,050 hold buffers (run 31), about 7,200 of them on the scan inputs between
-  flops, which are repaired to 15 ps at global route. Such an input is the worst hold path of
-  both modes at sign-off (+11.0 ps at FF, run 32). The routed layout's repair covers the
-  inputs only.
+- The worst hold at sign-off is +2.4 ps at FF in both modes (run 36), on a scan input between
+  flops, because the routed layout is repaired to 3 ps beyond the 10 ps uncertainty. The
+  flow's extraction read that path at +3.1 ps. A larger difference between the flow's and
+  sign-off's extraction would show up as a hold miss at sign-off.
 - The SRAM macros have typical-only timing and no power model, so every figure that rests on
   them is an estimate, and their GDS cells are empty.
 
@@ -115,7 +112,7 @@ latency, unknown outputs after reset, scan shift and Vt mix.
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap and stitch, placement |
-| `make final` | clock tree, repair, global and detailed route, the inputs' hold repair on the routed layout, extraction, GDS and final DEF |
+| `make final` | clock tree, repair, global and detailed route, the hold repair of the routed layout in each mode, extraction, GDS and final DEF |
 | `make signoff` | `make final`, the whole sign-off run, then `make checks` and the floorplan check on the final netlist and layout |
 | `make handoff` | the hand-off views under `build/handoff/`, checked by `make check-handoff` |
 | `make kit`, `make eco`, `make eco-signoff` | the updated kit copy, the kit-update ECO on the frozen layout, and its sign-off |
