@@ -79,8 +79,9 @@ figures are in `runs/signoff.csv`.
 Known weaknesses:
 
 - The bench's eleven runs took 29.8 s in run 36's sign-off and 27.2 s in run 32's (40 s is
-  asked for), against 35.7 s in run 30. Run alternately on a loaded host, the old and the new bench averaged 33.6 s and
-  29.4 s, so the host's load still moves the figure by several seconds. The design's own
+  asked for), against 35.7 s in run 30. Run alternately on a loaded host, the old and the new
+  bench averaged 33.6 s and 29.4 s, so the host's load still moves the figure by several
+  seconds. The design's own
   evaluation takes about four fifths of the simulator's instructions, the scheduler about half
   of that, so the bench cannot gain much more.
 - The committed workload (40 commands, drawn from the seed ahead of the run) measures
@@ -90,8 +91,8 @@ Known weaknesses:
   mixes.
 - The worst hold at sign-off is +2.4 ps at FF in both modes (run 36), on a scan input between
   flops, because the routed layout is repaired to 3 ps beyond the 10 ps uncertainty. The
-  flow's extraction read that path at +3.1 ps. A larger difference between the flow's and
-  sign-off's extraction would show up as a hold miss at sign-off.
+  flow's own timing of the routed layout read +3.1 ps as its worst hold. A larger difference
+  between the flow's and sign-off's timing would show up as a hold miss at sign-off.
 - The SRAM macros have typical-only timing and no power model, so every figure that rests on
   them is an estimate, and their GDS cells are empty.
 
