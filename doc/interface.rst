@@ -367,6 +367,33 @@ Reads and writes are not ordered against each other. A read of an address
 that a write has just changed returns the new data only if the read address
 is accepted after that write's response.
 
+Read data rate
+~~~~~~~~~~~~~~
+
+While ``s_axi_rready`` is held high, beat n + 3 of a read burst comes at most
+the number of core cycles in the table after beat n. A data window read
+therefore returns about 5.4 GB/s, far more than the link needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Window
+     - Core cycles
+     - Note
+   * - Data
+     - 8
+     - 11 if a write burst to the data window is in progress at any time
+       between the two beats, from the cycle its address is offered to its
+       last W beat, because the two bursts then take turns at the staging
+       pages
+   * - SQ ring, PRP lists
+     - 5
+     -
+   * - CQ ring
+     - No bound
+     - The block's own reads of newly written CQEs go first.
+
 Host-memory image
 ~~~~~~~~~~~~~~~~~
 

@@ -428,6 +428,96 @@ module snb_tb;
       watch_time = $realtime;
     end
 
+  // Check the read data rate. While RREADY has been held high, beat n + 3 of a burst must follow beat n within
+  // the window's limit. A data write burst shares the crossbar with a data read in alternate cycles, from the
+  // write's address to its last beat, and the read's next three beats can then come up to three cycles later.
+  localparam int unsigned RATE_SETTLE_CYCLES = 16;
+  localparam int unsigned DATA_READ_CYCLES = 8;
+  localparam int unsigned SHARED_READ_CYCLES = 11;
+  localparam int unsigned RING_READ_CYCLES = 5;
+  longint unsigned core_edges = 0;
+  longint unsigned rready_low_edge = 0;
+  longint unsigned data_write_edge = 0;
+  bit data_write_busy = 0;
+  bit read_is_data[$];
+  bit read_is_ring[$];
+  longint unsigned beat_edges[$];
+  int unsigned rate_checks = 0;
+  longint unsigned rate_slowest[3] = '{0, 0, 0};
+  longint unsigned rate_gap = 0;
+  longint unsigned rate_limit = 0;
+  int unsigned rate_kind = 0;
+  bit read_sq = 0;
+  bit read_cq = 0;
+  bit read_prp = 0;
+
+  function automatic string window_name(bit ring);
+    return ring ? "SQ or PRP" : "data window";
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_edges++;
+    if (!rst_core_n) begin
+      read_is_data.delete();
+      read_is_ring.delete();
+      beat_edges.delete();
+      data_write_busy = 0;
+      rready_low_edge = core_edges;
+    end else begin
+      if (!s_axi_rready)
+        rready_low_edge = core_edges;
+      if (data_write_busy)
+        data_write_edge = core_edges;
+
+      // check each beat against the beat three before it
+      if (s_axi_rvalid && s_axi_rready && read_is_data.size() > 0) begin
+        beat_edges.push_back(core_edges);
+        if (beat_edges.size() > 4)
+          void'(beat_edges.pop_front());
+        if (beat_edges.size() == 4 && (read_is_data[0] || read_is_ring[0])
+            && beat_edges[0] > rready_low_edge + RATE_SETTLE_CYCLES) begin
+          rate_gap = beat_edges[3] - beat_edges[0];
+          if (read_is_ring[0]) begin
+            rate_kind = 2;
+            rate_limit = RING_READ_CYCLES;
+          end else if (beat_edges[0] >= data_write_edge) begin
+            rate_kind = 0;
+            rate_limit = DATA_READ_CYCLES;
+          end else begin
+            rate_kind = 1;
+            rate_limit = SHARED_READ_CYCLES;
+          end
+          rate_checks++;
+          if (rate_gap > rate_slowest[rate_kind])
+            rate_slowest[rate_kind] = rate_gap;
+          if (check_failed(rate_gap <= rate_limit))
+            fail($sformatf("AXI: %s read beat %0d core cycles after the third beat before it, with RREADY held high (limit %0d)",
+                           window_name(read_is_ring[0]), rate_gap, rate_limit));
+        end
+        if (s_axi_rlast) begin
+          void'(read_is_data.pop_front());
+          void'(read_is_ring.pop_front());
+          beat_edges.delete();
+        end
+      end
+
+      // classify each read by its window, in the order that decides an overlap
+      if (s_axi_arvalid && s_axi_arready) begin
+        read_sq = s_axi_araddr[39:12] == bases_now.sq[39:12];
+        read_cq = s_axi_araddr[39:10] == bases_now.cq[39:10];
+        read_prp = s_axi_araddr[39:12] == bases_now.prp[39:12];
+        read_is_ring.push_back(read_sq || (!read_cq && read_prp));
+        read_is_data.push_back(!read_sq && !read_cq && !read_prp && s_axi_araddr[39:21] == bases_now.data[39:21]);
+      end
+
+      // track data write bursts from the address offered to the last beat
+      if (s_axi_wvalid && s_axi_wready && s_axi_wlast)
+        data_write_busy = 0;
+      if (s_axi_awvalid && s_axi_awaddr[39:21] == bases_now.data[39:21])
+        data_write_busy = 1;
+    end
+  end
+
   // commands drawn ahead of a run
   int unsigned planned_sectors[$];
   bit planned_write[$];
@@ -914,6 +1004,8 @@ module snb_tb;
     endtask
 
     task finish_run();
+      note($sformatf("port timing: %0d read beats checked for rate, slowest beat n + 3 after %0d core cycles in the data window alone, %0d beside a data write, %0d in the SQ and PRP windows",
+                     rate_checks, rate_slowest[0], rate_slowest[1], rate_slowest[2]));
       note($sformatf("summary: %0d checks, %0d errors, %0d commands done, %0d SQEs, %0d CQEs (%0d with error), %0d SDBs",
                      check_count, error_count, u_host.completed, u_drive.sqes, u_drive.completions, u_drive.error_completions,
                      u_host.sdb_count));
