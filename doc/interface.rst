@@ -445,6 +445,15 @@ the SQ tail doorbell (see `Doorbell link`_). A read burst whose address is
 accepted after the doorbell transfer returns the new SQE. A slot that has not
 been written since the core reset reads as unspecified data with OKAY.
 
+With BUF_OFFSET = 1 and no other command outstanding, the SQ tail doorbell for
+a new queued command is raised no later than the 22nd rising edge of
+``clk_core`` after the ``clk_link`` edge that takes the command's last DWORD.
+A command of more than 16 sectors has its PRP list written first, one pair of
+entries in each cycle, and its doorbell comes one cycle later plus one cycle
+for each pair, 31 cycles at most. These figures count two core cycles for the
+receive FIFO's synchronizer, as a simulation without delays gives them. In
+silicon the synchronizer can take a third.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78

@@ -518,6 +518,68 @@ module snb_tb;
     end
   end
 
+  // Check the submission latency. With offsets on and no other command in the block, a queued command's SQ tail
+  // doorbell must be raised within SUBMIT_CYCLES core edges of the link edge that takes its last DWORD. A command of
+  // three chunks or more first has its PRP list written, which adds a cycle and one for each pair of entries.
+  localparam int unsigned SUBMIT_CYCLES = 22;
+  logic [31:0] rx_frame[$];
+  bit submit_armed = 0;
+  realtime submit_time = 0;
+  int unsigned submit_tag = 0;
+  int unsigned submit_limit = 0;
+  int unsigned submit_edges = 0;
+  int unsigned submit_checks = 0;
+  int unsigned submit_slowest = 0;
+  int submit_margin = 1000;
+  int unsigned submit_sectors = 0;
+  int unsigned submit_chunks = 0;
+
+  always @(posedge clk_link) begin
+    if (!rst_link_n)
+      rx_frame.delete();
+    else if (link_rx_valid && link_rx_ready) begin
+      if (link_rx_sof)
+        rx_frame.delete();
+      rx_frame.push_back(link_rx_data);
+      if (link_rx_eof && !link_rx_err && rx_frame.size() == 5 && rx_frame[0][7:0] == FIS_REG_H2D && rx_frame[0][15]
+          && (rx_frame[0][23:16] == ATA_READ_FPDMA || rx_frame[0][23:16] == ATA_WRITE_FPDMA)) begin
+        submit_tag = rx_frame[3][7:3];
+        submit_sectors = {rx_frame[2][31:24], rx_frame[0][31:24]};
+        submit_chunks = (submit_sectors == 0 || submit_sectors > PART_SECTORS) ? PART_SECTORS / 8 : (submit_sectors + 7) / 8;
+        submit_armed = (ctrl_now & (CTRL_ENABLE | CTRL_BUF_OFFSET)) == (CTRL_ENABLE | CTRL_BUF_OFFSET) && rst_core_n && !db_valid
+                       && (u_host.sactive & ~(32'd1 << submit_tag)) == 0 && u_drive.idle() && !u_host.error_state
+                       && !u_host.current.refused;
+        submit_time = $realtime;
+        submit_limit = (submit_chunks <= 2) ? SUBMIT_CYCLES : SUBMIT_CYCLES + 1 + submit_chunks / 2;
+        submit_edges = 0;
+      end
+    end
+  end
+
+  // A doorbell sampled high at one core edge was raised at the edge before, and that edge is the one counted.
+  always @(posedge clk_core) begin
+    if (!rst_core_n || !rst_link_n)
+      submit_armed = 0;
+    else if (submit_armed && $realtime > submit_time) begin
+      if (db_valid && db_queue == 0) begin
+        submit_checks++;
+        if (submit_edges > submit_slowest)
+          submit_slowest = submit_edges;
+        if (int'(submit_limit) - int'(submit_edges) < submit_margin)
+          submit_margin = int'(submit_limit) - int'(submit_edges);
+        if (check_failed(submit_edges <= submit_limit))
+          fail($sformatf("doorbell: SQ tail doorbell for the lone command on tag %0d raised %0d core cycles after its last DWORD, limit %0d",
+                         submit_tag, submit_edges, submit_limit));
+        submit_armed = 0;
+      end else if (submit_edges == 4 * SUBMIT_CYCLES) begin
+        fail($sformatf("doorbell: no SQ tail doorbell within %0d core cycles of the last DWORD of the lone command on tag %0d",
+                       submit_edges, submit_tag));
+        submit_armed = 0;
+      end
+      submit_edges++;
+    end
+  end
+
   // commands drawn ahead of a run
   int unsigned planned_sectors[$];
   bit planned_write[$];
@@ -1004,8 +1066,9 @@ module snb_tb;
     endtask
 
     task finish_run();
-      note($sformatf("port timing: %0d read beats checked for rate, slowest beat n + 3 after %0d core cycles in the data window alone, %0d beside a data write, %0d in the SQ and PRP windows",
-                     rate_checks, rate_slowest[0], rate_slowest[1], rate_slowest[2]));
+      note($sformatf("port timing: %0d read beats checked for rate, slowest beat n + 3 after %0d core cycles in the data window alone, %0d beside a data write, %0d in the SQ and PRP windows; %0d lone submissions, slowest doorbell after %0d core cycles, least margin %0d",
+                     rate_checks, rate_slowest[0], rate_slowest[1], rate_slowest[2], submit_checks, submit_slowest,
+                     submit_checks > 0 ? submit_margin : 0));
       note($sformatf("summary: %0d checks, %0d errors, %0d commands done, %0d SQEs, %0d CQEs (%0d with error), %0d SDBs",
                      check_count, error_count, u_host.completed, u_drive.sqes, u_drive.completions, u_drive.error_completions,
                      u_host.sdb_count));
