@@ -617,9 +617,10 @@ about 3 x 256 core cycles plus 256 beats, about 1.1 us, while the link takes
 about 7 us (1,042 link cycles) to move one chunk. Two pages for the chunk on
 the link and the next one, plus a page in the drive's hands for each direction,
 keep the link busy. The line rate therefore holds anywhere from 12 to 16
-pages. The
-crossbar's rate is no limit either, with 14.4 GB/s on each side against the
-link's 600 MB/s.
+pages. The crossbar's rate is no limit either, with 14.4 GB/s on each side
+against the link's 600 MB/s. The AXI read port returns less than the crossbar,
+about 5.4 GB/s in the data window, because its return queue holds three
+beats, and that too is far above the link's rate.
 
 Floorplan
 ---------
