@@ -163,12 +163,36 @@ was read while coverage and the mutants shared the host. Run alone with the
 design check, the bench took 31.3 s at ff63231 and 32.5 s at 99dd1c6, within
 the host's spread.
 
+Run 38
+------
+
+Run 38 is ``make signoff`` in a fresh clone of commit 24248fb (the bench of
+ff63231, and a sentence on the read port's rate in the specification) with an
+empty build folder. It took 111 minutes. The final DEF is the same file as
+run 35's, and the recorded figures equal run 36's. The gate-level simulation
+ran the new checks on both netlists from every start::
+
+    PASS  bench        16 of 16 items passed, 782 s
+    PASS  coverage     3 of 3 items passed, 847 s
+    PASS  gatesim      22 of 22 items passed, 2321 s
+    PASS  mutants      2 of 2 items passed, 2962 s
+    all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+    SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS masonry_snb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The survivors are 8, 18, 97 and 108, as above. The eleven bench runs took
+33.5 s together, read while other checks shared the host, and the workload
+gave 590.9 MB/s. The project's checks, the floorplan check and both hand-off
+checks passed, and the ECO's seeded test saw all 96 banned cells swapped.
+
 Not checked
 -----------
 
-Gate-level simulation was not run, because the worktree has no netlists. The
-new checks count core cycles in a simulation without delays, which the
-netlists share. Every lone submission, and the slowest read of each kind in
-the runs that have one, met its limit with no cycle to spare, so a change of
-one cycle in either path will fail the bench until the interface figure is
-changed with it. The CQ window's read rate has no bound and no check.
+Run 37 ran no gate-level simulation, because its worktree had no netlists,
+and run 38 ran it with the new checks. The new checks count core cycles in a
+simulation without delays, which the netlists share. Every lone submission,
+and the slowest read of each kind in the runs that have one, met its limit
+with no cycle to spare, so a change of one cycle in either path will fail the
+bench until the interface figure is changed with it. The CQ window's read
+rate has no bound and no check.

@@ -54,6 +54,8 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 34   57178d7 final          +177.1    0          +6.6      9        0     59,127 (57.0%)
 35   4bc729c final          +187.6    0          +3.1      8        0     59,127 (56.6%)
 36   adc3e17 final          +187.6    0          +3.1      8        0     59,127 (56.6%)
+37   ff63231 bench checks   --        --         --        --       --    --
+38   24248fb final          +187.6    0          +3.1      8        0     59,127 (56.6%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -140,6 +142,14 @@ signoff`` in a fresh clone of commit adc3e17 with an empty build folder. Its
 final DEF is the same file as run 35's, and it gives SIGNOFF PASS for the
 frozen block and for the ECO.
 
+Run 37 is ``signoff run signoff/masonry_snb.toml --only
+lock,design,bench,coverage,mutants`` at ff63231, after the bench gained its
+checks of the AXI read data rate and of the submission latency. It builds no
+layout. Run 38 is ``make signoff`` in a fresh clone of commit 24248fb with an
+empty build folder. Its final DEF is the same file as run 35's, and it gives
+SIGNOFF PASS for the frozen block and for the ECO, with 28 of 30 mutants
+caught.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -194,3 +204,6 @@ Records:
 * ``19_routed_hold.rst``: runs 34 to 36, the hold buffers of the repairs
   before routing, the hold repair of every end on the routed layout in both
   modes, and the whole sign-off.
+* ``20_mutant_survivors.rst``: runs 37 and 38, the six surviving mutants of
+  run 36 traced at the ports, the read data rate and submission latency
+  checks that catch two of them, and the whole sign-off.
