@@ -25,14 +25,16 @@ outline, logic, clock tree or placement), its own scan, Vt and floorplan checks 
 check passed, and `make eco-test` saw all 96 banned cells that it seeds swapped. The whole run
 took 111 minutes, and its final DEF is the same file as in runs 35 and 36.
 The continuous integration script (`.ci/run`, which runs `make ci`) passed at commit 8ab49e2,
-which adds only run records to 24248fb, in 16 minutes, with an empty HOME.
+which adds only run records to 24248fb, in 16 minutes, with an empty HOME. The commits after
+it change only this README.
 
 Since run 36 the testbench also checks the AXI read data rate with `s_axi_rready` held high and
 the submission latency of a lone queued command, as the interface document now states them
 (commits 3100a90 and ff63231). Two of the six mutants that survived run 36 changed only these
-timings, and both are now caught (28 of 30). Of the four survivors left, three are equivalent to
-the design from reset and one changes only data that the interface leaves unspecified
-(`runs/20_mutant_survivors.rst`).
+timings, and both are now caught (28 of 30). Of the four survivors left, three changed no output
+in any run and, by the reasoning in `runs/20_mutant_survivors.rst`, cannot change one from reset,
+though sign-off's proof did not decide them. The fourth changes only data that the interface
+leaves unspecified.
 
 Since run 35 the flow repairs hold at every end once more on the routed and extracted layout,
 in the functional and then in the shift mode, to 3 ps beyond the 10 ps uncertainty, and the
