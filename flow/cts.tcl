@@ -122,7 +122,11 @@ puts "cts: $hung macro clock pins hung on leaf buffers of their own"
 # Buffer the ports left bare
 # Scan stitching wires scan_in and scan_out after the flow has buffered the
 # ports, so those reach their flops directly. Tied ports never switch.
+# The last flop of a chain also drives functional logic, and a buffer after its
+# output would carry that logic and the port together, so the load outside the
+# block would slow paths inside it. Each output's buffer drives the port alone.
 set bare 0
+set isolated 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -143,9 +147,32 @@ foreach bterm [$block getBTerms] {
     insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
       -buffer_name port_buffer -net_name port_net
     incr bare
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      # The buffer now drives the port's net; give its other loads back to the
+      # buffer's input net, which the flop drives.
+      set out_net [$bterm getNet]
+      set buffer NULL
+      set loads {}
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        } else {
+          lappend loads $iterm
+        }
+      }
+      if {$buffer eq "NULL" || ![string match port_buffer* [$buffer getName]]} {
+        error "cts: no port buffer drives [$bterm getName]"
+      }
+      set in_net [[$buffer findITerm A] getNet]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      incr isolated [llength $loads]
+    }
   }
 }
-puts "cts: $bare bare ports buffered"
+puts "cts: $bare bare ports buffered, $isolated loads of outputs moved before their buffers"
 
 # Time the tree with the port budgets that follow it
 set ::clock_tree_built 1
