@@ -460,6 +460,48 @@ if {$stitched != $scan_flops} {
   pass "[llength $domains] chains hold all $scan_flops scan flops, each within its clock domain"
 }
 
+# Check that each output port has a driver of its own (routed layout)
+# The net at an output port carries the port alone, driven by a buffer or an
+# inverter, so the load outside the block does not slow paths inside it. A
+# port tied to a constant is left out. The placed layout is not checked: the
+# scan ports get their buffers with the clock tree.
+if {$stage eq "routed"} {
+  set shared {}
+  set outputs 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr outputs
+    set driver NULL
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr others
+      }
+    }
+    if {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]} {
+      continue
+    }
+    incr others [expr {[llength [$net getBTerms]] - 1}]
+    if {$driver eq "NULL" || ![is_repeater $driver] || $others > 0} {
+      set what [expr {$driver eq "NULL" ? "no cell" : [[$driver getMaster] getName]}]
+      lappend shared "[$bterm getName] ($what, $others other loads)"
+    }
+  }
+  if {[llength $shared] > 0} {
+    fail "[llength $shared] of $outputs output ports share their driver or lack a buffer: [join $shared {, }]"
+  } else {
+    pass "each of $outputs output ports has a buffer or inverter that drives it alone"
+  }
+}
+
 if {$failures > 0} {
   puts "floorplan check: $failures failures"
   exit 1
