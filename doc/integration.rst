@@ -227,6 +227,10 @@ Note the following when you time the block at the chip top:
 
 * The models hold the functional mode only, with ``scan_mode`` at 0. The shift
   mode has no model.
+* Each output port is driven by a buffer or inverter that drives nothing
+  else, so the load that you put on an output changes only that port's own
+  arcs, never a path inside the block. The models' tables reach 92.16 fF at
+  each output.
 * The models already contain the block's on-chip variation (5%, and 10% on the
   SRAM macros). Do not derate the block's cell again.
 * The model writer leaves out path exceptions that use ``-through`` or

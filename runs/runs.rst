@@ -56,6 +56,8 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 36   adc3e17 final          +187.6    0          +3.1      8        0     59,127 (56.6%)
 37   ff63231 bench checks   --        --         --        --       --    --
 38   24248fb final          +187.6    0          +3.1      8        0     59,127 (56.6%)
+39   09ecc03 final          +102.2    0          +3.1      4        0     59,127 (56.6%)
+40   9987e65 sign-off record --        --         --        --       --    --
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -207,3 +209,6 @@ Records:
 * ``20_mutant_survivors.rst``: runs 37 and 38, the six surviving mutants of
   run 36 traced at the ports, the read data rate and submission latency
   checks that catch two of them, and the whole sign-off.
+* ``21_port_buffers.rst``: runs 39 to 41, the timing models' minimum period
+  traced to scan outputs whose buffers also drove logic inside the block,
+  each output buffer driving its port alone, and the whole sign-off.
