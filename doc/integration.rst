@@ -242,13 +242,14 @@ Note the following when you time the block at the chip top:
   to 10 ps at both corners. An input that changes at the registers' mean clock
   arrival therefore meets hold however strong its driver is. The fast model's
   session, which has no driving cell, reads +3.1 ps as its worst hold
-  (run 36). That end lies between registers, which are repaired to 3 ps.
+  (run 41). That end lies between registers, which are repaired to 3 ps.
 
 The ASAP7 extraction rules hold one set of parasitics, so the slow and the fast
 SPEF come from the same extraction. Read each at its own corner.
 
-The table shows the models' minimum periods from ``make handoff`` in run 36
-(commit adc3e17). They are estimates for the reason above.
+The table shows the models' minimum periods from ``make handoff`` in run 41
+(commit 84a20a4). They are estimates for the reason above. Each equals the
+figure of a timing session of the routed layout at the same corner.
 
 .. list-table::
    :header-rows: 1
@@ -258,14 +259,14 @@ The table shows the models' minimum periods from ``make handoff`` in run 36
      - Slow corner (ps)
      - Fast corner (ps)
    * - ``clk_core``
-     - 1033.8
-     - 525.5
+     - 1008.8
+     - 570.5
    * - ``clk_link``
-     - 1591.3
-     - 867.6
+     - 1591.2
+     - 866.4
    * - ``clk_apb``
-     - 1565.2
-     - 920.5
+     - 1570.2
+     - 921.8
 
 GDS
 ~~~

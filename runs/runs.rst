@@ -57,7 +57,8 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 37   ff63231 bench checks   --        --         --        --       --    --
 38   24248fb final          +187.6    0          +3.1      8        0     59,127 (56.6%)
 39   09ecc03 final          +102.2    0          +3.1      4        0     59,127 (56.6%)
-40   9987e65 sign-off record --        --         --        --       --    --
+40   9987e65 record         --        --         --        --       --    --
+41   84a20a4 final          +102.2    0          +3.1      4        0     59,127 (56.6%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -151,6 +152,14 @@ layout. Run 38 is ``make signoff`` in a fresh clone of commit 24248fb with an
 empty build folder. Its final DEF is the same file as run 35's, and it gives
 SIGNOFF PASS for the frozen block and for the ECO, with 28 of 30 mutants
 caught.
+
+Run 39 gives each output port a buffer that drives it alone (09ecc03). It is
+``make final`` in a fresh working build, and its placed DEF is the same file
+as run 35's. Run 40 records sign-off's figures from run 39's layout for the frozen
+block and the ECO; it builds no layout. Run 41 is ``make signoff`` in a fresh
+clone of commit 84a20a4 with an empty build folder. Its final DEF is the same
+file as run 39's, and it gives SIGNOFF PASS for the frozen block and for the
+ECO.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
