@@ -76,11 +76,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_scan.tcl
 
 # Hold margins on the routed layout, with an ideal driver at the inputs
-# Every end is repaired to 3 ps beyond the uncertainty, which covers the
-# difference between the flow's extraction and sign-off's. The inputs keep
-# 10 ps, because flat timing at a chip top can read their hold a few ps worse
-# than the block alone.
-export ROUTE_HOLD_SLACK_MARGIN = 3
+# Every end and every input is repaired to 10 ps beyond the uncertainty. This
+# covers the difference between the flow's extraction and sign-off's (0.5 ps
+# in run 41), and flat timing at a chip top, which can read hold inside a
+# block and at its inputs a few ps worse than the block alone. On run 41's
+# routed layout, a margin of 10 ps for every end added 1,322 cells and left
+# setup unchanged, where 3 ps had added 90.
+export ROUTE_HOLD_SLACK_MARGIN = 10
 export PORT_HOLD_SLACK_MARGIN = 10
 
 # Final report
