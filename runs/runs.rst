@@ -59,6 +59,9 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 39   09ecc03 final          +102.2    0          +3.1      4        0     59,127 (56.6%)
 40   9987e65 record         --        --         --        --       --    --
 41   84a20a4 final          +102.2    0          +3.1      4        0     59,127 (56.6%)
+42   738db07 route hold     +102.2    0          +10.1     4        0     59,127 (--)
+43   a876347 final          +102.2    0          +10.1     4        0     59,127 (56.7%)
+44   a876347 record         --        --         --        --       --    --
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -161,6 +164,14 @@ clone of commit 84a20a4 with an empty build folder. Its final DEF is the same
 file as run 39's, and it gives SIGNOFF PASS for the frozen block and for the
 ECO.
 
+Run 42 repeats the routed layout's hold repair on a copy of run 41's database
+on four threads, with margins of 8 and 10 ps between registers in place of 3
+ps; its row gives the 10 ps result. Run 43 is ``make final`` of commit
+a876347, which sets that margin to 10 ps, in a working build that held run
+39's synthesis. Its floorplan, placed and clock tree DEFs are the same files
+as run 41's. Run 44 records sign-off's figures from run 43's layout for the
+frozen block and the ECO; it builds no layout.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -221,3 +232,6 @@ Records:
 * ``21_port_buffers.rst``: runs 39 to 41, the timing models' minimum period
   traced to scan outputs whose buffers also drove logic inside the block,
   each output buffer driving its port alone, and the whole sign-off.
+* ``22_route_hold_margin.rst``: runs 42 to 45, the routed layout's hold
+  repaired to 10 ps beyond the uncertainty at every end, the margin tried on
+  run 41's layout, sign-off's figures recorded, and the whole sign-off.
