@@ -240,15 +240,18 @@ Note the following when you time the block at the chip top:
   typical models only (0.7 V, 25 C), derated by 10% at both corners.
 * The inputs' hold is repaired on the routed layout without a driving cell,
   to 10 ps at both corners. An input that changes at the registers' mean clock
-  arrival therefore meets hold however strong its driver is. The fast model's
-  session, which has no driving cell, reads +3.1 ps as its worst hold
-  (run 41). That end lies between registers, which are repaired to 3 ps.
+  arrival therefore meets hold however strong its driver is. The ends between
+  registers are repaired to the same 10 ps, so that flat timing at the chip
+  top, which can read hold inside the block a few picoseconds worse, keeps
+  some room. The fast model's session, which has no driving cell, reads
+  +10.1 ps as its worst hold (run 45); sign-off reads +7.3 ps on the same
+  layout, on an end between registers.
 
 The ASAP7 extraction rules hold one set of parasitics, so the slow and the fast
 SPEF come from the same extraction. Read each at its own corner.
 
-The table shows the models' minimum periods from ``make handoff`` in run 41
-(commit 84a20a4). They are estimates for the reason above. Each equals the
+The table shows the models' minimum periods from ``make handoff`` in run 45
+(commit eb2187d). They are estimates for the reason above. Each equals the
 figure of a timing session of the routed layout at the same corner.
 
 .. list-table::
@@ -262,10 +265,10 @@ figure of a timing session of the routed layout at the same corner.
      - 1008.8
      - 570.5
    * - ``clk_link``
-     - 1591.2
-     - 866.4
+     - 1591.3
+     - 866.5
    * - ``clk_apb``
-     - 1570.2
+     - 1570.3
      - 921.8
 
 GDS

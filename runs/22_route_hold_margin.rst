@@ -93,9 +93,65 @@ after the repair.
 The worst hold at FF, +7.3 ps in both modes, is again a flop's output into
 the scan input of the next flop in its chain
 (``u_xbar.fis_ret_data[60]`` to ``u_xbar.g_bank[1].u_bank.u_ram.rdata[23]``),
-where the capturing flop sits behind a clock gate. The flow's timing read at
-least +10.1 ps on every end, so on this end sign-off's timing reads 2.8 ps
-less than the flow's. The fifteen worst ends in sign-off's hold report at FF
-lie between +7.3 and +10.2 ps.
+where the capturing flop sits behind a clock gate. The flow's timing of the
+final database and parasitics reads +11.2 ps on this end (its worst end is at
++10.1 ps). In sign-off's timing the data arrive 0.3 ps later than in the
+flow's, and the clock reaches the capturing flop 4.3 ps later, so the
+difference lies in the delays of the clock tree's buffers, which each timing
+computes from its own extraction; their loads differ by a few percent
+between the two. The fifteen worst ends in sign-off's hold
+report at FF lie between +7.3 and +10.2 ps.
 The margin left at sign-off, 7.3 ps beyond the uncertainty, is what a flat
 chip top can take from the block's ends before any of them misses.
+
+Run 45: the whole sign-off
+--------------------------
+
+Run 45 is ``make signoff`` in a fresh clone of commit eb2187d with an empty
+build folder, on six threads. It took 114 minutes. Its final DEF is the same
+file as run 43's. The verdicts and the project's checks, from its log:
+
+.. code-block:: text
+
+    SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    XCHECK PASS: no control output unknown after reset
+    SCAN PASS: 8 chains shifted, reset sequence clean
+    vt-mix: passed, SLVT 2.0% is within 35%
+    latency: write completion took 6 core cycles
+    floorplan check: passed
+    ok:   minimum period of clk_core: 570.5 ps fast, 1008.8 ps slow
+    SIGNOFF PASS masonry_snb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    eco test: 93 banned cells before, 0 after
+    make signoff: every step ran; see the sign-off verdicts above
+
+=================================== ============== ==============
+Figure                              Run 41         Run 45
+=================================== ============== ==============
+Sign-off setup / hold (ps)          +116.7 / +2.6  +116.7 / +7.3
+Shift setup / hold (ps)             +476.3 / +2.6  +476.4 / +7.3
+ECO setup / hold (ps)               +108.2 / +2.6  +108.1 / +7.0
+ECO cells changed                   2              18
+Model minimum period, clk_core,     1008.8 / 570.5 1008.8 / 570.5
+slow / fast (ps)
+Fast model session's worst hold     +3.1           +10.1
+(ps)
+Clock skew, clk_core (ps)           34.5           34.6
+Clock slew at typical (ps)          39.9           39.8
+Port skew (ps)                      19.9           20.0
+IR drop, VDD / VSS                  2.59% / 2.36%  2.59% / 2.36%
+SLVT share of instances             2.1%           2.0%
+Cells, routed                       74,173         75,395
+Utilization of the routed core      56.6%          56.7%
+Power (mW)                          114.46         114.47
+Bench, frozen / ECO (s)             30.1 / 35.7    30.3 / 32.4
+Whole run (minutes)                 106            114
+=================================== ============== ==============
+
+The worst ends are those of run 44. The timing models' minimum periods of
+``clk_link`` and ``clk_apb`` rose by 0.1 ps, to 1591.3 and 1570.3 ps at the
+slow corner, and a timing session of run 45's database gives the same
+figures for all three clocks at both corners as the models do. Coverage
+(98.96% of lines, 96.50% of branches), the mutants (28 of 30 and 18 of 20
+caught, with the same four survivors as run 41), gate-level simulation (88
+of 88 runs) and the workload's 590.9 MB/s are those of run 41, since the RTL
+and bench did not change.

@@ -62,6 +62,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 42   738db07 route hold     +102.2    0          +10.1     4        0     59,127 (--)
 43   a876347 final          +102.2    0          +10.1     4        0     59,127 (56.7%)
 44   a876347 record         --        --         --        --       --    --
+45   eb2187d final          +102.2    0          +10.1     4        0     59,127 (56.7%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -170,7 +171,10 @@ ps; its row gives the 10 ps result. Run 43 is ``make final`` of commit
 a876347, which sets that margin to 10 ps, in a working build that held run
 39's synthesis. Its floorplan, placed and clock tree DEFs are the same files
 as run 41's. Run 44 records sign-off's figures from run 43's layout for the
-frozen block and the ECO; it builds no layout.
+frozen block and the ECO; it builds no layout. Run 45 is ``make signoff`` in
+a fresh clone of commit eb2187d with an empty build folder. Its final DEF is
+the same file as run 43's, and it gives SIGNOFF PASS for the frozen block and
+for the ECO.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
