@@ -9,25 +9,24 @@ synthesis.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of run 39 (commit 09ecc03, the layout of run 41; 301.9 x 203.0 um die): the
+The routed layout of run 43 (commit a876347, the layout of run 45; 301.9 x 203.0 um die): the
 staging macros in the middle with the crossbar trunk between their rows, the link side on the
 west edge, the AXI port and doorbell on the east edge between the ring macros, APB and test on
 the north edge.
 
 ## Status
 
-The frozen block is **signed off**: `make signoff` in a clean checkout of commit 84a20a4, with
-an empty build folder (run 41 in `runs/runs.rst`), gave `SIGNOFF PASS masonry_snb: 29 passed;
+The frozen block is **signed off**: `make signoff` in a clean checkout of commit eb2187d, with
+an empty build folder (run 45 in `runs/runs.rst`), gave `SIGNOFF PASS masonry_snb: 29 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults`, and every project check and the
 hand-off check passed. `signoff/pending` is empty. Antenna is not applicable because the kit has
 no antenna rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco: 30
 passed` with the updated kit (its frozen table shows no change to ports, pins, pin order,
 outline, logic, clock tree or the placement of the frozen cells), its own scan, Vt and floorplan checks and its hand-off
 check passed, and `make eco-test` saw all 93 banned cells that it seeds swapped. The whole run
-took 106 minutes, and its final DEF is the same file as in run 39. The continuous integration
-script (`.ci/run`, which runs `make ci`) passed at commit 18d67d8, which adds only run records
-and the integration note to 84a20a4, in 15 minutes, with an empty HOME. The commits after it
-change only this README.
+took 114 minutes, and its final DEF is the same file as in run 43. The continuous integration
+script (`.ci/run`, which runs `make ci`) passed at commit eb2187d in 14 minutes, with an empty
+HOME. The commits after it change only the run records, the integration note and this README.
 
 Since run 39 the buffer of each output port drives that port alone (commit 09ecc03,
 `runs/21_port_buffers.rst`). The buffers that the clock tree stage put on `scan_out[0]`, `[1]`
@@ -38,7 +37,7 @@ the models now equal the block's own figures at both corners (1008.8 and 570.5 p
 floorplan check holds the routed layout to this rule and failed on run 35's layout (commit
 9987e65). The tree stage's setup repair then took another course, and the worst setup at SS fell
 from +202.1 to +116.7 ps, on the scheduler's page state logic, which run 35's repair had rebuilt
-while mending other ends of the scheduler. At the updated kit the ECO now mends one net, the
+while mending other ends of the scheduler. At the updated kit the ECO then mended one net, the
 core reset's path to its synchronizer, with two cells.
 
 Since run 36 the testbench also checks the AXI read data rate with `s_axi_rready` held high and
@@ -50,13 +49,22 @@ though sign-off's proof did not decide them. The fourth changes only data that t
 leaves unspecified.
 
 Since run 35 the flow repairs hold at every end once more on the routed and extracted layout, in
-the functional and then in the shift mode, to 3 ps beyond the 10 ps uncertainty, and the inputs
-to 10 ps as before, timed without a driving cell (commits 57178d7 and 4bc729c,
+the functional and then in the shift mode, to 3 ps beyond the 10 ps uncertainty (10 ps since run
+43), and the inputs to 10 ps as before, timed without a driving cell (commits 57178d7 and 4bc729c,
 `runs/19_routed_hold.rst`). The repairs before routing now use margins of 10 and 5 ps instead of
 25 and 15 ps, and pad only the ends under their margin. The layout holds 3,900 hold buffers
 instead of 12,050, and 74,104 cells instead of 82,254 (74,173 since run 39). The worst hold at
 sign-off was +2.4 ps at FF in both modes in run 38, on a scan input between flops, against +11.0
-ps in run 32; it is +2.6 ps in run 41.
+ps in run 32, and +2.6 ps in run 41.
+
+Since run 43 every end of the routed layout is repaired to 10 ps beyond the hold uncertainty, the
+margin that the inputs already had (commit a876347, `runs/22_route_hold_margin.rst`), because
+flat timing at a chip top can read hold inside a block a few picoseconds worse than the block
+alone. On run 41's layout this added 1,322 cells (75,395 in all) and left setup as it was. The
+worst hold at sign-off rose from +2.6 to +7.3 ps at FF in both modes, again on a scan input
+between flops. The flow's own timing reads +10.1 ps as its worst hold and +11.2 ps on that end,
+where sign-off's clock reaches the capturing flop 4.3 ps later. At the updated kit the ECO
+repairs to the same margin, and now changes 18 cells.
 
 **RTL freeze.** The RTL was frozen at commit dcb2f23, and the freeze was declared at commit
 ab30f1d. It has changed four times since, each with a reason from a review, a failing test or a
@@ -74,37 +82,38 @@ moved no edge, macro or pin.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +116.7 ps (SS), hold +2.6 ps (FF) | sign-off slack, run 41 | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 41 | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +476.3 ps, hold +2.6 ps (FF, a scan input between flops) | sign-off slack, run 41 | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 19.9 ps | sign-off sdc and clocks, run 41 | met |
-| Clock slew at typical | 60 ps | 39.9 ps | sign-off clocks, run 41 | met |
-| Clock skew, insertion (clk_core) | bounded | skew 34.5 ps; insertion 295 ps (SS), 186 ps (FF) | sign-off clocks, run 41; `build/flow/final/clocks.txt` | met |
-| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.3% placed, 56.6% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21 and 41 | met |
-| SLVT share of instances | at most 35% | 2.1% (1,543 of 74,173) | `make vt-mix` on the final netlist, run 41 | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 41 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 41 | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 41 | met |
-| Size | at most 96,000 cells (twice the planned 48,000) | 59,246 cells after synthesis | sign-off size, run 41 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +116.7 ps (SS), hold +7.3 ps (FF) | sign-off slack, run 45 | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 45 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +476.4 ps, hold +7.3 ps (FF, a scan input between flops) | sign-off slack, run 45 | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 20.0 ps | sign-off sdc and clocks, run 45 | met |
+| Clock slew at typical | 60 ps | 39.8 ps | sign-off clocks, run 45 | met |
+| Clock skew, insertion (clk_core) | bounded | skew 34.6 ps; insertion 295 ps (SS), 186 ps (FF) | sign-off clocks, run 45; `build/flow/final/clocks.txt` | met |
+| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.3% placed, 56.7% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21 and 45 | met |
+| SLVT share of instances | at most 35% | 2.0% (1,543 of 75,395) | `make vt-mix` on the final netlist, run 45 | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 45 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 45 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 45 | met |
+| Size | at most 96,000 cells (twice the planned 48,000) | 59,246 cells after synthesis | sign-off size, run 45 | met |
 | Placed setup at SS before the tree | WNS no worse than -55 ps | -38.3 ps on one endpoint (TNS -38.3 ps); -105.0 ps in runs 22 to 25 | `make place`, run 26 | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 18 of 20 (90%); survivors traced in `runs/20_mutant_survivors.rst` | sign-off mutants, run 41 | met |
-| Coverage | 90% of lines and branches | 98.96% lines, 96.50% branches | sign-off coverage, run 41 | met |
-| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 41 | met |
-| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 41 | met |
-| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 41 | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the new kit the ECO mended one net's transition with one added and one resized buffer; setup +108.2 ps, hold +2.6 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 41 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 18 of 20 (90%); survivors traced in `runs/20_mutant_survivors.rst` | sign-off mutants, run 45 | met |
+| Coverage | 90% of lines and branches | 98.96% lines, 96.50% branches | sign-off coverage, run 45 | met |
+| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 45 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 45 | met |
+| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 45 | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the new kit the ECO mended one net's transition with one added and one resized buffer, and 12 ends under its 10 ps hold margin with 13 hold buffers and 3 resized cells; setup +108.1 ps, hold +7.0 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 45 | met |
 
-Figures of runs 1 to 41 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 45 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
-- The bench's eleven runs took 30.1 s in run 41's sign-off (35.7 s in its ECO sign-off), 33.5 s
-  in run 38's and 29.8 s in run 36's (40 s is asked for). In run 38 the bench check shared the
-  host with a separate gate-level simulation. Run alternately on a loaded host, the old and the
-  new bench had averaged 33.6 s and 29.4 s, so the host's load moves the figure by several
-  seconds. The design's own evaluation takes about four fifths of the simulator's instructions,
-  the scheduler about half of that, so the bench cannot gain much more.
+- The bench's eleven runs took 30.3 s in run 45's sign-off (32.4 s in its ECO sign-off), 30.1 s in
+  run 41's (35.7 s in its ECO sign-off), 33.5 s in run 38's and 29.8 s in run 36's (40 s is
+  asked for). In run 38 the bench check shared the host with a separate gate-level simulation.
+  Run alternately on a loaded host, the old and the new bench had averaged 33.6 s and 29.4 s, so
+  the host's load moves the figure by several seconds. The design's own evaluation takes about
+  four fifths of the simulator's instructions, the scheduler about half of that, so the bench
+  cannot gain much more.
 - The read data rate and submission latency checks hold the design to the exact figures of the
   interface document, which it meets with no cycle to spare, so any change of one cycle in those
   paths fails the bench until the document changes with it. The submission figure counts two
@@ -118,14 +127,15 @@ Known weaknesses:
   (run 32). Over seeds 1 to 6 with 40, 120 and 200 commands, on the bench and RTL of run 32,
   every run passed and the lowest figures were 590.2, 588.6 and 586.7 MB/s (200 commands, seed
   2), so the margin over the 585 MB/s goal is small for some command mixes.
-- The worst setup at sign-off, +116.7 ps at SS (run 41), depends on how the tree stage's setup
-  repair happens to rebuild the scheduler's page state logic: run 35's repair had left the same
-  path at +211.5 ps. Any change before that stage can move this figure by tens of picoseconds.
-- The worst hold at sign-off is +2.6 ps at FF in both modes (run 41; +2.4 ps in runs 36 and 38),
-  on a scan input between flops, because the routed layout is repaired to 3 ps beyond the 10 ps
-  uncertainty. The flow's own timing of the routed layout read +3.1 ps as its worst hold. A
-  larger difference between the flow's and sign-off's timing would show up as a hold miss at
-  sign-off.
+- The worst setup at sign-off, +116.7 ps at SS (runs 41 and 45), depends on how the tree stage's
+  setup repair happens to rebuild the scheduler's page state logic: run 35's repair had left the
+  same path at +211.5 ps. Any change before that stage can move this figure by tens of
+  picoseconds.
+- The worst hold at sign-off is +7.3 ps at FF in both modes (run 45), on a scan input between
+  flops, where the flow's own timing reads +11.2 ps: the two timings' clock tree delays differ by
+  a few picoseconds on that end. The routed layout is repaired to 10 ps beyond the uncertainty in
+  the flow's timing, so sign-off keeps less than that, and a chip top's flat timing that reads
+  more than 7.3 ps worse than sign-off would show a hold miss inside the block.
 - The SRAM macros have typical-only timing and no power model, so every figure that rests on
   them is an estimate, and their GDS cells are empty.
 
