@@ -196,3 +196,27 @@ and the slowest read of each kind in the runs that have one, met its limit
 with no cycle to spare, so a change of one cycle in either path will fail the
 bench until the interface figure is changed with it. The CQ window's read
 rate has no bound and no check.
+
+Run 46: more time for the proofs
+--------------------------------
+
+Sign-off replaces a mutant that its proof shows to change no output, and
+keeps as a survivor one that the proof leaves undecided. In run 45
+the proof logs of mutants 8, 18, 97 and 108 are empty, with no verdict, and
+each proof's command line sets a limit of 20 s of processor time. Sign-off's manual says that the configuration's
+``patience`` setting multiplies every tool's time-out for a large design.
+Run 46 is ``signoff run signoff/masonry_snb.toml --only mutants -j 8`` at
+commit 98d37f0 with ``patience = 10`` added to the configuration, in a build
+folder of its own. It took 358 s and drew the same mutants::
+
+    PASS  mutants      2 of 2 items passed, 358 s
+            note: survivor 8 (all): rtl/snb_fis_rx.sv:199: u_fis_rx.state[1] stuck at 0 ...
+            note: survivor 18 (all): rtl/snb_sram_sq.sv:22: u_axi_slave.u_sq_ram.req stuck at 1 ...
+            note: survivor 97 (control): rtl/snb_sched.sv:1320: u_xbar.g_bank[0].u_bank.rst_n stuck at 1 ...
+            note: survivor 108 (control): rtl/snb_axi_slave.sv:649: '!cqe_valid' inverted ...
+
+The command lines of the four proofs still carry the 20 s limit, and their
+logs are empty again, so the setting does not reach the proof. The
+configuration keeps no ``patience`` setting, as it changed nothing here. The
+four survivors stay as described above; the proofs were not run by hand with
+a longer limit, as that would repeat sign-off's own check outside it.

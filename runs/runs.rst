@@ -63,6 +63,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 43   a876347 final          +102.2    0          +10.1     4        0     59,127 (56.7%)
 44   a876347 record         --        --         --        --       --    --
 45   eb2187d final          +102.2    0          +10.1     4        0     59,127 (56.7%)
+46   98d37f0 mutant proofs  --        --         --        --       --    --
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -175,6 +176,11 @@ frozen block and the ECO; it builds no layout. Run 45 is ``make signoff`` in
 a fresh clone of commit eb2187d with an empty build folder. Its final DEF is
 the same file as run 43's, and it gives SIGNOFF PASS for the frozen block and
 for the ECO.
+
+Run 46 is ``signoff run signoff/masonry_snb.toml --only mutants`` at commit
+98d37f0 with ``patience = 10`` added to the configuration, to give the
+proofs of the four surviving mutants more time. It builds no layout; the
+result is in ``20_mutant_survivors.rst``.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.

@@ -121,7 +121,9 @@ Known weaknesses:
   CQ ring's read rate has no bound and no check.
 - Four mutants survive (28 of 30 caught). Mutants 8, 97 and 108 gave the same outputs as the
   design in every cycle of nineteen runs and are equivalent from reset by the reasoning in
-  `runs/20_mutant_survivors.rst`, but sign-off's proof did not decide them. Mutant 18 changes
+  `runs/20_mutant_survivors.rst`, but sign-off's proof did not decide them: their proof logs are
+  empty, each proof runs under a limit of 20 s of processor time, and the configuration's
+  `patience` setting did not raise that limit (run 46, at patience 10). Mutant 18 changes
   only the upper half of SQ slot 0 after a core reset, which the interface leaves unspecified.
 - The committed workload (40 commands, drawn from the seed ahead of the run) measures 590.9 MB/s
   (run 32). Over seeds 1 to 6 with 40, 120 and 200 commands, on the bench and RTL of run 32,
