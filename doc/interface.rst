@@ -391,8 +391,11 @@ therefore returns about 5.4 GB/s, far more than the link needs.
      - 5
      -
    * - CQ ring
-     - No bound
-     - The block's own reads of newly written CQEs go first.
+     - 6
+     - 5 except while the block takes CQEs that were written ahead of its
+       head slot (see Completion ring). Its own reads of those CQEs from the
+       ring come at most once in four core cycles, and each takes the ring's
+       read port for one cycle ahead of the drive's reads.
 
 Host-memory image
 ~~~~~~~~~~~~~~~~~

@@ -120,6 +120,9 @@ module snb_drive
 
   // CQEs held for the test until it releases them, by tag
   bit hold_cqe[int unsigned];
+  // When set, the next cqe_reverse CQEs are written in the reverse of their slot order, so that the block holds
+  // all but the last written one as slots written ahead of its head
+  int unsigned cqe_reverse = 0;
 
   // injections by tag, taken when the tag's next SQE arrives
   int inject_kind[int unsigned];
@@ -141,6 +144,7 @@ module snb_drive
   command aw_commands[$];
   burst ar_ring[$];
   burst aw_ring[$];
+  burst cqe_stash[$];
   burst ar_current = null;
   burst aw_current = null;
   burst r_pending[$];
@@ -340,6 +344,8 @@ module snb_drive
     aw_commands.delete();
     ar_ring.delete();
     aw_ring.delete();
+    cqe_stash.delete();
+    cqe_reverse = 0;
     ar_current = null;
     aw_current = null;
     r_pending.delete();
@@ -682,7 +688,17 @@ module snb_drive
       b.slot = cq_tail;
       b.wbeats.push_back(entry);
       last_cqe_beats = b.wbeats;
-      aw_ring.push_back(b);
+      if (cqe_reverse > 0) begin
+        cqe_stash.push_front(b);
+        if (cqe_stash.size() == cqe_reverse) begin
+          foreach (cqe_stash[i])
+            aw_ring.push_back(cqe_stash[i]);
+          cqe_stash.delete();
+          cqe_reverse = 0;
+        end
+      end else begin
+        aw_ring.push_back(b);
+      end
       sq_reported = sq_head;
       cq_tail = (cq_tail + 1) % 64;
       if (cq_tail == 0)

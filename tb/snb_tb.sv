@@ -435,15 +435,18 @@ module snb_tb;
   localparam int unsigned DATA_READ_CYCLES = 8;
   localparam int unsigned SHARED_READ_CYCLES = 11;
   localparam int unsigned RING_READ_CYCLES = 5;
+  localparam int unsigned CQ_READ_CYCLES = 6;
   longint unsigned core_edges = 0;
   longint unsigned rready_low_edge = 0;
   longint unsigned data_write_edge = 0;
   bit data_write_busy = 0;
   bit read_is_data[$];
   bit read_is_ring[$];
+  bit read_is_cq[$];
   longint unsigned beat_edges[$];
   int unsigned rate_checks = 0;
-  longint unsigned rate_slowest[3] = '{0, 0, 0};
+  int unsigned cq_rate_checks = 0;
+  longint unsigned rate_slowest[4] = '{0, 0, 0, 0};
   longint unsigned rate_gap = 0;
   longint unsigned rate_limit = 0;
   int unsigned rate_kind = 0;
@@ -451,8 +454,8 @@ module snb_tb;
   bit read_cq = 0;
   bit read_prp = 0;
 
-  function automatic string window_name(bit ring);
-    return ring ? "SQ or PRP" : "data window";
+  function automatic string window_name(int unsigned kind);
+    return kind == 3 ? "CQ" : kind == 2 ? "SQ or PRP" : "data window";
   endfunction
 
   always @(posedge clk_core) begin
@@ -460,6 +463,7 @@ module snb_tb;
     if (!rst_core_n) begin
       read_is_data.delete();
       read_is_ring.delete();
+      read_is_cq.delete();
       beat_edges.delete();
       data_write_busy = 0;
       rready_low_edge = core_edges;
@@ -474,10 +478,14 @@ module snb_tb;
         beat_edges.push_back(core_edges);
         if (beat_edges.size() > 4)
           void'(beat_edges.pop_front());
-        if (beat_edges.size() == 4 && (read_is_data[0] || read_is_ring[0])
+        if (beat_edges.size() == 4 && (read_is_data[0] || read_is_ring[0] || read_is_cq[0])
             && beat_edges[0] > rready_low_edge + RATE_SETTLE_CYCLES) begin
           rate_gap = beat_edges[3] - beat_edges[0];
-          if (read_is_ring[0]) begin
+          if (read_is_cq[0]) begin
+            rate_kind = 3;
+            rate_limit = CQ_READ_CYCLES;
+            cq_rate_checks++;
+          end else if (read_is_ring[0]) begin
             rate_kind = 2;
             rate_limit = RING_READ_CYCLES;
           end else if (beat_edges[0] >= data_write_edge) begin
@@ -492,11 +500,12 @@ module snb_tb;
             rate_slowest[rate_kind] = rate_gap;
           if (check_failed(rate_gap <= rate_limit))
             fail($sformatf("AXI: %s read beat %0d core cycles after the third beat before it, with RREADY held high (limit %0d)",
-                           window_name(read_is_ring[0]), rate_gap, rate_limit));
+                           window_name(rate_kind), rate_gap, rate_limit));
         end
         if (s_axi_rlast) begin
           void'(read_is_data.pop_front());
           void'(read_is_ring.pop_front());
+          void'(read_is_cq.pop_front());
           beat_edges.delete();
         end
       end
@@ -507,6 +516,7 @@ module snb_tb;
         read_cq = s_axi_araddr[39:10] == bases_now.cq[39:10];
         read_prp = s_axi_araddr[39:12] == bases_now.prp[39:12];
         read_is_ring.push_back(read_sq || (!read_cq && read_prp));
+        read_is_cq.push_back(!read_sq && read_cq);
         read_is_data.push_back(!read_sq && !read_cq && !read_prp && s_axi_araddr[39:21] == bases_now.data[39:21]);
       end
 
@@ -1066,8 +1076,8 @@ module snb_tb;
     endtask
 
     task finish_run();
-      note($sformatf("port timing: %0d read beats checked for rate, slowest beat n + 3 after %0d core cycles in the data window alone, %0d beside a data write, %0d in the SQ and PRP windows; %0d lone submissions, slowest doorbell after %0d core cycles, least margin %0d",
-                     rate_checks, rate_slowest[0], rate_slowest[1], rate_slowest[2], submit_checks, submit_slowest,
+      note($sformatf("port timing: %0d read beats checked for rate, slowest beat n + 3 after %0d core cycles in the data window alone, %0d beside a data write, %0d in the SQ and PRP windows, %0d in the CQ window; %0d lone submissions, slowest doorbell after %0d core cycles, least margin %0d",
+                     rate_checks, rate_slowest[0], rate_slowest[1], rate_slowest[2], rate_slowest[3], submit_checks, submit_slowest,
                      submit_checks > 0 ? submit_margin : 0));
       note($sformatf("summary: %0d checks, %0d errors, %0d commands done, %0d SQEs, %0d CQEs (%0d with error), %0d SDBs",
                      check_count, error_count, u_host.completed, u_drive.sqes, u_drive.completions, u_drive.error_completions,
@@ -1854,9 +1864,38 @@ module snb_tb;
     check_quiet("mailbox");
   endtask
 
+  // Read the whole CQ window in 64-beat bursts, at most two at a time, until told to stop
+  bit cq_reads_on = 0;
+  bit cq_reads_idle = 1;
+  task automatic cq_window_reader();
+    int unsigned issued = 0;
+    int unsigned first_done;
+    realtime start;
+    cq_reads_idle = 0;
+    first_done = u_drive.probes_done;
+    while (cq_reads_on) begin
+      if (issued < u_drive.probes_done - first_done + 2) begin
+        u_drive.probe(0, bases_now.cq, 64, EXPECT_OKAY);
+        issued++;
+      end
+      @(posedge clk_core);
+    end
+    start = $realtime;
+    while (u_drive.probes_done - first_done < issued && $realtime - start < progress_limit)
+      @(posedge clk_core);
+    check(u_drive.probes_done - first_done == issued,
+          $sformatf("CQ window reads: %0d of %0d done", u_drive.probes_done - first_done, issued));
+    note($sformatf("CQ window reads: %0d bursts of 64 beats", issued));
+    cq_reads_idle = 1;
+  endtask
+
   task automatic test_completions();
     int unsigned target;
     int unsigned tag;
+    int unsigned held[$];
+    int unsigned cqes;
+    int unsigned checked;
+    realtime start;
     time_limit = 10ms;
     steps.bring_up(1, 1);
 
@@ -1900,6 +1939,45 @@ module snb_tb;
     u_host.answer_delay_max = 8;
     traffic(4, 32, 1, SHORT_SECTORS, "delayed answers, tags reused at once");
     u_host.answer_delay_max = 0;
+
+    // The CQEs of 12 reads written in the reverse of their slot order, while the drive reads the whole CQ
+    // window back, so that the block's own reads of the CQEs written ahead of its head take turns with the
+    // drive's reads of the ring
+    checked = cq_rate_checks;
+    for (int round = 0; round < 2; round++) begin
+      held.delete();
+      target = u_host.completed + 12;
+      for (int i = 0; i < 12; i++) begin
+        while (u_host.requests.size() > 1)
+          @(posedge clk_link);
+        tag = steps.pick_free_tag();
+        u_drive.hold_cqe[tag] = 1;
+        held.push_back(tag);
+        steps.issue(tag, 0, steps.pick_lba(1), 1);
+      end
+      foreach (held[i])
+        while (!u_drive.cqe_waiting(held[i]))
+          @(posedge clk_core);
+      cq_reads_on = 1;
+      fork
+        cq_window_reader();
+      join_none
+      repeat (40 + 60 * round)
+        @(posedge clk_core);
+      u_drive.cqe_reverse = 12;
+      cqes = u_drive.completions;
+      foreach (held[i])
+        u_drive.release_cqe(held[i]);
+      start = $realtime;
+      while (u_drive.completions < cqes + 12 && $realtime - start < progress_limit)
+        @(posedge clk_core);
+      repeat (200)
+        @(posedge clk_core);
+      cq_reads_on = 0;
+      wait (cq_reads_idle);
+      wait_until_done(target, "12 CQEs written in reverse during CQ window reads");
+    end
+    check(cq_rate_checks > checked, "CQ window reads: no beat was checked for rate");
     second_page_wait();
     check_quiet("completions");
   endtask
