@@ -195,19 +195,21 @@ simulation without delays, which the netlists share. Every lone submission,
 and the slowest read of each kind in the runs that have one, met its limit
 with no cycle to spare, so a change of one cycle in either path will fail the
 bench until the interface figure is changed with it. The CQ window's read
-rate has no bound and no check.
+rate had no bound and no check; run 47 gives it both
+(``23_cq_read_rate.rst``).
 
 Run 46: more time for the proofs
 --------------------------------
 
 Sign-off replaces a mutant that its proof shows to change no output, and
-keeps as a survivor one that the proof leaves undecided. In run 45
-the proof logs of mutants 8, 18, 97 and 108 are empty, with no verdict, and
-each proof's command line sets a limit of 20 s of processor time. Sign-off's manual says that the configuration's
-``patience`` setting multiplies every tool's time-out for a large design.
-Run 46 is ``signoff run signoff/masonry_snb.toml --only mutants -j 8`` at
-commit 98d37f0 with ``patience = 10`` added to the configuration, in a build
-folder of its own. It took 358 s and drew the same mutants::
+keeps as a survivor one that the proof leaves undecided. In run 45 the proof
+logs of mutants 8, 18, 97 and 108 are empty, with no verdict, and each
+proof's command line sets a limit of 20 s of processor time. Sign-off's
+manual says that the configuration's ``patience`` setting multiplies every
+tool's time-out for a large design. Run 46 is ``signoff run
+signoff/masonry_snb.toml --only mutants -j 8`` at commit 98d37f0 with
+``patience = 10`` added to the configuration, in a build folder of its own.
+It took 358 s and drew the same mutants::
 
     PASS  mutants      2 of 2 items passed, 358 s
             note: survivor 8 (all): rtl/snb_fis_rx.sv:199: u_fis_rx.state[1] stuck at 0 ...

@@ -64,6 +64,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 44   a876347 record         --        --         --        --       --    --
 45   eb2187d final          +102.2    0          +10.1     4        0     59,127 (56.7%)
 46   98d37f0 mutant proofs  --        --         --        --       --    --
+47   be14ea0 final          +102.2    0          +10.1     4        0     59,127 (56.7%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -182,6 +183,10 @@ Run 46 is ``signoff run signoff/masonry_snb.toml --only mutants`` at commit
 proofs of the four surviving mutants more time. It builds no layout; the
 result is in ``20_mutant_survivors.rst``.
 
+Run 47 is ``make signoff`` in a fresh clone of commit be14ea0, which bounds
+and checks the CQ window's read data rate in the bench and the interface,
+with an empty build folder. Its final DEF is the same file as run 45's.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -245,3 +250,6 @@ Records:
 * ``22_route_hold_margin.rst``: runs 42 to 45, the routed layout's hold
   repaired to 10 ps beyond the uncertainty at every end, the margin tried on
   run 41's layout, sign-off's figures recorded, and the whole sign-off.
+* ``23_cq_read_rate.rst``: run 47, the CQ window's read data rate bounded
+  from the RTL, the bench section that writes CQEs out of slot order during
+  CQ reads, and the whole sign-off. Run 46 is in ``20_mutant_survivors.rst``.

@@ -9,24 +9,24 @@ synthesis.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of run 43 (commit a876347, the layout of run 45; 301.9 x 203.0 um die): the
+The routed layout of run 43 (commit a876347, the layout of runs 45 and 47; 301.9 x 203.0 um die): the
 staging macros in the middle with the crossbar trunk between their rows, the link side on the
 west edge, the AXI port and doorbell on the east edge between the ring macros, APB and test on
 the north edge.
 
 ## Status
 
-The frozen block is **signed off**: `make signoff` in a clean checkout of commit eb2187d, with
-an empty build folder (run 45 in `runs/runs.rst`), gave `SIGNOFF PASS masonry_snb: 29 passed;
+The frozen block is **signed off**: `make signoff` in a clean checkout of commit be14ea0, with
+an empty build folder (run 47 in `runs/runs.rst`), gave `SIGNOFF PASS masonry_snb: 29 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults`, and every project check and the
 hand-off check passed. `signoff/pending` is empty. Antenna is not applicable because the kit has
 no antenna rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco: 30
 passed` with the updated kit (its frozen table shows no change to ports, pins, pin order,
 outline, logic, clock tree or the placement of the frozen cells), its own scan, Vt and floorplan checks and its hand-off
 check passed, and `make eco-test` saw all 93 banned cells that it seeds swapped. The whole run
-took 114 minutes, and its final DEF is the same file as in run 43. The continuous integration
-script (`.ci/run`, which runs `make ci`) passed at commit eb2187d in 14 minutes, with an empty
-HOME. The commits after it change only the run records, the integration note and this README.
+took 79 minutes, and its final DEF is the same file as in runs 43 and 45. The continuous
+integration script (`.ci/run`, which runs `make ci`) passed at commit be14ea0 in 11 minutes, with
+an empty HOME. The commits after it change only the run records and this README.
 
 Since run 39 the buffer of each output port drives that port alone (commit 09ecc03,
 `runs/21_port_buffers.rst`). The buffers that the clock tree stage put on `scan_out[0]`, `[1]`
@@ -39,6 +39,12 @@ floorplan check holds the routed layout to this rule and failed on run 35's layo
 from +202.1 to +116.7 ps, on the scheduler's page state logic, which run 35's repair had rebuilt
 while mending other ends of the scheduler. At the updated kit the ECO then mended one net, the
 core reset's path to its synchronizer, with two cells.
+
+Since run 47 the interface bounds the CQ window's read data rate too, at 6 core cycles from beat
+n to beat n + 3 (5 unless the block is taking CQEs that were written ahead of its head slot), and
+the testbench checks it on every CQ burst (commit be14ea0, `runs/23_cq_read_rate.rst`). The
+completions run writes CQEs out of slot order while the drive reads the whole CQ window, which
+also raised coverage to 99.28% of lines and 97.03% of branches.
 
 Since run 36 the testbench also checks the AXI read data rate with `s_axi_rready` held high and
 the submission latency of a lone queued command, as the interface document now states them
@@ -82,43 +88,45 @@ moved no edge, macro or pin.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +116.7 ps (SS), hold +7.3 ps (FF) | sign-off slack, run 45 | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 45 | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +476.4 ps, hold +7.3 ps (FF, a scan input between flops) | sign-off slack, run 45 | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 20.0 ps | sign-off sdc and clocks, run 45 | met |
-| Clock slew at typical | 60 ps | 39.8 ps | sign-off clocks, run 45 | met |
-| Clock skew, insertion (clk_core) | bounded | skew 34.6 ps; insertion 295 ps (SS), 186 ps (FF) | sign-off clocks, run 45; `build/flow/final/clocks.txt` | met |
-| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.3% placed, 56.7% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21 and 45 | met |
-| SLVT share of instances | at most 35% | 2.0% (1,543 of 75,395) | `make vt-mix` on the final netlist, run 45 | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 45 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 45 | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 45 | met |
-| Size | at most 96,000 cells (twice the planned 48,000) | 59,246 cells after synthesis | sign-off size, run 45 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +116.7 ps (SS), hold +7.3 ps (FF) | sign-off slack, run 47 | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 47 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +476.4 ps, hold +7.3 ps (FF, a scan input between flops) | sign-off slack, run 47 | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 20.0 ps | sign-off sdc and clocks, run 47 | met |
+| Clock slew at typical | 60 ps | 39.8 ps | sign-off clocks, run 47 | met |
+| Clock skew, insertion (clk_core) | bounded | skew 34.6 ps; insertion 295 ps (SS), 186 ps (FF) | sign-off clocks, run 47; `build/flow/final/clocks.txt` | met |
+| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.3% placed, 56.7% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21 and 47 | met |
+| SLVT share of instances | at most 35% | 2.0% (1,543 of 75,395) | `make vt-mix` on the final netlist, run 47 | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 47 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 47 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 47 | met |
+| Size | at most 96,000 cells (twice the planned 48,000) | 59,246 cells after synthesis | sign-off size, run 47 | met |
 | Placed setup at SS before the tree | WNS no worse than -55 ps | -38.3 ps on one endpoint (TNS -38.3 ps); -105.0 ps in runs 22 to 25 | `make place`, run 26 | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 18 of 20 (90%); survivors traced in `runs/20_mutant_survivors.rst` | sign-off mutants, run 45 | met |
-| Coverage | 90% of lines and branches | 98.96% lines, 96.50% branches | sign-off coverage, run 45 | met |
-| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 45 | met |
-| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 45 | met |
-| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 45 | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the new kit the ECO mended one net's transition with one added and one resized buffer, and 12 ends under its 10 ps hold margin with 13 hold buffers and 3 resized cells; setup +108.1 ps, hold +7.0 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 45 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 18 of 20 (90%); survivors traced in `runs/20_mutant_survivors.rst` | sign-off mutants, run 47 | met |
+| Coverage | 90% of lines and branches | 99.28% lines, 97.03% branches | sign-off coverage, run 47 | met |
+| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 47 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 47 | met |
+| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 47 | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the new kit the ECO mended one net's transition with one added and one resized buffer, and 12 ends under its 10 ps hold margin with 13 hold buffers and 3 resized cells; setup +108.1 ps, hold +7.0 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 47 | met |
 
-Figures of runs 1 to 45 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 47 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
-- The bench's eleven runs took 30.3 s in run 45's sign-off (32.4 s in its ECO sign-off), 30.1 s in
-  run 41's (35.7 s in its ECO sign-off), 33.5 s in run 38's and 29.8 s in run 36's (40 s is
-  asked for). In run 38 the bench check shared the host with a separate gate-level simulation.
-  Run alternately on a loaded host, the old and the new bench had averaged 33.6 s and 29.4 s, so
-  the host's load moves the figure by several seconds. The design's own evaluation takes about
-  four fifths of the simulator's instructions, the scheduler about half of that, so the bench
-  cannot gain much more.
+- The bench's eleven runs took 28.4 s in run 47's sign-off (24.3 s in its ECO sign-off), 30.3 s
+  in run 45's (32.4 s in its ECO sign-off), 30.1 s in run 41's (35.7 s in its ECO sign-off),
+  33.5 s in run 38's and 29.8 s in run 36's (40 s is asked for). In run 38 the bench check
+  shared the host with a separate gate-level simulation. Run alternately on a loaded host, the
+  old and the new bench had averaged 33.6 s and 29.4 s, so the host's load moves the figure by
+  several seconds. The design's own evaluation takes about four fifths of the simulator's
+  instructions, the scheduler about half of that, so the bench cannot gain much more.
 - The read data rate and submission latency checks hold the design to the exact figures of the
   interface document, which it meets with no cycle to spare, so any change of one cycle in those
   paths fails the bench until the document changes with it. The submission figure counts two
   core cycles for the receive FIFO's synchronizer, as the simulation without delays gives. The
-  CQ ring's read rate has no bound and no check.
+  CQ window's bound of 6 cycles rests on reasoning from the RTL and on two sets of 12 CQEs
+  written out of slot order; other alignments of the block's ring reads against the drive's
+  reads have not been searched.
 - Four mutants survive (28 of 30 caught). Mutants 8, 97 and 108 gave the same outputs as the
   design in every cycle of nineteen runs and are equivalent from reset by the reasoning in
   `runs/20_mutant_survivors.rst`, but sign-off's proof did not decide them: their proof logs are
@@ -129,11 +137,11 @@ Known weaknesses:
   (run 32). Over seeds 1 to 6 with 40, 120 and 200 commands, on the bench and RTL of run 32,
   every run passed and the lowest figures were 590.2, 588.6 and 586.7 MB/s (200 commands, seed
   2), so the margin over the 585 MB/s goal is small for some command mixes.
-- The worst setup at sign-off, +116.7 ps at SS (runs 41 and 45), depends on how the tree stage's
+- The worst setup at sign-off, +116.7 ps at SS (runs 41, 45 and 47), depends on how the tree stage's
   setup repair happens to rebuild the scheduler's page state logic: run 35's repair had left the
   same path at +211.5 ps. Any change before that stage can move this figure by tens of
   picoseconds.
-- The worst hold at sign-off is +7.3 ps at FF in both modes (run 45), on a scan input between
+- The worst hold at sign-off is +7.3 ps at FF in both modes (runs 45 and 47), on a scan input between
   flops, where the flow's own timing reads +11.2 ps: the two timings' clock tree delays differ by
   a few picoseconds on that end. The routed layout is repaired to 10 ps beyond the uncertainty in
   the flow's timing, so sign-off keeps less than that, and a chip top's flat timing that reads
