@@ -65,6 +65,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 45   eb2187d final          +102.2    0          +10.1     4        0     59,127 (56.7%)
 46   98d37f0 mutant proofs  --        --         --        --       --    --
 47   be14ea0 final          +102.2    0          +10.1     4        0     59,127 (56.7%)
+48   be14ea0 drc draws      --        --         --        --       0     --
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -186,6 +187,31 @@ result is in ``20_mutant_survivors.rst``.
 Run 47 is ``make signoff`` in a fresh clone of commit be14ea0, which bounds
 and checks the CQ window's read data rate in the bench and the interface,
 with an empty build folder. Its final DEF is the same file as run 45's.
+
+Run 48 repeats sign-off's DRC on run 47's GDS with seven other draws of its
+sampled windows: ``signoff run signoff/masonry_snb.toml --only drc --seed N``
+for N from 1 to 7, each in a folder of its own, three or four at a time on
+three or four threads each. Sign-off checks 131 of the die's 651 windows of
+10 um in each draw, and every draw passed with no marker outside the rules
+that stock blocks break too:
+
+==== ============================== =========
+Seed Markers in stock rules (rules) Time (s)
+==== ============================== =========
+--   73,618 (15), run 47            2,068
+1    72,274 (15)                    989
+2    74,257 (15)                    976
+3    73,224 (13)                    963
+4    74,410 (15)                    1,542
+5    74,326 (15)                    1,495
+6    73,904 (15)                    1,498
+7    73,412 (15)                    1,588
+==== ============================== =========
+
+With eight draws of a fifth of the windows, each window had about an 83%
+chance of being drawn at least once if the draws are independent. How far the
+draws overlap was not counted, so the run does not show that every window was
+checked.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.

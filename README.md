@@ -104,11 +104,11 @@ moved no edge, macro or pin.
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 18 of 20 (90%); survivors traced in `runs/20_mutant_survivors.rst` | sign-off mutants, run 47 | met |
 | Coverage | 90% of lines and branches | 99.28% lines, 97.03% branches | sign-off coverage, run 47 | met |
 | Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 47 | met |
-| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows) | sign-off drc, lvs, routing, run 47 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows: 131 of 651 in run 47, and seven other draws of 131 passed in run 48) | sign-off drc, lvs, routing, runs 47 and 48 | met |
 | Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 47 | met |
 | Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the new kit the ECO mended one net's transition with one added and one resized buffer, and 12 ends under its 10 ps hold margin with 13 hold buffers and 3 resized cells; setup +108.1 ps, hold +7.0 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 47 | met |
 
-Figures of runs 1 to 47 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 48 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
