@@ -66,6 +66,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 46   98d37f0 mutant proofs  --        --         --        --       --    --
 47   be14ea0 final          +102.2    0          +10.1     4        0     59,127 (56.7%)
 48   be14ea0 drc draws      --        --         --        --       0     --
+49   be14ea0 mutant draws   --        --         --        --       --    --
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -213,6 +214,10 @@ chance of being drawn at least once if the draws are independent. How far the
 draws overlap was not counted, so the run does not show that every window was
 checked.
 
+Run 49 draws other mutants, with ``--seed 1`` and ``--seed 2``, on run 47's
+clone. Both draws fail the bar over all modules; the result is in
+``24_mutant_review_draws.rst``.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -279,3 +284,5 @@ Records:
 * ``23_cq_read_rate.rst``: run 47, the CQ window's read data rate bounded
   from the RTL, the bench section that writes CQEs out of slot order during
   CQ reads, and the whole sign-off. Run 46 is in ``20_mutant_survivors.rst``.
+* ``24_mutant_review_draws.rst``: run 49, two other draws of mutants, which
+  catch 23 of 30 over all modules, and their survivors.

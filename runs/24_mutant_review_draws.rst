@@ -1,0 +1,146 @@
+Other draws of mutants
+======================
+
+Run 49 asks how far the mutants check's result depends on its draw. Sign-off
+draws 30 mutants over all modules and 20 more in control logic from the
+text of each expression, and its ``--seed`` option draws others "for a
+review". The locked draw passed in run 47 with 28 of 30 and 18 of 20 caught.
+
+Run 49
+------
+
+Run 49 is ``signoff run signoff/masonry_snb.toml --only mutants --seed N``
+for N = 1 and 2, side by side on seven threads each, in run 47's clone of
+commit be14ea0, each in a folder of its own. The RTL and the bench are those
+of run 47. Both draws fail the bar over all modules::
+
+    seed 1: FAIL  mutants      1 of 2 items passed, 380 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+            control pass 80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
+    seed 2: FAIL  mutants      1 of 2 items passed, 421 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+            control pass 70 % (at least 70), 14 of 20 caught (1 others proved equivalent)
+
+So the locked draw's 93.3% overstates the bench: on two other draws it
+catches 23 of 30 over all modules, under the 85% that the specification
+asks, and 16 and 14 of 20 in control logic, at or above the 70% asked. One
+mutant of seed 2 (107, ``u_sched.lreq_valid`` stuck at 1) hung the features
+run and counts as caught.
+
+Survivors
+---------
+
+The table gives each survivor as sign-off states it, shortened, and a first
+reading where the code was read in this run. "Not traced" means that nobody
+has yet found what the mutant changes at the ports, or shown that it changes
+nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 40
+
+   * - Seed
+     - Mutant
+     - Change (sign-off's text, shortened)
+     - First reading
+   * - 1
+     - 6
+     - The clock of the mailbox clock gate's cell inverted
+     - Not traced
+   * - 1
+     - 9
+     - A constant bit in ``OP_ERR_CLEAR`` of ``u_apb_core.page_index``
+     - Not traced
+   * - 1
+     - 10
+     - ``u_fis_rx.mbx_fis[11]`` inverted in the arm that takes a queued command
+     - Not traced
+   * - 1
+     - 24
+     - ``u_apb_reset.stage[0]`` stuck at 1
+     - The APB reset's synchronizer releases one cycle early; not traced further
+   * - 1
+     - 25
+     - An address bit of ``u_sched.t_held``
+     - Not traced
+   * - 1
+     - 30
+     - ``g_tag[10].start`` inverted in the halt arm of ``u_sched.t_tail``
+     - Not traced
+   * - 1
+     - 31
+     - Data bit 4 written into ``u_fis_tx.queue_mem``
+     - Not traced
+   * - 1
+     - 100
+     - ``u_fis_tx.grant_mbx`` inverted in ``frame``
+     - Not traced
+   * - 1
+     - 103
+     - ``mbx_rx_fis != b_mbx_fis`` stuck at 0 in ``u_apb_core.bundle_changed``
+     - Not traced
+   * - 1
+     - 105
+     - ``al_state == AL_IDLE`` stuck at 1 in ``u_sched.late_sub``
+     - Not traced
+   * - 1
+     - 109
+     - A constant bit in the halt arm of ``u_sched.t_chunks``
+     - Not traced
+   * - 2
+     - 0
+     - Bit 2 of ``own_wait_chunk`` inverted in ``u_sched.fill_hit``
+     - Not traced
+   * - 2
+     - 2
+     - The set condition of ``u_cpl_agg.tag`` stuck at 0
+     - Not traced
+   * - 2
+     - 7
+     - ``u_apb_regs.pslverr`` held at 1 while a page access starts
+     - PSLVERR is high in the wait states of a page access and right at PREADY. The interface makes PSLVERR valid only with PREADY, and the bench reads it only then
+   * - 2
+     - 8
+     - ``u_core_reset.scan_mode_n`` stuck at 1 at the reset bypass
+     - No bench run sets ``scan_mode``, which only test mode uses
+   * - 2
+     - 9
+     - ``rst_n`` of ``g_bank[2].u_bank.fis_read_q`` stuck at 1
+     - Not traced
+   * - 2
+     - 24
+     - The test enable of the mailbox clock gate stuck at 1
+     - The gate stays open; not traced further
+   * - 2
+     - 26
+     - ``g_tag[15].start`` inverted in ``u_sched.t_in_fifo``
+     - Not traced
+   * - 2
+     - 91
+     - ``xm_tag == t`` inverted in ``u_sched.t_filled``
+     - Not traced
+   * - 2
+     - 98
+     - ``req_valid_q`` stuck at 1 as the condition in ``u_sched.o_bytes``
+     - It appears to force the same condition true as seed 1's mutant 90, which the proof showed to change no output
+   * - 2
+     - 100
+     - ``u_apb_regs.committed`` set by a COMMIT write with bit 0 clear
+     - Not traced
+   * - 2
+     - 104
+     - ``channel_free`` stuck at 1 for ``u_apb_regs.a_page_wdata``
+     - The page write data is loaded from PWDATA while the access waits, and APB holds PWDATA stable through the access
+   * - 2
+     - 109
+     - ``s_axi_arvalid && !ar_open`` stuck at 1 for ``u_axi_slave.ar_id``
+     - Not traced
+   * - 2
+     - 110
+     - ``u_fis_tx.sdb_outstanding`` inverted
+     - Not traced
+
+None of these has a better test yet, and none of the readings above is a
+proof. The sign-off result of run 47 stands, since the locked draw is the one
+that the specification's bar is judged on, but the bench's weakness that the
+other draws show is open.

@@ -101,14 +101,14 @@ moved no edge, macro or pin.
 | Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 47 | met |
 | Size | at most 96,000 cells (twice the planned 48,000) | 59,246 cells after synthesis | sign-off size, run 47 | met |
 | Placed setup at SS before the tree | WNS no worse than -55 ps | -38.3 ps on one endpoint (TNS -38.3 ps); -105.0 ps in runs 22 to 25 | `make place`, run 26 | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 18 of 20 (90%); survivors traced in `runs/20_mutant_survivors.rst` | sign-off mutants, run 47 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 18 of 20 (90%) in the locked draw; survivors traced in `runs/20_mutant_survivors.rst`. Two other draws catch only 23 of 30 (76.7%), and 16 and 14 of 20 (`runs/24_mutant_review_draws.rst`) | sign-off mutants, run 47; other draws, run 49 | met in the locked draw; other draws below the bar (open) |
 | Coverage | 90% of lines and branches | 99.28% lines, 97.03% branches | sign-off coverage, run 47 | met |
 | Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 47 | met |
 | DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows: 131 of 651 in run 47, and seven other draws of 131 passed in run 48) | sign-off drc, lvs, routing, runs 47 and 48 | met |
 | Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 47 | met |
 | Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the new kit the ECO mended one net's transition with one added and one resized buffer, and 12 ends under its 10 ps hold margin with 13 hold buffers and 3 resized cells; setup +108.1 ps, hold +7.0 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 47 | met |
 
-Figures of runs 1 to 48 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 49 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
@@ -127,7 +127,12 @@ Known weaknesses:
   CQ window's bound of 6 cycles rests on reasoning from the RTL and on two sets of 12 CQEs
   written out of slot order; other alignments of the block's ring reads against the drive's
   reads have not been searched.
-- Four mutants survive (28 of 30 caught). Mutants 8, 97 and 108 gave the same outputs as the
+- Two other draws of mutants (`signoff run --only mutants --seed 1` and `--seed 2`, run 49)
+  catch only 23 of 30 over all modules (76.7%, under the 85% bar) and 16 and 14 of 20 in control
+  logic (at least 70% asked), so the locked draw's 93.3% overstates the bench. Their 24
+  survivors are listed in `runs/24_mutant_review_draws.rst`; most are not yet traced and none
+  has a better test yet.
+- In the locked draw four mutants survive (28 of 30 caught). Mutants 8, 97 and 108 gave the same outputs as the
   design in every cycle of nineteen runs and are equivalent from reset by the reasoning in
   `runs/20_mutant_survivors.rst`, but sign-off's proof did not decide them: their proof logs are
   empty, each proof runs under a limit of 20 s of processor time, and the configuration's
