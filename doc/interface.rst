@@ -706,7 +706,7 @@ PSLVERR.
    * - ``apb_pslverr``
      - out
      - 1
-     - Error, valid with PREADY
+     - Error, valid with PREADY, and low in every cycle without PREADY
    * - ``apb_irq``
      - out
      - 1
@@ -851,9 +851,10 @@ is idle, and you should commit only while no queued command is outstanding. A
 SATA host sends SET FEATURES, which changes the feature bits, only then.
 
 After a core reset the core asks for the configuration again. If COMMIT has
-been written since the last APB reset, the APB side sends the current register
-values as if COMMIT had been written again, and COMMIT reads busy meanwhile.
-Otherwise CORE_READY stays clear until you write COMMIT.
+been written with bit 0 set since the last APB reset, the APB side sends the
+current register values as if COMMIT had been written again, and COMMIT reads
+busy meanwhile. Otherwise CORE_READY stays clear until you write 1 to COMMIT;
+a COMMIT write with bit 0 clear does nothing.
 
 Interrupts
 ~~~~~~~~~~

@@ -315,6 +315,22 @@ module snb_tb;
     if (!rst_apb_n && $realtime != apb_reset_fall && check_failed(!apb_pready))
       fail("APB reset: PREADY is high");
 
+  // PSLVERR is low in every cycle without PREADY, from the second APB edge in the first reset on, since the first
+  // edge in reset is the one that clears it.
+  int unsigned pslverr_edges_in_reset = 0;
+  bit pslverr_checked = 0;
+  always @(posedge clk_apb) begin
+    if (rst_apb_n)
+      pslverr_edges_in_reset = 0;
+    else if ($realtime != apb_reset_fall)
+      pslverr_edges_in_reset++;
+    if (pslverr_edges_in_reset > 1)
+      pslverr_checked = 1;
+    if (pslverr_checked && !(!rst_apb_n && pslverr_edges_in_reset <= 1)
+        && check_failed(!(apb_pslverr && !apb_pready)))
+      fail("APB: PSLVERR is high without PREADY");
+  end
+
   // A core reset clears the ring positions, so db_value stays zero from the reset to the first doorbell.
   int unsigned core_edges_in_reset = 0;
   bit doorbell_since_reset = 1;
@@ -2186,6 +2202,7 @@ module snb_tb;
 
   task automatic test_reset_apb();
     int unsigned target;
+    logic [31:0] status;
     time_limit = 10ms;
     u_drive.r_stall_percent = 5;
     u_drive.b_stall_percent = 5;
@@ -2215,7 +2232,18 @@ module snb_tb;
     steps.check_free_pages(NUM_PAGES - 1, "page lent");
     steps.apb_reset(70.0, "APB reset with a page lent");
     steps.check_free_pages(NUM_PAGES, "page returned by the APB reset");
+
+    // A COMMIT write with bit 0 clear commits nothing, so a core reset after it leaves the core unconfigured.
+    steps.apb_write(REG_COMMIT, 32'h0);
+    steps.assert_resets(1, 0, 0, 47.0);
+    repeat (100)
+      @(posedge clk_apb);
+    steps.apb_read(REG_STATUS, status);
+    check(!status[0], "core reset after a COMMIT write of 0: CORE_READY set with no commit since the APB reset");
+    steps.apb_read(REG_COMMIT, status);
+    check(!status[0], "core reset after a COMMIT write of 0: COMMIT reads busy with no commit since the APB reset");
     steps.restore_software();
+    steps.wait_commit();
     traffic(3, 32, 1, SHORT_SECTORS, "traffic after the last APB reset");
     check_quiet("APB resets");
   endtask
