@@ -140,7 +140,114 @@ nothing.
      - ``u_fis_tx.sdb_outstanding`` inverted
      - Not traced
 
-None of these has a better test yet, and none of the readings above is a
-proof. The sign-off result of run 47 stands, since the locked draw is the one
-that the specification's bar is judged on, but the bench's weakness that the
-other draws show is open.
+None of the readings above is a proof. The sign-off result of run 47 stands,
+since the locked draw is the one that the specification's bar is judged on,
+but the bench's weakness that the other draws show is open.
+
+Which survivors change the ports
+--------------------------------
+
+To sort the survivors, each of the eleven runs was repeated with each
+survivor switched on, in a scratch copy of the bench that writes every
+change of the block's outputs to a file, built with the same mutated design
+as sign-off's run, and the file compared with that of the same run with no
+mutant. This scratch bench and its script are not part of the project.
+
+Eighteen survivors changed no output in any run: 6, 9, 24, 25, 30, 31, 100,
+103, 105 and 109 of seed 1, and 2, 8, 9, 24, 91, 98, 104 and 109 of seed 2.
+Any of them needs new stimulus, or is equivalent. Six changed the outputs
+in some run, and no check saw it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Mutant
+     - Runs with a change
+     - First change at the ports
+   * - Seed 1, 10
+     - reset_link, reset_sweep
+     - Outputs about one APB cycle later, then ``link_rx_ready`` and
+       PREADY at other times
+   * - Seed 2, 0
+     - features, workload
+     - A link FIS and a doorbell at other times; the workload's figure
+       stays 590.9 MB/s
+   * - Seed 2, 7
+     - errors_drive, errors_link, mailbox, reset_link
+     - PSLVERR high in the wait states of a page access, 40 ns before
+       PREADY
+   * - Seed 2, 26
+     - errors_drive
+     - AWREADY and the link's transmit data a few nanoseconds later, and
+       from there another course of the errors run (14 commands done
+       instead of 13), which the bench accepts
+   * - Seed 2, 100
+     - reset_sweep
+     - An APB access 50 ns later
+   * - Seed 2, 110
+     - six runs
+     - Outputs one link cycle later
+
+Run 50: two better checks
+-------------------------
+
+Commit caaa06a answers mutants 7 and 100 of seed 2, which changed behaviour
+that users of the block can see:
+
+- The Masonry-SNB interface, section APB registers, now makes PSLVERR low in
+  every cycle without PREADY, as the design gives and as AMBA recommends, and
+  the bench checks it on every APB edge from the second edge of the first
+  APB reset on.
+- The interface's section Configuration now says that only a COMMIT write
+  with bit 0 set counts as written for the configuration that the APB side
+  resends after a core reset. The APB reset run now writes COMMIT with 0
+  after an APB reset, resets the core, and checks that CORE_READY and COMMIT
+  stay clear for 100 APB cycles before it configures the core again. Mutant
+  100 sets the flag on that write and sends the configuration.
+
+With the scratch build of the new bench, each check failed on its mutant and
+passed with none::
+
+    seed2 m7 errors_drive: ERROR APB: PSLVERR is high without PREADY
+    seed2 m100 reset_apb: ERROR core reset after a COMMIT write of 0: CORE_READY set with no commit since the APB reset
+
+Run 50 is three runs side by side at caaa06a, five threads each: ``signoff
+run signoff/masonry_snb.toml --only lock,design,bench,coverage,mutants``,
+and ``--only mutants`` with ``--seed 1`` and ``--seed 2``:
+
+=============================== ================ ================ ================
+Draw                            Locked           Seed 1           Seed 2
+=============================== ================ ================ ================
+All modules, be14ea0 (run 49)   28 of 30         23 of 30         23 of 30
+All modules, caaa06a (run 50)   28 of 30         23 of 30         24 of 30
+Control, be14ea0 (run 49)       18 of 20         16 of 20         14 of 20
+Control, caaa06a (run 50)       18 of 20         16 of 20         16 of 20
+=============================== ================ ================ ================
+
+The locked draw passed as before, with the same four survivors, and the
+coverage of branches rose from 97.03% to 97.13%. Both other draws still fail
+the bar over all modules. The other four survivors that change the ports
+move outputs by a cycle or so, and the run's course from there, where the
+interface sets no exact time, and the eighteen that change no output need new
+stimulus or a proof; none of them has been answered.
+
+Run 51
+------
+
+Run 51 is ``make signoff`` at caaa06a in run 47's clone. Its flow stages and
+the ECO were up to date, so it rebuilt no layout; it ran both sign-off runs,
+the project's checks and both hand-off checks, which all passed, in 62
+minutes::
+
+    PASS  coverage     3 of 3 items passed, 349 s
+    PASS  bench        16 of 16 items passed, 484 s
+    PASS  gatesim      22 of 22 items passed, 1365 s
+    PASS  mutants      2 of 2 items passed, 1796 s
+    SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS masonry_snb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal run 47's but for the bench's time (19.9 s, 19.7 s in the
+ECO sign-off) and the coverage of branches (97.13%). The continuous
+integration script passed at caaa06a in 9 minutes with an empty HOME, in a
+clone of its own, while the ECO sign-off of run 51 shared the host.

@@ -67,6 +67,8 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 47   be14ea0 final          +102.2    0          +10.1     4        0     59,127 (56.7%)
 48   be14ea0 drc draws      --        --         --        --       0     --
 49   be14ea0 mutant draws   --        --         --        --       --    --
+50   caaa06a mutant draws   --        --         --        --       --    --
+51   caaa06a final          +102.2    0          +10.1     4        0     59,127 (56.7%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -218,6 +220,12 @@ Run 49 draws other mutants, with ``--seed 1`` and ``--seed 2``, on run 47's
 clone. Both draws fail the bar over all modules; the result is in
 ``24_mutant_review_draws.rst``.
 
+Run 50 repeats the locked draw and the two other draws at commit caaa06a,
+whose bench has two more checks, in a worktree that builds no layout. Run 51
+is ``make signoff`` at caaa06a in run 47's clone, whose flow stages were up
+to date, so it rebuilt no layout and ran every sign-off check and project
+check again.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -284,5 +292,6 @@ Records:
 * ``23_cq_read_rate.rst``: run 47, the CQ window's read data rate bounded
   from the RTL, the bench section that writes CQEs out of slot order during
   CQ reads, and the whole sign-off. Run 46 is in ``20_mutant_survivors.rst``.
-* ``24_mutant_review_draws.rst``: run 49, two other draws of mutants, which
-  catch 23 of 30 over all modules, and their survivors.
+* ``24_mutant_review_draws.rst``: runs 49 and 50, two other draws of mutants,
+  which catch 23 and 24 of 30 over all modules, their survivors, and two
+  better checks.

@@ -16,17 +16,20 @@ the north edge.
 
 ## Status
 
-The frozen block is **signed off**: `make signoff` in a clean checkout of commit be14ea0, with
-an empty build folder (run 47 in `runs/runs.rst`), gave `SIGNOFF PASS masonry_snb: 29 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults`, and every project check and the
-hand-off check passed. `signoff/pending` is empty. Antenna is not applicable because the kit has
-no antenna rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco: 30
-passed` with the updated kit (its frozen table shows no change to ports, pins, pin order,
-outline, logic, clock tree or the placement of the frozen cells), its own scan, Vt and floorplan checks and its hand-off
-check passed, and `make eco-test` saw all 93 banned cells that it seeds swapped. The whole run
-took 79 minutes, and its final DEF is the same file as in runs 43 and 45. The continuous
-integration script (`.ci/run`, which runs `make ci`) passed at commit be14ea0 in 11 minutes, with
-an empty HOME. The commits after it change only the run records and this README.
+The frozen block is **signed off**: `make signoff` at commit caaa06a (run 51 in `runs/runs.rst`)
+gave `SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, and every project check and the hand-off check passed. `signoff/pending` is empty.
+Antenna is not applicable because the kit has no antenna rules. In the same run the kit-update
+ECO gave `SIGNOFF PASS masonry_snb_eco: 30 passed` with the updated kit (its frozen table shows
+no change to ports, pins, pin order, outline, logic, clock tree or the placement of the frozen
+cells), its own scan, Vt and floorplan checks and its hand-off check passed, and `make eco-test`
+saw all 93 banned cells that it seeds swapped. Run 51 ran in the clone of run 47, whose flow
+stages were up to date, so it rebuilt no layout and took 62 minutes. Run 47 had built that
+layout from an empty build folder in a clean checkout of commit be14ea0, which differs from
+caaa06a only in the testbench and the interface document, and gave SIGNOFF PASS for both as well
+(79 minutes); its final DEF is the same file as in runs 43 and 45. The continuous integration
+script (`.ci/run`, which runs `make ci`) passed at commit caaa06a in 9 minutes, with an empty
+HOME. The commits after it change only the run records and this README.
 
 Since run 39 the buffer of each output port drives that port alone (commit 09ecc03,
 `runs/21_port_buffers.rst`). The buffers that the clock tree stage put on `scan_out[0]`, `[1]`
@@ -45,6 +48,11 @@ n to beat n + 3 (5 unless the block is taking CQEs that were written ahead of it
 the testbench checks it on every CQ burst (commit be14ea0, `runs/23_cq_read_rate.rst`). The
 completions run writes CQEs out of slot order while the drive reads the whole CQ window, which
 also raised coverage to 99.28% of lines and 97.03% of branches.
+
+Since run 50 the testbench also holds PSLVERR low in every APB cycle without PREADY, and checks
+that a COMMIT write with bit 0 clear commits nothing, both now stated in the interface document
+(commit caaa06a). Two mutants of another draw had changed exactly these and passed every run
+(`runs/24_mutant_review_draws.rst`).
 
 Since run 36 the testbench also checks the AXI read data rate with `s_axi_rready` held high and
 the submission latency of a lone queued command, as the interface document now states them
@@ -88,32 +96,33 @@ moved no edge, macro or pin.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +116.7 ps (SS), hold +7.3 ps (FF) | sign-off slack, run 47 | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 47 | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +476.4 ps, hold +7.3 ps (FF, a scan input between flops) | sign-off slack, run 47 | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 20.0 ps | sign-off sdc and clocks, run 47 | met |
-| Clock slew at typical | 60 ps | 39.8 ps | sign-off clocks, run 47 | met |
-| Clock skew, insertion (clk_core) | bounded | skew 34.6 ps; insertion 295 ps (SS), 186 ps (FF) | sign-off clocks, run 47; `build/flow/final/clocks.txt` | met |
-| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.3% placed, 56.7% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21 and 47 | met |
-| SLVT share of instances | at most 35% | 2.0% (1,543 of 75,395) | `make vt-mix` on the final netlist, run 47 | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 47 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 47 | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 47 | met |
-| Size | at most 96,000 cells (twice the planned 48,000) | 59,246 cells after synthesis | sign-off size, run 47 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +116.7 ps (SS), hold +7.3 ps (FF) | sign-off slack, run 51 | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 51 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +476.4 ps, hold +7.3 ps (FF, a scan input between flops) | sign-off slack, run 51 | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 20.0 ps | sign-off sdc and clocks, run 51 | met |
+| Clock slew at typical | 60 ps | 39.8 ps | sign-off clocks, run 51 | met |
+| Clock skew, insertion (clk_core) | bounded | skew 34.6 ps; insertion 295 ps (SS), 186 ps (FF) | sign-off clocks, run 51; `build/flow/final/clocks.txt` | met |
+| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.3% placed, 56.7% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21 and 51 | met |
+| SLVT share of instances | at most 35% | 2.0% (1,543 of 75,395) | `make vt-mix` on the final netlist, run 51 | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 51 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 51 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 51 | met |
+| Size | at most 96,000 cells (twice the planned 48,000) | 59,246 cells after synthesis | sign-off size, run 51 | met |
 | Placed setup at SS before the tree | WNS no worse than -55 ps | -38.3 ps on one endpoint (TNS -38.3 ps); -105.0 ps in runs 22 to 25 | `make place`, run 26 | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 18 of 20 (90%) in the locked draw; survivors traced in `runs/20_mutant_survivors.rst`. Two other draws catch only 23 of 30 (76.7%), and 16 and 14 of 20 (`runs/24_mutant_review_draws.rst`) | sign-off mutants, run 47; other draws, run 49 | met in the locked draw; other draws below the bar (open) |
-| Coverage | 90% of lines and branches | 99.28% lines, 97.03% branches | sign-off coverage, run 47 | met |
-| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 47 | met |
-| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows: 131 of 651 in run 47, and seven other draws of 131 passed in run 48) | sign-off drc, lvs, routing, runs 47 and 48 | met |
-| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 47 | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the new kit the ECO mended one net's transition with one added and one resized buffer, and 12 ends under its 10 ps hold margin with 13 hold buffers and 3 resized cells; setup +108.1 ps, hold +7.0 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 47 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 18 of 20 (90%) in the locked draw; survivors traced in `runs/20_mutant_survivors.rst`. Two other draws catch only 23 and 24 of 30 (76.7% and 80%), and 16 of 20 each (`runs/24_mutant_review_draws.rst`) | sign-off mutants, run 51; other draws, run 50 | met in the locked draw; other draws below the bar (open) |
+| Coverage | 90% of lines and branches | 99.28% lines, 97.13% branches | sign-off coverage, run 51 | met |
+| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 51 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows: 131 of 651 in each run, and seven other draws of 131 on run 47's GDS passed in run 48) | sign-off drc, lvs, routing, runs 51 and 48 | met |
+| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 51 | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the new kit the ECO mended one net's transition with one added and one resized buffer, and 12 ends under its 10 ps hold margin with 13 hold buffers and 3 resized cells; setup +108.1 ps, hold +7.0 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 51 | met |
 
-Figures of runs 1 to 49 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 51 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
-- The bench's eleven runs took 28.4 s in run 47's sign-off (24.3 s in its ECO sign-off), 30.3 s
+- The bench's eleven runs took 19.9 s in run 51's sign-off (19.7 s in its ECO sign-off, whose
+  first nine minutes shared the host with the continuous integration script), 28.4 s in run 47's (24.3 s), 30.3 s
   in run 45's (32.4 s in its ECO sign-off), 30.1 s in run 41's (35.7 s in its ECO sign-off),
   33.5 s in run 38's and 29.8 s in run 36's (40 s is asked for). In run 38 the bench check
   shared the host with a separate gate-level simulation. Run alternately on a loaded host, the
@@ -127,26 +136,30 @@ Known weaknesses:
   CQ window's bound of 6 cycles rests on reasoning from the RTL and on two sets of 12 CQEs
   written out of slot order; other alignments of the block's ring reads against the drive's
   reads have not been searched.
-- Two other draws of mutants (`signoff run --only mutants --seed 1` and `--seed 2`, run 49)
-  catch only 23 of 30 over all modules (76.7%, under the 85% bar) and 16 and 14 of 20 in control
-  logic (at least 70% asked), so the locked draw's 93.3% overstates the bench. Their 24
-  survivors are listed in `runs/24_mutant_review_draws.rst`; most are not yet traced and none
-  has a better test yet.
-- In the locked draw four mutants survive (28 of 30 caught). Mutants 8, 97 and 108 gave the same outputs as the
-  design in every cycle of nineteen runs and are equivalent from reset by the reasoning in
-  `runs/20_mutant_survivors.rst`, but sign-off's proof did not decide them: their proof logs are
-  empty, each proof runs under a limit of 20 s of processor time, and the configuration's
-  `patience` setting did not raise that limit (run 46, at patience 10). Mutant 18 changes
-  only the upper half of SQ slot 0 after a core reset, which the interface leaves unspecified.
+- Two other draws of mutants (`signoff run --only mutants --seed 1` and `--seed 2`) caught only
+  23 of 30 over all modules (76.7%, under the 85% bar) on the bench of run 47 (run 49), so the
+  locked draw's 93.3% overstates the bench. Of their 24 survivors, 18 changed no output in any
+  run and 6 changed the outputs unseen. Two of those six now meet new checks, PSLVERR low
+  without PREADY and a COMMIT write of 0 committing nothing (commit caaa06a), and the draws
+  catch 23 and 24 of 30, still under the bar, and 16 of 20 each in control logic (run 50).
+  The other 22 survivors are listed in `runs/24_mutant_review_draws.rst` and have no better
+  test yet.
+- In the locked draw four mutants survive (28 of 30 caught). Mutants 8, 97 and 108 gave the same
+  outputs as the design in every cycle of nineteen runs and are equivalent from reset by the
+  reasoning in `runs/20_mutant_survivors.rst`, but sign-off's proof did not decide them: their
+  proof logs are empty, each proof runs under a limit of 20 s of processor time, and the
+  configuration's `patience` setting did not raise that limit (run 46, at patience 10). Mutant
+  18 changes only the upper half of SQ slot 0 after a core reset, which the interface leaves
+  unspecified.
 - The committed workload (40 commands, drawn from the seed ahead of the run) measures 590.9 MB/s
   (run 32). Over seeds 1 to 6 with 40, 120 and 200 commands, on the bench and RTL of run 32,
   every run passed and the lowest figures were 590.2, 588.6 and 586.7 MB/s (200 commands, seed
   2), so the margin over the 585 MB/s goal is small for some command mixes.
-- The worst setup at sign-off, +116.7 ps at SS (runs 41, 45 and 47), depends on how the tree stage's
+- The worst setup at sign-off, +116.7 ps at SS (runs 41, 45, 47 and 51), depends on how the tree stage's
   setup repair happens to rebuild the scheduler's page state logic: run 35's repair had left the
   same path at +211.5 ps. Any change before that stage can move this figure by tens of
   picoseconds.
-- The worst hold at sign-off is +7.3 ps at FF in both modes (runs 45 and 47), on a scan input between
+- The worst hold at sign-off is +7.3 ps at FF in both modes (runs 45, 47 and 51), on a scan input between
   flops, where the flow's own timing reads +11.2 ps: the two timings' clock tree delays differ by
   a few picoseconds on that end. The routed layout is repaired to 10 ps beyond the uncertainty in
   the flow's timing, so sign-off keeps less than that, and a chip top's flat timing that reads
