@@ -106,7 +106,9 @@ nothing.
    * - 2
      - 9
      - ``rst_n`` of ``g_bank[2].u_bank.fis_read_q`` stuck at 1
-     - Not traced
+     - In reset the flag then follows ``fis_rd_hit``, which is 0 once the
+       first edge in reset has cleared the flops that drive it, so the flag
+       is 0 when any reset of several cycles ends. Read after run 50
    * - 2
      - 24
      - The test enable of the mailbox clock gate stuck at 1
@@ -134,7 +136,10 @@ nothing.
    * - 2
      - 109
      - ``s_axi_arvalid && !ar_open`` stuck at 1 for ``u_axi_slave.ar_id``
-     - Not traced
+     - ``ar_id`` then follows ARID in every cycle. It is read only when the
+       address is loaded, and ARREADY follows the load, so ARID is the
+       waiting burst's own as long as the drive holds it stable until
+       ARREADY, as AXI requires. Read after run 50
    * - 2
      - 110
      - ``u_fis_tx.sdb_outstanding`` inverted
