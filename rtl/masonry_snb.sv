@@ -297,6 +297,7 @@ module masonry_snb (
   logic                 drain_done;
   logic                 err_clear;
   logic [NUM_TAGS-1:0]  tag_drain;
+  logic [NUM_TAGS-1:0]  tag_at_drive;
   logic [NUM_TAGS*17-1:0] tag_total;
   logic [NUM_TAGS*9-1:0]  tag_part;
   logic [4:0]           free_pages;
@@ -311,6 +312,7 @@ module masonry_snb (
   logic              mbx_rx_full;
   logic              mbx_rx_armed;
   logic              mbx_rx_data_done;
+  logic              mbx_rx_page_busy;
   logic              mbx_go;
   logic [223:0]      mbx_tx_fis;
   logic [2:0]        mbx_tx_len;
@@ -321,6 +323,7 @@ module masonry_snb (
   logic              lend_req;
   logic              lent;
   logic [PAGE_W-1:0] lent_page;
+  logic              apb_page_busy;
 
   // FIS-side crossbar port
   logic              rx_wr_valid;
@@ -407,6 +410,7 @@ module masonry_snb (
     .mbx_tx_done      (mbx_tx_done),
     .lend_req         (lend_req),
     .lent             (lent),
+    .page_busy        (apb_page_busy),
     .lent_page        (lent_page),
     .rx_wr_valid      (rx_wr_valid),
     .rx_wr_page       (rx_wr_page),
@@ -471,6 +475,7 @@ module masonry_snb (
     .mbx_lent      (lent),
     .mbx_page      (lent_page),
     .mbx_data_done (mbx_rx_data_done),
+    .mbx_page_busy (mbx_rx_page_busy),
     .wph_open      (wph_open),
     .wph_valid     (wph_valid),
     .wph_tag       (wph_tag),
@@ -657,6 +662,7 @@ module masonry_snb (
     .draining      (draining),
     .drain_done    (drain_done),
     .tag_drain     (tag_drain),
+    .tag_at_drive  (tag_at_drive),
     .tag_total     (tag_total),
     .tag_part      (tag_part)
   );
@@ -738,6 +744,9 @@ module masonry_snb (
     .wfis_err        (rx_err_valid),
     .rx_page_busy    (rx_page_busy),
     .lend_req        (lend_req),
+    .tx_mbx_busy     (mbx_go || mbx_tx_busy),
+    .rx_mbx_busy     (mbx_rx_page_busy),
+    .apb_page_busy   (apb_page_busy),
     .lent            (lent),
     .lent_page       (lent_page),
     .free_pages      (free_pages)
@@ -764,6 +773,7 @@ module masonry_snb (
     .ps_write         (ps_write),
     .ps_last          (ps_last),
     .tag_drain        (tag_drain),
+    .tag_at_drive     (tag_at_drive),
     .abort            (abort),
     .abort_error      (abort_error),
     .data_done_valid  (data_done_valid),
@@ -782,6 +792,7 @@ module masonry_snb (
     .cqe_ev_status    (cqe_ev_status),
     .tag_finished     (tag_finished),
     .sdb_fail         (sdb_fail),
+    .flush_sub        (flush_valid && flush_ready),
     .flush_done       (flush_done),
     .flush_status     (flush_status),
     .sq_head          (sq_head),

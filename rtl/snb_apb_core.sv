@@ -78,6 +78,7 @@ module snb_apb_core
   input  logic                  mbx_tx_done,
   output logic                  lend_req,
   input  logic                  lent,
+  output logic                  page_busy,
   input  logic [PAGE_W-1:0]     lent_page,
 
   // FIS-side crossbar port, shared with the receiver and transmitter
@@ -146,11 +147,27 @@ module snb_apb_core
   logic [7:0]   page_index;
   logic         mbx_rd_valid;
   logic         mbx_wr_valid;
+  logic         mbx_rd_issue;
+  logic         mbx_wr_issue;
+  logic         rx_same_word;
+  logic         page_stale;
   logic [XBAR_RD_LAT-1:0] mbx_rd_pipe;
   logic         mbx_rd_back;
 
   assign a_start = a_req_sync && !a_ack && (a_state == A_IDLE);
   assign load_config = a_start && (a_op == OP_CONFIG);
+
+  // Issue a page access only in a cycle with no link request on the port.
+  // Both link requests can reach the lent page's bank, which serves one
+  // requester per cycle.
+  assign mbx_rd_issue = mbx_rd_valid && !tx_rd_valid && !rx_wr_valid;
+  assign mbx_wr_issue = mbx_wr_valid && !tx_rd_valid && !rx_wr_valid;
+
+  // a receiver write to the word being modified
+  assign rx_same_word = rx_wr_valid && (rx_wr_page == lent_page) && (rx_wr_addr == page_index);
+
+  // hold the lent page while a software access to it is under way
+  assign page_busy = (a_state == A_READ) || (a_state == A_WRITE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,6 +187,7 @@ module snb_apb_core
       page_word <= '0;
       page_lane <= '0;
       page_index <= '0;
+      page_stale <= 1'b0;
       mbx_rd_valid <= 1'b0;
       mbx_wr_valid <= 1'b0;
     end else begin
@@ -233,8 +251,10 @@ module snb_apb_core
                 page_index <= a_page_addr[9:2];
                 page_lane <= a_page_addr[1:0];
                 page_write <= a_op == OP_PAGE_WRITE;
-                a_err <= !lent;
-                if (lent) begin
+
+                // refuse an access once LEND is 0, as the page can then go back at any cycle
+                a_err <= !(lent && lend_req);
+                if (lent && lend_req) begin
                   mbx_rd_valid <= 1'b1;
                   a_state <= A_READ;
                 end else begin
@@ -246,13 +266,19 @@ module snb_apb_core
           end
         end
 
+        // A receiver write to the word after the read was issued makes the
+        // read stale, and writing it back would undo the receiver's write.
+        // Read the word again instead.
         A_READ: begin
-          if (mbx_rd_valid && !tx_rd_valid) begin
+          if (mbx_rd_issue) begin
             mbx_rd_valid <= 1'b0;
           end
+          page_stale <= !mbx_rd_issue && (page_stale || rx_same_word);
           if (mbx_rd_back) begin
             a_rdata <= fis_rd_rdata[page_lane*32 +: 32];
-            if (page_write) begin
+            if (page_write && (page_stale || rx_same_word)) begin
+              mbx_rd_valid <= 1'b1;
+            end else if (page_write) begin
               page_word <= fis_rd_rdata;
               case (page_lane)
                 2'd0: page_word[31:0] <= a_page_wdata;
@@ -270,7 +296,11 @@ module snb_apb_core
         end
 
         A_WRITE: begin
-          if (!rx_wr_valid) begin
+          if (rx_same_word) begin
+            mbx_wr_valid <= 1'b0;
+            mbx_rd_valid <= 1'b1;
+            a_state <= A_READ;
+          end else if (mbx_wr_issue) begin
             mbx_wr_valid <= 1'b0;
             page_write <= 1'b0;
             a_ack <= 1'b1;
@@ -346,11 +376,11 @@ module snb_apb_core
   end
 
   // share the crossbar's FIS port; the receiver and transmitter go first
-  assign fis_wr_valid = rx_wr_valid || mbx_wr_valid;
+  assign fis_wr_valid = rx_wr_valid || mbx_wr_issue;
   assign fis_wr_page = rx_wr_valid ? rx_wr_page : lent_page;
   assign fis_wr_addr = rx_wr_valid ? rx_wr_addr : page_index;
   assign fis_wr_data = rx_wr_valid ? rx_wr_data : page_word;
-  assign fis_rd_valid = tx_rd_valid || mbx_rd_valid;
+  assign fis_rd_valid = tx_rd_valid || mbx_rd_issue;
   assign fis_rd_page = tx_rd_valid ? tx_rd_page : lent_page;
   assign fis_rd_addr = tx_rd_valid ? tx_rd_addr : page_index;
 
@@ -358,7 +388,7 @@ module snb_apb_core
     if (!rst_n) begin
       mbx_rd_pipe <= '0;
     end else begin
-      mbx_rd_pipe <= {mbx_rd_pipe[XBAR_RD_LAT-2:0], mbx_rd_valid && !tx_rd_valid};
+      mbx_rd_pipe <= {mbx_rd_pipe[XBAR_RD_LAT-2:0], mbx_rd_issue};
     end
   end
 
@@ -374,6 +404,7 @@ module snb_apb_core
   logic                  bundle_changed;
   logic                  link_reset_d;
   logic                  lent_d;
+  logic                  lend_req_d;
   logic [1:0]            error_delay;
   logic [1:0]            link_reset_delay;
 
@@ -383,12 +414,14 @@ module snb_apb_core
       settle <= '0;
       link_reset_d <= 1'b0;
       lent_d <= 1'b0;
+      lend_req_d <= 1'b0;
     end else begin
       if (settle != 3'd7) begin
         settle <= settle + 3'd1;
       end
       link_reset_d <= link_reset;
       lent_d <= lent;
+      lend_req_d <= lend_req;
     end
   end
 
@@ -413,7 +446,8 @@ module snb_apb_core
     events_new[EV_FLUSH_DONE] = flush_done;
     events_new[EV_DRAIN_DONE] = drain_done;
     events_new[EV_LINK_RESET] = link_reset_delay[1];
-    events_new[EV_PAGE_LENT] = lent && !lent_d;
+    // a page asked for again before its return keeps its place and counts as lent anew
+    events_new[EV_PAGE_LENT] = lent && (!lent_d || (lend_req && !lend_req_d));
     events_new[EV_MBX_FULL] = mbx_rx_valid;
   end
 

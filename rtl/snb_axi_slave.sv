@@ -311,7 +311,6 @@ module snb_axi_slave (
   logic              wb_err;
   own_t              wb_own;
   logic [PAGE_W-1:0] wb_page;
-  logic [12:0]       wb_moved;
 
   logic        wb_last;
   logic        wr_done_pending;
@@ -376,14 +375,10 @@ module snb_axi_slave (
       wb_chunk <= aw_addr[11:8];
       wb_err <= aw_kind == KIND_DROP;
       wb_own <= OWN_NEED;
-      wb_moved <= '0;
     end else begin
       if (w_beat) begin
         wb_word <= wb_word + 8'd1;
         wb_left <= wb_left - 8'd1;
-        if (wb_kind == KIND_DATA && w_full_strobe) begin
-          wb_moved <= wb_moved + 13'd16;
-        end
         if (wb_kind == KIND_DATA && !w_full_strobe) begin
           wb_err <= 1'b1;
         end
@@ -831,11 +826,14 @@ module snb_axi_slave (
   logic [12:0] rd_done_bytes;
 
   // A write burst has moved its data once its last beat enters the crossbar.
+  // A beat with a strobe clear is not written but counts as moved, so that
+  // its chunk still passes to the link and its page is freed. The drive ends
+  // the command with an error CQE after the SLVERR.
   always_ff @(posedge clk) begin
     if (b_push && wb_kind == KIND_DATA) begin
       wr_done_tag <= wb_tag;
       wr_done_chunk <= wb_chunk;
-      wr_done_bytes <= wb_moved + (w_full_strobe ? 13'd16 : 13'd0);
+      wr_done_bytes <= {wb_len + 9'd1, 4'd0};
     end
     if (rd_issue && rb_kind == KIND_DATA && rb_last) begin
       rd_done_tag <= rb_tag;

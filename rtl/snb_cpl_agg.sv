@@ -21,6 +21,7 @@ module snb_cpl_agg
   input  logic                 ps_write,
   input  logic                 ps_last,
   input  logic [NUM_TAGS-1:0]  tag_drain,
+  input  logic [NUM_TAGS-1:0]  tag_at_drive,
   input  logic                 abort,
   input  logic                 abort_error,
 
@@ -47,6 +48,7 @@ module snb_cpl_agg
   output logic                 sdb_fail,
 
   // software flush
+  input  logic                 flush_sub,
   output logic                 flush_done,
   output logic [14:0]          flush_status,
 
@@ -59,39 +61,64 @@ module snb_cpl_agg
   // register the entry on this side of the die
   logic        entry_valid;
   logic [5:0]  entry_slot;
-  logic [15:0] entry_cid;
+  logic [4:0]  entry_tag;
   logic [14:0] entry_status;
   logic [5:0]  entry_sq_head;
-  logic        entry_tag_hit;
   logic        entry_good;
   logic [NUM_TAGS-1:0] entry_onehot;
+  logic [NUM_TAGS-1:0] event_onehot;
+  logic [NUM_TAGS-1:0] tag_open;
+  logic        entry_flush;
+  logic        flush_open;
+
+  // A tag takes a CQE only while its part is at the drive. The tag context
+  // clears at_drive two cycles after an entry is registered here, so the
+  // entry and event stages stand in for it meanwhile. The event stage keeps
+  // its own one-hot copy to leave cqe_ev_tag's fan-out as it was.
+  assign tag_open = tag_at_drive & ~entry_onehot & ~event_onehot;
+
+  // The flush is at the drive from its submission until its CQE is taken.
+  // A second identifier 32 right behind that CQE finds flush_open still set
+  // and is refused by entry_flush.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_open <= 1'b0;
+    end else if (flush_sub) begin
+      flush_open <= 1'b1;
+    end else if (entry_flush) begin
+      flush_open <= 1'b0;
+    end
+  end
 
   // Decode the tag and the status into the entry register. The bitmap set
   // below is a single-cycle loop, and a decode in front of it missed the
-  // clock by 158 ps at placement.
+  // clock by 158 ps at placement. Any other identifier, or a tag or flush
+  // with nothing at the drive, decodes to no match and only moves the head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cqe_ready <= 1'b0;
       entry_valid <= 1'b0;
       entry_slot <= '0;
-      entry_cid <= '0;
+      entry_tag <= '0;
       entry_status <= '0;
       entry_sq_head <= '0;
-      entry_tag_hit <= 1'b0;
       entry_good <= 1'b0;
       entry_onehot <= '0;
+      event_onehot <= '0;
+      entry_flush <= 1'b0;
     end else begin
       cqe_ready <= 1'b1;
       entry_valid <= cqe_valid && cqe_ready;
       entry_slot <= cqe_slot;
-      entry_cid <= cqe_data[111:96];
+      entry_tag <= cqe_data[100:96];
       entry_status <= cqe_data[127:113];
       entry_sq_head <= cqe_data[69:64];
-      entry_tag_hit <= cqe_valid && cqe_ready && (cqe_data[111:96] < 16'(NUM_TAGS));
       entry_good <= cqe_data[127:113] == 15'd0;
       for (int t = 0; t < NUM_TAGS; t++) begin
-        entry_onehot[t] <= cqe_valid && cqe_ready && (cqe_data[111:96] == 16'(t));
+        entry_onehot[t] <= cqe_valid && cqe_ready && (cqe_data[111:96] == 16'(t)) && tag_open[t];
       end
+      event_onehot <= entry_onehot;
+      entry_flush <= cqe_valid && cqe_ready && (cqe_data[111:96] == FLUSH_CID) && flush_open && !entry_flush;
     end
   end
 
@@ -221,18 +248,20 @@ module snb_cpl_agg
       cq_head_valid <= 1'b0;
       cq_head <= '0;
     end else begin
-      cqe_ev_valid <= entry_tag_hit;
-      cqe_ev_tag <= entry_cid[4:0];
+      cqe_ev_valid <= |entry_onehot;
+      cqe_ev_tag <= entry_tag;
       cqe_ev_err <= !entry_good;
       cqe_ev_status <= entry_status;
-      flush_done <= entry_valid && (entry_cid == FLUSH_CID);
-      if (entry_valid && entry_cid == FLUSH_CID) begin
+      flush_done <= entry_flush;
+      if (entry_flush) begin
         flush_status <= entry_status;
       end
       cq_head_valid <= entry_valid;
       if (entry_valid) begin
-        sq_head <= entry_sq_head;
         cq_head <= entry_slot + 6'd1;
+      end
+      if ((|entry_onehot) || entry_flush) begin
+        sq_head <= entry_sq_head;
       end
     end
   end

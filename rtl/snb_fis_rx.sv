@@ -30,6 +30,7 @@ module snb_fis_rx
   input  logic               mbx_lent,
   input  logic [PAGE_W-1:0]  mbx_page,
   output logic               mbx_data_done,
+  output logic               mbx_page_busy,
 
   // host data phase
   input  logic               wph_open,
@@ -82,6 +83,7 @@ module snb_fis_rx
   logic        word_end;
   logic        stall;
   logic [2:0]  page_settle;
+  logic        wr_mbx;
 
   logic [127:0] assembled;
 
@@ -103,6 +105,11 @@ module snb_fis_rx
   assign rx_ready = !stall && !link_reset;
   assign take = rx_valid && rx_ready;
   assign rx_page_busy = (state == DATA_NCQ) || (state == DATA_MBX) || wr_valid;
+  assign mbx_page_busy = (state == DATA_MBX) || wr_mbx;
+
+  // the lent page stays lent until its last write has left
+  assert property (@(posedge clk) disable iff (!rst_n) mbx_page_busy |-> mbx_lent)
+    else $error("receiver: host data written into a returned mailbox page");
 
   // command check at the end of a Register H2D
   logic [31:0] fis_dw [5];
@@ -151,6 +158,7 @@ module snb_fis_rx
       rx_err_valid <= 1'b0;
       rx_err_tag <= '0;
       wr_valid <= 1'b0;
+      wr_mbx <= 1'b0;
       wr_page <= '0;
       wr_addr <= '0;
       wr_data <= '0;
@@ -163,6 +171,7 @@ module snb_fis_rx
       wfis_end <= 1'b0;
       rx_err_valid <= 1'b0;
       wr_valid <= 1'b0;
+      wr_mbx <= 1'b0;
     end else begin
       cmd_valid <= 1'b0;
       mbx_valid <= 1'b0;
@@ -171,6 +180,7 @@ module snb_fis_rx
       wfis_end <= 1'b0;
       rx_err_valid <= 1'b0;
       wr_valid <= 1'b0;
+      wr_mbx <= 1'b0;
       if (page_settle != 3'd0) begin
         page_settle <= page_settle - 3'd1;
       end
@@ -242,6 +252,7 @@ module snb_fis_rx
               lane <= '0;
               lanes <= '0;
               wr_valid <= (state == DATA_MBX) || wph_valid;
+              wr_mbx <= state == DATA_MBX;
               wr_page <= (state == DATA_MBX) ? mbx_page : wph_page;
               wr_addr <= word;
               wr_data <= assembled;
@@ -258,7 +269,7 @@ module snb_fis_rx
                 rx_err_valid <= err;
                 rx_err_tag <= data_tag;
               end else begin
-                mbx_data_done <= 1'b1;
+                mbx_data_done <= !err;
               end
               state <= IDLE;
             end

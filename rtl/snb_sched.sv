@@ -76,8 +76,11 @@ module snb_sched
   input  logic                    wfis_err,
   input  logic                    rx_page_busy,
 
-  // page lent to the mailbox
+  // page lent to the mailbox, and its users on the link and APB sides
   input  logic                    lend_req,
+  input  logic                    tx_mbx_busy,
+  input  logic                    rx_mbx_busy,
+  input  logic                    apb_page_busy,
   output logic                    lent,
   output logic [PAGE_W-1:0]       lent_page,
   output logic [4:0]              free_pages
@@ -620,7 +623,22 @@ module snb_sched
     end
   end
 
-  // mailbox page
+  // Return the mailbox page only when it was idle and not asked for in the
+  // cycle before, and is still not asked for. A mailbox FIS, a host Data FIS
+  // or an APB access that starts on the page shows as busy at least a cycle
+  // before the return could take effect. Any mailbox FIS counts, because a
+  // GO ignored while busy still reloads the transmit registers.
+  logic lend_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lend_return <= 1'b0;
+    end else begin
+      lend_return <= lent && !lend_req && !tx_mbx_busy && !rx_mbx_busy && !apb_page_busy;
+    end
+  end
+
+  // mailbox page, returned outside a halt as the page table does
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lent <= 1'b0;
@@ -628,7 +646,7 @@ module snb_sched
     end else if (al_lend) begin
       lent <= 1'b1;
       lent_page <= first_free;
-    end else if (!lend_req && lent) begin
+    end else if (lend_return && !lend_req && !halt) begin
       lent <= 1'b0;
     end
   end
@@ -1371,7 +1389,7 @@ module snb_sched
         end else if (lend_hit) begin
           pg_state[p] <= PG_LENT;
           pg_changed[p] <= 1'b1;
-        end else if (pg_state[p] == PG_LENT && !lend_req && lent && lent_page == PAGE_W'(p)) begin
+        end else if (pg_state[p] == PG_LENT && lend_return && !lend_req && lent_page == PAGE_W'(p)) begin
           pg_state[p] <= PG_FREE;
           pg_changed[p] <= 1'b1;
         end else if (release_hit) begin

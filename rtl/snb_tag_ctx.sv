@@ -71,6 +71,7 @@ module snb_tag_ctx
   output logic                    draining,
   output logic                    drain_done,
   output logic [NUM_TAGS-1:0]     tag_drain,
+  output logic [NUM_TAGS-1:0]     tag_at_drive,
   output logic [NUM_TAGS*17-1:0]  tag_total,
   output logic [NUM_TAGS*9-1:0]   tag_part
 );
@@ -442,6 +443,12 @@ module snb_tag_ctx
       end
     end
   end
+
+  assign tag_at_drive = at_drive;
+
+  // only a tag with a part at the drive takes a completion
+  assert property (@(posedge clk) disable iff (!rst_n) cqe_ev_valid |-> at_drive[cqe_ev_tag])
+    else $error("tag context: completion for tag %0d, which has no part at the drive", cqe_ev_tag);
 
   // command fields kept in flops for the scheduler; they load only on a new command or part
   logic gclk_cmd;
