@@ -24,6 +24,7 @@ module snb_apb_master
     logic [11:0] address;
     logic [31:0] data;
     bit posted;
+    bit logged;
   } request_t;
 
   bit busy = 0;
@@ -39,6 +40,7 @@ module snb_apb_master
   bit response_lost = 0;
   event response_done;
   request_t current;
+  logic [31:0] read_log[$];
   int unsigned phase = 0;
   int unsigned waited = 0;
 
@@ -93,6 +95,11 @@ module snb_apb_master
               slverr_count++;
             if (current.posted && check_failed(!pslverr))
               fail($sformatf("apb: PSLVERR on write of %03h", current.address));
+            if (current.logged) begin
+              if (check_failed(!pslverr))
+                fail($sformatf("apb: PSLVERR on read of %03h", current.address));
+              read_log.push_back(prdata);
+            end
             response_data = prdata;
             response_slverr = pslverr;
             response_lost = 0;
@@ -118,6 +125,7 @@ module snb_apb_master
     r.address = address;
     r.data = data;
     r.posted = posted;
+    r.logged = 0;
     queue.push_back(r);
     busy = 1;
     queued++;
@@ -139,6 +147,19 @@ module snb_apb_master
   // Queue a write without waiting; its PSLVERR is checked when it ends
   function automatic void write_posted(input logic [11:0] address, input logic [31:0] data);
     void'(post(1, address, data, 1));
+  endfunction
+
+  // Queue a read without waiting; its data goes to read_log in bus order
+  function automatic void read_posted(input logic [11:0] address);
+    request_t r;
+    r.write = 0;
+    r.address = address;
+    r.data = 0;
+    r.posted = 0;
+    r.logged = 1;
+    queue.push_back(r);
+    busy = 1;
+    queued++;
   endfunction
 
   task automatic write(input logic [11:0] address, input logic [31:0] data);

@@ -115,6 +115,11 @@ module snb_host
   logic [31:0] pio_expected[$];
   logic [31:0] pio_out[$];
 
+  // mailbox Data FISes kept for the test to check
+  bit capture_data = 0;
+  logic [31:0] captured[$];
+  int unsigned captured_frames = 0;
+
   // received frame and answers
   bit resync = 0;
   logic [31:0] incoming[$];
@@ -216,6 +221,11 @@ module snb_host
     f = new;
     f.dwords = words;
     send_queue.push_back(f);
+  endfunction
+
+  // Return the payload DWORD being offered, or -1 outside a frame's payload
+  function automatic int sending_payload();
+    return (sending != null && send_index > 0) ? int'(send_index) - 1 : -1;
   endfunction
 
   // Send a command right after reset
@@ -544,6 +554,15 @@ module snb_host
     words = f.size() - 1;
     data_in_count++;
     check(f[0] == 32'h0000_0046, $sformatf("host: Data FIS header %08h", f[0]));
+
+    // keep a mailbox Data FIS for the test
+    if (capture_data && !(phase_open && !phase_write)) begin
+      captured.delete();
+      for (int unsigned i = 0; i < words; i++)
+        captured.push_back(f[i + 1]);
+      captured_frames++;
+      return 0;
+    end
     if (pio_expect_data && !(phase_open && !phase_write)) begin
       check(words * 4 == pio_bytes, $sformatf("host: PIO Data FIS of %0d bytes, expected %0d", words * 4, pio_bytes));
       for (int unsigned i = 0; i < words && i < pio_expected.size(); i++)

@@ -1847,6 +1847,9 @@ module snb_tb;
     steps.nonqueued(8'h3F, 0, 1, 64'h80, 2, 8'h50);
     check(pio_out_seen == pio_out_data, "PIO data-out: the lent page does not hold the host's data");
 
+    // the lent page shared with the link
+    mailbox_page_races();
+
     // an unknown command is aborted, and a device control FIS is dropped
     steps.nonqueued(8'hB0, 16'h00D0, 0, 0, 0, 8'h51, 8'h04);
     command_fis(fis, 8'h00, 0, 0, 0, 0);
@@ -1878,6 +1881,238 @@ module snb_tb;
     steps.set_features(1, 1);
     traffic(2, 32, 1, SHORT_SECTORS, "features on");
     check_quiet("mailbox");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lent page shared with the link
+
+  // Give each pass over the lent page its own DWORD values: the pass in the top byte, the index in the low bits
+  function automatic logic [31:0] page_value(int unsigned pass, int unsigned index);
+    return {8'(pass), 8'hC3, 6'h15, 10'(index)} ^ {16'h0, 6'(pass * 7), 10'h0};
+  endfunction
+
+  logic [31:0] lent_page_model[CHUNK_DWORDS];
+
+  // Report the first few wrong DWORDs of a check one by one, then only their count
+  localparam int unsigned REPORT_LIMIT = 8;
+
+  // Queue a host Data FIS that carries pass's values for the page's first DWORDs
+  function automatic void host_page_frame(int unsigned pass, int unsigned dwords);
+    logic [31:0] words[$];
+    words.push_back({24'h0, FIS_DATA});
+    for (int unsigned i = 0; i < dwords; i++)
+      words.push_back(page_value(pass, i));
+    u_host.queue_frame(words);
+  endfunction
+
+  // Arm RX_DATA on the lent page and wait until it reads 1
+  task automatic arm_rx_data(string what);
+    steps.apb_write(REG_MBX_PAGE_CTRL, 32'h3);
+    u_apb.poll(REG_MBX_PAGE_CTRL, 32'h2, 32'h2, 50, $sformatf("%s: RX_DATA set", what));
+  endtask
+
+  task automatic wait_host_frame_start(string what);
+    realtime start;
+    start = $realtime;
+    while (u_host.sending_payload() < 0 && $realtime - start < progress_limit)
+      @(posedge clk_link);
+    check(u_host.sending_payload() >= 0, $sformatf("%s: the host's Data FIS did not start", what));
+  endtask
+
+  // Wait for logged reads, bounded in case a read is lost
+  task automatic wait_read_log(int unsigned count, string what);
+    int unsigned cycles;
+    cycles = 0;
+    while (u_apb.read_log.size() < count && cycles < 100 * count + 100) begin
+      @(posedge clk_apb);
+      cycles++;
+    end
+    check(u_apb.read_log.size() >= count, $sformatf("%s: %0d of %0d page reads returned", what, u_apb.read_log.size(), count));
+  endtask
+
+  // Send the lent page's 1,024 DWORDs to the host, which keeps them in u_host.captured
+  task automatic start_page_send();
+    u_host.capture_data = 1;
+    steps.apb_write(REG_MBX_TX_CTRL, {1'b1, 3'b0, 12'(CHUNK_DWORDS), 7'h0, 1'b1, 8'h0});
+  endtask
+
+  task automatic finish_page_send(int unsigned frames, string what);
+    realtime start;
+    start = $realtime;
+    while (u_host.captured_frames == frames && $realtime - start < progress_limit)
+      @(posedge clk_link);
+    u_host.capture_data = 0;
+    check(u_host.captured_frames == frames + 1 && u_host.captured.size() == CHUNK_DWORDS,
+          $sformatf("%s: host got %0d mailbox Data FISes, the last of %0d DWORDs", what, u_host.captured_frames - frames,
+                    u_host.captured.size()));
+    u_apb.poll(REG_MBX_TX_CTRL, 32'h8000_0000, 32'h0, 200, $sformatf("%s: GO clear", what));
+  endtask
+
+  // Software writes MBX_PAGE_DATA a few DWORDs around the one the host is sending. Each write either precedes the
+  // host's DWORD or follows it, and the other three DWORDs of the 16-byte word written must keep the host's values.
+  task automatic page_writes_beside_host_data(int unsigned pass, int unsigned soft_pass);
+    int lead;
+    int unsigned index;
+    int unsigned writes;
+    int unsigned software_kept;
+    int unsigned wrong;
+    int unsigned frames;
+    bit written[int unsigned];
+    logic [31:0] value;
+    note($sformatf("mailbox page writes beside a host Data FIS of %0d DWORDs", CHUNK_DWORDS));
+    arm_rx_data("page writes beside a host Data FIS");
+    host_page_frame(pass, CHUNK_DWORDS);
+    wait_host_frame_start("page writes beside a host Data FIS");
+
+    // Sweep the write's lead on the host over the receive path's latency
+    writes = 0;
+    while (u_host.sending_payload() >= 0) begin
+      lead = int'(writes % 24) - 4;
+      index = unsigned'(u_host.sending_payload() + lead) % CHUNK_DWORDS;
+      steps.apb_write(REG_MBX_PAGE_ADDR, index);
+      steps.apb_write(REG_MBX_PAGE_DATA, page_value(soft_pass, index));
+      written[index] = 1;
+      writes++;
+    end
+    u_apb.poll(REG_MBX_PAGE_CTRL, 32'h2, 32'h0, 200, "page writes beside a host Data FIS: RX_DATA clear");
+    note($sformatf("page writes beside a host Data FIS: %0d writes, sending the page to the host", writes));
+
+    // send the page back with no access beside it and check every DWORD
+    frames = u_host.captured_frames;
+    start_page_send();
+    finish_page_send(frames, "page writes beside a host Data FIS");
+    software_kept = 0;
+    wrong = 0;
+    foreach (u_host.captured[index]) begin
+      value = u_host.captured[index];
+      if (written.exists(index) && value == page_value(soft_pass, index))
+        software_kept++;
+      else if (check_failed(value == page_value(pass, index))) begin
+        wrong++;
+        if (wrong <= REPORT_LIMIT)
+          fail($sformatf("page writes beside a host Data FIS: DWORD %0d reads %08h, host's %08h%s", index, value,
+                         page_value(pass, index), written.exists(index) ? $sformatf(", software's %08h", page_value(soft_pass, index))
+                                                                        : ", not written by software"));
+      end
+      lent_page_model[index] = value;
+    end
+    check(wrong == 0, $sformatf("page writes beside a host Data FIS: %0d DWORDs wrong", wrong));
+    check(software_kept > 0, "page writes beside a host Data FIS: no write landed behind the host");
+    note($sformatf("page writes beside a host Data FIS: %0d DWORDs checked, %0d hold software's value", u_host.captured.size(),
+                   software_kept));
+  endtask
+
+  // Software reads MBX_PAGE_DATA while a host Data FIS fills the page, and each DWORD read is the old or the new value.
+  // Each read is of another 16-byte word than the one before, so a read that returns the bank's previous word is seen.
+  task automatic page_reads_beside_host_data(int unsigned pass);
+    int unsigned reads;
+    int unsigned index;
+    int unsigned fresh;
+    int unsigned wrong;
+    int unsigned indices[$];
+    logic [31:0] value;
+    note($sformatf("mailbox page reads beside a host Data FIS of %0d DWORDs", CHUNK_DWORDS));
+    arm_rx_data("page reads beside a host Data FIS");
+    host_page_frame(pass, CHUNK_DWORDS);
+    wait_host_frame_start("page reads beside a host Data FIS");
+    u_apb.read_log.delete();
+    reads = 0;
+    while (u_host.sending_payload() >= 0) begin
+      for (int i = 0; i < 8; i++) begin
+        index = (reads * 117) % CHUNK_DWORDS;
+        indices.push_back(index);
+        u_apb.write_posted(REG_MBX_PAGE_ADDR, index);
+        u_apb.read_posted(REG_MBX_PAGE_DATA);
+        reads++;
+      end
+      wait_read_log(reads, "page reads beside a host Data FIS");
+    end
+    fresh = 0;
+    wrong = 0;
+    foreach (u_apb.read_log[j]) begin
+      index = indices[j];
+      value = u_apb.read_log[j];
+      if (value == page_value(pass, index))
+        fresh++;
+      else if (check_failed(value == lent_page_model[index])) begin
+        wrong++;
+        if (wrong <= REPORT_LIMIT)
+          fail($sformatf("page reads beside a host Data FIS: DWORD %0d read %08h, old %08h, new %08h", index, value,
+                         lent_page_model[index], page_value(pass, index)));
+      end
+    end
+    u_apb.poll(REG_MBX_PAGE_CTRL, 32'h2, 32'h0, 200, "page reads beside a host Data FIS: RX_DATA clear");
+    foreach (lent_page_model[i])
+      lent_page_model[i] = page_value(pass, i);
+    check(wrong == 0, $sformatf("page reads beside a host Data FIS: %0d reads wrong", wrong));
+    check(fresh > 0 && fresh < reads, "page reads beside a host Data FIS: the reads did not overlap the host's FIS");
+    note($sformatf("page reads beside a host Data FIS: %0d reads checked, %0d of them new", reads, fresh));
+  endtask
+
+  // Software writes MBX_PAGE_DATA while a mailbox Data FIS sends the page, and each DWORD sent is the old or the new
+  // value.
+  task automatic page_writes_beside_mailbox_data(int unsigned soft_pass);
+    int unsigned frames;
+    int unsigned start;
+    int unsigned writes;
+    int unsigned fresh;
+    int unsigned wrong;
+    int unsigned index;
+    realtime begun;
+    bit written[int unsigned];
+    note($sformatf("mailbox page writes beside a mailbox Data FIS of %0d DWORDs", CHUNK_DWORDS));
+    frames = u_host.captured_frames;
+    start_page_send();
+    start = 256;
+    steps.apb_write(REG_MBX_PAGE_ADDR, start);
+    writes = 0;
+    begun = $realtime;
+    while (u_host.captured_frames == frames && $realtime - begun < progress_limit) begin
+      for (int i = 0; i < 8; i++) begin
+        index = (start + writes) % CHUNK_DWORDS;
+        u_apb.write_posted(REG_MBX_PAGE_DATA, page_value(soft_pass, index));
+        written[index] = 1;
+        writes++;
+      end
+      while (u_apb.busy)
+        @(posedge clk_apb);
+    end
+    finish_page_send(frames, "page writes beside a mailbox Data FIS");
+    fresh = 0;
+    wrong = 0;
+    foreach (u_host.captured[i]) begin
+      if (written.exists(i) && u_host.captured[i] == page_value(soft_pass, i))
+        fresh++;
+      else if (check_failed(u_host.captured[i] == lent_page_model[i])) begin
+        wrong++;
+        if (wrong <= REPORT_LIMIT)
+          fail($sformatf("page writes beside a mailbox Data FIS: DWORD %0d sent as %08h, old %08h%s", i, u_host.captured[i],
+                         lent_page_model[i], written.exists(i) ? $sformatf(", new %08h", page_value(soft_pass, i)) : ", not written"));
+      end
+    end
+    check(wrong == 0, $sformatf("page writes beside a mailbox Data FIS: %0d DWORDs wrong", wrong));
+    check(fresh > 0, "page writes beside a mailbox Data FIS: no write landed ahead of the transmitter");
+    note($sformatf("page writes beside a mailbox Data FIS: %0d writes, %0d DWORDs checked, %0d of them new", writes,
+                   u_host.captured.size(), fresh));
+  endtask
+
+  // Share the lent page with the link: page writes during a host Data FIS, page reads during two more, then page
+  // writes during a mailbox Data FIS
+  task automatic mailbox_page_races();
+    real spread;
+
+    // Spread the link clock, as the link may, because the APB and link periods are near multiples of the core period
+    // and without it the two sides' accesses keep one phase for microseconds.
+    spread = link_spread;
+    link_spread = 0.005;
+    steps.lend_page();
+    page_writes_beside_host_data(8'hA1, 8'h5E);
+    page_reads_beside_host_data(8'hB2);
+    page_reads_beside_host_data(8'hB3);
+    page_writes_beside_mailbox_data(8'h6F);
+    steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+    link_spread = spread;
+    steps.check_free_pages(NUM_PAGES, "page returned after the page races");
   endtask
 
   // Read the whole CQ window in 64-beat bursts, at most two at a time, until told to stop
