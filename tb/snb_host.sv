@@ -216,10 +216,11 @@ module snb_host
   endfunction
 
   // Send a frame that no command answers
-  function automatic void queue_frame(logic [31:0] words[$]);
+  function automatic void queue_frame(logic [31:0] words[$], bit crc_error = 0);
     frame f;
     f = new;
     f.dwords = words;
+    f.crc_error = crc_error;
     send_queue.push_back(f);
   endfunction
 

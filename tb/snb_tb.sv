@@ -1849,6 +1849,7 @@ module snb_tb;
 
     // the lent page shared with the link
     mailbox_page_races();
+    mailbox_rx_crc_error();
 
     // an unknown command is aborted, and a device control FIS is dropped
     steps.nonqueued(8'hB0, 16'h00D0, 0, 0, 0, 8'h51, 8'h04);
@@ -1897,12 +1898,12 @@ module snb_tb;
   localparam int unsigned REPORT_LIMIT = 8;
 
   // Queue a host Data FIS that carries pass's values for the page's first DWORDs
-  function automatic void host_page_frame(int unsigned pass, int unsigned dwords);
+  function automatic void host_page_frame(int unsigned pass, int unsigned dwords, bit crc_error = 0);
     logic [31:0] words[$];
     words.push_back({24'h0, FIS_DATA});
     for (int unsigned i = 0; i < dwords; i++)
       words.push_back(page_value(pass, i));
-    u_host.queue_frame(words);
+    u_host.queue_frame(words, crc_error);
   endfunction
 
   // Arm RX_DATA on the lent page and wait until it reads 1
@@ -2113,6 +2114,45 @@ module snb_tb;
     steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
     link_spread = spread;
     steps.check_free_pages(NUM_PAGES, "page returned after the page races");
+  endtask
+
+  // A host Data FIS into the lent page that ends with link_rx_err is dropped, so RX_DATA stays set and MBX_RX is not
+  // raised. The host then sends the data again, and that FIS is taken.
+  task automatic mailbox_rx_crc_error();
+    int unsigned raised;
+    logic [31:0] value;
+    logic [31:0] words[$];
+    note("mailbox host Data FIS of 128 DWORDs ending with link_rx_err");
+    steps.lend_page();
+    arm_rx_data("host Data FIS with a CRC error");
+    raised = irq_seen[IRQ_MBX_RX];
+    host_page_frame(8'hC4, 128, 1);
+    wait_host_frame_start("host Data FIS with a CRC error");
+    while (u_host.sending_payload() >= 0)
+      @(posedge clk_link);
+    repeat (100)
+      @(posedge clk_apb);
+    steps.apb_read(REG_MBX_PAGE_CTRL, value);
+    check(value[1], $sformatf("host Data FIS with a CRC error: RX_DATA cleared (MBX_PAGE_CTRL %08h)", value));
+    check(irq_seen[IRQ_MBX_RX] == raised, "host Data FIS with a CRC error: MBX_RX raised");
+
+    // Send the data again without the error, unless RX_DATA has cleared and the block would drop it
+    if (value[1]) begin
+      host_page_frame(8'hD5, 128);
+      u_apb.poll(REG_MBX_PAGE_CTRL, 32'h2, 32'h0, 500, "host Data FIS sent again: RX_DATA clear");
+      repeat (20)
+        @(posedge clk_apb);
+      check(irq_seen[IRQ_MBX_RX] == raised + 1, "host Data FIS sent again: no MBX_RX");
+      for (int unsigned first = 0; first < 128; first += 124) begin
+        steps.page_read(first, 4, words);
+        foreach (words[i])
+          check(words[i] == page_value(8'hD5, first + i), $sformatf("host Data FIS sent again: DWORD %0d reads %08h, expected %08h",
+                                                                    first + i, words[i], page_value(8'hD5, first + i)));
+      end
+    end
+    steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+    steps.check_free_pages(NUM_PAGES, "page returned after the CRC error");
+    note("host Data FIS with a CRC error: done");
   endtask
 
   // Read the whole CQ window in 64-beat bursts, at most two at a time, until told to stop
