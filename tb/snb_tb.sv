@@ -2475,6 +2475,84 @@ module snb_tb;
     check_quiet("link resets");
   endtask
 
+  // Lend the last free page and reset the APB domain while the link uses it, either sending it in a mailbox Data
+  // FIS or filling it from a host Data FIS. A one-chunk read on the given tag waits for a page meanwhile and takes
+  // the lent one when it comes back. The host compares each DWORD of the read with the drive's media.
+  task automatic apb_reset_beside_lent_page(bit receive, int unsigned tag);
+    string what;
+    int unsigned sqes;
+    int unsigned target;
+    int unsigned frames;
+    logic [31:0] value;
+    realtime start;
+    what = receive ? "APB reset during a host Data FIS into the lent page" : "APB reset during a mailbox Data FIS";
+    note($sformatf("%s, with every other page held by a read", what));
+    steps.lend_page();
+    if (receive)
+      arm_rx_data(what);
+    steps.check_free_pages(0, $sformatf("%s: reads held and a page lent", what));
+
+    // queue the one-chunk read, which must wait for a page
+    sqes = u_drive.sqes;
+    target = u_host.completed + 1;
+    steps.issue(tag, 0, steps.pick_lba(8), 8);
+    start = $realtime;
+    while ((u_host.requests.size() > 0 || u_host.awaiting_response) && $realtime - start < progress_limit)
+      @(posedge clk_link);
+    repeat (20)
+      @(posedge clk_apb);
+    check(u_drive.sqes == sqes, $sformatf("%s: tag %0d read submitted with no page free", what, tag));
+
+    // start the link's use of the page, and reset the APB domain 1 us into it
+    frames = u_host.captured_frames;
+    if (receive) begin
+      host_page_frame(8'hE7, CHUNK_DWORDS);
+      wait_host_frame_start(what);
+    end else
+      start_page_send();
+    #1us;
+    if (receive)
+      check(u_host.sending_payload() >= 0, $sformatf("%s: the host's Data FIS ended within 1 us", what));
+    else begin
+      steps.apb_read(REG_MBX_TX_CTRL, value);
+      check(value[31], $sformatf("%s: GO clear 1 us into the mailbox Data FIS", what));
+    end
+    steps.apb_reset(80.0, what);
+    steps.restore_software();
+
+    // let the link finish with the page, then the read
+    start = $realtime;
+    while ((receive ? u_host.sending_payload() >= 0 : u_host.captured_frames == frames) && $realtime - start < progress_limit)
+      @(posedge clk_link);
+    u_host.capture_data = 0;
+    check(receive || u_host.captured_frames == frames + 1, $sformatf("%s: the mailbox Data FIS did not end", what));
+    note($sformatf("%s: Data FIS done, waiting for the tag %0d read", what, tag));
+    wait_until_done(target, what);
+    check(u_host.arrived_dwords[tag] == CHUNK_DWORDS, $sformatf("%s: %0d of the tag %0d read's %0d DWORDs reached the host", what,
+                                                                u_host.arrived_dwords[tag], tag, CHUNK_DWORDS));
+    note($sformatf("%s: tag %0d read's %0d DWORDs compared at the host", what, tag, u_host.arrived_dwords[tag]));
+  endtask
+
+  // An APB reset returns the lent page, but only once the link has stopped using it. A one-sector read held at the
+  // drive keeps each other page, so that the returned page is the only one free.
+  task automatic apb_reset_during_page_use();
+    int unsigned sqes;
+    int unsigned target;
+    note($sformatf("APB resets beside the lent page: holding %0d one-sector reads", NUM_PAGES - 1));
+    u_drive.hold_new = 1;
+    sqes = u_drive.sqes;
+    target = u_host.completed + NUM_PAGES - 1;
+    for (int unsigned tag = 1; tag < NUM_PAGES; tag++)
+      steps.issue(tag, 0, steps.pick_lba(1), 1);
+    steps.wait_for("sqes", sqes + NUM_PAGES - 1, "reads held before the APB resets");
+    u_drive.hold_new = 0;
+    apb_reset_beside_lent_page(0, 0);
+    apb_reset_beside_lent_page(1, NUM_PAGES);
+    u_drive.release_held();
+    wait_until_done(target, "held reads after the APB resets");
+    steps.check_free_pages(NUM_PAGES, "pages free after the APB resets beside the lent page");
+  endtask
+
   task automatic test_reset_apb();
     int unsigned target;
     logic [31:0] status;
@@ -2501,6 +2579,9 @@ module snb_tb;
       steps.restore_software();
       traffic(2, 32, 1, SHORT_SECTORS, "traffic after the APB reset");
     end
+
+    // APB resets while the link uses the lent page
+    apb_reset_during_page_use();
 
     // a lent page goes back when the APB domain resets
     steps.lend_page();
