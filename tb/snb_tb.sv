@@ -133,15 +133,11 @@ module snb_tb;
     real high;
     real low;
     count = 0;
-    high = half_period(link_period, 1);
-    low = half_period(link_period, 0);
     #2.903;
     forever begin
-      if (link_spread > 0.0) begin
-        period = link_period * (1.0 + link_spread * ((count % 64) < 32 ? (count % 32) : 31 - (count % 32)) / 31.0);
-        high = half_period(period, 1);
-        low = half_period(period, 0);
-      end
+      period = link_period * (1.0 + link_spread * ((count % 64) < 32 ? (count % 32) : 31 - (count % 32)) / 31.0);
+      high = half_period(period, 1);
+      low = half_period(period, 0);
       clk_link = 1;
       #(high);
       clk_link = 0;
