@@ -171,6 +171,7 @@ module snb_drive
   longint unsigned data_beats = 0;
   logic [14:0] last_flush_status = 0;
   longint unsigned ar_stall_cycles = 0;
+  int unsigned addresses_ahead = 0;
   longint unsigned sqe_wait_cycles = 0;
   longint unsigned sqe_wait_max = 0;
   int unsigned last_slot = 0;
@@ -943,6 +944,15 @@ module snb_drive
         end
         if (aw_current != null && aw_current.kind == KIND_DATA)
           handlers::fill_from_media(aw_current);
+
+        // count a chunk's address presented while an earlier chunk's W beats still flow
+        if (aw_current != null && aw_current.kind == KIND_DATA)
+          foreach (w_pending[i])
+            if (w_pending[i].kind == KIND_DATA && w_pending[i].cmd == aw_current.cmd
+                && w_pending[i].byte_in_part / CHUNK_BYTES < aw_current.byte_in_part / CHUNK_BYTES) begin
+              addresses_ahead++;
+              break;
+            end
       end
       arvalid <= (ar_current != null);
       if (ar_current != null) begin

@@ -1390,6 +1390,10 @@ module snb_tb;
     traffic(commands, 32, 8, 128, "workload");
     check_quiet("workload");
     steps.report_throughput();
+
+    // check that the drive presented a chunk's address while an earlier chunk's W beats still flowed
+    note($sformatf("workload: %0d chunk addresses presented on AW while an earlier chunk's W beats still flowed", u_drive.addresses_ahead));
+    check(u_drive.addresses_ahead > 0, "workload: no chunk address presented on AW while an earlier chunk's W beats still flowed");
   endtask
 
   task automatic test_features();
