@@ -1536,17 +1536,32 @@ module snb_tb;
     wait_until_done(target, "read back the long write's first part");
   endtask
 
-  // Not among the listed runs: 32 MB at the line rate is 56 ms of simulated time.
+  // Run by make huge, not among the listed runs: 32 MB at the line rate is 56 ms of simulated time.
   task automatic test_huge();
     int unsigned target;
+    int unsigned version;
     time_limit = 100ms;
     progress_limit = 400us;
     steps.bring_up(1, 1);
     note("huge: one write of 65,536 sectors (count 0), alone on the link");
     target = u_host.completed + 1;
     steps.issue(13, 1, 64'h10_0000, 65536, 1);
+    version = model.command[13].version;
+
+    // report the parts done every 5 ms
+    fork
+      repeat (12) begin
+        #5ms;
+        note($sformatf("huge: %0d of 512 parts done at the drive", model.parts_completed[13]));
+      end
+    join_none
     wait_until_done(target, "65,536-sector write");
     check(model.parts_completed[13] == 512, $sformatf("huge: %0d parts completed, expected 512", model.parts_completed[13]));
+
+    // check that both ends hold the write's own data, which the reads below then compare
+    check(model.version_of(64'h10_0000) == version && model.version_of(64'h10_0000 + 65535) == version,
+          $sformatf("huge: sectors 0 and 65,535 hold versions %0d and %0d, expected %0d of the write",
+                    model.version_of(64'h10_0000), model.version_of(64'h10_0000 + 65535), version));
     target = u_host.completed + 2;
     steps.issue(2, 0, 64'h10_0000, 16);
     steps.issue(3, 0, 64'h10_0000 + 65536 - 16, 16);
