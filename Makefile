@@ -22,7 +22,7 @@ REPORTS := $(BUILD)/orfs/reports/asap7/masonry_snb/base
 LAYOUT = $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place cts route final picture-routed congestion check-place check-floorplan equiv picture early bench model ci signoff clean FORCE
-.PHONY: latency xcheck scan-sim vt-mix checks
+.PHONY: latency xcheck scan-sim vt-mix huge checks
 all: place
 
 # Write a stage's input hash, touching the stamp only when the content changes
@@ -256,10 +256,29 @@ scan-sim: $(CELL_MODELS)
 vt-mix:
 	tclsh scripts/vt_mix.tcl $(CHECK_NETLIST)
 
+# One 65,536-sector write of 512 parts in the Verilator bench, with both ends
+# read back. It takes about 12 minutes, far over the bench check's limit, so
+# make checks and make signoff run it and CI does not.
+HUGE := build/huge
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_SOURCES := tests/bench_cells.sv $(sort $(wildcard macros/*.v)) $(RTL) $(BENCH_FILES)
+VERILATOR_FLAGS := --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY
+
+$(HUGE)/obj/bench: $(BENCH_SOURCES) design.json
+	rm -rf $(HUGE)/obj
+	mkdir -p $(HUGE)
+	verilator $(VERILATOR_FLAGS) --cc --main --exe --build -j $(NUM_CORES) --Mdir $(HUGE)/obj --prefix Vbench \
+	  --top-module snb_tb -o bench -Itb -Irtl $(BENCH_SOURCES) > $(HUGE)/build.log 2>&1 || (tail -40 $(HUGE)/build.log; exit 1)
+
+huge: $(HUGE)/obj/bench
+	scripts/run_bench.sh BENCH $(HUGE)/huge.log \
+	  stdbuf -oL $(HUGE)/obj/bench +verilator+seed+1 +test=huge +period_ns=1.111
+
 # Run every check, then fail if any failed
 checks: $(CELL_MODELS)
 	@failed=""; \
-	for check in latency xcheck scan-sim vt-mix; do \
+	for check in latency xcheck scan-sim vt-mix huge; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \

@@ -12,10 +12,10 @@ shift 2
 mkdir -p "$(dirname "$log")"
 : > "$log"
 
-# Run the bench, showing its own progress lines as they come
+# Run the bench, showing its own progress lines as they come, with or without a time stamp
 "$@" > "$log" 2>&1 &
 simulation=$!
-tail --pid=$simulation -n +1 -f "$log" | grep --line-buffered -E "^[a-z-]+: |$name (PASS|FAIL)|^FIGURE "
+tail --pid=$simulation -n +1 -f "$log" | grep --line-buffered -E "^(\[[^]]*\] )?([a-z-]+: |ERROR )|$name (PASS|FAIL)|^FIGURE "
 wait $simulation
 status=$?
 
