@@ -14,11 +14,14 @@ R25 and R26 were found later, while tests were written for the mutant
 check, and are not review findings of the plan.
 
 The last column names the testbench run, assertion, Murphi model or flow run
-that covers each finding. The
-testbench results are those of the sign-off bench check of run 32 (commit
-dc21310), in which all eleven runs passed and the workload gave
-590.9 MB/s. The layout results are those of runs 13 and 14 in the runs table,
-and the whole sign-off of run 32 confirmed them on the current layout. The Murphi runs are
+that covers each finding. A testbench run named test=NAME is one of the
+eleven runs of the sign-off bench check. ``make huge`` runs the testbench's
+65,536-sector write in Verilator, which takes far longer than the bench check
+allows, and ``make signoff`` runs it among the project checks. The testbench
+results are those of the sign-off bench check and of ``make huge`` in the
+``make signoff`` run that the README names under Status. The layout results
+are those of runs 13 and 14 in the runs table, and the whole sign-off of run
+32 confirmed them on the current layout. The Murphi runs are
 those of ``make model`` listed in Protocol model checking, section Results.
 The cases that the models found are in the Masonry-SNB specification,
 section Model checking.
@@ -40,8 +43,10 @@ section Model checking.
      - Bytes count as requested at the address handshake. The lowest chunk
        not fully requested waits for the link side only, and any other chunk
        gets SLVERR.
-     - Murphi message model, ownership invariant (passes); test=workload and
-       test=random (pass)
+     - Murphi message model, ownership invariant (passes); test=workload,
+       in which the drive presents the address of a chunk while W beats of
+       an earlier chunk of the same command still flow, which the run counts
+       and requires at least once, passing
    * - R2
      - serious
      - IDENTIFY and READ LOG EXT are PIO data-in. A mailbox that could send
@@ -64,8 +69,10 @@ section Model checking.
        sectors.
      - Split into NVMe commands of at most 128 sectors on the same tag, done
        after the last part.
-     - test=long (129 and 256 sectors) and test=huge (65,536 sectors),
-       passing
+     - test=long (129 and 256 sectors, and a 65,536-sector write ended by
+       COMRESET after its first part), passing; ``make huge`` (one
+       65,536-sector write of 512 parts, every SQE's SLBA and NLB checked
+       through part 256 and the last part, both ends read back), passing
    * - R5
      - serious
      - With one page per tag the held address for chunk k + 1 blocked every
