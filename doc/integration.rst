@@ -107,10 +107,13 @@ check, and declare no clock groups. Keep those exceptions when the block is
 timed at the chip top.
 
 Every output is driven from a flop and no input reaches an output through
-logic. The block was timed with the input and output delays given in the
-Masonry-SNB specification, section Timing budgets, and the chip top must meet
-them on the far side of each pin. Inputs were timed with a BUFx2 LVT cell as
-driver and outputs with a 4 fF load.
+logic, except the three reset inputs. Each reaches the handshake outputs of
+its domain through its synchronizer's asynchronous clear and the gate that
+holds those outputs low in reset, and the block's constraints bound that path
+by one period of the domain's clock. The block was timed with the input and
+output delays given in the Masonry-SNB specification, section Timing budgets,
+and the chip top must meet them on the far side of each pin. Inputs were
+timed with a BUFx2 LVT cell as driver and outputs with a 4 fF load.
 
 Pins and routing
 ----------------

@@ -384,9 +384,9 @@ therefore returns about 5.4 GB/s, far more than the link needs.
    * - Data
      - 8
      - 11 if a write burst to the data window is in progress at any time
-       between the two beats, from the cycle its address is offered to its
-       last W beat, because the two bursts then take turns at the staging
-       pages
+       between the two beats, from the cycle its address is offered until
+       its write response is offered, because the two bursts then take turns
+       at the staging pages
    * - SQ ring, PRP lists
      - 5
      -
@@ -836,9 +836,10 @@ Reset values are zero except for ``ID`` and ``MBX_TX_CTRL.LEN``.
      - The lent page's DWORD at MBX_PAGE_ADDR. With no page lent an access
        gets PSLVERR and changes nothing.
 
-STATUS, apart from MBX_RX_FULL, follows the core through synchronizers and is
-a few APB cycles behind it. FREE_PAGES counts the staging pages that no tag
-holds or has reserved and that are not lent.
+STATUS (apart from MBX_RX_FULL), ERR_INFO, FLUSH_STATUS and MBX_RX_FIS0 to 4
+follow the core through synchronizers and are a few APB cycles behind it.
+FREE_PAGES counts the staging pages that no tag holds or has reserved and that
+are not lent.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -1205,12 +1206,14 @@ A reset of one domain alone does the following.
        MBX_TX_DONE, and RX_DATA clears. A lent page and the receive mailbox
        are kept.
    * - ``rst_apb_n``
-     - All registers return to their reset values and ``apb_irq`` falls. LEND
-       reads 0, and the core returns a lent page. The core keeps its
-       configuration and goes on. Events in that time are lost, except that
-       an event report already on its way when the reset ends can still set
-       its bits in IRQ_STATUS. After an APB reset you write 1 to MBX_RX_CTRL
-       to empty the mailbox.
+     - All registers return to their reset values and ``apb_irq`` falls.
+       STATUS, ERR_INFO, FLUSH_STATUS and MBX_RX_FIS0 to 4, which follow the
+       core, read 0 until they show the core's values again a few APB
+       cycles after the reset ends. LEND reads 0, and the core returns a
+       lent page. The core keeps its configuration and goes on. Events in
+       that time are lost, except that an event report already on its way
+       when the reset ends can still set its bits in IRQ_STATUS. After an APB
+       reset you write 1 to MBX_RX_CTRL to empty the mailbox.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -1219,14 +1222,15 @@ A reset must last three cycles of the slowest clock that it reaches, so that
 the two-flop synchronizers there see it, plus four cycles of that clock, so
 that each handshake it clears (a toggle's round trip or a FIFO pointer's
 synchronizer) has settled. The core and link resets each reach both the core
-and link domains, because each resets both halves of the core-link FIFOs.
+and link domains, because each resets both halves of the core-link FIFOs. The
+core reset also reaches ``clk_apb``, where it needs only the three cycles.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 25 45
 
    * - Reset
-     - Slowest clock reached
+     - Clock that sets the length
      - Minimum low time
    * - ``rst_core_n`` alone
      - ``clk_link``
@@ -1241,6 +1245,13 @@ and link domains, because each resets both halves of the core-link FIFOs.
      - ``clk_apb``
      - 7 x 10 ns = 70 ns
 
+``rst_core_n`` reaches ``clk_apb`` through the APB side's synchronizer of the
+core's reset, which holds the acknowledge of the status toggle at 0 (see the
+Masonry-SNB specification, section Resets). No handshake has to settle there,
+because after its reset the core sends nothing until its own synchronizer
+shows that acknowledge equal to its request. The synchronizer needs three APB
+cycles (30 ns), and 47 ns gives it at least four samples.
+
 The link clock is spread down only. Its period is not shorter than 6.667 ns,
 and the bound holds.
 
@@ -1250,7 +1261,8 @@ First access after a reset
 A master can offer a transfer in the first cycle after a reset input rises.
 The handshake outputs stay low until the domain's synchronizer has released,
 which is no later than the third rising edge of the port's clock, and the
-transfer is then taken as usual.
+transfer is then taken as usual. ``link_rx_ready`` after a link reset is the
+exception that the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -1264,9 +1276,11 @@ transfer is then taken as usual.
        doorbell follows the first command. After the link halves release,
        ``link_rx_ready`` rises.
    * - ``rst_link_n``
-     - ``link_rx_ready`` rises after the synchronizer and the first frame is
-       taken. A queued command for a tag that still drains is refused with
-       cause 5.
+     - ``link_rx_ready`` rises at the fifth rising edge of ``clk_link`` after
+       ``rst_link_n`` rises, because the link halves of the FIFOs also wait
+       until the core's reset state has crossed into ``clk_link`` again, and
+       the first frame is then taken. A queued command for a tag that still
+       drains is refused with cause 5.
    * - ``rst_apb_n``
      - The first access completes after the synchronizer and reads reset
        values. A COMMIT written then is carried out normally.

@@ -103,8 +103,9 @@ them:
        the APB registers, which no write changes while a request is open
    * - Events and status
      - core to APB
-     - Four-phase handshake carrying the events and a copy of the status,
-       sent on every change
+     - Toggle handshake carrying the events and a copy of the status, sent
+       on every change. A transfer is a change of the request, and the data
+       is held until the acknowledge has followed it.
    * - Reset synchronizers
      - each domain
      - Two flops, asynchronous assertion
@@ -132,7 +133,7 @@ Each domain has an active-low reset port, asserted asynchronously and
 released through a two-flop synchronizer (``snb_reset_sync``, whose flops are
 the only asynchronous-reset flops in the design). All other flops reset
 synchronously from the synchronized reset, because ASAP7's scan flops have no
-asynchronous reset. Three rules keep the domains consistent.
+asynchronous reset. Four rules keep the domains consistent.
 
 * Each handshake output is gated by the synchronized reset of its domain. It
   falls in the cycle in which the reset is asserted, and no port takes a
@@ -142,10 +143,18 @@ asynchronous reset. Three rules keep the domains consistent.
   synchronizer on both edges, which makes even its assertion synchronous to the
   half that it resets. Both halves of a FIFO therefore always reset together,
   and no running logic sees a pointer change asynchronously.
-* The handshakes between APB and core are four-phase, with request and
-  acknowledge levels that are low when idle. A reset clears its side's level
-  to idle and therefore cannot start a transfer. After a core reset the core
-  asks for the configuration again.
+* The APB-to-core handshake is four-phase, with request and acknowledge
+  levels that are low when idle. A reset clears its side's level to idle and
+  therefore cannot start a transfer.
+* The core-to-APB channel is a toggle. The core sends by changing its request,
+  and the APB side takes the data when it sees the request differ from its
+  acknowledge, which it then sets equal. A reset sets its side's toggle to 0.
+  While one side sees the other in reset through its synchronizer, it also
+  holds its own toggle at 0 and neither sends nor takes. Both toggles are
+  therefore 0 when the reset ends, which is no change, so a reset of either
+  side cannot start a transfer. After a core reset the core asks for the
+  configuration again, and after an APB reset it sends the whole status
+  again.
 
 What a reset of one domain alone does at the ports, the minimum length of each
 reset and the first access allowed after it are given in the Masonry-SNB
@@ -560,23 +569,33 @@ Throughput
 ----------
 
 The throughput goal is at least 585 MB/s, measured by the workload run as
-``FIGURE link_mbps``: Data FIS payload bytes in both directions divided by
-the time from the first Data FIS's first DWORD to the last one's last. The run
-keeps 32 tags outstanding and mixes reads and writes of 8 to 128 sectors with
-both features on. Its link model is half duplex, carries one frame at a time
-and moves one DWORD of it in each link cycle, with no HOLD, no ALIGN and no
-framing primitives, and its host answers at once. Its drive meets the bounds
-in the Masonry-SNB interface, section Drive model for the throughput goal.
-An idle link cycle is then due to the block or to the protocol.
+``FIGURE link_mbps``: Data FIS payload bytes in both directions divided by the
+time from the first Data FIS's first DWORD to the last one's last. The goal
+holds for the workload's mix. The run keeps 32 tags outstanding with both
+features on and issues 40 commands, which it draws from its seed before it
+starts, so that they do not change with the block's timing. Each command is a
+read or a write with equal odds. It is 8 sectors with odds of 75%, and
+otherwise a multiple of 8 from 8 to 128 sectors with equal odds, so that about
+77% of the commands are 8 sectors and each larger size about 1.6%. At seed 1
+the run has 30 commands of 8 sectors, two each of 48, 64 and 72 and one each of
+32, 40, 104 and 128, and 21 of the 40 are reads. Its link model is half duplex,
+carries one frame at a time and moves one DWORD of it in each link cycle, with
+no HOLD, no ALIGN and no framing primitives, and its host answers at once. Its
+drive meets the bounds in the Masonry-SNB interface, section Drive model for
+the throughput goal. An idle link cycle is then due to the block or to the
+protocol.
 
-The line rate is 150 MHz x 4 bytes = 600 MB/s. The smallest commands carry the
-most overhead. An 8-sector command moves 1,024 payload DWORDs and needs 18
-DWORDs of other FISes (command 5, Register D2H 5, DMA Setup 7, Data FIS header
-1), plus its share of a 2-DWORD SDB, which several tags usually share. That is
-18 / 1,042 = 1.7% of the link, and the block could at best reach
-600 x 1,024 / 1,042 = 590 MB/s. Larger commands carry less, since their extra
-chunks need only a DMA Setup and a header each. The goal of 585 MB/s leaves
-about 8 link cycles per 8-sector command for gaps of the block.
+The line rate is 150 MHz x 4 bytes = 600 MB/s. An 8-sector command moves
+1,024 payload DWORDs and needs 18 DWORDs of other FISes (command 5, Register
+D2H 5, DMA Setup 7, Data FIS header 1), plus its share of a 2-DWORD SDB, which
+several tags usually share. That is 18 / 1,042 = 1.7% of the link, and the
+block could at best reach 600 x 1,024 / 1,042 = 590 MB/s. A command of whole
+chunks carries less, since each further chunk needs only a DMA Setup and a
+header. A command that ends in a partial chunk carries more. A 9-sector command
+(a 4 KB and a 512-byte chunk, two DMA Setups and headers) needs 26 DWORDs per
+1,152 payload DWORDs, so a load of such commands alone is bounded near
+600 x 1,152 / 1,178 = 587 MB/s before any gap of the block. The goal of
+585 MB/s leaves about 8 link cycles per 8-sector command for gaps of the block.
 
 The main such gap is the status wait of a read chunk. Its Data FIS follows the
 R_OK of its DMA Setup (see `Model checking`_, case M1). If the link model
@@ -603,14 +622,6 @@ scheduler's scan over the pages, which finds the next chunk for the link,
 therefore visits that chunk's page every other cycle, so that the host fills it
 first. Without this, the workload ran a 104-sector write alone with a
 121-link-cycle gap before each chunk while 22 tags waited, and read 584.0 MB/s.
-
-The workload run of the first sign-off bench check gave 581.4 MB/s, short of
-the goal by 3.6 MB/s, or about 6 link cycles per 1,024 payload DWORDs. The
-sign-off bench check of commit caa35d1, at 12 staging pages and with the
-workload at 96 commands, three quarters of them 8 sectors, gives 588.3 MB/s
-and meets the goal. The workload now has 40 commands, drawn from the seed
-before the run starts so that they do not change with the block's timing,
-and gives 591.0 MB/s at commit 7e36700.
 
 The number of pages needed is small. The drive starts filling a page within
 about 3 x 256 core cycles plus 256 beats, about 1.1 us, while the link takes
@@ -781,8 +792,11 @@ Power grid
 The grid has M1 and M2 rails on every cell row boundary, M5 and M6 straps at a
 5.4 um pitch that also run over the macros, where M5 reaches their M4 supply
 stripes, and M8 and M9 straps at a 10.8 um pitch, which are the block's supply
-pins. The vias between M6 and M8 land on M7 stripes that sit only on free M7
-tracks, one pair every 168 tracks (10.75 um).
+pins. The vias between M6 and M8 land on M7 straps that sit only on free M7
+tracks, one VDD and one VSS strap every 24 M7 tracks (1.536 um). Of every 24 M7
+tracks the grid thus takes 2, the chip top 8 and the signals 14. The macros'
+current climbs from M6 to M8 through these straps, and with a pair only every
+168 tracks (10.75 um) the static IR drop would exceed the 3% limit below.
 
 Static IR drop is at most 3% on VDD and on VSS, which is 21 mV at the typical
 supply of 0.7 V. The macros are assumed at 2.5 mW per staging macro and 1.5 mW
@@ -826,9 +840,12 @@ the macros. Hold is signed at SS and at FF.
 The port budgets leave 1,111 - 450 - 35 = 626 ps inside the block for an AXI
 input or output, and 576 ps for the doorbell. These ports therefore go straight
 to or from a flop. A feed-through from an AXI input to an output would have
-1,111 - 2 x 450 - 35 = 176 ps, and no input reaches an output through logic.
-The link ports have 6.667 - 2.7 - 0.2 = 3.77 ns and the APB ports
-10 - 5 - 0.3 = 4.7 ns, which is ample.
+1,111 - 2 x 450 - 35 = 176 ps, and no input reaches an output through logic,
+except the three reset inputs. Each reaches the handshake outputs of its domain
+through its synchronizer's asynchronous clear and the gate that holds those
+outputs low in reset (see `Resets`_). The link ports have
+6.667 - 2.7 - 0.2 = 3.77 ns and the APB ports 10 - 5 - 0.3 = 4.7 ns, which is
+ample.
 
 An SRAM read is 218 ps in the typical model and 240 ps derated (estimates). A
 read in the same cycle as further logic and a wire to the trunk would leave too

@@ -181,7 +181,7 @@ reason = "each domain's synchronized reset, taken into the other domains' FIFO h
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.a_req*", "u_apb_core.a_ack*", "u_apb_core.b_req*", "u_apb_regs.b_ack*"]
-reason = "request and acknowledge levels of the two four-phase handshakes"
+reason = "request and acknowledge levels of the four-phase handshake from APB to core, and request and acknowledge toggles of the status channel from core to APB, each into a two-flop synchronizer; a reset of either side leaves both toggles at 0, so it starts no transfer"
 
 [[crossing]]
 scheme = "qualified"
