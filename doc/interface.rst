@@ -547,7 +547,8 @@ in the integration notes, section AXI rules for the backend.
 
 A write command's page is released when the drive has read all bytes of its
 chunk (last R beat accepted). A read command's chunk is sent on the link once
-all its bytes have been written.
+every beat of it has been written, or dropped for a strobe clear (see
+`Responses`_).
 
 A tag holds at most two pages at a time, except that with BUF_OFFSET = 0 a
 command that fits in the staging pages holds all pages of its part. The page
@@ -582,8 +583,8 @@ was written.
    * - DW2[15:0] SQ head
      - SQ slots up to this head are free again
    * - DW3[15:0] command identifier
-     - The tag, or 32 for the flush. Any other value, or a tag with no
-       command at the drive, is taken and ignored.
+     - The tag, or 32 for the flush. Any other value, a tag with no part at
+       the drive, or 32 while no flush is outstanding, is taken and ignored.
    * - DW3[16] phase
      - Written by the drive as NVMe defines
    * - DW3[31:17] status
@@ -618,10 +619,12 @@ data.
      - See `Chunk ownership`_
    * - Data window write beat with any strobe clear
      - That beat is not written. The burst's other beats are written and the
-       burst gets SLVERR.
+       burst gets SLVERR. The beat still counts as moved, so that its chunk
+       ends as usual and its page passes on, with that beat's bytes
+       unspecified.
 
 The drive ends a command whose data access got SLVERR with an error status in
-its CQE.
+its CQE, which ends the tag with cause 1 (see `Errors`_).
 
 Doorbell link
 -------------
@@ -821,10 +824,14 @@ Reset values are zero except for ``ID`` and ``MBX_TX_CTRL.LEN``.
      - MBX_PAGE_CTRL
      - RW
      - [0] LEND: writing 1 asks the core for a staging page, writing 0 or an
-       APB reset returns it. [1] RX_DATA: written as 1 together with LEND = 1,
-       the next host Data FIS outside a queued data phase goes into the lent
-       page. It reads the core's state and clears when that FIS ends, with or
-       without ``link_rx_err``, or at a link reset.
+       APB reset returns it. The page returns to the pool only once the link
+       has stopped using it, that is, when no mailbox Data FIS from it is
+       pending or being sent and no host Data FIS is being written into it.
+       [1] RX_DATA: written as 1 together with LEND = 1, the next host Data
+       FIS outside a queued data phase goes into the lent page. It reads the
+       core's state and clears when that FIS ends without ``link_rx_err``, or
+       at a link reset. A FIS that ends with ``link_rx_err`` leaves it set
+       (see `Mailbox`_).
    * - 0x0A4
      - MBX_PAGE_ADDR
      - RW
@@ -875,7 +882,8 @@ event in the same cycle as the clear sets the bit again.
      - The block enters the error state
    * - MBX_RX
      - A command is placed in the receive mailbox, or a host Data FIS has
-       been written into the lent page (RX_DATA cleared)
+       been written into the lent page and ended without ``link_rx_err``
+       (RX_DATA cleared)
    * - MBX_TX_DONE
      - A mailbox FIS got R_OK, or failed for good
    * - FLUSH_DONE
@@ -1066,8 +1074,11 @@ through MBX_PAGE_ADDR and MBX_PAGE_DATA, and write 0 to LEND when you are
 done, which returns the page. A Data FIS with MBX_TX_CTRL.DATA set carries
 payload DWORDs 0 onward of the page, after a header DWORD that the block
 writes. A host Data FIS received with RX_DATA set is written from DWORD 0 on,
-and MBX_RX is raised when it ends. While GO or RX_DATA reads 1, the order of
-your page accesses against the link's is free.
+and when it ends, RX_DATA clears and MBX_RX is raised. One that ends with
+``link_rx_err`` is dropped like any frame with ``link_rx_err``. RX_DATA then
+stays set and MBX_RX is not raised, so you never see it as a good Data FIS,
+and the host's own recovery ends the command. While GO or RX_DATA reads 1, the
+order of your page accesses against the link's is free.
 
 The sequences below use the standard SATA FIS layouts. Status 0x50 is DRDY and
 DSC, and 0x58 adds DRQ.
@@ -1210,10 +1221,11 @@ A reset of one domain alone does the following.
        STATUS, ERR_INFO, FLUSH_STATUS and MBX_RX_FIS0 to 4, which follow the
        core, read 0 until they show the core's values again a few APB
        cycles after the reset ends. LEND reads 0, and the core returns a
-       lent page. The core keeps its configuration and goes on. Events in
-       that time are lost, except that an event report already on its way
-       when the reset ends can still set its bits in IRQ_STATUS. After an APB
-       reset you write 1 to MBX_RX_CTRL to empty the mailbox.
+       lent page once the link has stopped using it, as for LEND written 0.
+       The core keeps its configuration and goes on. Events in that time are
+       lost, except that an event report already on its way when the reset
+       ends can still set its bits in IRQ_STATUS. After an APB reset you
+       write 1 to MBX_RX_CTRL to empty the mailbox.
 
 Minimum length
 ~~~~~~~~~~~~~~

@@ -366,13 +366,14 @@ could release. The interface gives the rule in full, in section Chunk
 ownership.
 
 A burst's bytes count as moved when its last W beat is written to the page, or
-its last R beat is accepted. A page returns to the free pool when its chunk's
-moved bytes reach the chunk size (write command) or when the transmitter has
-read its last word out of the page (read command). Up to 42 DWORDs of that
-chunk are then still in the block on their way to the link: 8 in the
-transmitter's two-word buffer, 1 in its output register, 32 in the transmit
-FIFO and 1 in the FIFO's output register. A read command's Data FIS is never
-resent, so the page is not read again. A freed page stays with its
+its last R beat is accepted. A W beat with a strobe clear is not written but
+counts as moved, so that its chunk still passes to the link. A page returns to
+the free pool when its chunk's moved bytes reach the chunk size (write command)
+or when the transmitter has read its last word out of the page (read command).
+Up to 42 DWORDs of that chunk are then still in the block on their way to the
+link: 8 in the transmitter's two-word buffer, 1 in its output register, 32 in
+the transmit FIFO and 1 in the FIFO's output register. A read command's Data
+FIS is never resent, so the page is not read again. A freed page stays with its
 tag when the tag still needs a page for a later chunk of the part. A tag at the
 drive therefore holds a page until its last chunk has one. Without that, new
 tags could take every free page while the drive's address channel waits for a
