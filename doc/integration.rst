@@ -61,7 +61,8 @@ error response.
 * Every byte of a command's data is moved exactly once.
 * Every write into the data window has all strobes set. A partial strobe gets
   SLVERR and the beat is lost.
-* CQEs are written in slot order, one full-strobe beat each.
+* CQEs are written one full-strobe beat each. A slot may be written before the
+  slots ahead of it, and then waits for them.
 * A read that must see a write's data is issued after that write's response.
 
 An address in the lowest chunk not yet fully requested can be held with ready

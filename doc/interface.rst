@@ -114,8 +114,9 @@ which both valid and ready are high.
    * - ``link_tx_done``
      - in
      - 1
-     - One-cycle pulse that reports the host's answer to one transmitted
-       frame.
+     - Reports the host's answer to one transmitted frame. Each cycle with
+       ``link_tx_done`` high reports one frame, so reports can come in
+       consecutive cycles.
    * - ``link_tx_err``
      - in
      - 1
@@ -130,10 +131,10 @@ strips and checks the CRC, handles HOLD, ALIGN and the other primitives, and
 delivers whole frames. The block does not check the framing on receive.
 
 The block can drop ``link_tx_valid`` between the DWORDs of a frame, and the
-link layer then sends HOLD. ``link_tx_done`` must pulse exactly once for each
-transmitted frame, in the order in which the frames were sent, at any time
-after the frame's last DWORD. After an SDB or a queued Data FIS the block can
-offer the next frame before that frame's status has come (see `Transmit
+link layer then sends HOLD. ``link_tx_done`` must be high in exactly one cycle
+for each transmitted frame, in the order in which the frames were sent, at any
+time after the frame's last DWORD. After an SDB or a queued Data FIS the block
+can offer the next frame before that frame's status has come (see `Transmit
 order`_). At most eight frames wait for their status, and the block offers no
 further frame until the oldest status has come.
 
@@ -453,9 +454,10 @@ a new queued command is raised no later than the 22nd rising edge of
 ``clk_core`` after the ``clk_link`` edge that takes the command's last DWORD.
 A command of more than 16 sectors has its PRP list written first, one pair of
 entries in each cycle, and its doorbell comes one cycle later plus one cycle
-for each pair, 31 cycles at most. These figures count two core cycles for the
-receive FIFO's synchronizer, as a simulation without delays gives them. In
-silicon the synchronizer can take a third.
+for each pair of entries that the part uses, (chunks - 1) / 2 rounded up, 31
+cycles at most. These figures count two core cycles for the receive FIFO's
+synchronizer, as a simulation without delays gives them. In silicon the
+synchronizer can take a third.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +590,8 @@ was written.
    * - DW3[16] phase
      - Written by the drive as NVMe defines
    * - DW3[31:17] status
-     - Zero for success. Any other value is an error (cause 1).
+     - Zero for success. Any other value is an error (cause 1) for a tag,
+       and goes to FLUSH_STATUS only for the flush.
 
 Responses
 ~~~~~~~~~
@@ -717,12 +720,17 @@ PSLVERR.
 
 Every access has one wait state. A write has more while an earlier operation (a
 commit, a mailbox, flush, page or error-clear request) is still on its way to
-the core, which is a few core and APB cycles, and an access to
-``MBX_PAGE_DATA`` has more while the core reads or writes the page. Because
-writes wait in this way, the core cannot take a configuration that is half old
-and half new. An address not in the register table gets PSLVERR, and so does an
-access to ``MBX_PAGE_DATA`` while no page is lent. A write to a read-only
-register is ignored without error, and a write-only register reads as zero.
+the core. It can get extra wait states for up to 5 APB cycles after the access
+that started the earlier operation ends, or after COMMIT starts to read 1 for a
+configuration that the APB side sends by itself (see `Configuration`_), and
+longer if a core reset comes in between. An access to ``MBX_PAGE_DATA``, read
+or write, waits in the same way, and then until the core's page access ends. A
+register write takes effect at the edge that raises PREADY. Because writes wait
+in this way, the core cannot take a configuration that is half old and half
+new. An address not in the register table gets PSLVERR, and so does an access
+to ``MBX_PAGE_DATA`` while no page is lent or LEND reads 0. A write to a
+read-only register is ignored without error, and a write-only register reads
+as zero.
 
 Register table
 ~~~~~~~~~~~~~~
@@ -840,8 +848,11 @@ Reset values are zero except for ``ID`` and ``MBX_TX_CTRL.LEN``.
    * - 0x0A8
      - MBX_PAGE_DATA
      - RW
-     - The lent page's DWORD at MBX_PAGE_ADDR. With no page lent an access
-       gets PSLVERR and changes nothing.
+     - The lent page's DWORD at MBX_PAGE_ADDR. With no page lent, or with
+       LEND at 0, an access gets PSLVERR and changes nothing. That includes
+       the time after LEND is written 0 in which PAGE_LENT still reads 1
+       because the page waits to return. An access before PAGE_LENT gets
+       PSLVERR or is served.
 
 STATUS (apart from MBX_RX_FULL), ERR_INFO, FLUSH_STATUS and MBX_RX_FIS0 to 4
 follow the core through synchronizers and are a few APB cycles behind it.
@@ -862,7 +873,10 @@ After a core reset the core asks for the configuration again. If COMMIT has
 been written with bit 0 set since the last APB reset, the APB side sends the
 current register values as if COMMIT had been written again, and COMMIT reads
 busy meanwhile. Otherwise CORE_READY stays clear until you write 1 to COMMIT;
-a COMMIT write with bit 0 clear does nothing.
+a COMMIT write with bit 0 clear does nothing. A request that the core made
+after the last APB reset still stands then, so the APB side sends the
+configuration a second time right after that COMMIT, and COMMIT can read 1
+again for a few APB cycles after it first reads 0.
 
 Interrupts
 ~~~~~~~~~~
@@ -964,9 +978,10 @@ FEATURES, and software copies them into ``CTRL.AUTO_ACT`` and
    * - AUTO_ACT = 0
      - A DMA Activate precedes each host Data FIS.
 
-A host Data FIS carries at most 8 KB. The block sends a DMA Activate, or a DMA
-Setup with A set, only once pages are reserved for the next 8 KB or the rest of
-the data phase, whichever is less.
+A host Data FIS carries exactly 8 KB, or the rest of the data phase if that is
+less. The block sends a DMA Activate, or a DMA Setup with A set, only once pages
+are reserved for the next 8 KB or the rest of the data phase, whichever is
+less.
 
 With BUF_OFFSET = 0, a command whose bytes fit in the staging pages
 (``NUM_PAGES`` x 4 KB) reserves all pages of its current part at once. A read's
@@ -982,6 +997,13 @@ part, and keeps it while its pages are reused.
 
 Completion reporting
 ~~~~~~~~~~~~~~~~~~~~
+
+A good SDB reports at least one tag. With the link idle and ``link_tx_ready``
+high, the SDB's last DWORD is offered on ``link_tx`` no later than 8 core cycles
+plus 5 link cycles after the cycle that takes the CQE's W beat (see the
+Masonry-SNB specification, section Latency budget). This holds for the CQE of a
+write command's last part, written into the head slot, and for that of a read
+command whose Data FISes have all got R_OK.
 
 Only one SDB is in flight at a time. Its bits stay in flight until its status
 comes back, and the next SDB waits for that. R_OK retires them. R_ERR puts
@@ -1018,7 +1040,8 @@ ERR_INFO reports them.
      - Event
      - Tag reported
    * - 1
-     - A CQE with non-zero status
+     - A CQE with non-zero status for a tag. A flush's status goes to
+       FLUSH_STATUS only.
      - The CQE's tag
    * - 2
      - A received Data FIS of a write ends with ``link_rx_err``
@@ -1073,12 +1096,13 @@ is taken from the free pages ahead of the waiting tags. You then reach it
 through MBX_PAGE_ADDR and MBX_PAGE_DATA, and write 0 to LEND when you are
 done, which returns the page. A Data FIS with MBX_TX_CTRL.DATA set carries
 payload DWORDs 0 onward of the page, after a header DWORD that the block
-writes. A host Data FIS received with RX_DATA set is written from DWORD 0 on,
-and when it ends, RX_DATA clears and MBX_RX is raised. One that ends with
-``link_rx_err`` is dropped like any frame with ``link_rx_err``. RX_DATA then
-stays set and MBX_RX is not raised, so you never see it as a good Data FIS,
-and the host's own recovery ends the command. While GO or RX_DATA reads 1, the
-order of your page accesses against the link's is free.
+writes. A host Data FIS received with RX_DATA set is written from DWORD 0 on.
+The DWORDs after its end in its last 16-byte word read 0, and the rest of the
+page is kept. When it ends, RX_DATA clears and MBX_RX is raised. One that ends
+with ``link_rx_err`` is dropped like any frame with ``link_rx_err``. RX_DATA
+then stays set and MBX_RX is not raised, so you never see it as a good Data
+FIS, and the host's own recovery ends the command. While GO or RX_DATA reads 1,
+the order of your page accesses against the link's is free.
 
 The sequences below use the standard SATA FIS layouts. Status 0x50 is DRDY and
 DSC, and 0x58 adds DRQ.
@@ -1172,6 +1196,9 @@ follows.
    * - Flush and queued commands
      - Free. The flush takes an SQ slot like any command and reports only
        through APB.
+   * - ERR_CLEAR and a new error
+     - Free. An error that reaches the core before the clear, or in its
+       cycle, is not recorded. One after it starts a new error state.
    * - An error while tags drain, or a link reset during a drain
      - The drain goes on and takes in the newly aborted tags. ERR_INFO keeps
        the first error.
@@ -1201,9 +1228,13 @@ A reset of one domain alone does the following.
      - A controller reset. All tags, pages, ring positions and FIFOs are
        cleared, and no FIS is sent for the lost tags. The link halves of the
        FIFOs are reset through a synchronizer. For up to three link cycles
-       ``link_rx_ready`` can still take DWORDs, which are lost, and a frame
-       being transmitted is cut off without its last DWORD. The drive's AXI
-       master and NVMe queues are reset with the block. STATUS shows the
+       ``link_rx_ready`` can still take DWORDs, which are lost, and
+       ``link_tx_valid`` can still offer DWORDs. A frame being transmitted is
+       then cut off without its last DWORD. The link layer must drop the
+       statuses that it owes for frames sent before the reset. DWORDs of a
+       host frame cut by the reset are dropped up to the next
+       ``link_rx_sof``. The drive's AXI master and NVMe queues are reset with
+       the block. STATUS shows the
        core's reset state (CORE_READY 0, FREE_PAGES all pages) until the core
        has the configuration again. A lent page is taken back, a mailbox FIS
        not yet sent is dropped, and GO and FLUSH_BUSY clear without an
@@ -1283,10 +1314,11 @@ exception that the table gives.
    * - Reset
      - First transfer and its outcome
    * - ``rst_core_n``
-     - AXI addresses are taken after the synchronizer. Until CORE_READY is
-       set, each burst gets SLVERR. The first
-       doorbell follows the first command. After the link halves release,
-       ``link_rx_ready`` rises.
+     - AXI addresses are taken after the synchronizer. An address offered in
+       the first cycle after the reset is taken no later than the fifth
+       rising edge of ``clk_core``. Until CORE_READY is set, each burst gets
+       SLVERR. The first doorbell follows the first command. After the link
+       halves release, ``link_rx_ready`` rises.
    * - ``rst_link_n``
      - ``link_rx_ready`` rises at the fifth rising edge of ``clk_link`` after
        ``rst_link_n`` rises, because the link halves of the FIFOs also wait

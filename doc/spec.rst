@@ -549,10 +549,10 @@ Errors and drain
 
 Errors are detected in three places: the receive path (``link_rx_err``, a
 refused command), the transmit status (R_ERR after the retries, or on a Data
-FIS) and the completion path (a CQE with non-zero status). Each raises one
-error event in the core, which records the first error for ERR_INFO, sends the
-error SDB, aborts all outstanding tags and enters the error state. The causes
-and outcomes are specified in the Masonry-SNB interface, section Errors.
+FIS) and the completion path (a tag's CQE with non-zero status). Each raises
+one error event in the core, which records the first error for ERR_INFO, sends
+the error SDB, aborts all outstanding tags and enters the error state. The
+causes and outcomes are specified in the Masonry-SNB interface, section Errors.
 
 An aborted tag with a command at the drive cannot simply be forgotten, because
 the drive still runs that command under the tag's command identifier, and a
