@@ -721,16 +721,16 @@ PSLVERR.
 Every access has one wait state. A write has more while an earlier operation (a
 commit, a mailbox, flush, page or error-clear request) is still on its way to
 the core. It can get extra wait states for up to 5 APB cycles after the access
-that started the earlier operation ends, or after COMMIT starts to read 1 for a
-configuration that the APB side sends by itself (see `Configuration`_), and
-longer if a core reset comes in between. An access to ``MBX_PAGE_DATA``, read
-or write, waits in the same way, and then until the core's page access ends. A
-register write takes effect at the edge that raises PREADY. Because writes wait
-in this way, the core cannot take a configuration that is half old and half
-new. An address not in the register table gets PSLVERR, and so does an access
-to ``MBX_PAGE_DATA`` while no page is lent or LEND reads 0. A write to a
-read-only register is ignored without error, and a write-only register reads
-as zero.
+that started the earlier operation ends, or for up to 6 after the edge at which
+COMMIT turns busy for a configuration that the APB side sends by itself (see
+`Configuration`_), and longer if a core reset comes in between. An access to
+``MBX_PAGE_DATA``, read or write, waits in the same way, and then until the
+core's page access ends. A register write takes effect at the edge that raises
+PREADY. Because writes wait in this way, the core cannot take a configuration
+that is half old and half new. An address not in the register table gets
+PSLVERR, and so does an access to ``MBX_PAGE_DATA`` while no page is lent or
+LEND reads 0. A write to a read-only register is ignored without error, and a
+write-only register reads as zero.
 
 Register table
 ~~~~~~~~~~~~~~
