@@ -114,8 +114,9 @@ which both valid and ready are high.
    * - ``link_tx_done``
      - in
      - 1
-     - One-cycle pulse that reports the host's answer to one transmitted
-       frame.
+     - Reports the host's answer to one transmitted frame. Each cycle with
+       ``link_tx_done`` high reports one frame, so reports can come in
+       consecutive cycles.
    * - ``link_tx_err``
      - in
      - 1
@@ -130,10 +131,10 @@ strips and checks the CRC, handles HOLD, ALIGN and the other primitives, and
 delivers whole frames. The block does not check the framing on receive.
 
 The block can drop ``link_tx_valid`` between the DWORDs of a frame, and the
-link layer then sends HOLD. ``link_tx_done`` must pulse exactly once for each
-transmitted frame, in the order in which the frames were sent, at any time
-after the frame's last DWORD. After an SDB or a queued Data FIS the block can
-offer the next frame before that frame's status has come (see `Transmit
+link layer then sends HOLD. ``link_tx_done`` must be high in exactly one cycle
+for each transmitted frame, in the order in which the frames were sent, at any
+time after the frame's last DWORD. After an SDB or a queued Data FIS the block
+can offer the next frame before that frame's status has come (see `Transmit
 order`_). At most eight frames wait for their status, and the block offers no
 further frame until the oldest status has come.
 
@@ -384,9 +385,9 @@ therefore returns about 5.4 GB/s, far more than the link needs.
    * - Data
      - 8
      - 11 if a write burst to the data window is in progress at any time
-       between the two beats, from the cycle its address is offered to its
-       last W beat, because the two bursts then take turns at the staging
-       pages
+       between the two beats, from the cycle its address is offered until
+       its write response is offered, because the two bursts then take turns
+       at the staging pages
    * - SQ ring, PRP lists
      - 5
      -
@@ -453,9 +454,10 @@ a new queued command is raised no later than the 22nd rising edge of
 ``clk_core`` after the ``clk_link`` edge that takes the command's last DWORD.
 A command of more than 16 sectors has its PRP list written first, one pair of
 entries in each cycle, and its doorbell comes one cycle later plus one cycle
-for each pair, 31 cycles at most. These figures count two core cycles for the
-receive FIFO's synchronizer, as a simulation without delays gives them. In
-silicon the synchronizer can take a third.
+for each pair of entries that the part uses, (chunks - 1) / 2 rounded up, 31
+cycles at most. These figures count two core cycles for the receive FIFO's
+synchronizer, as a simulation without delays gives them. In silicon the
+synchronizer can take a third.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +549,8 @@ in the integration notes, section AXI rules for the backend.
 
 A write command's page is released when the drive has read all bytes of its
 chunk (last R beat accepted). A read command's chunk is sent on the link once
-all its bytes have been written.
+every beat of it has been written, or dropped for a strobe clear (see
+`Responses`_).
 
 A tag holds at most two pages at a time, except that with BUF_OFFSET = 0 a
 command that fits in the staging pages holds all pages of its part. The page
@@ -582,12 +585,13 @@ was written.
    * - DW2[15:0] SQ head
      - SQ slots up to this head are free again
    * - DW3[15:0] command identifier
-     - The tag, or 32 for the flush. Any other value, or a tag with no
-       command at the drive, is taken and ignored.
+     - The tag, or 32 for the flush. Any other value, a tag with no part at
+       the drive, or 32 while no flush is outstanding, is taken and ignored.
    * - DW3[16] phase
      - Written by the drive as NVMe defines
    * - DW3[31:17] status
-     - Zero for success. Any other value is an error (cause 1).
+     - Zero for success. Any other value is an error (cause 1) for a tag,
+       and goes to FLUSH_STATUS only for the flush.
 
 Responses
 ~~~~~~~~~
@@ -618,10 +622,12 @@ data.
      - See `Chunk ownership`_
    * - Data window write beat with any strobe clear
      - That beat is not written. The burst's other beats are written and the
-       burst gets SLVERR.
+       burst gets SLVERR. The beat still counts as moved, so that its chunk
+       ends as usual and its page passes on, with that beat's bytes
+       unspecified.
 
 The drive ends a command whose data access got SLVERR with an error status in
-its CQE.
+its CQE, which ends the tag with cause 1 (see `Errors`_).
 
 Doorbell link
 -------------
@@ -714,12 +720,17 @@ PSLVERR.
 
 Every access has one wait state. A write has more while an earlier operation (a
 commit, a mailbox, flush, page or error-clear request) is still on its way to
-the core, which is a few core and APB cycles, and an access to
-``MBX_PAGE_DATA`` has more while the core reads or writes the page. Because
-writes wait in this way, the core cannot take a configuration that is half old
-and half new. An address not in the register table gets PSLVERR, and so does an
-access to ``MBX_PAGE_DATA`` while no page is lent. A write to a read-only
-register is ignored without error, and a write-only register reads as zero.
+the core. It can get extra wait states for up to 5 APB cycles after the access
+that started the earlier operation ends, or for up to 6 after the edge at which
+COMMIT turns busy for a configuration that the APB side sends by itself (see
+`Configuration`_), and longer if a core reset comes in between. An access to
+``MBX_PAGE_DATA``, read or write, waits in the same way, and then until the
+core's page access ends. A register write takes effect at the edge that raises
+PREADY. Because writes wait in this way, the core cannot take a configuration
+that is half old and half new. An address not in the register table gets
+PSLVERR, and so does an access to ``MBX_PAGE_DATA`` while no page is lent or
+LEND reads 0. A write to a read-only register is ignored without error, and a
+write-only register reads as zero.
 
 Register table
 ~~~~~~~~~~~~~~
@@ -821,10 +832,14 @@ Reset values are zero except for ``ID`` and ``MBX_TX_CTRL.LEN``.
      - MBX_PAGE_CTRL
      - RW
      - [0] LEND: writing 1 asks the core for a staging page, writing 0 or an
-       APB reset returns it. [1] RX_DATA: written as 1 together with LEND = 1,
-       the next host Data FIS outside a queued data phase goes into the lent
-       page. It reads the core's state and clears when that FIS ends, with or
-       without ``link_rx_err``, or at a link reset.
+       APB reset returns it. The page returns to the pool only once the link
+       has stopped using it, that is, when no mailbox Data FIS from it is
+       pending or being sent and no host Data FIS is being written into it.
+       [1] RX_DATA: written as 1 together with LEND = 1, the next host Data
+       FIS outside a queued data phase goes into the lent page. It reads the
+       core's state and clears when that FIS ends without ``link_rx_err``, or
+       at a link reset. A FIS that ends with ``link_rx_err`` leaves it set
+       (see `Mailbox`_).
    * - 0x0A4
      - MBX_PAGE_ADDR
      - RW
@@ -833,12 +848,16 @@ Reset values are zero except for ``ID`` and ``MBX_TX_CTRL.LEN``.
    * - 0x0A8
      - MBX_PAGE_DATA
      - RW
-     - The lent page's DWORD at MBX_PAGE_ADDR. With no page lent an access
-       gets PSLVERR and changes nothing.
+     - The lent page's DWORD at MBX_PAGE_ADDR. With no page lent, or with
+       LEND at 0, an access gets PSLVERR and changes nothing. That includes
+       the time after LEND is written 0 in which PAGE_LENT still reads 1
+       because the page waits to return. An access before PAGE_LENT gets
+       PSLVERR or is served.
 
-STATUS, apart from MBX_RX_FULL, follows the core through synchronizers and is
-a few APB cycles behind it. FREE_PAGES counts the staging pages that no tag
-holds or has reserved and that are not lent.
+STATUS (apart from MBX_RX_FULL), ERR_INFO, FLUSH_STATUS and MBX_RX_FIS0 to 4
+follow the core through synchronizers and are a few APB cycles behind it.
+FREE_PAGES counts the staging pages that no tag holds or has reserved and that
+are not lent.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -854,7 +873,10 @@ After a core reset the core asks for the configuration again. If COMMIT has
 been written with bit 0 set since the last APB reset, the APB side sends the
 current register values as if COMMIT had been written again, and COMMIT reads
 busy meanwhile. Otherwise CORE_READY stays clear until you write 1 to COMMIT;
-a COMMIT write with bit 0 clear does nothing.
+a COMMIT write with bit 0 clear does nothing. A request that the core made
+after the last APB reset still stands then, so the APB side sends the
+configuration a second time right after that COMMIT, and COMMIT can read 1
+again for a few APB cycles after it first reads 0.
 
 Interrupts
 ~~~~~~~~~~
@@ -874,7 +896,8 @@ event in the same cycle as the clear sets the bit again.
      - The block enters the error state
    * - MBX_RX
      - A command is placed in the receive mailbox, or a host Data FIS has
-       been written into the lent page (RX_DATA cleared)
+       been written into the lent page and ended without ``link_rx_err``
+       (RX_DATA cleared)
    * - MBX_TX_DONE
      - A mailbox FIS got R_OK, or failed for good
    * - FLUSH_DONE
@@ -955,9 +978,10 @@ FEATURES, and software copies them into ``CTRL.AUTO_ACT`` and
    * - AUTO_ACT = 0
      - A DMA Activate precedes each host Data FIS.
 
-A host Data FIS carries at most 8 KB. The block sends a DMA Activate, or a DMA
-Setup with A set, only once pages are reserved for the next 8 KB or the rest of
-the data phase, whichever is less.
+A host Data FIS carries exactly 8 KB, or the rest of the data phase if that is
+less. The block sends a DMA Activate, or a DMA Setup with A set, only once pages
+are reserved for the next 8 KB or the rest of the data phase, whichever is
+less.
 
 With BUF_OFFSET = 0, a command whose bytes fit in the staging pages
 (``NUM_PAGES`` x 4 KB) reserves all pages of its current part at once. A read's
@@ -973,6 +997,13 @@ part, and keeps it while its pages are reused.
 
 Completion reporting
 ~~~~~~~~~~~~~~~~~~~~
+
+A good SDB reports at least one tag. With the link idle and ``link_tx_ready``
+high, the SDB's last DWORD is offered on ``link_tx`` no later than 8 core cycles
+plus 5 link cycles after the cycle that takes the CQE's W beat (see the
+Masonry-SNB specification, section Latency budget). This holds for the CQE of a
+write command's last part, written into the head slot, and for that of a read
+command whose Data FISes have all got R_OK.
 
 Only one SDB is in flight at a time. Its bits stay in flight until its status
 comes back, and the next SDB waits for that. R_OK retires them. R_ERR puts
@@ -1009,7 +1040,8 @@ ERR_INFO reports them.
      - Event
      - Tag reported
    * - 1
-     - A CQE with non-zero status
+     - A CQE with non-zero status for a tag. A flush's status goes to
+       FLUSH_STATUS only.
      - The CQE's tag
    * - 2
      - A received Data FIS of a write ends with ``link_rx_err``
@@ -1064,9 +1096,13 @@ is taken from the free pages ahead of the waiting tags. You then reach it
 through MBX_PAGE_ADDR and MBX_PAGE_DATA, and write 0 to LEND when you are
 done, which returns the page. A Data FIS with MBX_TX_CTRL.DATA set carries
 payload DWORDs 0 onward of the page, after a header DWORD that the block
-writes. A host Data FIS received with RX_DATA set is written from DWORD 0 on,
-and MBX_RX is raised when it ends. While GO or RX_DATA reads 1, the order of
-your page accesses against the link's is free.
+writes. A host Data FIS received with RX_DATA set is written from DWORD 0 on.
+The DWORDs after its end in its last 16-byte word read 0, and the rest of the
+page is kept. When it ends, RX_DATA clears and MBX_RX is raised. One that ends
+with ``link_rx_err`` is dropped like any frame with ``link_rx_err``. RX_DATA
+then stays set and MBX_RX is not raised, so you never see it as a good Data
+FIS, and the host's own recovery ends the command. While GO or RX_DATA reads 1,
+the order of your page accesses against the link's is free.
 
 The sequences below use the standard SATA FIS layouts. Status 0x50 is DRDY and
 DSC, and 0x58 adds DRQ.
@@ -1160,6 +1196,9 @@ follows.
    * - Flush and queued commands
      - Free. The flush takes an SQ slot like any command and reports only
        through APB.
+   * - ERR_CLEAR and a new error
+     - Free. An error that reaches the core before the clear, or in its
+       cycle, is not recorded. One after it starts a new error state.
    * - An error while tags drain, or a link reset during a drain
      - The drain goes on and takes in the newly aborted tags. ERR_INFO keeps
        the first error.
@@ -1189,9 +1228,13 @@ A reset of one domain alone does the following.
      - A controller reset. All tags, pages, ring positions and FIFOs are
        cleared, and no FIS is sent for the lost tags. The link halves of the
        FIFOs are reset through a synchronizer. For up to three link cycles
-       ``link_rx_ready`` can still take DWORDs, which are lost, and a frame
-       being transmitted is cut off without its last DWORD. The drive's AXI
-       master and NVMe queues are reset with the block. STATUS shows the
+       ``link_rx_ready`` can still take DWORDs, which are lost, and
+       ``link_tx_valid`` can still offer DWORDs. A frame being transmitted is
+       then cut off without its last DWORD. The link layer must drop the
+       statuses that it owes for frames sent before the reset. DWORDs of a
+       host frame cut by the reset are dropped up to the next
+       ``link_rx_sof``. The drive's AXI master and NVMe queues are reset with
+       the block. STATUS shows the
        core's reset state (CORE_READY 0, FREE_PAGES all pages) until the core
        has the configuration again. A lent page is taken back, a mailbox FIS
        not yet sent is dropped, and GO and FLUSH_BUSY clear without an
@@ -1205,12 +1248,15 @@ A reset of one domain alone does the following.
        MBX_TX_DONE, and RX_DATA clears. A lent page and the receive mailbox
        are kept.
    * - ``rst_apb_n``
-     - All registers return to their reset values and ``apb_irq`` falls. LEND
-       reads 0, and the core returns a lent page. The core keeps its
-       configuration and goes on. Events in that time are lost, except that
-       an event report already on its way when the reset ends can still set
-       its bits in IRQ_STATUS. After an APB reset you write 1 to MBX_RX_CTRL
-       to empty the mailbox.
+     - All registers return to their reset values and ``apb_irq`` falls.
+       STATUS, ERR_INFO, FLUSH_STATUS and MBX_RX_FIS0 to 4, which follow the
+       core, read 0 until they show the core's values again a few APB
+       cycles after the reset ends. LEND reads 0, and the core returns a
+       lent page once the link has stopped using it, as for LEND written 0.
+       The core keeps its configuration and goes on. Events in that time are
+       lost, except that an event report already on its way when the reset
+       ends can still set its bits in IRQ_STATUS. After an APB reset you
+       write 1 to MBX_RX_CTRL to empty the mailbox.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -1219,14 +1265,15 @@ A reset must last three cycles of the slowest clock that it reaches, so that
 the two-flop synchronizers there see it, plus four cycles of that clock, so
 that each handshake it clears (a toggle's round trip or a FIFO pointer's
 synchronizer) has settled. The core and link resets each reach both the core
-and link domains, because each resets both halves of the core-link FIFOs.
+and link domains, because each resets both halves of the core-link FIFOs. The
+core reset also reaches ``clk_apb``, where it needs only the three cycles.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 25 45
 
    * - Reset
-     - Slowest clock reached
+     - Clock that sets the length
      - Minimum low time
    * - ``rst_core_n`` alone
      - ``clk_link``
@@ -1241,6 +1288,13 @@ and link domains, because each resets both halves of the core-link FIFOs.
      - ``clk_apb``
      - 7 x 10 ns = 70 ns
 
+``rst_core_n`` reaches ``clk_apb`` through the APB side's synchronizer of the
+core's reset, which holds the acknowledge of the status toggle at 0 (see the
+Masonry-SNB specification, section Resets). No handshake has to settle there,
+because after its reset the core sends nothing until its own synchronizer
+shows that acknowledge equal to its request. The synchronizer needs three APB
+cycles (30 ns), and 47 ns gives it at least four samples.
+
 The link clock is spread down only. Its period is not shorter than 6.667 ns,
 and the bound holds.
 
@@ -1250,7 +1304,8 @@ First access after a reset
 A master can offer a transfer in the first cycle after a reset input rises.
 The handshake outputs stay low until the domain's synchronizer has released,
 which is no later than the third rising edge of the port's clock, and the
-transfer is then taken as usual.
+transfer is then taken as usual. ``link_rx_ready`` after a link reset is the
+exception that the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -1259,14 +1314,17 @@ transfer is then taken as usual.
    * - Reset
      - First transfer and its outcome
    * - ``rst_core_n``
-     - AXI addresses are taken after the synchronizer. Until CORE_READY is
-       set, each burst gets SLVERR. The first
-       doorbell follows the first command. After the link halves release,
-       ``link_rx_ready`` rises.
+     - AXI addresses are taken after the synchronizer. An address offered in
+       the first cycle after the reset is taken no later than the fifth
+       rising edge of ``clk_core``. Until CORE_READY is set, each burst gets
+       SLVERR. The first doorbell follows the first command. After the link
+       halves release, ``link_rx_ready`` rises.
    * - ``rst_link_n``
-     - ``link_rx_ready`` rises after the synchronizer and the first frame is
-       taken. A queued command for a tag that still drains is refused with
-       cause 5.
+     - ``link_rx_ready`` rises at the fifth rising edge of ``clk_link`` after
+       ``rst_link_n`` rises, because the link halves of the FIFOs also wait
+       until the core's reset state has crossed into ``clk_link`` again, and
+       the first frame is then taken. A queued command for a tag that still
+       drains is refused with cause 5.
    * - ``rst_apb_n``
      - The first access completes after the synchronizer and reads reset
        values. A COMMIT written then is carried out normally.
