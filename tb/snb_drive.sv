@@ -168,6 +168,7 @@ module snb_drive
   int unsigned flushes = 0;
   int unsigned slverr_bursts = 0;
   int unsigned probes_done = 0;
+  int unsigned stray_cqes = 0;
   longint unsigned data_beats = 0;
   logic [14:0] last_flush_status = 0;
   longint unsigned ar_stall_cycles = 0;
@@ -335,6 +336,24 @@ module snb_drive
       aw_ring.push_back(b);
     else
       ar_ring.push_back(b);
+  endfunction
+
+  // Write a CQE that no command asked for into the next CQ slot
+  function automatic void stray_cqe(int unsigned cid, logic [14:0] status);
+    burst b;
+    if (((cq_tail - cq_head) & 63) == 63)
+      fail("drive: CQ ring full; the block has not rung the CQ head");
+    b = new_burst(KIND_CQE, 1, model.cq_base + 40'(cq_tail * 16), 1, 4'hC);
+    b.cmd = null;
+    b.slot = cq_tail;
+    b.wbeats.push_back({status, cq_phase, 16'(cid), 16'h0, 16'(sq_head), 32'h0, 32'h0});
+    last_cqe_beats = b.wbeats;
+    aw_ring.push_back(b);
+    sq_reported = sq_head;
+    cq_tail = (cq_tail + 1) % 64;
+    if (cq_tail == 0)
+      cq_phase = !cq_phase;
+    scan_due = 1;
   endfunction
 
   function automatic void reset_state();
@@ -710,6 +729,11 @@ module snb_drive
     static function void cqe_written(burst b);
       command c;
       logic [14:0] status;
+      if (b.cmd == null) begin
+        stray_cqes++;
+        last_progress = $realtime;
+        return;
+      end
       c = b.cmd;
       status = b.wbeats[0][127:113];
       completions++;

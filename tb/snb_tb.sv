@@ -1995,6 +1995,7 @@ module snb_tb;
     end
     check(cq_rate_checks > checked, "CQ window reads: no beat was checked for rate");
     second_page_wait();
+    stray_completions();
     check_quiet("completions");
   endtask
 
@@ -2085,6 +2086,122 @@ module snb_tb;
     wait_until_done(target, "second page: lone read");
     check(u_drive.address_cycles[alone].size() == 3,
           $sformatf("second page: lone read took %0d addresses, expected 3", u_drive.address_cycles[alone].size()));
+  endtask
+
+  // Write a CQE that no command at the drive asked for, and check that the block takes it and does nothing else
+  localparam realtime STRAY_SETTLE = 2us;
+  task automatic take_stray_cqe(int unsigned cid, logic [14:0] status, string what, inout int unsigned checked);
+    int unsigned strays;
+    int unsigned sdbs;
+    int unsigned sqes;
+    int unsigned flushes;
+    int unsigned errors;
+    realtime start;
+    strays = u_drive.stray_cqes;
+    sdbs = u_host.sdb_count;
+    sqes = u_drive.sqes;
+    flushes = irq_seen[IRQ_FLUSH_DONE];
+    errors = irq_seen[IRQ_ERROR];
+    note($sformatf("%s: CQE with identifier %0d and status %0h in CQ slot %0d", what, cid, status, u_drive.cq_tail));
+    u_drive.stray_cqe(cid, status);
+
+    // wait for the CQ head doorbell past it, then long enough for an SDB or an interrupt to follow
+    start = $realtime;
+    while ((u_drive.stray_cqes == strays || u_drive.cq_head != u_drive.cq_tail) && $realtime - start < progress_limit)
+      @(posedge clk_core);
+    checked++;
+    check(u_drive.stray_cqes > strays && u_drive.cq_head == u_drive.cq_tail,
+          $sformatf("%s: CQ head %0d not rung past the CQE (tail %0d)", what, u_drive.cq_head, u_drive.cq_tail));
+    #(STRAY_SETTLE);
+    checked += 4;
+    check(u_host.sdb_count == sdbs, $sformatf("%s: %0d SDBs sent after it", what, u_host.sdb_count - sdbs));
+    check(irq_seen[IRQ_FLUSH_DONE] == flushes, $sformatf("%s: FLUSH_DONE raised", what));
+    check(irq_seen[IRQ_ERROR] == errors, $sformatf("%s: ERROR raised", what));
+    check(u_drive.sqes == sqes, $sformatf("%s: %0d SQEs submitted after it", what, u_drive.sqes - sqes));
+  endtask
+
+  // CQEs for a finished tag, for the flush with no flush asked for, and for a tag whose command waits unsubmitted
+  // (interface, Completion ring)
+  task automatic stray_completions();
+    int unsigned checked;
+    int unsigned strays;
+    int unsigned tag;
+    int unsigned reader;
+    int unsigned target;
+    int unsigned sqes;
+    int unsigned flushes;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    realtime start;
+    checked = 0;
+    strays = u_drive.stray_cqes;
+
+    // repeat a finished write's CQE, then reuse its tag
+    tag = steps.pick_free_tag();
+    note($sformatf("stray CQEs: one-sector write on tag %0d, then its CQE again", tag));
+    target = u_host.completed + 1;
+    steps.issue(tag, 1, steps.pick_lba(1), 1);
+    wait_until_done(target, "stray CQEs: write");
+    wait_drive_idle("stray CQEs: write's CQE taken");
+    take_stray_cqe(tag, 0, $sformatf("stray CQEs: tag %0d after its write ended", tag), checked);
+    target = u_host.completed + 1;
+    steps.issue(tag, 0, steps.pick_lba(1), 1);
+    wait_until_done(target, $sformatf("stray CQEs: read reusing tag %0d", tag));
+
+    // flush identifier with no flush asked for, then a flush that software asks for
+    steps.apb_read(REG_FLUSH_STATUS, status_before);
+    take_stray_cqe(FLUSH_CID, 15'h0285, "stray CQEs: flush identifier with no flush", checked);
+    steps.apb_read(REG_FLUSH_STATUS, status_after);
+    checked++;
+    check(status_after == status_before, $sformatf("stray CQEs: FLUSH_STATUS %08h after the flush identifier's CQE, was %08h",
+                                                 status_after, status_before));
+    flushes = u_drive.flushes;
+    steps.nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
+    checked++;
+    check(u_drive.flushes == flushes + 1 && flush_status_seen == 0,
+          $sformatf("stray CQEs: flush after the stray one seen %0d times by the drive, FLUSH_STATUS %0h", u_drive.flushes - flushes,
+                    flush_status_seen));
+
+    // Offsets off: a held 96-sector read holds every page, so a write on another tag waits unsubmitted
+    steps.set_features(1, 0);
+    note("stray CQEs: 96-sector read held at the drive, a write waiting for pages");
+    u_drive.hold_new = 1;
+    sqes = u_drive.sqes;
+    reader = steps.pick_free_tag();
+    steps.issue(reader, 0, steps.pick_lba(96), 96);
+    steps.wait_for("sqes", sqes + 1, "stray CQEs: held 96-sector read");
+    u_drive.hold_new = 0;
+    checked++;
+    steps.check_free_pages(0, "stray CQEs: 96-sector read held");
+    tag = steps.pick_free_tag();
+    steps.issue(tag, 1, steps.pick_lba(1), 1);
+    start = $realtime;
+    while (!(u_host.sactive[tag] && !u_host.awaiting_response) && $realtime - start < progress_limit)
+      @(posedge clk_link);
+
+    // Give the block time to submit the write, were a page free
+    repeat (100)
+      @(posedge clk_core);
+    checked++;
+    check(u_host.sactive[tag] && u_drive.sqes == sqes + 1,
+          $sformatf("stray CQEs: write on tag %0d not waiting (accepted %0b, %0d SQEs)", tag, u_host.sactive[tag], u_drive.sqes - sqes));
+    take_stray_cqe(tag, 0, $sformatf("stray CQEs: tag %0d waiting for pages", tag), checked);
+
+    // End both with COMRESET rather than send 48 KB, then run a write and a read on the tag
+    u_drive.abort_window = 1;
+    u_drive.release_held();
+    steps.link_reset(47.0, "stray CQEs: held read and waiting write", 0);
+    u_drive.abort_window = 0;
+    check_quiet("stray CQEs: after the link reset");
+    target = u_host.completed + 1;
+    steps.issue(tag, 1, steps.pick_lba(1), 1);
+    wait_until_done(target, $sformatf("stray CQEs: write on tag %0d after the link reset", tag));
+    target = u_host.completed + 1;
+    steps.issue(tag, 0, steps.pick_lba(1), 1);
+    wait_until_done(target, $sformatf("stray CQEs: read on tag %0d after the link reset", tag));
+
+    note($sformatf("stray CQEs: %0d taken, %0d checks", u_drive.stray_cqes - strays, checked));
+    check(u_drive.stray_cqes - strays == 3, $sformatf("stray CQEs: %0d of 3 taken", u_drive.stray_cqes - strays));
   endtask
 
   task automatic test_reset_core();
