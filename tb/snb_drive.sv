@@ -78,6 +78,7 @@ module snb_drive
     longint unsigned cqe_cycle;
     int inject;
     logic [14:0] inject_status;
+    int unsigned chunks_presented;
   endclass
 
   class burst;
@@ -98,6 +99,7 @@ module snb_drive
     logic [1:0] response;
     bit done;
     bit first;
+    bit hold_response;
     longint unsigned queued_cycle;
   endclass
 
@@ -117,6 +119,11 @@ module snb_drive
   int unsigned partial_beat = 5;
   bit first_access = 0;
   logic [1:0] first_access_response = 2'b11;
+
+  // lost strobe beat: burst size, chunks addressed before its response, longest hold of that response
+  int unsigned lost_beat_burst = 4096;
+  int unsigned lost_beat_chunks = 3;
+  int unsigned response_hold_limit = 4096;
 
   // CQEs held for the test until it releases them, by tag
   bit hold_cqe[int unsigned];
@@ -169,6 +176,8 @@ module snb_drive
   int unsigned slverr_bursts = 0;
   int unsigned probes_done = 0;
   int unsigned stray_cqes = 0;
+  int unsigned held_response_chunks = 0;
+  int unsigned response_hold_cycles = 0;
   longint unsigned data_beats = 0;
   logic [14:0] last_flush_status = 0;
   longint unsigned ar_stall_cycles = 0;
@@ -265,6 +274,21 @@ module snb_drive
     end
   endfunction
 
+  // Keep a lost beat's response back until the later chunks' addresses are out, or the hold has lasted its limit
+  function automatic bit response_held();
+    burst b;
+    if (b_pending.size() == 0)
+      return 0;
+    b = b_pending[0];
+    if (!b.hold_response)
+      return 0;
+    if ((w_pending.size() > 0 && w_pending[0] == b) || b.cmd.chunks_presented >= lost_beat_chunks
+        || response_hold_cycles >= response_hold_limit)
+      return 0;
+    response_hold_cycles++;
+    return 1;
+  endfunction
+
   // Find a pending data read
   function automatic bit reading(int unsigned cid);
     if (ar_current != null && ar_current.kind == KIND_DATA && ar_current.cmd.cid == cid)
@@ -317,6 +341,7 @@ module snb_drive
     b.strobe_beat = 0;
     b.done = 0;
     b.first = 0;
+    b.hold_response = 0;
     b.response = 2'b00;
     b.queued_cycle = cycle;
     return b;
@@ -519,6 +544,24 @@ module snb_drive
           c.plan.delete();
           data_burst(c, 0, 0, 1024, !channel, EXPECT_SLVERR);
         end
+        INJECT_LOST_BEAT: begin
+          burst lost;
+          c.plan.delete();
+          chunk_bytes = (c.bytes > CHUNK_BYTES) ? CHUNK_BYTES : c.bytes;
+          for (int unsigned offset = 0; offset < chunk_bytes; offset += lost_beat_burst)
+            data_burst(c, 0, offset, (chunk_bytes - offset > lost_beat_burst) ? lost_beat_burst : chunk_bytes - offset, channel,
+                       (offset + lost_beat_burst >= chunk_bytes) ? EXPECT_SLVERR : EXPECT_OKAY);
+
+          // Clear four strobes of one beat in chunk 0's last burst, and keep its response back
+          lost = c.plan[c.plan.size() - 1];
+          lost.strobe_beat = (partial_beat < lost.beats) ? partial_beat : lost.beats - 1;
+          lost.strobe_beat_mask = 16'h0FFF;
+          lost.hold_response = 1;
+
+          // Write each later chunk in one burst, so that chunk 2's address follows chunk 1's at once
+          for (int unsigned k = 1; k < c.chunks; k++)
+            data_burst(c, k, 0, (c.bytes - k * CHUNK_BYTES > CHUNK_BYTES) ? CHUNK_BYTES : c.bytes - k * CHUNK_BYTES, channel);
+        end
         default: ;
       endcase
     endfunction
@@ -571,6 +614,7 @@ module snb_drive
       c.addressing = 0;
       c.addressing_done = 0;
       c.bursts_open = 0;
+      c.chunks_presented = 0;
       c.scheduled = 0;
       c.cqe_cycle = 0;
       c.start_cycle = 0;
@@ -891,6 +935,10 @@ module snb_drive
           b = b_pending.pop_front();
           if (check_failed(bid == b.id))
             fail($sformatf("drive: BID %0h for a burst with ID %0h", bid, b.id));
+          if (b.hold_response) begin
+            held_response_chunks = b.cmd.chunks_presented;
+            response_hold_cycles = 0;
+          end
           handlers::finish_write_burst(b, bresp);
           last_progress = $realtime;
         end
@@ -965,8 +1013,11 @@ module snb_drive
           ar_ring.push_front(aw_current);
           aw_current = null;
         end
-        if (aw_current != null && aw_current.kind == KIND_DATA)
+        if (aw_current != null && aw_current.kind == KIND_DATA) begin
           handlers::fill_from_media(aw_current);
+          if (aw_current.byte_in_part / CHUNK_BYTES + 1 > aw_current.cmd.chunks_presented)
+            aw_current.cmd.chunks_presented = aw_current.byte_in_part / CHUNK_BYTES + 1;
+        end
       end
       arvalid <= (ar_current != null);
       if (ar_current != null) begin
@@ -996,7 +1047,7 @@ module snb_drive
 
       // accept responses, with stalls where the test asks
       rready <= !(r_stall_percent > 0 && $urandom_range(0, 99) < r_stall_percent);
-      bready <= !(b_stall_percent > 0 && $urandom_range(0, 99) < b_stall_percent);
+      bready <= !(b_stall_percent > 0 && $urandom_range(0, 99) < b_stall_percent) && !response_held();
       if (db_seen && db_wait > 0)
         db_wait--;
       db_ready <= db_seen && db_wait == 0 && !(db_valid && db_ready);

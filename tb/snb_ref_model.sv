@@ -99,6 +99,7 @@ package snb_ref_pkg;
   localparam int INJECT_CHUNK_TOO_FAR = 6;
   localparam int INJECT_CHUNK_AGAIN = 7;
   localparam int INJECT_DIRECTION = 8;
+  localparam int INJECT_LOST_BEAT = 9;
 
   // Data transfer error, which the drive reports after an access got SLVERR
   localparam logic [14:0] STATUS_TRANSFER_ERROR = 15'h0004;

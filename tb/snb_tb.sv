@@ -1750,8 +1750,90 @@ module snb_tb;
       steps.drive_error(INJECT_CQE_EARLY, i % 2, 9, 15'h0002 + i, 0, $sformatf("repeated error %0d", i));
       check_quiet($sformatf("repeated error %0d", i));
     end
+    lost_strobe_beat(24, 4096, 215);
+    lost_strobe_beat(64, 1024, 40);
     traffic(2, 32, 1, SHORT_SECTORS, "traffic after repeated errors");
     check_quiet("drive errors");
+  endtask
+
+  // Lose part of one beat of a read's chunk 0 while the drive's addresses for chunks 1 and 2 are already out. The
+  // drive ends the command with status 0004, which must be taken with no port left waiting (interface, Responses
+  // and Chunk ownership).
+  localparam realtime LOST_BEAT_LIMIT = 100us;
+  task automatic lost_strobe_beat(int unsigned sectors, int unsigned burst_bytes, int unsigned beat);
+    int unsigned tag;
+    int unsigned checked;
+    int unsigned error_cqes;
+    int unsigned slverrs;
+    int unsigned error_sdbs;
+    longint unsigned waited;
+    longint unsigned longest;
+    logic [39:0] longest_address;
+    logic [31:0] status;
+    bit taken;
+    realtime start;
+    string what;
+    what = $sformatf("lost strobe beat in a %0d-sector read", sectors);
+    checked = 0;
+    note($sformatf("%s: chunk 0 in bursts of %0d bytes, beat %0d of its last burst with four strobes clear", what, burst_bytes,
+                   beat));
+    errors_expected++;
+    u_drive.abort_window = 1;
+    u_drive.lost_beat_burst = burst_bytes;
+    u_drive.partial_beat = beat;
+    u_drive.held_response_chunks = 0;
+    u_drive.response_hold_cycles = 0;
+    error_cqes = u_drive.error_completions;
+    slverrs = u_drive.slverr_bursts;
+    error_sdbs = u_host.error_sdb_count;
+    tag = steps.pick_free_tag();
+    u_drive.inject(tag, INJECT_LOST_BEAT, 0);
+    steps.issue(tag, 0, steps.pick_lba(sectors), sectors);
+
+    // wait for the drive's error CQE to be taken, timing the longest write address wait
+    start = $realtime;
+    waited = 0;
+    longest = 0;
+    longest_address = 0;
+    taken = 0;
+    while (!taken && $realtime - start < LOST_BEAT_LIMIT) begin
+      @(posedge clk_core);
+      waited = (s_axi_awvalid && !s_axi_awready) ? waited + 1 : 0;
+      if (waited > longest) begin
+        longest = waited;
+        longest_address = s_axi_awaddr;
+      end
+      taken = u_drive.error_completions > error_cqes && u_drive.cq_head == u_drive.cq_tail;
+    end
+    note($sformatf("%s: %0d chunks' addresses out before the lost beat's response, longest write address wait %0d core cycles",
+                   what, u_drive.held_response_chunks, longest));
+    checked += 4;
+    check(u_drive.slverr_bursts > slverrs, $sformatf("%s: no SLVERR for the burst with the lost beat", what));
+
+    // A chunk goes to the link only once all its bytes are written, so none of the read may reach the host
+    check(u_host.link_bytes[tag] == 0, $sformatf("%s: %0d bytes of the read sent to the host, although chunk 0 lost a beat", what,
+                                                 u_host.link_bytes[tag]));
+    check(u_drive.held_response_chunks >= u_drive.lost_beat_chunks,
+          $sformatf("%s: the lost beat's response was taken with %0d chunks' addresses out, expected %0d", what,
+                    u_drive.held_response_chunks, u_drive.lost_beat_chunks));
+    if (check_failed(taken)) begin
+      steps.apb_read(REG_STATUS, status);
+      fail($sformatf("%s: the drive's CQE with status 0004 on tag %0d not taken within %0t; a write address at %0h waited %0d core cycles with AWREADY low; STATUS %08h",
+                     what, tag, LOST_BEAT_LIMIT, longest_address, longest, status));
+      steps.dump_state();
+      steps.finish_run();
+    end
+
+    // the command ends with cause 1
+    steps.recover(tag, CAUSE_CQE_STATUS, STATUS_TRANSFER_ERROR, what);
+    checked += 3;
+    check(u_host.error_sdb_count > error_sdbs, $sformatf("%s: no error SDB", what));
+    check(irq_seen[IRQ_ERROR] == errors_expected, $sformatf("%s: %0d ERROR interrupts, expected %0d", what, irq_seen[IRQ_ERROR],
+                                                            errors_expected));
+    check(err_info_seen[4:0] == tag && err_info_seen[11:8] == CAUSE_CQE_STATUS && err_info_seen[30:16] == STATUS_TRANSFER_ERROR,
+          $sformatf("%s: ERR_INFO %08h, expected tag %0d, cause 1, status 0004", what, err_info_seen, tag));
+    check_quiet(what);
+    note($sformatf("%s: %0d checks", what, checked));
   endtask
 
   task automatic test_mailbox();
