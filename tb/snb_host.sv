@@ -101,6 +101,13 @@ module snb_host
   longint unsigned arrived_mark[NUM_TAGS];
   realtime arrived_mark_time[NUM_TAGS];
 
+  // Read data of one tag left out of the check, with counts of its DWORDs
+  int unsigned unchecked_tag = 0;
+  longint unsigned unchecked_from = 0;
+  longint unsigned unchecked_bytes = 0;
+  longint unsigned compared_dwords = 0;
+  longint unsigned skipped_dwords = 0;
+
   // data phase
   bit phase_open = 0;
   int unsigned phase_tag = 0;
@@ -538,9 +545,19 @@ module snb_host
     phase_activated = 1;
   endfunction
 
+  // Leave the given bytes of one tag's read data unchecked, and restart the counts of that tag's DWORDs
+  function automatic void leave_unchecked(int unsigned tag, longint unsigned from, longint unsigned bytes);
+    unchecked_tag = tag;
+    unchecked_from = from;
+    unchecked_bytes = bytes;
+    compared_dwords = 0;
+    skipped_dwords = 0;
+  endfunction
+
   function automatic bit on_data(const ref logic [31:0] f[$]);
     int unsigned words;
     logic [31:0] expected;
+    longint unsigned offset;
     words = f.size() - 1;
     data_in_count++;
     check(f[0] == 32'h0000_0046, $sformatf("host: Data FIS header %08h", f[0]));
@@ -566,10 +583,17 @@ module snb_host
       return 0;
     end
     for (int unsigned i = 0; i < words; i++) begin
-      expected = model.command_word(phase_tag, link_bytes[phase_tag] + 4 * i);
+      offset = link_bytes[phase_tag] + 4 * i;
+      if (unchecked_bytes > 0 && phase_tag == unchecked_tag) begin
+        if (offset >= unchecked_from && offset < unchecked_from + unchecked_bytes) begin
+          skipped_dwords++;
+          continue;
+        end
+        compared_dwords++;
+      end
+      expected = model.command_word(phase_tag, offset);
       if (f[i + 1] !== expected) begin
-        fail($sformatf("host: read data %s byte %0d is %08h, expected %08h", tag_text(phase_tag), link_bytes[phase_tag] + 4 * i,
-                       f[i + 1], expected));
+        fail($sformatf("host: read data %s byte %0d is %08h, expected %08h", tag_text(phase_tag), offset, f[i + 1], expected));
         break;
       end
     end

@@ -1178,6 +1178,20 @@ module snb_tb;
       check(status[12:8] == expected, $sformatf("%s: FREE_PAGES %0d, expected %0d", what, status[12:8], expected));
     endtask
 
+    // Poll FREE_PAGES until it reaches a count
+    task wait_free_pages(int unsigned expected, string what);
+      logic [31:0] status;
+      realtime start;
+      start = $realtime;
+      do begin
+        repeat (8)
+          @(posedge clk_apb);
+        apb_read(REG_STATUS, status);
+      end while (status[12:8] != expected && $realtime - start < progress_limit);
+      check(status[12:8] == expected, $sformatf("%s: FREE_PAGES %0d after %0t, expected %0d", what, status[12:8], progress_limit,
+                                                expected));
+    endtask
+
     // Inject a drive failure
     task drive_error(int kind, bit write, int unsigned sectors, logic [14:0] status, int unsigned others, string what);
       int tag;
@@ -1728,10 +1742,13 @@ module snb_tb;
     u_drive.abort_window = 1;
     u_drive.partial_beat = 5;
     tag = NUM_PAGES - 1;
+    u_host.leave_unchecked(tag, 16 * u_drive.partial_beat, 16);
     u_drive.inject(tag, INJECT_PARTIAL_STROBE, 0);
     steps.issue(tag, 0, steps.pick_lba(8), 8);
     steps.wait_for("errors", errors_expected, "partial strobe");
-    steps.check_free_pages(1, "page freed after the partial strobe");
+
+    // The beat counts as moved, so the chunk can still be on its way to the host and its page not yet free
+    steps.wait_free_pages(1, "page freed after the partial strobe");
     steps.lend_page();
     steps.page_read(0, 64, words);
     steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
@@ -1743,6 +1760,14 @@ module snb_tb;
               $sformatf("partial strobe: page DWORD %0d is %08h, expected the drive's data", i, words[i]));
     u_drive.release_held();
     steps.recover(tag, CAUSE_CQE_STATUS, STATUS_TRANSFER_ERROR, "partial strobe");
+
+    // The error can close the data phase before the chunk is sent, so the host gets all of it or none
+    note($sformatf("partial strobe: %0d DWORDs of the read checked at the host, %0d of the beat left out", u_host.compared_dwords,
+                   u_host.skipped_dwords));
+    check(u_host.compared_dwords + u_host.skipped_dwords == 0 || (u_host.compared_dwords == 1020 && u_host.skipped_dwords == 4),
+          $sformatf("partial strobe: %0d DWORDs of the read checked at the host and %0d left out, expected none or 1020 and 4",
+                    u_host.compared_dwords, u_host.skipped_dwords));
+    u_host.leave_unchecked(0, 0, 0);
     check_quiet("partial strobe");
 
     // repeated errors free the failing tag's pages every time
@@ -1756,9 +1781,9 @@ module snb_tb;
     check_quiet("drive errors");
   endtask
 
-  // Lose part of one beat of a read's chunk 0 while the drive's addresses for chunks 1 and 2 are already out. The
-  // drive ends the command with status 0004, which must be taken with no port left waiting (interface, Responses
-  // and Chunk ownership).
+  // Lose part of one beat of a read's chunk 0 while the drive's addresses for chunks 1 and 2 are already out. The beat
+  // counts as moved, so chunk 0 goes to the host with that beat's bytes unspecified, and the drive's CQE with status
+  // 0004 ends the tag with cause 1 (interface, Responses and Chunk ownership).
   localparam realtime LOST_BEAT_LIMIT = 100us;
   task automatic lost_strobe_beat(int unsigned sectors, int unsigned burst_bytes, int unsigned beat);
     int unsigned tag;
@@ -1766,6 +1791,8 @@ module snb_tb;
     int unsigned error_cqes;
     int unsigned slverrs;
     int unsigned error_sdbs;
+    int unsigned idle_pages;
+    longint unsigned lost_byte;
     longint unsigned waited;
     longint unsigned longest;
     logic [39:0] longest_address;
@@ -1777,6 +1804,8 @@ module snb_tb;
     checked = 0;
     note($sformatf("%s: chunk 0 in bursts of %0d bytes, beat %0d of its last burst with four strobes clear", what, burst_bytes,
                    beat));
+    steps.apb_read(REG_STATUS, status);
+    idle_pages = status[12:8];
     errors_expected++;
     u_drive.abort_window = 1;
     u_drive.lost_beat_burst = burst_bytes;
@@ -1787,6 +1816,10 @@ module snb_tb;
     slverrs = u_drive.slverr_bursts;
     error_sdbs = u_host.error_sdb_count;
     tag = steps.pick_free_tag();
+
+    // leave out of the host's data check exactly the 16 bytes of the lost beat
+    lost_byte = (CHUNK_BYTES - 1) / burst_bytes * burst_bytes + 16 * beat;
+    u_host.leave_unchecked(tag, lost_byte, 16);
     u_drive.inject(tag, INJECT_LOST_BEAT, 0);
     steps.issue(tag, 0, steps.pick_lba(sectors), sectors);
 
@@ -1807,12 +1840,8 @@ module snb_tb;
     end
     note($sformatf("%s: %0d chunks' addresses out before the lost beat's response, longest write address wait %0d core cycles",
                    what, u_drive.held_response_chunks, longest));
-    checked += 4;
+    checked += 2;
     check(u_drive.slverr_bursts > slverrs, $sformatf("%s: no SLVERR for the burst with the lost beat", what));
-
-    // A chunk goes to the link only once all its bytes are written, so none of the read may reach the host
-    check(u_host.link_bytes[tag] == 0, $sformatf("%s: %0d bytes of the read sent to the host, although chunk 0 lost a beat", what,
-                                                 u_host.link_bytes[tag]));
     check(u_drive.held_response_chunks >= u_drive.lost_beat_chunks,
           $sformatf("%s: the lost beat's response was taken with %0d chunks' addresses out, expected %0d", what,
                     u_drive.held_response_chunks, u_drive.lost_beat_chunks));
@@ -1823,6 +1852,7 @@ module snb_tb;
       steps.dump_state();
       steps.finish_run();
     end
+    checked++;
 
     // the command ends with cause 1
     steps.recover(tag, CAUSE_CQE_STATUS, STATUS_TRANSFER_ERROR, what);
@@ -1832,6 +1862,21 @@ module snb_tb;
                                                             errors_expected));
     check(err_info_seen[4:0] == tag && err_info_seen[11:8] == CAUSE_CQE_STATUS && err_info_seen[30:16] == STATUS_TRANSFER_ERROR,
           $sformatf("%s: ERR_INFO %08h, expected tag %0d, cause 1, status 0004", what, err_info_seen, tag));
+
+    // The CQE followed chunk 2's burst, which waited for the link to read chunk 0's page, so the host has all of chunk 0
+    note($sformatf("%s: %0d DWORDs of the read checked at the host, %0d of the lost beat at byte %0d left out", what,
+                   u_host.compared_dwords, u_host.skipped_dwords, lost_byte));
+    checked += 2;
+    check(u_host.skipped_dwords == 4, $sformatf("%s: %0d DWORDs of the lost beat reached the host, expected 4", what,
+                                                u_host.skipped_dwords));
+    check(u_host.compared_dwords >= CHUNK_BYTES / 4 - 4,
+          $sformatf("%s: %0d DWORDs of the read checked at the host, expected chunk 0's other %0d", what, u_host.compared_dwords,
+                    CHUNK_BYTES / 4 - 4));
+    u_host.leave_unchecked(0, 0, 0);
+
+    // the page is free again
+    checked++;
+    steps.wait_free_pages(idle_pages, $sformatf("%s: pages freed", what));
     check_quiet(what);
     note($sformatf("%s: %0d checks", what, checked));
   endtask
