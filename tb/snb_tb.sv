@@ -1174,6 +1174,20 @@ module snb_tb;
       check(status[12:8] == expected, $sformatf("%s: FREE_PAGES %0d, expected %0d", what, status[12:8], expected));
     endtask
 
+    // Poll FREE_PAGES until it reaches a count
+    task wait_free_pages(int unsigned expected, string what);
+      logic [31:0] status;
+      realtime start;
+      start = $realtime;
+      do begin
+        repeat (8)
+          @(posedge clk_apb);
+        apb_read(REG_STATUS, status);
+      end while (status[12:8] != expected && $realtime - start < progress_limit);
+      check(status[12:8] == expected, $sformatf("%s: FREE_PAGES %0d after %0t, expected %0d", what, status[12:8], progress_limit,
+                                                expected));
+    endtask
+
     // Inject a drive failure
     task drive_error(int kind, bit write, int unsigned sectors, logic [14:0] status, int unsigned others, string what);
       int tag;
@@ -1743,10 +1757,13 @@ module snb_tb;
     u_drive.abort_window = 1;
     u_drive.partial_beat = 5;
     tag = NUM_PAGES - 1;
+    u_host.leave_unchecked(tag, 16 * u_drive.partial_beat, 16);
     u_drive.inject(tag, INJECT_PARTIAL_STROBE, 0);
     steps.issue(tag, 0, steps.pick_lba(8), 8);
     steps.wait_for("errors", errors_expected, "partial strobe");
-    steps.check_free_pages(1, "page freed after the partial strobe");
+
+    // The beat counts as moved, so the chunk can still be on its way to the host and its page not yet free
+    steps.wait_free_pages(1, "page freed after the partial strobe");
     steps.lend_page();
     steps.page_read(0, 64, words);
     steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
@@ -1758,6 +1775,14 @@ module snb_tb;
               $sformatf("partial strobe: page DWORD %0d is %08h, expected the drive's data", i, words[i]));
     u_drive.release_held();
     steps.recover(tag, CAUSE_CQE_STATUS, STATUS_TRANSFER_ERROR, "partial strobe");
+
+    // The error can close the data phase before the chunk is sent, so the host gets all of it or none
+    note($sformatf("partial strobe: %0d DWORDs of the read checked at the host, %0d of the beat left out", u_host.compared_dwords,
+                   u_host.skipped_dwords));
+    check(u_host.compared_dwords + u_host.skipped_dwords == 0 || (u_host.compared_dwords == 1020 && u_host.skipped_dwords == 4),
+          $sformatf("partial strobe: %0d DWORDs of the read checked at the host and %0d left out, expected none or 1020 and 4",
+                    u_host.compared_dwords, u_host.skipped_dwords));
+    u_host.leave_unchecked(0, 0, 0);
     check_quiet("partial strobe");
 
     // repeated errors free the failing tag's pages every time
@@ -1765,8 +1790,110 @@ module snb_tb;
       steps.drive_error(INJECT_CQE_EARLY, i % 2, 9, 15'h0002 + i, 0, $sformatf("repeated error %0d", i));
       check_quiet($sformatf("repeated error %0d", i));
     end
+    lost_strobe_beat(24, 4096, 215);
+    lost_strobe_beat(64, 1024, 40);
     traffic(2, 32, 1, SHORT_SECTORS, "traffic after repeated errors");
     check_quiet("drive errors");
+  endtask
+
+  // Lose part of one beat of a read's chunk 0 while the drive's addresses for chunks 1 and 2 are already out. The beat
+  // counts as moved, so chunk 0 goes to the host with that beat's bytes unspecified, and the drive's CQE with status
+  // 0004 ends the tag with cause 1 (interface, Responses and Chunk ownership).
+  localparam realtime LOST_BEAT_LIMIT = 100us;
+  task automatic lost_strobe_beat(int unsigned sectors, int unsigned burst_bytes, int unsigned beat);
+    int unsigned tag;
+    int unsigned checked;
+    int unsigned error_cqes;
+    int unsigned slverrs;
+    int unsigned error_sdbs;
+    int unsigned idle_pages;
+    longint unsigned lost_byte;
+    longint unsigned waited;
+    longint unsigned longest;
+    logic [39:0] longest_address;
+    logic [31:0] status;
+    bit taken;
+    realtime start;
+    string what;
+    what = $sformatf("lost strobe beat in a %0d-sector read", sectors);
+    checked = 0;
+    note($sformatf("%s: chunk 0 in bursts of %0d bytes, beat %0d of its last burst with four strobes clear", what, burst_bytes,
+                   beat));
+    steps.apb_read(REG_STATUS, status);
+    idle_pages = status[12:8];
+    errors_expected++;
+    u_drive.abort_window = 1;
+    u_drive.lost_beat_burst = burst_bytes;
+    u_drive.partial_beat = beat;
+    u_drive.held_response_chunks = 0;
+    u_drive.response_hold_cycles = 0;
+    error_cqes = u_drive.error_completions;
+    slverrs = u_drive.slverr_bursts;
+    error_sdbs = u_host.error_sdb_count;
+    tag = steps.pick_free_tag();
+
+    // leave out of the host's data check exactly the 16 bytes of the lost beat
+    lost_byte = (CHUNK_BYTES - 1) / burst_bytes * burst_bytes + 16 * beat;
+    u_host.leave_unchecked(tag, lost_byte, 16);
+    u_drive.inject(tag, INJECT_LOST_BEAT, 0);
+    steps.issue(tag, 0, steps.pick_lba(sectors), sectors);
+
+    // wait for the drive's error CQE to be taken, timing the longest write address wait
+    start = $realtime;
+    waited = 0;
+    longest = 0;
+    longest_address = 0;
+    taken = 0;
+    while (!taken && $realtime - start < LOST_BEAT_LIMIT) begin
+      @(posedge clk_core);
+      waited = (s_axi_awvalid && !s_axi_awready) ? waited + 1 : 0;
+      if (waited > longest) begin
+        longest = waited;
+        longest_address = s_axi_awaddr;
+      end
+      taken = u_drive.error_completions > error_cqes && u_drive.cq_head == u_drive.cq_tail;
+    end
+    note($sformatf("%s: %0d chunks' addresses out before the lost beat's response, longest write address wait %0d core cycles",
+                   what, u_drive.held_response_chunks, longest));
+    checked += 2;
+    check(u_drive.slverr_bursts > slverrs, $sformatf("%s: no SLVERR for the burst with the lost beat", what));
+    check(u_drive.held_response_chunks >= u_drive.lost_beat_chunks,
+          $sformatf("%s: the lost beat's response was taken with %0d chunks' addresses out, expected %0d", what,
+                    u_drive.held_response_chunks, u_drive.lost_beat_chunks));
+    if (check_failed(taken)) begin
+      steps.apb_read(REG_STATUS, status);
+      fail($sformatf("%s: the drive's CQE with status 0004 on tag %0d not taken within %0t; a write address at %0h waited %0d core cycles with AWREADY low; STATUS %08h",
+                     what, tag, LOST_BEAT_LIMIT, longest_address, longest, status));
+      steps.dump_state();
+      steps.finish_run();
+    end
+    checked++;
+
+    // the command ends with cause 1
+    steps.recover(tag, CAUSE_CQE_STATUS, STATUS_TRANSFER_ERROR, what);
+    checked += 3;
+    check(u_host.error_sdb_count > error_sdbs, $sformatf("%s: no error SDB", what));
+    check(irq_seen[IRQ_ERROR] == errors_expected, $sformatf("%s: %0d ERROR interrupts, expected %0d", what, irq_seen[IRQ_ERROR],
+                                                            errors_expected));
+    check(err_info_seen[4:0] == tag && err_info_seen[11:8] == CAUSE_CQE_STATUS && err_info_seen[30:16] == STATUS_TRANSFER_ERROR,
+          $sformatf("%s: ERR_INFO %08h, expected tag %0d, cause 1, status 0004", what, err_info_seen, tag));
+
+    // The CQE followed chunk 2's burst, which waited for the link to read chunk 0's page, so the host has all of chunk 0
+    note($sformatf("%s: %0d DWORDs of the read checked at the host, %0d of the lost beat at byte %0d left out", what,
+                   u_host.compared_dwords, u_host.skipped_dwords, lost_byte));
+    checked += 2;
+    check(u_host.skipped_dwords == 4, $sformatf("%s: %0d DWORDs of the lost beat reached the host, expected 4", what,
+                                                u_host.skipped_dwords));
+    check(u_host.compared_dwords >= CHUNK_BYTES / 4 - 4,
+          $sformatf("%s: %0d DWORDs of the read checked at the host, expected chunk 0's other %0d", what, u_host.compared_dwords,
+                    CHUNK_BYTES / 4 - 4));
+    u_host.leave_unchecked(0, 0, 0);
+
+    // the page is free again
+    checked++;
+    steps.wait_free_pages(idle_pages, $sformatf("%s: pages freed", what));
+    check_quiet(what);
+    note($sformatf("%s: %0d checks", what, checked));
   endtask
 
   task automatic test_mailbox();
@@ -2285,6 +2412,7 @@ module snb_tb;
     end
     check(cq_rate_checks > checked, "CQ window reads: no beat was checked for rate");
     second_page_wait();
+    stray_completions();
     check_quiet("completions");
   endtask
 
@@ -2375,6 +2503,122 @@ module snb_tb;
     wait_until_done(target, "second page: lone read");
     check(u_drive.address_cycles[alone].size() == 3,
           $sformatf("second page: lone read took %0d addresses, expected 3", u_drive.address_cycles[alone].size()));
+  endtask
+
+  // Write a CQE that no command at the drive asked for, and check that the block takes it and does nothing else
+  localparam realtime STRAY_SETTLE = 2us;
+  task automatic take_stray_cqe(int unsigned cid, logic [14:0] status, string what, inout int unsigned checked);
+    int unsigned strays;
+    int unsigned sdbs;
+    int unsigned sqes;
+    int unsigned flushes;
+    int unsigned errors;
+    realtime start;
+    strays = u_drive.stray_cqes;
+    sdbs = u_host.sdb_count;
+    sqes = u_drive.sqes;
+    flushes = irq_seen[IRQ_FLUSH_DONE];
+    errors = irq_seen[IRQ_ERROR];
+    note($sformatf("%s: CQE with identifier %0d and status %0h in CQ slot %0d", what, cid, status, u_drive.cq_tail));
+    u_drive.stray_cqe(cid, status);
+
+    // wait for the CQ head doorbell past it, then long enough for an SDB or an interrupt to follow
+    start = $realtime;
+    while ((u_drive.stray_cqes == strays || u_drive.cq_head != u_drive.cq_tail) && $realtime - start < progress_limit)
+      @(posedge clk_core);
+    checked++;
+    check(u_drive.stray_cqes > strays && u_drive.cq_head == u_drive.cq_tail,
+          $sformatf("%s: CQ head %0d not rung past the CQE (tail %0d)", what, u_drive.cq_head, u_drive.cq_tail));
+    #(STRAY_SETTLE);
+    checked += 4;
+    check(u_host.sdb_count == sdbs, $sformatf("%s: %0d SDBs sent after it", what, u_host.sdb_count - sdbs));
+    check(irq_seen[IRQ_FLUSH_DONE] == flushes, $sformatf("%s: FLUSH_DONE raised", what));
+    check(irq_seen[IRQ_ERROR] == errors, $sformatf("%s: ERROR raised", what));
+    check(u_drive.sqes == sqes, $sformatf("%s: %0d SQEs submitted after it", what, u_drive.sqes - sqes));
+  endtask
+
+  // CQEs for a finished tag, for the flush with no flush asked for, and for a tag whose command waits unsubmitted
+  // (interface, Completion ring)
+  task automatic stray_completions();
+    int unsigned checked;
+    int unsigned strays;
+    int unsigned tag;
+    int unsigned reader;
+    int unsigned target;
+    int unsigned sqes;
+    int unsigned flushes;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    realtime start;
+    checked = 0;
+    strays = u_drive.stray_cqes;
+
+    // repeat a finished write's CQE, then reuse its tag
+    tag = steps.pick_free_tag();
+    note($sformatf("stray CQEs: one-sector write on tag %0d, then its CQE again", tag));
+    target = u_host.completed + 1;
+    steps.issue(tag, 1, steps.pick_lba(1), 1);
+    wait_until_done(target, "stray CQEs: write");
+    wait_drive_idle("stray CQEs: write's CQE taken");
+    take_stray_cqe(tag, 0, $sformatf("stray CQEs: tag %0d after its write ended", tag), checked);
+    target = u_host.completed + 1;
+    steps.issue(tag, 0, steps.pick_lba(1), 1);
+    wait_until_done(target, $sformatf("stray CQEs: read reusing tag %0d", tag));
+
+    // flush identifier with no flush asked for, then a flush that software asks for
+    steps.apb_read(REG_FLUSH_STATUS, status_before);
+    take_stray_cqe(FLUSH_CID, 15'h0285, "stray CQEs: flush identifier with no flush", checked);
+    steps.apb_read(REG_FLUSH_STATUS, status_after);
+    checked++;
+    check(status_after == status_before, $sformatf("stray CQEs: FLUSH_STATUS %08h after the flush identifier's CQE, was %08h",
+                                                 status_after, status_before));
+    flushes = u_drive.flushes;
+    steps.nonqueued(ATA_FLUSH_CACHE, 0, 0, 0, 0, 8'h50);
+    checked++;
+    check(u_drive.flushes == flushes + 1 && flush_status_seen == 0,
+          $sformatf("stray CQEs: flush after the stray one seen %0d times by the drive, FLUSH_STATUS %0h", u_drive.flushes - flushes,
+                    flush_status_seen));
+
+    // Offsets off: a held 96-sector read holds every page, so a write on another tag waits unsubmitted
+    steps.set_features(1, 0);
+    note("stray CQEs: 96-sector read held at the drive, a write waiting for pages");
+    u_drive.hold_new = 1;
+    sqes = u_drive.sqes;
+    reader = steps.pick_free_tag();
+    steps.issue(reader, 0, steps.pick_lba(96), 96);
+    steps.wait_for("sqes", sqes + 1, "stray CQEs: held 96-sector read");
+    u_drive.hold_new = 0;
+    checked++;
+    steps.check_free_pages(0, "stray CQEs: 96-sector read held");
+    tag = steps.pick_free_tag();
+    steps.issue(tag, 1, steps.pick_lba(1), 1);
+    start = $realtime;
+    while (!(u_host.sactive[tag] && !u_host.awaiting_response) && $realtime - start < progress_limit)
+      @(posedge clk_link);
+
+    // Give the block time to submit the write, were a page free
+    repeat (100)
+      @(posedge clk_core);
+    checked++;
+    check(u_host.sactive[tag] && u_drive.sqes == sqes + 1,
+          $sformatf("stray CQEs: write on tag %0d not waiting (accepted %0b, %0d SQEs)", tag, u_host.sactive[tag], u_drive.sqes - sqes));
+    take_stray_cqe(tag, 0, $sformatf("stray CQEs: tag %0d waiting for pages", tag), checked);
+
+    // End both with COMRESET rather than send 48 KB, then run a write and a read on the tag
+    u_drive.abort_window = 1;
+    u_drive.release_held();
+    steps.link_reset(47.0, "stray CQEs: held read and waiting write", 0);
+    u_drive.abort_window = 0;
+    check_quiet("stray CQEs: after the link reset");
+    target = u_host.completed + 1;
+    steps.issue(tag, 1, steps.pick_lba(1), 1);
+    wait_until_done(target, $sformatf("stray CQEs: write on tag %0d after the link reset", tag));
+    target = u_host.completed + 1;
+    steps.issue(tag, 0, steps.pick_lba(1), 1);
+    wait_until_done(target, $sformatf("stray CQEs: read on tag %0d after the link reset", tag));
+
+    note($sformatf("stray CQEs: %0d taken, %0d checks", u_drive.stray_cqes - strays, checked));
+    check(u_drive.stray_cqes - strays == 3, $sformatf("stray CQEs: %0d of 3 taken", u_drive.stray_cqes - strays));
   endtask
 
   task automatic test_reset_core();
