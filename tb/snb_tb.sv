@@ -2792,12 +2792,128 @@ module snb_tb;
     note($sformatf("%s: tag %0d read's %0d DWORDs compared at the host", what, tag, u_host.arrived_dwords[tag]));
   endtask
 
-  // An APB reset returns the lent page, but only once the link has stopped using it. A one-sector read held at the
-  // drive keeps each other page, so that the returned page is the only one free.
-  task automatic apb_reset_during_page_use();
+  // Lend the last free page and write LEND = 0 while the link uses it, either sending it in a mailbox Data FIS or
+  // filling it from a host Data FIS. The page must stay lent, and the one-chunk read waiting on the given tag must
+  // stay unsubmitted, until the link has stopped using the page. A page access after LEND = 0 gets PSLVERR.
+  task automatic lend_clear_beside_lent_page(bit receive, int unsigned tag, int unsigned pass, inout int unsigned checked);
+    string what;
     int unsigned sqes;
     int unsigned target;
-    note($sformatf("APB resets beside the lent page: holding %0d one-sector reads", NUM_PAGES - 1));
+    int unsigned frames;
+    int unsigned submitted;
+    int unsigned wrong;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] control;
+    bit in_use;
+    bit slverr;
+    bit lost;
+    realtime start;
+    what = receive ? "LEND 0 during a host Data FIS into the lent page" : "LEND 0 during a mailbox Data FIS";
+    note($sformatf("%s, with every other page held by a read", what));
+    steps.lend_page();
+    arm_rx_data(what);
+
+    // fill the page from the host for the mailbox Data FIS to carry
+    if (!receive) begin
+      host_page_frame(pass, CHUNK_DWORDS);
+      u_apb.poll(REG_MBX_PAGE_CTRL, 32'h2, 32'h0, 1000, $sformatf("%s: page filled, RX_DATA clear", what));
+    end
+    checked++;
+    steps.check_free_pages(0, $sformatf("%s: reads held and a page lent", what));
+
+    // queue the one-chunk read, which must wait for a page
+    sqes = u_drive.sqes;
+    target = u_host.completed + 1;
+    steps.issue(tag, 0, steps.pick_lba(8), 8);
+    start = $realtime;
+    while ((u_host.requests.size() > 0 || u_host.awaiting_response) && $realtime - start < progress_limit)
+      @(posedge clk_link);
+    repeat (20)
+      @(posedge clk_apb);
+    checked++;
+    check(u_drive.sqes == sqes, $sformatf("%s: tag %0d read submitted with no page free", what, tag));
+
+    // start the link's use of the page, and write LEND = 0 1 us into it
+    frames = u_host.captured_frames;
+    if (receive) begin
+      host_page_frame(pass, CHUNK_DWORDS);
+      wait_host_frame_start(what);
+    end else
+      start_page_send();
+    #1us;
+    steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+
+    // Write a DWORD that the transmitter has yet to send, so that a write let through shows in the mailbox Data FIS
+    steps.apb_write(REG_MBX_PAGE_ADDR, 32'd900);
+    u_apb.transfer(1, REG_MBX_PAGE_DATA, ~page_value(pass, 900), value, slverr, lost);
+    checked++;
+    check(slverr && !lost, $sformatf("%s: MBX_PAGE_DATA write served after LEND = 0", what));
+    u_apb.transfer(0, REG_MBX_PAGE_DATA, 32'h0, value, slverr, lost);
+    checked++;
+    check(slverr && !lost, $sformatf("%s: MBX_PAGE_DATA read served after LEND = 0 (%08h)", what, value));
+
+    // see the page still lent and the read still waiting, then that the link was using the page all along
+    submitted = u_drive.sqes - sqes;
+    steps.apb_read(REG_STATUS, status);
+    if (receive)
+      in_use = u_host.sending_payload() >= 0;
+    else begin
+      steps.apb_read(REG_MBX_TX_CTRL, control);
+      in_use = control[31];
+    end
+    checked++;
+    check(in_use, $sformatf("%s: %s before the page checks ended", what, receive ? "the host's Data FIS ended" : "GO cleared"));
+    checked++;
+    check(status[ST_PAGE_LENT] && submitted == 0,
+          $sformatf("%s: page returned while the link uses it (PAGE_LENT %0b, tag %0d read submitted %0d times)", what,
+                    status[ST_PAGE_LENT], tag, submitted));
+
+    // let the link finish with the page
+    start = $realtime;
+    while ((receive ? u_host.sending_payload() >= 0 : u_host.captured_frames == frames) && $realtime - start < progress_limit)
+      @(posedge clk_link);
+    u_host.capture_data = 0;
+    if (!receive) begin
+      checked++;
+      check(u_host.captured_frames == frames + 1 && u_host.captured.size() == CHUNK_DWORDS,
+            $sformatf("%s: host got %0d mailbox Data FISes, the last of %0d DWORDs", what, u_host.captured_frames - frames,
+                      u_host.captured.size()));
+      wrong = 0;
+      foreach (u_host.captured[i])
+        if (check_failed(u_host.captured[i] === page_value(pass, i))) begin
+          wrong++;
+          if (wrong <= REPORT_LIMIT)
+            fail($sformatf("%s: DWORD %0d sent as %08h, page held %08h", what, i, u_host.captured[i], page_value(pass, i)));
+        end
+      checked++;
+      check(wrong == 0, $sformatf("%s: %0d of the mailbox Data FIS's DWORDs wrong", what, wrong));
+      u_apb.poll(REG_MBX_TX_CTRL, 32'h8000_0000, 32'h0, 200, $sformatf("%s: GO clear", what));
+    end
+
+    // the read takes the returned page, and its page is free once it ends
+    note($sformatf("%s: link done with the page, waiting for the tag %0d read", what, tag));
+    wait_until_done(target, what);
+    checked++;
+    check(u_host.arrived_dwords[tag] == CHUNK_DWORDS, $sformatf("%s: %0d of the tag %0d read's %0d DWORDs reached the host", what,
+                                                                u_host.arrived_dwords[tag], tag, CHUNK_DWORDS));
+    repeat (8)
+      @(posedge clk_apb);
+    steps.apb_read(REG_STATUS, status);
+    checked++;
+    check(status[12:8] == 1 && !status[ST_PAGE_LENT],
+          $sformatf("%s: FREE_PAGES %0d and PAGE_LENT %0b after the read, expected 1 and 0", what, status[12:8],
+                    status[ST_PAGE_LENT]));
+    note($sformatf("%s: tag %0d read's %0d DWORDs compared at the host", what, tag, u_host.arrived_dwords[tag]));
+  endtask
+
+  // An APB reset or LEND = 0 returns the lent page, but only once the link has stopped using it. A one-sector read
+  // held at the drive keeps each other page, so that the returned page is the only one free.
+  task automatic page_return_during_use();
+    int unsigned sqes;
+    int unsigned target;
+    int unsigned checked;
+    note($sformatf("page returns beside the lent page: holding %0d one-sector reads", NUM_PAGES - 1));
     u_drive.hold_new = 1;
     sqes = u_drive.sqes;
     target = u_host.completed + NUM_PAGES - 1;
@@ -2807,9 +2923,14 @@ module snb_tb;
     u_drive.hold_new = 0;
     apb_reset_beside_lent_page(0, 0);
     apb_reset_beside_lent_page(1, NUM_PAGES);
+    checked = 0;
+    lend_clear_beside_lent_page(0, NUM_PAGES + 1, 8'hB4, checked);
+    lend_clear_beside_lent_page(1, NUM_PAGES + 2, 8'hB5, checked);
+    note($sformatf("LEND 0 beside the lent page: %0d checks", checked));
+    check(checked > 0, "LEND 0 beside the lent page: nothing checked");
     u_drive.release_held();
-    wait_until_done(target, "held reads after the APB resets");
-    steps.check_free_pages(NUM_PAGES, "pages free after the APB resets beside the lent page");
+    wait_until_done(target, "held reads after the page returns");
+    steps.check_free_pages(NUM_PAGES, "pages free after the page returns beside the link");
   endtask
 
   task automatic test_reset_apb();
@@ -2839,8 +2960,8 @@ module snb_tb;
       traffic(2, 32, 1, SHORT_SECTORS, "traffic after the APB reset");
     end
 
-    // APB resets while the link uses the lent page
-    apb_reset_during_page_use();
+    // APB resets and LEND = 0 while the link uses the lent page
+    page_return_during_use();
 
     // a lent page goes back when the APB domain resets
     steps.lend_page();
