@@ -2095,6 +2095,7 @@ module snb_tb;
   // host's DWORD or follows it, and the other three DWORDs of the 16-byte word written must keep the host's values.
   task automatic page_writes_beside_host_data(int unsigned pass, int unsigned soft_pass);
     int lead;
+    int unsigned pause;
     int unsigned index;
     int unsigned writes;
     int unsigned software_kept;
@@ -2107,12 +2108,25 @@ module snb_tb;
     host_page_frame(pass, CHUNK_DWORDS);
     wait_host_frame_start("page writes beside a host Data FIS");
 
-    // Sweep the write's lead on the host over the receive path's latency
+    // Sweep the write's lead on the host over the receive path's latency, and aim every other write at the 16-byte
+    // word that the receiver writes next. The aimed data write waits two APB cycles, so each pair of writes spans 39
+    // DWORDs and the aimed write's phase against the receiver's word writes steps on each time. Some aimed writes then
+    // meet the receiver's write of their own word in the cycle they would write it back.
     writes = 0;
     while (u_host.sending_payload() >= 0) begin
-      lead = int'(writes % 24) - 4;
+      if (writes % 2 == 0) begin
+        lead = int'((writes / 2) % 24) - 4;
+        pause = 0;
+      end else begin
+        lead = 11 + int'((writes / 2) % 4);
+        pause = 2;
+      end
       index = unsigned'(u_host.sending_payload() + lead) % CHUNK_DWORDS;
       steps.apb_write(REG_MBX_PAGE_ADDR, index);
+
+      // post on a falling edge, so that the data write starts exactly pause cycles late
+      repeat (pause + 1)
+        @(negedge clk_apb);
       steps.apb_write(REG_MBX_PAGE_DATA, page_value(soft_pass, index));
       written[index] = 1;
       writes++;
