@@ -20,9 +20,10 @@ eleven runs of the sign-off bench check. ``make huge`` runs the testbench's
 allows, and ``make signoff`` runs it among the project checks. The testbench
 results are those of the sign-off bench check and of ``make huge`` in the
 ``make signoff`` run that the README names under Status. The layout results
-are those of runs 13 and 14 in the runs table, and the whole sign-off of run
-32 confirmed them on the current layout. The Murphi runs are
-those of ``make model`` listed in Protocol model checking, section Results.
+are those of the runs that each row names (see the runs table), and the same
+``make signoff`` run passed the sign-off checks that they name on the current
+layout. The Murphi runs are those of ``make model`` listed in Protocol model
+checking, section Results.
 The cases that the models found are in the Masonry-SNB specification,
 section Model checking.
 
@@ -81,8 +82,7 @@ section Model checking.
        still read 600.
      - A second page per tag while pages are free. The figure counts payload
        over the whole busy window, against a goal of 585 MB/s.
-     - test=workload (``FIGURE link_mbps``): 588.3 MB/s in the sign-off
-       bench check of commit caa35d1
+     - test=workload (``FIGURE link_mbps``): 590.9 MB/s, passing
    * - R6
      - serious
      - With ``rst_core_n`` asserted, synchronously reset ready flops still
