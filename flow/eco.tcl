@@ -84,10 +84,12 @@ foreach inst $banned {
   puts "eco: [$inst getName] $master -> [$legal getName]"
 }
 
-# Note every cell and its master before the repair
+# Note every cell, its master, orientation and origin before the repair
 set masters_before [dict create]
+set origins_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set origins_before [$inst getName] [list [$inst getOrient] {*}[$inst getOrigin]]
 }
 
 # Open an incremental route and take the fill out
@@ -103,29 +105,93 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_remap -skip_cell_moves -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(HOLD_TOOL_ARGS) -verbose
 
-# Find the cells that the repair added or resized
+# Legalize the cells that a repair added or resized, and take back a resize
+# that cannot stay on its frozen origin; returns the cells taken back
+proc place_repairs {} {
+  global block db changed masters_before origins_before
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      dict set changed $name 1
+    }
+  }
+
+  # Put resized cells back on their frozen origin and orientation
+  # The resizer moves or turns a cell that grows, and the frozen placement must hold.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lassign [dict get $origins_before $name] orient x y
+      $inst setOrient $orient
+      $inst setOrigin $x $y
+    }
+  }
+
+  # Legalize only the changed cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Take back a resize that the legalizer moved
+  set reverted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]
+        && [list [$inst getOrient] {*}[$inst getOrigin]] ne [dict get $origins_before $name]} {
+      lassign [dict get $origins_before $name] orient x y
+      $inst swapMaster [$db findMaster [dict get $masters_before $name]]
+      $inst setOrient $orient
+      $inst setOrigin $x $y
+      lappend reverted $inst
+    }
+  }
+  return $reverted
+}
+
+set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $padding -right $padding
+set reverted [place_repairs]
+puts "eco: [dict size $changed] cells swapped, resized or added"
+puts "eco: [llength $reverted] resized cells taken back to keep the frozen placement"
+puts $summary "reverted_cells [llength $reverted]"
+
+# Repair hold again with the cells taken back held at their frozen size
+# Each round can resize other cells that then do not fit, so it runs until
+# none is taken back, at most four rounds.
+set held {}
+set round 1
+while {[llength $reverted] > 0 && $round < 5} {
+  foreach inst $reverted {
+    lappend held [get_cells [$inst getName]]
+  }
+  set_dont_touch $held
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves {*}$::env(HOLD_TOOL_ARGS) -verbose
+  set reverted [place_repairs]
+  incr round
+  puts "eco: hold repair round $round took back [llength $reverted] resized cells"
+}
+if {[llength $held] > 0} {
+  unset_dont_touch $held
+}
+if {[llength $reverted] > 0} {
+  puts "eco: hold is left under the margin at the ends of [llength $reverted] cells"
+}
+set differ 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
+    incr differ
   }
 }
-puts "eco: [dict size $changed] cells swapped, resized or added"
-
-# Legalize only the changed cells
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -global -left $padding -right $padding
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+puts "eco: $differ cells resized or added by the repair"
 check_placement -verbose
 
 # Take the wires off every net of a changed cell
