@@ -69,6 +69,13 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 49   be14ea0 mutant draws   --        --         --        --       --    --
 50   caaa06a mutant draws   --        --         --        --       --    --
 51   caaa06a final          +102.2    0          +10.1     4        0     59,127 (56.7%)
+52   5c87005 final          +102.2    0          +10.1     4        0     59,127 (56.7%)
+53   f396f2e bench, mutants --        --         --        --       --    --
+54   7c9ddc3 final          +97.7     0          +10.1     31       0     59,127 (56.7%)
+55   02a050f final          +97.7     0          +10.1     31       0     59,127 (56.7%)
+56   2ee0026 mutant draws   --        --         --        --       --    --
+57   f396f2e drc draws      --        --         --        --       0     --
+58   02a050f bench          --        --         --        --       --    --
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -226,6 +233,25 @@ is ``make signoff`` at caaa06a in run 47's clone, whose flow stages were up
 to date, so it rebuilt no layout and ran every sign-off check and project
 check again.
 
+Run 52 is ``make signoff`` of commit 5c87005 in a clean clone on a new host,
+with sign-off 1.6d, before the RTL mends of commit 3839540. It rebuilt run
+47's layout (the same final figures) and gave SIGNOFF PASS for the frozen
+block, and its project checks and hand-off check passed. It was stopped in
+the kit-update ECO's stage to free the host, so its ECO was not signed off.
+Run 53 is ``signoff run --only lock,design,bench,coverage,mutants`` at commit
+f396f2e, the mended RTL with the bench checks of the five defects. Run 54 is
+the layout built from the mended RTL (commit 7c9ddc3, whose RTL, constraints
+and flow equal those of f396f2e) with ``make final`` in a clean clone, and
+``make signoff`` at f396f2e on it, which failed the record check at both
+levels and the ECO's frozen check. Run 55 is ``make signoff`` on the same
+layout at commit 02a050f, whose ECO keeps resized cells in place, with
+``SIGNOFF_ARGS=--record`` and ``ECO_SIGNOFF_ARGS=--record``. Run 56 draws other mutants (``--seed 1`` and
+``--seed 2``) at commit 2ee0026, whose RTL and bench equal 02a050f's. Run 57 is
+``signoff run --only drc --seed N`` on run 54's GDS for other draws of the
+deck's windows. Run 58 is ``signoff run --only lock,design,bench`` at commit
+02a050f with nothing else running on the host, to time the bench alone. The
+record of runs 52 to 58 is ``25_lent_page_and_completion_mends.rst``.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -295,3 +321,7 @@ Records:
 * ``24_mutant_review_draws.rst``: runs 49 and 50, two other draws of mutants,
   which catch 23 and 24 of 30 over all modules, their survivors, and two
   better checks.
+* ``25_lent_page_and_completion_mends.rst``: runs 52 to 58, five RTL defects
+  shown at the ports and their mends, the bench checks that fail on the RTL
+  before them, the layout built again from the mended RTL, and the whole
+  sign-off.

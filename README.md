@@ -4,131 +4,91 @@ Masonry-SNB is the whole SATA front end of an SSD controller: a SATA-to-NVMe bri
 terminates native command queuing on one SATA port and shows the drive's NVMe command
 processor a host-memory image (submission ring, PRP lists, staging pages and completion
 ring) behind one AXI4 slave port. It is implemented flat on ASAP7 at 900 MHz, with 12
-staging pages of 4 KB, 20 SRAM macros in all, and about 59,200 standard cells after
+staging pages of 4 KB, 20 SRAM macros in all, and about 59,400 standard cells after
 synthesis.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of run 43 (commit a876347, the layout of runs 45 and 47; 301.9 x 203.0 um die): the
-staging macros in the middle with the crossbar trunk between their rows, the link side on the
-west edge, the AXI port and doorbell on the east edge between the ring macros, APB and test on
-the north edge.
+The routed layout of run 54 (built from commit 7c9ddc3, whose RTL, constraints and flow are
+those of 02a050f; 301.9 x 203.0 um die): the staging macros in the middle with the crossbar trunk
+between their rows, the link side on the west edge, the AXI port and doorbell on the east edge
+between the ring macros, APB and test on the north edge.
 
 ## Status
 
-The frozen block is **signed off**: `make signoff` at commit caaa06a (run 51 in `runs/runs.rst`)
-gave `SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`, and every project check and the hand-off check passed. `signoff/pending` is empty.
-Antenna is not applicable because the kit has no antenna rules. In the same run the kit-update
-ECO gave `SIGNOFF PASS masonry_snb_eco: 30 passed` with the updated kit (its frozen table shows
-no change to ports, pins, pin order, outline, logic, clock tree or the placement of the frozen
-cells), its own scan, Vt and floorplan checks and its hand-off check passed, and `make eco-test`
-saw all 93 banned cells that it seeds swapped. Run 51 ran in the clone of run 47, whose flow
-stages were up to date, so it rebuilt no layout and took 62 minutes. Run 47 had built that
-layout from an empty build folder in a clean checkout of commit be14ea0, which differs from
-caaa06a only in the testbench and the interface document, and gave SIGNOFF PASS for both as well
-(79 minutes); its final DEF is the same file as in runs 43 and 45. The continuous integration
-script (`.ci/run`, which runs `make ci`) passed at commit caaa06a in 9 minutes, with an empty
-HOME. The commits after it change only the run records and this README.
-
-Since run 39 the buffer of each output port drives that port alone (commit 09ecc03,
-`runs/21_port_buffers.rst`). The buffers that the clock tree stage put on `scan_out[0]`, `[1]`
-and `[6]` had also driven the functional loads of their chain's last flop, so a load on those
-ports at the chip top slowed paths inside the block. That was what had set the slow timing
-model's minimum period of `clk_core` at 1033.8 ps against 923.4 ps in the block's own timing;
-the models now equal the block's own figures at both corners (1008.8 and 570.5 ps). The
-floorplan check holds the routed layout to this rule and failed on run 35's layout (commit
-9987e65). The tree stage's setup repair then took another course, and the worst setup at SS fell
-from +202.1 to +116.7 ps, on the scheduler's page state logic, which run 35's repair had rebuilt
-while mending other ends of the scheduler. At the updated kit the ECO then mended one net, the
-core reset's path to its synchronizer, with two cells.
-
-Since run 47 the interface bounds the CQ window's read data rate too, at 6 core cycles from beat
-n to beat n + 3 (5 unless the block is taking CQEs that were written ahead of its head slot), and
-the testbench checks it on every CQ burst (commit be14ea0, `runs/23_cq_read_rate.rst`). The
-completions run writes CQEs out of slot order while the drive reads the whole CQ window, which
-also raised coverage to 99.28% of lines and 97.03% of branches.
-
-Since run 50 the testbench also holds PSLVERR low in every APB cycle without PREADY, and checks
-that a COMMIT write with bit 0 clear commits nothing, both now stated in the interface document
-(commit caaa06a). Two mutants of another draw had changed exactly these and passed every run
-(`runs/24_mutant_review_draws.rst`).
-
-Since run 36 the testbench also checks the AXI read data rate with `s_axi_rready` held high and
-the submission latency of a lone queued command, as the interface document now states them
-(commits 3100a90 and ff63231). Two of the six mutants that survived run 36 changed only these
-timings, and both are now caught (28 of 30). Of the four survivors left, three changed no output
-in any run and, by the reasoning in `runs/20_mutant_survivors.rst`, cannot change one from reset,
-though sign-off's proof did not decide them. The fourth changes only data that the interface
-leaves unspecified.
-
-Since run 35 the flow repairs hold at every end once more on the routed and extracted layout, in
-the functional and then in the shift mode, to 3 ps beyond the 10 ps uncertainty (10 ps since run
-43), and the inputs to 10 ps as before, timed without a driving cell (commits 57178d7 and 4bc729c,
-`runs/19_routed_hold.rst`). The repairs before routing now use margins of 10 and 5 ps instead of
-25 and 15 ps, and pad only the ends under their margin. The layout holds 3,900 hold buffers
-instead of 12,050, and 74,104 cells instead of 82,254 (74,173 since run 39). The worst hold at
-sign-off was +2.4 ps at FF in both modes in run 38, on a scan input between flops, against +11.0
-ps in run 32, and +2.6 ps in run 41.
-
-Since run 43 every end of the routed layout is repaired to 10 ps beyond the hold uncertainty, the
-margin that the inputs already had (commit a876347, `runs/22_route_hold_margin.rst`), because
-flat timing at a chip top can read hold inside a block a few picoseconds worse than the block
-alone. On run 41's layout this added 1,322 cells (75,395 in all) and left setup as it was. The
-worst hold at sign-off rose from +2.6 to +7.3 ps at FF in both modes, again on a scan input
-between flops. The flow's own timing reads +10.1 ps as its worst hold and +11.2 ps on that end,
-where sign-off's clock reaches the capturing flop 4.3 ps later. At the updated kit the ECO
-repairs to the same margin, and now changes 18 cells.
+The frozen block is **signed off**: `make signoff` at commit 02a050f (run 55 in `runs/runs.rst`)
+gave `SIGNOFF PASS masonry_snb: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`, and every project check, the 65,536-sector run (`make huge`) and the hand-off check
+passed. `signoff/pending` is empty. Antenna is not applicable because the kit has no antenna
+rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record` with the updated kit (its frozen table shows no change to ports, pins, pin order, outline, logic,
+clock tree or the placement of the frozen cells), its own scan, Vt and floorplan checks and its
+hand-off check passed, and `make eco-test` saw all 86 banned cells that it seeds swapped.
+The record check is not applicable in run 55 because that run renewed sign-off's recorded
+figures (`--record`, committed in `runs/signoff.csv` at 2119515) and so compared none. They had to
+be renewed because the RTL change moved them: run 54, the same layout and checks at commit f396f2e,
+failed the record check at both levels, on 51,108 excepted endpoints against the 51,032
+recorded for the earlier layout. Its ECO sign-off also failed the frozen check, because the
+ECO's hold repair had grown two hold buffers and the resizer had moved each by one site. The
+ECO now keeps every resized cell on its frozen origin and orientation, takes back a resize that
+does not fit there and repairs hold again around it (commit 02a050f). The continuous integration script (`.ci/run`, which runs `make ci`) passed at
+commit 02a050f in 19 minutes, with an empty HOME, beside the sign-off run. The commits after 02a050f change only the run
+records and this README.
 
 **RTL freeze.** The RTL was frozen at commit dcb2f23, and the freeze was declared at commit
-ab30f1d. It has changed four times since, each with a reason from a review, a failing test or a
-report: ed1b6fb and 936c10c fix review findings R25 and R26, which the bench checks of 0b92518
-showed failing, 5884854 lets the link fill first the chunk that a waiting drive address needs,
-because the workload measured 584.0 MB/s without it (`runs/15_page_limit_and_margin.rst`), and
-a1b1c3a registers the page flags of the scheduler's ownership decision a cycle early, because
-the placement report gave -105.0 ps on that decision against the placed target of -55 ps
-(`runs/16_decision_flags.rst`). The last change keeps the decision the same in every cycle, and
-assertions in the scheduler check it in every bench run. The RTL now stands at a1b1c3a, and any
-later change needs such a reason too. The outline was fixed at RTL freeze, from 52% of the
-frozen netlist's cell and macro area: a die of 301.86 x 203.04 um (61,289.7 um2) and a core of
-297.54 x 198.72 um (59,127.1 um2). The floorplan settings hold it, so the RTL changes since have
-moved no edge, macro or pin.
+ab30f1d. Each later change has a reason from a review, a failing test or a report, given in
+its commit message and run record: ed1b6fb and 936c10c fix review findings R25 and R26,
+5884854 lets the link fill first the chunk that a waiting drive address needs (workload
+throughput, `runs/15_page_limit_and_margin.rst`), a1b1c3a registers the page flags of the
+scheduler's ownership decision a cycle early (a placement miss, `runs/16_decision_flags.rst`),
+and 3839540 mends five defects shown at the ports: software page accesses that collided with
+the link's, a lent page returned while the link still used it, CQEs acted on for a tag or
+flush with nothing at the drive, a strobe-clear beat that could stall the AXI port, and a
+mailbox host Data FIS with `link_rx_err` reported as good
+(`runs/25_lent_page_and_completion_mends.rst`). Each of the five has a bench check that fails
+on the RTL before 3839540. The outline was fixed at RTL freeze, from 52% of the frozen
+netlist's cell and macro area: a die of 301.86 x 203.04 um (61,289.7 um2) and a core of 297.54
+x 198.72 um (59,127.1 um2). The floorplan settings hold it, so no RTL change has moved an edge,
+macro or pin. The kit-update ECO is the script `flow/eco.tcl`, which repairs whichever frozen
+layout `make` builds and holds nothing of one layout, so no ECO script or metal patch of an
+earlier layout is left in the tree.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +116.7 ps (SS), hold +7.3 ps (FF) | sign-off slack, run 51 | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 51 | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +476.4 ps, hold +7.3 ps (FF, a scan input between flops) | sign-off slack, run 51 | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 20.0 ps | sign-off sdc and clocks, run 51 | met |
-| Clock slew at typical | 60 ps | 39.8 ps | sign-off clocks, run 51 | met |
-| Clock skew, insertion (clk_core) | bounded | skew 34.6 ps; insertion 295 ps (SS), 186 ps (FF) | sign-off clocks, run 51; `build/flow/final/clocks.txt` | met |
-| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.3% placed, 56.7% after the tree, repair and fill | floorplan step and `make check-floorplan`, runs 21 and 51 | met |
-| SLVT share of instances | at most 35% | 2.0% (1,543 of 75,395) | `make vt-mix` on the final netlist, run 51 | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 51 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 51 | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 51 | met |
-| Size | at most 96,000 cells (twice the planned 48,000) | 59,246 cells after synthesis | sign-off size, run 51 | met |
-| Placed setup at SS before the tree | WNS no worse than -55 ps | -38.3 ps on one endpoint (TNS -38.3 ps); -105.0 ps in runs 22 to 25 | `make place`, run 26 | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 18 of 20 (90%) in the locked draw; survivors traced in `runs/20_mutant_survivors.rst`. Two other draws catch only 23 and 24 of 30 (76.7% and 80%), and 16 of 20 each (`runs/24_mutant_review_draws.rst`) | sign-off mutants, run 51; other draws, run 50 | met in the locked draw; other draws below the bar (open) |
-| Coverage | 90% of lines and branches | 99.28% lines, 97.13% branches | sign-off coverage, run 51 | met |
-| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 51 | met |
-| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows: 131 of 651 in each run, and seven other draws of 131 on run 47's GDS passed in run 48) | sign-off drc, lvs, routing, runs 51 and 48 | met |
-| Hand-off views, frozen and ECO | GDS, LEF, Liberty, netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 51 | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the new kit the ECO mended one net's transition with one added and one resized buffer, and 12 ends under its 10 ps hold margin with 13 hold buffers and 3 resized cells; setup +108.1 ps, hold +7.0 ps at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 51 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +104.4 ps (SS), hold +7.6 ps (FF) | sign-off slack, run 55 | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 55 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +474.0 ps, hold +7.6 ps (FF) | sign-off slack, run 55 | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 12.3 ps | sign-off sdc and clocks, run 55 | met |
+| Clock slew at typical | 60 ps | 38.1 ps | sign-off clocks, run 55 | met |
+| Clock skew, insertion (clk_core) | bounded | skew 30.1 ps; insertion 293 ps (SS), 184 ps (FF) | sign-off clocks, run 55 | met |
+| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.5% placed, 56.7% after the tree, repair and fill | floorplan step and sign-off placement, runs 21 and 55 | met |
+| SLVT share of instances | at most 35% | 1.3% (957 of 75,524) | `make vt-mix` on the final netlist, run 55 | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.1 mV) VDD, 2.36% VSS | sign-off ir, run 55 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 55 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 55 | met |
+| Size | at most 96,000 cells (twice the planned 48,000) | 59,353 cells after synthesis | sign-off size, run 55 | met |
+| Placed setup at SS before the tree | WNS no worse than -55 ps | no failing endpoint (WNS 0) | `make place`, run 54 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%) in the locked draw. Two other draws catch only 23 and 24 of 30 (76.7% and 80%), and 16 of 20 each | sign-off mutants, run 55; other draws, run 56 | met in the locked draw; other draws below the bar (open) |
+| Coverage | 90% of lines and branches | 99.29% lines, 97.26% branches | sign-off coverage, run 55 | met |
+| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 55 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows: 131 of 651 in run 55, and four other draws of 131 on the same GDS passed in run 57) | sign-off drc, lvs, routing, runs 55 and 57 | met |
+| Hand-off views, frozen and ECO | GDS, LEF, Liberty (each corner written in a run of its own), netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 55 | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the updated kit the ECO lifted the flow's worst fast-corner hold from +8.5 to +10.1 ps (its 10 ps margin) with 16 added hold buffers and 6 resized cells, each on its frozen site, after taking back 3 resizes that did not fit there; setup +97.5 ps (SS), hold +7.5 ps (FF) at sign-off with the updated kit; SIGNOFF PASS, 29 checks | `signoff/masonry_snb_eco.toml`, run 55 | met |
 
-Figures of runs 1 to 51 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 58 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
-- The bench's eleven runs took 19.9 s in run 51's sign-off (19.7 s in its ECO sign-off, whose
-  first nine minutes shared the host with the continuous integration script), 28.4 s in run 47's (24.3 s), 30.3 s
-  in run 45's (32.4 s in its ECO sign-off), 30.1 s in run 41's (35.7 s in its ECO sign-off),
-  33.5 s in run 38's and 29.8 s in run 36's (40 s is asked for). In run 38 the bench check
-  shared the host with a separate gate-level simulation. Run alternately on a loaded host, the
-  old and the new bench had averaged 33.6 s and 29.4 s, so the host's load moves the figure by
-  several seconds. The design's own evaluation takes about four fifths of the simulator's
-  instructions, the scheduler about half of that, so the bench cannot gain much more.
+- No sign-off run has yet compared its figures with those recorded at commit 2119515, so the
+  record check of the current layout has not passed.
+- The bench's eleven runs take about 30 s alone on the host (29.8 s in run 58), but took
+  44.2 s in run 55's sign-off of the frozen block, which ran beside the continuous integration
+  script and DRC draws, and 34.0 s in its ECO sign-off, against 40 s asked for: the host's
+  load moves the figure by more than 10 s. The checks of the five mended defects added 195 us
+  of simulated time to the eleven runs (2,696 to 2,891 us), about 7%.
+- `make huge`, the only run of a 65,536-sector command, takes about 12 minutes and runs in
+  `make signoff` only, not in the continuous integration script.
 - The read data rate and submission latency checks hold the design to the exact figures of the
   interface document, which it meets with no cycle to spare, so any change of one cycle in those
   paths fails the bench until the document changes with it. The submission figure counts two
@@ -136,34 +96,53 @@ Known weaknesses:
   CQ window's bound of 6 cycles rests on reasoning from the RTL and on two sets of 12 CQEs
   written out of slot order; other alignments of the block's ring reads against the drive's
   reads have not been searched.
-- Two other draws of mutants (`signoff run --only mutants --seed 1` and `--seed 2`) caught only
-  23 of 30 over all modules (76.7%, under the 85% bar) on the bench of run 47 (run 49), so the
-  locked draw's 93.3% overstates the bench. Of their 24 survivors, 18 changed no output in any
-  run and 6 changed the outputs unseen. Two of those six now meet new checks, PSLVERR low
-  without PREADY and a COMMIT write of 0 committing nothing (commit caaa06a), and the draws
-  catch 23 and 24 of 30, still under the bar, and 16 of 20 each in control logic (run 50).
-  The other 22 survivors are listed in `runs/24_mutant_review_draws.rst` and have no better
-  test yet.
-- In the locked draw four mutants survive (28 of 30 caught). Mutants 8, 97 and 108 gave the same
-  outputs as the design in every cycle of nineteen runs and are equivalent from reset by the
-  reasoning in `runs/20_mutant_survivors.rst`, but sign-off's proof did not decide them: their
-  proof logs are empty, each proof runs under a limit of 20 s of processor time, and the
-  configuration's `patience` setting did not raise that limit (run 46, at patience 10). Mutant
-  18 changes only the upper half of SQ slot 0 after a core reset, which the interface leaves
-  unspecified.
-- The committed workload (40 commands, drawn from the seed ahead of the run) measures 590.9 MB/s
-  (run 32). Over seeds 1 to 6 with 40, 120 and 200 commands, on the bench and RTL of run 32,
-  every run passed and the lowest figures were 590.2, 588.6 and 586.7 MB/s (200 commands, seed
-  2), so the margin over the 585 MB/s goal is small for some command mixes.
-- The worst setup at sign-off, +116.7 ps at SS (runs 41, 45, 47 and 51), depends on how the tree stage's
-  setup repair happens to rebuild the scheduler's page state logic: run 35's repair had left the
-  same path at +211.5 ps. Any change before that stage can move this figure by tens of
-  picoseconds.
-- The worst hold at sign-off is +7.3 ps at FF in both modes (runs 45, 47 and 51), on a scan input between
-  flops, where the flow's own timing reads +11.2 ps: the two timings' clock tree delays differ by
-  a few picoseconds on that end. The routed layout is repaired to 10 ps beyond the uncertainty in
-  the flow's timing, so sign-off keeps less than that, and a chip top's flat timing that reads
-  more than 7.3 ps worse than sign-off would show a hold miss inside the block.
+- Two other draws of mutants (`signoff run --only mutants --seed 1` and `--seed 2`) catch only
+  23 and 24 of 30 over all modules (76.7% and 80%, under the 85% bar), and 16 of 20 each in
+  control logic, on the RTL and bench of commit 2ee0026 (run 56), so the locked draw's 96.7%
+  overstates the bench. Their 21 survivors make the same changes as the survivors of the
+  same draws on the RTL before the mends, listed with first readings in
+  `runs/24_mutant_review_draws.rst` (less seed 2's mutants 7 and 100, caught since commit
+  caaa06a), some under new numbers, and have no better test yet.
+- In the locked draw one mutant survives over all modules and two in control logic. Mutants 97
+  and 108 gave the same outputs as the design in every cycle of nineteen runs and are
+  equivalent from reset by the reasoning in `runs/20_mutant_survivors.rst`, but sign-off's proof
+  did not decide them under its limit of 20 s of processor time a proof. Mutant 18 changes only
+  the upper half of SQ slot 0 after a core reset, which the interface leaves unspecified.
+  Sign-off now proves mutant 8, another survivor of that record, equivalent.
+- The checks of software page accesses beside the link's rely on single-cycle collisions that
+  the bench's fixed clock periods produce: the re-read of a word that the receiver writes in the
+  page write's own cycle is taken 6 times in the mailbox run, seen only in coverage, and
+  another clock period or receive latency could lose it. After LEND is written 0 during a host
+  Data FIS into the lent page, RX_DATA and MBX_RX are left unchecked, since the interface does
+  not state them. A CQE repeated right after the tag's own CQE, a repeated CQE of a read, and
+  stray CQEs with a non-zero status have no check.
+- A data-window beat with a strobe clear is not written, and its chunk still goes to the host
+  with that beat's 16 bytes holding whatever the page held before, which can be another
+  command's data or software's mailbox data. The interface leaves those bytes unspecified,
+  and the drive's error CQE fails the command.
+- Found by reading the RTL while the documents were corrected, and not changed: a receiver that
+  loses a host frame to a link reset or abort keeps its partly filled 16-byte word, so a later
+  mailbox host Data FIS of 1 to 3 DWORDs could leave stale bytes, not zeros, after its end; a
+  FLUSH or GO request still on its way to the core when a core reset comes is carried out after
+  the reset, although FLUSH_BUSY or GO has already cleared; a core reset while a status transfer
+  to the APB side waits can change that transfer's data just before the APB side takes it, and
+  the core sends the whole status again right after its reset; a GO write that is ignored
+  because the mailbox is busy still reloads the transmit registers; and GO with DATA while no
+  page is lent reads a page that the block no longer lends. None of these has a test.
+- The committed workload (40 commands, drawn from the seed ahead of the run) measures 590.9
+  MB/s. Over seeds 1 to 6 with 40, 120 and 200 commands, on the bench
+  and RTL of commit 2ee0026, every run passed and the lowest figures were 590.2, 588.6 and
+  586.7 MB/s (200 commands, seed 2), so the margin over the 585 MB/s goal is small for some
+  command mixes.
+- The worst setup at sign-off, +104.4 ps at SS, on the scheduler's page request count
+  (`u_sched.grant_bytes` to `u_sched.pg_req_left`), depends on how the tree stage's setup
+  repair happens to rebuild the scheduler's logic: on the earlier RTL it read +116.7 ps on the
+  page state logic. Any change before that stage can move this figure by tens of picoseconds.
+- The worst hold at sign-off is +7.6 ps at FF in both modes, from the SQ entry register to the
+  SQ macro's write data, a path that rests on the macro's typical-only timing. The routed layout
+  is repaired to 10 ps beyond the uncertainty in the flow's timing, so sign-off keeps less than
+  that, and a chip top's flat timing that reads more than 7.6 ps worse than sign-off would show a
+  hold miss inside the block.
 - The SRAM macros have typical-only timing and no power model, so every figure that rests on
   them is an estimate, and their GDS cells are empty.
 
@@ -185,10 +164,11 @@ latency, unknown outputs after reset, scan shift and Vt mix.
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap and stitch, placement |
 | `make final` | clock tree, repair, global and detailed route, the hold repair of the routed layout in each mode, extraction, GDS and final DEF |
-| `make signoff` | `make final`, the whole sign-off run, then `make checks` and the floorplan check on the final netlist and layout |
+| `make signoff` | `make final`, the whole sign-off run, then `make checks` and the floorplan check on the final netlist and layout, the hand-off views, the kit-update ECO with its sign-off and hand-off views, and `make eco-test` |
 | `make handoff` | the hand-off views under `build/handoff/`, checked by `make check-handoff` |
 | `make kit`, `make eco`, `make eco-signoff` | the updated kit copy, the kit-update ECO on the frozen layout, and its sign-off |
-| `make checks` | latency, four-state reset check, scan shift simulation, Vt mix |
+| `make checks` | latency, four-state reset check, scan shift simulation, Vt mix, and `make huge` |
+| `make huge` | the bench's 65,536-sector write (512 parts) in Verilator, about 12 minutes; not in `make ci` |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
 | `make picture`, `make picture-routed` | the layout pictures in `doc/` |
 
