@@ -199,6 +199,17 @@ it, and that checkout was lost before they were committed. The rows committed
 at 2119515 are the figures of run 55's two sign-off reports, printed with six
 significant digits as ``--record`` prints them.
 
+Run 59 is ``make signoff`` at commit 13dd58e, which holds those rows, in a
+build whose layout stages were up to date, so it rebuilt no layout and ran
+every sign-off check, project check, hand-off check and the ECO again. The
+frozen block gave SIGNOFF PASS with 29 checks passed and the ECO SIGNOFF PASS
+with 30, the record check passing at both levels; frozen, antenna, rebuilt,
+levels and faults were not applicable (frozen only for the frozen block). Its
+figures equal run 55's, the ECO made the same 22 changes, ``make eco-test``
+swapped all 86 seeded banned cells, and the bench took 34.5 s in the frozen
+sign-off and 33.1 s in the ECO's, with the continuous integration script
+running beside the first. That script passed at 13dd58e in 15 minutes.
+
 Not checked
 -----------
 

@@ -76,6 +76,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 56   2ee0026 mutant draws   --        --         --        --       --    --
 57   f396f2e drc draws      --        --         --        --       0     --
 58   02a050f bench          --        --         --        --       --    --
+59   13dd58e final          +97.7     0          +10.1     31       0     59,127 (56.7%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -249,8 +250,9 @@ layout at commit 02a050f, whose ECO keeps resized cells in place, with
 ``--seed 2``) at commit 2ee0026, whose RTL and bench equal 02a050f's. Run 57 is
 ``signoff run --only drc --seed N`` on run 54's GDS for other draws of the
 deck's windows. Run 58 is ``signoff run --only lock,design,bench`` at commit
-02a050f with nothing else running on the host, to time the bench alone. The
-record of runs 52 to 58 is ``25_lent_page_and_completion_mends.rst``.
+02a050f with nothing else running on the host, to time the bench alone. Run
+59 is ``make signoff`` at commit 13dd58e, whose recorded figures are run 55's,
+on the same layout, without ``--record``. The record of runs 52 to 59 is ``25_lent_page_and_completion_mends.rst``.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
@@ -321,7 +323,7 @@ Records:
 * ``24_mutant_review_draws.rst``: runs 49 and 50, two other draws of mutants,
   which catch 23 and 24 of 30 over all modules, their survivors, and two
   better checks.
-* ``25_lent_page_and_completion_mends.rst``: runs 52 to 58, five RTL defects
+* ``25_lent_page_and_completion_mends.rst``: runs 52 to 59, five RTL defects
   shown at the ports and their mends, the bench checks that fail on the RTL
   before them, the layout built again from the mended RTL, and the whole
   sign-off.

@@ -16,24 +16,23 @@ between the ring macros, APB and test on the north edge.
 
 ## Status
 
-The frozen block is **signed off**: `make signoff` at commit 02a050f (run 55 in `runs/runs.rst`)
-gave `SIGNOFF PASS masonry_snb: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record`, and every project check, the 65,536-sector run (`make huge`) and the hand-off check
+The frozen block is **signed off**: `make signoff` at commit 13dd58e (run 59 in `runs/runs.rst`)
+gave `SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, and every project check, the 65,536-sector run (`make huge`) and the hand-off check
 passed. `signoff/pending` is empty. Antenna is not applicable because the kit has no antenna
-rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco: 29 passed; not
-applicable: antenna, rebuilt, levels, faults, record` with the updated kit (its frozen table shows no change to ports, pins, pin order, outline, logic,
-clock tree or the placement of the frozen cells), its own scan, Vt and floorplan checks and its
-hand-off check passed, and `make eco-test` saw all 86 banned cells that it seeds swapped.
-The record check is not applicable in run 55 because that run renewed sign-off's recorded
-figures (`--record`, committed in `runs/signoff.csv` at 2119515) and so compared none. They had to
-be renewed because the RTL change moved them: run 54, the same layout and checks at commit f396f2e,
-failed the record check at both levels, on 51,108 excepted endpoints against the 51,032
-recorded for the earlier layout. Its ECO sign-off also failed the frozen check, because the
-ECO's hold repair had grown two hold buffers and the resizer had moved each by one site. The
-ECO now keeps every resized cell on its frozen origin and orientation, takes back a resize that
-does not fit there and repairs hold again around it (commit 02a050f). The continuous integration script (`.ci/run`, which runs `make ci`) passed at
-commit 02a050f in 19 minutes, with an empty HOME, beside the sign-off run. The commits after 02a050f change only the run
-records and this README.
+rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco: 30 passed; not
+applicable: antenna, rebuilt, levels, faults` with the updated kit (its frozen table shows no
+change to ports, pins, pin order, outline, logic, clock tree or the placement of the frozen
+cells), its own scan, Vt and floorplan checks and its hand-off check passed, and `make eco-test`
+saw all 86 banned cells that it seeds swapped. Both record checks compared the run's figures
+with those in `runs/signoff.csv`, which run 55 (`make signoff --record` on the same layout at
+commit 02a050f, with the same verdicts less the record check) renewed after the RTL change of
+commit 3839540 had moved them: 51,108 excepted endpoints against 51,032 before, for example.
+The layout is that of run 54, built from the mended RTL. Its ECO keeps every resized cell on its
+frozen origin and orientation, takes back a resize that does not fit there and repairs hold
+again around it (commit 02a050f). The continuous integration script (`.ci/run`, which runs
+`make ci`) passed at commit 13dd58e in 15 minutes, with an empty HOME, beside the sign-off run.
+The commits after 02a050f change only the run records and this README.
 
 **RTL freeze.** The RTL was frozen at commit dcb2f23, and the freeze was declared at commit
 ab30f1d. Each later change has a reason from a review, a failing test or a report, given in
@@ -55,36 +54,34 @@ earlier layout is left in the tree.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +104.4 ps (SS), hold +7.6 ps (FF) | sign-off slack, run 55 | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 55 | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +474.0 ps, hold +7.6 ps (FF) | sign-off slack, run 55 | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 12.3 ps | sign-off sdc and clocks, run 55 | met |
-| Clock slew at typical | 60 ps | 38.1 ps | sign-off clocks, run 55 | met |
-| Clock skew, insertion (clk_core) | bounded | skew 30.1 ps; insertion 293 ps (SS), 184 ps (FF) | sign-off clocks, run 55 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +104.4 ps (SS), hold +7.6 ps (FF) | sign-off slack, run 59 | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 59 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +474.0 ps, hold +7.6 ps (FF) | sign-off slack, run 59 | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 12.3 ps | sign-off sdc and clocks, run 59 | met |
+| Clock slew at typical | 60 ps | 38.1 ps | sign-off clocks, run 59 | met |
+| Clock skew, insertion (clk_core) | bounded | skew 30.1 ps; insertion 293 ps (SS), 184 ps (FF) | sign-off clocks, run 59 | met |
 | Starting utilization | 52% | outline at 52% of the frozen netlist; 55.5% placed, 56.7% after the tree, repair and fill | floorplan step and sign-off placement, runs 21 and 55 | met |
-| SLVT share of instances | at most 35% | 1.3% (957 of 75,524) | `make vt-mix` on the final netlist, run 55 | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.1 mV) VDD, 2.36% VSS | sign-off ir, run 55 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 55 | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 55 | met |
-| Size | at most 96,000 cells (twice the planned 48,000) | 59,353 cells after synthesis | sign-off size, run 55 | met |
+| SLVT share of instances | at most 35% | 1.3% (957 of 75,524) | `make vt-mix` on the final netlist, run 59 | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.1 mV) VDD, 2.36% VSS | sign-off ir, run 59 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 59 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 59 | met |
+| Size | at most 96,000 cells (twice the planned 48,000) | 59,353 cells after synthesis | sign-off size, run 59 | met |
 | Placed setup at SS before the tree | WNS no worse than -55 ps | no failing endpoint (WNS 0) | `make place`, run 54 | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%) in the locked draw. Two other draws catch only 23 and 24 of 30 (76.7% and 80%), and 16 of 20 each | sign-off mutants, run 55; other draws, run 56 | met in the locked draw; other draws below the bar (open) |
-| Coverage | 90% of lines and branches | 99.29% lines, 97.26% branches | sign-off coverage, run 55 | met |
-| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 55 | met |
-| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows: 131 of 651 in run 55, and four other draws of 131 on the same GDS passed in run 57) | sign-off drc, lvs, routing, runs 55 and 57 | met |
-| Hand-off views, frozen and ECO | GDS, LEF, Liberty (each corner written in a run of its own), netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 55 | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the updated kit the ECO lifted the flow's worst fast-corner hold from +8.5 to +10.1 ps (its 10 ps margin) with 16 added hold buffers and 6 resized cells, each on its frozen site, after taking back 3 resizes that did not fit there; setup +97.5 ps (SS), hold +7.5 ps (FF) at sign-off with the updated kit; SIGNOFF PASS, 29 checks | `signoff/masonry_snb_eco.toml`, run 55 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%) in the locked draw. Two other draws catch only 23 and 24 of 30 (76.7% and 80%), and 16 of 20 each | sign-off mutants, run 59; other draws, run 56 | met in the locked draw; other draws below the bar (open) |
+| Coverage | 90% of lines and branches | 99.29% lines, 97.26% branches | sign-off coverage, run 59 | met |
+| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 59 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows: 131 of 651 in run 59, and four other draws of 131 on the same GDS passed in run 57) | sign-off drc, lvs, routing, runs 59 and 57 | met |
+| Hand-off views, frozen and ECO | GDS, LEF, Liberty (each corner written in a run of its own), netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 59 | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the updated kit the ECO lifted the flow's worst fast-corner hold from +8.5 to +10.1 ps (its 10 ps margin) with 16 added hold buffers and 6 resized cells, each on its frozen site, after taking back 3 resizes that did not fit there; setup +97.5 ps (SS), hold +7.5 ps (FF) at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 59 | met |
 
-Figures of runs 1 to 58 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 59 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
-- No sign-off run has yet compared its figures with those recorded at commit 2119515, so the
-  record check of the current layout has not passed.
 - The bench's eleven runs take about 30 s alone on the host (29.8 s in run 58), but took
-  44.2 s in run 55's sign-off of the frozen block, which ran beside the continuous integration
-  script and DRC draws, and 34.0 s in its ECO sign-off, against 40 s asked for: the host's
+  34.5 s in run 59's sign-off of the frozen block, beside the continuous integration script,
+  and 44.2 s in run 55's, beside that script and DRC draws, against 40 s asked for: the host's
   load moves the figure by more than 10 s. The checks of the five mended defects added 195 us
   of simulated time to the eleven runs (2,696 to 2,891 us), about 7%.
 - `make huge`, the only run of a 65,536-sector command, takes about 12 minutes and runs in
