@@ -232,7 +232,8 @@ module snb_apb_regs
           end
         end
 
-        // the core makes a page access
+        // the core makes a page access; a core reset drops the request (below) and the
+        // access ends with an error, as the reset takes the page back
         P_CORE: begin
           if (a_req && a_ack_sync) begin
             prdata <= a_err ? 32'd0 : a_rdata;
@@ -241,6 +242,11 @@ module snb_apb_regs
             if (!a_err) begin
               a_page_addr <= a_page_addr + 10'd1;
             end
+            p_state <= P_DONE;
+          end else if (!a_req || !core_up) begin
+            prdata <= 32'd0;
+            pready <= 1'b1;
+            pslverr <= 1'b1;
             p_state <= P_DONE;
           end
         end
@@ -323,6 +329,15 @@ module snb_apb_regs
           default: begin
           end
         endcase
+      end
+
+      // A core reset drops the operation on its way. The reset clears the core's
+      // synchronizer of a_req, so a request still held when the core leaves reset
+      // would be carried out again, or for the first time after GO or FLUSH_BUSY
+      // cleared. core_up falls within three APB cycles of the reset, and a_req a
+      // cycle later, before the shortest core reset ends.
+      if (!core_up) begin
+        a_req <= 1'b0;
       end
     end
   end

@@ -207,7 +207,9 @@ module snb_fis_rx
       case (state)
         IDLE: begin
           if (take && sof && !eof) begin
+            // a frame abandoned by a link reset or a closed data phase leaves lanes partly filled
             lane <= '0;
+            lanes <= '0;
             word <= '0;
             if (dword[7:0] == FIS_REG_H2D) begin
               header[0] <= dword;
