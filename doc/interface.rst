@@ -725,7 +725,10 @@ that started the earlier operation ends, or for up to 6 after the edge at which
 COMMIT turns busy for a configuration that the APB side sends by itself (see
 `Configuration`_), and longer if a core reset comes in between. An access to
 ``MBX_PAGE_DATA``, read or write, waits in the same way, and then until the
-core's page access ends. A register write takes effect at the edge that raises
+core's page access ends. A core reset drops an operation that is still on its
+way to the core, so it is not carried out after the reset, and an
+``MBX_PAGE_DATA`` access that waits for the core then ends with PSLVERR. A
+register write takes effect at the edge that raises
 PREADY. Because writes wait in this way, the core cannot take a configuration
 that is half old and half new. An address not in the register table gets
 PSLVERR, and so does an access to ``MBX_PAGE_DATA`` while no page is lent or
@@ -1266,7 +1269,7 @@ the two-flop synchronizers there see it, plus four cycles of that clock, so
 that each handshake it clears (a toggle's round trip or a FIFO pointer's
 synchronizer) has settled. The core and link resets each reach both the core
 and link domains, because each resets both halves of the core-link FIFOs. The
-core reset also reaches ``clk_apb``, where it needs only the three cycles.
+core reset also reaches ``clk_apb``, where it needs four cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1289,11 +1292,14 @@ core reset also reaches ``clk_apb``, where it needs only the three cycles.
      - 7 x 10 ns = 70 ns
 
 ``rst_core_n`` reaches ``clk_apb`` through the APB side's synchronizer of the
-core's reset, which holds the acknowledge of the status toggle at 0 (see the
-Masonry-SNB specification, section Resets). No handshake has to settle there,
-because after its reset the core sends nothing until its own synchronizer
-shows that acknowledge equal to its request. The synchronizer needs three APB
-cycles (30 ns), and 47 ns gives it at least four samples.
+core's reset, which holds the acknowledge of the status toggle at 0 and drops
+a request on its way to the core (see the Masonry-SNB specification, section
+Resets). The synchronizer shows the reset within three APB cycles (30 ns), and
+the request falls at the next APB edge, at most 40 ns after ``rst_core_n``
+falls. It is therefore low before the core's own synchronizer samples it again,
+no earlier than 47 ns after the fall. The status toggle needs no settling, because after
+its reset the core sends nothing until its own synchronizer shows that
+acknowledge equal to its request.
 
 The link clock is spread down only. Its period is not shorter than 6.667 ns,
 and the bound holds.

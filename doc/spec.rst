@@ -145,7 +145,11 @@ asynchronous reset. Four rules keep the domains consistent.
   and no running logic sees a pointer change asynchronously.
 * The APB-to-core handshake is four-phase, with request and acknowledge
   levels that are low when idle. A reset clears its side's level to idle and
-  therefore cannot start a transfer.
+  therefore cannot start a transfer. The core's reset also clears its
+  synchronizer of the request, so the APB side drops its request while it sees
+  the core in reset. An operation on its way when the core reset comes is then
+  neither carried out after the reset nor carried out twice, and an APB access
+  that waits for it still ends.
 * The core-to-APB channel is a toggle. The core sends by changing its request,
   and the APB side takes the data when it sees the request differ from its
   acknowledge, which it then sets equal. A reset sets its side's toggle to 0.
