@@ -127,6 +127,11 @@ module snb_host
   logic [31:0] captured[$];
   int unsigned captured_frames = 0;
 
+  // whole frames kept undecoded for the test, with the time of each last DWORD
+  bit keep_frames = 0;
+  logic [31:0] kept_first[$];
+  realtime kept_end[$];
+
   // received frame and answers
   bit resync = 0;
   logic [31:0] incoming[$];
@@ -860,6 +865,9 @@ module snb_host
               if (phase_remaining == 0)
                 phase_open = 0;
             end
+          end else if (keep_frames) begin
+            kept_first.push_back(incoming[0]);
+            kept_end.push_back($realtime);
           end else begin
             int tag_done;
             tag_done = receive_frame(incoming);

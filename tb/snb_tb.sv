@@ -327,10 +327,20 @@ module snb_tb;
       fail("APB: PSLVERR is high without PREADY");
   end
 
-  // A core reset clears the ring positions, so db_value stays zero from the reset to the first doorbell.
+  // A core reset clears the ring positions, so db_value stays zero from the reset to the first doorbell. A doorbell
+  // raised at the last core edge before a reset falls is cut before any edge samples it, so rises are counted apart.
   int unsigned core_edges_in_reset = 0;
   bit doorbell_since_reset = 1;
+  int unsigned doorbells_raised = 0;
+  int unsigned doorbells_counted = 0;
+  always @(posedge db_valid)
+    if (rst_core_n)
+      doorbells_raised++;
   always @(posedge clk_core) begin
+    if (doorbells_raised != doorbells_counted) begin
+      doorbells_counted = doorbells_raised;
+      doorbell_since_reset = 1;
+    end
     if (!rst_core_n) begin
       if ($realtime != core_reset_fall)
         core_edges_in_reset++;
@@ -2998,6 +3008,199 @@ module snb_tb;
     check_quiet("APB resets");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Core reset beside an APB request on its way to the core
+
+  localparam int REQUEST_GO = 0;
+  localparam int REQUEST_FLUSH = 1;
+  localparam int REQUEST_COMMIT = 2;
+  localparam int REQUEST_PAGE_READ = 3;
+  localparam int REQUEST_PAGE_WRITE = 4;
+  localparam logic [31:0] PIO_SETUP_WORDS[5] = '{32'hA8A3_965F, 32'h0000_0001, 32'h0000_0000, 32'h5000_0000, 32'h0000_0200};
+
+  // first core edge with a doorbell offered from doorbell_watch on, and last PREADY rise
+  realtime doorbell_watch = 0;
+  realtime doorbell_first = -1.0;
+  realtime pready_time = -1.0;
+  always @(posedge clk_core)
+    if (db_valid && $realtime >= doorbell_watch && doorbell_first < doorbell_watch)
+      doorbell_first = $realtime;
+  always @(posedge apb_pready)
+    pready_time = $realtime;
+
+  // outcome of a page access that may get PSLVERR
+  bit page_access_ended = 0;
+  bit page_access_slverr = 0;
+  bit page_access_lost = 0;
+  realtime page_access_time = 0;
+
+  function automatic string request_name(int request);
+    case (request)
+      REQUEST_GO: return "mailbox GO";
+      REQUEST_FLUSH: return "FLUSH";
+      REQUEST_COMMIT: return "COMMIT";
+      REQUEST_PAGE_READ: return "MBX_PAGE_DATA read";
+      default: return "MBX_PAGE_DATA write";
+    endcase
+  endfunction
+
+  task automatic page_access(bit write);
+    logic [31:0] data;
+    page_access_ended = 0;
+    u_apb.transfer(write, REG_MBX_PAGE_DATA, 32'h5A5A_0F0F, data, page_access_slverr, page_access_lost);
+    page_access_ended = 1;
+    page_access_time = $realtime;
+  endtask
+
+  // Start an APB request with the bus idle and assert the core reset for its minimum length, offset ns after the
+  // first edge of the access phase. A GO or FLUSH written then took effect at that edge, so it must be carried out
+  // whole before the reset or dropped by it (interface, APB registers and Resets).
+  task automatic request_then_core_reset(int request, real offset);
+    string what;
+    string outcome;
+    bases_t next;
+    realtime edge_time;
+    realtime rise_time;
+    int unsigned kept;
+    int unsigned sqes;
+    int unsigned flushes;
+    bit page;
+    bit sent_before;
+    bit flushed_before;
+    logic [31:0] allowed;
+    logic [31:0] pending;
+    logic [31:0] value;
+    page = request == REQUEST_PAGE_READ || request == REQUEST_PAGE_WRITE;
+    what = $sformatf("core reset %0.1f ns into a %s", offset, request_name(request));
+    note(what);
+    software_on = 0;
+    while (u_apb.busy)
+      @(posedge clk_apb);
+
+    // set up the request
+    if (request == REQUEST_COMMIT) begin
+      next = (bases_now.prp == BASES_A.prp) ? BASES_B : BASES_A;
+      steps.write_bases(next);
+    end
+    if (page)
+      steps.lend_page();
+    steps.apb_write(REG_IRQ_STATUS, 32'h7F);
+    u_host.keep_frames = 1;
+    kept = u_host.kept_first.size();
+    flushes = u_drive.flushes;
+
+    // post it and find the first edge of its access phase
+    case (request)
+      REQUEST_GO: u_apb.write_posted(REG_MBX_TX_CTRL, 32'h8000_0005);
+      REQUEST_FLUSH: u_apb.write_posted(REG_FLUSH, 32'h1);
+      REQUEST_COMMIT: u_apb.write_posted(REG_COMMIT, 32'h1);
+      default:
+        fork
+          page_access(request == REQUEST_PAGE_WRITE);
+        join_none
+    endcase
+    @(posedge apb_penable);
+    @(posedge clk_apb);
+    edge_time = $realtime;
+
+    // reset the core
+    #(offset);
+    sqes = u_drive.sqes;
+    flushed_before = u_drive.flushes != flushes;
+    steps.assert_resets(1, 0, 0, 47.0);
+    rise_time = $realtime;
+    doorbell_watch = rise_time;
+
+    // A write that waits for no earlier operation has one wait state, so it took effect at the edge the sweep counts from.
+    if (!page)
+      check(pready_time == edge_time, $sformatf("%s: PREADY rose at %0t, not at the first edge of the access phase (%0t)", what,
+                                                pready_time, edge_time));
+
+    // The page access must end, with PSLVERR or served, even though the core was reset while it waited.
+    if (page) begin
+      while (!page_access_ended)
+        @(posedge clk_apb);
+      check(!page_access_lost, $sformatf("%s: the access was lost", what));
+    end
+
+    // wait for the configuration and for the drive to settle
+    steps.wait_commit();
+    if (request == REQUEST_COMMIT) begin
+      bases_now = next;
+      model.set_config(next.sq, next.cq, next.prp, next.data, ctrl_now[1], ctrl_now[2]);
+    end
+    wait_drive_idle(what);
+    repeat (10)
+      @(posedge clk_apb);
+
+    // GO and FLUSH_BUSY clear, and no event but one for a request carried out before the reset
+    steps.apb_read(REG_MBX_TX_CTRL, value);
+    check(!value[31], $sformatf("%s: GO reads 1 after the reset (MBX_TX_CTRL %08h)", what, value));
+    steps.apb_read(REG_STATUS, value);
+    check(!value[ST_MBX_TX_BUSY] && !value[ST_FLUSH_BUSY], $sformatf("%s: STATUS %08h after the reset, busy", what, value));
+    steps.apb_read(REG_IRQ_STATUS, pending);
+
+    // no mailbox FIS after the reset
+    sent_before = 0;
+    for (int unsigned i = kept; i < u_host.kept_first.size(); i++) begin
+      if (u_host.kept_end[i] < core_reset_fall && u_host.kept_first[i] == PIO_SETUP_WORDS[0])
+        sent_before = 1;
+      else if (u_host.kept_end[i] >= rise_time)
+        fail($sformatf("%s: FIS %08h reached the host %0t after rst_core_n rose", what, u_host.kept_first[i],
+                       u_host.kept_end[i] - rise_time));
+      else
+        note($sformatf("%s: FIS %08h ended while rst_core_n was low", what, u_host.kept_first[i]));
+    end
+    u_host.keep_frames = 0;
+    if (sent_before)
+      note($sformatf("%s: the mailbox FIS went out whole before the reset", what));
+    allowed = 0;
+    allowed[IRQ_MBX_TX_DONE] = sent_before;
+    allowed[IRQ_FLUSH_DONE] = flushed_before;
+    check((pending & ~allowed) == 0, $sformatf("%s: IRQ_STATUS %08h after the reset", what, pending));
+
+    // no doorbell or SQE after the reset
+    check(doorbell_first < rise_time, $sformatf("%s: doorbell offered %0t after rst_core_n rose", what, doorbell_first - rise_time));
+    check(u_drive.sqes == sqes, $sformatf("%s: the drive read %0d SQEs after the reset", what, u_drive.sqes - sqes));
+
+    // return the page, and read the bases a commit sent again
+    if (page) begin
+      outcome = page_access_slverr ? "with PSLVERR" : "served";
+      if (page_access_time < core_reset_fall)
+        note($sformatf("%s: the access ended %s before rst_core_n fell", what, outcome));
+      else
+        note($sformatf("%s: the access ended %s %0t after rst_core_n fell", what, outcome, page_access_time - core_reset_fall));
+      steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+    end
+    if (request == REQUEST_COMMIT) begin
+      steps.check_bases(what);
+      steps.wait_commit();
+    end
+  endtask
+
+  // Sweep the core reset over about five APB cycles after GO and FLUSH take effect, in 1.7 ns steps, which meet every
+  // phase of the core clock too. Page accesses take every fifth step and commits every tenth.
+  task automatic request_core_reset_sweep();
+    real offset;
+    software_on = 0;
+    while (u_apb.busy)
+      @(posedge clk_apb);
+    for (int i = 0; i < 5; i++)
+      u_apb.write_posted(REG_MBX_TX_FIS0 + 12'(4 * i), PIO_SETUP_WORDS[i]);
+    for (int k = 0; k < 32; k++) begin
+      offset = 0.3 + 1.7 * k;
+      request_then_core_reset(REQUEST_GO, offset);
+      request_then_core_reset(REQUEST_FLUSH, offset);
+      if (k % 5 == 0)
+        request_then_core_reset((k % 10 == 0) ? REQUEST_PAGE_READ : REQUEST_PAGE_WRITE, offset);
+      if (k % 10 == 0)
+        request_then_core_reset(REQUEST_COMMIT, offset);
+    end
+    note("core resets beside APB requests: done");
+    steps.restore_software();
+    steps.check_free_pages(NUM_PAGES, "lent pages returned after the core resets");
+  endtask
+
   task automatic test_reset_sweep();
     bases_t next;
     int unsigned signatures;
@@ -3088,6 +3291,9 @@ module snb_tb;
       steps.check_bases($sformatf("core reset %0d cycles into a commit", k));
       steps.wait_commit();
     end
+
+    // core reset in each phase of a request taking effect
+    request_core_reset_sweep();
 
     // link reset in each link cycle of a command crossing into the core
     for (int k = 0; k < 10; k++) begin
