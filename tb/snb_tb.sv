@@ -2028,6 +2028,10 @@ module snb_tb;
     steps.drive_error(INJECT_CQE_STATUS, 1, 16, 15'h0285, 2, "error for READ LOG EXT");
     u_apb.poll(REG_STATUS, 32'h1 << ST_ERROR, 32'h0, 20, "error state cleared after READ LOG EXT");
 
+    // short host Data FISes into the lent page after cut ones
+    short_frame_after_link_reset();
+    short_frame_after_phase_cut();
+
     // SET FEATURES off and on again
     steps.set_features(0, 0);
     traffic(2, 32, 1, SHORT_SECTORS, "features off");
@@ -2319,6 +2323,134 @@ module snb_tb;
     steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
     steps.check_free_pages(NUM_PAGES, "page returned after the CRC error");
     note("host Data FIS with a CRC error: done");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Short host Data FIS after a cut one
+
+  // Fill the lent page's first two 16-byte words, then take a host Data FIS of 1 to 3 DWORDs with RX_DATA set. The
+  // DWORDs after its end in word 0 read 0, and word 1 keeps the fill (interface, Mailbox).
+  task automatic short_host_frame(int unsigned pass, int unsigned dwords, string what);
+    logic [31:0] fill[$];
+    logic [31:0] words[$];
+    logic [31:0] expected;
+    int unsigned raised;
+    for (int unsigned i = 0; i < 8; i++)
+      fill.push_back(page_value(pass + 1, i));
+    steps.page_write(0, fill);
+    arm_rx_data(what);
+    raised = irq_seen[IRQ_MBX_RX];
+    host_page_frame(pass, dwords);
+    u_apb.poll(REG_MBX_PAGE_CTRL, 32'h2, 32'h0, 200, $sformatf("%s: RX_DATA clear", what));
+    for (int i = 0; i < 50 && irq_seen[IRQ_MBX_RX] == raised; i++)
+      @(posedge clk_apb);
+    check(irq_seen[IRQ_MBX_RX] > raised, $sformatf("%s: no MBX_RX", what));
+
+    // read both words back
+    steps.page_read(0, 8, words);
+    foreach (words[i]) begin
+      expected = (i < dwords) ? page_value(pass, i) : (i < 4) ? 32'h0 : fill[i];
+      check(words[i] == expected, $sformatf("%s: DWORD %0d reads %08h, expected %08h", what, i, words[i], expected));
+    end
+  endtask
+
+  // Cut a host Data FIS into the lent page with a link reset after 17 to 28 payload DWORDs, which leaves each number of
+  // DWORDs in a partly filled 16-byte word, and follow it with a short one of 1, 2 or 3 DWORDs in each combination.
+  task automatic short_frame_after_link_reset();
+    string what;
+    int unsigned cut;
+    int unsigned dwords;
+    realtime start;
+    steps.lend_page();
+    for (int unsigned i = 0; i < 12; i++) begin
+      cut = 17 + i;
+      dwords = 1 + i % 3;
+      what = $sformatf("%0d-DWORD host Data FIS after one cut by a link reset at DWORD %0d", dwords, cut);
+      note(what);
+
+      // cut the frame
+      arm_rx_data(what);
+      host_page_frame(8'h30 + i, 64);
+      start = $realtime;
+      while (u_host.sending_payload() < int'(cut) && $realtime - start < progress_limit)
+        @(negedge clk_link);
+      check(u_host.sending_payload() == int'(cut), $sformatf("%s: the host is at DWORD %0d", what, u_host.sending_payload()));
+      steps.link_reset(47.0, what, 0);
+      u_drive.abort_window = 0;
+
+      // RX_DATA cleared, page kept
+      u_apb.read_expect(REG_MBX_PAGE_CTRL, 32'h1);
+
+      short_host_frame(8'h50 + 2 * i, dwords, what);
+    end
+    steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+    steps.check_free_pages(NUM_PAGES, "page returned after the frames cut by link resets");
+  endtask
+
+  // Close a queued write's data phase while the host sends its Data FIS. Another tag's CQE, held with an error status,
+  // is released after 29 to 32 payload DWORDs. These four points leave each number of DWORDs in the partly filled word
+  // whatever the abort's delay. The abort discards the rest of the frame, and a short host Data FIS into the lent page
+  // follows while the block is still in the error state.
+  task automatic short_frame_after_phase_cut();
+    string what;
+    int unsigned cut;
+    int unsigned dwords;
+    int unsigned failing;
+    int unsigned tag;
+    logic [14:0] status;
+    realtime start;
+    for (int unsigned i = 0; i < 4; i++) begin
+      cut = 29 + i;
+      dwords = (i == 3) ? 3 : 1 + i % 2;
+      status = 15'h0281 + 15'(i);
+      what = $sformatf("%0d-DWORD host Data FIS after a queued one cut by an abort near DWORD %0d", dwords, cut);
+      note(what);
+      steps.lend_page();
+
+      // hold the failing tag's CQE
+      errors_expected++;
+      u_drive.abort_window = 1;
+      failing = steps.pick_free_tag();
+      u_drive.inject(failing, INJECT_CQE_STATUS, status);
+      u_drive.hold_cqe[failing] = 1;
+      steps.issue(failing, 1, steps.pick_lba(1), 1);
+      start = $realtime;
+      while (!u_drive.cqe_waiting(failing) && $realtime - start < progress_limit)
+        @(posedge clk_core);
+      check(u_drive.cqe_waiting(failing), $sformatf("%s: the CQE of tag %0d is not held", what, failing));
+
+      // release it in the middle of the next write's Data FIS
+      tag = steps.pick_free_tag();
+      steps.issue(tag, 1, steps.pick_lba(1), 1);
+      start = $realtime;
+      while (!(u_host.phase_open && u_host.phase_write && u_host.phase_tag == tag && u_host.sending_payload() >= int'(cut))
+             && $realtime - start < progress_limit)
+        @(negedge clk_link);
+      check(u_host.sending_payload() == int'(cut), $sformatf("%s: the host is at DWORD %0d", what, u_host.sending_payload()));
+      u_drive.release_cqe(failing);
+      while (u_host.sending_payload() >= 0)
+        @(posedge clk_link);
+      start = $realtime;
+      while (!u_host.error_state && $realtime - start < progress_limit)
+        @(posedge clk_link);
+      check(u_host.error_state, $sformatf("%s: no error SDB", what));
+
+      short_host_frame(8'h90 + 2 * i, dwords, what);
+
+      // end the error state once the aborted write has drained
+      start = $realtime;
+      while (irq_seen[IRQ_ERROR] < errors_expected && $realtime - start < progress_limit)
+        @(posedge clk_apb);
+      steps.apb_read(REG_ERR_INFO, err_info_seen);
+      check(err_info_seen[4:0] == failing && err_info_seen[11:8] == CAUSE_CQE_STATUS && err_info_seen[30:16] == status,
+            $sformatf("%s: ERR_INFO %08h, expected tag %0d cause 1 status %0h", what, err_info_seen, failing, status));
+      steps.wait_status_clear(ST_DRAIN, "DRAIN clear before ERR_CLEAR");
+      steps.apb_write(REG_ERR_CLEAR, 32'h1);
+      u_host.abort_outstanding();
+      u_drive.abort_window = 0;
+      steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+    end
+    steps.check_free_pages(NUM_PAGES, "page returned after the frames cut by aborts");
   endtask
 
   // Read the whole CQ window in 64-beat bursts, at most two at a time, until told to stop
