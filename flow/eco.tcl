@@ -58,6 +58,7 @@ puts $summary "before_banned [llength $banned]"
 # primary Vt. A cell with no such twin stops the ECO, because it would need a
 # functional patch.
 set changed [dict create]
+set swapped [dict create]
 foreach inst $banned {
   set master [[$inst getMaster] getName]
   set choices {}
@@ -81,6 +82,7 @@ foreach inst $banned {
   }
   $inst swapMaster $legal
   dict set changed [$inst getName] 1
+  dict set swapped [$inst getName] 1
   puts "eco: [$inst getName] $master -> [$legal getName]"
 }
 
@@ -108,7 +110,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves {*}$
 # Legalize the cells that a repair added or resized, and take back a resize
 # that cannot stay on its frozen origin; returns the cells taken back
 proc place_repairs {} {
-  global block db changed masters_before origins_before
+  global block db changed swapped masters_before origins_before
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
@@ -127,10 +129,13 @@ proc place_repairs {} {
     }
   }
 
-  # Legalize only the changed cells
+  # Legalize only the cells added, resized or swapped
+  # A resize taken back in an earlier round is frozen again, so it is locked too.
   set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+        && ![dict exists $swapped $name] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
