@@ -77,6 +77,9 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 57   f396f2e drc draws      --        --         --        --       0     --
 58   02a050f bench          --        --         --        --       --    --
 59   13dd58e final          +97.7     0          +10.1     31       0     59,127 (56.7%)
+60   2d3dc16 final          +108.9    0          +7.8      11       0     59,127 (57.0%)
+61   781d5f0 ECO            +92.5     0          +10.1     --       0     59,127 (--)
+62   f90f243 final          +108.9    0          +7.8      11       0     59,127 (57.0%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -253,6 +256,15 @@ deck's windows. Run 58 is ``signoff run --only lock,design,bench`` at commit
 02a050f with nothing else running on the host, to time the bench alone. Run
 59 is ``make signoff`` at commit 13dd58e, whose recorded figures are run 55's,
 on the same layout, without ``--record``. The record of runs 52 to 59 is ``25_lent_page_and_completion_mends.rst``.
+
+Run 60 is the layout built from the RTL of commit 2d3dc16 with ``make final``
+in a clean clone, and ``make signoff`` with ``--record`` at both levels at
+commit 921028f on it, stopped in the kit-update ECO's sign-off after its frozen
+check failed. Run 61 is the ECO of commit 781d5f0 on that layout with its
+sign-off (``--record``), hand-off views and seeded test; its row gives the
+flow's figures at the updated kit after the ECO. Run 62 is ``make signoff``
+at commit f90f243 on the same layout, without ``--record``. The record of
+runs 60 to 62 is ``26_core_reset_request_and_partial_word.rst``.
 
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
