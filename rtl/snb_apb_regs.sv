@@ -60,9 +60,10 @@ module snb_apb_regs
     .q     (a_ack_sync)
   );
 
+  // no APB reset, see the drop of a_req below
   snb_sync u_core_up_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_alive),
     .q     (core_up)
   );
@@ -335,7 +336,10 @@ module snb_apb_regs
       // synchronizer of a_req, so a request still held when the core leaves reset
       // would be carried out again, or for the first time after GO or FLUSH_BUSY
       // cleared. core_up falls within three APB cycles of the reset, and a_req a
-      // cycle later, before the shortest core reset ends.
+      // cycle later, before the shortest core reset ends. The synchronizer
+      // of core_up has no APB reset and follows the core through an APB reset,
+      // which lasts seven cycles, so core_up reads 0 only around a core reset,
+      // also in the first cycles after an APB reset.
       if (!core_up) begin
         a_req <= 1'b0;
       end
