@@ -1297,9 +1297,13 @@ a request on its way to the core (see the Masonry-SNB specification, section
 Resets). The synchronizer shows the reset within three APB cycles (30 ns), and
 the request falls at the next APB edge, at most 40 ns after ``rst_core_n``
 falls. It is therefore low before the core's own synchronizer samples it again,
-no earlier than 47 ns after the fall. The status toggle needs no settling, because after
-its reset the core sends nothing until its own synchronizer shows that
-acknowledge equal to its request.
+no earlier than 47 ns after the fall. The APB reset does not clear this
+synchronizer, which follows the core's reset state throughout and has settled
+before an APB reset of 70 ns ends. An APB reset alone therefore drops no
+request, and a core reset that overlaps an APB reset, or falls in the first
+cycles after one, drops a request within the same time. The status toggle
+needs no settling, because after its reset the core sends nothing until its
+own synchronizer shows that acknowledge equal to its request.
 
 The link clock is spread down only. Its period is not shorter than 6.667 ns,
 and the bound holds.

@@ -133,7 +133,9 @@ Each domain has an active-low reset port, asserted asynchronously and
 released through a two-flop synchronizer (``snb_reset_sync``, whose flops are
 the only asynchronous-reset flops in the design). All other flops reset
 synchronously from the synchronized reset, because ASAP7's scan flops have no
-asynchronous reset. Four rules keep the domains consistent.
+asynchronous reset, except the two flops of the APB side's synchronizer of
+the core's reset state, which have no reset. Four rules keep the domains
+consistent.
 
 * Each handshake output is gated by the synchronized reset of its domain. It
   falls in the cycle in which the reset is asserted, and no port takes a
@@ -149,7 +151,9 @@ asynchronous reset. Four rules keep the domains consistent.
   synchronizer of the request, so the APB side drops its request while it sees
   the core in reset. An operation on its way when the core reset comes is then
   neither carried out after the reset nor carried out twice, and an APB access
-  that waits for it still ends.
+  that waits for it still ends. The APB side's synchronizer of the core's
+  reset state follows the core through an APB reset, so an APB reset alone
+  drops no request.
 * The core-to-APB channel is a toggle. The core sends by changing its request,
   and the APB side takes the data when it sees the request differ from its
   acknowledge, which it then sets equal. A reset sets its side's toggle to 0.
