@@ -3184,6 +3184,49 @@ module snb_tb;
     page_access_time = $realtime;
   endtask
 
+  // Check the block after a core reset beside a request. A mailbox FIS sent whole before the reset is known by its
+  // first DWORD.
+  task automatic check_after_request_reset(string what, int unsigned kept, int unsigned sqes, bit flushed_before,
+                                           realtime rise_time, logic [31:0] first_word);
+    bit sent_before;
+    logic [31:0] allowed;
+    logic [31:0] pending;
+    logic [31:0] value;
+    wait_drive_idle(what);
+    repeat (10)
+      @(posedge clk_apb);
+
+    // GO and FLUSH_BUSY clear, and no event but one for a request carried out before the reset
+    steps.apb_read(REG_MBX_TX_CTRL, value);
+    check(!value[31], $sformatf("%s: GO reads 1 after the reset (MBX_TX_CTRL %08h)", what, value));
+    steps.apb_read(REG_STATUS, value);
+    check(!value[ST_MBX_TX_BUSY] && !value[ST_FLUSH_BUSY], $sformatf("%s: STATUS %08h after the reset, busy", what, value));
+    steps.apb_read(REG_IRQ_STATUS, pending);
+
+    // no mailbox FIS after the reset
+    sent_before = 0;
+    for (int unsigned i = kept; i < u_host.kept_first.size(); i++) begin
+      if (u_host.kept_end[i] < core_reset_fall && u_host.kept_first[i] == first_word)
+        sent_before = 1;
+      else if (u_host.kept_end[i] >= rise_time)
+        fail($sformatf("%s: FIS %08h reached the host %0t after rst_core_n rose", what, u_host.kept_first[i],
+                       u_host.kept_end[i] - rise_time));
+      else
+        note($sformatf("%s: FIS %08h ended while rst_core_n was low", what, u_host.kept_first[i]));
+    end
+    u_host.keep_frames = 0;
+    if (sent_before)
+      note($sformatf("%s: the mailbox FIS went out whole before the reset", what));
+    allowed = 0;
+    allowed[IRQ_MBX_TX_DONE] = sent_before;
+    allowed[IRQ_FLUSH_DONE] = flushed_before;
+    check((pending & ~allowed) == 0, $sformatf("%s: IRQ_STATUS %08h after the reset", what, pending));
+
+    // no doorbell or SQE after the reset
+    check(doorbell_first < rise_time, $sformatf("%s: doorbell offered %0t after rst_core_n rose", what, doorbell_first - rise_time));
+    check(u_drive.sqes == sqes, $sformatf("%s: the drive read %0d SQEs after the reset", what, u_drive.sqes - sqes));
+  endtask
+
   // Start an APB request with the bus idle and assert the core reset for its minimum length, offset ns after the
   // first edge of the access phase. A GO or FLUSH written then took effect at that edge, so it must be carried out
   // whole before the reset or dropped by it (interface, APB registers and Resets).
@@ -3197,11 +3240,7 @@ module snb_tb;
     int unsigned sqes;
     int unsigned flushes;
     bit page;
-    bit sent_before;
     bit flushed_before;
-    logic [31:0] allowed;
-    logic [31:0] pending;
-    logic [31:0] value;
     page = request == REQUEST_PAGE_READ || request == REQUEST_PAGE_WRITE;
     what = $sformatf("core reset %0.1f ns into a %s", offset, request_name(request));
     note(what);
@@ -3261,39 +3300,7 @@ module snb_tb;
       bases_now = next;
       model.set_config(next.sq, next.cq, next.prp, next.data, ctrl_now[1], ctrl_now[2]);
     end
-    wait_drive_idle(what);
-    repeat (10)
-      @(posedge clk_apb);
-
-    // GO and FLUSH_BUSY clear, and no event but one for a request carried out before the reset
-    steps.apb_read(REG_MBX_TX_CTRL, value);
-    check(!value[31], $sformatf("%s: GO reads 1 after the reset (MBX_TX_CTRL %08h)", what, value));
-    steps.apb_read(REG_STATUS, value);
-    check(!value[ST_MBX_TX_BUSY] && !value[ST_FLUSH_BUSY], $sformatf("%s: STATUS %08h after the reset, busy", what, value));
-    steps.apb_read(REG_IRQ_STATUS, pending);
-
-    // no mailbox FIS after the reset
-    sent_before = 0;
-    for (int unsigned i = kept; i < u_host.kept_first.size(); i++) begin
-      if (u_host.kept_end[i] < core_reset_fall && u_host.kept_first[i] == PIO_SETUP_WORDS[0])
-        sent_before = 1;
-      else if (u_host.kept_end[i] >= rise_time)
-        fail($sformatf("%s: FIS %08h reached the host %0t after rst_core_n rose", what, u_host.kept_first[i],
-                       u_host.kept_end[i] - rise_time));
-      else
-        note($sformatf("%s: FIS %08h ended while rst_core_n was low", what, u_host.kept_first[i]));
-    end
-    u_host.keep_frames = 0;
-    if (sent_before)
-      note($sformatf("%s: the mailbox FIS went out whole before the reset", what));
-    allowed = 0;
-    allowed[IRQ_MBX_TX_DONE] = sent_before;
-    allowed[IRQ_FLUSH_DONE] = flushed_before;
-    check((pending & ~allowed) == 0, $sformatf("%s: IRQ_STATUS %08h after the reset", what, pending));
-
-    // no doorbell or SQE after the reset
-    check(doorbell_first < rise_time, $sformatf("%s: doorbell offered %0t after rst_core_n rose", what, doorbell_first - rise_time));
-    check(u_drive.sqes == sqes, $sformatf("%s: the drive read %0d SQEs after the reset", what, u_drive.sqes - sqes));
+    check_after_request_reset(what, kept, sqes, flushed_before, rise_time, PIO_SETUP_WORDS[0]);
 
     // return the page, and read the bases a commit sent again
     if (page) begin
