@@ -3119,6 +3119,9 @@ module snb_tb;
     // APB resets and LEND = 0 while the link uses the lent page
     page_return_during_use();
 
+    // each request to the core as the first access after an APB reset
+    first_requests_after_apb_reset();
+
     // a lent page goes back when the APB domain resets
     steps.lend_page();
     steps.check_free_pages(NUM_PAGES - 1, "page lent");
@@ -3338,6 +3341,164 @@ module snb_tb;
     note("core resets beside APB requests: done");
     steps.restore_software();
     steps.check_free_pages(NUM_PAGES, "lent pages returned after the core resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Request to the core as the first access after an APB reset
+
+  bit first_access_ended = 0;
+  bit first_access_slverr = 0;
+  bit first_access_lost = 0;
+
+  task automatic first_access(bit write, logic [11:0] address, logic [31:0] data);
+    logic [31:0] value;
+    u_apb.transfer(write, address, data, value, first_access_slverr, first_access_lost);
+    first_access_ended = 1;
+  endtask
+
+  // Reset the APB domain for its minimum length, ending phase ns after an APB edge, and post one access as the reset
+  // ends. The master then drives its setup phase in the first cycle after the reset.
+  task automatic apb_reset_then_access(bit write, logic [11:0] address, logic [31:0] data, real phase, bit slverr,
+                                       string what);
+    string outcome;
+    software_on = 0;
+    while (u_apb.busy)
+      @(posedge clk_apb);
+    @(posedge clk_apb);
+    #(phase);
+    steps.fall(0, 0, 1);
+    #70;
+    rst_apb_n = 1;
+    first_access_ended = 0;
+    fork
+      first_access(write, address, data);
+    join_none
+    @(posedge clk_apb);
+    #1;
+    check(apb_psel && !apb_penable && apb_paddr == address,
+          $sformatf("%s: no setup phase in the first cycle after the APB reset", what));
+    while (!first_access_ended)
+      @(posedge clk_apb);
+    if (first_access_lost)
+      outcome = "was lost";
+    else if (first_access_slverr)
+      outcome = "ended with PSLVERR";
+    else
+      outcome = "was served";
+    check(!first_access_lost && first_access_slverr == slverr, $sformatf("%s: the access %s", what, outcome));
+  endtask
+
+  // Offer each request to the core as the first access after an APB reset, with the block idle. An APB reset alone
+  // drops no request, so each must be carried out.
+  task automatic first_requests_after_apb_reset();
+    string what;
+    logic [31:0] fis[5];
+    logic [31:0] words[$];
+    logic [31:0] seen[$];
+    logic [31:0] value;
+    int unsigned flushes;
+    int unsigned sqes;
+    int unsigned kept;
+    bit lent;
+    realtime start;
+    wait_drive_idle("first requests after APB resets");
+
+    // FLUSH
+    what = "FLUSH first after an APB reset";
+    note(what);
+    flushes = u_drive.flushes;
+    sqes = u_drive.sqes;
+    apb_reset_then_access(1, REG_FLUSH, 32'h1, 3.0, 0, what);
+    start = $realtime;
+    while (u_drive.flushes == flushes && $realtime - start < 20us)
+      @(posedge clk_apb);
+    check(u_drive.sqes == sqes + 1 && u_drive.flushes == flushes + 1,
+          $sformatf("%s: the drive read %0d SQEs and completed %0d flushes in %0t, expected one each", what,
+                    u_drive.sqes - sqes, u_drive.flushes - flushes, $realtime - start));
+    u_apb.poll(REG_STATUS, 32'h1 << ST_FLUSH_BUSY, 32'h0, 20, $sformatf("%s: FLUSH_BUSY clear", what));
+    steps.apb_read(REG_IRQ_STATUS, value);
+    check(value[IRQ_FLUSH_DONE], $sformatf("%s: no FLUSH_DONE (IRQ_STATUS %08h)", what, value));
+    steps.restore_software();
+
+    // mailbox release beside a waiting IDENTIFY
+    what = "mailbox release first after an APB reset";
+    note(what);
+    software_on = 0;
+    while (u_apb.busy)
+      @(posedge clk_apb);
+    command_fis(fis, ATA_IDENTIFY, 0, 0, 0, 8'h40);
+    words.delete();
+    foreach (fis[i])
+      words.push_back(fis[i]);
+    u_host.queue_frame(words);
+    u_apb.poll(REG_MBX_RX_CTRL, 32'h1, 32'h1, 100, $sformatf("%s: IDENTIFY in the mailbox", what));
+    apb_reset_then_access(1, REG_MBX_RX_CTRL, 32'h1, 3.0, 0, what);
+    u_apb.read_expect(REG_MBX_RX_CTRL, 32'h0);
+    command_fis(fis, ATA_READ_LOG_EXT, 0, 64'h10, 16'h1, 8'h40);
+    words.delete();
+    foreach (fis[i])
+      words.push_back(fis[i]);
+    u_host.queue_frame(words);
+    u_apb.poll(REG_MBX_RX_CTRL, 32'h1, 32'h1, 50, $sformatf("%s: READ LOG EXT in the mailbox", what));
+    seen.delete();
+    for (int i = 0; i < 5; i++) begin
+      steps.apb_read(REG_MBX_RX_FIS0 + 12'(4 * i), value);
+      seen.push_back(value);
+    end
+    check(seen == words, $sformatf("%s: MBX_RX_FIS0 to 4 read %p, expected READ LOG EXT %p", what, seen, words));
+    steps.apb_write(REG_MBX_RX_CTRL, 32'h1);
+    steps.restore_software();
+
+    // COMMIT of the reset values
+    what = "COMMIT first after an APB reset";
+    note(what);
+    apb_reset_then_access(1, REG_COMMIT, 32'h1, 3.0, 0, what);
+    u_apb.poll(REG_COMMIT, 32'h1, 32'h0, 20, $sformatf("%s: COMMIT clear", what));
+    steps.restore_software();
+
+    // GO with the reset values, which send one DWORD of zero
+    what = "GO first after an APB reset";
+    note(what);
+    kept = u_host.kept_first.size();
+    u_host.keep_frames = 1;
+    apb_reset_then_access(1, REG_MBX_TX_CTRL, 32'h8000_0001, 3.0, 0, what);
+    u_apb.poll(REG_MBX_TX_CTRL, 32'h8000_0000, 32'h0, 50, $sformatf("%s: GO clear", what));
+    check(u_host.kept_first.size() == kept + 1 && u_host.kept_first[u_host.kept_first.size() - 1] == 32'h0,
+          $sformatf("%s: %0d mailbox FISes reached the host, expected one DWORD of zero", what, u_host.kept_first.size() - kept));
+    steps.apb_read(REG_IRQ_STATUS, value);
+    check(value[IRQ_MBX_TX_DONE], $sformatf("%s: no MBX_TX_DONE (IRQ_STATUS %08h)", what, value));
+    u_host.keep_frames = 0;
+    steps.restore_software();
+
+    // LEND and page accesses
+    what = "LEND first after an APB reset";
+    note(what);
+    apb_reset_then_access(1, REG_MBX_PAGE_CTRL, 32'h1, 3.0, 0, what);
+    u_apb.poll(REG_STATUS, 32'h1 << ST_PAGE_LENT, 32'h1 << ST_PAGE_LENT, 50, $sformatf("%s: PAGE_LENT", what));
+    steps.apb_read(REG_IRQ_STATUS, value);
+    check(value[IRQ_PAGE_LENT], $sformatf("%s: no PAGE_LENT interrupt (IRQ_STATUS %08h)", what, value));
+    steps.apb_read(REG_STATUS, value);
+    lent = value[ST_PAGE_LENT];
+    if (lent) begin
+      words.delete();
+      for (int i = 0; i < 4; i++)
+        words.push_back(page_value(8'hC1, i));
+      steps.page_write(0, words);
+      steps.page_read(0, 4, seen);
+      check(seen == words, $sformatf("%s: the lent page read back %p, written %p", what, seen, words));
+    end
+    steps.apb_write(REG_MBX_PAGE_CTRL, 32'h0);
+    steps.restore_software();
+    steps.check_free_pages(NUM_PAGES, $sformatf("%s: page returned", what));
+
+    // An APB reset sets LEND to 0, so a page access then gets PSLVERR and changes nothing.
+    what = "MBX_PAGE_DATA first after an APB reset";
+    note(what);
+    steps.lend_page();
+    apb_reset_then_access(1, REG_MBX_PAGE_DATA, 32'h5A5A_0F0F, 3.0, 1, what);
+    u_apb.read_expect(REG_MBX_PAGE_ADDR, 32'h0);
+    steps.restore_software();
+    steps.check_free_pages(NUM_PAGES, $sformatf("%s: page returned", what));
   endtask
 
   task automatic test_reset_sweep();
