@@ -3501,6 +3501,67 @@ module snb_tb;
     steps.check_free_pages(NUM_PAGES, $sformatf("%s: page returned", what));
   endtask
 
+  // A core reset that overlaps an APB reset, or falls in the first APB cycles after it, can clear the core's
+  // synchronizer of the first request after the APB reset, which must then be carried out whole before the core reset
+  // or dropped. The core reset starts offset ns from the end of the APB reset and lasts its minimum, or longer so that
+  // it is still asserted 30 ns after that end, past the edge at which the request takes effect.
+  task automatic first_request_then_core_reset(int request, real offset, real phase);
+    string what;
+    realtime rise_time;
+    real length;
+    int unsigned kept;
+    int unsigned sqes;
+    int unsigned flushes;
+    bit flushed_before;
+    what = $sformatf("core reset %0.1f ns from the end of an APB reset, %s first", offset, request_name(request));
+    note(what);
+    software_on = 0;
+    while (u_apb.busy)
+      @(posedge clk_apb);
+    u_host.keep_frames = 1;
+    kept = u_host.kept_first.size();
+    flushes = u_drive.flushes;
+    sqes = u_drive.sqes;
+    flushed_before = 0;
+    rise_time = 0;
+    length = (offset < -17.0) ? 30.0 - offset : 47.0;
+    fork
+      begin
+        if (request == REQUEST_GO)
+          apb_reset_then_access(1, REG_MBX_TX_CTRL, 32'h8000_0001, phase, 0, what);
+        else
+          apb_reset_then_access(1, REG_FLUSH, 32'h1, phase, 0, what);
+      end
+      begin
+        wait (!rst_apb_n);
+        #(70.0 + offset);
+        sqes = u_drive.sqes;
+        flushed_before = u_drive.flushes != flushes;
+        steps.assert_resets(1, 0, 0, length);
+        rise_time = $realtime;
+        doorbell_watch = rise_time;
+      end
+    join
+
+    // The APB reset cleared the commit that the APB side would send again, so commit before the checks, which lets a
+    // flush carried out late reach the drive.
+    steps.configure(bases_now, ctrl_now);
+    check_after_request_reset(what, kept, sqes, flushed_before, rise_time, 32'h0);
+  endtask
+
+  // Sweep the core reset from 40 ns before to 39 ns after the end of the APB reset in 3.3 ns steps, with the APB
+  // reset ending at two phases of its clock
+  task automatic first_request_core_reset_sweep();
+    real offset;
+    for (int k = 0; k < 25; k++) begin
+      offset = -40.0 + 3.3 * k;
+      first_request_then_core_reset(REQUEST_GO, offset, (k % 2 == 0) ? 3.0 : 8.0);
+      first_request_then_core_reset(REQUEST_FLUSH, offset, (k % 2 == 0) ? 8.0 : 3.0);
+    end
+    note("core resets beside the first request after an APB reset: done");
+    steps.restore_software();
+  endtask
+
   task automatic test_reset_sweep();
     bases_t next;
     int unsigned signatures;
@@ -3594,6 +3655,9 @@ module snb_tb;
 
     // core reset in each phase of a request taking effect
     request_core_reset_sweep();
+
+    // core reset across the end of an APB reset, with GO or FLUSH the first access after it
+    first_request_core_reset_sweep();
 
     // link reset in each link cycle of a command crossing into the core
     for (int k = 0; k < 10; k++) begin
