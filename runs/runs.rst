@@ -80,6 +80,8 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 60   2d3dc16 final          +108.9    0          +7.8      11       0     59,127 (57.0%)
 61   781d5f0 ECO            +92.5     0          +10.1     --       0     59,127 (--)
 62   f90f243 final          +108.9    0          +7.8      11       0     59,127 (57.0%)
+63   b794e09 final          +113.7    0          +7.6      20       0     59,127 (56.8%)
+64   3faecd7 final          +113.7    0          +7.6      20       0     59,127 (56.8%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -266,6 +268,13 @@ flow's figures at the updated kit after the ECO. Run 62 is ``make signoff``
 at commit f90f243 on the same layout, without ``--record``. The record of
 runs 60 to 62 is ``26_core_reset_request_and_partial_word.rst``.
 
+Run 63 is the layout built from the RTL of commit 9518747 with ``make final``
+of commit b794e09 in a clean clone, and ``make signoff`` with ``--record`` at
+both levels on it, with the bench before commit bdb8d4a. Run 64 is ``make
+signoff`` at commit 3faecd7 on the same layout, without ``--record``, with
+the bench checks of the mend. The record of runs 63 and 64 is
+``27_first_request_after_apb_reset.rst``.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -339,3 +348,10 @@ Records:
   shown at the ports and their mends, the bench checks that fail on the RTL
   before them, the layout built again from the mended RTL, and the whole
   sign-off.
+* ``26_core_reset_request_and_partial_word.rst``: runs 60 to 62, an APB
+  request carried out after a core reset and a short mailbox Data FIS that
+  kept an earlier frame's DWORDs, their mends and bench checks, the kit-update
+  ECO's locked resize, and the whole sign-off.
+* ``27_first_request_after_apb_reset.rst``: runs 63 and 64, a request written
+  as the first access after an APB reset that was dropped, its mend and bench
+  checks, the layout built again from the mended RTL, and the whole sign-off.

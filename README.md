@@ -4,33 +4,32 @@ Masonry-SNB is the whole SATA front end of an SSD controller: a SATA-to-NVMe bri
 terminates native command queuing on one SATA port and shows the drive's NVMe command
 processor a host-memory image (submission ring, PRP lists, staging pages and completion
 ring) behind one AXI4 slave port. It is implemented flat on ASAP7 at 900 MHz, with 12
-staging pages of 4 KB, 20 SRAM macros in all, and about 59,600 standard cells after
+staging pages of 4 KB, 20 SRAM macros in all, and about 59,300 standard cells after
 synthesis.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of run 60 (built from commit 2d3dc16; 301.9 x 203.0 um die): the staging
+The routed layout of run 63 (built from commit b794e09; 301.9 x 203.0 um die): the staging
 macros in the middle with the crossbar trunk between their rows, the link side on the west edge,
 the AXI port and doorbell on the east edge between the ring macros, APB and test on the north
 edge.
 
 ## Status
 
-The frozen block is **signed off**: `make signoff` at commit f90f243 (run 62 in `runs/runs.rst`)
+The frozen block is **signed off**: `make signoff` at commit 3faecd7 (run 64 in `runs/runs.rst`)
 gave `SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`, and every project check, the 65,536-sector run (`make huge`) and the
-hand-off check passed. `signoff/pending` is empty. Antenna is not applicable because the kit
-has no antenna rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco: 30 passed; not applicable: antenna, rebuilt, levels,
-faults` with the updated
-kit (its frozen table shows no change to ports, pins, pin order, outline, logic, clock tree or
-the placement of the frozen cells), its own scan, Vt and floorplan checks and its hand-off
-check passed, and `make eco-test` saw all 94 banned cells that it seeds swapped. Both record
-checks compared the run's figures with those in `runs/signoff.csv`, renewed at commit f90f243
-from runs 60 and 61 on the same layout. The layout is that of run 60, built once from the RTL
-of commit 2d3dc16. Its ECO is that of commit 781d5f0, which keeps a resize taken back in an
-earlier round locked on its frozen site. The continuous integration script (`.ci/run`, which
-runs `make ci`) passed at commit 781d5f0 in 11 minutes with an empty HOME. The commits after
-f90f243 change only the run records and this README.
+faults`, and every project check, the 65,536-sector run (`make huge`) and the hand-off check
+passed. `signoff/pending` is empty. Antenna is not applicable because the kit has no antenna
+rules. In the same run the kit-update ECO gave `SIGNOFF PASS masonry_snb_eco: 30 passed; not
+applicable: antenna, rebuilt, levels, faults` with the updated kit (its frozen table shows no
+change to ports, pins, pin order, outline, logic, clock tree or the placement of the frozen
+cells), its own scan, Vt and floorplan checks and its hand-off check passed, and `make
+eco-test` saw all 100 banned cells that it seeds swapped. Both record checks compared the
+run's figures with those in `runs/signoff.csv`, renewed at commit 3faecd7 from run 63 on the
+same layout. The layout is that of run 63, built once from the RTL of commit 9518747 with
+`make final` of commit b794e09, and its ECO is the script of commit 781d5f0. The continuous
+integration script (`.ci/run`, which runs `make ci`) passed at commit 3faecd7 in 13 minutes
+with an empty HOME. The commits after 3faecd7 change only the run records and this README.
 
 **RTL freeze.** The RTL was frozen at commit dcb2f23, and the freeze was declared at commit
 ab30f1d. Each later change has a reason from a review, a failing test or a report, given in
@@ -45,7 +44,10 @@ mailbox host Data FIS with `link_rx_err` reported as good
 (`runs/25_lent_page_and_completion_mends.rst`), and 2d3dc16 mends two more: an APB operation
 on its way to the core when a core reset came was carried out after the reset, and a short
 mailbox host Data FIS kept DWORDs of an earlier, cut frame after its end
-(`runs/26_core_reset_request_and_partial_word.rst`). Each of these seven has a bench check that
+(`runs/26_core_reset_request_and_partial_word.rst`), and 9518747 mends a defect of that
+mend: a request to the core written as the first access after an APB reset was dropped, because
+the APB reset cleared the APB side's view of the core's reset state
+(`runs/27_first_request_after_apb_reset.rst`). Each of these eight has a bench check that
 fails on the RTL before its mend. The outline was fixed at RTL freeze, from 52% of the frozen
 netlist's cell and macro area: a die of 301.86 x 203.04 um (61,289.7 um2) and a core of 297.54
 x 198.72 um (59,127.1 um2). The floorplan settings hold it, so no RTL change has moved an edge,
@@ -55,36 +57,37 @@ earlier layout is left in the tree.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +108.4 ps (SS), hold +3.9 ps (FF) | sign-off slack, run 62 | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 62 | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +298.0 ps, hold +3.9 ps (FF) | sign-off slack, run 62 | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 18.6 ps | sign-off sdc and clocks, run 62 | met |
-| Clock slew at typical | 60 ps | 36.5 ps | sign-off clocks, run 62 | met |
-| Clock skew, insertion (clk_core) | bounded | skew 30.3 ps; insertion 310 ps (SS), 197 ps (FF) | sign-off clocks and the flow's clock report, runs 62 and 60 | met |
-| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.6% placed, 57.0% after the tree, repair and fill | floorplan step and sign-off placement, runs 21 and 62 | met |
-| SLVT share of instances | at most 35% | 1.6% (1,251 of 77,866) | `make vt-mix` on the final netlist, run 62 | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 62 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 62 | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 62 | met |
-| Size | at most 96,000 cells (twice the planned 48,000) | 59,571 cells after synthesis | sign-off size, run 62 | met |
-| Placed setup at SS before the tree | WNS no worse than -55 ps | -0.4 ps (TNS -0.4 ps) | `make place`, run 60 | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%) in the locked draw. Two other draws catch only 23 and 24 of 30 (76.7% and 80%), and 16 of 20 each | sign-off mutants, run 62; other draws, run 56 | met in the locked draw; other draws below the bar (open) |
-| Coverage | 90% of lines and branches | 99.29% lines, 97.27% branches | sign-off coverage, run 62 | met |
-| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 62 | met |
-| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows, 131 of 651) | sign-off drc, lvs, routing, run 62 | met |
-| Hand-off views, frozen and ECO | GDS, LEF, Liberty (each corner written in a run of its own), netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 62 | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the updated kit the ECO lifted the flow's worst fast-corner hold from +8.9 to +10.1 ps (its 10 ps margin) with 16 added hold buffers and 4 resized cells, each on its frozen site, after taking back 5 resizes that did not fit there; setup +95.6 ps (SS), hold +2.8 ps (FF) at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 62 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +119.2 ps (SS), hold +6.5 ps (FF) | sign-off slack, run 64 | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 64 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +516.0 ps, hold +6.5 ps (FF) | sign-off slack, run 64 | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 25.5 ps | sign-off sdc and clocks, run 64 | met |
+| Clock slew at typical | 60 ps | 35.3 ps | sign-off clocks, run 64 | met |
+| Clock skew, insertion (clk_core) | bounded | skew 43.1 ps; insertion 295 ps mean, 323 ps latest (SS), 183 ps mean, 201 ps latest (FF) | sign-off clocks and the flow's clock report, runs 64 and 63 | met |
+| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.4% placed, 56.8% after the tree, repair and fill | floorplan step and sign-off placement, runs 21 and 64; the placed figure from the flow's detailed placement, run 63 | met |
+| SLVT share of instances | at most 35% | 1.5% (1,135 of 75,187) | `make vt-mix` on the final netlist, run 64 | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 64 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 64 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 64 | met |
+| Size | at most 96,000 cells (twice the planned 48,000) | 59,290 cells after synthesis | sign-off size, run 64 | met |
+| Placed setup at SS before the tree | WNS no worse than -55 ps | no negative slack (WNS 0.0 ps) | `make place`, run 63 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%) in the locked draw. Two other draws catch only 23 and 24 of 30 (76.7% and 80%), and 16 of 20 each | sign-off mutants, run 64; other draws, run 56 | met in the locked draw; other draws below the bar (open) |
+| Coverage | 90% of lines and branches | 99.29% lines, 97.38% branches | sign-off coverage, run 64 | met |
+| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 64 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows, 131 of 651) | sign-off drc, lvs, routing, run 64 | met |
+| Hand-off views, frozen and ECO | GDS, LEF, Liberty (each corner written in a run of its own), netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 64 | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the updated kit the ECO lifted the flow's worst fast-corner hold from +9.2 to +10.1 ps (its 10 ps margin) with 9 added hold buffers and 3 resized cells, none taken back; setup +113.0 ps (SS), hold +8.1 ps (FF) at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 64 | met |
 
-Figures of runs 1 to 62 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 64 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
-- The bench's eleven runs took 29.8 s alone on the host at commit 02a050f (run 58). With the
-  checks of commit 2d3dc16's two mends, which added 81.3 us of simulated time to two runs, they
-  took 27.9 s in run 62's sign-off of the frozen block and 27.4 s in run 61's ECO
-  sign-off, against 40 s asked for. Earlier sign-offs beside other runs took up to 44.2 s (run
-  55), so the host's load moves the figure by more than 10 s.
+- The bench's eleven runs took 29.8 s alone on the host at commit 02a050f (run 58), and 30.3 s
+  in run 63's sign-off, before the checks of commit 9518747's mend. Those checks add 42 us of
+  simulated time to two runs, and the eleven runs took 32.4 s in run 64's sign-off of the
+  frozen block, while the continuous integration script ran beside it, against 40 s asked for.
+  Earlier sign-offs beside other runs took up to 44.2 s (run 55), so the host's load moves the
+  figure by more than 10 s.
 - `make huge`, the only run of a 65,536-sector command, takes about 12 minutes and runs in
   `make signoff` only, not in the continuous integration script.
 - The read data rate and submission latency checks hold the design to the exact figures of the
@@ -133,28 +136,36 @@ Known weaknesses:
   write are not swept, as the interface states no outcome after the reset that would tell a
   dropped one from one carried out. The bench's host keeps the link statuses it owes across a
   core reset, although the interface says a link layer drops them.
+- After an APB reset the APB side sees the core's reset state at once only because its
+  synchronizer of that state has no reset and settles during the APB reset's seven cycles. The
+  bench offers FLUSH, a mailbox release, COMMIT, GO, LEND and a page access as the first access
+  after an APB reset, with the block idle, but not ERR_CLEAR, which needs the error state first,
+  and of the COMMIT it checks only that COMMIT clears, not the configuration that the core then
+  holds. Its sweep of a core reset from 40 ns before to 39 ns after the end of an APB reset
+  never had the GO or FLUSH carried out whole before the core reset, and it passes on the RTL
+  before the mend as well, so it guards only the dropping of the request.
 - The committed workload (40 commands, drawn from the seed ahead of the run) measures 590.9
   MB/s. Over seeds 1 to 6 with 40, 120 and 200 commands, on the bench
   and RTL of commit 2ee0026, every run passed and the lowest figures were 590.2, 588.6 and
   586.7 MB/s (200 commands, seed 2), so the margin over the 585 MB/s goal is small for some
   command mixes.
 - The flow's macro placement step, which runs after the project's macro script, added soft
-  blockages of its default 10 um halo around all 20 macros for the netlist of commit 2d3dc16,
-  and not for the earlier one, where the project's own halo is 2.16 um. The placer then left
-  the channels between the staging macros empty, and the routed wire grew by 19% (975,322 to
-  1,163,305 um) and power by 0.5% against the earlier layout. Every target is still met. The
-  flow's macro halo has not been set to the project's, which would give the channels back,
-  because that changes the floorplan settings.
-- The worst setup at sign-off, +108.4 ps at SS, on the AXI read queue (`s_axi_rready` to
-  `u_axi_slave.u_r_queue.out_data[37]`), depends on how placement and the tree stage's repair
-  happen to fall: on the earlier layout it read +104.4 ps on the scheduler's page request count.
-  Any change before those stages can move this figure by tens of picoseconds.
-- The worst hold at sign-off is +3.9 ps at FF in both modes (+2.8 ps after the kit-update ECO),
-  on the scan input of a configuration register fed from the transmitter's word queue. The
-  routed layout is repaired to 10 ps beyond the uncertainty in the flow's timing, whose final
-  report reads no end under +7.8 ps, so sign-off reads these scan inputs at least 3.9 ps worse
-  than the flow. A chip top's flat timing that reads more than 3.9 ps worse than sign-off would
-  show a hold miss inside the block.
+  blockages of its default 10 um halo around all 20 macros for the netlist of commit 2d3dc16
+  (run 60), and not for the netlists before or after it, where the project's own halo of
+  2.16 um stands. The placer then left the channels between the staging macros empty, and the
+  routed wire was 1,163,305 um, against 993,651 um in run 63. Whether the step adds them
+  depends on the netlist, and the flow's macro halo has not been set to the project's, which
+  would rule them out, because that changes the floorplan settings.
+- The worst setup at sign-off, +119.2 ps at SS, on the scheduler's page request count
+  (`u_sched.grant_bytes[0]` to `u_sched.pg_req_left[4][12]`), depends on how placement and the
+  tree stage's repair happen to fall: on the layout of run 60 it read +108.4 ps on the AXI read
+  queue. Any change before those stages can move this figure by tens of picoseconds.
+- The worst hold at sign-off is +6.5 ps at FF in both modes, on a data input of the CQ ring's
+  lower macro (`u_axi_slave.u_cq_ram.u_macro_lo/wdata_in[52]`), whose timing is typical only,
+  and +8.1 ps after the kit-update ECO, on the scan input of a receive FIFO synchronizer flop.
+  The routed layout is repaired to 10 ps beyond the uncertainty in the flow's timing, whose
+  final report reads no end under +7.6 ps. A chip top's flat timing that reads more than 6.5 ps
+  worse than sign-off would show a hold miss inside the block.
 - The SRAM macros have typical-only timing and no power model, so every figure that rests on
   them is an estimate, and their GDS cells are empty.
 
