@@ -174,6 +174,7 @@ module snb_drive
   int unsigned error_completions = 0;
   int unsigned flushes = 0;
   int unsigned slverr_bursts = 0;
+  int unsigned read_data_bursts = 0;
   int unsigned probes_done = 0;
   int unsigned stray_cqes = 0;
   int unsigned held_response_chunks = 0;
@@ -720,8 +721,11 @@ module snb_drive
       case (b.kind)
         KIND_CQE:
           check(response == RESP_OKAY, $sformatf("drive: CQE write to slot %0d got response %0d", b.slot, response));
-        KIND_DATA:
+        KIND_DATA: begin
+          if (!b.cmd.write && response == RESP_OKAY)
+            read_data_bursts++;
           data_burst_done(b, response);
+        end
         KIND_PROBE: begin
           probes_done++;
           if (b.expect_response != EXPECT_ANY)

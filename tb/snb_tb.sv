@@ -1424,8 +1424,13 @@ module snb_tb;
     int unsigned big;
     int unsigned lowest;
     int unsigned samples;
-    int unsigned lone_tags[2] = '{30, 17};
-    int unsigned lone_sectors[2] = '{1, 49};
+    int unsigned lone_tags[3] = '{30, 17, 22};
+    int unsigned lone_sectors[3] = '{1, 49, 16};
+    int unsigned lone_burst_bytes[3] = '{256, 2048, 256};
+    int unsigned burst_sizes[$];
+    int unsigned chunks;
+    int unsigned bursts;
+    int unsigned expected;
     realtime start;
     time_limit = 10ms;
     mixed = 2;
@@ -1462,11 +1467,24 @@ module snb_tb;
     traffic(2, 32, 1, SHORT_SECTORS, "both off");
 
     // both off: a lone read opens its data phase only once the drive has written all of it
+    // Split each chunk of these reads into two or more drive bursts, because only the last burst of a chunk may count
+    // it as staged.
+    burst_sizes = u_drive.burst_sizes;
     foreach (lone_tags[i]) begin
+      u_drive.burst_sizes = '{lone_burst_bytes[i]};
+      chunks = (lone_sectors[i] + 7) / 8;
+      expected = (lone_sectors[i] * SECTOR_BYTES + lone_burst_bytes[i] - 1) / lone_burst_bytes[i];
+      bursts = u_drive.read_data_bursts;
       target = u_host.completed + 1;
       steps.issue(lone_tags[i], 0, steps.pick_lba(lone_sectors[i]), lone_sectors[i]);
       wait_until_done(target, $sformatf("lone read on tag %0d, offsets off", lone_tags[i]));
+      bursts = u_drive.read_data_bursts - bursts;
+      note($sformatf("lone read on tag %0d, offsets off: %0d %s written by the drive in %0d bursts of %0d bytes", lone_tags[i],
+                     chunks, string'(chunks == 1 ? "chunk" : "chunks"), bursts, lone_burst_bytes[i]));
+      check(bursts == expected && bursts > chunks, $sformatf("lone read on tag %0d, offsets off: %0d drive bursts for %0d chunks, expected %0d",
+                                                             lone_tags[i], bursts, chunks, expected));
     end
+    u_drive.burst_sizes = burst_sizes;
 
     // Three commands larger than the pages: a write, a 136-sector read across the part boundary, and a read that
     // COMRESET ends. The drive answers at once but holds each CQE for 8,000 core cycles, longer than a 4 KB Data
