@@ -82,6 +82,7 @@ Run  Commit  Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (
 62   f90f243 final          +108.9    0          +7.8      11       0     59,127 (57.0%)
 63   b794e09 final          +113.7    0          +7.6      20       0     59,127 (56.8%)
 64   3faecd7 final          +113.7    0          +7.6      20       0     59,127 (56.8%)
+65   53d2d44 final          +113.7    0          +7.6      20       0     59,127 (56.8%)
 E1   862a5d9 final, new kit +56.8     0          +17.4     --       0     59,127 (--)
 E2   862a5d9 ECO            +57.0     0          +26.4     --       0     59,127 (--)
 E3   862a5d9 ECO            +56.8     0          +20.0     --       0     59,127 (--)
@@ -275,6 +276,13 @@ signoff`` at commit 3faecd7 on the same layout, without ``--record``, with
 the bench checks of the mend. The record of runs 63 and 64 is
 ``27_first_request_after_apb_reset.rst``.
 
+Run 65 is the layout built again into an empty build folder, with ``make
+final`` of commit 53d2d44 in a clean clone (the RTL of commit 9518747),
+and ``make signoff`` at commit acfd4a2 on it, without ``--record``.
+Runs 66 and 67 are ``signoff run --only lock,design,bench`` at commits 53d2d44
+and acfd4a2 with nothing else running on the host, to time the bench. The
+record of runs 65 to 67 is ``28_read_chunks_in_several_bursts.rst``.
+
 Run 12 takes commit 38d7790. Its placement misses by 68.4 ps on the receive
 FIFO's read word, and its routed layout meets after extraction.
 
@@ -355,3 +363,6 @@ Records:
 * ``27_first_request_after_apb_reset.rst``: runs 63 and 64, a request written
   as the first access after an APB reset that was dropped, its mend and bench
   checks, the layout built again from the mended RTL, and the whole sign-off.
+* ``28_read_chunks_in_several_bursts.rst``: runs 65 to 67, the bench check
+  of read chunks that the drive writes in several bursts with offsets off,
+  the layout built again, the whole sign-off, and the bench's time.

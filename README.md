@@ -9,14 +9,13 @@ synthesis.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout of run 63 (built from commit b794e09; 301.9 x 203.0 um die): the staging
-macros in the middle with the crossbar trunk between their rows, the link side on the west edge,
-the AXI port and doorbell on the east edge between the ring macros, APB and test on the north
-edge.
+The routed layout of runs 63 and 65 (301.9 x 203.0 um die): the staging macros in the middle
+with the crossbar trunk between their rows, the link side on the west edge, the AXI port and
+doorbell on the east edge between the ring macros, APB and test on the north edge.
 
 ## Status
 
-The frozen block is **signed off**: `make signoff` at commit 3faecd7 (run 64 in `runs/runs.rst`)
+The frozen block is **signed off**: `make signoff` at commit acfd4a2 (run 65 in `runs/runs.rst`)
 gave `SIGNOFF PASS masonry_snb: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`, and every project check, the 65,536-sector run (`make huge`) and the hand-off check
 passed. `signoff/pending` is empty. Antenna is not applicable because the kit has no antenna
@@ -26,10 +25,13 @@ change to ports, pins, pin order, outline, logic, clock tree or the placement of
 cells), its own scan, Vt and floorplan checks and its hand-off check passed, and `make
 eco-test` saw all 100 banned cells that it seeds swapped. Both record checks compared the
 run's figures with those in `runs/signoff.csv`, renewed at commit 3faecd7 from run 63 on the
-same layout. The layout is that of run 63, built once from the RTL of commit 9518747 with
-`make final` of commit b794e09, and its ECO is the script of commit 781d5f0. The continuous
-integration script (`.ci/run`, which runs `make ci`) passed at commit 3faecd7 in 13 minutes
-with an empty HOME. The commits after 3faecd7 change only the run records and this README.
+same layout. The layout is built from the RTL of commit 9518747. Run 63 built it with `make
+final` of commit b794e09, and run 65 built it again into an empty build folder with `make
+final` of commit 53d2d44, whose flow files are the same, with equal flow and sign-off figures
+and a routed picture equal in every pixel. Its ECO is the script of commit 781d5f0. The
+continuous integration script (`.ci/run`, which runs `make ci`) passed at commit acfd4a2 in 21
+minutes with an empty HOME, beside the sign-off. The commits after acfd4a2 change only the run
+records and this README.
 
 **RTL freeze.** The RTL was frozen at commit dcb2f23, and the freeze was declared at commit
 ab30f1d. Each later change has a reason from a review, a failing test or a report, given in
@@ -57,37 +59,38 @@ earlier layout is left in the tree.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +119.2 ps (SS), hold +6.5 ps (FF) | sign-off slack, run 64 | met |
-| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 64 | met |
-| Scan shift at 100 MHz | slack >= 0 | setup +516.0 ps, hold +6.5 ps (FF) | sign-off slack, run 64 | met |
-| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 25.5 ps | sign-off sdc and clocks, run 64 | met |
-| Clock slew at typical | 60 ps | 35.3 ps | sign-off clocks, run 64 | met |
-| Clock skew, insertion (clk_core) | bounded | skew 43.1 ps; insertion 295 ps mean, 323 ps latest (SS), 183 ps mean, 201 ps latest (FF) | sign-off clocks and the flow's clock report, runs 64 and 63 | met |
-| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.4% placed, 56.8% after the tree, repair and fill | floorplan step and sign-off placement, runs 21 and 64; the placed figure from the flow's detailed placement, run 63 | met |
-| SLVT share of instances | at most 35% | 1.5% (1,135 of 75,187) | `make vt-mix` on the final netlist, run 64 | met |
-| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 64 | met (estimate: typical-only SRAM models) |
-| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 64 | met |
-| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 64 | met |
-| Size | at most 96,000 cells (twice the planned 48,000) | 59,290 cells after synthesis | sign-off size, run 64 | met |
-| Placed setup at SS before the tree | WNS no worse than -55 ps | no negative slack (WNS 0.0 ps) | `make place`, run 63 | met |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%) in the locked draw. Two other draws catch only 23 and 24 of 30 (76.7% and 80%), and 16 of 20 each | sign-off mutants, run 64; other draws, run 56 | met in the locked draw; other draws below the bar (open) |
-| Coverage | 90% of lines and branches | 99.29% lines, 97.38% branches | sign-off coverage, run 64 | met |
-| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 64 | met |
-| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows, 131 of 651) | sign-off drc, lvs, routing, run 64 | met |
-| Hand-off views, frozen and ECO | GDS, LEF, Liberty (each corner written in a run of its own), netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 64 | met |
-| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the updated kit the ECO lifted the flow's worst fast-corner hold from +9.2 to +10.1 ps (its 10 ps margin) with 9 added hold buffers and 3 resized cells, none taken back; setup +113.0 ps (SS), hold +8.1 ps (FF) at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 64 | met |
+| Core clock 900 MHz, 35 ps setup and 10 ps hold uncertainty, 5% OCV | slack >= 0 | setup +119.2 ps (SS), hold +6.5 ps (FF) | sign-off slack, run 65 | met |
+| Link clock 150 MHz, APB clock 100 MHz, asynchronous | slack >= 0, crossings bounded by 1.111 ns | met; crossings pass | sign-off slack and crossings, run 65 | met |
+| Scan shift at 100 MHz | slack >= 0 | setup +516.0 ps, hold +6.5 ps (FF) | sign-off slack, run 65 | met |
+| Port budgets: AXI 450 ps, doorbell 500 ps, link 2.7 ns, APB 5 ns | as stated | sdc and clocks pass, port skew 25.5 ps | sign-off sdc and clocks, run 65 | met |
+| Clock slew at typical | 60 ps | 35.3 ps | sign-off clocks, run 65 | met |
+| Clock skew, insertion (clk_core) | bounded | skew 43.1 ps; insertion 295 ps mean, 323 ps latest (SS), 183 ps mean, 201 ps latest (FF) | sign-off clocks and the flow's clock report, run 65 | met |
+| Starting utilization | 52% | outline at 52% of the frozen netlist; 55.4% placed, 56.8% after the tree, repair and fill | floorplan step and sign-off placement, runs 21 and 65; the placed figure from the flow's detailed placement, run 65 | met |
+| SLVT share of instances | at most 35% | 1.5% (1,135 of 75,187) | `make vt-mix` on the final netlist, run 65 | met |
+| Static IR drop, VDD and VSS | 3% | 2.59% (18.2 mV) VDD, 2.36% VSS | sign-off ir, run 65 | met (estimate: typical-only SRAM models) |
+| Completion latency, link idle | 8 core cycles | 6 cycles | `make latency`, run 65 | met |
+| Workload throughput (`bench_link_mbps`) | at least 585 MB/s | 590.9 MB/s | sign-off bench, run 65 | met |
+| Size | at most 96,000 cells (twice the planned 48,000) | 59,290 cells after synthesis | sign-off size, run 65 | met |
+| Placed setup at SS before the tree | WNS no worse than -55 ps | no negative slack (WNS 0.0 ps) | `make place` within `make final`, run 65 | met |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 18 of 20 (90%) in the locked draw. Two other draws catch only 23 and 24 of 30 (76.7% and 80%), and 16 of 20 each | sign-off mutants, run 65; other draws, run 56 | met in the locked draw; other draws below the bar (open) |
+| Coverage | 90% of lines and branches | 99.29% lines, 97.38% branches | sign-off coverage, run 65 | met |
+| Gate-level simulation | every run on both netlists | 88 of 88 runs pass | sign-off gatesim, run 65 | met |
+| DRC, LVS, routing | clean | pass (DRC on the deck's sampled windows, 131 of 651) | sign-off drc, lvs, routing, run 65 | met |
+| Hand-off views, frozen and ECO | GDS, LEF, Liberty (each corner written in a run of its own), netlist, SPEF, SDC, pin orders | built and checked by `make handoff` and `make handoff-eco`; each output port's buffer drives it alone | run 65 | met |
+| Kit-update ECO | every target at +12% wire capacitance, no banned cell | 0 banned instances in the frozen layout; at the updated kit the ECO lifted the flow's worst fast-corner hold from +9.2 to +10.1 ps (its 10 ps margin) with 9 added hold buffers and 3 resized cells, none taken back; setup +113.0 ps (SS), hold +8.1 ps (FF) at sign-off with the updated kit; SIGNOFF PASS, 30 checks | `signoff/masonry_snb_eco.toml`, run 65 | met |
 
-Figures of runs 1 to 64 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
+Figures of runs 1 to 67 and E1 to E5, and their records, are in `runs/`. Sign-off's recorded
 figures are in `runs/signoff.csv`.
 
 Known weaknesses:
 
-- The bench's eleven runs took 29.8 s alone on the host at commit 02a050f (run 58), and 30.3 s
-  in run 63's sign-off, before the checks of commit 9518747's mend. Those checks add 42 us of
-  simulated time to two runs, and the eleven runs took 32.4 s in run 64's sign-off of the
-  frozen block, while the continuous integration script ran beside it, against 40 s asked for.
-  Earlier sign-offs beside other runs took up to 44.2 s (run 55), so the host's load moves the
-  figure by more than 10 s.
+- The bench's eleven runs take longer than the 40 s that sign-off asks for on the host of runs
+  65 to 67: 52.7 s in run 65's sign-off of the frozen block and 51.5 s in that of the ECO, and
+  alone on the host 56.4 s with the bench of commit 53d2d44 (run 66) and 53.9 s with that of
+  commit acfd4a2 (run 67). The same bench took 32.4 s in run 64's sign-off (commit 3faecd7),
+  and that of commit 02a050f 29.8 s alone (run 58), so the figure follows the host more than
+  the bench. Sign-off passes the bench check with the note that gate-level simulation and
+  mutants run slower.
 - `make huge`, the only run of a 65,536-sector command, takes about 12 minutes and runs in
   `make signoff` only, not in the continuous integration script.
 - The read data rate and submission latency checks hold the design to the exact figures of the
@@ -104,6 +107,11 @@ Known weaknesses:
   same draws on the RTL before the mends, listed with first readings in
   `runs/24_mutant_review_draws.rst` (less seed 2's mutants 7 and 100, caught since commit
   caaa06a), some under new numbers, and have no better test yet.
+- Read chunks that the drive writes in several bursts, with buffer offsets off, are checked
+  only by the features run's three lone reads, with no other tag at the drive. A fault that
+  counts a chunk of one tag as staged when a page of another tag has exactly that burst's
+  byte count left is therefore not exercised alone
+  (`runs/28_read_chunks_in_several_bursts.rst`).
 - In the locked draw one mutant survives over all modules and two in control logic. Mutants 97
   and 108 gave the same outputs as the design in every cycle of nineteen runs and are
   equivalent from reset by the reasoning in `runs/20_mutant_survivors.rst`, but sign-off's proof
